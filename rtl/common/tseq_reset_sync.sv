@@ -1,0 +1,23 @@
+module tseq_reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  output logic rst_n_o
+);
+
+  logic stage1;
+  logic stage2;
+
+  // asynchronous assertion, synchronous release
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_n_o = stage2;
+
+endmodule
