@@ -1,0 +1,533 @@
+=========================
+Vanern-TSEQ Specification
+=========================
+
+Vanern-TSEQ is the compare sequencer of a 64-channel tester ASIC, built in
+ASAP7 for a 900 MHz core clock. It follows the free-running output clock of a
+device under test (DUT). Each of four slices recovers the DUT clock from eight
+comparator samples per core cycle, places two strobes per data pin relative to
+each recovered edge, and compares the strobed values with expected vectors.
+The top stages the expected vectors from a 256-bit stream, merges the slices'
+fail records into a log that software reads over AXI4-Lite, and contains the
+registers, the memory BIST controller and an IEEE 1149.1 TAP.
+
+Ports, registers and the outcome of every request that can meet another are
+specified in `Interface Specification <interface.html>`__. The chip-level
+hook-up is described in `Integration Notes <integration.html>`__.
+
+
+Data flow
+=========
+
+Every core cycle the pin electronics deliver eight samples, 138.9 ps apart,
+of each of 16 data pins and of the DUT clock pin to each slice, 136 bits in
+all. The slice finds the rising edges of the DUT clock among the samples and
+tracks them with a loop that predicts the next edge. A core cycle (a window)
+holds 0, 1 or 2 DUT cycles, and each DUT cycle is carried by one of two compare
+lanes. For every DUT cycle the slice picks a strobe A and a strobe B sample of
+each data pin at a programmed offset after the predicted edge, plus a per-pin
+deskew.
+
+Expected vectors enter at the top's north edge as 256-bit words, one per core
+cycle, 64 bits for each slice. The top holds them in a ping-pong staging pair
+and sends one word at a time to all enabled slices when every one of them has
+room. Each slice keeps up to 256 vectors in its expected-vector buffer and
+returns a credit for every vector it retires.
+
+A slice starts comparing when the DUT produces a programmed match word, so the
+first vector of a pattern is aligned with the DUT cycle after that word. This
+is the same alignment as the sync word of a disk read channel (*Inside Paula's
+Floppy Controller, Part I*, section 4.9). From then on, every DUT cycle is
+compared with the next vector, and the vector pointer moves by the number of
+DUT cycles in the window, so slips of whole DUT cycles are absorbed.
+
+Fails leave the slice in three ways: a fail bit per pin and strobe back to the
+pin electronics in every cycle, a saturating counter per pin and strobe, and a
+fail record per failing DUT cycle. The top merges the records of the four
+slices into a ping-pong log pair and raises pattern done once the last record
+of the pattern is in the log.
+
+
+Levels and instances
+====================
+
+==============  ==============================  ============  ==================================
+level           instances                       cells (plan)  macros
+==============  ==============================  ============  ==================================
+``tseq_slice``  ``u_slice0`` to ``u_slice3``,   22,000 each   2 x ``fakeregfile_128x64``
+                all in R0 orientation                         (128 x 64, one read and one write
+                                                              port)
+``tseq_top``    one                             14,000 of     2 x ``fakeram7_64x256``,
+                                                its own       2 x ``fakeram_256x64`` (single port)
+==============  ==============================  ============  ==================================
+
+The slice is hardened once and placed four times without a parameter override.
+Its only sizing parameter is ``HISTORY_DEPTH``, the number of core cycles of
+sample history in the resampler (see `History depth`_). Every macro is reached
+through a wrapper (``tseq_rf_128x64``, ``tseq_sram_64x256``,
+``tseq_sram_256x64``), and the project carries its own behavioral models of
+the three macros, because the platform ships wrong ports for the register file
+and an empty stub for ``fakeram7_64x256``. The slice is verified where it
+stands, by the top-level testbench.
+
+
+Clocks, resets and modes
+========================
+
+=============  ===============  ====================  =======  ==========================================
+clock          port             func, capture, bist   shift    relation
+=============  ===============  ====================  =======  ==========================================
+``clk``        ``clk``          1.111 ns (900 MHz)    10 ns    core clock of the slices and the top
+``axi_clk``    ``axi_aclk``     2.222 ns (450 MHz)    10 ns    clk/2 with rising edges aligned, timed
+                                                               with ``clk`` as one domain
+``tck``        ``tck``          20 ns (50 MHz)        20 ns    asynchronous, TAP live in every mode
+=============  ===============  ====================  =======  ==========================================
+
+The chip's clock generator makes ``axi_aclk`` from the core clock. In scan
+shift it passes the 100 MHz shift clock to ``axi_aclk`` undivided and in
+phase, so the AXI flops shift once per pulse like every other flop. Every
+clock has 33 ps of setup and 8 ps of hold uncertainty in every mode, with 5%
+OCV derates. A slice has ``clk`` alone.
+
+``clk`` and ``axi_clk`` paths are timed, so no synchronizer stands between
+them. Every crossing between ``tck`` and the core uses a two-flop synchronizer
+(``tseq_sync``).
+
+================  ============  ===============================================================
+reset             domain        behavior
+================  ============  ===============================================================
+``rst_n``         ``clk``       asserted asynchronously, released synchronously by
+                                ``tseq_reset_sync`` in the top; the slices get it one flop
+                                stage later as a synchronous reset
+``axi_aresetn``   ``axi_clk``   resets the AXI4-Lite slave and the AXI-side registers only,
+                                through its own ``tseq_reset_sync``
+``tap_trst_n``    ``tck``       resets the TAP asynchronously
+================  ============  ===============================================================
+
+Every other flop has a synchronous reset, because the ASAP7 scan flop
+(``SDFHx1``) has no asynchronous clear. No port accepts a transfer while the
+logic behind it is in reset. The effect of each reset alone on the other
+domains is given in the interface specification.
+
+==========  ==============  =============  ===============  =====================================
+mode        ``scan_mode``   ``scan_en_i``  BIST running     timed paths
+==========  ==============  =============  ===============  =====================================
+func        0               0              0                mission paths at 900 and 450 MHz
+shift       1               1              0                scan chains at 100 MHz
+capture     1               0              0                launch-on-capture at 900 and 450 MHz
+bist        0               0              1                BIST engines to the macros at 900 MHz
+==========  ==============  =============  ===============  =====================================
+
+``scan_mode`` is the output of a flop in the TAP's SCAN data register, so the
+test-mode case analysis of the constraints is placed on that flop's output pin.
+
+
+Slice
+=====
+
+Pipeline
+--------
+
+=====  ================  ====================================================================
+stage  unit              work
+=====  ================  ====================================================================
+P0     port flops        the 136 samples in and the 33 fail and lock bits out, registered
+                         beside the south pins
+P1     edge finder       rising edges among the last sample of the previous cycle and the
+                         eight new ones, at most two positions
+P2     phase detector    each measured edge against the predicted one, decoded as early,
+                         late or inside the dead band
+P3     tracking loop     accumulator update, phase or rate correction, DUT edges in this
+                         window (0, 1 or 2), lock state
+P4     strobe select     per pin, strobe and lane: predicted edge plus strobe offset plus
+                         deskew gives a sample index, held in replicated registers
+P5     resampler         per lane, pin and strobe, a multiplexer over the
+                         ``8 x HISTORY_DEPTH`` samples of the delayed history
+P6     match             each lane's strobe-A word against the match word under its mask
+P7     vector pointer    state, pointer advance, credit return, underrun and last checks,
+                         register-file read addresses
+P8     compare           fail = (sample xor expect) and not mask, counters, ``pe_fail_o``,
+                         fail records
+=====  ================  ====================================================================
+
+The loop (P1 to P3) follows the data separator of the reference (*Inside
+Paula's Floppy Controller, Part I*, sections 4.6, 4.7 and 7.3). A rate word is
+added to an accumulator every cycle, each rollover marks a DUT edge, phase
+corrections pull the accumulator toward the measured edge and rate
+corrections step the rate word. The detector at P2 compares against a
+prediction that is older than the last correction, so every correction
+applied since that prediction is taken off the error before the decision.
+Lock is declared after a programmed number of edges inside the dead band and
+lost after a programmed number outside it or after a missing edge. The loop,
+its gains and its settling are described in `Tracking Loop <loop.html>`__.
+
+The rate is limited so that at most two rollovers fall in one core cycle,
+which holds for a DUT clock up to about 1.03 GHz at any instant. The
+resampler's history is delayed behind P0 by as many cycles as the select takes
+to arrive, so the samples of a window are still present when its select
+reaches P5.
+
+Vector buffer and alignment
+---------------------------
+
+The expected-vector buffer holds 256 vectors of 64 bits (expect bit 2p+s and
+mask bit 32+2p+s for pin p and strobe s) in two ``fakeregfile_128x64`` banks.
+Even vectors are held in one bank and odd vectors in the other, so two
+consecutive vectors can be read in one cycle for a window with two DUT cycles.
+The buffer accepts a vector in every state.
+
+The buffer has three states. In IDLE nothing is matched or compared. In ARMED
+the head vector is held and every DUT cycle's strobe-A word is matched against
+the match word. A match is accepted only when the buffer holds the start level
+or the pattern's last vector, and only for a DUT cycle seen while the loop was
+locked. An accepted match enters RUN, and the next DUT cycle is compared with
+the head vector. The pointer moves at P7, after the match of the same DUT
+cycle is known at P6, and the strobe words ride from P6 to P8 beside it, so the
+first compared vector is the head vector in either lane.
+
+In RUN the pointer advances by the lanes compared. The vector marked last is
+always compared, in either lane and during a slip, before the slice reports
+done. The final-word loss of the reference, in which the empty-buffer check
+wins the race against the last word (*Inside Paula's Floppy Controller, Part
+I*, section 6.3), cannot occur here because done follows the compare of the
+vector marked last, not the buffer's occupancy. A DUT cycle that finds the
+buffer empty is an underrun, and a loss of lock stops the compares. Both are
+sticky errors that return the slice to ARMED, and the pattern realigns on the
+next accepted match. The compare side of the slice is described in
+`Slice Compare and Vector Buffer <slice.html>`__.
+
+Fail counters are 16 bits per pin and strobe and saturate. A fail record
+carries the lane, a 29-bit vector index and the 32 fail bits of one DUT cycle.
+The record port has a slot and a valid per lane and no ready, because a slice
+cannot stall the DUT.
+
+
+Top
+===
+
+=================  ======================================================================
+unit               work
+=================  ======================================================================
+stream input       ``vs_*`` port flops at the north edge, one 256-bit word per cycle
+staging            two ``fakeram7_64x256`` in ping-pong; a bank is drained when full or
+                   when its word marked last has been written
+distribution       64 bits to each slice, registered again near each slice's north edge;
+                   a word goes to all enabled slices in a cycle in which each holds a
+                   credit
+fail-log merge     a record queue per slice taking 0 to 2 records a cycle, round-robin
+                   merge into two ``fakeram_256x64`` in ping-pong; every record that
+                   finds no room is counted per slice
+pattern done       raised when every enabled slice has compared its last vector and
+                   every queue and the merge are empty; the log banks then swap
+registers          AXI4-Lite slave and AXI-side registers on ``axi_clk``; top and slice
+                   registers in the core domain behind a synchronous bridge
+memory BIST        controller, an engine for the staging pair and one for the log pair
+TAP                IEEE 1149.1 controller on ``tck`` with IDCODE, BYPASS, MBIST and SCAN
+=================  ======================================================================
+
+A slice that is disabled in the top's ``CTRL`` register receives no vectors
+and takes no part in the credit check or in pattern done. The log hand-over
+waits for software to release the previous bank, as given in the interface
+specification. The top's datapath is described in `Top Datapath <top.html>`__,
+and the AXI slave, the bridge and the TAP in `Register Access and TAP
+<access.html>`__.
+
+
+Test
+====
+
+Scan
+----
+
+The design is full scan with ``SDFHx1`` flops. Each slice has 8 chain
+segments and the top has 32. Top chain i runs from ``scan_in_i[i]`` through
+top segment i and then through segment (i mod 8) of slice i/8 to
+``scan_out_o[i]``. Every chain therefore holds one top segment and one slice
+segment, and the 32 chains are equal within the 3% that the specification
+allows when the segments of each level are balanced. Segments are stitched
+in placement order.
+
+A lockup latch (``DLLx1``) is placed where a chain passes from one clock
+branch or domain to another. This happens at the step from a top segment into
+a slice and between ``axi_clk`` and ``clk`` flops inside a top segment. The
+chain report lists every chain's length and every lockup latch.
+
+====================================  =================================================================
+flops kept off the chains             reason
+====================================  =================================================================
+TAP controller, instruction and data  they hold ``scan_mode`` and must keep the TAP working while the
+registers, ``scan_mode_reg``          chains shift; they are clocked by ``tck`` and reset by
+                                      ``tap_trst_n`` asynchronously
+first stage of every ``tseq_sync``    its input is asynchronous to its clock, so its captured value
+                                      cannot be predicted
+both flops of every                   they need an asynchronous clear, which the ASAP7 scan flop does
+``tseq_reset_sync``                   not have
+====================================  =================================================================
+
+Clock gates are ``ICGx1`` cells behind ``tseq_clock_gate``. Their test enable
+is driven by ``scan_en_i``, so every gated flop shifts.
+
+Memory BIST
+-----------
+
+Every macro runs March C- at speed, with all-zeros and all-ones data
+backgrounds: {up w0}, {up r0, w1}, {up r1, w0}, {down r0, w1}, {down r1, w0},
+{up r0}. That is 10 operations per word (10N). The TAP's MBIST instruction
+starts the test and reads the result per macro.
+
+=======================  ========  =====  =============  ==========
+engine                   macros    words  operations     cycles
+=======================  ========  =====  =============  ==========
+staging pair (top)       2         64     10 x 64        640
+log pair (top)           2         256    10 x 256       2,560
+slice k (one per slice)  2 each    128    10 x 128       1,280
+=======================  ========  =====  =============  ==========
+
+All 12 macros run at once, so the test lasts as long as the log pair, 2,560
+cycles, plus the start synchronizer and the engines' own entry and exit. The
+plan is about 2,700 cycles against the specification's 5,000. Run one after
+another, the twelve would take 16,640 cycles. A start is refused while a
+pattern or any of its data is still in the design (see the interface
+specification).
+
+
+Floorplan
+=========
+
+::
+
+                     north: vs_*, axi_*, clk, axi_aclk, resets
+      +----------------------------------------------------------------+
+      | TAP  [stage A ][stage B ]  AXI, regs, BIST  [log A][log B]      |
+      |       distribution and fail-log merge                           |
+   w  |  +----------+  +----------+  +----------+  +----------+         |
+   e  |  |  RF  RF  |  |  RF  RF  |  |  RF  RF  |  |  RF  RF  |         |
+   s  |  | compare, |  |          |  |          |  |          |         |
+   t  |  | counters |  | slice 1  |  | slice 2  |  | slice 3  |         |
+      |  | resampler|  |          |  |          |  |          |         |
+   J  |  | history  |  |          |  |          |  |          |         |
+   T  |  |loop  edge|  |          |  |          |  |          |         |
+   A  |  |port flops|  |          |  |          |  |          |         |
+   G  |  +---pe0----+  +---pe1----+  +---pe2----+  +---pe3----+         |
+      +----------------------------------------------------------------+
+                south: pin electronics, 169 pins under each slice
+
+The four slices are tall, stand in a row and abut the core's south edge, so
+every ``pe`` pin of the top lies directly under the matching slice pin. Inside
+a slice the data flows north: port flops along the south edge, the edge
+finder and loop in the middle of the south band beside the DUT clock pins, the
+history and resampler above them, compare and counters in the middle, and the
+two register-file banks in the north part with their pin edges (M4) toward the
+compare logic. The shared logic and the four top macros form a band along the
+north edge. Channels between slices are at most 12 um wide. Slices route M1
+to M6 and the top M1 to M7, and M8 and M9 carry power. Pin layers, macro
+orientations, keep-outs and the placement scripts are in `Physical Design
+<flow.html>`__.
+
+Slice size
+----------
+
+The slice core area is the cell area plus the macro area, divided by the
+starting utilization of 53%. The two register-file banks take
+2 x 8.36 um x 33.6 um = 561.8 um2. Side by side they are 16.7 um wide, which
+leaves most of the slice width to the compare logic.
+
+The first guess is 55 um x 140 um = 7,700 um2. It holds
+7,700 x 0.53 - 562 = 3,519 um2 of cells, an average of 0.16 um2 for each of the
+planned 22,000 cells.
+
+=============================  ==========================================================
+figure                         value
+=============================  ==========================================================
+cell area, first synthesis     *to be entered from the first synthesis run*
+slice core area                (cell area + 561.8 um2) / 0.53
+slice outline                  55 um x 140 um until the first synthesis
+=============================  ==========================================================
+
+Slice south edge
+----------------
+
+The south edge carries 169 pins: 128 data samples, 8 clock samples, 32 fail
+bits and the lock bit. On about 55 um that is a pitch of 55 / 169 = 0.325 um,
+which is about 7 tracks of M5 (48 nm) or 9 tracks of M3 (36 nm) per pin. The
+DUT clock samples sit in the middle of the edge and each pin's eight samples
+side by side, so the edge finder and each pin's resampler inputs are short. The
+169 port flops (``SDFHx1``, 1.35 um x 0.27 um) need 228 um of row, about five
+rows along the 55 um edge when fully packed.
+
+Block size
+----------
+
+Four slices of 55 um and three channels of 12 um give 4 x 55 + 3 x 12 = 256 um,
+about 260 um with the core margins. The north band must hold the staging
+macros, which are 46.8 um tall, so the block is about 140 + 55 = 195 um tall.
+The four top macros take 2 x 33.25 + 2 x 16.72 = 99.9 um of the band's width
+and 2 x 33.25 x 46.8 + 2 x 16.72 x 42.0 = 4,516.7 um2 of its area.
+
+
+Clocking
+========
+
+The top's clock tree drives the ``clk`` pin of each slice and its own flops.
+Each slice has its own tree from its ``clk`` pin. ``axi_clk`` has its own tree
+in the top, balanced with ``clk`` because the paths between them are timed.
+
+Each SRAM is clocked about 50 ps ahead of the flops that drive it, so the
+macros' 50 ps input hold requirement is met by skew rather than by hold
+buffers. Unused write-mask inputs are tied off.
+
+The slice is hardened against its own clock pin, but the top's clock reaches
+the four slice pins with a latency that differs from the value the slice's
+budget assumed. On the south edge this error has no room at the top to be
+repaired, because the pins of the top and the slice are directly aligned. The
+slice is therefore hardened with its south output delay increased and its
+minimum south input delay reduced by a budgeted clock-latency margin. The
+margin's value and derivation are given in `Physical Design <flow.html>`__.
+
+
+Power
+=====
+
+The slice grid runs from the standard-cell rails up to M6, whose straps are
+the slice's supply pins. The top joins them through M7 and carries power on a
+dense M8 and M9 mesh. Bumps are placed at a 50 um pitch over the whole block,
+VDD and VSS alternating, so the nearest bumps of one rail are
+50 um x sqrt(2) = 70.7 um apart. Over about 260 um x 195 um that is about
+20 bumps, 10 per rail. Each bump is modelled for sign-off as a set of source
+points over its pad's footprint on the M9 straps, not as one point.
+
+Static drop scales with current. The specification's 3% per rail at 1.25
+times the worse load is 3% / 1.25 = 2.4% at 1.0 times. The top's mesh carries
+the longer path, from the bumps to the slice pins, so it takes 2.0% and the
+slice, from its pins to its cells, takes 0.4%.
+
+The two loads are full-rate compare with the DUT clock at 900 MHz, from the
+testbench's workload run, and BIST on all twelve macros at once. A project
+script computes both, and the worse is the sign-off workload. SRAM power is
+taken as 2.0 mW per ``fakeregfile_128x64``, 1.5 mW per ``fakeram_256x64`` and
+3.0 mW per ``fakeram7_64x256``, 25 mW for the twelve. The platform's macro
+Liberty charges 1.345 pJ per clock edge (about 2.4 mW per clock pin at
+900 MHz), so power analysis reads copies of the macro Liberty with internal
+and leakage power set to zero, made by a committed script, and the stated
+figures stand alone. All IR and power figures rest on abstract SRAM models
+and are estimates.
+
+
+Budgets and margins
+===================
+
+Sample interface
+----------------
+
+The pin electronics launch and capture deep in the neighbouring block, so
+720 ps of the 1,111 ps period are spent outside. An input has
+1,111 - 720 = 391 ps from the top's pin to the slice's P0 flop, which must
+hold the wire, the flop's setup and the 33 ps uncertainty, and gains the
+clock's insertion delay at that flop. An output has
+1,111 - 720 - 33 = 358 ps after uncertainty, which must hold the clock's
+insertion delay, the flop's clock-to-output delay and the wire to the pin.
+This is why every south port is registered at P0 beside its pin, why the top
+adds no logic between its ``pe`` pins and the slice pins, and why the slice's
+south budget carries the clock-latency margin given under `Clocking`_.
+
+Other interfaces
+----------------
+
+==================  ===============  ==================  =======================================
+interface           outside          clock               inside
+==================  ===============  ==================  =======================================
+vector stream       500 ps           1,111 ps            611 ps, port flops at the north edge
+AXI4-Lite           1,000 ps         2,222 ps            1,222 ps
+JTAG                40% of period    20 ns               12 ns (8 ns outside)
+scan                40% of period    10 ns in shift      6 ns (4 ns outside)
+==================  ===============  ==================  =======================================
+
+The slice's north ports are registered on both sides of the boundary, and
+their budgets are set in the slice's constraints.
+
+Loop latency
+------------
+
+From the slice's south pins to the registered strobe select is five cycles
+(P0 to P4). The loop tolerates six on a drifting DUT clock, which leaves one
+cycle of margin. The accumulator update and the slip decision must close in
+the one cycle of P3.
+
+Credit loop and start level
+---------------------------
+
+The top's credit counter for a slice starts at 256. It is decremented for
+every word sent and incremented by the slice's credit count, so the counter,
+the words on their way to the slice, the slice's occupancy and the credits on
+their way back always add to 256. At one vector per cycle the words and
+credits in flight fill the loop, and the slice's occupancy settles at 256
+less the words in flight. With 8 cycles budgeted for the round trip the
+start level is 256 - 8 = 248, the reset value of ``START_LEVEL``.
+
+==============================================  ======
+credit loop stage                               cycles
+==============================================  ======
+staging read after the send decision            1
+distribution register near the top              1
+distribution register near the slice            1
+slice input flop                                1
+register-file write, seen in the occupancy      1
+credit count out of the slice                   1
+credit count registered in the top              1
+counter update                                  1
+round trip                                      8
+==============================================  ======
+
+The stream brings one vector per core cycle, so a window with two DUT cycles
+takes one vector more than arrives. A buffer started at 248 therefore rides
+out 248 net two-edge windows before it underruns. A DUT clock 100 ppm faster
+than the core clock makes one such window every 10,000 cycles, which limits a
+pattern at that offset to about 2.5 million vectors.
+
+Vector index
+------------
+
+The fail record's vector index has 29 bits. At one vector per DUT cycle and
+900 MHz it wraps after 2^29 / 900 MHz = 0.60 s.
+
+History depth
+-------------
+
+``HISTORY_DEPTH`` sets the sample history in the resampler and moves the
+slice's size more than any other choice. It is planned at 3, accepted from 2
+to 4, and set after the first synthesis to bring the slice nearest 22,000
+cells. It must cover the oldest sample that a strobe select can address: the
+predicted edge plus the largest strobe offset and deskew, after the delay of
+the history behind P0.
+
+=====================  ===================================================
+``HISTORY_DEPTH``      *to be entered from the first synthesis run*
+=====================  ===================================================
+
+Summary
+-------
+
+=========================  ===========================================================
+item                       budget
+=========================  ===========================================================
+core period                1,111 ps, setup uncertainty 33 ps, hold 8 ps, 5% OCV
+corners                    SS 0.63 V 100 C for setup, SS and FF for hold
+sample interface           720 ps outside, 391 ps inside for inputs, 358 ps for outputs
+loop latency               6 cycles at most, 5 planned
+BIST                       5,000 cycles at most, about 2,700 planned
+scan                       32 chains, longest within 3% of shortest
+slice utilization          53% at the start
+SLVT                       at most 25% of cells
+hold buffers               under 8% of cell area at each level
+IR drop                    2.0% top and 0.4% slice at 1.0 times the worse load
+throughput                 one 256-bit word in per cycle, one compare per pin and
+                           strobe per DUT cycle through any number of slips while
+                           locked
+cells                      22,000 per slice and 14,000 at the top (plan)
+=========================  ===========================================================
+
+The testbench's workload run reports the throughput as input words per cycle
+(at least 0.995), compares per DUT cycle (exactly 1) and the number of slips
+(at least 4), and its BIST run reports the BIST cycles. The project's own
+scripts measure utilization, skew, insertion delay, the SLVT share, the
+hold-buffer area, the chain balance and the BIST cycles.
