@@ -1,0 +1,578 @@
+=======================
+Interface Specification
+=======================
+
+This document gives what is seen at the ports and registers of ``tseq_top``
+and ``tseq_slice``. Bit numbering is little-endian, pin p is 0 to 15, sample s
+is 0 to 7 with 0 the earliest, and strobe s is 0 for strobe A and 1 for strobe
+B. Values in hexadecimal carry a ``0x`` prefix. The design itself is described
+in `Vanern-TSEQ Specification <plan.html>`__.
+
+
+Ports of tseq_top
+=================
+
+=================  ===  =====  ===========  ========  =====================================================
+port               dir  width  clock        budget    function
+=================  ===  =====  ===========  ========  =====================================================
+``clk``            in   1                             core clock, 900 MHz
+``rst_n``          in   1      async                  core reset, active low
+``axi_aclk``       in   1                             AXI clock, ``clk``/2 with aligned rising edges
+                                                      (the shift clock in scan shift)
+``axi_aresetn``    in   1      async                  AXI reset, active low
+``tck``            in   1                             TAP clock, 50 MHz at most
+``tap_trst_n``     in   1      async                  TAP reset, active low
+``pe<k>_data_i``   in   128    ``clk``      720 ps    slice k samples, pin p sample s at bit 8p+s
+``pe<k>_dclk_i``   in   8      ``clk``      720 ps    slice k DUT clock samples, sample s at bit s
+``pe<k>_fail_o``   out  32     ``clk``      720 ps    slice k fails, bit 2p+s
+``pe<k>_lock_o``   out  1      ``clk``      720 ps    slice k loop locked
+``vs_data_i``      in   256    ``clk``      500 ps    vector word, slice k at bits 64k+63 to 64k
+``vs_last_i``      in   1      ``clk``      500 ps    the word is the last of its pattern
+``vs_valid_i``     in   1      ``clk``      500 ps    a word is offered
+``vs_ready_o``     out  1      ``clk``      500 ps    a word can be accepted
+``axi_awaddr_i``   in   16     ``axi_clk``  1,000 ps  write address (bytes)
+``axi_awvalid_i``  in   1      ``axi_clk``  1,000 ps
+``axi_awready_o``  out  1      ``axi_clk``  1,000 ps
+``axi_wdata_i``    in   32     ``axi_clk``  1,000 ps
+``axi_wstrb_i``    in   4      ``axi_clk``  1,000 ps  must be 0xF (see `AXI4-Lite slave`_)
+``axi_wvalid_i``   in   1      ``axi_clk``  1,000 ps
+``axi_wready_o``   out  1      ``axi_clk``  1,000 ps
+``axi_bresp_o``    out  2      ``axi_clk``  1,000 ps  OKAY (0) or SLVERR (2)
+``axi_bvalid_o``   out  1      ``axi_clk``  1,000 ps
+``axi_bready_i``   in   1      ``axi_clk``  1,000 ps
+``axi_araddr_i``   in   16     ``axi_clk``  1,000 ps  read address (bytes)
+``axi_arvalid_i``  in   1      ``axi_clk``  1,000 ps
+``axi_arready_o``  out  1      ``axi_clk``  1,000 ps
+``axi_rdata_o``    out  32     ``axi_clk``  1,000 ps
+``axi_rresp_o``    out  2      ``axi_clk``  1,000 ps  OKAY (0) or SLVERR (2)
+``axi_rvalid_o``   out  1      ``axi_clk``  1,000 ps
+``axi_rready_i``   in   1      ``axi_clk``  1,000 ps
+``axi_irq_o``      out  1      ``axi_clk``  1,000 ps  interrupt, active high level
+``tap_tms_i``      in   1      ``tck``      40%       test mode select
+``tap_tdi_i``      in   1      ``tck``      40%       test data in
+``tap_tdo_o``      out  1      ``tck``      40%       test data out, changes on the falling edge of ``tck``
+``tap_tdo_oe_o``   out  1      ``tck``      40%       high in Shift-IR and Shift-DR
+``scan_en_i``      in   1      ``clk``      40%       scan shift enable (budget in shift)
+``scan_in_i``      in   32     ``clk``      40%       chain i input
+``scan_out_o``     out  32     ``clk``      40%       chain i output
+=================  ===  =====  ===========  ========  =====================================================
+
+k is 0 to 3. The ``pe`` budgets are external delays in the func, capture and
+bist modes, and the ``scan`` budgets apply in shift, against the 10 ns shift
+clock. ``scan_out_o`` is tied low in the RTL and driven by the chains after
+scan insertion. Slice k is ``u_slice<k>`` and uses ``pe<k>_*`` and bits 8k+7
+to 8k of ``scan_in_i`` and ``scan_out_o``.
+
+
+Ports of tseq_slice
+===================
+
+The south ports connect directly to the top's ``pe<k>`` pins. Every north
+port is registered inside the slice and again inside the top, and its budget
+is set in the slice's constraints. The south budgets are those of the top,
+corrected by the clock-latency margin given in `Physical Design
+<flow.html>`__.
+
+=================  ===  =====  =====  ===================================================================
+port               dir  width  edge   function
+=================  ===  =====  =====  ===================================================================
+``clk``            in   1      north  core clock
+``rst_n``          in   1      north  synchronous reset, active low
+``pe_data_i``      in   128    south  pin p sample s at bit 8p+s
+``pe_dclk_i``      in   8      south  DUT clock sample s at bit s
+``pe_fail_o``      out  32     south  bit 2p+s: pin p strobe s failed in this cycle's compares, either
+                                      lane
+``pe_lock_o``      out  1      south  loop locked
+``vec_data_i``     in   64     north  expect bit 2p+s in bits 31:0, mask bit 32+2p+s in bits 63:32
+                                      (1 = not compared)
+``vec_last_i``     in   1      north  the vector is the last of its pattern
+``vec_valid_i``    in   1      north  one vector this cycle
+``vec_credit_o``   out  2      north  vectors retired this cycle (0, 1 or 2)
+``cfg_valid_i``    in   1      north  register access request, one-cycle pulse
+``cfg_write_i``    in   1      north  1 for a write
+``cfg_addr_i``     in   6      north  word address in the slice window (byte address bits 7:2)
+``cfg_wdata_i``    in   32     north  write data
+``cfg_ack_o``      out  1      north  one-cycle pulse, 1 to 4 cycles after ``cfg_valid_i``
+``cfg_rdata_o``    out  32     north  read data, valid with ``cfg_ack_o``, 0 for writes
+``flog_valid_o``   out  2      north  bit l: lane l carries a fail record
+``flog_rec0_o``    out  62     north  lane 0 record
+``flog_rec1_o``    out  62     north  lane 1 record
+``evt_lock_o``     out  1      north  loop locked
+``evt_busy_o``     out  1      north  state is ARMED or RUN
+``evt_done_o``     out  1      north  the vector marked last has been compared; held until the next ARM
+``evt_error_o``    out  1      north  an underrun or lock-lost flag is set in ``SLICE_STATUS``
+``mbist_start_i``  in   1      north  one-cycle pulse, starts March C- on both banks
+``mbist_done_o``   out  1      north  held from the end of the test until the next start
+``mbist_fail_o``   out  2      north  bit b: bank b failed, valid with ``mbist_done_o``
+``scan_mode_i``    in   1      north  test mode
+``scan_en_i``      in   1      north  scan shift enable, also opens every clock gate
+``scan_in_i``      in   8      north  segment inputs
+``scan_out_o``     out  8      north  segment outputs, tied low in the RTL
+=================  ===  =====  =====  ===================================================================
+
+Bank 0 holds the even vectors and bank 1 the odd vectors. The slice sends
+``cfg_ack_o`` at a latency of its own choosing within 1 to 4 cycles, and the
+top never sends a second request before the acknowledgement of the first. The
+top sends a vector only against a credit, so the slice never refuses one.
+
+
+Vector stream
+=============
+
+A word is transferred in every ``clk`` cycle in which ``vs_valid_i`` and
+``vs_ready_o`` are both high. The word marked with ``vs_last_i`` ends a
+pattern in all four slices at once. Vectors for a disabled slice are
+discarded.
+
+``vs_ready_o`` is low while the core is in reset, while BIST runs, and while
+both staging banks are busy (one full and waiting to drain, the other full or
+draining). It is high otherwise. A staging bank holds 64 words and is passed
+to the drain side when it is full or when its word marked last has been
+written.
+
+A word goes from staging to every enabled slice in the same cycle, and only
+in a cycle in which the top's credit counter of every enabled slice is at
+least 1. Each counter starts at 256, is decremented for each word sent and is
+incremented by the slice's ``vec_credit_o``. A disabled slice takes no part
+in this check.
+
+The vector index of a vector is its position in its pattern. It is 0 for the
+first vector after reset and for the first vector after the previous
+pattern's last vector, and wraps after 2^29 vectors.
+
+
+Slice operation
+===============
+
+============  ====================================  ==========================================
+state         entered by                            behavior
+============  ====================================  ==========================================
+IDLE (0)      reset, ``DISARM``, compare of the     no match, no compares
+              vector marked last
+ARMED (1)     ``ARM``, underrun, loss of lock in    head vector held, every DUT cycle matched
+              RUN
+RUN (2)       an accepted match                     every DUT cycle compared with the next
+                                                    vector
+============  ====================================  ==========================================
+
+The buffer accepts vectors in every state. In ARMED, the strobe-A bits of a
+DUT cycle's strobed word (bits 2p) are compared with ``MATCH_WORD`` for every
+pin whose ``MATCH_MASK`` bit is 0. A match is accepted only when both of
+these hold:
+
+* the occupancy is at least ``START_LEVEL``, or the vector marked last is in
+  the buffer;
+* the DUT cycle was seen while the loop was locked.
+
+After an accepted match the next DUT cycle is compared with the head vector.
+That is lane 1 of the same window for a match in lane 0, otherwise lane 0 of
+the next window that has a DUT edge. In RUN every DUT cycle is compared with
+the next vector and the pointer advances by the number of lanes compared.
+``vec_credit_o`` carries the number of vectors retired in the cycle, which is
+the number compared.
+
+Compares are made only while the loop is locked. A loss of lock in RUN sets
+the sticky lock-lost flag and returns the slice to ARMED with the pointer at
+the next uncompared vector. A DUT cycle that needs a vector while the buffer
+is empty, before the vector marked last has been compared, sets the sticky
+underrun flag and returns the slice to ARMED in the same way. The slice
+realigns on the next accepted match. Nothing is skipped silently.
+
+The vector marked last is always compared, in either lane. The slice then
+enters IDLE and asserts ``evt_done_o``, which stays high until the next
+``ARM``.
+
+For each compared DUT cycle, fail bit 2p+s is
+(sample xor expect) and not mask for pin p, strobe s. Each pin and strobe has
+a 16-bit saturating counter of the compared DUT cycles in which it failed.
+``pe_fail_o`` carries the OR of both lanes' fail bits for the cycle's compares.
+A DUT cycle with any fail bit set produces one fail record on its lane.
+
+
+Fail records
+============
+
+================  ==========  ==============================================
+field             bits        meaning
+================  ==========  ==============================================
+lane              61          0 on ``flog_rec0_o``, 1 on ``flog_rec1_o``
+vector index      60:32       index of the compared vector in its pattern
+fails             31:0        fail bit 2p+s of pin p, strobe s
+================  ==========  ==============================================
+
+The slice pushes a record with its valid bit and never waits. The top keeps a
+queue per slice that takes 0 to 2 records a cycle and merges the queues
+round-robin into the logging bank. In the log each record is 64 bits, with the
+slice number added, and is read over AXI as two words.
+
+=======================  ==========  ==========================================
+AXI address              bits        field
+=======================  ==========  ==========================================
+0x0800 + 8i              31:0        fails
+0x0800 + 8i + 4          31:30       slice
+0x0800 + 8i + 4          29          lane
+0x0800 + 8i + 4          28:0        vector index
+=======================  ==========  ==========================================
+
+Records of one slice appear in vector order. The order across slices is free.
+A record that finds its slice's queue full, or the logging bank full, is
+dropped and counted in that slice's drop counter.
+
+
+Address map
+===========
+
+=================  ===========================  ===========  =========================================
+byte address       target                       clock        notes
+=================  ===========================  ===========  =========================================
+0x0000 to 0x00FF   AXI-side registers           ``axi_clk``  served by the slave, no bridge
+0x0100 to 0x07FF   top core registers           ``clk``      through the bridge
+0x0800 to 0x0FFF   fail log, records 0 to 255   ``clk``      through the bridge
+0x1000 to 0x13FF   slice k at 0x1000 + 0x100k   ``clk``      through the bridge and ``cfg_*``
+other              none                                      SLVERR, read data 0
+=================  ===========================  ===========  =========================================
+
+Inside a mapped range, an offset that holds no register reads 0 and ignores
+writes, with an OKAY response. Address bits 1:0 are ignored. Registers marked
+W read 0, and writes to registers marked R are ignored with an OKAY response.
+
+
+AXI-side registers
+==================
+
+======  =================  ======  ==========  ===============================================
+offset  name               access  reset       fields
+======  =================  ======  ==========  ===============================================
+0x00    ``ID``             R       0x7E510100  design identifier
+0x04    ``SCRATCH``        RW      0           31:0 free for software
+0x08    ``IRQ_ENABLE``     RW      0           0 pattern done, 1 slice error, 2 BIST refused,
+                                               3 log drop
+0x0C    ``BRIDGE_STATUS``  R                   0 core in reset, 1 access outstanding
+======  =================  ======  ==========  ===============================================
+
+``axi_irq_o`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, bit by bit,
+registered on ``axi_clk``. It follows a change of either register at the next
+rising edge of ``axi_clk``.
+
+
+Top core registers
+==================
+
+======  ================  ======  ======  ========================================================
+offset  name              access  reset   fields
+======  ================  ======  ======  ========================================================
+0x100   ``CTRL``          RW      0xF     3:0 slice enable
+0x104   ``STATUS``        R       0x4000  3:0 slice done, 7:4 slice locked, 11:8 slice busy,
+                                          12 pattern done pending, 13 BIST running,
+                                          14 staging empty, 15 log bank handed over and not
+                                          released
+0x108   ``IRQ_STATUS``    R/W1C   0       0 pattern done, 1 slice error, 2 BIST start refused,
+                                          3 record dropped
+0x10C   ``LOG_COUNT``     R       0       8:0 records in the handed-over bank (0 to 256)
+0x110   ``LOG_RELEASE``   W               0: write 1 when software has finished with the
+                                          handed-over bank
+0x114   ``LOG_DROP0``     R       0       31:0 records of slice 0 dropped, saturating
+0x118   ``LOG_DROP1``     R       0       slice 1, as ``LOG_DROP0``
+0x11C   ``LOG_DROP2``     R       0       slice 2, as ``LOG_DROP0``
+0x120   ``LOG_DROP3``     R       0       slice 3, as ``LOG_DROP0``
+0x124   ``STAGE_STATUS``  R       0       7:0 words in staging (0 to 128)
+0x128   ``CREDIT0``       R       256     8:0 top credit counter of slice 0
+0x12C   ``CREDIT1``       R       256     slice 1, as ``CREDIT0``
+0x130   ``CREDIT2``       R       256     slice 2, as ``CREDIT0``
+0x134   ``CREDIT3``       R       256     slice 3, as ``CREDIT0``
+0x140   ``BIST_STATUS``   R       0       11:0 fail per macro, 23:12 done per macro,
+                                          24 running, 25 refused
+======  ================  ======  ======  ========================================================
+
+After reset ``STATUS`` shows staging empty and the handed-over bank released.
+
+``IRQ_STATUS`` bit 1 is set when ``evt_error_o`` of any enabled slice rises,
+and bit 3 when any record is dropped. ``LOG_DROP<k>`` counts the records of
+slice k dropped while the handed-over bank was logging. ``BIST_STATUS`` bit 25
+is sticky and is cleared by the next accepted start or through the TAP.
+
+=====  ===========================
+macro  instance
+=====  ===========================
+0      staging bank A
+1      staging bank B
+2      log bank A
+3      log bank B
+4+2k   slice k bank 0 (even vectors)
+5+2k   slice k bank 1 (odd vectors)
+=====  ===========================
+
+
+Slice registers
+===============
+
+Slice k's registers are at 0x1000 + 0x100k + offset.
+
+======  ===================  ======  ==========  ======================================================
+offset  name                 access  reset       fields
+======  ===================  ======  ==========  ======================================================
+0x00    ``SLICE_CTRL``       W                   0 ARM, 1 DISARM, 2 CLEAR_COUNTS (write 1 to act)
+0x04    ``SLICE_STATUS``     R/W1C   0           1:0 state, 2 locked, 3 done, 4 underrun (W1C),
+                                                 5 lock lost while running (W1C), 17:8 occupancy
+0x08    ``MATCH_WORD``       RW      0           15:0 expected strobe-A value of pin p at bit p
+0x0C    ``MATCH_MASK``       RW      0           15:0 1 = pin ignored in the match
+0x10    ``START_LEVEL``      RW      248         8:0 occupancy at which a match is accepted
+0x14    ``LOOP_CFG``         RW      see below   loop gains, dead band and lock counts
+0x18    ``LOOP_RATE``        RW      see below   nominal DUT period in samples, 8.0 after reset
+0x1C    ``STROBE_CFG``       RW      0x0502      3:0 strobe A offset, 11:8 strobe B offset,
+                                                 in samples after the DUT edge
+0x20    ``DESKEW_LO``        RW      0           4 bits per pin for pins 0 to 7, pin p at
+                                                 bits 4p+3:4p, signed samples
+0x24    ``DESKEW_HI``        RW      0           pins 8 to 15, pin p at bits 4(p-8)+3:4(p-8)
+0x28    ``LOOP_STATUS``      R       see below   current period word and last phase error
+0x2C    ``COMPARE_COUNT``    R       0           31:0 DUT cycles compared, wraps
+0x30    ``SLIP_COUNT``       R       0           15:0 windows with no DUT edge while locked,
+                                                 31:16 windows with two, each saturating
+0x34    ``RECORD_COUNT``     R       0           31:0 fail records made, wraps
+0x38    ``VECTOR_INDEX``     R       0           28:0 index of the next vector to compare
+0x40    ``FAIL_COUNT<j>``    R       0           j = 0 to 15 at offset 0x40 + 4j: 15:0 pin-strobe 2j,
+                                                 31:16 pin-strobe 2j+1, 16 bits saturating
+======  ===================  ======  ==========  ======================================================
+
+The fields and reset values of ``LOOP_CFG``, ``LOOP_RATE`` and
+``LOOP_STATUS`` are given in `Tracking Loop <loop.html>`__. The reset values
+lock on a 900 MHz DUT clock.
+
+``ARM`` moves the slice to ARMED from any state and clears done. ``DISARM``
+moves it to IDLE. Neither empties the buffer or moves the pointer.
+``CLEAR_COUNTS`` clears the fail counters and ``COMPARE_COUNT``,
+``SLIP_COUNT`` and ``RECORD_COUNT``. The deskew is added to both strobe
+offsets of its pin. Pin-strobe 2p+s is pin p, strobe s.
+
+
+Log hand-over and pattern done
+==============================
+
+The log has two banks. One logs records while the other is handed over to
+software. After reset bank A logs, and bank B is handed over with 0 records
+and already released.
+
+Pattern done is the condition that at least one slice is enabled, every
+enabled slice asserts ``evt_done_o``, and every record queue and the merge are
+empty. When it rises and the handed-over bank is released, the banks swap in
+that cycle: the logging bank is handed over, ``LOG_COUNT`` and ``LOG_DROP<k>``
+take its record and drop counts, it is marked not released, and the other
+bank starts logging from 0. ``IRQ_STATUS`` bit 0 is then set. When the
+condition rises and the handed-over bank has not been released, ``STATUS``
+bit 12 is set and logging continues in the current bank. The swap, the new
+counts and the interrupt then follow in the cycle after ``LOG_RELEASE`` is
+written.
+
+Software reads ``LOG_COUNT`` and the records after the pattern-done
+interrupt, then writes ``LOG_RELEASE``. A write to ``LOG_RELEASE`` with no
+pattern done pending marks the handed-over bank released and does nothing
+else. Software should release the bank before it arms the next pattern, so
+that the records of two patterns are not logged into one bank.
+
+Reads of the log window return the handed-over bank. A record at or above
+``LOG_COUNT`` returns whatever the bank holds at that address.
+
+
+Memory BIST
+===========
+
+A BIST start comes from the TAP (see `TAP`_) and reaches the core through a
+synchronizer. The start is accepted only when all of these hold:
+
+* no enabled slice is busy and no BIST is running;
+* staging and distribution are empty and no stream word is accepted in that
+  cycle;
+* the top's credit counter of every enabled slice is 256, so its buffer is
+  empty;
+* no pattern done is pending;
+* no unread record remains: the handed-over bank is released and the logging
+  bank holds no record.
+
+A start that fails this check is refused. It sets ``BIST_STATUS`` bit 25,
+``IRQ_STATUS`` bit 2 and the refused bit of the TAP's MBIST register, and
+changes nothing else. An accepted start clears the refused flag and all done
+and fail bits, and runs March C- on all 12 macros at once. While BIST runs,
+``vs_ready_o`` is low and every access to the log window is answered with
+SLVERR. The test ends within 5,000 core cycles of the start as seen by the
+core. BIST leaves the macros' contents undefined.
+
+
+AXI4-Lite slave
+===============
+
+The slave handles one access at a time. A write is taken when both its
+address and its data are offered. When a read and a write wait together, the
+read goes first. Accesses to the AXI-side registers complete on ``axi_clk``.
+Other accesses are passed through the bridge to the core, and complete when
+the core answers. A slice register access completes after the slice's
+acknowledgement.
+
+=======================================================  ==========================================
+access                                                   response
+=======================================================  ==========================================
+mapped address, all four strobes set                     OKAY
+write with ``axi_wstrb_i`` not 0xF                       SLVERR, write ignored
+unmapped address                                         SLVERR, read data 0
+log window while BIST runs                               SLVERR, read data 0
+write to the log window                                  OKAY, ignored
+core target cut by a core reset while outstanding        SLVERR, read data 0
+=======================================================  ==========================================
+
+
+TAP
+===
+
+The TAP follows IEEE 1149.1. It is reset asynchronously by ``tap_trst_n`` and
+by five ``tck`` cycles with ``tap_tms_i`` high. The instruction register has
+4 bits and captures 0001.
+
+===========  ========  ==========  ===============================================
+instruction  code      DR length   function
+===========  ========  ==========  ===============================================
+IDCODE       0001      32          0x17E51001, selected after reset
+MBIST        1000      32          BIST start and results
+SCAN         1001      1           the ``scan_mode`` flop
+BYPASS       1111      1           bypass; every unlisted code also selects it
+===========  ========  ==========  ===============================================
+
+The IDCODE is version 1, part number 0x7E51 and manufacturer field 0x000,
+which is set at chip integration.
+
+=====  ===========================================================================
+bits   MBIST data register
+=====  ===========================================================================
+11:0   capture: fail per macro
+23:12  capture: done per macro
+24     capture: BIST running
+25     capture: start refused
+26     capture: all passed (every macro done, none failed)
+0      update: 1 requests a start
+1      update: 1 clears the refused flag
+=====  ===========================================================================
+
+Captured values pass through synchronizers from the core, so they lag the core
+by a few ``tck`` cycles. An update with both bits 0 and 1 set clears the flag
+first and then requests the start. Each update requests at most one start.
+
+The SCAN data register captures the current ``scan_mode``. At Update-DR the
+shifted bit becomes ``scan_mode``, which holds until the next update or TAP
+reset.
+
+
+Resets
+======
+
+=================  ===============================================================================
+reset alone        outcome
+=================  ===============================================================================
+``rst_n``          Staging, distribution, the slices, the log, the core registers and BIST are
+                   reset, and a running BIST stops. ``vs_ready_o`` is low from the first rising
+                   edge of ``clk`` after assertion until the core leaves reset. Accesses to core
+                   targets wait (``axi_awready_o`` and ``axi_arready_o`` stay low for them) and a
+                   bridged access already outstanding completes with SLVERR. The AXI-side
+                   registers keep their values and stay accessible, and ``BRIDGE_STATUS`` bit 0
+                   reads 1. ``IRQ_STATUS`` is cleared, so ``axi_irq_o`` falls. The TAP and
+                   ``scan_mode`` are not affected.
+``axi_aresetn``    The slave and the AXI-side registers are reset, so ``axi_irq_o`` is low. The
+                   core keeps running. A bridged access outstanding in the core completes there
+                   (a write takes effect) and its response is discarded. After release the
+                   slave accepts nothing until the core side has no access outstanding.
+``tap_trst_n``     The TAP enters Test-Logic-Reset with IDCODE selected, and ``scan_mode`` is 0.
+                   A running BIST continues. The core and the AXI side are not affected.
+=================  ===============================================================================
+
+An access in the first cycle after a reset ends is served normally. After
+``rst_n`` that is the first cycle in which the core is out of reset. After
+``axi_aresetn`` it is the first cycle in which the core side has no access
+outstanding.
+
+
+Concurrent requests
+===================
+
+This table gives the outcome wherever two requests can meet on one address or
+resource. "Free" means that either order is correct and a testbench must
+accept both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - AXI read of the log window in the cycle of a bank swap
+     - The read returns the bank handed over before the swap. A swap needs a
+       release first, so software only reads a released bank if it breaks
+       the release rule.
+   * - ``LOG_RELEASE`` before pattern done rises
+     - The banks swap in the cycle in which the condition rises.
+   * - ``LOG_RELEASE`` in the same cycle as pattern done rises, or after it
+     - Pattern done is pending, and the swap, the counts and the interrupt
+       follow in the cycle after the release.
+   * - records of a following pattern while pattern done is pending
+     - They are logged into the bank that will be handed over at the
+       release, and counted in its ``LOG_COUNT``.
+   * - pattern done rises again while one is pending
+     - It is merged with the pending one: one swap and one interrupt.
+   * - register read and a counter or state change in the same cycle
+     - The read returns the value before the change. Values of two
+       registers are not read in one cycle, so they need not agree.
+   * - register write during a pattern
+     - No write is refused. Each takes effect in the next cycle.
+       ``MATCH_*`` and ``START_LEVEL`` then apply to the next match,
+       ``STROBE_CFG``, ``DESKEW_*`` and ``LOOP_*`` to the next windows.
+       A change of ``CTRL`` during a pattern leaves the vectors of that
+       pattern incomplete in a newly enabled slice.
+   * - ``ARM`` during RUN
+     - ARMED, with the pointer at the next uncompared vector and done
+       cleared.
+   * - ``ARM`` and ``DISARM`` in one write
+     - ``DISARM`` wins. The slice enters IDLE and done is not cleared.
+   * - ``CLEAR_COUNTS`` in the cycle of a compare
+     - The counters read 0 after the write. That compare is not counted.
+   * - W1C of a status bit in the cycle in which it is set again
+     - The bit stays set.
+   * - BIST start during a pattern, with accepted vectors, with unread
+       records or with pattern done pending
+     - Refused and flagged, nothing else changes.
+   * - BIST start while BIST runs
+     - Refused and flagged. The running test continues.
+   * - BIST start and a stream word in the same cycle
+     - The word is accepted and the start is refused.
+   * - BIST start request while the core is in reset
+     - Lost, and not flagged.
+   * - match in lane 0 of a window with two DUT edges
+     - Lane 1 of the same window is compared with the head vector.
+   * - match in lane 1, or in a window with one DUT edge
+     - Lane 0 of the next window with a DUT edge is compared with the
+       head vector.
+   * - match in both lanes of a window
+     - The match in lane 0 is taken, and lane 1 is compared with the head
+       vector.
+   * - window with no DUT edge in ARMED or RUN
+     - No match and no compare. The pointer holds and no credit is
+       returned.
+   * - match before lock
+     - Ignored. The slice stays in ARMED.
+   * - match below ``START_LEVEL`` without the last vector in the buffer
+     - Ignored. The slice stays in ARMED.
+   * - last vector compared in lane 0 of a window with two DUT edges
+     - Lane 1 is not compared. One credit is returned and the slice
+       enters IDLE with done set.
+   * - loss of lock and an empty buffer in one window
+     - Only the lock-lost flag is set, because an unlocked window is not
+       compared.
+   * - records of several lanes and slices in one cycle
+     - Every queue takes up to two records. Merge order across slices is
+       free. A record that finds no room is dropped and counted.
+   * - ``rst_n`` with a bridged access outstanding
+     - The access completes with SLVERR.
+   * - ``axi_aresetn`` with a bridged access outstanding
+     - The access completes in the core and its response is discarded.
+   * - ``tap_trst_n`` within a few ``tck`` cycles of an MBIST update
+     - Free: the start or clear is carried out or lost. Software reads
+       ``BIST_STATUS`` to know which.
+   * - AXI read and write waiting in the same cycle
+     - The read goes first.
+   * - write with partial strobes
+     - Ignored, SLVERR.
