@@ -1,0 +1,189 @@
+=============
+Design Review
+=============
+
+The plan was reviewed before any design work. Concrete cases were worked
+through it step by step, and its budgets, pin counts, clock and power plans
+were recomputed. No flow or simulation was run for the review. Each fault
+below was shown with its failing case, and the plan was changed to carry the
+fix. Findings R1 to R15 come from the first review and C1 to C4 from a second
+reading of the fixed plan. The fixes are described in `Vanern-TSEQ
+Specification <plan.html>`__ and `Interface Specification
+<interface.html>`__.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The match was known at P6 but the vector pointer moved at P3. The
+       three windows after a match were compared with the held head vector,
+       so every later compare ran three vectors late, or four after a lane-0
+       match in a window with two DUT edges.
+     - Match at P6, pointer, state, credits and the underrun and last checks
+       at P7, compare at P8. The strobe words travel from P6 to P8 beside the
+       pointer.
+     - bench runs with the match in lane 0 and in lane 1, in windows with one
+       and with two DUT edges: the head vector is compared first and every
+       later vector in order
+   * - R2
+     - high
+     - The phase detector measured against a prediction two windows old, so
+       each correction was applied twice. A 2-sample phase step with a
+       1-sample dead band gave errors of 2, 2, 0, -2, -2, 0 and lock was lost.
+     - Every correction applied since the prediction is subtracted from the
+       error before the decision. The model shows the loop damped with its
+       real latency.
+     - model and bench runs with a phase step and a frequency ramp that keep
+       lock, and a measured loop latency of at most 6 cycles
+   * - R3
+     - high
+     - The slice returned one credit a cycle. A window with two DUT edges
+       retired two vectors, so after 256 such windows the top saw no credit
+       while the buffer was empty, the broadcast stopped and every slice
+       underran.
+     - ``vec_credit_o`` carries a count of 0, 1 or 2 vectors retired each
+       cycle.
+     - the workload run with hundreds of two-edge windows, and an assertion
+       that the top's credits, the vectors in flight and the slice's
+       occupancy always add to 256
+   * - R4
+     - high
+     - The record port carried one record with valid and ready. Two failing
+       lanes in one window, or four failing slices against one log write a
+       cycle, made the slices drop records that no counter saw, and a
+       registered ready sent stale records.
+     - A push-only port with a slot and a valid per lane. The top's queue per
+       slice takes 0 to 2 records a cycle and counts every record it cannot
+       keep.
+     - a bench run with every pin failing on all four slices: records logged
+       plus records counted as dropped equal the failing DUT cycles
+   * - R5
+     - high
+     - At the end of a pattern the last records stayed in the logging bank,
+       which swapped only when full, or reached the log after software had
+       swapped on done.
+     - Pattern done and the interrupt are raised only when every enabled
+       slice is done and every record queue and the merge are empty. The top
+       then swaps the banks and publishes the record count.
+     - a bench run with fails on the last 40 vectors of two slices: every
+       record is read over AXI after the interrupt
+   * - R6
+     - high
+     - A slice register read in flight when ``rst_n`` was asserted alone
+       never completed, so the AXI slave waited forever. After a short
+       ``axi_aresetn`` a new read received the stale response of the old one.
+     - The bridge counts outstanding accesses. An access cut by a core reset
+       completes with SLVERR. After ``axi_aresetn`` nothing is accepted until
+       the core side is idle, and late responses are discarded.
+     - bench runs with each reset alone in mid-traffic, and an access in the
+       first cycle after each reset ends
+   * - R7
+     - high
+     - With ``axi_aclk`` defined as ``clk``/2 in every mode, a 100 MHz shift
+       clock gave the AXI flops 50 MHz. They shifted once for every two
+       pulses and corrupted every chain that held them.
+     - The chip's clock generator passes the shift clock to ``axi_aclk``
+       undivided and in phase, and the shift constraints define ``axi_clk``
+       as a 10 ns clock. The integration notes state it.
+     - the scan shift simulation through every chain, with both clocks as
+       the constraints define them
+   * - R8
+     - high
+     - With alternating bumps, 10 per rail over about 260 um x 195 um, the
+       top's drop was estimated at 2.3% to 4.7% at 1.0 times the load,
+       against a share of 1.8%.
+     - The drop is shared as 2.0% in the top and 0.4% in the slice. The top
+       has a dense M8 and M9 mesh, and each bump is fed over its pad's
+       footprint.
+     - the first grid and IR run of the top, and the slice's own IR run
+   * - R9
+     - medium
+     - A match before the buffer had filled started RUN with only a few
+       vectors, and the first net slip toward two edges underran on a good
+       device.
+     - A match is accepted only once the buffer holds ``START_LEVEL``
+       vectors (248 after reset) or the pattern's last vector.
+     - a bench run with the match word early in the DUT's output and slips
+       right after the start
+   * - R10
+     - medium
+     - The platform's macro Liberty charges 1.345 pJ per clock edge, about
+       2.4 mW per clock pin at 900 MHz. With the stated SRAM power added, the
+       twelve macros drew about 75 mW instead of 25 mW.
+     - Power analysis reads copies of the macro Liberty with internal and
+       leakage power set to zero, and the stated figures carry the SRAM
+       power.
+     - the power report, in which each macro's power equals its stated
+       figure
+   * - R11
+     - medium
+     - The 676 SRAM inputs in the top need about 50 ps of hold each. Repair
+       by buffers took about 3,400 cells, 11% of the top's cell area against
+       the limit of 8%.
+     - Each SRAM is clocked about 50 ps ahead of the flops that drive it, and
+       unused write-mask inputs are tied off.
+     - the hold-buffer share measured at each level after routing
+   * - R12
+     - medium
+     - An unused slice, or one that matched late, held all its credits and
+       stopped the broadcast to the other slices.
+     - A slice disabled in ``CTRL`` takes no part in the credit check or in
+       pattern done.
+     - a bench run with one slice disabled
+   * - R13
+     - medium
+     - A BIST start through the TAP during a pattern overwrote staged words
+       and the log.
+     - A start during a pattern is refused and flagged. While BIST runs,
+       ``vs_ready_o`` is low and the log window answers SLVERR.
+     - a bench run with a BIST start during a pattern
+   * - R14
+     - medium
+     - After lock was lost and regained, compares resumed against a pointer
+       of unknown alignment.
+     - A loss of lock in RUN stops the compares, sets a sticky error and
+       returns the slice to ARMED, which realigns on the next match.
+     - a bench run that drops and regains lock in mid-pattern
+   * - R15
+     - low
+     - The 24-bit vector index wrapped after 18.6 ms at 900 MHz.
+     - The index has 29 bits and wraps after 0.60 s. The wrap is specified.
+     - the interface specification
+   * - C1
+     - high
+     - The automatic log swap at pattern done took away a bank that software
+       was still reading.
+     - The banks swap only after software has released the handed-over bank
+       through ``LOG_RELEASE``. Until then pattern done is pending.
+     - a bench run with pattern done raised while the previous bank is still
+       being read
+   * - C2
+     - high
+     - The slice's south-edge budgets left out the top's clock-latency error
+       at the slice pins, and the top has no room on that edge to repair it.
+     - The slice is hardened with its south output delay increased and its
+       minimum south input delay reduced by a budgeted clock-latency margin.
+     - setup and hold of the ``pe`` ports at the top in every mode, with the
+       hardened slices in place
+   * - C3
+     - high
+     - A match seen before the loop had locked started the run at the wrong
+       DUT cycle.
+     - The lock state is carried with each DUT cycle, and a match is accepted
+       only when it is set.
+     - a bench run with the match word presented before lock
+   * - C4
+     - medium
+     - BIST could start while vectors were accepted and fail records were
+       unread, and overwrote both.
+     - A start is refused and flagged unless staging, distribution and the
+       slice buffers are empty and no unread record remains.
+     - bench runs with a BIST start with vectors in the buffers and with
+       unread records

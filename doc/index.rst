@@ -1,0 +1,17 @@
+===========
+Vanern-TSEQ
+===========
+
+Vanern-TSEQ is the DUT-clock tracking compare sequencer of a 64-channel
+tester ASIC, in ASAP7 at 900 MHz, built as four hardened slices and a top.
+
+* `Vanern-TSEQ Specification <plan.html>`__
+* `Interface Specification <interface.html>`__
+* `Tracking Loop <loop.html>`__
+* `Slice Compare and Vector Buffer <slice.html>`__
+* `Top Datapath <top.html>`__
+* `Register Access and TAP <access.html>`__
+* `Verification <verification.html>`__
+* `Physical Design <flow.html>`__
+* `Integration Notes <integration.html>`__
+* `Design Review <design_review.html>`__
