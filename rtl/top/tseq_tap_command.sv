@@ -10,37 +10,23 @@ module tseq_tap_command (
 
   logic       request;
   logic [1:0] command;
-  logic [1:0] waiting;
   logic       acknowledge;
-  logic       free;
   logic       request_clk;
   logic       seen;
   logic       strobe;
   logic       start_delay;
 
-  // tck side: four-phase request, command held while it is up
-  assign free = !request && !acknowledge;
-
+  // tck side: four-phase request, command held while it is up; a command that
+  // finds the handshake busy is dropped (a full scan between updates takes longer)
   always_ff @(posedge tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       request <= 1'b0;
       command <= 2'b00;
-      waiting <= 2'b00;
-    end else begin
-      if (request && acknowledge) begin
-        request <= 1'b0;
-      end else if (free && (waiting != 2'b00)) begin
-        request <= 1'b1;
-        command <= waiting;
-      end else if (free && (command_i != 2'b00)) begin
-        request <= 1'b1;
-        command <= command_i;
-      end
-      if (free && (waiting != 2'b00)) begin
-        waiting <= command_i;
-      end else if (!free) begin
-        waiting <= waiting | command_i;
-      end
+    end else if (request && acknowledge) begin
+      request <= 1'b0;
+    end else if (!request && !acknowledge && (command_i != 2'b00)) begin
+      request <= 1'b1;
+      command <= command_i;
     end
   end
 
