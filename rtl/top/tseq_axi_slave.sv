@@ -186,17 +186,18 @@ module tseq_axi_slave (
           end
         end
 
+        // the response is copied every cycle, so done gates only the valids
         BRIDGE: begin
+          axi_rdata_o <= bridge_rdata;
+          axi_rresp_o <= bridge_error ? RESP_SLVERR : RESP_OKAY;
+          axi_bresp_o <= bridge_error ? RESP_SLVERR : RESP_OKAY;
           if (bridge_done) begin
             request <= 1'b0;
             if (write_hold) begin
               axi_bvalid_o <= 1'b1;
-              axi_bresp_o  <= bridge_error ? RESP_SLVERR : RESP_OKAY;
               state        <= WRITE_RESP;
             end else begin
               axi_rvalid_o <= 1'b1;
-              axi_rdata_o  <= bridge_rdata;
-              axi_rresp_o  <= bridge_error ? RESP_SLVERR : RESP_OKAY;
               state        <= READ_RESP;
             end
           end

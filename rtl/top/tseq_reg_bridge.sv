@@ -28,7 +28,9 @@ module tseq_reg_bridge (
   assign issue_o = request_i && !outstanding_o && !done_o && core_rst_n;
   assign answer  = outstanding_o && ((waiting_core && cresp_valid_i) || slice_ack_i);
 
-  // core side of the access, cleared by the core reset alone
+  // core side of the access, cleared by the core reset alone; the request
+  // fields follow the axi side until an access is issued, so no enable crosses,
+  // and the response fields follow the target until its answer ends the access
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       creq_valid_o  <= 1'b0;
@@ -41,19 +43,21 @@ module tseq_reg_bridge (
       error_o       <= 1'b1;
     end else begin
       creq_valid_o <= issue_o && target_core_i;
+      if (!outstanding_o) begin
+        creq_write_o <= write_i;
+        creq_addr_o  <= addr_i;
+        creq_wdata_o <= wdata_i;
+      end
       if (issue_o) begin
-        creq_write_o  <= write_i;
-        creq_addr_o   <= addr_i;
-        creq_wdata_o  <= wdata_i;
         outstanding_o <= 1'b1;
         waiting_core  <= target_core_i;
       end else if (answer) begin
         outstanding_o <= 1'b0;
       end
-      if (answer && waiting_core) begin
+      if (outstanding_o && waiting_core) begin
         rdata_o <= cresp_err_i ? '0 : cresp_rdata_i;
         error_o <= cresp_err_i;
-      end else if (answer) begin
+      end else if (outstanding_o) begin
         rdata_o <= slice_rdata_i;
         error_o <= 1'b0;
       end
