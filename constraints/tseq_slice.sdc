@@ -1,0 +1,75 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {[info exists ::sdc_mode]} { set mode $::sdc_mode }
+set scan_free [expr {[info exists ::sdc_scan_free] && $::sdc_scan_free}]
+set for_views [expr {[info exists ::sdc_for_views] && $::sdc_for_views}]
+
+switch -- $mode {
+    func - capture - bist { set core_period 1111.0 }
+    shift { set core_period 10000.0 }
+    default { error "tseq_slice.sdc: unknown mode $mode" }
+}
+
+# core clock
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 33.0 [get_clocks clk]
+set_clock_uncertainty -hold 8.0 [get_clocks clk]
+
+# test mode and scan enable
+# Both ports are held per mode: scan_mode_i is 1 in shift and capture, scan_en_i only in shift.
+# The layout flow leaves them free, so that shift paths get hold repair beside the mission paths.
+if {!$scan_free} {
+    # scan_mode_i is the TAP's SCAN register, static within a mode
+    set_case_analysis [expr {$mode in {shift capture} ? 1 : 0}] [get_ports scan_mode_i]
+    # scan_en_i is static within a mode: shift selects the scan inputs, the other modes the data inputs
+    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en_i]
+}
+
+# drive and load
+# Timing views are written without the driving cells, since the view would count the driver into every arc.
+if {!$for_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4.0 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+# the register file has one view for every corner, so it takes the wider derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# pin electronics, south edge
+# The top's tree reaches the slice's clock pin with its own latency error, and the slice's insertion delay
+# is added in the top's view of these ports, so both sides are tightened by a latency margin.
+set latency_margin 60.0
+set pe_budget 720.0
+set south_inputs [get_ports {pe_data_i* pe_dclk_i*}]
+set south_outputs [get_ports {pe_fail_o* pe_lock_o}]
+set_input_delay {*}$outside -max $pe_budget $south_inputs
+set_input_delay {*}$outside -min [expr {0.0 - $latency_margin}] $south_inputs
+set_output_delay {*}$outside -max [expr {$pe_budget + $latency_margin}] $south_outputs
+set_output_delay {*}$outside -min 0.0 $south_outputs
+
+# top interface, north edge
+# Every north port is registered on both sides of the boundary, and the top's flops stand next to the
+# slice's north edge. Each side gets 500 ps, which leaves the uncertainty and the latency margin
+# within one core period.
+set north_budget 500.0
+set north_inputs [get_ports {rst_n vec_*_i* cfg_*_i* mbist_start_i}]
+set north_outputs [get_ports {vec_credit_o* cfg_ack_o cfg_rdata_o* flog_*_o* evt_*_o mbist_done_o mbist_fail_o*}]
+set_input_delay {*}$outside -max $north_budget $north_inputs
+set_input_delay {*}$outside -min 0.0 $north_inputs
+set_output_delay {*}$outside -max $north_budget $north_outputs
+set_output_delay {*}$outside -min 0.0 $north_outputs
+
+# scan, north edge
+set scan_budget [expr {0.4 * $core_period}]
+set scan_inputs [get_ports {scan_mode_i scan_en_i scan_in_i*}]
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out_o*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out_o*]
