@@ -1,0 +1,126 @@
+include tools/tools.mk
+
+BUILD := build
+SLICE := $(BUILD)/tseq_slice
+TOP := $(BUILD)/tseq_top
+
+COMMON_RTL := rtl/common/tseq_pkg.sv $(filter-out rtl/common/tseq_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+.PHONY: all ci synth-slice synth-top floorplan-slice place-slice floorplan-top place-top \
+	global-slice views-slice paths eqcheck early early-slice early-top \
+	check-floorplan check-floorplan-slice check-floorplan-top test-flow \
+	ci-signoff sim model signoff clean FORCE
+
+all: place-slice place-top
+
+# content sums
+# A stamp is rewritten only when the sum of its inputs changes, so a stage reruns when the content of
+# what it reads has changed, not its date.
+define refresh_sum
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# synthesis
+$(SLICE)/synth.sum: $(SLICE_RTL) tools/synth.tcl constraints/tseq_slice.sdc FORCE
+	$(refresh_sum)
+$(SLICE)/synth/tseq_slice.v: $(SLICE)/synth.sum
+	$(call synthesize,tseq_slice,$(SLICE)/synth,$(SLICE_RTL)) > $(SLICE)/synth.log 2>&1 || (tail -20 $(SLICE)/synth.log; exit 1)
+
+$(TOP)/synth.sum: $(TOP_RTL) tools/synth.tcl constraints/tseq_top.sdc FORCE
+	$(refresh_sum)
+$(TOP)/synth/tseq_top.v: $(TOP)/synth.sum
+	$(call synthesize,tseq_top,$(TOP)/synth,$(TOP_RTL)) > $(TOP)/synth.log 2>&1 || (tail -20 $(TOP)/synth.log; exit 1)
+
+synth-slice: $(SLICE)/synth/tseq_slice.v
+synth-top: $(TOP)/synth/tseq_top.v
+
+# layout stages
+# $(call stage,LEVEL,STAGE,SCRIPT,INPUTS): the database of STAGE from SCRIPT and INPUTS
+define stage
+$(BUILD)/$(1)/$(2).sum: $(3) $(4) flow/common.tcl flow/$(1)/settings.tcl constraints/$(1).sdc FORCE
+	$$(refresh_sum)
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
+	@mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+		$$(call layout,$(3),$(BUILD)/$(1)/logs/$(2).log) > /dev/null || (tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1)
+endef
+
+$(eval $(call stage,tseq_slice,1_floorplan,flow/floorplan.tcl,$(SLICE)/synth/tseq_slice.v))
+$(eval $(call stage,tseq_slice,2_macros,flow/tseq_slice/macros.tcl,$(SLICE)/1_floorplan.odb))
+$(eval $(call stage,tseq_slice,3_pins,flow/tseq_slice/pins.tcl,$(SLICE)/2_macros.odb))
+$(eval $(call stage,tseq_slice,4_grid,flow/tseq_slice/grid.tcl,$(SLICE)/3_pins.odb))
+$(eval $(call stage,tseq_slice,5_scan,flow/scan_swap.tcl,$(SLICE)/4_grid.odb))
+$(eval $(call stage,tseq_slice,6_global,flow/global_place.tcl,$(SLICE)/5_scan.odb))
+$(eval $(call stage,tseq_slice,7_placed,flow/detail_place.tcl,$(SLICE)/6_global.odb))
+
+$(eval $(call stage,tseq_top,1_floorplan,flow/floorplan.tcl,$(TOP)/synth/tseq_top.v $(SLICE)/views/tseq_slice.lef $(SLICE)/views/tseq_slice_slow.lib))
+$(eval $(call stage,tseq_top,2_macros,flow/tseq_top/macros.tcl,$(TOP)/1_floorplan.odb))
+$(eval $(call stage,tseq_top,3_pins,flow/tseq_top/pins.tcl,$(TOP)/2_macros.odb))
+$(eval $(call stage,tseq_top,4_grid,flow/tseq_top/grid.tcl,$(TOP)/3_pins.odb))
+$(eval $(call stage,tseq_top,5_scan,flow/scan_swap.tcl,$(TOP)/4_grid.odb))
+$(eval $(call stage,tseq_top,6_global,flow/global_place.tcl,$(TOP)/5_scan.odb))
+$(eval $(call stage,tseq_top,7_placed,flow/detail_place.tcl,$(TOP)/6_global.odb))
+
+floorplan-slice: $(SLICE)/4_grid.odb
+global-slice: $(SLICE)/6_global.odb
+place-slice: $(SLICE)/7_placed.odb
+floorplan-top: $(TOP)/4_grid.odb
+place-top: $(TOP)/7_placed.odb
+
+# slice views for the top, one corner a session, from constraints without driving cells
+$(SLICE)/views.sum: $(SLICE)/7_placed.odb flow/views.tcl flow/common.tcl constraints/tseq_slice.sdc FORCE
+	$(refresh_sum)
+$(SLICE)/views/tseq_slice.lef $(SLICE)/views/tseq_slice_slow.lib $(SLICE)/views/tseq_slice_fast.lib &: $(SLICE)/views.sum
+	@mkdir -p $(SLICE)/views $(SLICE)/logs
+	LEVEL=tseq_slice BUILD_DIR=$(SLICE) CORNER=slow $(call side_layout,flow/views.tcl,$(SLICE)/logs/views_slow.log) > /dev/null
+	LEVEL=tseq_slice BUILD_DIR=$(SLICE) CORNER=fast $(call side_layout,flow/views.tcl,$(SLICE)/logs/views_fast.log) > /dev/null
+views-slice: $(SLICE)/views/tseq_slice.lef
+
+# worst paths at the slow corner in func mode
+paths: $(SLICE)/7_placed.odb $(TOP)/7_placed.odb
+	LEVEL=tseq_slice BUILD_DIR=$(SLICE) $(call side_layout,flow/report_paths.tcl,$(SLICE)/logs/paths.log) > /dev/null
+	LEVEL=tseq_top BUILD_DIR=$(TOP) $(call side_layout,flow/report_paths.tcl,$(TOP)/logs/paths.log) > /dev/null
+
+# equivalence of the last netlist of the CI flow with the RTL
+eqcheck: $(SLICE)/6_global.odb
+	$(call equivalence,tseq_slice,$(SLICE)/6_global.v,$(SLICE)/eq,$(SLICE_RTL))
+
+# floorplan and scan targets
+check-floorplan-slice: $(SLICE)/6_global.odb
+	LEVEL=tseq_slice BUILD_DIR=$(SLICE) STAGE=$(SLICE)/6_global.odb \
+		$(call side_layout,flow/check_floorplan.tcl,$(SLICE)/logs/check_floorplan.log)
+check-floorplan-top: $(TOP)/6_global.odb
+	LEVEL=tseq_top BUILD_DIR=$(TOP) STAGE=$(TOP)/6_global.odb \
+		$(call side_layout,flow/check_floorplan.tcl,$(TOP)/logs/check_floorplan.log)
+check-floorplan: check-floorplan-slice
+
+# constraints and taps before routing
+early-slice: $(SLICE)/6_global.odb
+	signoff run signoff/tseq_slice.toml --early $(SLICE)/6_global.def
+early-top: $(TOP)/synth/tseq_top.v
+	signoff run signoff/tseq_top.toml --early $(TOP)/synth/tseq_top.v
+early: early-slice early-top
+
+# the floorplan checks, each on a bad input that must fail
+test-flow: $(SLICE)/6_global.odb
+	tclsh tests/cases/flow/run.tcl
+
+# continuous integration
+ci-signoff:
+	signoff run signoff/tseq_top.toml --only lock,design,bench
+ci: ci-signoff global-slice eqcheck early check-floorplan-slice
+
+# room for the testbench, the reference model and sign-off
+sim:
+	@echo "sim: the testbench target is not written yet"; exit 1
+model:
+	@echo "model: the reference model target is not written yet"; exit 1
+signoff:
+	@echo "signoff: the full rebuild and sign-off target is not written yet"; exit 1
+
+clean:
+	rm -rf $(SLICE) $(TOP)

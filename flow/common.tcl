@@ -1,0 +1,131 @@
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/tseq_slice/views"}]
+source flow/$level/settings.tcl
+
+# libraries by corner
+# The flavours must match those that synthesis maps to.
+proc read_libraries {corner} {
+    global platform vts slice_views
+    set code [dict get {slow SS fast FF typical TT} $corner]
+    foreach vt $vts {
+        foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${code}_nldm_2\[0-2\]*.lib*]] {
+            read_liberty $library
+        }
+    }
+    foreach macro [macro_cells] {
+        if {$macro eq "tseq_slice"} {
+            read_liberty $slice_views/tseq_slice_$corner.lib
+        } else {
+            read_liberty $platform/lib/NLDM/$macro.lib
+        }
+    }
+}
+
+proc macro_lefs {} {
+    global platform slice_views
+    set lefs {}
+    foreach macro [macro_cells] {
+        if {$macro eq "tseq_slice"} {
+            lappend lefs $slice_views/tseq_slice.lef
+        } else {
+            lappend lefs $platform/lef/$macro.lef
+        }
+    }
+    return $lefs
+}
+
+# constraints, func mode with the scan controls free
+# A warning while reading, such as a pattern that matches nothing, stops the run.
+proc read_constraints {{file ""}} {
+    global level
+    if {$file eq ""} { set file constraints/$level.sdc }
+    set ::sdc_mode func
+    set ::sdc_scan_free 1
+    utl::teeStringBegin
+    read_sdc $file
+    set messages [utl::teeStringEnd]
+    if {[regexp -line {^\[(WARNING|ERROR) .*$} $messages found]} {
+        error "$file: $found"
+    }
+}
+
+# the saved stage, its libraries, wire values and constraints
+proc open_stage {database} {
+    global platform signal_layers clock_layers
+    read_libraries slow
+    read_db $database
+    source $platform/setRC.tcl
+    read_constraints
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+}
+
+# every supply pin on its net, and each supply net one connected grid
+proc check_supplies {} {
+    set loose {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} { lappend loose "[$inst getName]/[[$iterm getMTerm] getName]" }
+        }
+    }
+    if {[llength $loose]} { error "[llength $loose] supply pins are not connected, such as [lindex $loose 0]" }
+    check_power_grid -net VDD
+    check_power_grid -net VSS
+}
+
+# no endpoint without a constraint
+# Scan outputs that a slice ties low have no path until the chains are stitched, and are only noted.
+proc check_constraints {} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+    set messages [utl::teeStringEnd]
+    set listed {}
+    set heading ""
+    foreach line [split $messages \n] {
+        if {[string match Warning:* $line]} {
+            set heading $line
+        } elseif {$heading ne "" && [string match "  *" $line]} {
+            dict lappend listed $heading [string trim $line]
+        }
+    }
+    dict for {heading names} $listed {
+        if {[string match "*unconstrained endpoints*" $heading] && [llength [lsearch -all -inline -not $names scan_out_o*]] == 0} {
+            puts "note: [llength $names] scan outputs are unconstrained until the chains are stitched"
+            continue
+        }
+        error "constraints: $heading [lrange $names 0 4]"
+    }
+    if {[regexp -line {^Warning: .*$} $messages found] && ![dict size $listed]} { error "constraints: $found" }
+}
+
+# slack, area and utilization of a stage
+proc report_stage {name} {
+    global build
+    file mkdir $build/reports
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core_area [expr {double([[[ord::get_db_block] getCoreArea] area]) / $dbu / $dbu}]
+    set cells 0
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        incr cells
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set report [open $build/reports/$name.txt w]
+    puts $report "stage $name"
+    puts $report "instances $cells"
+    puts $report [format "area_um2 %.1f" $area]
+    puts $report [format "utilization %.3f" [expr {$area / $core_area}]]
+    puts $report [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+    puts $report [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+    puts $report [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+    close $report
+    puts [read [set channel [open $build/reports/$name.txt]]][close $channel]
+}

@@ -1,0 +1,51 @@
+source flow/common.tcl
+open_stage $build/5_scan.odb
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# port flops
+# A port's flop is the one register that it reaches, or that reaches it, through buffers and gates alone.
+# Ports that fan out to more registers (clock, scan enable) have none.
+proc port_flops {patterns} {
+    set cells {}
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} {
+            set pins [get_fanout -from $port -endpoints_only -flat]
+        } else {
+            set pins [get_fanin -to $port -startpoints_only -flat]
+        }
+        set pins [lmap pin $pins { expr {[get_property $pin is_port] ? [continue] : $pin} }]
+        if {[llength $pins] < 1 || [llength $pins] > 2} continue
+        foreach pin $pins { dict set cells [get_full_name [get_cells -of_objects $pin]] 1 }
+    }
+    return [dict keys $cells]
+}
+
+# port flop bands
+# Each band is an inclusive region: its flops must stay inside it, and other cells may join them.
+foreach {name edge depth patterns} $port_bands {
+    set depth [ord::microns_to_dbu $depth]
+    switch $edge {
+        south { set box [list [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $depth}]] }
+        north { set box [list [$core xMin] [expr {[$core yMax] - $depth}] [$core xMax] [$core yMax]] }
+        west { set box [list [$core xMin] [$core yMin] [expr {[$core xMin] + $depth}] [$core yMax]] }
+    }
+    set region [odb::dbRegion_create $block ${name}_ports]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set flops [port_flops $patterns]
+    foreach flop $flops { $region addInst [$block findInst $flop] }
+    puts "band $name: [llength $flops] port flops"
+}
+
+# timing-driven placement
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+check_constraints
+report_stage 6_global
+
+save_stage 6_global
+write_def $build/6_global.def
+write_verilog $build/6_global.v

@@ -1,0 +1,96 @@
+# libraries
+set vts {RVT LVT}
+proc macro_cells {} { return {fakeregfile_128x64} }
+
+# floorplan
+# The core is (cell area + macro area) / 0.53 after the first synthesis, tall, in whole sites and rows.
+# Widths are multiples of 0.432 um, which holds both the site (0.054) and the M5 track pitch (0.048), so
+# the slice's pins stay on the top's tracks wherever the slice stands on that grid.
+set site asap7sc7p5t
+set core_width 55.296
+set core_height 140.4
+set core_margin_x 0.864
+set core_margin_y 1.08
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set target_utilization 0.53
+set utilization_limits {0.45 0.68}
+
+# routing layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+
+# macros
+# Bank 0 stands at the west edge mirrored, bank 1 at the east edge as drawn, so both pin edges face the
+# compare logic in the middle. Both are flush with the core's sides, which leaves no short rows.
+set north_band 6.48
+set macro_halo_x 1.0
+set macro_halo_y 1.08
+set macro_orientations {fakeregfile_128x64 {MY R0}}
+set macro_grid {fakeregfile_128x64 {0.001 2.16}}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+# Pins of both edges are on M5, whose tracks are at 0.012 + 0.048 k from the die origin. Each data pin's
+# eight samples stand side by side with its two fail bits, the DUT clock's samples with the lock bit in
+# the middle of the south edge, and the north ports by interface with the clock in the middle.
+proc bus {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} { lappend bits "$name\[$bit\]" }
+    return $bits
+}
+proc south_pins {} {
+    set order {}
+    for {set pin 0} {$pin < 16} {incr pin} {
+        if {$pin == 8} { lappend order {*}[bus pe_dclk_i 8] pe_lock_o }
+        for {set sample 0} {$sample < 8} {incr sample} { lappend order "pe_data_i\[[expr {8 * $pin + $sample}]\]" }
+        lappend order "pe_fail_o\[[expr {2 * $pin}]\]" "pe_fail_o\[[expr {2 * $pin + 1}]\]"
+    }
+    return $order
+}
+proc north_pins {} {
+    set order [concat \
+        [bus scan_in_i 8] scan_mode_i scan_en_i \
+        mbist_start_i mbist_done_o [bus mbist_fail_o 2] \
+        cfg_valid_i cfg_write_i [bus cfg_addr_i 6] [bus cfg_wdata_i 32] cfg_ack_o [bus cfg_rdata_o 32] \
+        rst_n vec_valid_i vec_last_i [bus vec_credit_o 2] [bus vec_data_i 64] \
+        evt_lock_o evt_busy_o evt_done_o evt_error_o \
+        [bus flog_valid_o 2] [bus flog_rec0_o 62] [bus flog_rec1_o 62] \
+        [bus scan_out_o 8]]
+    return [linsert $order [expr {[llength $order] / 2}] clk]
+}
+set pin_layer M5
+set pin_size {0.024 0.192}
+set track_offset 0.012
+set track_pitch 0.048
+set south_pin_tracks 6
+set north_pin_tracks 3
+
+# port flop bands: name, core edge, depth, ports
+# The sample interface leaves 391 ps inside, so its flops must stand by the pins. The north ports are
+# held to the north band for the same reason, with more room.
+set port_bands {
+    south south 4.32 {pe_*}
+    north north 6.48 {rst_n vec_* cfg_* flog_* evt_* mbist_* scan_mode_i scan_in_i* scan_out_o*}
+}
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+
+# global placement
+set place_density 0.62
+
+# repair
+set setup_margin 0.0

@@ -1,0 +1,93 @@
+# libraries
+set vts {RVT LVT}
+proc macro_cells {} { return {tseq_slice fakeram7_64x256 fakeram_256x64} }
+
+# floorplan
+# Four slices stand in a row on the core's south edge with channels between them, a column on the west
+# takes the TAP and the west pins, and a band along the north takes the shared logic and macros.
+# Every x is a multiple of 0.432 um, so the slices' pins fall on the top's M5 tracks.
+namespace eval slice { source flow/tseq_slice/settings.tcl }
+set slice_width $slice::die_width
+set slice_height $slice::die_height
+set channel 10.368
+set west_column 12.096
+set east_column 5.184
+set north_band 64.8
+set site asap7sc7p5t
+set core_margin_x 0.864
+set core_margin_y 1.08
+set core_width [expr {$west_column + 4 * $slice_width + 3 * $channel + $east_column}]
+set core_height [expr {$slice_height + $north_band}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set utilization_limits {0.40 0.75}
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+
+# macros
+# Each pair of SRAMs faces the logic between its two banks: the staging pair the stream input and
+# distribution, the log pair the merge. Macros stand below the north port band.
+set port_band 8.64
+set pair_gap 20.088
+set staging_left 21.6
+set log_right_margin 10.368
+set macro_halo_x 2.0
+set macro_halo_y 2.16
+set macro_orientations {tseq_slice {R0 R0 R0 R0} fakeram7_64x256 {MY R0} fakeram_256x64 {MY R0}}
+set macro_grid {tseq_slice {0.432 0.001} fakeram7_64x256 {0.001 2.16} fakeram_256x64 {0.001 2.16}}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set pin_layer M5
+set west_pin_layer M4
+set pin_size {0.024 0.192}
+set west_pin_size {0.192 0.024}
+set track_offset 0.012
+set track_pitch 0.048
+set west_track_offset 0.012
+set west_pin_tracks 6
+proc west_pins {} {
+    set order {tck tap_trst_n tap_tms_i tap_tdi_i tap_tdo_o tap_tdo_oe_o scan_en_i}
+    for {set chain 0} {$chain < 32} {incr chain} { lappend order "scan_in_i\[$chain\]" "scan_out_o\[$chain\]" }
+    return $order
+}
+
+# port flop bands: name, core edge, depth, ports
+set port_bands {
+    north north 8.64 {vs_* axi_*}
+}
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.544
+set m7_spacing 0.64
+set m7_pitch 5.4
+set m7_offset 1.0
+set m8_width 1.6
+set m8_spacing 1.6
+set m8_pitch 12.0
+set m8_offset 2.0
+set m9_width 1.6
+set m9_spacing 1.6
+set m9_pitch 12.0
+set m9_offset 2.0
+
+# global placement
+set place_density 0.55
+
+# repair
+set setup_margin 0.0
