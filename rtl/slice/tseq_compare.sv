@@ -1,0 +1,34 @@
+module tseq_compare (
+  input  logic        clk,
+
+  input  logic [31:0] word0_i,
+  input  logic [31:0] word1_i,
+  input  logic [1:0]  compare_i,
+  input  logic [1:0]  bank_i,
+  input  logic [63:0] rd_data0_i,
+  input  logic [63:0] rd_data1_i,
+
+  output logic [31:0] fail0_o,
+  output logic [31:0] fail1_o
+);
+
+  // strobe words wait here for the bank read
+  logic [31:0] word0_q;
+  logic [31:0] word1_q;
+
+  always_ff @(posedge clk) begin
+    word0_q <= word0_i;
+    word1_q <= word1_i;
+  end
+
+  logic [63:0] vector0;
+  logic [63:0] vector1;
+
+  assign vector0 = bank_i[0] ? rd_data1_i : rd_data0_i;
+  assign vector1 = bank_i[1] ? rd_data1_i : rd_data0_i;
+
+  // expect in the low half, mask in the high half
+  assign fail0_o = (word0_q ^ vector0[31:0]) & ~vector0[63:32] & {32{compare_i[0]}};
+  assign fail1_o = (word1_q ^ vector1[31:0]) & ~vector1[63:32] & {32{compare_i[1]}};
+
+endmodule

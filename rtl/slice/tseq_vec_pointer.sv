@@ -1,0 +1,230 @@
+module tseq_vec_pointer (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [1:0]  valid_i,
+  input  logic [1:0]  match_i,
+  input  logic        locked_i,
+
+  input  logic        write_i,
+  input  logic        write_last_i,
+  input  logic        last_even_i,
+  input  logic        last_odd_i,
+
+  input  logic [8:0]  start_level_i,
+  input  logic        arm_i,
+  input  logic        disarm_i,
+  input  logic        clear_underrun_i,
+  input  logic        clear_lock_lost_i,
+
+  output logic        rd_en_o,
+  output logic [6:0]  even_addr_o,
+  output logic [6:0]  odd_addr_o,
+
+  output logic [1:0]  compare_o,
+  output logic [1:0]  bank_o,
+  output logic [28:0] index0_o,
+  output logic [28:0] index1_o,
+  output logic [1:0]  credit_o,
+
+  output logic [1:0]  state_o,
+  output logic        done_o,
+  output logic        underrun_o,
+  output logic        lock_lost_o,
+  output logic [8:0]  occupancy_o,
+  output logic [28:0] vector_index_o
+);
+
+  logic [1:0]  state;
+  logic        phase;
+  logic [6:0]  even_addr;
+  logic [6:0]  odd_addr;
+  logic [8:0]  occupancy;
+  logic [8:0]  last_count;
+  logic [28:0] vector_index;
+
+  logic armed;
+  logic running;
+  logic has_one;
+  logic has_two;
+  logic start_ok;
+
+  assign armed    = state == tseq_pkg::ST_ARMED;
+  assign running  = state == tseq_pkg::ST_RUN;
+  assign has_one  = occupancy != 9'd0;
+  assign has_two  = occupancy[8:1] != 8'd0;
+  assign start_ok = (occupancy >= start_level_i) | (last_count != 9'd0);
+
+  // match acceptance
+  logic accept_lane0;
+  logic accept_lane1;
+  logic accept;
+  logic lock_fail;
+
+  assign accept_lane0 = armed & locked_i & start_ok & valid_i[0] & match_i[0];
+  assign accept_lane1 = armed & locked_i & start_ok & valid_i[1] & match_i[1];
+  assign accept       = accept_lane0 | accept_lane1;
+  assign lock_fail    = running & ~locked_i;
+
+  // lanes that want a vector; the first one takes the head
+  logic need0;
+  logic need1;
+  logic last_head;
+  logic last_second;
+
+  assign need0       = running & locked_i & valid_i[0];
+  assign need1       = (running & locked_i & valid_i[1]) | (accept_lane0 & valid_i[1]);
+  assign last_head   = phase ? last_odd_i : last_even_i;
+  assign last_second = phase ? last_even_i : last_odd_i;
+
+  // lane 1 is not compared after the last vector in lane 0
+  logic       compare0;
+  logic       compare1;
+  logic       last_hit;
+  logic       underrun;
+  logic [1:0] advance;
+
+  assign compare0 = need0 & has_one;
+  assign compare1 = need1 & (need0 ? (has_two & ~last_head) : has_one);
+  assign last_hit = (compare0 & last_head) | (compare1 & (need0 ? last_second : last_head));
+  assign underrun = (need0 & ~has_one) | (need1 & ~compare1 & ~(compare0 & last_head));
+  assign advance  = {compare0 & compare1, compare0 ^ compare1};
+
+  // state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= tseq_pkg::ST_IDLE;
+    end else if (disarm_i) begin
+      state <= tseq_pkg::ST_IDLE;
+    end else if (arm_i) begin
+      state <= tseq_pkg::ST_ARMED;
+    end else if (last_hit) begin
+      state <= tseq_pkg::ST_IDLE;
+    end else if (underrun || lock_fail) begin
+      state <= tseq_pkg::ST_ARMED;
+    end else if (accept) begin
+      state <= tseq_pkg::ST_RUN;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_o      <= 1'b0;
+      underrun_o  <= 1'b0;
+      lock_lost_o <= 1'b0;
+    end else begin
+      if (arm_i && !disarm_i) begin
+        done_o <= 1'b0;
+      end else if (last_hit) begin
+        done_o <= 1'b1;
+      end
+      if (underrun) begin
+        underrun_o <= 1'b1;
+      end else if (clear_underrun_i) begin
+        underrun_o <= 1'b0;
+      end
+      if (lock_fail) begin
+        lock_lost_o <= 1'b1;
+      end else if (clear_lock_lost_i) begin
+        lock_lost_o <= 1'b0;
+      end
+    end
+  end
+
+  // read pointer as one address per bank and the bank of the head
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase     <= 1'b0;
+      even_addr <= 7'd0;
+      odd_addr  <= 7'd0;
+    end else begin
+      phase <= phase ^ advance[0];
+      if (advance[1] || (advance[0] && !phase)) begin
+        even_addr <= even_addr + 7'd1;
+      end
+      if (advance[1] || (advance[0] && phase)) begin
+        odd_addr <= odd_addr + 7'd1;
+      end
+    end
+  end
+
+  assign rd_en_o     = state != tseq_pkg::ST_IDLE;
+  assign even_addr_o = even_addr;
+  assign odd_addr_o  = odd_addr;
+
+  // readable vectors and last flags among them
+  logic [8:0] occupancy_next;
+  logic [8:0] last_count_next;
+
+  always_comb begin
+    case ({write_i, advance})
+      3'b001:  occupancy_next = occupancy - 9'd1;
+      3'b010:  occupancy_next = occupancy - 9'd2;
+      3'b100:  occupancy_next = occupancy + 9'd1;
+      3'b110:  occupancy_next = occupancy - 9'd1;
+      default: occupancy_next = occupancy;
+    endcase
+  end
+
+  always_comb begin
+    case ({write_i & write_last_i, last_hit})
+      2'b01:   last_count_next = last_count - 9'd1;
+      2'b10:   last_count_next = last_count + 9'd1;
+      default: last_count_next = last_count;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupancy  <= 9'd0;
+      last_count <= 9'd0;
+    end else begin
+      occupancy  <= occupancy_next;
+      last_count <= last_count_next;
+    end
+  end
+
+  // position in the pattern
+  logic [28:0] index_plus1;
+  logic [28:0] index_plus2;
+
+  assign index_plus1 = vector_index + 29'd1;
+  assign index_plus2 = vector_index + 29'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vector_index <= 29'd0;
+    end else if (last_hit) begin
+      vector_index <= 29'd0;
+    end else if (advance[1]) begin
+      vector_index <= index_plus2;
+    end else if (advance[0]) begin
+      vector_index <= index_plus1;
+    end
+  end
+
+  // to the compare stage and the credit port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_o <= 2'b00;
+      credit_o  <= 2'b00;
+    end else begin
+      compare_o <= {compare1, compare0};
+      credit_o  <= advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_o   <= {phase ^ need0, phase};
+    index0_o <= vector_index;
+    index1_o <= need0 ? index_plus1 : vector_index;
+  end
+
+  assign state_o        = state;
+  assign occupancy_o    = occupancy;
+  assign vector_index_o = vector_index;
+
+  // the top sends only against credits
+  write_into_full : assert property (@(posedge clk) disable iff (!rst_n) write_i |-> occupancy != 9'd256);
+
+endmodule
