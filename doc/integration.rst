@@ -44,7 +44,7 @@ reset            requirement
                  with ``clk`` running, so that the slices see it
 ``axi_aresetn``  asynchronous assertion, held low for at least 4 ``axi_aclk``
                  cycles with ``axi_aclk`` running
-``tap_trst_n``   asynchronous, any pulse width; also reached by five ``tck`` cycles
+``tap_trst_n``   asynchronous, any pulse width, or five ``tck`` cycles
                  with ``tap_tms_i`` high
 ===============  ==================================================================
 

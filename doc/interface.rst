@@ -68,8 +68,8 @@ Ports of tseq_slice
 ===================
 
 The south ports connect directly to the top's ``pe<k>`` pins. Every north
-port is registered inside the slice and again inside the top, and its budget
-is set in the slice's constraints. The south budgets are those of the top,
+port is registered inside the slice and again inside the top, and has 500 ps
+outside the slice in each direction. The south budgets are those of the top,
 corrected by the clock-latency margin given in `Physical Design
 <flow.html>`__.
 
@@ -99,7 +99,7 @@ port               dir  width  edge   function
 ``flog_rec1_o``    out  62     north  lane 1 record
 ``evt_lock_o``     out  1      north  loop locked
 ``evt_busy_o``     out  1      north  state is ARMED or RUN
-``evt_done_o``     out  1      north  the vector marked last has been compared; held until the next ARM
+``evt_done_o``     out  1      north  the vector marked last has been compared, held until the next ARM
 ``evt_error_o``    out  1      north  an underrun or lock-lost flag is set in ``SLICE_STATUS``
 ``mbist_start_i``  in   1      north  one-cycle pulse, starts March C- on both banks
 ``mbist_done_o``   out  1      north  held from the end of the test until the next start
@@ -161,7 +161,7 @@ pin whose ``MATCH_MASK`` bit is 0. A match is accepted only when both of
 these hold:
 
 * the occupancy is at least ``START_LEVEL``, or the vector marked last is in
-  the buffer;
+  the buffer,
 * the DUT cycle was seen while the loop was locked.
 
 After an accepted match the next DUT cycle is compared with the head vector.
@@ -250,7 +250,8 @@ offset  name               access  reset       fields
 0x0C    ``BRIDGE_STATUS``  R                   0 core in reset, 1 access outstanding
 ======  =================  ======  ==========  ===============================================
 
-``axi_irq_o`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, bit by bit,
+``BRIDGE_STATUS`` bit 1 always reads 0, because no access is accepted while
+one is outstanding. ``axi_irq_o`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, bit by bit,
 registered on ``axi_clk``. It follows a change of either register at the next
 rising edge of ``axi_clk``.
 
@@ -379,12 +380,12 @@ Memory BIST
 A BIST start comes from the TAP (see `TAP`_) and reaches the core through a
 synchronizer. The start is accepted only when all of these hold:
 
-* no enabled slice is busy and no BIST is running;
+* no enabled slice is busy and no BIST is running,
 * staging and distribution are empty and no stream word is accepted in that
-  cycle;
+  cycle,
 * the top's credit counter of every enabled slice is 256, so its buffer is
-  empty;
-* no pattern done is pending;
+  empty,
+* no pattern done is pending,
 * no unread record remains: the handed-over bank is released and the logging
   bank holds no record.
 
@@ -400,9 +401,11 @@ core. BIST leaves the macros' contents undefined.
 AXI4-Lite slave
 ===============
 
-The slave handles one access at a time. A write is taken when both its
-address and its data are offered. When a read and a write wait together, the
-read goes first. Accesses to the AXI-side registers complete on ``axi_clk``.
+The slave handles one access at a time and accepts none while the bridge has
+one outstanding. A write is taken when both its address and its data are
+offered. When a read and a write wait together, the read goes first. A read
+of a core target that waits for the core to leave reset does not hold back a
+write that can be accepted. Accesses to the AXI-side registers complete on ``axi_clk``.
 Other accesses are passed through the bridge to the core, and complete when
 the core answers. A slice register access completes after the slice's
 acknowledgement.
@@ -432,7 +435,7 @@ instruction  code      DR length   function
 IDCODE       0001      32          0x17E51001, selected after reset
 MBIST        1000      32          BIST start and results
 SCAN         1001      1           the ``scan_mode`` flop
-BYPASS       1111      1           bypass; every unlisted code also selects it
+BYPASS       1111      1           bypass, also selected by every unlisted code
 ===========  ========  ==========  ===============================================
 
 The IDCODE is version 1, part number 0x7E51 and manufacturer field 0x000,
@@ -446,13 +449,19 @@ bits   MBIST data register
 24     capture: BIST running
 25     capture: start refused
 26     capture: all passed (every macro done, none failed)
+31:27  capture: 0
 0      update: 1 requests a start
 1      update: 1 clears the refused flag
 =====  ===========================================================================
 
 Captured values pass through synchronizers from the core, so they lag the core
-by a few ``tck`` cycles. An update with both bits 0 and 1 set clears the flag
-first and then requests the start. Each update requests at most one start.
+by a few ``tck`` cycles and can mix old and new bits just after a change.
+Software polls until bit 24 is 0 and then captures once more. An update with
+both bits 0 and 1 set clears the flag first and then requests the start. Each
+update requests at most one start, and an update that arrives while the
+previous one is still crossing to the core is dropped. The update takes bits
+1:0 as they stand in the shift register, so a scan must shift all 32 bits, or
+the captured fail bits of macros 0 and 1 are sent as a command.
 
 The SCAN data register captures the current ``scan_mode``. At Update-DR the
 shifted bit becomes ``scan_mode``, which holds until the next update or TAP
@@ -481,10 +490,10 @@ reset alone        outcome
                    A running BIST continues. The core and the AXI side are not affected.
 =================  ===============================================================================
 
-An access in the first cycle after a reset ends is served normally. After
-``rst_n`` that is the first cycle in which the core is out of reset. After
-``axi_aresetn`` it is the first cycle in which the core side has no access
-outstanding.
+An access offered in the first cycle after a reset ends is served normally.
+After ``rst_n`` a waiting core access is accepted at most two ``axi_clk``
+edges after the core leaves reset. After ``axi_aresetn`` the first access is
+accepted once the core side has no access outstanding.
 
 
 Concurrent requests
@@ -573,6 +582,7 @@ accept both.
      - Free: the start or clear is carried out or lost. Software reads
        ``BIST_STATUS`` to know which.
    * - AXI read and write waiting in the same cycle
-     - The read goes first.
+     - The read goes first, unless it is a core access waiting for the core
+       to leave reset. Then a write that can be accepted goes first.
    * - write with partial strobes
      - Ignored, SLVERR.

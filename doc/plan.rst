@@ -97,7 +97,7 @@ them. Every crossing between ``tck`` and the core uses a two-flop synchronizer
 reset             domain        behavior
 ================  ============  ===============================================================
 ``rst_n``         ``clk``       asserted asynchronously, released synchronously by
-                                ``tseq_reset_sync`` in the top; the slices get it one flop
+                                ``tseq_reset_sync`` in the top. The slices get it one flop
                                 stage later as a synchronous reset
 ``axi_aresetn``   ``axi_clk``   resets the AXI4-Lite slave and the AXI-side registers only,
                                 through its own ``tseq_reset_sync``
@@ -209,17 +209,17 @@ Top
 unit               work
 =================  ======================================================================
 stream input       ``vs_*`` port flops at the north edge, one 256-bit word per cycle
-staging            two ``fakeram7_64x256`` in ping-pong; a bank is drained when full or
+staging            two ``fakeram7_64x256`` in ping-pong. A bank is drained when full or
                    when its word marked last has been written
-distribution       64 bits to each slice, registered again near each slice's north edge;
-                   a word goes to all enabled slices in a cycle in which each holds a
+distribution       64 bits to each slice, registered again near each slice's north edge.
+                   A word goes to all enabled slices in a cycle in which each holds a
                    credit
 fail-log merge     a record queue per slice taking 0 to 2 records a cycle, round-robin
-                   merge into two ``fakeram_256x64`` in ping-pong; every record that
+                   merge into two ``fakeram_256x64`` in ping-pong. Every record that
                    finds no room is counted per slice
 pattern done       raised when every enabled slice has compared its last vector and
-                   every queue and the merge are empty; the log banks then swap
-registers          AXI4-Lite slave and AXI-side registers on ``axi_clk``; top and slice
+                   every queue and the merge are empty. The log banks then swap
+registers          AXI4-Lite slave and AXI-side registers on ``axi_clk``. Top and slice
                    registers in the core domain behind a synchronous bridge
 memory BIST        controller, an engine for the staging pair and one for the log pair
 TAP                IEEE 1149.1 controller on ``tck`` with IDCODE, BYPASS, MBIST and SCAN
@@ -256,7 +256,7 @@ chain report lists every chain's length and every lockup latch.
 flops kept off the chains             reason
 ====================================  =================================================================
 TAP controller, instruction and data  they hold ``scan_mode`` and must keep the TAP working while the
-registers, ``scan_mode_reg``          chains shift; they are clocked by ``tck`` and reset by
+registers, ``scan_mode_reg``          chains shift. They are clocked by ``tck`` and reset by
                                       ``tap_trst_n`` asynchronously
 first stage of every ``tseq_sync``    its input is asynchronous to its clock, so its captured value
                                       cannot be predicted
@@ -297,19 +297,20 @@ Floorplan
 ::
 
                      north: vs_*, axi_*, clk, axi_aclk, resets
-      +----------------------------------------------------------------+
-      | TAP  [stage A ][stage B ]  AXI, regs, BIST  [log A][log B]      |
-      |       distribution and fail-log merge                           |
-   w  |  +----------+  +----------+  +----------+  +----------+         |
-   e  |  |  RF  RF  |  |  RF  RF  |  |  RF  RF  |  |  RF  RF  |         |
-   s  |  | compare, |  |          |  |          |  |          |         |
-   t  |  | counters |  | slice 1  |  | slice 2  |  | slice 3  |         |
-      |  | resampler|  |          |  |          |  |          |         |
-   J  |  | history  |  |          |  |          |  |          |         |
-   T  |  |loop  edge|  |          |  |          |  |          |         |
-   A  |  |port flops|  |          |  |          |  |          |         |
-   G  |  +---pe0----+  +---pe1----+  +---pe2----+  +---pe3----+         |
-      +----------------------------------------------------------------+
+      +------------------------------------------------------------------+
+      |    | north port flops                                            |
+      |    | [stage A]  stream in  [stage B]   regs  [log A] merge [log B] |
+      |TAP |        distribution, BIST, AXI slave and bridge              |
+   w  |    | +----------+  +----------+  +----------+  +----------+      |
+   e  |    | |RF      RF|  |RF      RF|  |RF      RF|  |RF      RF|      |
+   s  |    | | compare, |  |          |  |          |  |          |      |
+   t  |    | | counters |  | slice 1  |  | slice 2  |  | slice 3  |      |
+      |    | | resampler|  |          |  |          |  |          |      |
+   J  |    | | history  |  |          |  |          |  |          |      |
+   T  |    | |edge, loop|  |          |  |          |  |          |      |
+   A  |    | |port flops|  |          |  |          |  |          |      |
+   G  |    | +---pe0----+  +---pe1----+  +---pe2----+  +---pe3----+      |
+      +------------------------------------------------------------------+
                 south: pin electronics, 169 pins under each slice
 
 The four slices are tall, stand in a row and abut the core's south edge, so
@@ -317,43 +318,49 @@ every ``pe`` pin of the top lies directly under the matching slice pin. Inside
 a slice the data flows north: port flops along the south edge, the edge
 finder and loop in the middle of the south band beside the DUT clock pins, the
 history and resampler above them, compare and counters in the middle, and the
-two register-file banks in the north part with their pin edges (M4) toward the
-compare logic. The shared logic and the four top macros form a band along the
-north edge. Channels between slices are at most 12 um wide. Slices route M1
-to M6 and the top M1 to M7, and M8 and M9 carry power. Pin layers, macro
-orientations, keep-outs and the placement scripts are in `Physical Design
-<flow.html>`__.
+two register-file banks in the north part. The banks stand at the west and
+east sides of the slice with their pin edges (M4) facing the compare logic
+between them. The shared logic and the four top macros form a band along the
+north edge, with each SRAM pair facing the logic between its two banks, and
+the TAP stands in a column on the west beside the JTAG and scan pins.
+Channels between slices are at most 12 um wide. Slices route M1 to M6 and the
+top M1 to M7, and M8 and M9 carry power. Pin layers, macro orientations,
+keep-outs and the placement scripts are in `Physical Design <flow.html>`__.
 
 Slice size
 ----------
 
 The slice core area is the cell area plus the macro area, divided by the
 starting utilization of 53%. The two register-file banks take
-2 x 8.36 um x 33.6 um = 561.8 um2. Side by side they are 16.7 um wide, which
-leaves most of the slice width to the compare logic.
+2 x 8.36 um x 33.6 um = 561.8 um2.
 
 The first guess is 55 um x 140 um = 7,700 um2. It holds
 7,700 x 0.53 - 562 = 3,519 um2 of cells, an average of 0.16 um2 for each of the
-planned 22,000 cells.
+planned 22,000 cells. The floorplan rounds it to 55.296 um x 140.4 um, a
+whole number of 0.432 um steps (a common multiple of the 0.054 um site and the
+48 nm M5 pitch) and of 0.27 um rows.
 
 =============================  ==========================================================
 figure                         value
 =============================  ==========================================================
 cell area, first synthesis     *to be entered from the first synthesis run*
 slice core area                (cell area + 561.8 um2) / 0.53
-slice outline                  55 um x 140 um until the first synthesis
+slice core outline             55.296 um x 140.4 um until the first synthesis
 =============================  ==========================================================
 
 Slice south edge
 ----------------
 
 The south edge carries 169 pins: 128 data samples, 8 clock samples, 32 fail
-bits and the lock bit. On about 55 um that is a pitch of 55 / 169 = 0.325 um,
-which is about 7 tracks of M5 (48 nm) or 9 tracks of M3 (36 nm) per pin. The
-DUT clock samples sit in the middle of the edge and each pin's eight samples
-side by side, so the edge finder and each pin's resampler inputs are short. The
-169 port flops (``SDFHx1``, 1.35 um x 0.27 um) need 228 um of row, about five
-rows along the 55 um edge when fully packed.
+bits and the lock bit. On about 55 um that is an average pitch of
+55 / 169 = 0.325 um, or about 6.8 tracks of M5 (48 nm). The pins are placed on
+M5 at every sixth track (0.288 um), so the row of 169 spans
+168 x 0.288 = 48.4 um and leaves about 3.4 um at each end. Each data pin's
+eight samples stand side by side with its two fail bits, and the DUT clock
+samples with the lock bit in the middle of the edge, so the edge finder and
+each pin's resampler inputs are short. The 169 port flops (``SDFHx1``,
+1.35 um x 0.27 um) need 228 um of row, about five rows along the 55 um edge
+when fully packed.
 
 Block size
 ----------
@@ -363,6 +370,18 @@ about 260 um with the core margins. The north band must hold the staging
 macros, which are 46.8 um tall, so the block is about 140 + 55 = 195 um tall.
 The four top macros take 2 x 33.25 + 2 x 16.72 = 99.9 um of the band's width
 and 2 x 33.25 x 46.8 + 2 x 16.72 x 42.0 = 4,516.7 um2 of its area.
+
+The floorplan adds a west column of 12.1 um for the TAP and the west pins, an
+east margin of 5.2 um, channels of 10.4 um, and a north band of 64.8 um that
+holds the staging macros below the north port flops.
+
+==================  =========================================================  ==========
+dimension           sum                                                        um
+==================  =========================================================  ==========
+slice die           55.296 + 2 x 0.864 by 140.4 + 2 x 1.08                     57.0 x 142.6
+top core width      12.096 + 4 x 57.024 + 3 x 10.368 + 5.184                   276.5
+top core height     142.56 + 64.8                                              207.4
+==================  =========================================================  ==========
 
 
 Clocking
@@ -392,8 +411,8 @@ The slice grid runs from the standard-cell rails up to M6, whose straps are
 the slice's supply pins. The top joins them through M7 and carries power on a
 dense M8 and M9 mesh. Bumps are placed at a 50 um pitch over the whole block,
 VDD and VSS alternating, so the nearest bumps of one rail are
-50 um x sqrt(2) = 70.7 um apart. Over about 260 um x 195 um that is about
-20 bumps, 10 per rail. Each bump is modelled for sign-off as a set of source
+50 um x sqrt(2) = 70.7 um apart. Over the 278 um x 210 um die that is 20 to
+24 bumps, 10 to 12 per rail. Each bump is modelled for sign-off as a set of source
 points over its pad's footprint on the M9 straps, not as one point.
 
 Static drop scales with current. The specification's 3% per rail at 1.25
