@@ -64,9 +64,10 @@ Pin electronics
 
 Each slice owns 169 pins on the block's south edge, directly under the slice
 (128 data samples, 8 DUT clock samples, 32 fail bits and the lock bit). The
-pins of a slice sit on about 55 um at a pitch of about 0.325 um. The DUT clock
-samples are in the middle of each group and each data pin's eight samples are
-side by side. The LEF gives the exact positions.
+pins of a slice are on M5 at a pitch of 0.288 um and span 48.4 um. Each data
+pin's eight samples stand side by side with its two fail bits, and the DUT
+clock samples with the lock bit in the middle of the group. The LEF gives the
+exact positions.
 
 Both directions are timed against ``clk`` at the block's clock pin, with
 720 ps outside the block on inputs and outputs. An input must arrive no later
@@ -153,15 +154,18 @@ Hand-off views
 view     content                                       state
 =======  ============================================  ==================
 GDS      slice and top layout, merged with the cells   not yet delivered
-LEF      abstract of the top (and of the slice)        not yet delivered
-Liberty  timing model of the top at each corner        not yet delivered
+LEF      abstract of the slice and of the top          not yet delivered
+Liberty  timing model of the slice and of the top at   not yet delivered
+         the slow and fast corners
 netlist  routed Verilog netlist of slice and top       not yet delivered
 SPEF     extracted parasitics of slice and top         not yet delivered
 SDC      constraints of the top for each mode          not yet delivered
 =======  ============================================  ==================
 
-The chain definitions and TAP instructions are given above and in the
-interface specification. The BIST result in simulation of the routed
-netlist and the IR results are not yet delivered. The views are built by the
-Makefile from a clean checkout. The physical implementation is described in
+The flow writes the slice's LEF and its slow and fast Liberty models from the
+placed slice, for the top's own timing. The top's views and every view from
+the routed design are not yet built. The chain definitions and TAP
+instructions are given above and in the interface specification. The BIST
+result in simulation of the routed netlist and the IR results are not yet
+delivered. The views are built by the Makefile from a clean checkout. The physical implementation is described in
 `Physical Design <flow.html>`__.

@@ -111,8 +111,9 @@ port               dir  width  edge   function
 =================  ===  =====  =====  ===================================================================
 
 Bank 0 holds the even vectors and bank 1 the odd vectors. The slice sends
-``cfg_ack_o`` at a latency of its own choosing within 1 to 4 cycles, and the
-top never sends a second request before the acknowledgement of the first. The
+``cfg_ack_o`` 2 cycles after ``cfg_valid_i`` (within the 1 to 4 cycles that
+the top accepts), and a write takes effect with the acknowledgement. The top
+never sends a second request before the acknowledgement of the first. The
 top sends a vector only against a credit, so the slice never refuses one.
 
 
@@ -126,7 +127,8 @@ discarded.
 
 ``vs_ready_o`` is low while the core is in reset, while BIST runs, and while
 both staging banks are busy (one full and waiting to drain, the other full or
-draining). It is high otherwise. A staging bank holds 64 words and is passed
+draining). It is also low for two cycles after a BIST start request reaches
+the core, while the request is decided. It is high otherwise. A staging bank holds 64 words and is passed
 to the drain side when it is full or when its word marked last has been
 written.
 
@@ -232,9 +234,10 @@ byte address       target                       clock        notes
 other              none                                      SLVERR, read data 0
 =================  ===========================  ===========  =========================================
 
-Inside a mapped range, an offset that holds no register reads 0 and ignores
-writes, with an OKAY response. Address bits 1:0 are ignored. Registers marked
-W read 0, and writes to registers marked R are ignored with an OKAY response.
+An offset that holds no register reads 0 and ignores writes. It answers OKAY
+in the AXI-side window and in a slice window, and SLVERR in the top core
+window (0x0100 to 0x07FF). Address bits 1:0 are ignored. Registers marked W
+read 0, and writes to registers marked R are ignored with an OKAY response.
 
 
 AXI-side registers
@@ -416,6 +419,8 @@ access                                                   response
 mapped address, all four strobes set                     OKAY
 write with ``axi_wstrb_i`` not 0xF                       SLVERR, write ignored
 unmapped address                                         SLVERR, read data 0
+empty offset in the top core window                      SLVERR, read data 0
+empty offset in the AXI-side or a slice window           OKAY, read data 0
 log window while BIST runs                               SLVERR, read data 0
 write to the log window                                  OKAY, ignored
 core target cut by a core reset while outstanding        SLVERR, read data 0
@@ -547,7 +552,8 @@ accept both.
    * - BIST start while BIST runs
      - Refused and flagged. The running test continues.
    * - BIST start and a stream word in the same cycle
-     - The word is accepted and the start is refused.
+     - The word is accepted and the start is refused, because staging is
+       no longer empty when the start is decided.
    * - BIST start request while the core is in reset
      - Lost, and not flagged.
    * - match in lane 0 of a window with two DUT edges
