@@ -38,7 +38,7 @@ module tseq_slice_regs (
 );
 
   localparam logic [31:0] LOOP_CFG_RESET  = 32'h0000_0000;
-  localparam logic [31:0] LOOP_RATE_RESET = 32'h0000_0000;
+  localparam logic [31:0] LOOP_RATE_RESET = 32'h0000_8000;
 
   // north port flops
   logic        request;

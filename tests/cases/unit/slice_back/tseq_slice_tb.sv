@@ -124,6 +124,7 @@ module tseq_slice_tb;
     expect_word(6'd2, 32'h0000_0000);
     expect_word(6'd3, 32'h0000_0000);
     expect_word(6'd4, 32'd248);
+    expect_word(6'd6, 32'h0000_8000);
     expect_word(6'd7, 32'h0000_0502);
     expect_word(6'd8, 32'h0000_0000);
     expect_word(6'd9, 32'h0000_0000);
