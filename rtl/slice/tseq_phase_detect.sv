@@ -4,39 +4,39 @@ module tseq_phase_detect (
   input  logic [1:0]         edge_count_i,
   input  logic [2:0]         edge_first_i,
   input  logic [2:0]         edge_last_i,
-  input  logic signed [17:0] predict_i,
-  input  logic signed [17:0] predict_next_i,
-  input  logic signed [17:0] predict_prev_i,
-  input  logic signed [17:0] bound_late_i,
-  input  logic signed [17:0] bound_early_i,
-  input  logic [16:0]        gap_limit_i,
-  input  logic signed [14:0] correction_i,
+  input  logic signed [13:0] predict_i,
+  input  logic signed [13:0] predict_next_i,
+  input  logic signed [13:0] predict_prev_i,
+  input  logic signed [13:0] bound_late_i,
+  input  logic signed [13:0] bound_early_i,
+  input  logic [12:0]        gap_limit_i,
+  input  logic signed [10:0] correction_i,
   output logic               edge_found_o,
-  output logic signed [16:0] phase_error_o,
+  output logic signed [12:0] phase_error_o,
   output logic               edge_missing_o
 );
 
-  logic signed [17:0] measured;
-  logic signed [17:0] measured_next;
-  logic signed [17:0] correction;
+  logic signed [13:0] measured;
+  logic signed [13:0] measured_next;
+  logic signed [13:0] correction;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [17:0] distance;
-  logic signed [17:0] distance_next;
-  logic signed [17:0] distance_prev;
-  logic signed [17:0] beyond_late;
-  logic signed [17:0] beyond_early;
+  logic signed [13:0] distance;
+  logic signed [13:0] distance_next;
+  logic signed [13:0] distance_prev;
+  logic signed [13:0] beyond_late;
+  logic signed [13:0] beyond_early;
   /* verilator lint_on UNUSEDSIGNAL */
   logic               found;
   logic [4:0]         gap;
   logic [5:0]         interval;
-  logic signed [18:0] interval_excess;
+  logic signed [14:0] interval_excess;
 
   assign found = edge_count_i != 2'd0;
 
   // first edge against the record, net of the correction pending since it was made
-  assign measured      = {3'b000, edge_first_i, 12'd0};
-  assign measured_next = {3'b111, edge_first_i, 12'd0};
-  assign correction    = {{3{correction_i[14]}}, correction_i};
+  assign measured      = {3'b000, edge_first_i, 8'd0};
+  assign measured_next = {3'b111, edge_first_i, 8'd0};
+  assign correction    = {{3{correction_i[10]}}, correction_i};
 
   assign distance      = measured - predict_i - correction;
   assign distance_next = measured_next - predict_next_i - correction;
@@ -46,7 +46,7 @@ module tseq_phase_detect (
 
   // missing edge: more than 1.5 periods since the last measured edge
   assign interval = found ? {3'b000, edge_first_i} + {1'b0, gap} : {1'b0, gap} + 6'd8;
-  assign interval_excess = {1'b0, interval, 12'd0} - {2'b00, gap_limit_i};
+  assign interval_excess = {1'b0, interval, 8'd0} - {2'b00, gap_limit_i};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,14 +63,14 @@ module tseq_phase_detect (
         gap <= gap + 5'd8;
       end
       edge_found_o <= found;
-      if (!beyond_late[17]) begin
-        phase_error_o <= distance_next[16:0];
-      end else if (beyond_early[17]) begin
-        phase_error_o <= distance_prev[16:0];
+      if (!beyond_late[13]) begin
+        phase_error_o <= distance_next[12:0];
+      end else if (beyond_early[13]) begin
+        phase_error_o <= distance_prev[12:0];
       end else begin
-        phase_error_o <= distance[16:0];
+        phase_error_o <= distance[12:0];
       end
-      edge_missing_o <= !interval_excess[18] && interval_excess != 19'sd0;
+      edge_missing_o <= !interval_excess[14] && interval_excess != 15'sd0;
     end
   end
 

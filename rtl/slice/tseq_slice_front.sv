@@ -35,15 +35,15 @@ module tseq_slice_front #(
   logic [2:0]                edge_first;
   logic [2:0]                edge_last;
 
-  logic signed [17:0]        predict;
-  logic signed [17:0]        predict_next;
-  logic signed [17:0]        predict_prev;
-  logic signed [17:0]        bound_late;
-  logic signed [17:0]        bound_early;
-  logic [16:0]               gap_limit;
-  logic signed [14:0]        correction;
+  logic signed [13:0]        predict;
+  logic signed [13:0]        predict_next;
+  logic signed [13:0]        predict_prev;
+  logic signed [13:0]        bound_late;
+  logic signed [13:0]        bound_early;
+  logic [12:0]               gap_limit;
+  logic signed [10:0]        correction;
   logic                      edge_found;
-  logic signed [16:0]        phase_error;
+  logic signed [12:0]        phase_error;
   logic                      edge_missing;
 
   logic [1:0]                window_count;
@@ -99,7 +99,7 @@ module tseq_slice_front #(
     .unlock_count_i (loop_cfg_i[15:12]),
     .phase_shift_i  (loop_cfg_i[17:16]),
     .rate_shift_i   (loop_cfg_i[23:20]),
-    .rate_i         (loop_rate_i[15:0]),
+    .rate_i         (loop_rate_i[11:0]),
     .edge_found_i   (edge_found),
     .phase_error_i  (phase_error),
     .edge_missing_i (edge_missing),

@@ -7,19 +7,19 @@ module tseq_track_loop (
   input  logic [3:0]         unlock_count_i,
   input  logic [1:0]         phase_shift_i,
   input  logic [3:0]         rate_shift_i,
-  input  logic [15:0]        rate_i,
+  input  logic [11:0]        rate_i,
 
   input  logic               edge_found_i,
-  input  logic signed [16:0] phase_error_i,
+  input  logic signed [12:0] phase_error_i,
   input  logic               edge_missing_i,
 
-  output logic signed [17:0] predict_o,
-  output logic signed [17:0] predict_next_o,
-  output logic signed [17:0] predict_prev_o,
-  output logic signed [17:0] bound_late_o,
-  output logic signed [17:0] bound_early_o,
-  output logic [16:0]        gap_limit_o,
-  output logic signed [14:0] correction_o,
+  output logic signed [13:0] predict_o,
+  output logic signed [13:0] predict_next_o,
+  output logic signed [13:0] predict_prev_o,
+  output logic signed [13:0] bound_late_o,
+  output logic signed [13:0] bound_early_o,
+  output logic [12:0]        gap_limit_o,
+  output logic signed [10:0] correction_o,
 
   output logic [1:0]         edge_count_o,
   output logic [3:0]         position0_o,
@@ -28,29 +28,30 @@ module tseq_track_loop (
   output logic [31:0]        status_o
 );
 
-  localparam logic signed [17:0] EIGHT      = 18'sd32768;
-  localparam logic signed [17:0] HALF       = 18'sd2048;
-  localparam logic signed [17:0] STEP_MAX   = 18'sd16383;
-  localparam logic signed [17:0] STEP_MIN   = -18'sd16384;
-  localparam logic signed [17:0] PERIOD_MIN = 18'sd28672;
-  localparam logic signed [17:0] PERIOD_MAX = 18'sd65535;
+  localparam logic signed [13:0] EIGHT      = 14'sd2048;
+  localparam logic signed [13:0] HALF       = 14'sd128;
+  localparam logic signed [13:0] STEP_MAX   = 14'sd1023;
+  localparam logic signed [13:0] STEP_MIN   = -14'sd1024;
+  localparam logic signed [13:0] PERIOD_MIN = 14'sd1792;
+  localparam logic signed [13:0] PERIOD_MAX = 14'sd4095;
 
-  logic [15:0]        accum;
-  logic signed [14:0] correction;
-  logic signed [17:0] rate_step;
-  logic [15:0]        period;
-  logic [15:0]        rate_seen;
+  logic [11:0]        accum;
+  logic signed [10:0] correction;
+  logic signed [13:0] rate_step;
+  logic [11:0]        period;
+  logic [11:0]        rate_seen;
 
-  logic signed [17:0] accum_wide;
-  logic signed [17:0] correction_wide;
-  logic signed [17:0] period_wide;
-  logic signed [17:0] half_wide;
+  logic signed [13:0] accum_wide;
+  logic signed [13:0] correction_wide;
+  logic signed [13:0] period_wide;
+  logic signed [13:0] double_wide;
+  logic signed [13:0] half_wide;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [17:0] next_none;
-  logic signed [17:0] next_one;
-  logic signed [17:0] next_two;
-  logic signed [17:0] round_first;
-  logic signed [17:0] round_second;
+  logic signed [13:0] next_none;
+  logic signed [13:0] next_one;
+  logic signed [13:0] next_two;
+  logic signed [13:0] round_first;
+  logic signed [13:0] round_second;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]         count;
   logic [3:0]         position0;
@@ -62,21 +63,22 @@ module tseq_track_loop (
   logic [3:0]         position0_p2;
   logic [3:0]         position1_p2;
 
-  logic signed [17:0] error_wide;
-  logic signed [17:0] dead_wide;
-  logic signed [17:0] error_net;
-  logic signed [17:0] excess_late;
+  logic signed [13:0] error_wide;
+  logic signed [13:0] dead_wide;
+  logic signed [13:0] error_net;
+  logic signed [13:0] excess_late;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [17:0] excess_early;
+  logic signed [13:0] excess_early;
   /* verilator lint_on UNUSEDSIGNAL */
   logic               late;
   logic               early;
   logic               outside;
   logic               in_band;
-  logic signed [17:0] phase_step;
-  logic signed [14:0] phase_step_clamped;
-  logic signed [17:0] period_sum;
-  logic [15:0]        period_next;
+  logic signed [13:0] phase_step;
+  logic signed [10:0] phase_step_clamped;
+  logic signed [13:0] period_sum;
+  logic [11:0]        rate_clamped;
+  logic [11:0]        period_next;
 
   logic [3:0]         inside_count;
   logic [3:0]         outside_count;
@@ -84,43 +86,46 @@ module tseq_track_loop (
   logic [3:0]         outside_next;
   logic [3:0]         lock_target;
   logic [3:0]         unlock_target;
+  logic               lock_reach;
+  logic               unlock_reach;
   logic               locked;
   logic               locked_next;
-  logic [15:0]        error_status;
+  logic signed [13:0] error_status;
 
   assign accum_wide      = {2'b00, accum};
-  assign correction_wide = {{3{correction[14]}}, correction};
+  assign correction_wide = {{3{correction[10]}}, correction};
   assign period_wide     = {2'b00, period};
-  assign half_wide       = {3'b000, period[15:1]};
+  assign double_wide     = {1'b0, period, 1'b0};
+  assign half_wide       = {3'b000, period[11:1]};
 
   // accumulator and slip decision for the window in p1, pending correction first
   assign next_none    = accum_wide + correction_wide - EIGHT;
   assign next_one     = accum_wide + correction_wide + period_wide - EIGHT;
-  assign next_two     = accum_wide + correction_wide + {1'b0, period, 1'b0} - EIGHT;
+  assign next_two     = accum_wide + correction_wide + double_wide - EIGHT;
   assign round_first  = accum_wide + correction_wide + HALF;
   assign round_second = accum_wide + correction_wide + period_wide + HALF;
 
   always_comb begin
-    if (!next_none[17]) begin
+    if (!next_none[13]) begin
       count = 2'd0;
-    end else if (!next_one[17]) begin
+    end else if (!next_one[13]) begin
       count = 2'd1;
     end else begin
       count = 2'd2;
     end
   end
 
-  assign position0 = (count == 2'd0 || round_first[17]) ? 4'd0 : round_first[15:12];
-  assign position1 = (count == 2'd2) ? round_second[15:12] : 4'd0;
+  assign position0 = (count == 2'd0 || round_first[13]) ? 4'd0 : round_first[11:8];
+  assign position1 = (count == 2'd2) ? round_second[11:8] : 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      accum <= 16'd0;
+      accum <= 12'd0;
     end else begin
       case (count)
-        2'd0:    accum <= next_none[15:0];
-        2'd1:    accum <= next_one[15:0];
-        default: accum <= next_two[15:0];
+        2'd0:    accum <= next_none[11:0];
+        2'd1:    accum <= next_one[11:0];
+        default: accum <= next_two[11:0];
       endcase
     end
   end
@@ -140,7 +145,7 @@ module tseq_track_loop (
       predict_prev_o <= accum_wide + correction_wide - period_wide;
       bound_late_o   <= accum_wide + correction_wide + half_wide;
       bound_early_o  <= accum_wide + correction_wide - half_wide;
-      gap_limit_o    <= {1'b0, period} + {2'b00, period[15:1]};
+      gap_limit_o    <= {1'b0, period} + {2'b00, period[11:1]};
     end
   end
 
@@ -170,41 +175,54 @@ module tseq_track_loop (
   end
 
   // early, late or inside, net of the correction still pending
-  assign error_wide   = {phase_error_i[16], phase_error_i};
-  assign dead_wide    = {4'b0000, dead_band_i, 9'd0};
+  assign error_wide   = {phase_error_i[12], phase_error_i};
+  assign dead_wide    = {4'b0000, dead_band_i, 5'd0};
   assign error_net    = error_wide - correction_wide;
   assign excess_late  = error_wide - correction_wide - dead_wide;
   assign excess_early = error_wide - correction_wide + dead_wide;
-  assign late         = !excess_late[17] && excess_late != 18'sd0;
-  assign early        = excess_early[17];
+  assign late         = !excess_late[13] && excess_late != 14'sd0;
+  assign early        = excess_early[13];
   assign outside      = edge_found_i && (late || early);
-  assign in_band       = edge_found_i && !(late || early);
+  assign in_band      = edge_found_i && !(late || early);
 
   // phase correction
   assign phase_step = error_net >>> phase_shift_i;
 
   always_comb begin
     if (phase_step > STEP_MAX) begin
-      phase_step_clamped = 15'sd16383;
+      phase_step_clamped = 11'sd1023;
     end else if (phase_step < STEP_MIN) begin
-      phase_step_clamped = -15'sd16384;
+      phase_step_clamped = -11'sd1024;
     end else begin
-      phase_step_clamped = phase_step[14:0];
+      phase_step_clamped = phase_step[10:0];
     end
   end
 
   // rate word, reloaded when the nominal rate is written
   assign period_sum = period_wide + rate_step;
 
+  assign rate_clamped = (rate_i < 12'h700) ? 12'h700 : rate_i;
+
   always_comb begin
     if (rate_i != rate_seen) begin
-      period_next = (rate_i < 16'h7000) ? 16'h7000 : rate_i;
+      period_next = rate_clamped;
     end else if (period_sum < PERIOD_MIN) begin
-      period_next = 16'h7000;
+      period_next = 12'h700;
     end else if (period_sum > PERIOD_MAX) begin
-      period_next = 16'hFFFF;
+      period_next = 12'hFFF;
     end else begin
-      period_next = period_sum[15:0];
+      period_next = period_sum[11:0];
+    end
+  end
+
+  // the rate word leaves reset at the register's own reset value
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      period    <= rate_clamped;
+      rate_seen <= rate_i;
+    end else begin
+      period    <= period_next;
+      rate_seen <= rate_i;
     end
   end
 
@@ -212,16 +230,12 @@ module tseq_track_loop (
     if (!rst_n) begin
       correction   <= '0;
       rate_step    <= '0;
-      period       <= 16'h8000;
-      rate_seen    <= 16'h8000;
       error_status <= '0;
     end else begin
-      correction <= outside ? phase_step_clamped : 15'sd0;
-      rate_step  <= outside ? (error_net >>> rate_shift_i) : 18'sd0;
-      period     <= period_next;
-      rate_seen  <= rate_i;
+      correction <= outside ? phase_step_clamped : 11'sd0;
+      rate_step  <= outside ? (error_net >>> rate_shift_i) : 14'sd0;
       if (edge_found_i) begin
-        error_status <= error_net[17:2];
+        error_status <= error_net;
       end
     end
   end
@@ -229,6 +243,8 @@ module tseq_track_loop (
   // lock
   assign lock_target   = (lock_count_i == 4'd0) ? 4'd1 : lock_count_i;
   assign unlock_target = (unlock_count_i == 4'd0) ? 4'd1 : unlock_count_i;
+  assign lock_reach    = inside_count >= lock_target - 4'd1;
+  assign unlock_reach  = outside_count >= unlock_target - 4'd1;
 
   always_comb begin
     inside_next  = inside_count;
@@ -247,9 +263,9 @@ module tseq_track_loop (
 
   always_comb begin
     if (locked) begin
-      locked_next = !(edge_missing_i || (outside && outside_next >= unlock_target));
+      locked_next = !(edge_missing_i || (outside && unlock_reach));
     end else begin
-      locked_next = in_band && !edge_missing_i && inside_next >= lock_target;
+      locked_next = in_band && !edge_missing_i && lock_reach;
     end
   end
 
@@ -267,6 +283,6 @@ module tseq_track_loop (
 
   assign correction_o = correction;
   assign locked_o     = locked;
-  assign status_o     = {error_status, period};
+  assign status_o     = {{2{error_status[13]}}, error_status, 4'd0, period};
 
 endmodule
