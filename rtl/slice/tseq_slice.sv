@@ -45,6 +45,14 @@ module tseq_slice #(
   // chains are stitched after synthesis
   assign scan_out_o = 8'h00;
 
+  // The reset port arrives late in the cycle, so it is registered once more
+  // before it fans out. The slice leaves reset one cycle after its port.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // configuration and status
   logic         arm;
   logic         disarm;
@@ -94,7 +102,7 @@ module tseq_slice #(
     .HISTORY_DEPTH(HISTORY_DEPTH)
   ) u_front (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .pe_data_i    (pe_data_i),
     .pe_dclk_i    (pe_dclk_i),
     .loop_cfg_i   (loop_cfg),
@@ -108,7 +116,7 @@ module tseq_slice #(
     .res_locked_o (res_locked),
     .loop_locked_o(loop_locked),
     /* verilator lint_off PINCONNECTEMPTY */
-    .loop_lost_o  (),
+    .loop_lost_o(),
     /* verilator lint_on PINCONNECTEMPTY */
     .slip_zero_o  (slip_zero),
     .slip_two_o   (slip_two),
@@ -117,7 +125,7 @@ module tseq_slice #(
 
   tseq_slice_back u_back (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en_i        (scan_en_i),
     .res_valid_i      (res_valid),
     .res_word0_i      (res_word0),
@@ -169,7 +177,7 @@ module tseq_slice #(
 
   tseq_slice_regs u_regs (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en_i        (scan_en_i),
     .cfg_valid_i      (cfg_valid_i),
     .cfg_write_i      (cfg_write_i),
@@ -205,7 +213,7 @@ module tseq_slice #(
 
   tseq_slice_bist u_bist (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .mbist_start_i(mbist_start_i),
     .mbist_done_o (mbist_done_o),
     .mbist_fail_o (mbist_fail_o),

@@ -87,30 +87,34 @@ module tseq_slice_back (
   logic       rd_en;
   logic [6:0] even_addr;
   logic [6:0] odd_addr;
-  logic       last_even;
-  logic       last_odd;
+  logic [6:0] even_ahead;
+  logic [6:0] odd_ahead;
+  logic       last_even_ahead;
+  logic       last_odd_ahead;
 
   tseq_vec_buffer u_buffer (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .vec_data_i     (vec_data_i),
-    .vec_last_i     (vec_last_i),
-    .vec_valid_i    (vec_valid_i),
-    .write_o        (write),
-    .write_last_o   (write_last),
-    .rd_en_i        (rd_en),
-    .even_addr_i    (even_addr),
-    .odd_addr_i     (odd_addr),
-    .rd_data0_o     (rd_data0_o),
-    .rd_data1_o     (rd_data1_o),
-    .last_even_o    (last_even),
-    .last_odd_o     (last_odd),
-    .bist_active_i  (bist_active_i),
-    .bist_wr_en_i   (bist_wr_en_i),
-    .bist_wr_addr_i (bist_wr_addr_i),
-    .bist_wr_value_i(bist_wr_value_i),
-    .bist_rd_en_i   (bist_rd_en_i),
-    .bist_rd_addr_i (bist_rd_addr_i)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .vec_data_i       (vec_data_i),
+    .vec_last_i       (vec_last_i),
+    .vec_valid_i      (vec_valid_i),
+    .write_o          (write),
+    .write_last_o     (write_last),
+    .rd_en_i          (rd_en),
+    .even_addr_i      (even_addr),
+    .odd_addr_i       (odd_addr),
+    .rd_data0_o       (rd_data0_o),
+    .rd_data1_o       (rd_data1_o),
+    .even_ahead_i     (even_ahead),
+    .odd_ahead_i      (odd_ahead),
+    .last_even_ahead_o(last_even_ahead),
+    .last_odd_ahead_o (last_odd_ahead),
+    .bist_active_i    (bist_active_i),
+    .bist_wr_en_i     (bist_wr_en_i),
+    .bist_wr_addr_i   (bist_wr_addr_i),
+    .bist_wr_value_i  (bist_wr_value_i),
+    .bist_rd_en_i     (bist_rd_en_i),
+    .bist_rd_addr_i   (bist_rd_addr_i)
   );
 
   // P7 pointer
@@ -127,8 +131,8 @@ module tseq_slice_back (
     .locked_i         (match_locked),
     .write_i          (write),
     .write_last_i     (write_last),
-    .last_even_i      (last_even),
-    .last_odd_i       (last_odd),
+    .last_even_ahead_i(last_even_ahead),
+    .last_odd_ahead_i (last_odd_ahead),
     .start_level_i    (start_level_i),
     .arm_i            (arm_i),
     .disarm_i         (disarm_i),
@@ -137,6 +141,8 @@ module tseq_slice_back (
     .rd_en_o          (rd_en),
     .even_addr_o      (even_addr),
     .odd_addr_o       (odd_addr),
+    .even_ahead_o     (even_ahead),
+    .odd_ahead_o      (odd_ahead),
     .compare_o        (compare),
     .bank_o           (bank),
     .index0_o         (index0),

@@ -16,14 +16,11 @@ module tseq_slice_bist (
   input  logic [63:0] rd_data1_i
 );
 
+  // north port flop, low through reset because the top's is
   logic start_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start_q <= 1'b0;
-    end else begin
-      start_q <= mbist_start_i;
-    end
+    start_q <= mbist_start_i;
   end
 
   // march sequence: element 0 to 5, then 6 while the last read is checked

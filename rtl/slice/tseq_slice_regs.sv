@@ -40,21 +40,14 @@ module tseq_slice_regs (
   localparam logic [31:0] LOOP_CFG_RESET  = 32'h0000_0000;
   localparam logic [31:0] LOOP_RATE_RESET = 32'h0000_8000;
 
-  // north port flops
+  // north port flops, low through reset because the top's are
   logic        request;
   logic        request_write;
   logic [5:0]  request_addr;
   logic [31:0] request_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request <= 1'b0;
-    end else begin
-      request <= cfg_valid_i;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    request       <= cfg_valid_i;
     request_write <= cfg_write_i;
     request_addr  <= cfg_addr_i;
     request_data  <= cfg_wdata_i;

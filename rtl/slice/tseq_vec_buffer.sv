@@ -14,8 +14,10 @@ module tseq_vec_buffer (
   input  logic [6:0]  odd_addr_i,
   output logic [63:0] rd_data0_o,
   output logic [63:0] rd_data1_o,
-  output logic        last_even_o,
-  output logic        last_odd_o,
+  input  logic [6:0]  even_ahead_i,
+  input  logic [6:0]  odd_ahead_i,
+  output logic        last_even_ahead_o,
+  output logic        last_odd_ahead_o,
 
   input  logic        bist_active_i,
   input  logic        bist_wr_en_i,
@@ -30,18 +32,11 @@ module tseq_vec_buffer (
   logic [63:0] vec_data_q;
   logic [7:0]  write_ptr;
 
-  // north port flops
+  // north port flops, low through reset because the top's are
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      vec_valid_q <= 1'b0;
-    end else begin
-      vec_valid_q <= vec_valid_i;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    vec_last_q <= vec_last_i;
-    vec_data_q <= vec_data_i;
+    vec_valid_q <= vec_valid_i;
+    vec_last_q  <= vec_last_i;
+    vec_data_q  <= vec_data_i;
   end
 
   // write pointer, even vectors to bank 0 and odd to bank 1
@@ -71,8 +66,8 @@ module tseq_vec_buffer (
     end
   end
 
-  assign last_even_o = last_even[even_addr_i];
-  assign last_odd_o  = last_odd[odd_addr_i];
+  assign last_even_ahead_o = last_even[even_ahead_i];
+  assign last_odd_ahead_o  = last_odd[odd_ahead_i];
 
   // bank ports, taken over by the memory test while it runs
   logic        bank0_wr_en;

@@ -8,8 +8,8 @@ module tseq_vec_pointer (
 
   input  logic        write_i,
   input  logic        write_last_i,
-  input  logic        last_even_i,
-  input  logic        last_odd_i,
+  input  logic        last_even_ahead_i,
+  input  logic        last_odd_ahead_i,
 
   input  logic [8:0]  start_level_i,
   input  logic        arm_i,
@@ -20,6 +20,8 @@ module tseq_vec_pointer (
   output logic        rd_en_o,
   output logic [6:0]  even_addr_o,
   output logic [6:0]  odd_addr_o,
+  output logic [6:0]  even_ahead_o,
+  output logic [6:0]  odd_ahead_o,
 
   output logic [1:0]  compare_o,
   output logic [1:0]  bank_o,
@@ -39,6 +41,10 @@ module tseq_vec_pointer (
   logic        phase;
   logic [6:0]  even_addr;
   logic [6:0]  odd_addr;
+  logic [6:0]  even_ahead;
+  logic [6:0]  odd_ahead;
+  logic        last_head;
+  logic        last_second;
   logic [8:0]  occupancy;
   logic [8:0]  last_count;
   logic [28:0] vector_index;
@@ -49,11 +55,10 @@ module tseq_vec_pointer (
   logic has_two;
   logic start_ok;
 
-  assign armed    = state == tseq_pkg::ST_ARMED;
-  assign running  = state == tseq_pkg::ST_RUN;
-  assign has_one  = occupancy != 9'd0;
-  assign has_two  = occupancy[8:1] != 8'd0;
-  assign start_ok = (occupancy >= start_level_i) | (last_count != 9'd0);
+  assign armed   = state == tseq_pkg::ST_ARMED;
+  assign running = state == tseq_pkg::ST_RUN;
+  assign has_one = occupancy != 9'd0;
+  assign has_two = occupancy[8:1] != 8'd0;
 
   // match acceptance
   logic accept_lane0;
@@ -69,13 +74,9 @@ module tseq_vec_pointer (
   // lanes that want a vector; the first one takes the head
   logic need0;
   logic need1;
-  logic last_head;
-  logic last_second;
 
-  assign need0       = running & locked_i & valid_i[0];
-  assign need1       = (running & locked_i & valid_i[1]) | (accept_lane0 & valid_i[1]);
-  assign last_head   = phase ? last_odd_i : last_even_i;
-  assign last_second = phase ? last_even_i : last_odd_i;
+  assign need0 = running & locked_i & valid_i[0];
+  assign need1 = (running & locked_i & valid_i[1]) | (accept_lane0 & valid_i[1]);
 
   // lane 1 is not compared after the last vector in lane 0
   logic       compare0;
@@ -134,23 +135,73 @@ module tseq_vec_pointer (
   // read pointer as one address per bank and the bank of the head
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase     <= 1'b0;
-      even_addr <= 7'd0;
-      odd_addr  <= 7'd0;
+      phase      <= 1'b0;
+      even_addr  <= 7'd0;
+      odd_addr   <= 7'd0;
+      even_ahead <= 7'd1;
+      odd_ahead  <= 7'd1;
     end else begin
       phase <= phase ^ advance[0];
       if (advance[1] || (advance[0] && !phase)) begin
-        even_addr <= even_addr + 7'd1;
+        even_addr  <= even_ahead;
+        even_ahead <= even_ahead + 7'd1;
       end
       if (advance[1] || (advance[0] && phase)) begin
-        odd_addr <= odd_addr + 7'd1;
+        odd_addr  <= odd_ahead;
+        odd_ahead <= odd_ahead + 7'd1;
       end
     end
   end
 
-  assign rd_en_o     = state != tseq_pkg::ST_IDLE;
-  assign even_addr_o = even_addr;
-  assign odd_addr_o  = odd_addr;
+  assign rd_en_o      = state != tseq_pkg::ST_IDLE;
+  assign even_addr_o  = even_addr;
+  assign odd_addr_o   = odd_addr;
+  assign even_ahead_o = even_ahead;
+  assign odd_ahead_o  = odd_ahead;
+
+  // The last flags of the head and the vector after it are held in flops, and
+  // the flags two and three ahead are looked up a cycle early, to keep the
+  // flag lookup out of the compare decision. A vector written straight into
+  // the head or second place takes its flag from the write.
+  logic       last_third;
+  logic       last_fourth;
+  logic [3:0] occupancy_is;
+  logic       left_none;
+  logic       left_one;
+
+  assign last_third   = phase ? last_odd_ahead_i : last_even_ahead_i;
+  assign last_fourth  = phase ? last_even_ahead_i : last_odd_ahead_i;
+  assign occupancy_is = {occupancy == 9'd3, occupancy == 9'd2, occupancy == 9'd1, occupancy == 9'd0};
+
+  always_comb begin
+    case (advance)
+      2'd1:    {left_one, left_none} = occupancy_is[2:1];
+      2'd2:    {left_one, left_none} = occupancy_is[3:2];
+      default: {left_one, left_none} = occupancy_is[1:0];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_head   <= 1'b0;
+      last_second <= 1'b0;
+    end else begin
+      if (write_i && left_none) begin
+        last_head <= write_last_i;
+      end else if (advance[1]) begin
+        last_head <= last_third;
+      end else if (advance[0]) begin
+        last_head <= last_second;
+      end
+      if (write_i && left_one) begin
+        last_second <= write_last_i;
+      end else if (advance[1]) begin
+        last_second <= last_fourth;
+      end else if (advance[0]) begin
+        last_second <= last_third;
+      end
+    end
+  end
 
   // readable vectors and last flags among them
   logic [8:0] occupancy_next;
@@ -181,6 +232,44 @@ module tseq_vec_pointer (
     end else begin
       occupancy  <= occupancy_next;
       last_count <= last_count_next;
+    end
+  end
+
+  // The start level is compared a cycle ahead against every occupancy the
+  // cycle can leave, so that the late advance only picks one result. A
+  // written START_LEVEL therefore applies one cycle after it lands.
+  logic [3:0] level_reached;
+  logic       level_next;
+  logic       last_in_next;
+
+  assign level_reached = {occupancy + 9'd1 >= start_level_i,
+                          occupancy >= start_level_i,
+                          occupancy - 9'd1 >= start_level_i,
+                          occupancy - 9'd2 >= start_level_i};
+
+  always_comb begin
+    case ({write_i, advance})
+      3'b001:  level_next = level_reached[1];
+      3'b010:  level_next = level_reached[0];
+      3'b100:  level_next = level_reached[3];
+      3'b110:  level_next = level_reached[1];
+      default: level_next = level_reached[2];
+    endcase
+  end
+
+  always_comb begin
+    case ({write_i & write_last_i, last_hit})
+      2'b01:   last_in_next = last_count != 9'd1;
+      2'b10:   last_in_next = 1'b1;
+      default: last_in_next = last_count != 9'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_ok <= 1'b0;
+    end else begin
+      start_ok <= level_next | last_in_next;
     end
   end
 
