@@ -78,10 +78,14 @@ and never refuses one. An assertion checks that no write finds all 256
 vectors unretired.
 
 The last flag is kept apart from the banks, one flag per buffer slot, written
-with the vector and read at the pointer. A second counter holds the number of
-vectors marked last among the counted ones, which gives the "last vector is
-in the buffer" condition of the match. Several patterns can therefore wait in
-the buffer at once, each ending with its own last vector.
+with the vector. The flags of the head and of the vector after it are held in
+two flops, and the flags two and three places ahead are read from the slots a
+cycle early, so that P7 never waits for a slot lookup. A vector written
+straight into the head or second place (the buffer held at most one vector
+after the cycle's retire) takes its flag from the write. A counter holds the
+number of vectors marked last among the counted ones, which gives the "last
+vector is in the buffer" condition of the match. Several patterns can
+therefore wait in the buffer at once, each ending with its own last vector.
 
 The read pointer is kept as one address per bank and the bank of the head
 vector. In every cycle outside IDLE, P7 reads the head vector and the one
@@ -114,7 +118,9 @@ window with no DUT cycle                           nothing changes
 
 A match is accepted in P7 only in ARMED, only for a window with its lock bit
 set, and only when the occupancy counted at that cycle is at least
-``START_LEVEL`` or a vector marked last is counted. A match in lane 0 is taken
+``START_LEVEL`` or a vector marked last is counted. This start condition is
+prepared in the cycle before, for every occupancy that cycle can leave, so a
+written ``START_LEVEL`` applies from the second cycle after it lands. A match in lane 0 is taken
 before one in lane 1 of the same window. An accepted match enters RUN unless
 the compare of lane 1 in that window ends the pattern or underruns.
 
@@ -138,12 +144,24 @@ A lane with a non-zero fail word loads its record slot, {lane, vector index,
 fail word}, and raises its bit of ``flog_valid_o`` for one cycle. A slot holds
 its last record while its valid bit is low.
 
-The fail counters, ``COMPARE_COUNT`` and ``RECORD_COUNT`` take their update
-at the end of P8. A fail counter adds 1 or 2, for a fail in one or both lanes,
-and stops at 0xFFFF. ``COMPARE_COUNT`` and ``RECORD_COUNT`` add the compared
-lanes and the records of the window and wrap. ``SLIP_COUNT`` takes the front's
+The fail counters and ``COMPARE_COUNT`` take their update at the end of P8,
+and ``RECORD_COUNT`` one cycle later. A fail counter adds 1 or 2, for a fail in
+one or both lanes, and stops at 0xFFFF. ``COMPARE_COUNT`` and
+``RECORD_COUNT`` add the compared lanes and the records of the window and
+wrap. ``CLEAR_COUNTS`` drops the same windows from both, every window up to
+the one whose P8 falls in the cycle of the clear. ``SLIP_COUNT`` takes the front's
 zero-edge and two-edge pulses, which the front gives only for locked windows,
 at the end of cycle n, and each half stops at 0xFFFF.
+
+
+Reset
+=====
+
+``rst_n`` reaches the slice late in the cycle, so the slice registers it once
+more before it fans out, and its logic leaves reset one cycle after the port.
+The port flops of ``cfg_*``, ``vec_*`` and ``mbist_start_i`` have no reset.
+They follow the top's flops, which are low throughout reset, and a request
+that arrives in the first cycle after the port's release is taken.
 
 
 Registers

@@ -152,6 +152,7 @@ module tseq_slice_back_tb;
   } status_t;
 
   expect_t expect_at [int];
+  int      record_lag [int];
   status_t status_at [int];
 
   // vectors sent, in order, with the negedge that drove each
@@ -290,6 +291,7 @@ module tseq_slice_back_tb;
   bit          next_disarm = 0;
   bit          next_clear_counts = 0;
   bit          zero_words = 0;
+  int          send_rate = 100;
   bit          next_clear_underrun = 0;
   bit          next_clear_lock_lost = 0;
 
@@ -339,13 +341,18 @@ module tseq_slice_back_tb;
           check("rec1", 64'(flog_rec1), 64'(expect_at[neg - 3].rec1));
         end
         records_seen += int'(flog_valid[0]) + int'(flog_valid[1]);
+        // records are counted one cycle after the other counters
+        record_lag[neg - 3] = int'(expect_at[neg - 3].fail0 != 0) + int'(expect_at[neg - 3].fail1 != 0);
         if (clear_counts) begin
           m_compare_total = 0;
           m_record_total = 0;
           m_fail_count = '{default: 0};
+          record_lag[neg - 3] = 0;
         end else begin
           m_compare_total += expect_at[neg - 3].compares;
-          m_record_total += int'(expect_at[neg - 3].fail0 != 0) + int'(expect_at[neg - 3].fail1 != 0);
+          if (record_lag.exists(neg - 4)) begin
+            m_record_total += record_lag[neg - 4];
+          end
           for (int bit_index = 0; bit_index < 32; bit_index++) begin
             m_fail_count[bit_index] += int'(expect_at[neg - 3].fail0[bit_index]) + int'(expect_at[neg - 3].fail1[bit_index]);
             if (m_fail_count[bit_index] > 65535) begin
@@ -354,6 +361,7 @@ module tseq_slice_back_tb;
           end
         end
         expect_at.delete(neg - 3);
+        record_lag.delete(neg - 4);
         check("compare count", 64'(compare_count), 64'(m_compare_total));
         check("record count", 64'(record_count), 64'(m_record_total));
         for (int bit_index = 0; bit_index < 32; bit_index++) begin
@@ -405,7 +413,7 @@ module tseq_slice_back_tb;
 
     // vector source, sending against credits
     vec_valid = 1'b0;
-    if (rst_n && credits > 0 && to_send.size() > 0) begin
+    if (rst_n && credits > 0 && to_send.size() > 0 && $urandom_range(0, 99) < send_rate) begin
       item = to_send.pop_front();
       vec_valid = 1'b1;
       vec_last = item[64];
@@ -414,6 +422,17 @@ module tseq_slice_back_tb;
       sent_data.push_back(item[63:0]);
       sent_last.push_back(item[64]);
       sent_neg.push_back(neg);
+    end
+  end
+
+  // last vectors written straight into the head or second place
+  int head_bypass = 0;
+  int second_bypass = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_pointer.write_i && dut.u_pointer.write_last_i) begin
+      head_bypass += int'(dut.u_pointer.left_none);
+      second_bypass += int'(dut.u_pointer.left_one);
     end
   end
 
@@ -697,6 +716,32 @@ module tseq_slice_back_tb;
     expect_model("streaming with random slips");
     check("credits home", 64'(credits), 64'd256);
     check("buffer empty", 64'(occupancy), 64'd0);
+
+    // trickle: short patterns into a nearly empty buffer, random slips
+    start_level = 9'd1;
+    send_rate = 45;
+    for (int k = 0; k < 40; k++) begin
+      queue_pattern($urandom_range(1, 12), 1, 4);
+    end
+    queue_pattern(1, 1);
+    for (int k = 0; k < 4000 && (to_send.size() > 0 || m_ptr < sent_data.size()); k++) begin
+      if (m_state == IDLE) begin
+        do_arm();
+      end
+      pick = $urandom_range(0, 99);
+      edges = pick < 10 ? 0 : pick < 90 ? 1 : 2;
+      lane = -1;
+      if (m_state == ARMED && edges > 0) begin
+        lane = $urandom_range(0, edges - 1);
+      end
+      window(edges, 1, lane);
+    end
+    idle(4);
+    send_rate = 100;
+    check("trickle drained", 64'(occupancy), 64'd0);
+    check("trickle credits home", 64'(credits), 64'd256);
+    expect_model("trickle with short patterns");
+    $display("last vectors written into the head %0d times, into the second place %0d times", head_bypass, second_bypass);
 
     // fail counters to saturation, one and two counts a cycle, then cleared
     @(posedge clk);

@@ -116,8 +116,16 @@ module tseq_slice_tb;
   int          cycles;
 
   initial begin
+    // a request in the first cycle after the reset port is released
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+    cfg_valid = 1'b1;
+    cfg_addr = 6'd4;
+    @(negedge clk);
+    cfg_valid = 1'b0;
+    @(negedge clk);
+    check("first request answered", 32'(cfg_ack), 32'd1);
+    check("first request data", cfg_rdata, 32'd248);
 
     // reset values
     expect_word(6'd1, 32'h0000_0000);
