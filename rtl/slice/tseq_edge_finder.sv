@@ -13,7 +13,7 @@ module tseq_edge_finder (
   logic [2:0] first;
   logic [2:0] second;
 
-  // rising edges, sample s against sample s-1
+  // rising edges
   assign rising = dclk_i & ~{dclk_i[6:0], dclk_last};
   assign rising_rest = rising & (rising - 8'd1);
 

@@ -33,7 +33,8 @@ module tseq_phase_detect (
 
   assign found = edge_count_i != 2'd0;
 
-  // first edge against the record, net of the correction pending since it was made
+  // first edge against the record
+  // The correction pending now was decided after the record was made, so it is taken off here.
   assign measured      = {3'b000, edge_first_i, 8'd0};
   assign measured_next = {3'b111, edge_first_i, 8'd0};
   assign correction    = {{3{correction_i[10]}}, correction_i};
@@ -44,7 +45,7 @@ module tseq_phase_detect (
   assign beyond_late   = measured - bound_late_i - correction;
   assign beyond_early  = measured - bound_early_i - correction;
 
-  // missing edge: more than 1.5 periods since the last measured edge
+  // missing edge check
   assign interval = found ? {3'b000, edge_first_i} + {1'b0, gap} : {1'b0, gap} + 6'd8;
   assign interval_excess = {1'b0, interval, 8'd0} - {2'b00, gap_limit_i};
 

@@ -23,7 +23,7 @@ module tseq_resampler #(
   logic [WINDOW_BITS-1:0] window [16];
   logic [31:0]            strobed [2];
 
-  // four cycles behind the port flops, so the select for a window meets its samples
+  // The history trails the port flops by four cycles, so the select of a window meets its samples.
   always_ff @(posedge clk) begin
     delayed[0] <= data_i;
     delayed[1] <= delayed[0];
@@ -31,7 +31,7 @@ module tseq_resampler #(
     delayed[3] <= delayed[2];
   end
 
-  // aligned history per pin, oldest window at index 0
+  // aligned history, oldest window first
   always_comb begin
     for (int pin = 0; pin < 16; pin++) begin
       for (int depth = 0; depth < HISTORY_DEPTH; depth++) begin

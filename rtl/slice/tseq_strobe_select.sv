@@ -22,7 +22,7 @@ module tseq_strobe_select #(
   logic [SELECT_BITS-1:0] delay [16][2];
   logic [SELECT_BITS-1:0] select_next [2][16][2];
 
-  // offset plus deskew, clamped to what the history holds
+  // offset plus deskew, clamped
   always_comb begin
     for (int pin = 0; pin < 16; pin++) begin
       delay_sum[pin][0] = {2'b00, offset_a_i} + {{2{deskew_i[4*pin+3]}}, deskew_i[4*pin +: 4]};
@@ -54,7 +54,7 @@ module tseq_strobe_select #(
     end
   end
 
-  // one select register per resampler mux
+  // One register per multiplexer keeps every select net local to its multiplexer.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int pin = 0; pin < 16; pin++) begin

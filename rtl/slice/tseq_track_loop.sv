@@ -98,7 +98,7 @@ module tseq_track_loop (
   assign double_wide     = {1'b0, period, 1'b0};
   assign half_wide       = {3'b000, period[11:1]};
 
-  // accumulator and slip decision for the window in p1, pending correction first
+  // accumulator and slip decision
   assign next_none    = accum_wide + correction_wide - EIGHT;
   assign next_one     = accum_wide + correction_wide + period_wide - EIGHT;
   assign next_two     = accum_wide + correction_wide + double_wide - EIGHT;
@@ -130,7 +130,7 @@ module tseq_track_loop (
     end
   end
 
-  // prediction record, carried to the phase detector with the window
+  // prediction record
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       predict_o      <= '0;
@@ -149,7 +149,7 @@ module tseq_track_loop (
     end
   end
 
-  // window count and positions, p1 to p3
+  // count and positions, p1 to p3
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_p1     <= 2'd0;
@@ -174,7 +174,8 @@ module tseq_track_loop (
     end
   end
 
-  // early, late or inside, net of the correction still pending
+  // early, late or inside
+  // The correction decided in the previous cycle is not in the error yet, so it is taken off before the decision.
   assign error_wide   = {phase_error_i[12], phase_error_i};
   assign dead_wide    = {4'b0000, dead_band_i, 5'd0};
   assign error_net    = error_wide - correction_wide;
@@ -198,7 +199,7 @@ module tseq_track_loop (
     end
   end
 
-  // rate word, reloaded when the nominal rate is written
+  // rate word
   assign period_sum = period_wide + rate_step;
 
   assign rate_clamped = (rate_i < 12'h700) ? 12'h700 : rate_i;
@@ -215,15 +216,17 @@ module tseq_track_loop (
     end
   end
 
-  // the rate word leaves reset at the register's own reset value
+  // The rate word resets to the value of LOOP_RATE, so that the reset value is kept in one place.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      period    <= rate_clamped;
-      rate_seen <= rate_i;
+      period <= rate_clamped;
     end else begin
-      period    <= period_next;
-      rate_seen <= rate_i;
+      period <= period_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rate_seen <= rate_i;
   end
 
   always_ff @(posedge clk) begin

@@ -140,6 +140,10 @@ module tseq_slice_front_tb;
     repeat (4) @(negedge clk);
     for (int cycle = 0; cycle < WINDOWS; cycle++) begin
       // outputs of this cycle
+      if ($isunknown({res_valid, res_word0, res_word1, res_locked, loop_locked, loop_lost, slip_zero, slip_two, loop_status})) begin
+        $error("cycle %0d: unknown output", cycle);
+        errors++;
+      end
       if (cycle >= 20) begin
         if (cycle == lock_falls[0] - 1 || cycle == lock_falls[1] - 1) begin
           if (!loop_locked) begin
