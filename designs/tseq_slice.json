@@ -1,0 +1,102 @@
+{
+  "top": "tseq_slice",
+  "files": [
+    "rtl/common/tseq_pkg.sv",
+    "rtl/common/tseq_clock_gate.sv",
+    "rtl/common/tseq_rf_128x64.sv",
+    "rtl/slice/tseq_compare.sv",
+    "rtl/slice/tseq_edge_finder.sv",
+    "rtl/slice/tseq_fail_counters.sv",
+    "rtl/slice/tseq_fail_record.sv",
+    "rtl/slice/tseq_match.sv",
+    "rtl/slice/tseq_phase_detect.sv",
+    "rtl/slice/tseq_resampler.sv",
+    "rtl/slice/tseq_run_counters.sv",
+    "rtl/slice/tseq_slice.sv",
+    "rtl/slice/tseq_slice_back.sv",
+    "rtl/slice/tseq_slice_bist.sv",
+    "rtl/slice/tseq_slice_front.sv",
+    "rtl/slice/tseq_slice_regs.sv",
+    "rtl/slice/tseq_strobe_select.sv",
+    "rtl/slice/tseq_track_loop.sv",
+    "rtl/slice/tseq_vec_buffer.sv",
+    "rtl/slice/tseq_vec_pointer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tseq_tb",
+    "files": [
+      "rtl/common/tseq_reset_sync.sv",
+      "rtl/common/tseq_sram_256x64.sv",
+      "rtl/common/tseq_sram_64x256.sv",
+      "rtl/common/tseq_sync.sv",
+      "rtl/top/tseq_axi_regs.sv",
+      "rtl/top/tseq_axi_slave.sv",
+      "rtl/top/tseq_bist_ctrl.sv",
+      "rtl/top/tseq_bist_engine.sv",
+      "rtl/top/tseq_cfg_fanout.sv",
+      "rtl/top/tseq_distribute.sv",
+      "rtl/top/tseq_log.sv",
+      "rtl/top/tseq_log_merge.sv",
+      "rtl/top/tseq_pattern_done.sv",
+      "rtl/top/tseq_record_queue.sv",
+      "rtl/top/tseq_reg_bridge.sv",
+      "rtl/top/tseq_slice_port.sv",
+      "rtl/top/tseq_staging.sv",
+      "rtl/top/tseq_stream_in.sv",
+      "rtl/top/tseq_tap.sv",
+      "rtl/top/tseq_tap_command.sv",
+      "rtl/top/tseq_tap_fsm.sv",
+      "rtl/top/tseq_top.sv",
+      "rtl/top/tseq_top_regs.sv",
+      "tb/cells/ICGx1_ASAP7_75t_R.sv",
+      "model/tseq_model_pkg.sv",
+      "tb/tseq_tb_pkg.sv",
+      "tb/tseq_axi_master.sv",
+      "tb/tseq_tap_driver.sv",
+      "tb/tseq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/tseq_model_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tseq_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Inside Paula's Floppy Controller, Part I, sections 4.6 to 4.11, 6.3 and 7.3"
+    ]
+  }
+}

@@ -1,0 +1,47 @@
+include = "signoff/tseq_top.limits.toml"
+design = "designs/tseq_top.json"
+
+[files]
+synth = "build/tseq_top/synth/tseq_top.v"
+def = "build/tseq_top/final.def"
+gds = "build/tseq_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tseq_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tseq_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tseq_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tseq_top.sdc"]
+
+[[macro]]
+name = "tseq_slice"
+lef = "build/tseq_slice/views/tseq_slice.lef"
+gds = "build/tseq_slice/final.gds"
+lib = { slow = "build/tseq_slice/views/tseq_slice_slow.lib", fast = "build/tseq_slice/views/tseq_slice_fast.lib", typical = "build/tseq_slice/views/tseq_slice_typical.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en_i = 0 }
+ports = ["scan_in_i*", "scan_out_o*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL carries the scan ports unconnected"
