@@ -136,7 +136,12 @@ A word goes from staging to every enabled slice in the same cycle, and only
 in a cycle in which the top's credit counter of every enabled slice is at
 least 1. Each counter starts at 256, is decremented for each word sent and is
 incremented by the slice's ``vec_credit_o``. A disabled slice takes no part
-in this check.
+in this check. A word goes to the slices that are enabled in the cycle it is
+read from staging. With no slice enabled, words stay in staging and
+``vs_ready_o`` falls once staging and the port flops are full (129 words).
+An accepted word reaches ``vec_valid_i`` of the slices 5 cycles later when
+its bank is draining and every enabled slice holds a credit (see `Top
+Datapath <top.html>`__).
 
 The vector index of a vector is its position in its pattern. It is 0 for the
 first vector after reset and for the first vector after the previous
@@ -190,6 +195,33 @@ a 16-bit saturating counter of the compared DUT cycles in which it failed.
 ``pe_fail_o`` carries the OR of both lanes' fail bits for the cycle's compares.
 A DUT cycle with any fail bit set produces one fail record on its lane.
 
+The slice has fixed latencies at its ports. Cycle n is the cycle in which a
+window is on ``pe_data_i`` and ``pe_dclk_i``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - event
+     - cycle
+   * - ``pe_lock_o`` and ``evt_lock_o`` show the lock state after window n
+     - n+5
+   * - ``vec_credit_o`` carries the vectors retired by window n
+     - n+8
+   * - ``pe_fail_o``, ``flog_*`` and the counters show window n, and
+       ``evt_busy_o``, ``evt_done_o`` and ``evt_error_o`` its outcome
+     - n+9
+   * - a vector on ``vec_*`` in cycle t can be compared with a window on
+       ``pe_data_i`` from cycle
+     - t-5 or later
+   * - ``cfg_ack_o`` after ``cfg_valid_i``
+     - 2 cycles
+   * - ``mbist_done_o`` after ``mbist_start_i``
+     - 777 cycles
+
+The buffer's timing is described in `Slice Compare and Vector Buffer
+<slice.html>`__.
+
 
 Fail records
 ============
@@ -203,7 +235,7 @@ fails             31:0        fail bit 2p+s of pin p, strobe s
 ================  ==========  ==============================================
 
 The slice pushes a record with its valid bit and never waits. The top keeps a
-queue per slice that takes 0 to 2 records a cycle and merges the queues
+queue of four records per slice that takes 0 to 2 records a cycle and merges the queues
 round-robin into the logging bank. In the log each record is 64 bits, with the
 slice number added, and is read over AXI as two words.
 
@@ -321,14 +353,17 @@ offset  name                 access  reset       fields
 0x08    ``MATCH_WORD``       RW      0           15:0 expected strobe-A value of pin p at bit p
 0x0C    ``MATCH_MASK``       RW      0           15:0 1 = pin ignored in the match
 0x10    ``START_LEVEL``      RW      248         8:0 occupancy at which a match is accepted
-0x14    ``LOOP_CFG``         RW      see below   loop gains, dead band and lock counts
-0x18    ``LOOP_RATE``        RW      see below   nominal DUT period in samples, 8.0 after reset
+0x14    ``LOOP_CFG``         RW      0x00514808  4:0 dead band, 11:8 lock count, 15:12 unlock
+                                                 count, 17:16 phase shift, 23:20 rate shift
+0x18    ``LOOP_RATE``        RW      0x800       11:0 nominal DUT period in samples, unsigned
+                                                 4.8, values below 0x700 act as 0x700
 0x1C    ``STROBE_CFG``       RW      0x0502      3:0 strobe A offset, 11:8 strobe B offset,
                                                  in samples after the DUT edge
 0x20    ``DESKEW_LO``        RW      0           4 bits per pin for pins 0 to 7, pin p at
                                                  bits 4p+3:4p, signed samples
 0x24    ``DESKEW_HI``        RW      0           pins 8 to 15, pin p at bits 4(p-8)+3:4(p-8)
-0x28    ``LOOP_STATUS``      R       see below   current period word and last phase error
+0x28    ``LOOP_STATUS``      R       0x800       11:0 current rate word, 31:16 phase error of
+                                                 the last window with an edge (1/256 sample)
 0x2C    ``COMPARE_COUNT``    R       0           31:0 DUT cycles compared, wraps
 0x30    ``SLIP_COUNT``       R       0           15:0 windows with no DUT edge while locked,
                                                  31:16 windows with two, each saturating
@@ -338,9 +373,14 @@ offset  name                 access  reset       fields
                                                  31:16 pin-strobe 2j+1, 16 bits saturating
 ======  ===================  ======  ==========  ======================================================
 
-The fields and reset values of ``LOOP_CFG``, ``LOOP_RATE`` and
-``LOOP_STATUS`` are given in `Tracking Loop <loop.html>`__. The reset values
-lock on a 900 MHz DUT clock.
+The loop fields are defined in `Tracking Loop <loop.html>`__. The dead band
+is a half-width in 1/8 sample (8 is one sample), the lock and unlock counts
+are consecutive windows inside and outside the dead band (0 acts as 1), and
+the phase and rate gains are 2^-n. With the reset values a clean 900 MHz DUT
+clock holds the loop locked from the 20th cycle after reset. A write that
+changes ``LOOP_RATE`` restarts frequency acquisition from the new value.
+``START_LEVEL`` values above 256 leave the last vector as the only start
+condition.
 
 ``ARM`` moves the slice to ARMED from any state and clears done. ``DISARM``
 moves it to IDLE. Neither empties the buffer or moves the pointer.
@@ -366,6 +406,12 @@ condition rises and the handed-over bank has not been released, ``STATUS``
 bit 12 is set and logging continues in the current bank. The swap, the new
 counts and the interrupt then follow in the cycle after ``LOG_RELEASE`` is
 written.
+
+With the bank released, ``IRQ_STATUS`` bit 0 reads 1 four cycles after
+``evt_done_o`` of the last slice to finish rises, when its last record was
+already in the log. With the bank not released, it reads 1 four cycles after
+the ``LOG_RELEASE`` request reaches the core. A ``CTRL`` write that completes
+the condition counts as its rise.
 
 Software reads ``LOG_COUNT`` and the records after the pattern-done
 interrupt, then writes ``LOG_RELEASE``. A write to ``LOG_RELEASE`` with no
@@ -395,9 +441,10 @@ synchronizer. The start is accepted only when all of these hold:
 A start that fails this check is refused. It sets ``BIST_STATUS`` bit 25,
 ``IRQ_STATUS`` bit 2 and the refused bit of the TAP's MBIST register, and
 changes nothing else. An accepted start clears the refused flag and all done
-and fail bits, and runs March C- on all 12 macros at once. While BIST runs,
-``vs_ready_o`` is low and every access to the log window is answered with
-SLVERR. The test ends within 5,000 core cycles of the start as seen by the
+and fail bits, and runs March C- on all 12 macros at once, including those of disabled
+slices. While BIST runs, ``vs_ready_o`` is low, every access to the log window
+is answered with SLVERR, and a record that reaches the log is dropped and
+counted. The test ends within 5,000 core cycles of the start as seen by the
 core. BIST leaves the macros' contents undefined.
 
 
@@ -480,7 +527,9 @@ Resets
 reset alone        outcome
 =================  ===============================================================================
 ``rst_n``          Staging, distribution, the slices, the log, the core registers and BIST are
-                   reset, and a running BIST stops. ``vs_ready_o`` is low from the first rising
+                   reset, and a running BIST stops. The log banks keep their contents, but bank
+                   A logs from 0 and bank B is handed over with 0 records and released.
+                   ``vs_ready_o`` is low from the first rising
                    edge of ``clk`` after assertion until the core leaves reset. Accesses to core
                    targets wait (``axi_awready_o`` and ``axi_arready_o`` stay low for them) and a
                    bridged access already outstanding completes with SLVERR. The AXI-side
@@ -515,14 +564,18 @@ accept both.
    * - case
      - outcome
    * - AXI read of the log window in the cycle of a bank swap
-     - The read returns the bank handed over before the swap. A swap needs a
-       release first, so software only reads a released bank if it breaks
-       the release rule.
+     - A read request that reaches the core before the swap cycle returns the
+       bank handed over before the swap, and one that reaches it in the swap
+       cycle returns the new bank. A swap needs a release first, so software
+       only reads a released bank if it breaks the release rule.
    * - ``LOG_RELEASE`` before pattern done rises
      - The banks swap in the cycle in which the condition rises.
    * - ``LOG_RELEASE`` in the same cycle as pattern done rises, or after it
      - Pattern done is pending, and the swap, the counts and the interrupt
        follow in the cycle after the release.
+   * - ``LOG_RELEASE`` in the cycle of a swap
+     - The release applies to the bank handed over before the swap. The new
+       bank is not released.
    * - records of a following pattern while pattern done is pending
      - They are logged into the bank that will be handed over at the
        release, and counted in its ``LOG_COUNT``.
@@ -538,8 +591,11 @@ accept both.
        A change of ``CTRL`` during a pattern leaves the vectors of that
        pattern incomplete in a newly enabled slice.
    * - ``ARM`` during RUN
-     - ARMED, with the pointer at the next uncompared vector and done
-       cleared.
+     - The compare of that cycle completes. The slice then enters ARMED
+       with the pointer at the next uncompared vector and done cleared.
+   * - ``DISARM`` during RUN
+     - The compare of that cycle completes. The slice then enters IDLE and
+       the pointer holds.
    * - ``ARM`` and ``DISARM`` in one write
      - ``DISARM`` wins. The slice enters IDLE and done is not cleared.
    * - ``CLEAR_COUNTS`` in the cycle of a compare
@@ -578,8 +634,10 @@ accept both.
      - Only the lock-lost flag is set, because an unlocked window is not
        compared.
    * - records of several lanes and slices in one cycle
-     - Every queue takes up to two records. Merge order across slices is
-       free. A record that finds no room is dropped and counted.
+     - A queue holds four records. It takes every offered record while it
+       holds two or fewer, one (lane 0 first) while it holds three, and none
+       when full. Merge order across slices is free. A record that finds no
+       room is dropped and counted.
    * - ``rst_n`` with a bridged access outstanding
      - The access completes with SLVERR.
    * - ``axi_aresetn`` with a bridged access outstanding

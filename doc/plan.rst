@@ -252,17 +252,22 @@ branch or domain to another. This happens at the step from a top segment into
 a slice and between ``axi_clk`` and ``clk`` flops inside a top segment. The
 chain report lists every chain's length and every lockup latch.
 
-====================================  =================================================================
-flops kept off the chains             reason
-====================================  =================================================================
-TAP controller, instruction and data  they hold ``scan_mode`` and must keep the TAP working while the
-registers, ``scan_mode_reg``          chains shift. They are clocked by ``tck`` and reset by
-                                      ``tap_trst_n`` asynchronously
-first stage of every ``tseq_sync``    its input is asynchronous to its clock, so its captured value
-                                      cannot be predicted
-both flops of every                   they need an asynchronous clear, which the ASAP7 scan flop does
-``tseq_reset_sync``                   not have
-====================================  =================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - flops kept off the chains
+     - reason
+   * - TAP controller, instruction and data registers, ``scan_mode_reg``
+     - They hold ``scan_mode`` and must keep the TAP working while the
+       chains shift. They are clocked by ``tck`` and reset by
+       ``tap_trst_n`` asynchronously.
+   * - first stage of every ``tseq_sync``
+     - Its input is asynchronous to its clock, so its captured value cannot
+       be predicted.
+   * - both flops of every ``tseq_reset_sync``
+     - They need an asynchronous clear, which the ASAP7 scan flop does not
+       have.
 
 Clock gates are ``ICGx1`` cells behind ``tseq_clock_gate``. Their test enable
 is driven by ``scan_en_i``, so every gated flop shifts.
@@ -275,18 +280,25 @@ backgrounds: {up w0}, {up r0, w1}, {up r1, w0}, {down r0, w1}, {down r1, w0},
 {up r0}. That is 10 operations per word (10N). The TAP's MBIST instruction
 starts the test and reads the result per macro.
 
-=======================  ========  =====  =============  ==========
-engine                   macros    words  operations     cycles
-=======================  ========  =====  =============  ==========
-staging pair (top)       2         64     10 x 64        640
-log pair (top)           2         256    10 x 256       2,560
-slice k (one per slice)  2 each    128    10 x 128       1,280
-=======================  ========  =====  =============  ==========
+=======================  ========  =====  =============  ======================
+engine                   macros    words  operations     cycles, start to done
+=======================  ========  =====  =============  ======================
+staging pair (top)       2         64     10 x 64        642
+log pair (top)           2         256    10 x 256       2,562
+slice k (one per slice)  2 each    128    10 x 128       777
+=======================  ========  =====  =============  ======================
 
-All 12 macros run at once, so the test lasts as long as the log pair, 2,560
-cycles, plus the start synchronizer and the engines' own entry and exit. The
-plan is about 2,700 cycles against the specification's 5,000. Run one after
-another, the twelve would take 16,640 cycles. A start is refused while a
+The top's engines make one operation a cycle. The slice's banks have a read
+and a write port, so the slice engine writes each word beside the read of the
+next and finishes an element of 128 words in 129 cycles. All 12 macros run at
+once, so the test lasts as long as the log pair. From the start request in
+the core to the end of the test the design takes 2,566 cycles against the
+specification's 5,000, which leaves a margin of about half. Run one engine
+after another, they would take 642 + 2,562 + 4 x 777 = 6,312 cycles, more
+than the specification allows. The cycle counts are
+those of the design as specified in `Top Datapath <top.html>`__ and `Slice
+Compare and Vector Buffer <slice.html>`__. The testbench's BIST run measures
+the figure. A start is refused while a
 pattern or any of its data is still in the design (see the interface
 specification).
 
@@ -469,8 +481,10 @@ Loop latency
 
 From the slice's south pins to the registered strobe select is five cycles
 (P0 to P4). The loop tolerates six on a drifting DUT clock, which leaves one
-cycle of margin. The accumulator update and the slip decision must close in
-the one cycle of P3.
+cycle of margin. A correction decided from window n enters the prediction of
+window n+3, and the corrections still in flight are taken off each error, as
+given in `Tracking Loop <loop.html>`__. The accumulator update and the slip
+decision close in one cycle.
 
 Credit loop and start level
 ---------------------------
@@ -486,13 +500,13 @@ start level is 256 - 8 = 248, the reset value of ``START_LEVEL``.
 ==============================================  ======
 credit loop stage                               cycles
 ==============================================  ======
-staging read after the send decision            1
-distribution register near the top              1
-distribution register near the slice            1
-slice input flop                                1
-register-file write, seen in the occupancy      1
-credit count out of the slice                   1
-credit count registered in the top              1
+send decision and staging read                  1
+distribution register beside the macros         1
+slice port register beside the slice            1
+slice port flops                                1
+bank write, counted in the occupancy            1
+credit count flop in the slice                  1
+slice port register in the top                  1
 counter update                                  1
 round trip                                      8
 ==============================================  ======
@@ -515,9 +529,11 @@ History depth
 ``HISTORY_DEPTH`` sets the sample history in the resampler and moves the
 slice's size more than any other choice. It is planned at 3, accepted from 2
 to 4, and set after the first synthesis to bring the slice nearest 22,000
-cells. It must cover the oldest sample that a strobe select can address: the
-predicted edge plus the largest strobe offset and deskew, after the delay of
-the history behind P0.
+cells. It sets how far after the predicted edge a strobe can be placed. The
+sum of strobe offset and deskew may range from 0 to 8 x ``HISTORY_DEPTH`` - 9
+samples (0 to 7 at depth 2, 0 to 15 at 3, 0 to 23 at 4), and each resampler
+multiplexer has 8 x ``HISTORY_DEPTH`` inputs. The reset offsets (A at 2, B at
+5) with a deskew of up to 2 samples either way are legal at every depth.
 
 =====================  ===================================================
 ``HISTORY_DEPTH``      *to be entered from the first synthesis run*
@@ -533,7 +549,7 @@ core period                1,111 ps, setup uncertainty 33 ps, hold 8 ps, 5% OCV
 corners                    SS 0.63 V 100 C for setup, SS and FF for hold
 sample interface           720 ps outside, 391 ps inside for inputs, 358 ps for outputs
 loop latency               6 cycles at most, 5 planned
-BIST                       5,000 cycles at most, about 2,700 planned
+BIST                       5,000 cycles at most, 2,566 by design
 scan                       32 chains, longest within 3% of shortest
 slice utilization          53% at the start
 SLVT                       at most 25% of cells
