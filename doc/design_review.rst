@@ -29,9 +29,10 @@ Specification <plan.html>`__ and `Interface Specification
      - Match at P6, pointer, state, credits and the underrun and last checks
        at P7, compare at P8. The strobe words travel from P6 to P8 beside the
        pointer.
-     - bench runs with the match in lane 0 and in lane 1, in windows with one
-       and with two DUT edges: the head vector is compared first and every
-       later vector in order
+     - testbench run ``lanes``, with the match in lane 0 and in lane 1 of
+       windows with one and with two DUT edges: the head vector is compared
+       first and every later vector in order, and the slice back-end unit
+       bench
    * - R2
      - high
      - The phase detector measured against a prediction two windows old, so
@@ -40,8 +41,10 @@ Specification <plan.html>`__ and `Interface Specification
      - Every correction applied since the prediction is subtracted from the
        error before the decision. The model shows the loop damped with its
        real latency.
-     - model and bench runs with a phase step and a frequency ramp that keep
-       lock, and a measured loop latency of at most 6 cycles
+     - testbench run ``loop``, with 2-sample phase steps either way and a
+       ramp to 925 MHz and back that keep lock, and the front-end unit bench
+       (phase steps and ramps with every DUT cycle strobed once). The 5-cycle
+       latency from pins to strobe select is fixed by the pipeline
    * - R3
      - high
      - The slice returned one credit a cycle. A window with two DUT edges
@@ -50,9 +53,9 @@ Specification <plan.html>`__ and `Interface Specification
        underran.
      - ``vec_credit_o`` carries a count of 0, 1 or 2 vectors retired each
        cycle.
-     - the workload run with hundreds of two-edge windows, and an assertion
-       that the top's credits, the vectors in flight and the slice's
-       occupancy always add to 256
+     - testbench runs ``credits`` (at least 100 two-edge windows per slice)
+       and ``workload``, and the assertions that a credit counter stays
+       within 0 to 256 and that no word is sent against an empty one
    * - R4
      - high
      - The record port carried one record with valid and ready. Two failing
@@ -62,8 +65,9 @@ Specification <plan.html>`__ and `Interface Specification
      - A push-only port with a slot and a valid per lane. The top's queue per
        slice takes 0 to 2 records a cycle and counts every record it cannot
        keep.
-     - a bench run with every pin failing on all four slices: records logged
-       plus records counted as dropped equal the failing DUT cycles
+     - testbench run ``fails``, with every pin failing on all four slices:
+       records logged plus records counted as dropped equal the failing DUT
+       cycles
    * - R5
      - high
      - At the end of a pattern the last records stayed in the logging bank,
@@ -72,8 +76,8 @@ Specification <plan.html>`__ and `Interface Specification
      - Pattern done and the interrupt are raised only when every enabled
        slice is done and every record queue and the merge are empty. The top
        then swaps the banks and publishes the record count.
-     - a bench run with fails on the last 40 vectors of two slices: every
-       record is read over AXI after the interrupt
+     - testbench run ``log``, with fails on the last 40 vectors of two
+       slices: every record is read over AXI after the interrupt
    * - R6
      - high
      - A slice register read in flight when ``rst_n`` was asserted alone
@@ -82,8 +86,9 @@ Specification <plan.html>`__ and `Interface Specification
      - The bridge counts outstanding accesses. An access cut by a core reset
        completes with SLVERR. After ``axi_aresetn`` nothing is accepted until
        the core side is idle, and late responses are discarded.
-     - bench runs with each reset alone in mid-traffic, and an access in the
-       first cycle after each reset ends
+     - testbench run ``resets``, with each reset alone in mid-traffic and an
+       access in the first cycle after each reset ends, and the AXI unit
+       bench
    * - R7
      - high
      - With ``axi_aclk`` defined as ``clk``/2 in every mode, a 100 MHz shift
@@ -110,8 +115,9 @@ Specification <plan.html>`__ and `Interface Specification
        device.
      - A match is accepted only once the buffer holds ``START_LEVEL``
        vectors (248 after reset) or the pattern's last vector.
-     - a bench run with the match word early in the DUT's output and slips
-       right after the start
+     - testbench run ``lanes`` (a match below the start level is ignored)
+       and the slice back-end unit bench (a 700-vector run with random slips
+       from a start level of 248)
    * - R10
      - medium
      - The platform's macro Liberty charges 1.345 pJ per clock edge, about
@@ -136,21 +142,24 @@ Specification <plan.html>`__ and `Interface Specification
        stopped the broadcast to the other slices.
      - A slice disabled in ``CTRL`` takes no part in the credit check or in
        pattern done.
-     - a bench run with one slice disabled
+     - testbench run ``credits``, with the fourth slice disabled
    * - R13
      - medium
      - A BIST start through the TAP during a pattern overwrote staged words
        and the log.
      - A start during a pattern is refused and flagged. While BIST runs,
        ``vs_ready_o`` is low and the log window answers SLVERR.
-     - a bench run with a BIST start during a pattern
+     - testbench runs ``refuse`` (a start during a pattern) and ``bist``
+       (``vs_ready_o`` low and SLVERR from the log window while the test
+       runs)
    * - R14
      - medium
      - After lock was lost and regained, compares resumed against a pointer
        of unknown alignment.
      - A loss of lock in RUN stops the compares, sets a sticky error and
        returns the slice to ARMED, which realigns on the next match.
-     - a bench run that drops and regains lock in mid-pattern
+     - testbench run ``loop``, whose fourth slice loses its DUT clock in
+       mid-pattern and resumes at the next uncompared vector
    * - R15
      - low
      - The 24-bit vector index wrapped after 18.6 ms at 900 MHz.
@@ -162,8 +171,8 @@ Specification <plan.html>`__ and `Interface Specification
        was still reading.
      - The banks swap only after software has released the handed-over bank
        through ``LOG_RELEASE``. Until then pattern done is pending.
-     - a bench run with pattern done raised while the previous bank is still
-       being read
+     - testbench run ``log``, in which a pattern ends while the previous bank
+       is still handed over: no interrupt comes until ``LOG_RELEASE``
    * - C2
      - high
      - The slice's south-edge budgets left out the top's clock-latency error
@@ -178,12 +187,14 @@ Specification <plan.html>`__ and `Interface Specification
        DUT cycle.
      - The lock state is carried with each DUT cycle, and a match is accepted
        only when it is set.
-     - a bench run with the match word presented before lock
+     - testbench run ``lanes``, whose fourth slice sees the match word while
+       its loop acquires, and the slice back-end unit bench
    * - C4
      - medium
      - BIST could start while vectors were accepted and fail records were
        unread, and overwrote both.
      - A start is refused and flagged unless staging, distribution and the
        slice buffers are empty and no unread record remains.
-     - bench runs with a BIST start with vectors in the buffers and with
-       unread records
+     - testbench run ``refuse``, with a start over unread records and over
+       vectors in the buffers, each refused and flagged, and the vectors
+       then compared intact

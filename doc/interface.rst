@@ -208,9 +208,12 @@ window is on ``pe_data_i`` and ``pe_dclk_i``.
      - n+5
    * - ``vec_credit_o`` carries the vectors retired by window n
      - n+8
-   * - ``pe_fail_o``, ``flog_*`` and the counters show window n, and
-       ``evt_busy_o``, ``evt_done_o`` and ``evt_error_o`` its outcome
+   * - ``pe_fail_o``, ``flog_*``, the fail counters and ``COMPARE_COUNT``
+       show window n, and ``evt_busy_o``, ``evt_done_o`` and ``evt_error_o``
+       its outcome
      - n+9
+   * - ``RECORD_COUNT`` shows window n
+     - n+10
    * - a vector on ``vec_*`` in cycle t can be compared with a window on
        ``pe_data_i`` from cycle
      - t-5 or later
@@ -585,8 +588,9 @@ accept both.
      - The read returns the value before the change. Values of two
        registers are not read in one cycle, so they need not agree.
    * - register write during a pattern
-     - No write is refused. Each takes effect in the next cycle.
-       ``MATCH_*`` and ``START_LEVEL`` then apply to the next match,
+     - No write is refused. Each takes effect with its acknowledgement,
+       ``START_LEVEL`` one cycle later. ``MATCH_*`` and ``START_LEVEL`` then
+       apply to the next match,
        ``STROBE_CFG``, ``DESKEW_*`` and ``LOOP_*`` to the next windows.
        A change of ``CTRL`` during a pattern leaves the vectors of that
        pattern incomplete in a newly enabled slice.
