@@ -47,11 +47,13 @@ if {[file isdirectory $stages]} {
     set hints "hints: \['in/stages'\]\n"
 }
 
-# clocks of the level
+# clocks and resets of the level
 set clocks {'clk'}
+set resets {rst_n: 0}
 set rules {}
 if {$top eq "tseq_top"} {
     set clocks {'clk', 'axi_aclk', 'tck'}
+    set resets {rst_n: 0, axi_aresetn: 0, tap_trst_n: 0}
     set rules "control_rule: off\n"
 }
 
@@ -68,6 +70,8 @@ golden_x: free
 coarse_cells: true
 clock: \[$clocks\]
 constants: {scan_en_i: 0}
+reset: {$resets}
+reset_cycles: 4
 $rules${hints}threads: $threads
 budget_wall_s: $budget
 report_json: 'report.json'
