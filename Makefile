@@ -106,8 +106,9 @@ early-top: $(TOP)/synth/tseq_top.v
 early: early-slice early-top
 
 # the floorplan checks, each on a bad input that must fail
-test-flow: $(SLICE)/6_global.odb
-	tclsh tests/cases/flow/run.tcl
+test-flow: $(SLICE)/7_placed.odb
+	LEVEL=tseq_slice BUILD_DIR=$(SLICE) STAGE=$(SLICE)/7_placed.odb \
+		$(call side_layout,tests/cases/flow/bad_inputs.tcl,$(SLICE)/logs/test_flow.log)
 
 # continuous integration
 ci-signoff:

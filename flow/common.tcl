@@ -38,11 +38,11 @@ proc macro_lefs {} {
 
 # constraints, func mode with the scan controls free
 # A warning while reading, such as a pattern that matches nothing, stops the run.
-proc read_constraints {{file ""}} {
+proc read_constraints {{file ""} {scan_free 1}} {
     global level
     if {$file eq ""} { set file constraints/$level.sdc }
     set ::sdc_mode func
-    set ::sdc_scan_free 1
+    set ::sdc_scan_free $scan_free
     utl::teeStringBegin
     read_sdc $file
     set messages [utl::teeStringEnd]
@@ -52,12 +52,12 @@ proc read_constraints {{file ""}} {
 }
 
 # the saved stage, its libraries, wire values and constraints
-proc open_stage {database} {
+proc open_stage {database {scan_free 1}} {
     global platform signal_layers clock_layers
     read_libraries slow
     read_db $database
     source $platform/setRC.tcl
-    read_constraints
+    read_constraints "" $scan_free
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
@@ -66,8 +66,8 @@ proc save_stage {name} {
     write_db $build/$name.odb
 }
 
-# every supply pin on its net, and each supply net one connected grid
-proc check_supplies {} {
+# every supply pin on its net, and on a legal placement each supply net one connected grid
+proc check_supplies {{geometry 1}} {
     set loose {}
     foreach inst [[ord::get_db_block] getInsts] {
         foreach iterm [$inst getITerms] {
@@ -76,8 +76,10 @@ proc check_supplies {} {
         }
     }
     if {[llength $loose]} { error "[llength $loose] supply pins are not connected, such as [lindex $loose 0]" }
-    check_power_grid -net VDD
-    check_power_grid -net VSS
+    if {$geometry} {
+        check_power_grid -net VDD
+        check_power_grid -net VSS
+    }
 }
 
 # no endpoint without a constraint

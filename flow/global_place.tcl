@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/checks.tcl
 open_stage $build/5_scan.odb
 
 set block [ord::get_db_block]
@@ -42,8 +43,14 @@ foreach {name edge depth patterns} $port_bands {
 # timing-driven placement
 global_placement -timing_driven -density $place_density
 
+# the stage fails on an unconstrained endpoint, an illegal macro or a loose supply pin
 estimate_parasitics -placement
 check_constraints
+set problems [check_macros]
+if {[llength $problems]} { error "macros: [join $problems {; }]" }
+# cells are not on their rows yet, so only their supply nets are checked here
+global_connect
+check_supplies 0
 report_stage 6_global
 
 save_stage 6_global

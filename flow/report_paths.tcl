@@ -1,0 +1,26 @@
+source flow/common.tcl
+
+# func mode as sign-off reads it, with the test controls held
+open_stage $build/7_placed.odb 0
+estimate_parasitics -placement
+file mkdir $build/reports
+
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 \
+    > $build/reports/func_paths.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $build/reports/func_ends.txt
+
+# one line a path: slack, start and end
+set channel [open $build/reports/func_paths.txt]
+set text [read $channel]
+close $channel
+set table [open $build/reports/func_paths.tsv w]
+puts $table "slack_ps\tstartpoint\tendpoint"
+set start ""
+set end ""
+foreach line [split $text \n] {
+    regexp {^Startpoint: (\S+)} $line -> start
+    regexp {^Endpoint: (\S+)} $line -> end
+    if {[regexp {^\s*(-?[\d.]+)\s+slack} $line -> slack]} { puts $table "$slack\t$start\t$end" }
+}
+close $table
+puts [format "func setup: worst %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
