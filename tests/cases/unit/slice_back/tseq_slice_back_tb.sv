@@ -662,6 +662,19 @@ module tseq_slice_back_tb;
     expect_model("short pattern");
     start_level = 9'd8;
 
+    // the same, with a match in every window while the pattern arrives
+    start_level = 9'd248;
+    do_arm();
+    idle(2);
+    queue_pattern(5, 1);
+    while (m_state == ARMED) begin
+      window(1, 1, 0);
+    end
+    run_until_idle(1, 100);
+    check("short pattern, early matches, done", 64'(done), 64'd1);
+    expect_model("short pattern with early matches");
+    start_level = 9'd8;
+
     // masked pin in the match: only the masked pin differs
     match_mask = 16'h8000;
     for (int masked_lane = 0; masked_lane < 2; masked_lane++) begin
@@ -710,6 +723,9 @@ module tseq_slice_back_tb;
         lane = $urandom_range(0, edges - 1);
       end
       window(edges, 1, lane);
+      if (k == 600) begin
+        next_clear_counts = 1;
+      end
     end
     idle(4);
     check("streaming run done", 64'(m_state), 64'(IDLE));
