@@ -187,10 +187,10 @@ W1C and a new underrun or lock loss   the flag stays set
 ====================================  =========================================================
 
 Only the implemented bits of a register are kept, and the others read 0:
-``MATCH_WORD`` and ``MATCH_MASK`` bits 15:0, ``START_LEVEL`` bits 8:0 and
-``STROBE_CFG`` bits 11:8 and 3:0. ``START_LEVEL`` values above 256 leave the
-last vector as the only start condition. ``LOOP_RATE`` resets to 0x8000, the
-8.0-sample period at which the loop leaves reset.
+``MATCH_WORD`` and ``MATCH_MASK`` bits 15:0, ``START_LEVEL`` bits 8:0,
+``STROBE_CFG`` bits 11:8 and 3:0, and the ``LOOP_CFG`` and ``LOOP_RATE``
+fields of the loop specification. ``START_LEVEL`` values above 256 leave the
+last vector as the only start condition.
 
 
 Clock gating

@@ -37,9 +37,6 @@ module tseq_slice_regs (
   input  logic [511:0] fail_count_i
 );
 
-  localparam logic [31:0] LOOP_CFG_RESET  = 32'h0000_0000;
-  localparam logic [31:0] LOOP_RATE_RESET = 32'h0000_8000;
-
   // north port flops, low through reset because the top's are
   logic        request;
   logic        request_write;
@@ -105,6 +102,12 @@ module tseq_slice_regs (
     );
   end
 
+  logic [4:0]  dead_band;
+  logic [3:0]  lock_count;
+  logic [3:0]  unlock_count;
+  logic [1:0]  phase_shift;
+  logic [3:0]  rate_shift;
+  logic [11:0] rate;
   logic [3:0]  strobe_a;
   logic [3:0]  strobe_b;
   logic [31:0] deskew_low;
@@ -134,19 +137,29 @@ module tseq_slice_regs (
     end
   end
 
+  // loop reset values: dead band 1.0 sample, lock 8, unlock 4, gains 1/2 and 1/32
   always_ff @(posedge load_clk[3]) begin
     if (!rst_n) begin
-      loop_cfg_o <= LOOP_CFG_RESET;
+      dead_band    <= 5'd8;
+      lock_count   <= 4'd8;
+      unlock_count <= 4'd4;
+      phase_shift  <= 2'd1;
+      rate_shift   <= 4'd5;
     end else begin
-      loop_cfg_o <= request_data;
+      dead_band    <= request_data[4:0];
+      lock_count   <= request_data[11:8];
+      unlock_count <= request_data[15:12];
+      phase_shift  <= request_data[17:16];
+      rate_shift   <= request_data[23:20];
     end
   end
 
+  // 8.0 samples in 4.8 format
   always_ff @(posedge load_clk[4]) begin
     if (!rst_n) begin
-      loop_rate_o <= LOOP_RATE_RESET;
+      rate <= 12'h800;
     end else begin
-      loop_rate_o <= request_data;
+      rate <= request_data[11:0];
     end
   end
 
@@ -176,6 +189,8 @@ module tseq_slice_regs (
     end
   end
 
+  assign loop_cfg_o   = {8'h00, rate_shift, 2'b00, phase_shift, unlock_count, lock_count, 3'b000, dead_band};
+  assign loop_rate_o  = {20'h00000, rate};
   assign strobe_cfg_o = {20'h00000, strobe_b, 4'h0, strobe_a};
   assign deskew_o     = {deskew_high, deskew_low};
 
