@@ -26,6 +26,12 @@ if {$top eq "tseq_top"} { set boxes {--blackbox tseq_slice} }
 exec gatesyn ref --top $top {*}$lib_words {*}$boxes --threads $threads \
     --remove-port scan_out_o -o $inputs/ref.v --findings $folder/findings.txt {*}$sources >@ stdout 2>@ stderr
 
+# an x in the RTL, as from a read past the end of a vector, lets any value pass
+set golden_x free
+set channel [open $folder/findings.txt]
+if {[regexp -line {^(x|undriven|full_case|parallel_case) } [read $channel]]} { set golden_x dont_care }
+close $channel
+
 # the netlist with scan_out_o made an inner wire
 set channel [open $netlist]
 set text [read $channel]
@@ -66,7 +72,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: \[$quoted\]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: \[$clocks\]
 constants: {scan_en_i: 0}
