@@ -16,9 +16,9 @@ module tseq_run_counters (
   logic [15:0] slip_zero_count;
   logic [15:0] slip_two_count;
 
-  // The record bits settle late in P8, so they are counted a cycle later. The
+  // the record bits settle late in P8, so they are counted a cycle later. The
   // clear also empties that register, which drops the same windows as the
-  // compare count.
+  // compare count
   logic [1:0] record_q;
 
   always_ff @(posedge clk) begin

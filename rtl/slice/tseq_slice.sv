@@ -45,8 +45,8 @@ module tseq_slice #(
   // chains are stitched after synthesis
   assign scan_out_o = 8'h00;
 
-  // The reset port arrives late in the cycle, so it is registered once more
-  // before it fans out. The slice leaves reset one cycle after its port.
+  // the reset port arrives late in the cycle, so it is registered once more
+  // before it fans out. The slice leaves reset one cycle after its port
   logic reset_n;
 
   always_ff @(posedge clk) begin

@@ -58,9 +58,9 @@ module tseq_slice_bist (
     end
   end
 
-  // One idle cycle follows every element, so that its last write has landed
+  // one idle cycle follows every element, so that its last write has landed
   // before the next element reads the same word (a read in the write cycle
-  // returns the old word).
+  // returns the old word)
   logic [6:0] issue_addr;
   logic       descending;
   logic       read_expect;

@@ -79,8 +79,8 @@ module tseq_slice_regs (
     end
   end
 
-  // Each configuration register has its own clock gate, open on a write to
-  // it and during reset so that the synchronous reset reaches it.
+  // each configuration register has its own clock gate, open on a write to
+  // it and during reset so that the synchronous reset reaches it
   logic [7:0] load;
   logic [7:0] load_clk;
 

@@ -48,8 +48,8 @@ module tseq_vec_buffer (
     end
   end
 
-  // The pointer counts a vector at the edge that writes it into the bank,
-  // never at the port flop, because a read in the write cycle gets old data.
+  // the pointer counts a vector at the edge that writes it into the bank,
+  // never at the port flop, because a read in the write cycle gets old data
   assign write_o      = vec_valid_q;
   assign write_last_o = vec_last_q;
 

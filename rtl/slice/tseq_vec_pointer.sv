@@ -71,7 +71,7 @@ module tseq_vec_pointer (
   assign accept       = accept_lane0 | accept_lane1;
   assign lock_fail    = running & ~locked_i;
 
-  // lanes that want a vector; the first one takes the head
+  // lanes that want a vector, the first takes the head
   logic need0;
   logic need1;
 
@@ -159,10 +159,10 @@ module tseq_vec_pointer (
   assign even_ahead_o = even_ahead;
   assign odd_ahead_o  = odd_ahead;
 
-  // The last flags of the head and the vector after it are held in flops, and
+  // the last flags of the head and the vector after it are held in flops, and
   // the flags two and three ahead are looked up a cycle early, to keep the
   // flag lookup out of the compare decision. A vector written straight into
-  // the head or second place takes its flag from the write.
+  // the head or second place takes its flag from the write
   logic       last_third;
   logic       last_fourth;
   logic [3:0] occupancy_is;
@@ -235,9 +235,9 @@ module tseq_vec_pointer (
     end
   end
 
-  // The start level is compared a cycle ahead against every occupancy the
+  // the start level is compared a cycle ahead against every occupancy the
   // cycle can leave, so that the late advance only picks one result. A
-  // written START_LEVEL therefore applies one cycle after it lands.
+  // written START_LEVEL therefore applies one cycle after it lands
   logic [3:0] level_reached;
   logic       level_next;
   logic       last_in_next;
