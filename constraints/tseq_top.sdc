@@ -45,6 +45,12 @@ if {!$scan_free} {
     set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en_i]
 }
 
+# slice record lane bits
+# Each slice ties the lane bit of its two record slots (0 in slot 0, 1 in slot 1), and its timing view
+# carries these pins without arcs, so the top's record registers behind them are held constant here too.
+set_case_analysis 0 [get_pins {u_slice*/flog_rec0_o[61]}]
+set_case_analysis 1 [get_pins {u_slice*/flog_rec1_o[61]}]
+
 # drive and load
 if {!$for_views} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
