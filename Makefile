@@ -74,10 +74,13 @@ place-top: $(TOP)/7_placed.odb
 # slice views for the top, one corner a session, from constraints without driving cells
 $(SLICE)/views.sum: $(SLICE)/7_placed.odb flow/views.tcl flow/common.tcl constraints/tseq_slice.sdc FORCE
 	$(refresh_sum)
-$(SLICE)/views/tseq_slice.lef $(SLICE)/views/tseq_slice_slow.lib $(SLICE)/views/tseq_slice_fast.lib &: $(SLICE)/views.sum
+SLICE_VIEWS := $(SLICE)/views/tseq_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/tseq_slice_$(corner).lib)
+$(SLICE_VIEWS) &: $(SLICE)/views.sum
 	@mkdir -p $(SLICE)/views $(SLICE)/logs
-	LEVEL=tseq_slice BUILD_DIR=$(SLICE) CORNER=slow $(call side_layout,flow/views.tcl,$(SLICE)/logs/views_slow.log) > /dev/null
-	LEVEL=tseq_slice BUILD_DIR=$(SLICE) CORNER=fast $(call side_layout,flow/views.tcl,$(SLICE)/logs/views_fast.log) > /dev/null
+	for corner in slow typical fast; do \
+		LEVEL=tseq_slice BUILD_DIR=$(SLICE) CORNER=$$corner \
+			$(call side_layout,flow/views.tcl,$(SLICE)/logs/views_$$corner.log) > /dev/null || exit 1; \
+	done
 views-slice: $(SLICE)/views/tseq_slice.lef
 
 # worst paths at the slow corner in func mode
@@ -101,7 +104,7 @@ check-floorplan: check-floorplan-slice
 # constraints and taps before routing
 early-slice: $(SLICE)/6_global.odb
 	signoff run signoff/tseq_slice.toml --early $(SLICE)/6_global.def
-early-top: $(TOP)/synth/tseq_top.v
+early-top: $(TOP)/synth/tseq_top.v $(SLICE_VIEWS)
 	signoff run signoff/tseq_top.toml --early $(TOP)/synth/tseq_top.v
 early: early-slice early-top
 

@@ -5,11 +5,11 @@ open_stage $build/7_placed.odb 0
 estimate_parasitics -placement
 file mkdir $build/reports
 
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 \
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint -fields {fanout capacitance slew} -digits 1 \
     > $build/reports/func_paths.txt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $build/reports/func_ends.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint -format end -digits 1 > $build/reports/func_ends.txt
 
-# one line a path: slack, start and end
+# one line an endpoint, at its worst edge: slack, start and end
 set channel [open $build/reports/func_paths.txt]
 set text [read $channel]
 close $channel
@@ -17,10 +17,14 @@ set table [open $build/reports/func_paths.tsv w]
 puts $table "slack_ps\tstartpoint\tendpoint"
 set start ""
 set end ""
+set seen {}
 foreach line [split $text \n] {
     regexp {^Startpoint: (\S+)} $line -> start
     regexp {^Endpoint: (\S+)} $line -> end
-    if {[regexp {^\s*(-?[\d.]+)\s+slack} $line -> slack]} { puts $table "$slack\t$start\t$end" }
+    if {[regexp {^\s*(-?[\d.]+)\s+slack} $line -> slack] && ![dict exists $seen $end]} {
+        puts $table "$slack\t$start\t$end"
+        dict set seen $end 1
+    }
 }
 close $table
 puts [format "func setup: worst %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]

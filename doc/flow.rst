@@ -1,0 +1,421 @@
+===============
+Physical Design
+===============
+
+Vanern-TSEQ is laid out in two levels. The slice (``tseq_slice``) is
+hardened once, and the top (``tseq_top``) places it four times in a row on
+its south edge, beside the top's own logic and macros. Both levels run the
+same sequence of stages, each a Tcl script of OpenROAD commands that finds
+its objects by query and saves a database. The tools that run each step are
+listed in ``tools/README.rst``.
+
+The flow stops after detailed placement. Clock tree synthesis, scan stitching
+and routing follow on the placed databases.
+
+
+Constraints
+===========
+
+Each level has one constraints file, ``constraints/tseq_slice.sdc`` and
+``constraints/tseq_top.sdc``, in ps and fF. The mode is taken from the
+variable ``sdc_mode`` if it is set, else from ``SIGNOFF_MODE``, else func.
+The file is arranged by clock and then by interface.
+
+=========  ==========  =============  =============  ==================================
+mode       ``clk``     ``axi_clk``    ``tck``        test controls
+=========  ==========  =============  =============  ==================================
+func       1,111 ps    ``clk`` / 2    20,000 ps      ``scan_mode`` 0, ``scan_en_i`` 0
+shift      10,000 ps   10,000 ps,     20,000 ps      ``scan_mode`` 1, ``scan_en_i`` 1
+                       ``clk``'s
+                       edges
+capture    1,111 ps    ``clk`` / 2    20,000 ps      ``scan_mode`` 1, ``scan_en_i`` 0
+bist       1,111 ps    ``clk`` / 2    20,000 ps      ``scan_mode`` 0, ``scan_en_i`` 0
+=========  ==========  =============  =============  ==================================
+
+``axi_clk`` is a clock generated on the ``axi_aclk`` port by division of the
+``clk`` port by two, except in shift. The slice has ``clk`` alone. In every
+mode each clock has 33 ps of setup and 8 ps of hold uncertainty, cells and
+nets are derated by 5% early and late, and the SRAMs, whose Liberty has one
+view for all corners, by 10%. Every input is driven by ``BUFx4_ASAP7_75t_R``
+and every output loads 4 fF.
+
+The test controls are held by case analysis. In the slice they are the ports
+``scan_mode_i`` and ``scan_en_i``. In the top ``scan_mode`` is the output of
+``u_tap``'s ``scan_mode_reg``, which the constraints find by query, and whose
+value is inverted on a ``QN`` pin. The bist mode holds the same values as
+func, since the BIST select is a register and not a pin that case analysis
+can hold. It times the same paths and exists so that sign-off reports the
+BIST paths under their own mode.
+
+Two variables change what a file sets. ``sdc_scan_free`` set to 1 leaves both
+test controls free, so that the layout flow times shift paths (at the func
+period) beside the mission paths and repairs their hold. ``sdc_for_views``
+set to 1 leaves out the driving cells, for the slice's timing views, which
+would otherwise count the driver into every arc.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), which is ``-clock`` with no reference pin before the
+clock tree is built.
+
+=====================  ==========  ===========  ===========  ===============================
+ports                  clock       max in/out   min in/out   reason
+=====================  ==========  ===========  ===========  ===============================
+slice ``pe_*`` in      ``clk``     720          -60          specification, less the latency
+                                                             margin on the minimum
+slice ``pe_*`` out     ``clk``     780          0            specification, plus the latency
+                                                             margin
+slice north ports      ``clk``     500          0            registered on both sides
+slice ``scan_*``       ``clk``     40% of the   0            as the top's scan pins
+                                   period
+top ``pe*``            ``clk``     720          0            specification
+top ``vs_*``           ``clk``     500          0            specification
+top ``axi_*``          ``axi_clk`` 1,000        0            specification
+top ``tap_*``          ``tck``     8,000        0            specification (40%)
+top ``scan_*``         ``clk``     40% of the   0            specification (4,000 in shift)
+                                   period
+=====================  ==========  ===========  ===========  ===============================
+
+The north ports of the slice are registered inside the slice and again in
+the top's distribution and record registers, which stand beside the slice's
+north edge. Each side takes 500 ps, so both shares, the 33 ps uncertainty and
+the 60 ps latency margin fit in one period (1,093 ps of 1,111 ps).
+
+Latency margin
+--------------
+
+At the top the slice's clock pin is reached by the top's tree, and the slice's
+own insertion delay is added in the top's view of the slice's outputs. The
+top's pe pins lie straight under the slice's pins with nothing between them,
+so the top cannot repair an error there. The slice is hardened with its south
+output delay raised and its minimum south input delay lowered by a margin,
+``latency_margin`` in the slice's constraints:
+
+================================================================  =======
+contribution                                                      ps
+================================================================  =======
+the top's skew at a slice clock pin against its own register      30
+mean (the specification's limit for registers on port paths)
+5% OCV on a slice insertion delay of about 250 ps                 12.5
+difference between the slice's timing view and its routed         15
+layout
+total, rounded up                                                 60
+================================================================  =======
+
+The locked limits allow this, since a tighter -max or a lower -min only adds
+to the specification's budget.
+
+Exceptions
+----------
+
+Every exception has its reason in the file, above it.
+
+=========================================  ===================================================
+exception                                  reason
+=========================================  ===================================================
+case analysis on ``scan_mode`` and         static within a mode
+``scan_en_i``
+case analysis on each slice's              the slice ties the record's lane bit, and its view
+``flog_rec0_o[61]`` (0) and                has no arc there
+``flog_rec1_o[61]`` (1), top
+``set_max_delay -ignore_clock_latency``    ``rst_n`` is asserted asynchronously and released
+1,111 ps and ``set_false_path -hold``      by the reset synchronizer
+from ``rst_n``, top
+``set_max_delay -ignore_clock_latency``    every crossing passes a two-flop synchronizer, and
+1,111 ps and ``set_false_path -hold``      the bound keeps a word's bits within one core
+between ``tck`` and ``clk``, both ways     period
+=========================================  ===================================================
+
+No path inside one clock is false or multicycle.
+
+
+Slice floorplan
+===============
+
+Outline
+-------
+
+The first synthesis of the slice (RVT and LVT, slow corner) gave 13,577 cells
+with 2,931 registers: 13,575 standard cells of 1,921.3 um2 and the two
+register-file banks of 2 x 8.36 um x 33.6 um = 561.8 um2. At the starting
+utilization of 53% the core is
+
+    (1,921.3 + 561.8) um2 / 0.53 = 4,685 um2.
+
+The width is 55.296 um, which holds the 169 south pins at 0.288 um (48.4 um)
+and the north pins at 0.144 um. The height follows as 84.78 um (314 rows), and
+the core is 55.296 um x 84.78 um = 4,688 um2 (53.0%). A margin of 0.864 um on
+the sides and 1.08 um at the bottom and top gives a die of 57.024 um x
+86.94 um. The scan-flop swap (about 0.073 um2 a flop) and the taps raise the
+utilization to about 58% at placement.
+
+Every width and x position is a multiple of 0.432 um, which holds both the
+site (0.054 um) and the M5 track pitch (0.048 um), so the slice's pins are on
+the top's tracks wherever the slice stands on that grid.
+
+Macros and keep-outs
+--------------------
+
+The two register-file banks stand in the north part, flush with the core's
+west and east edges, below a band of 6.48 um for the north port flops. Bank 0
+(even vectors) is mirrored (MY) at the west edge and bank 1 (odd vectors)
+stands as drawn (R0) at the east edge, so both pin edges (M4) face the compare
+logic between them, and no short row is left beside a bank. Their lower edge
+lies on a multiple of 2.16 um from the die origin, where the rows (0.27 um)
+and the M4 tracks (0.048 um) meet, so every bank pin is on a track.
+
+Each bank has a keep-out of 1.0 um in x and 1.08 um in y: the rows are cut
+around it by the tap step and a hard placement blockage covers the same area,
+so that global placement stays out of it too.
+
+Pins
+----
+
+All pins are on M5, 0.024 um x 0.192 um, centred on M5 tracks
+(0.012 + 0.048 k um) and centred on their edge.
+
+==========  =======  ======  =====================================================
+edge        pins     pitch   order, west to east
+==========  =======  ======  =====================================================
+south       169      0.288   for pins 0 to 7: ``pe_data_i[8p]`` to
+                             ``pe_data_i[8p+7]``, ``pe_fail_o[2p]``,
+                             ``pe_fail_o[2p+1]``; then ``pe_dclk_i[0]`` to
+                             ``pe_dclk_i[7]`` and ``pe_lock_o``; then pins 8 to 15
+                             as pins 0 to 7
+north       295      0.144   ``scan_in_i``, ``scan_mode_i``, ``scan_en_i``,
+                             ``mbist_*``, ``cfg_*`` in then out, ``rst_n``,
+                             ``vec_valid_i``, ``vec_last_i``, ``vec_credit_o``,
+                             ``vec_data_i``, ``evt_*``, ``flog_valid_o``,
+                             ``flog_rec0_o``, ``flog_rec1_o``, ``scan_out_o``, each
+                             bus from bit 0, with ``clk`` inserted in the middle
+==========  =======  ======  =====================================================
+
+Port flops
+----------
+
+A port's flop is the one register (or two) that the port reaches, or that
+reaches the port, through buffers and gates alone. The flow finds them by a
+fan-out query from each port and puts them in an inclusive placement region
+along their edge: 4.32 um (16 rows) at the south for the ``pe_*`` ports and
+6.48 um at the north for the others. The flops must stay inside their band,
+and other cells may join them there. Ports that reach more registers
+(``clk``, ``scan_en_i``) have none. The first placement found 169 south and 274
+north port flops.
+
+Power grid
+----------
+
+====  ==========  ========  =======  =======  ================================
+layer direction   width     pitch    offset   role
+====  ==========  ========  =======  =======  ================================
+M1    horizontal  0.018     row      rail     cell rails
+M2    horizontal  0.018     row      rail     cell rails
+M5    vertical    0.12      5.4      0.3      stripes, VDD and VSS 0.072 apart
+M6    horizontal  0.288     5.4      0.513    straps, the slice's supply pins
+====  ==========  ========  =======  =======  ================================
+
+The banks' M4 rails are joined to the M5 stripes by a macro grid. Signals
+route on M2 to M6 and clocks on M4 to M6.
+
+
+Top floorplan
+=============
+
+The four slices stand in a row on the core's south edge with channels of
+10.368 um between them, and the slice's outline is read from its settings, so
+the top follows it. A column of 12.096 um on the west takes the west pins and
+the start of the scan chains, and a band of 64.8 um along the north takes the
+shared logic and macros.
+
+================================  ======================================
+figure                            value
+================================  ======================================
+core width                        12.096 + 4 x 57.024 + 3 x 10.368 +
+                                  5.184 = 276.48 um
+core height                       86.94 + 64.8 = 151.74 um (562 rows)
+die                               278.208 um x 153.9 um
+slice k lower left                x = 12.96 + 67.392 k um, y = 1.08 um
+================================  ======================================
+
+The staging pair (``fakeram7_64x256``) stands at the west of the band and the
+log pair (``fakeram_256x64``) at the east, each pair as MY and R0 with 20.1 um
+between them, so both pin edges of a pair face the logic that serves it: the
+stream input and distribution, or the merge. The SRAMs stand below a north
+port band of 8.64 um, with their lower edge on the 2.16 um grid. Each has a
+keep-out of 2.0 um in x and 2.16 um in y.
+
+Pins
+----
+
+======================================  ======  =========================================
+pins                                    edge    placement
+======================================  ======  =========================================
+``pe<k>_*``                             south   M5, straight under slice k's pin of the
+                                                same name, found from the slice's LEF
+``tck``, ``tap_*``, ``scan_en_i``,      west    M4 at 0.288 um from the north band down:
+``scan_in_i``, ``scan_out_o``                   the TAP pins, ``scan_en_i``, then
+                                                ``scan_in_i[i]`` beside ``scan_out_o[i]``
+``axi_aresetn``, ``axi_aclk``,          north   M5 in the middle of the edge
+``clk``, ``rst_n``
+``vs_*``, other ``axi_*``               north   M5, by the pin placer for wire length
+======================================  ======  =========================================
+
+The ``vs_*`` and ``axi_*`` port flops are held in a north band of 8.64 um.
+
+Power grid
+----------
+
+The top repeats the slice's rails and M5 and M6 grid in its own rows and adds
+a mesh over the whole block.
+
+====  ==========  ========  =======  ====================================================
+layer direction   width     pitch    note
+====  ==========  ========  =======  ====================================================
+M7    vertical    0.544     5.4      joins the slices' M6 straps and the top's M6
+M8    horizontal  1.6       12.0
+M9    vertical    1.6       12.0     the top's supply pins
+====  ==========  ========  =======  ====================================================
+
+Vias between M6 and M7 are cut at a pitch of 0.34 um by 0.08 um, and between
+M8 and M9 at 0.114 um, because the default via arrays stand closer than the
+design rules allow. The slices are joined by a macro grid over their M6 pins,
+and the SRAMs' M4 rails by a macro grid to M5. Signals route on M2 to M7 and
+clocks on M4 to M7.
+
+Slice views
+-----------
+
+The top reads the slice as an abstract written from the placed slice: a LEF
+that blocks every layer in use over the die, with the pins and the M6
+supply straps, and one Liberty view for each corner (slow, typical and fast),
+each written in a session with that corner alone and from the constraints without driving
+cells. A view written with several corners loaded gives the fast view the
+slow clock-to-output. Views from the placed slice have ideal clocks, and are
+written again once the slice has a clock tree.
+
+
+Stages
+======
+
+=====  ==================  =================================  ===========================================
+stage  database            script                             what it does, and where it stops
+=====  ==================  =================================  ===========================================
+1      ``1_floorplan``     ``flow/floorplan.tcl``             reads the netlist and constraints, makes
+                                                              the die, rows and tracks; a warning while
+                                                              reading the constraints stops it
+2      ``2_macros``        ``flow/LEVEL/macros.tcl``          places the macros, their keep-outs, taps
+                                                              and endcaps
+3      ``3_pins``          ``flow/LEVEL/pins.tcl``            places the pins; the slice stops if its
+                                                              order lists do not hold every port once
+4      ``4_grid``          ``flow/LEVEL/grid.tcl``            builds the power grid; stops on a supply
+                                                              pin off its net or a broken grid
+5      ``5_scan``          ``flow/scan_swap.tcl``             swaps flops for scan flops
+6      ``6_global``        ``flow/global_place.tcl``          port flop bands, timing-driven global
+                                                              placement; stops on an unconstrained
+                                                              endpoint, an illegal macro or a supply pin
+                                                              off its net; writes ``6_global.def`` and
+                                                              ``6_global.v``
+7      ``7_placed``        ``flow/detail_place.tcl``          design and setup repair, detailed
+                                                              placement; stops on an illegal placement
+                                                              or a broken grid; writes ``placed.def``
+=====  ==================  =================================  ===========================================
+
+Every stage is a fresh session that reads the previous database and the slow
+(SS) Liberty of the flavours that synthesis used, with the platform's wire
+values, and times in func mode with the test controls free. Clocks are ideal.
+A stage runs again only when the content of one of its inputs has changed:
+each has a stamp of the SHA-256 sums of its script, the settings, the
+constraints and the previous database, which make rewrites only when a sum
+differs.
+
+Scan-flop swap
+--------------
+
+ASAP7 has no scan flop with an asynchronous clear, and the stock scan
+insertion crashes on this platform, so the flow swaps flops itself. Synthesis
+maps every flop with a scan twin (``DFFHQNx1`` to ``x3``, ``DFFLQNx1`` to
+``x3``), and the swap replaces each by ``SDFHx1`` to ``x3`` (``SDFLx1`` to
+``x3``) of the same drive and flavour, with ``SE`` on ``scan_en_i``. Until the
+chains are stitched, ``SI`` takes the ``D`` net, so a flop loads the same value
+in either mode and the netlist stays equal to the RTL. Clock gates are kept.
+
+Flops clocked by ``tck`` and the first stage of every synchronizer from
+``tck`` (found as the endpoints that a ``tck`` register reaches) stay as they
+are, and so do the asynchronous-reset flops, which have no scan twin.
+
+Timing at placement
+-------------------
+
+Placement and repair time at the slow corner (SS, 0.63 V, 100 C) with the
+constraints as above, the scan flops and the clock gates in, and ideal
+clocks. ``make paths`` reports the 20 worst func-mode paths of each level, with
+the test controls held, in ``build/LEVEL/reports/func_paths.txt`` and one line
+a path in ``func_paths.tsv``.
+
+
+Checks
+======
+
+``flow/check_floorplan.tcl`` holds a saved database and the flow's settings to
+the floorplan and scan targets. CI runs it on the slice after global
+placement.
+
+=================  ===========================================================================
+check              fails when
+=================  ===========================================================================
+utilization        cells, taps and macros over the core lie outside 45% to 68% (slice) or
+                   40% to 75% (top)
+keep-outs          a row enters a macro's keep-out, or, after detailed placement, a cell does
+macros             a macro has the wrong orientation, is not fixed, lies outside the core,
+                   off its grid (2.16 um in y for SRAMs, 0.432 um in x for slices), or
+                   overlaps another
+pins               a pin is on the wrong edge or out of order, or a top ``pe`` pin is not
+                   straight under its slice pin
+scan               a flop that belongs on a chain has no scan twin; once a scan input reaches
+                   a scan flop, a scan input starts no chain or a scan output ends none
+routing layers     the settings' signal, clock or top routing layer, or a pin, lies above the
+                   specification's top layer, or the grid does not end on its top supply
+                   layer
+=================  ===========================================================================
+
+``make test-flow`` runs ``tests/cases/flow/bad_inputs.tcl`` on the placed
+slice. It spoils one input at a time (12,000 extra cells, a cell in a
+keep-out, a bank turned, moved off its grid, moved onto the other bank or
+unfixed, two south pins swapped, a pin moved to the north edge, a flop left
+without its twin, a routing layer above M6, an output without its delay, a
+constraint that matches nothing, a supply pin taken off its net), checks that
+the matching check fails with the expected message, and puts the input back.
+
+
+Running the flow
+================
+
+=========================  ==============================================================
+target                     result
+=========================  ==============================================================
+``synth-slice``            ``build/tseq_slice/synth/tseq_slice.v``, with ``cells.txt``,
+                           ``results.txt`` and ``paths.txt``
+``synth-top``              the same for the top, with the slice as a black box
+``floorplan-slice``        stages 1 to 4 of the slice
+``global-slice``           stages 1 to 6 of the slice (the CI flow)
+``place-slice``            stages 1 to 7 of the slice, ``build/tseq_slice/placed.def``
+``views-slice``            the slice's LEF and its slow, typical and fast Liberty views
+``floorplan-top``          stages 1 to 4 of the top, after the slice's views
+``place-top``              stages 1 to 7 of the top
+``paths``                  func-mode path reports of both levels
+``eqcheck``                the equivalence of ``6_global.v`` with the slice's RTL
+``check-floorplan-slice``  the floorplan checks on the slice after global placement
+``check-floorplan-top``    the same on the top
+``early``                  sign-off's early checks on the slice's DEF and the top's
+                           synthesized netlist
+``test-flow``              the bad-input tests of the checks
+``ci``                     the testbench and lock checks, the slice through global
+                           placement, equivalence, the early checks and the floorplan
+                           checks
+=========================  ==============================================================
+
+Layout runs use 8 threads (``THREADS``) and the views, reports and
+equivalence 4 (``SIDE_THREADS``), so that each repeats exactly. The stages
+read ``FLOW_HOME`` for the platform, which defaults to ``/opt/orfs/flow``.
