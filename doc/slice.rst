@@ -120,9 +120,10 @@ A match is accepted in P7 only in ARMED, only for a window with its lock bit
 set, and only when the occupancy counted at that cycle is at least
 ``START_LEVEL`` or a vector marked last is counted. This start condition is
 prepared in the cycle before, for every occupancy that cycle can leave, so a
-written ``START_LEVEL`` applies from the second cycle after it lands. A match in lane 0 is taken
-before one in lane 1 of the same window. An accepted match enters RUN unless
-the compare of lane 1 in that window ends the pattern or underruns.
+written ``START_LEVEL`` applies from the second cycle after it lands. A match
+in lane 0 is taken before one in lane 1 of the same window. An accepted match
+enters RUN unless the compare of lane 1 in that window ends the pattern or
+underruns.
 
 After underrun or lock loss the pointer stays at the next uncompared vector
 and ``VECTOR_INDEX`` keeps its value, so the pattern continues from there at
@@ -145,13 +146,13 @@ fail word}, and raises its bit of ``flog_valid_o`` for one cycle. A slot holds
 its last record while its valid bit is low.
 
 The fail counters and ``COMPARE_COUNT`` take their update at the end of P8,
-and ``RECORD_COUNT`` one cycle later. A fail counter adds 1 or 2, for a fail in
-one or both lanes, and stops at 0xFFFF. ``COMPARE_COUNT`` and
+and ``RECORD_COUNT`` one cycle later. A fail counter adds 1 or 2, for a fail
+in one or both lanes, and stops at 0xFFFF. ``COMPARE_COUNT`` and
 ``RECORD_COUNT`` add the compared lanes and the records of the window and
 wrap. ``CLEAR_COUNTS`` drops the same windows from both, every window up to
-the one whose P8 falls in the cycle of the clear. ``SLIP_COUNT`` takes the front's
-zero-edge and two-edge pulses, which the front gives only for locked windows,
-at the end of cycle n, and each half stops at 0xFFFF.
+the one whose P8 falls in the cycle of the clear. ``SLIP_COUNT`` takes the
+front's zero-edge and two-edge pulses, which the front gives only for locked
+windows, at the end of cycle n, and each half stops at 0xFFFF.
 
 
 Reset
@@ -231,8 +232,8 @@ Verification
 
 A unit bench drives ``res_*`` directly and feeds vectors from a source that
 sends only against its own credit counter. It checks every cycle against a
-model of the rules above, at the latencies above: credits, state, done and
-the sticky flags, ``pe_fail_o``, both record slots, every fail counter,
+model of the rules above, at the latencies above: credits, state, done and the
+sticky flags, ``pe_fail_o``, both record slots, every fail counter,
 ``COMPARE_COUNT``, ``RECORD_COUNT`` and ``SLIP_COUNT``, and the credit
 balance. The cases are matches in lane 0 and lane 1 of one-edge and two-edge
 windows, the vector marked last in lane 0 (with a further pattern behind it)
@@ -240,9 +241,12 @@ and in lane 1, underrun and realignment, loss of lock and realignment, a match
 before lock, a match under ``MATCH_MASK``, a pattern shorter than
 ``START_LEVEL``, two patterns in the buffer, ``DISARM`` during RUN, ``ARM``
 with ``DISARM``, a 700-vector run with random slips at a start level of 248,
-the fail counters through saturation with one and two counts per cycle and
-their clear, and the memory test with and without a corrupted word. A second
-bench runs the whole slice for the register port (answer latency, reset
-values, implemented bits, unused offsets) and the memory test through the
-ports. Both pass in the simulator. They are run by the script beside them in
-the unit test cases.
+short patterns trickled into a nearly empty buffer (so that last vectors are
+written straight into the head and second places), the fail counters through
+saturation with one and two counts per cycle and their clear, and the memory
+test with and without a corrupted word. A second bench runs the whole slice
+for the register port (answer latency, reset values, implemented bits, unused
+offsets) and the memory test through the ports. Both pass in the two-state and
+in the four-state simulator. They are run by the script beside them in the
+unit test cases. The netlist is not simulated at this level, since the slice
+is checked where it stands, by the testbench of the top.
