@@ -4,7 +4,7 @@ module tseq_compare (
   input  logic [31:0] word0_i,
   input  logic [31:0] word1_i,
   input  logic [1:0]  compare_i,
-  input  logic [1:0]  bank_i,
+  input  logic [7:0]  bank_i,
   input  logic [63:0] rd_data0_i,
   input  logic [63:0] rd_data1_i,
 
@@ -24,8 +24,12 @@ module tseq_compare (
   logic [63:0] vector0;
   logic [63:0] vector1;
 
-  assign vector0 = bank_i[0] ? rd_data1_i : rd_data0_i;
-  assign vector1 = bank_i[1] ? rd_data1_i : rd_data0_i;
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      vector0[16 * quarter +: 16] = bank_i[quarter] ? rd_data1_i[16 * quarter +: 16] : rd_data0_i[16 * quarter +: 16];
+      vector1[16 * quarter +: 16] = bank_i[4 + quarter] ? rd_data1_i[16 * quarter +: 16] : rd_data0_i[16 * quarter +: 16];
+    end
+  end
 
   // expect in the low half, mask in the high half
   assign fail0_o = (word0_q ^ vector0[31:0]) & ~vector0[63:32] & {32{compare_i[0]}};

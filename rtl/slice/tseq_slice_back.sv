@@ -119,7 +119,7 @@ module tseq_slice_back (
 
   // P7 pointer
   logic [1:0]  compare;
-  logic [1:0]  bank;
+  logic [7:0]  bank;
   logic [28:0] index0;
   logic [28:0] index1;
 

@@ -24,7 +24,7 @@ module tseq_vec_pointer (
   output logic [6:0]  odd_ahead_o,
 
   output logic [1:0]  compare_o,
-  output logic [1:0]  bank_o,
+  output logic [7:0]  bank_o,
   output logic [28:0] index0_o,
   output logic [28:0] index1_o,
   output logic [1:0]  credit_o,
@@ -303,8 +303,10 @@ module tseq_vec_pointer (
     end
   end
 
+  // four copies of each lane's bank select, one for every 16 bits of the
+  // vector multiplexer, so that no flop drives 64 of them
   always_ff @(posedge clk) begin
-    bank_o   <= {phase ^ need0, phase};
+    bank_o   <= {{4{phase ^ need0}}, {4{phase}}};
     index0_o <= vector_index;
     index1_o <= need0 ? index_plus1 : vector_index;
   end
