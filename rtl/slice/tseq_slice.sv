@@ -1,5 +1,5 @@
 module tseq_slice #(
-  parameter int HISTORY_DEPTH = 3
+  parameter int HISTORY_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
