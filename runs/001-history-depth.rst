@@ -9,9 +9,9 @@ onwards, RTL as of commit ee4cbb9).
 =============  =======  =========  ===========  ==================
 depth          cells    registers  area (um2)   worst slack (ps)
 =============  =======  =========  ===========  ==================
-2              13,155   2,834      2,389.6      ideal clocks, see below
-3              13,562   2,898      2,462.8
-4              14,214   2,898      2,512.3
+2              13,155   2,834      2,389.6      -92.6
+3              13,562   2,898      2,462.8      -41.8
+4              14,214   2,898      2,512.3      -77.6
 =============  =======  =========  ===========  ==================
 
 The register count does not grow from 3 to 4, because the aligned history is
@@ -24,5 +24,6 @@ largest accepted depth, 4, is nearest and is now the default. The slice is
 neither padded nor cut to reach the estimate; the difference is reported
 against the estimate in the README.
 
-Slack figures here are synthesis estimates with ideal clocks and are not used
-for any decision; placement figures are in the run table.
+Slack figures here are the synthesis report's, with ideal clocks and wires
+estimated by fan-out before repair, and were not used for the decision;
+placement figures are in the run table.
