@@ -176,10 +176,10 @@ proc check_pins {} {
 proc kept_flops {} {
     set kept {}
     if {[llength [get_clocks -quiet tck]]} {
-        foreach cell [all_registers -clock tck -cells] { dict set kept [get_full_name $cell] 1 }
+        foreach cell [all_registers -clock tck -cells] { dict set kept [odb_name $cell] 1 }
         foreach pin [get_fanout -from [all_registers -clock tck -output_pins] -endpoints_only -flat] {
             if {[get_property $pin is_port]} continue
-            dict set kept [get_full_name [get_cells -of_objects $pin]] 1
+            dict set kept [odb_name [get_cells -of_objects $pin]] 1
         }
     }
     return $kept
@@ -205,7 +205,7 @@ proc check_scan {} {
     foreach port $inputs {
         foreach pin [get_fanout -from $port -endpoints_only -flat] {
             if {[get_property $pin is_port]} continue
-            if {[get_full_name $pin] ne [get_full_name [get_cells -of_objects $pin]]/SI} continue
+            if {[get_property $pin lib_pin_name] ne "SI"} continue
             incr chains
             break
         }

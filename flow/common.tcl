@@ -131,3 +131,8 @@ proc report_stage {name} {
     close $report
     puts [read [set channel [open $build/reports/$name.txt]]][close $channel]
 }
+
+# the database's name of a timing cell, whose brackets the database escapes
+proc odb_name {cell} {
+    return [[[ord::get_db_block] findInst [get_full_name $cell]] getName]
+}

@@ -9,11 +9,10 @@ set block [ord::get_db_block]
 # clock. Flops with an asynchronous clear have no scan twin and are left as they are too.
 set kept {}
 if {[llength [get_clocks -quiet tck]]} {
-    set tap_flops [all_registers -clock tck -cells]
-    foreach cell $tap_flops { dict set kept [get_full_name $cell] 1 }
+    foreach cell [all_registers -clock tck -cells] { dict set kept [odb_name $cell] 1 }
     foreach pin [get_fanout -from [all_registers -clock tck -output_pins] -endpoints_only -flat] {
         if {[get_property $pin is_port]} continue
-        dict set kept [get_full_name [get_cells -of_objects $pin]] 1
+        dict set kept [odb_name [get_cells -of_objects $pin]] 1
     }
 }
 
