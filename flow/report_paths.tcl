@@ -13,18 +13,22 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -uniqu
 set channel [open $build/reports/func_paths.txt]
 set text [read $channel]
 close $channel
-set table [open $build/reports/func_paths.tsv w]
-puts $table "slack_ps\tstartpoint\tendpoint"
 set start ""
 set end ""
+set group ""
+set rows {}
 set seen {}
 foreach line [split $text \n] {
     regexp {^Startpoint: (\S+)} $line -> start
     regexp {^Endpoint: (\S+)} $line -> end
+    regexp {^Path Group: (.+)$} $line -> group
     if {[regexp {^\s*(-?[\d.]+)\s+slack} $line -> slack] && ![dict exists $seen $end]} {
-        puts $table "$slack\t$start\t$end"
+        lappend rows [list $slack $group $start $end]
         dict set seen $end 1
     }
 }
+set table [open $build/reports/func_paths.tsv w]
+puts $table "slack_ps\tgroup\tstartpoint\tendpoint"
+foreach row [lsort -real -index 0 $rows] { puts $table [join $row \t] }
 close $table
 puts [format "func setup: worst %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
