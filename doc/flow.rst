@@ -350,7 +350,7 @@ Timing at placement
 
 Placement and repair time at the slow corner (SS, 0.63 V, 100 C) with the
 constraints as above, the scan flops and the clock gates in, and ideal
-clocks. ``make paths`` reports the 20 worst func-mode paths of each level, with
+clocks. ``make paths`` reports the worst func-mode paths of each level (at least 20 endpoints a path group), with
 the test controls held, in ``build/LEVEL/reports/func_paths.txt`` and one line
 a path in ``func_paths.tsv``.
 

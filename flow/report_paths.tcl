@@ -5,9 +5,9 @@ open_stage $build/7_placed.odb 0
 estimate_parasitics -placement
 file mkdir $build/reports
 
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint -fields {fanout capacitance slew} -digits 1 \
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -unique_paths_to_endpoint -fields {fanout capacitance slew} -digits 1 \
     > $build/reports/func_paths.txt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint -format end -digits 1 > $build/reports/func_ends.txt
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -unique_paths_to_endpoint -format end -digits 1 > $build/reports/func_ends.txt
 
 # one line an endpoint, at its worst edge: slack, start and end
 set channel [open $build/reports/func_paths.txt]

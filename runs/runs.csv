@@ -1,0 +1,16 @@
+run,level,commit,stage,cells,area_um2,utilization,wns_ps,tns_ps,hold_ps,overflow,drc,record
+001,tseq_slice,ee4cbb9,synthesis depth 2,13155,2389.6,,-92.6,,,,,001-history-depth.rst
+001,tseq_slice,ee4cbb9,synthesis depth 3,13562,2462.8,,-41.8,,,,,001-history-depth.rst
+001,tseq_slice,ee4cbb9,synthesis depth 4,14214,2512.3,,-77.6,,,,,001-history-depth.rst
+002,tseq_slice,f5438f2,synthesis,13577,2471.7,,-24.2,-51.3,,,,002-first-synthesis.rst
+002,tseq_top,18d1465,synthesis,10725,6169.8,,-19.2,-72.6,,,,002-first-synthesis.rst
+003,tseq_slice,18d1465,7_placed,14821,2723.2,0.476,116.5,0.0,-68.2,0.0993,,003-slice-outline.rst
+003,tseq_slice,bdf8056,7_placed,14725,2704.0,0.577,127.5,0.0,-68.1,0.0990,,003-slice-outline.rst
+004,tseq_slice,9b6f02f,6_global,,,,,,,,,004-equivalence-unknowns.rst
+005,tseq_top,bdf8056,7_placed,21344,26888.0,0.641,3.0,0.0,-7.9,0.0962,,005-top-placement.rst
+006,tseq_slice,255fff4,synthesis,14279,2517.7,,-24.8,-265.0,,,,006-placement.rst
+006,tseq_top,255fff4,synthesis,10718,6165.6,,-85.2,-4442.2,,,,006-placement.rst
+006,tseq_slice,255fff4,6_global,15507,2776.5,0.592,88.0,0.0,-67.8,0.0989,,006-placement.rst
+006,tseq_slice,255fff4,7_placed,15314,2755.7,0.588,103.4,0.0,-68.2,,,006-placement.rst
+006,tseq_top,255fff4,6_global,21418,26902.8,0.641,40.2,0.0,-8.0,0.0983,,006-placement.rst
+006,tseq_top,255fff4,7_placed,21485,26907.0,0.641,41.7,0.0,-8.0,,,006-placement.rst
