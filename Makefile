@@ -114,9 +114,11 @@ test-flow: $(SLICE)/7_placed.odb
 		$(call side_layout,tests/cases/flow/bad_inputs.tcl,$(SLICE)/logs/test_flow.log)
 
 # continuous integration
+# The slice is tested where it stands, by the top's testbench, so its own run stops at its design.
 ci-signoff:
+	signoff run signoff/tseq_slice.toml --only lock,design
 	signoff run signoff/tseq_top.toml --only lock,design,bench
-ci: ci-signoff global-slice eqcheck early check-floorplan-slice
+ci: ci-signoff global-slice eqcheck check-floorplan-slice test-flow early
 
 # room for the testbench, the reference model and sign-off
 sim:
