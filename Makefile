@@ -109,9 +109,11 @@ early-top: $(TOP)/synth/tseq_top.v $(SLICE_VIEWS)
 early: early-slice early-top
 
 # the floorplan checks, each on a bad input that must fail
-test-flow: $(SLICE)/7_placed.odb
+test-flow: $(SLICE)/7_placed.odb $(TOP)/7_placed.odb
 	LEVEL=tseq_slice BUILD_DIR=$(SLICE) STAGE=$(SLICE)/7_placed.odb \
 		$(call side_layout,tests/cases/flow/bad_inputs.tcl,$(SLICE)/logs/test_flow.log)
+	LEVEL=tseq_top BUILD_DIR=$(TOP) STAGE=$(TOP)/7_placed.odb \
+		$(call side_layout,tests/cases/flow/bad_inputs.tcl,$(TOP)/logs/test_flow.log)
 
 # continuous integration
 # The slice is tested where it stands, by the top's testbench, so its own run stops at its design.

@@ -137,19 +137,21 @@ Slice floorplan
 Outline
 -------
 
-The first synthesis of the slice (RVT and LVT, slow corner) gave 13,577 cells
-with 2,931 registers: 13,575 standard cells of 1,921.3 um2 and the two
-register-file banks of 2 x 8.36 um x 33.6 um = 561.8 um2. At the starting
-utilization of 53% the core is
+The slice is sized from its synthesis at the chosen history depth of 4 (RVT
+and LVT, slow corner): 14,279 cells with 2,904 registers, of which 14,277 are
+standard cells of 1,967.3 um2 and two are the register-file banks of
+2 x 8.36 um x 33.6 um = 561.8 um2. At the starting utilization of 53% the core
+is
 
-    (1,921.3 + 561.8) um2 / 0.53 = 4,685 um2.
+    (1,967.3 + 561.8) um2 / 0.53 = 4,772 um2.
 
 The width is 55.296 um, which holds the 169 south pins at 0.288 um (48.4 um)
-and the north pins at 0.144 um. The height follows as 84.78 um (314 rows), and
-the core is 55.296 um x 84.78 um = 4,688 um2 (53.0%). A margin of 0.864 um on
+and the north pins at 0.144 um. The height follows as 86.4 um (320 rows), and
+the core is 55.296 um x 86.4 um = 4,778 um2 (52.9%). A margin of 0.864 um on
 the sides and 1.08 um at the bottom and top gives a die of 57.024 um x
-86.94 um. The scan-flop swap (about 0.073 um2 a flop) and the taps raise the
-utilization to about 58% at placement.
+88.56 um. The scan-flop swap (about 0.073 um2 a flop), the taps and the
+buffers of timing-driven placement raise the utilization to about 58% at
+placement.
 
 Every width and x position is a multiple of 0.432 um, which holds both the
 site (0.054 um) and the M5 track pitch (0.048 um), so the slice's pins are on
@@ -234,8 +236,8 @@ figure                            value
 ================================  ======================================
 core width                        12.096 + 4 x 57.024 + 3 x 10.368 +
                                   5.184 = 276.48 um
-core height                       86.94 + 64.8 = 151.74 um (562 rows)
-die                               278.208 um x 153.9 um
+core height                       88.56 + 64.8 = 153.36 um (568 rows)
+die                               278.208 um x 155.52 um
 slice k lower left                x = 12.96 + 67.392 k um, y = 1.08 um
 ================================  ======================================
 
@@ -369,8 +371,8 @@ utilization        cells, taps and macros over the core lie outside 45% to 68% (
                    40% to 75% (top)
 keep-outs          a row enters a macro's keep-out, or, after detailed placement, a cell does
 macros             a macro has the wrong orientation, is not fixed, lies outside the core,
-                   off its grid (2.16 um in y for SRAMs, 0.432 um in x for slices), or
-                   overlaps another
+                   off its grid (2.16 um in y for SRAMs, 0.432 um in x for slices),
+                   overlaps another, or leaves a channel over 12 um between slices
 pins               a pin is on the wrong edge or out of order, or a top ``pe`` pin is not
                    straight under its slice pin
 scan               a flop that belongs on a chain has no scan twin; once a scan input reaches
@@ -381,12 +383,15 @@ routing layers     the settings' signal, clock or top routing layer, or a pin, l
 =================  ===========================================================================
 
 ``make test-flow`` runs ``tests/cases/flow/bad_inputs.tcl`` on the placed
-slice. It spoils one input at a time (12,000 extra cells, a cell in a
-keep-out, a bank turned, moved off its grid, moved onto the other bank or
-unfixed, two south pins swapped, a pin moved to the north edge, a flop left
-without its twin, a routing layer above M6, an output without its delay, a
-constraint that matches nothing, a supply pin taken off its net), checks that
-the matching check fails with the expected message, and puts the input back.
+slice and the placed top. It spoils one input at a time, checks that the
+matching check fails with the expected message, and puts the input back:
+decap cells as large as the core, a cell in a keep-out, a macro turned,
+moved off its grid, moved onto its neighbour or unfixed, a flop left without
+its scan twin, a routing layer above the limit, an output without its delay,
+a constraint that matches nothing and a supply pin taken off its net at both
+levels; two south pins swapped and a pin moved to the north edge at the
+slice; a ``pe`` pin moved from under its slice pin and a slice moved to leave
+a channel of 14.7 um at the top.
 
 
 Running the flow

@@ -99,6 +99,17 @@ proc check_macros {} {
             lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
+
+    # channels between neighbouring slices
+    if {[info exists ::max_channel]} {
+        set slices [lsort -integer -index 1 [lmap inst [macro_insts] {
+            expr {[[$inst getMaster] getName] eq "tseq_slice" ? [list [$inst getName] [[$inst getBBox] xMin] [[$inst getBBox] xMax]] : [continue]}
+        }]]
+        foreach left [lrange $slices 0 end-1] right [lrange $slices 1 end] {
+            set channel [microns [expr {[lindex $right 1] - [lindex $left 2]}]]
+            if {$channel > $::max_channel} { lappend problems "the channel between [lindex $left 0] and [lindex $right 0] is $channel um" }
+        }
+    }
     return $problems
 }
 

@@ -8,7 +8,7 @@ proc macro_cells {} { return {fakeregfile_128x64} }
 # the slice's pins stay on the top's tracks wherever the slice stands on that grid.
 set site asap7sc7p5t
 set core_width 55.296
-set core_height 84.78
+set core_height 86.4
 set core_margin_x 0.864
 set core_margin_y 1.08
 set die_width [expr {$core_width + 2 * $core_margin_x}]

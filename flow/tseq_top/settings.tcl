@@ -21,6 +21,7 @@ set core_height [expr {$slice_height + $north_band}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set utilization_limits {0.40 0.75}
+set max_channel 12.0
 
 # routing layers
 set signal_layers M2-M7

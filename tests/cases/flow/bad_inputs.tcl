@@ -32,9 +32,11 @@ proc first_inst {pattern} {
 
 # utilization over the limit
 set decap [$db findMaster DECAPx10_ASAP7_75t_R]
+set core [$block getCoreArea]
+set count [expr {int(double([$core dx]) * [$core dy] / ([$decap getWidth] * [$decap getHeight]))}]
 expect_failure utilization {*utilization*outside*} {
     set extra {}
-    for {set index 0} {$index < 12000} {incr index} { lappend extra [odb::dbInst_create $block $decap spoil_$index] }
+    for {set index 0} {$index < $count} {incr index} { lappend extra [odb::dbInst_create $block $decap spoil_$index] }
 } {check_utilization} {
     foreach inst $extra { odb::dbInst_destroy $inst }
 }
@@ -85,6 +87,19 @@ if {$level eq "tseq_slice"} {
     expect_failure pin_side {*edge, not south*} {move_pin $first 0 $height} {check_pins} {move_pin $first 0 -$height}
 }
 
+if {$level eq "tseq_top"} {
+    set first [lindex [lsort [lmap term [$block getBTerms] { expr {[string match pe0_data_i* [$term getName]] ? [$term getName] : [continue]} }]] 0]
+    expect_failure pin_under_slice {*is not under*} {move_pin $first 48 0} {check_pins} {move_pin $first -48 0}
+    set last [lindex [lsort [lmap inst [macro_insts] { expr {[[$inst getMaster] getName] eq "tseq_slice" ? [$inst getName] : [continue]} }]] end]
+    set slice [$block findInst $last]
+    set old_slice_origin [$slice getOrigin]
+    $slice setPlacementStatus PLACED
+    expect_failure channel {*channel between*} {
+        $slice setOrigin [expr {[lindex $old_slice_origin 0] + 4320}] [lindex $old_slice_origin 1]
+    } {check_macros} {$slice setOrigin {*}$old_slice_origin}
+    $slice setPlacementStatus FIRM
+}
+
 # a flop left without its scan twin
 set plain [$db findMaster DFFHQNx1_ASAP7_75t_R]
 expect_failure scan_swap {*not scan flops*} {set spoiled [odb::dbInst_create $block $plain spoil_flop]} {check_scan} {odb::dbInst_destroy $spoiled}
@@ -94,7 +109,7 @@ set old_layer $top_routing_layer
 expect_failure routing_layer {*above*} {set top_routing_layer M8} {check_layers} {set top_routing_layer $old_layer}
 
 # an output without its delay
-set output [lindex [get_ports -filter "direction == output" *] 0]
+set output [get_ports [dict get {tseq_slice evt_busy_o tseq_top vs_ready_o} $level]]
 expect_failure unconstrained {*unconstrained*} {unset_output_delay -clock clk $output} {check_constraints} {
     set_output_delay -clock clk 500 $output
 }
