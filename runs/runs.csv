@@ -14,3 +14,7 @@ run,level,commit,stage,cells,area_um2,utilization,wns_ps,tns_ps,hold_ps,overflow
 006,tseq_slice,255fff4,7_placed,15314,2755.7,0.588,103.4,0.0,-68.2,,,006-placement.rst
 006,tseq_top,255fff4,6_global,21418,26902.8,0.641,40.2,0.0,-8.0,0.0983,,006-placement.rst
 006,tseq_top,255fff4,7_placed,21485,26907.0,0.641,41.7,0.0,-8.0,,,006-placement.rst
+008,tseq_slice,c92d553,6_global,15526,2780.8,0.582,94.3,0.0,-68.0,0.0985,,008-outline-at-depth-4.rst
+008,tseq_slice,c92d553,7_placed,15332,2754.1,0.576,120.4,0.0,-68.4,,,008-outline-at-depth-4.rst
+008,tseq_top,c92d553,6_global,21466,27277.9,0.643,43.2,0.0,-8.2,0.0924,,008-outline-at-depth-4.rst
+008,tseq_top,c92d553,7_placed,21601,27285.9,0.644,128.2,0.0,-8.2,,,008-outline-at-depth-4.rst
