@@ -16,7 +16,7 @@ TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 all: place-slice place-top
 
 # content sums
-# A stamp is rewritten only when the sum of its inputs changes, so a stage reruns when the content of
+# a stamp is rewritten only when the sum of its inputs changes, so a stage reruns when the content of
 # what it reads has changed, not its date.
 define refresh_sum
 	@mkdir -p $(@D)
@@ -116,7 +116,7 @@ test-flow: $(SLICE)/7_placed.odb $(TOP)/7_placed.odb
 		$(call side_layout,tests/cases/flow/bad_inputs.tcl,$(TOP)/logs/test_flow.log)
 
 # continuous integration
-# The slice is tested where it stands, by the top's testbench, so its own run stops at its design.
+# the slice is tested where it stands, by the top's testbench, so its own run stops at its design.
 ci-signoff:
 	signoff run signoff/tseq_slice.toml --only lock,design
 	signoff run signoff/tseq_top.toml --only lock,design,bench

@@ -16,8 +16,8 @@ set_clock_uncertainty -setup 33.0 [get_clocks clk]
 set_clock_uncertainty -hold 8.0 [get_clocks clk]
 
 # test mode and scan enable
-# Both ports are held per mode: scan_mode_i is 1 in shift and capture, scan_en_i only in shift.
-# The layout flow leaves them free, so that shift paths get hold repair beside the mission paths.
+# both ports are held per mode: scan_mode_i is 1 in shift and capture, scan_en_i only in shift.
+# the layout flow leaves them free, so that shift paths get hold repair beside the mission paths.
 if {!$scan_free} {
     # scan_mode_i is the TAP's SCAN register, static within a mode
     set_case_analysis [expr {$mode in {shift capture} ? 1 : 0}] [get_ports scan_mode_i]
@@ -26,7 +26,7 @@ if {!$scan_free} {
 }
 
 # drive and load
-# Timing views are written without the driving cells, since the view would count the driver into every arc.
+# timing views are written without the driving cells, since the view would count the driver into every arc.
 if {!$for_views} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
@@ -43,7 +43,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # pin electronics, south edge
-# The top's tree reaches the slice's clock pin with its own latency error, and the slice's insertion delay
+# the top's tree reaches the slice's clock pin with its own latency error, and the slice's insertion delay
 # is added in the top's view of these ports, so both sides are tightened by a latency margin.
 set latency_margin 60.0
 set pe_budget 720.0
@@ -55,8 +55,8 @@ set_output_delay {*}$outside -max [expr {$pe_budget + $latency_margin}] $south_o
 set_output_delay {*}$outside -min 0.0 $south_outputs
 
 # top interface, north edge
-# Every north port is registered on both sides of the boundary, and the top's flops stand next to the
-# slice's north edge. Each side gets 500 ps, which leaves the uncertainty and the latency margin
+# every north port is registered on both sides of the boundary, and the top's flops stand next to the
+# slice's north edge. each side gets 500 ps, which leaves the uncertainty and the latency margin
 # within one core period.
 set north_budget 500.0
 set north_inputs [get_ports {rst_n vec_*_i* cfg_*_i* mbist_start_i}]

@@ -15,7 +15,7 @@ set tck_period 20000.0
 create_clock -name clk -period $core_period [get_ports clk]
 
 # axi clock
-# The chip's clock generator divides the core clock by two with rising edges aligned, and passes the
+# the chip's clock generator divides the core clock by two with rising edges aligned, and passes the
 # shift clock undivided and in phase.
 if {$mode eq "shift"} {
     create_clock -name axi_clk -period $core_period [get_ports axi_aclk]
@@ -46,7 +46,7 @@ if {!$scan_free} {
 }
 
 # slice record lane bits
-# Each slice ties the lane bit of its two record slots (0 in slot 0, 1 in slot 1), and its timing view
+# each slice ties the lane bit of its two record slots (0 in slot 0, 1 in slot 1), and its timing view
 # carries these pins without arcs, so the top's record registers behind them are held constant here too.
 set_case_analysis 0 [get_pins {u_slice*/flog_rec0_o[61]}]
 set_case_analysis 1 [get_pins {u_slice*/flog_rec1_o[61]}]
@@ -118,7 +118,7 @@ set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out_o*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out_o*]
 
 # tck and core crossings
-# Every crossing passes a two-flop synchronizer. The bound keeps each word's bits within one core period
+# every crossing passes a two-flop synchronizer. the bound keeps each word's bits within one core period
 # of each other, so the synchronizer sees them settle together, and the hold check has no meaning there.
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] 1111.0
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] 1111.0

@@ -5,7 +5,7 @@ set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : 
 source flow/$level/settings.tcl
 
 # libraries by corner
-# The flavours must match those that synthesis maps to.
+# the flavours must match those that synthesis maps to.
 proc read_libraries {corner} {
     global platform vts slice_views
     set code [dict get {slow SS fast FF typical TT} $corner]
@@ -37,7 +37,7 @@ proc macro_lefs {} {
 }
 
 # constraints, func mode with the scan controls free
-# A warning while reading, such as a pattern that matches nothing, stops the run.
+# a warning while reading, such as a pattern that matches nothing, stops the run.
 proc read_constraints {{file ""} {scan_free 1}} {
     global level
     if {$file eq ""} { set file constraints/$level.sdc }
@@ -83,7 +83,7 @@ proc check_supplies {{geometry 1}} {
 }
 
 # no endpoint without a constraint
-# Scan outputs that a slice ties low have no path until the chains are stitched, and are only noted.
+# scan outputs that a slice ties low have no path until the chains are stitched, and are only noted.
 proc check_constraints {} {
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
@@ -135,4 +135,17 @@ proc report_stage {name} {
 # the database's name of a timing cell, whose brackets the database escapes
 proc odb_name {cell} {
     return [[[ord::get_db_block] findInst [get_full_name $cell]] getName]
+}
+
+# a hard placement blockage over a macro's halo
+proc halo_blockage {inst} {
+    global macro_halo_x macro_halo_y
+    set box [$inst getBBox]
+    set die [[ord::get_db_block] getDieArea]
+    set region [list \
+        [expr {max([ord::dbu_to_microns [$box xMin]] - $macro_halo_x, [ord::dbu_to_microns [$die xMin]])}] \
+        [expr {max([ord::dbu_to_microns [$box yMin]] - $macro_halo_y, [ord::dbu_to_microns [$die yMin]])}] \
+        [expr {min([ord::dbu_to_microns [$box xMax]] + $macro_halo_x, [ord::dbu_to_microns [$die xMax]])}] \
+        [expr {min([ord::dbu_to_microns [$box yMax]] + $macro_halo_y, [ord::dbu_to_microns [$die yMax]])}]]
+    create_blockage -region $region -inst [$inst getName]
 }

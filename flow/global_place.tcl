@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 
 # port flops
-# A port's flop is the one register that it reaches, or that reaches it, through buffers and gates alone.
-# Ports that fan out to more registers (clock, scan enable) have none.
+# a port's flop is the one register that it reaches, or that reaches it, through buffers and gates alone.
+# ports that fan out to more registers (clock, scan enable) have none.
 proc port_flops {patterns} {
     set cells {}
     foreach port [get_ports $patterns] {
@@ -24,7 +24,7 @@ proc port_flops {patterns} {
 }
 
 # port flop bands
-# Each band is an inclusive region: its flops must stay inside it, and other cells may join them.
+# each band is an inclusive region: its flops must stay inside it, and other cells may join them.
 foreach {name edge depth patterns} $port_bands {
     set depth [ord::microns_to_dbu $depth]
     switch $edge {

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 # flops that stay off the chains
 # TAP flops run on tck, and a synchronizer's first stage samples a signal that is asynchronous to its
-# clock. Flops with an asynchronous clear have no scan twin and are left as they are too.
+# clock. flops with an asynchronous clear have no scan twin and are left as they are too.
 set kept {}
 if {[llength [get_clocks -quiet tck]]} {
     foreach cell [all_registers -clock tck -cells] { dict set kept [odb_name $cell] 1 }
@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 }
 
 # DFFHQN to SDFH with the same drive and flavour
-# Until the chains are stitched, SI takes the D net, so the flop loads the same value in either mode.
+# until the chains are stitched, SI takes the D net, so the flop loads the same value in either mode.
 set swapped 0
 foreach inst $flops {
     set name [$inst getName]

@@ -8,7 +8,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails, M5 stripes and M6 straps
-# The M6 straps are the slice's supply pins, which the top joins from M7.
+# the M6 straps are the slice's supply pins, which the top joins from M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

@@ -17,7 +17,7 @@ set banks [lsort $banks]
 if {[llength $banks] != 2} { error "expected two register-file banks, found [llength $banks]" }
 
 # both pin edges face the middle of the slice
-# The banks' lower edge lies on a multiple of 2.16 um from the die origin, where rows (0.27) and M4
+# the banks' lower edge lies on a multiple of 2.16 um from the die origin, where rows (0.27) and M4
 # tracks (0.048) meet, so every bank pin is on a track.
 set bank_width 8.36
 set bank_height 33.6
@@ -27,25 +27,13 @@ place_macro -macro_name [lindex $banks 1] -location [list [expr {$core_right - $
 foreach name $banks { [$block findInst $name] setPlacementStatus FIRM }
 
 # keep-outs
-# Rows are cut around each macro by its halo in tapcell below, and a placement blockage over the same
+# rows are cut around each macro by its halo in tapcell below, and a placement blockage over the same
 # halo keeps global placement out of it too.
-proc halo_blockage {inst} {
-    global macro_halo_x macro_halo_y
-    set box [$inst getBBox]
-    set die [[ord::get_db_block] getDieArea]
-    set region [list \
-        [expr {max([ord::dbu_to_microns [$box xMin]] - $macro_halo_x, [ord::dbu_to_microns [$die xMin]])}] \
-        [expr {max([ord::dbu_to_microns [$box yMin]] - $macro_halo_y, [ord::dbu_to_microns [$die yMin]])}] \
-        [expr {min([ord::dbu_to_microns [$box xMax]] + $macro_halo_x, [ord::dbu_to_microns [$die xMax]])}] \
-        [expr {min([ord::dbu_to_microns [$box yMax]] + $macro_halo_y, [ord::dbu_to_microns [$die yMax]])}]]
-    create_blockage -region $region -inst [$inst getName]
-}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { halo_blockage $inst }
 }
 
 # taps and endcaps
-# Rows are cut around the banks by the halo, which is their keep-out.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 

@@ -3,8 +3,8 @@ set vts {RVT LVT}
 proc macro_cells {} { return {fakeregfile_128x64} }
 
 # floorplan
-# The core is (cell area + macro area) / 0.53 after the first synthesis, tall, in whole sites and rows.
-# Widths are multiples of 0.432 um, which holds both the site (0.054) and the M5 track pitch (0.048), so
+# the core is (cell area + macro area) / 0.53 after the first synthesis, tall, in whole sites and rows.
+# widths are multiples of 0.432 um, which holds both the site (0.054) and the M5 track pitch (0.048), so
 # the slice's pins stay on the top's tracks wherever the slice stands on that grid.
 set site asap7sc7p5t
 set core_width 55.296
@@ -22,8 +22,8 @@ set clock_layers M4-M6
 set top_routing_layer M6
 
 # macros
-# Bank 0 stands at the west edge mirrored, bank 1 at the east edge as drawn, so both pin edges face the
-# compare logic in the middle. Both are flush with the core's sides, which leaves no short rows.
+# bank 0 stands at the west edge mirrored, bank 1 at the east edge as drawn, so both pin edges face the
+# compare logic in the middle. both are flush with the core's sides, which leaves no short rows.
 set north_band 6.48
 set macro_halo_x 1.0
 set macro_halo_y 1.08
@@ -35,7 +35,7 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # pins
-# Pins of both edges are on M5, whose tracks are at 0.012 + 0.048 k from the die origin. Each data pin's
+# pins of both edges are on M5, whose tracks are at 0.012 + 0.048 k from the die origin. each data pin's
 # eight samples stand side by side with its two fail bits, the DUT clock's samples with the lock bit in
 # the middle of the south edge, and the north ports by interface with the clock in the middle.
 proc bus {name width} {
@@ -71,7 +71,7 @@ set south_pin_tracks 6
 set north_pin_tracks 3
 
 # port flop bands: name, core edge, depth, ports
-# The sample interface leaves 391 ps inside, so its flops must stand by the pins. The north ports are
+# the sample interface leaves 391 ps inside, so its flops must stand by the pins. the north ports are
 # held to the north band for the same reason, with more room.
 set port_bands {
     south south 4.32 {pe_*}

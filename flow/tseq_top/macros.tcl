@@ -28,7 +28,7 @@ foreach name $slices {
 }
 
 # staging and log pairs below the north port band
-# The lower edges lie on a multiple of 2.16 um from the die origin, where rows and M4 tracks meet.
+# the lower edges lie on a multiple of 2.16 um from the die origin, where rows and M4 tracks meet.
 proc place_pair {names left width height orientations} {
     global core_top port_band row_grid pair_gap
     set bottom [expr {floor(($core_top - $port_band - $height) / $row_grid) * $row_grid}]
@@ -46,19 +46,8 @@ place_pair $staging [expr {$core_left + $staging_left}] 33.25 46.8 {MY R0}
 place_pair $log [expr {$core_right - $log_right_margin - 2 * 16.72 - $pair_gap}] 16.72 42.0 {MY R0}
 
 # keep-outs
-# Rows are cut around each macro by its halo in tapcell below, and a placement blockage over the same
+# rows are cut around each macro by its halo in tapcell below, and a placement blockage over the same
 # halo keeps global placement out of it too.
-proc halo_blockage {inst} {
-    global macro_halo_x macro_halo_y
-    set box [$inst getBBox]
-    set die [[ord::get_db_block] getDieArea]
-    set region [list \
-        [expr {max([ord::dbu_to_microns [$box xMin]] - $macro_halo_x, [ord::dbu_to_microns [$die xMin]])}] \
-        [expr {max([ord::dbu_to_microns [$box yMin]] - $macro_halo_y, [ord::dbu_to_microns [$die yMin]])}] \
-        [expr {min([ord::dbu_to_microns [$box xMax]] + $macro_halo_x, [ord::dbu_to_microns [$die xMax]])}] \
-        [expr {min([ord::dbu_to_microns [$box yMax]] + $macro_halo_y, [ord::dbu_to_microns [$die yMax]])}]]
-    create_blockage -region $region -inst [$inst getName]
-}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { halo_blockage $inst }
 }

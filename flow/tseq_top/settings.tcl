@@ -3,9 +3,9 @@ set vts {RVT LVT}
 proc macro_cells {} { return {tseq_slice fakeram7_64x256 fakeram_256x64} }
 
 # floorplan
-# Four slices stand in a row on the core's south edge with channels between them, a column on the west
+# four slices stand in a row on the core's south edge with channels between them, a column on the west
 # takes the TAP and the west pins, and a band along the north takes the shared logic and macros.
-# Every x is a multiple of 0.432 um, so the slices' pins fall on the top's M5 tracks.
+# every x is a multiple of 0.432 um, so the slices' pins fall on the top's M5 tracks.
 namespace eval slice { source flow/tseq_slice/settings.tcl }
 set slice_width $slice::die_width
 set slice_height $slice::die_height
@@ -29,8 +29,8 @@ set clock_layers M4-M7
 set top_routing_layer M7
 
 # macros
-# Each pair of SRAMs faces the logic between its two banks: the staging pair the stream input and
-# distribution, the log pair the merge. Macros stand below the north port band.
+# each pair of SRAMs faces the logic between its two banks: the staging pair the stream input and
+# distribution, the log pair the merge. macros stand below the north port band.
 set port_band 8.64
 set pair_gap 20.088
 set staging_left 21.6

@@ -7,7 +7,7 @@ set db [ord::get_db]
 set missed {}
 
 # each case spoils one input, runs its check, and puts the input back
-# The check must fail with a message that matches the pattern, not for some other reason.
+# the check must fail with a message that matches the pattern, not for some other reason.
 proc expect_failure {name pattern spoil check restore} {
     global missed
     uplevel #0 $spoil
