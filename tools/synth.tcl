@@ -6,7 +6,7 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 file mkdir $out
 
 # libraries, slow corner
-# The macros' Liberty goes last, because the first file sets the units.
+# the macros' Liberty goes last, because the first file sets the units.
 set libraries {}
 foreach vt {RVT LVT} {
     set libraries [concat $libraries [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2\[0-2\]*.lib*]]]
@@ -18,13 +18,13 @@ foreach library $libraries { read_liberty $library }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 
 # cells barred from mapping
-# Every flop must have a scan twin (DFFHQN to SDFH), so DFFHQx4 and DFFLQx4 are barred. The flop with
+# every flop must have a scan twin (DFFHQN to SDFH), so DFFHQx4 and DFFLQx4 are barred. the flop with
 # asynchronous set and clear has none, and only the reset synchronizers and the TAP use it, which stay
-# off the chains. Scan flops, clock gates and latches are placed by the flow, not by synthesis.
+# off the chains. scan flops, clock gates and latches are placed by the flow, not by synthesis.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*}
 
 # register and polarity rules
-# Registers keep the names and values of the RTL, so that equivalence and the RTL checks pair them.
+# registers keep the names and values of the RTL, so that equivalence and the RTL checks pair them.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -38,7 +38,7 @@ if {$top eq "tseq_top"} {
 link_design
 
 # clock gates
-# An always-enabled gate would be swept, so every instantiated gate is held.
+# an always-enabled gate would be swept, so every instantiated gate is held.
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
 
