@@ -7,7 +7,7 @@ hardened once, and the top (``tseq_top``) places it four times in a row on
 its south edge, beside the top's own logic and macros. Both levels run the
 same sequence of stages, each a Tcl script of OpenROAD commands that finds
 its objects by query and saves a database. The tools that run each step are
-listed in ``tools/README.rst``.
+listed in the tool notes, *Tools*, which also give their versions.
 
 The flow stops after detailed placement. Clock tree synthesis, scan stitching
 and routing follow on the placed databases.
