@@ -9,7 +9,7 @@ SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 .PHONY: all ci synth-slice synth-top floorplan-slice place-slice floorplan-top place-top \
-	global-slice views-slice paths eqcheck early early-slice early-top \
+	global-slice views-slice paths eqcheck early early-slice early-top early-placed \
 	check-floorplan check-floorplan-slice check-floorplan-top test-flow \
 	ci-signoff sim model signoff clean FORCE
 
@@ -107,6 +107,9 @@ early-slice: $(SLICE)/6_global.odb
 early-top: $(TOP)/synth/tseq_top.v $(SLICE_VIEWS)
 	signoff run signoff/tseq_top.toml --early $(TOP)/synth/tseq_top.v
 early: early-slice early-top
+early-placed: $(SLICE)/7_placed.odb $(TOP)/7_placed.odb
+	signoff run signoff/tseq_slice.toml --early $(SLICE)/placed.def
+	signoff run signoff/tseq_top.toml --early $(TOP)/placed.def
 
 # the floorplan checks, each on a bad input that must fail
 test-flow: $(SLICE)/7_placed.odb $(TOP)/7_placed.odb

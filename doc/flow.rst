@@ -415,6 +415,7 @@ target                     result
 ``check-floorplan-top``    the same on the top
 ``early``                  sign-off's early checks on the slice's DEF and the top's
                            synthesized netlist
+``early-placed``           sign-off's early checks on both levels' ``placed.def``
 ``test-flow``              the bad-input tests of the checks
 ``ci``                     the testbench and lock checks, the slice through global
                            placement, equivalence, the early checks and the floorplan

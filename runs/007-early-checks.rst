@@ -81,6 +81,11 @@ verdict                    SIGNOFF PARTIAL       SIGNOFF PARTIAL
 time                       90 s                  53 s
 =========================  ====================  ====================
 
+The same copies passed on both levels' ``placed.def`` after detailed placement
+(commit 22bb13c): taps on all 14,444 cells of the slice and all 15,641 of the
+top's own, and every sdc, constrained and exceptions item, again SIGNOFF
+PARTIAL.
+
 The top's run notes that its 32 scan outputs have no driver yet, which only
 an early run allows, and that ``rst_n`` is timed by ``set_max_delay`` alone,
 as an asynchronous input. Until the committed configurations carry the
