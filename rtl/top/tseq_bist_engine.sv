@@ -80,7 +80,7 @@ module tseq_bist_engine #(
     end
   end
 
-  // read data arrives one cycle after the read
+  // compare, one cycle after the read
   assign mismatch[0] = expect_q ? ~(&rdata_a_i) : (|rdata_a_i);
   assign mismatch[1] = expect_q ? ~(&rdata_b_i) : (|rdata_b_i);
 

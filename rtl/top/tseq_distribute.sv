@@ -44,7 +44,7 @@ module tseq_distribute (
     assign full_credit[k]        = count[8];
     assign credit_o[9*k +: 9]    = count;
 
-    // the counter stays within the slice's buffer depth
+    // counter bounds
     assert property (@(posedge clk) disable iff (!rst_n) count <= 9'd256);
     assert property (@(posedge clk) disable iff (!rst_n) !(take && count == 9'd0));
     assert property (@(posedge clk) disable iff (!rst_n) count_ret <= 9'd256);

@@ -38,7 +38,7 @@ module tseq_log_merge (
     end
   end
 
-  // the slice number heads the log record
+  // log record
   always_ff @(posedge clk) begin
     rec_data_o <= {winner, head_i[62*winner +: 62]};
   end

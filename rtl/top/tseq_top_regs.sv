@@ -99,7 +99,7 @@ module tseq_top_regs (
     wdata_q   <= creq_wdata_i[3:0];
   end
 
-  // register writes take effect one cycle after the request
+  // writes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_o <= 4'hF;
