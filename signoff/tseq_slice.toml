@@ -6,6 +6,25 @@ synth = "build/tseq_slice/synth/tseq_slice.v"
 def = "build/tseq_slice/final.def"
 gds = "build/tseq_slice/final.gds"
 
+# north ports, registered on both sides of the boundary: the project's own budget
+[[timing.port]]
+name = ["rst_n", "vec_*", "cfg_*", "flog_*", "evt_*", "mbist_*"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# pin electronics in shift, as in the other modes
+[[timing.port]]
+name = ["pe_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.72]
+output_ns = [0.0, 0.72]
+
+# scan ports at the test pins' share of the period in every mode
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tseq_slice.sdc"]

@@ -6,6 +6,32 @@ synth = "build/tseq_top/synth/tseq_top.v"
 def = "build/tseq_top/final.def"
 gds = "build/tseq_top/final.gds"
 
+# mission ports in shift, at their budgets of the other modes
+[[timing.port]]
+name = ["pe*"]
+modes = ["shift"]
+input_ns = [0.0, 0.72]
+output_ns = [0.0, 0.72]
+
+[[timing.port]]
+name = ["vs_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# scan ports in the mission modes, at the share they have in shift
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "capture", "bist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tseq_top.sdc"]
