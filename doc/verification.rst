@@ -1,0 +1,332 @@
+============
+Verification
+============
+
+The top-level testbench ``tseq_tb`` checks ``tseq_top`` at its ports against
+a reference model that was written from the specification. It instantiates the
+design once as ``dut`` and reaches nothing inside it. Every run drives the
+pin-electronics samples, the vector stream, the AXI4-Lite port and the TAP,
+and the model receives the same samples, the same accepted stream words and
+the same register writes. The slices are tested where they stand, inside the
+top.
+
+==========================  ======================================================================
+file                        content
+==========================  ======================================================================
+``tb/tseq_tb.sv``           clocks, resets, the design, the monitors and the runs
+``tb/tseq_tb_pkg.sv``       DUT clock and data pins in continuous time, vector generation
+``tb/tseq_axi_master.sv``   AXI4-Lite master on ``axi_aclk``
+``tb/tseq_tap_driver.sv``   ``tck`` generator and IEEE 1149.1 scans
+``model/tseq_model_pkg.sv`` reference model of the slices and of the top's staging and log
+``model/tseq_loop_demo.sv`` the tracking loop on a phase step and a frequency ramp
+==========================  ======================================================================
+
+The bench reads no file and writes none, and the runs take their data from
+the generators, so ``tests/cases`` holds nothing for it.
+
+
+Stimulus
+========
+
+Clocks
+------
+
+``clk`` has the period given by ``+period_ns`` (1.111 ns when it is not
+given). One process makes ``clk`` and ``axi_aclk``, toggling ``axi_aclk`` on
+every rising edge of ``clk``, so their rising edges coincide. ``tck`` runs at
+20 ns from a start offset of 3.37 ns, so it never lines up with the core
+clock.
+
+DUT clock and pins
+------------------
+
+Each slice has its own DUT clock, modelled in continuous time with one
+sample (one eighth of the core period) as the unit. Its phase advances by a
+frequency that can ramp, plus an optional sinusoidal wander, and it can step,
+stop low and restart. Sample s of window n is taken at time 8n+s, and the
+clock is high in the first half of each of its cycles. A rising edge lies
+where the phase crosses an integer, and each edge starts a DUT cycle. Every
+data pin changes 0.5 samples after the edge to the value that the run has
+planned for that DUT cycle, and holds it for the whole cycle.
+
+The edge finder sees an edge at the first high sample, which lies 0 to 1
+sample after the edge. Inside the dead band the loop's rounded edge position
+is within 1.5 samples of that sample (`Tracking Loop <loop.html>`__, section
+DUT clock and acquisition), so it lies 1.5 samples before to 2.5 samples after
+the edge. The data eye runs from 0.5 to 8.5 samples after the edge, and
+``STROBE_CFG`` is written to 0x0503 (strobe A at 3, strobe B at 5 samples),
+which keeps both strobes at least one sample inside the eye.
+
+A good device drives, for each vector, the expected strobe-A value on every
+pin whose strobe A is compared, and the strobe-B value otherwise. Vectors are
+generated with equal strobe-A and strobe-B expectations wherever both are
+compared, so the good device passes every compare. A run injects fails by
+inverting chosen pins in chosen DUT cycles.
+
+Before its match, a slice sees idle DUT cycles that differ from the match
+word on every pin. The match word is placed on a DUT cycle that has not yet
+reached the pins, and the pattern's vectors follow it. Where a run needs the
+match or the last vector in a given lane of a window with one or two DUT
+cycles, copies of the DUT clock and of the model's front half run ahead on
+pins that carry each DUT cycle's own number, and the run picks the cycle that
+the copies place there.
+
+
+Reference model
+===============
+
+The model follows the design window by window. It is exact where the
+specification fixes the arithmetic and the order, and it checks outcomes
+where the specification leaves the cycle timing free.
+
+==================  ==================================================================================
+unit                model
+==================  ==================================================================================
+edge finder, loop   the arithmetic of `Tracking Loop <loop.html>`__ in 1/256 sample: prediction,
+                    phase detector with both compensations, missing-edge gap, corrections, rate
+                    word, lock counters, and no decision while a correction is pending and the loop
+                    is unlocked
+strobe select,      rounded edge positions, offsets and deskew clamped to 0 to 8 x 4 - 9
+resampler           (``HISTORY_DEPTH`` 4), samples taken from the window history
+buffer and states   IDLE, ARMED and RUN with the start condition, the lock bit of each window,
+                    lane-0 matches, underrun, lock loss and the vector marked last
+compare             fail bits, saturating fail counters, compare, slip and record counts, vector
+                    index, fail records with lane and index
+top                 staging in banks of 64 words handed over when full or at the last word, one
+                    word to all enabled slices against a credit, credits returned a few cycles
+                    after each compare, log banks with release, pending pattern done and swap,
+                    drop counts
+==================  ==================================================================================
+
+The slices leave reset two windows after ``rst_n`` is released, as seen at
+the model's input, and a write of ``LOOP_CFG`` or ``LOOP_RATE`` reaches the
+model in the window whose loop update first uses it, nine cycles after the
+write's valid on the AXI port. With these two alignments the model's loop
+follows the slice's bit for bit, which every run checks through the cycle in
+which ``pe_lock_o`` rises and through the lane of every fail record. The
+staging and credit timing of the top model is approximate, so the runs keep
+their matches and ends away from the start level and from an empty buffer.
+
+
+Checks
+======
+
+Every run checks what applies of the following, at the end of each pattern.
+
+* Every fail record read from the log (slice, lane, vector index, fail bits)
+  against the records that the model made, in vector order per slice. Records
+  logged plus ``LOG_DROP<k>`` equal the records made.
+* ``COMPARE_COUNT``, ``RECORD_COUNT``, ``VECTOR_INDEX``, ``SLICE_STATUS`` and
+  all 32 fail counters of every slice against the model.
+* The model against the stimulus: every vector compared once, and the fail
+  bits that the pins give.
+* ``pe_fail_o``: each bit is high in no more cycles than its fail counter and
+  in at least half as many, since one cycle carries both lanes.
+* ``pe_lock_o`` rises five cycles after the window in which the model locks.
+* ``IRQ_STATUS``, ``axi_irq_o`` with ``IRQ_ENABLE``, ``LOG_COUNT``, the
+  release and swap, ``CREDIT<k>``, ``STAGE_STATUS`` and ``STATUS``.
+* AXI responses (OKAY or SLVERR and read data 0) and TAP captures.
+
+Monitors check in every cycle that ``scan_out_o`` is low, that ``vs_ready_o``
+is low from the first edge after ``rst_n`` is asserted, that ``tap_tdo_o``
+changes only on a falling edge of ``tck`` while it is enabled, that
+``tap_tdo_oe_o`` is high in the shift states and low in Run-Test/Idle, and that
+no AXI response arrives while none is awaited.
+
+
+Runs
+====
+
+A run is chosen with ``+test=NAME``. Each starts from all three resets.
+
+============  ===========================================================  ===========================
+run           stimulus and checks                                          covers
+============  ===========================================================  ===========================
+``workload``  3,000 vectors on all four slices streamed at one word a       throughput, R3, power
+              cycle, each DUT clock at 900 MHz with a phase wander of 1.6   activity
+              cycles, 24 injected fails; start level 128 so that compares
+              begin while staging still has room
+``bist``      MBIST start through the TAP, a second start while it runs     R13, BIST goal
+              (refused), ``tap_trst_n`` during the test, log window
+              SLVERR and ``vs_ready_o`` low while it runs, every macro's
+              done and fail bits, the all-passed and refused bits, the
+              refused flag cleared through the TAP
+``lanes``     match in lane 0 of a one-edge window, lane 0 and lane 1 of    R1, R9, C3, end-of-pattern
+              two-edge windows, and a match word shown while the loop       drain, deskew
+              acquires (fourth slice); fails on vectors 0, 1, 2, 7, 150
+              and 299; then a match below the start level (ignored), and
+              the last vector in lane 0 and in lane 1 of two-edge windows
+              with a 300-vector pattern that leaves a partly filled
+              staging bank; data 2.5 samples after the edge with strobes
+              at 5 and 7, pins 3 and 12 three samples later and pin 7
+              two earlier, taken out by ``DESKEW_LO`` and ``DESKEW_HI``
+``loop``      2-sample phase steps either way with unit phase gain,         R2, R14
+              a ramp to 925 MHz and back, lock held throughout; the
+              fourth slice loses its clock after vector 500, the loop
+              latency is measured, the slice realigns from
+              ``VECTOR_INDEX`` on a new match and completes
+``credits``   DUT clocks at 1.02 GHz with ``LOOP_RATE`` 0x70F on three      R3, R12
+              slices; credits and occupancy add to 256 on all four while
+              the buffers fill; the fourth slice, full and without a
+              credit, is then disabled and must not hold back the others;
+              at least 100 two-edge windows per slice; every credit home
+              at the end
+``fails``     every pin failing in every DUT cycle on all four slices       R4
+              for 400 vectors: a full log bank, records logged plus
+              dropped equal the failing DUT cycles, the drop interrupt
+``log``       fails on the last 40 vectors of two slices, the count         R5, C1
+              fixed at the interrupt; a pattern with 150 records read
+              in part, then a pattern that ends before ``LOG_RELEASE``:
+              no swap and no interrupt until the release, the first
+              pattern's records read whole, then the second's
+``resets``    ``rst_n`` with a slice read outstanding (SLVERR), the AXI     R6
+              side during the core reset, a core read waiting across the
+              release; ``axi_aresetn`` with a slice write outstanding
+              (the write lands, the first read after it is served);
+              ``tap_trst_n`` in the middle of a scan (IDCODE in the first
+              scan after it); the pattern completes throughout
+``refuse``    BIST starts during a pattern, with unread records and with    R13, C4
+              vectors in staging and the buffers, each refused and
+              flagged; the vectors and records intact afterwards; a start
+              with the design empty is accepted and passes
+``regs``      reset values, read and write of every register, unused        register map, TAP
+              offsets, unmapped addresses, partial strobes, a read and a
+              write offered together, IDCODE, BYPASS, an unlisted
+              instruction, the SCAN register
+============  ===========================================================  ===========================
+
+Figures
+-------
+
+================================  ========  ==============================================================
+line                              run       meaning
+================================  ========  ==============================================================
+``FIGURE in_words_per_cycle``     workload  words accepted over the cycles from the first word offered to
+                                            the last accepted (goal 0.995 at least)
+``FIGURE compares_per_dut_cycle`` workload  compares counted by the four slices over four times the
+                                            pattern's DUT cycles (goal exactly 1)
+``FIGURE slips``                  workload  windows with no DUT edge and with two, from ``SLIP_COUNT`` of all
+                                            four slices (goal 4 at least); each slice must also show both
+``FIGURE mbist_cycles``           bist      core cycles during which ``vs_ready_o`` is low for the test
+                                            (goal 5,000 at most)
+``FIGURE loop_latency_cycles``    loop      cycles from the window of the missing edge to the fall of
+                                            ``pe_lock_o``; ``pe_lock_o`` is one flop after the loop's decision
+                                            and the strobe select one stage after it, so this is the latency
+                                            from the pins to the strobe select (6 at most)
+================================  ========  ==============================================================
+
+Watchdog
+--------
+
+Every run has a watchdog of 200 us of simulated time, which ``+limit_us=N``
+changes. When it fires, the run prints the last step it reached and ends
+with ``BENCH FAIL``. The ten runs take about 4 s together in Verilator on
+the development machine, and the longest simulates 17,000 core cycles.
+
+
+Running
+=======
+
+The bench is compiled once and each run is a plusarg of the same binary.
+From the project's root:
+
+.. code-block:: sh
+
+   ls rtl/common/tseq_pkg.sv rtl/common/*.sv rtl/models/*.sv tb/cells/*.sv \
+      rtl/slice/*.sv rtl/top/*.sv | awk '!seen[$0]++' > build/tb/files.f
+   printf '%s\n' tb/tseq_tb_pkg.sv model/tseq_model_pkg.sv tb/tseq_axi_master.sv \
+      tb/tseq_tap_driver.sv tb/tseq_tb.sv >> build/tb/files.f
+   verilator --binary --timing -Wno-fatal --top-module tseq_tb \
+      -f build/tb/files.f -Mdir build/tb/obj -o tseq_tb -j 4
+   for run in workload bist lanes loop credits fails log resets refuse regs; do
+      build/tb/obj/tseq_tb +test=$run +period_ns=1.111 | tail -1
+   done
+
+``+verbose`` prints each step, and ``+corrupt_word=N`` gives the model a
+wrong expectation for the Nth accepted stream word, which every run with a
+pattern must then report. The loop demonstration runs alone:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal model/tseq_model_pkg.sv \
+      model/tseq_loop_demo.sv --top-module tseq_loop_demo -Mdir build/tb/demo -o demo
+   build/tb/demo/demo
+
+The four-state run takes the same file list and plusargs in the four-state
+simulator, whose command line is given in the tool notes (``tools/``). It
+shows that no control output is unknown after reset and that the checks
+pass with unknowns propagated.
+
+
+Deliberate faults
+=================
+
+Each check was seen to fail on a bad input. ``+corrupt_word=150`` makes
+every run with a pattern fail on its record and counter checks. Broken
+copies of the RTL, built outside the project, were caught as follows.
+
+=======================================================  ============================
+fault                                                    caught by
+=======================================================  ============================
+credit count capped at one vector a cycle                ``credits``, ``workload``
+phase detector without the pending-correction            ``loop``
+compensation
+start level ignored                                      ``lanes``
+lock bit ignored for the match                           ``lanes``
+lock loss not stopping RUN                               ``loop``
+disabled slice kept in the credit check                  ``credits``
+lane 1 after a lane-0 match not compared                 ``lanes``
+pattern done without waiting for the record queues       ``log``, ``fails``
+swap without ``LOG_RELEASE``                             ``log``
+queue drops not counted                                  ``fails``
+BIST start rule ignored                                  ``refuse``
+=======================================================  ============================
+
+The pending-correction fault passes with the reset phase gain of 1/2, where a
+correction applied twice still lands on the edge, which is why the ``loop``
+run steps its first two slices with unit gain.
+
+
+Results
+=======
+
+Against the RTL of this revision eight runs pass and two fail.
+
+==========  ======  ===================================================================
+run         result  figure or failing check
+==========  ======  ===================================================================
+workload    pass    0.9997 words a cycle, 1.0000 compares per DUT cycle, 123 slips
+bist        pass    2,566 cycles
+lanes       pass
+loop        pass    5 cycles loop latency
+credits     pass
+fails       pass
+log         pass    33 of the 80 records of the end-of-pattern case are dropped
+resets      fail    a core-register read offered while ``rst_n`` is low is accepted and
+                    answered SLVERR, instead of waiting until the core leaves reset
+refuse      pass
+regs        fail    an unused offset of the top core registers (0x0200) answers SLVERR,
+                    where the interface specification gives OKAY and read data 0
+==========  ======  ===================================================================
+
+The log run shows that two slices failing in every DUT cycle give two
+records a cycle, which the merge's single write a cycle and the four-record
+queues cannot keep, so the end-of-pattern case loses records to the drop
+counters while the interrupt and the read-out are correct.
+
+
+Limits
+======
+
+* The lanes of fail records are compared with the model, whose loop is
+  aligned to the slice by the two alignments above. A change of the reset
+  latency of the slices, or of the register path to the loop, shows as lane
+  and lock-time mismatches rather than as a wrong compare.
+* The top model's staging and credit timing is approximate, so underrun and
+  the exact start of a pattern at the start level are not checked in the
+  top bench; the slice back end's unit bench covers them.
+* ``pe_fail_o`` is checked per bit over the pattern, not cycle by cycle.
+* Scan shift and capture are left to the scan simulation, and the netlist
+  runs to sign-off.
+* The credit balance is checked when the buffers are still, not in every
+  cycle, since the words and credits in flight are not visible at the ports.
