@@ -70,6 +70,7 @@ module tseq_track_loop (
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [13:0] excess_early;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic               decide;
   logic               late;
   logic               early;
   logic               outside;
@@ -175,16 +176,19 @@ module tseq_track_loop (
   end
 
   // early, late or inside
-  // The correction decided in the previous cycle is not in the error yet, so it is taken off before the decision.
+  // The correction decided in the previous cycle is not in the error yet, so it is taken off here.
+  // That difference is not wrapped into one period again, so while unlocked a window that finds a
+  // correction pending makes no decision, which keeps acquisition out of a two-window limit cycle.
   assign error_wide   = {phase_error_i[12], phase_error_i};
   assign dead_wide    = {4'b0000, dead_band_i, 5'd0};
   assign error_net    = error_wide - correction_wide;
   assign excess_late  = error_wide - correction_wide - dead_wide;
   assign excess_early = error_wide - correction_wide + dead_wide;
+  assign decide       = edge_found_i && (locked || correction == 11'sd0);
   assign late         = !excess_late[13] && excess_late != 14'sd0;
   assign early        = excess_early[13];
-  assign outside      = edge_found_i && (late || early);
-  assign in_band      = edge_found_i && !(late || early);
+  assign outside      = decide && (late || early);
+  assign in_band      = decide && !(late || early);
 
   // phase correction
   assign phase_step = error_net >>> phase_shift_i;
@@ -237,7 +241,7 @@ module tseq_track_loop (
     end else begin
       correction <= outside ? phase_step_clamped : 11'sd0;
       rate_step  <= outside ? (error_net >>> rate_shift_i) : 14'sd0;
-      if (edge_found_i) begin
+      if (decide) begin
         error_status <= error_net;
       end
     end
