@@ -177,16 +177,26 @@ to D[n-3], P2 took off D[n-2], and P3 takes off D[n-1], which is the pending
 correction D3 as held in the P3 cycle::
 
    e[n]       = err[n] - D3
-   outside[n] = f[n] and (e[n] > B or e[n] < -B)      B = 32 x DEAD_BAND
-   inside[n]  = f[n] and not outside[n]
+   decide[n]  = f[n] and (locked or D3 = 0)
+   outside[n] = decide[n] and (e[n] > B or e[n] < -B)      B = 32 x DEAD_BAND
+   inside[n]  = decide[n] and not outside[n]
    D[n]       = clamp(e[n] >> PHASE_SHIFT, -1024, 1023)   if outside[n], else 0
    dR[n]      = e[n] >> RATE_SHIFT                       if outside[n], else 0
 
-e[n] is thus the error against a prediction that holds every correction
-decided so far, and each correction is applied once. D[n] becomes the pending
-correction in the next cycle, where it is added into s of window n+3 and
-taken off the errors of windows n+1 (at P3) and n+2 (at P2). A window inside
-the dead band, and a window without an edge, leave phase and rate alone.
+Here locked is the lock state before the decision of window n. e[n] is the
+error against a prediction that holds every correction decided so far, and
+each correction is applied once. D[n] becomes the pending correction in the
+next cycle, where it is added into s of window n+3 and taken off the errors
+of windows n+1 (at P3) and n+2 (at P2). A window inside the dead band, and a
+window that makes no decision, leave phase and rate alone.
+
+The difference err[n] - D3 is not wrapped into one period again. While the
+loop is locked the errors are small and this does not matter. During
+acquisition, however, a large pending correction can flip the sign of e[n]
+and hold the loop in a cycle of alternating corrections that never locks. A
+window that finds a correction pending while the loop is unlocked therefore
+makes no decision, and the window after it decides on an error that already
+holds the correction.
 
 The rate step is applied one cycle after the decision::
 
@@ -199,9 +209,9 @@ In a cycle in which ``LOOP_RATE`` shows a new value, R is loaded with
 dropped.
 
 With a dead band of one sample and unit phase gain (``PHASE_SHIFT`` = 0), a
-2-sample phase step is taken out by a single correction of 2 samples. The
-next window's error is 0 after the compensation, so the loop does not correct
-the step a second time. With the reset gain of 1/2 the step leaves an error
+2-sample phase step in lock is taken out by a single correction of 2 samples.
+The next window's error is 0 after the compensation, so the loop does not
+correct the step a second time. With the reset gain of 1/2 the step leaves an error
 of about one sample, inside the dead band, and the rate step that came with
 the correction draws the phase back to the centre over the next windows.
 
@@ -211,7 +221,8 @@ Lock
 
 Two 4-bit counters, saturating at 15, count consecutive windows with the edge
 inside (I) and outside (O) the dead band. Both are 0 after reset, and the loop
-is unlocked. Only windows with an edge count, using their first edge.
+is unlocked. Only windows that make a decision count, using their first
+edge.
 
 =====================  ==================  ==================  =======================================
 window n               inside count        outside count       lock
@@ -221,7 +232,7 @@ inside the dead band   I + 1               0                   gained when the n
                                                                max(``LOCK_COUNT``, 1)
 outside the dead band  0                   O + 1               lost when the new O reaches
                                                                max(``UNLOCK_COUNT``, 1)
-no edge, not missing   unchanged           unchanged           unchanged
+no decision            unchanged           unchanged           unchanged
 =====================  ==================  ==================  =======================================
 
 A missing edge takes precedence over the phase decision of the same window.
@@ -303,7 +314,8 @@ acquisition from it. A write of the value already held changes nothing.
 bits    field              function
 ======  =================  ==============================================================
 11:0    ``RATE``           current rate word R, same format as ``LOOP_RATE``
-31:16   ``PHASE_ERROR``    e of the last window with an edge, signed, in 1/256 sample
+31:16   ``PHASE_ERROR``    e of the last window that made a decision, signed, in 1/256
+                           sample
 ======  =================  ==============================================================
 
 
