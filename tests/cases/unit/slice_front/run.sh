@@ -14,3 +14,4 @@ verilator --binary --timing --assert -Wno-fatal -j 4 \
   --Mdir "$out/unit" --top-module tseq_slice_front_tb \
   "${front[@]}" tests/cases/unit/slice_front/tseq_slice_front_tb.sv >"$out/unit.build.log" 2>&1 || { cat "$out/unit.build.log"; exit 1; }
 "$out/unit/Vtseq_slice_front_tb"
+"$out/unit/Vtseq_slice_front_tb" +acquire

@@ -19,6 +19,8 @@ module tseq_slice_front_tb;
   logic         slip_zero;
   logic         slip_two;
   logic [31:0]  loop_status;
+  logic [31:0]  loop_rate = 32'h0000_0800;
+  bit           acquire;
 
   always #0.5 clk = ~clk;
 
@@ -30,7 +32,7 @@ module tseq_slice_front_tb;
     .pe_data_i     (pe_data),
     .pe_dclk_i     (pe_dclk),
     .loop_cfg_i    (32'h0051_4808),
-    .loop_rate_i   (32'h0000_0800),
+    .loop_rate_i   (loop_rate),
     .strobe_cfg_i  (32'h0000_0502),
     .deskew_i      (64'd0),
     .scan_en_i     (1'b0),
@@ -50,6 +52,7 @@ module tseq_slice_front_tb;
   bit  skipped [EDGES];
 
   function automatic real period_of(int j);
+    if (acquire) return 7.5;
     if (j >= 400 && j < 408) return 8.5;
     if (j == 699) return 6.0;
     if (j == 899) return 10.0;
@@ -121,11 +124,16 @@ module tseq_slice_front_tb;
     strobed++;
   endtask
 
+  // The second run starts at a phase that once trapped acquisition in a two-window limit cycle.
   initial begin
-    edge_time[0] = 0.3;
+    acquire = $test$plusargs("acquire");
+    if (acquire) begin
+      loop_rate = 32'h0000_0780;
+    end
+    edge_time[0] = acquire ? 2.7 : 0.3;
     for (int j = 0; j < EDGES; j++) begin
       edge_time[j+1] = edge_time[j] + period_of(j);
-      skipped[j] = (j == 300 || j == 600);
+      skipped[j] = !acquire && (j == 300 || j == 600);
     end
     lock_falls[0] = flagged_window(300) + 4;
     lock_falls[1] = flagged_window(600) + 4;
@@ -138,13 +146,17 @@ module tseq_slice_front_tb;
     quiet_last[2] = window_of(edge_time[900]) + 6;
 
     repeat (4) @(negedge clk);
-    for (int cycle = 0; cycle < WINDOWS; cycle++) begin
+    for (int cycle = 0; cycle < (acquire ? 800 : WINDOWS); cycle++) begin
       // outputs of this cycle
       if ($isunknown({res_valid, res_word0, res_word1, res_locked, loop_locked, loop_lost, slip_zero, slip_two, loop_status})) begin
         $error("cycle %0d: unknown output", cycle);
         errors++;
       end
-      if (cycle >= 20) begin
+      if (acquire && cycle >= 100 && !loop_locked) begin
+        $error("cycle %0d: not locked", cycle);
+        errors++;
+      end
+      if (!acquire && cycle >= 20) begin
         if (cycle == lock_falls[0] - 1 || cycle == lock_falls[1] - 1) begin
           if (!loop_locked) begin
             $error("cycle %0d: lock fell early", cycle);
@@ -185,12 +197,17 @@ module tseq_slice_front_tb;
       @(negedge clk);
     end
 
-    if (zero_windows == 0 || two_windows == 0) begin
+    if (acquire) begin
+      if (two_windows == 0) begin
+        $error("no windows with two edges at 7.5 samples");
+        errors++;
+      end
+    end else if (zero_windows == 0 || two_windows == 0) begin
       $error("no slips seen: %0d windows with no edge, %0d with two", zero_windows, two_windows);
       errors++;
     end
     // the ramp ends near 8.39 samples (0x865)
-    if (loop_status[11:0] < 12'h865 - 12'd26 || loop_status[11:0] > 12'h865 + 12'd26) begin
+    if (!acquire && loop_status[11:0] < 12'h865 - 12'd26 || loop_status[11:0] > 12'h865 + 12'd26) begin
       $error("rate word %h at the end of the ramp", loop_status[11:0]);
       errors++;
     end
