@@ -56,6 +56,12 @@ $(eval $(call stage,tseq_slice,4_grid,flow/tseq_slice/grid.tcl,$(SLICE)/3_pins.o
 $(eval $(call stage,tseq_slice,5_scan,flow/scan_swap.tcl,$(SLICE)/4_grid.odb))
 $(eval $(call stage,tseq_slice,6_global,flow/global_place.tcl,$(SLICE)/5_scan.odb))
 $(eval $(call stage,tseq_slice,7_placed,flow/detail_place.tcl,$(SLICE)/6_global.odb))
+$(eval $(call stage,tseq_slice,8_chains,flow/scan_stitch.tcl,$(SLICE)/7_placed.odb))
+$(eval $(call stage,tseq_slice,9_cts,flow/clock_tree.tcl,$(SLICE)/8_chains.odb))
+$(eval $(call stage,tseq_slice,10_groute,flow/global_route.tcl,$(SLICE)/9_cts.odb))
+$(eval $(call stage,tseq_slice,11_route,flow/detail_route.tcl,$(SLICE)/10_groute.odb))
+$(eval $(call stage,tseq_slice,12_eco,flow/eco.tcl,$(SLICE)/11_route.odb))
+$(eval $(call stage,tseq_slice,13_final,flow/finish.tcl,$(SLICE)/12_eco.odb))
 
 $(eval $(call stage,tseq_top,1_floorplan,flow/floorplan.tcl,$(TOP)/synth/tseq_top.v $(SLICE)/views/tseq_slice.lef $(SLICE)/views/tseq_slice_slow.lib))
 $(eval $(call stage,tseq_top,2_macros,flow/tseq_top/macros.tcl,$(TOP)/1_floorplan.odb))
@@ -64,6 +70,28 @@ $(eval $(call stage,tseq_top,4_grid,flow/tseq_top/grid.tcl,$(TOP)/3_pins.odb))
 $(eval $(call stage,tseq_top,5_scan,flow/scan_swap.tcl,$(TOP)/4_grid.odb))
 $(eval $(call stage,tseq_top,6_global,flow/global_place.tcl,$(TOP)/5_scan.odb))
 $(eval $(call stage,tseq_top,7_placed,flow/detail_place.tcl,$(TOP)/6_global.odb))
+$(eval $(call stage,tseq_top,8_chains,flow/scan_stitch.tcl,$(TOP)/7_placed.odb))
+$(eval $(call stage,tseq_top,9_cts,flow/clock_tree.tcl,$(TOP)/8_chains.odb))
+$(eval $(call stage,tseq_top,10_groute,flow/global_route.tcl,$(TOP)/9_cts.odb))
+$(eval $(call stage,tseq_top,11_route,flow/detail_route.tcl,$(TOP)/10_groute.odb))
+$(eval $(call stage,tseq_top,12_eco,flow/eco.tcl,$(TOP)/11_route.odb))
+$(eval $(call stage,tseq_top,13_final,flow/finish.tcl,$(TOP)/12_eco.odb))
+
+# GDS, merged from the DEF and the cells' layouts with the platform's layer map
+# the SRAM abstracts have no layout, so their cells stay empty.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+# $(call stream,LEVEL,MACRO_LEFS,MACRO_GDS)
+stream = klayout -zz -rd design=$(1) -rd def_file=$(BUILD)/$(1)/final.def -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
+	-rd lefs="$(CELL_LEFS) $(2)" -rd gds_files="$(CELL_GDS) $(3)" -rd allow_empty='fake.*' \
+	-rd out=$(BUILD)/$(1)/final.gds -r flow/stream.py > $(BUILD)/$(1)/logs/stream.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/stream.log; exit 1)
+
+$(SLICE)/final.gds: $(SLICE)/13_final.odb flow/stream.py
+	$(call stream,tseq_slice,$(PLATFORM)/lef/fakeregfile_128x64.lef,)
+$(TOP)/final.gds: $(TOP)/13_final.odb $(SLICE)/final.gds flow/stream.py
+	$(call stream,tseq_top,$(SLICE)/views/tseq_slice.lef $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeram_256x64.lef,$(SLICE)/final.gds)
 
 floorplan-slice: $(SLICE)/4_grid.odb
 global-slice: $(SLICE)/6_global.odb

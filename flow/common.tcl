@@ -6,21 +6,33 @@ source flow/$level/settings.tcl
 
 # libraries by corner
 # the flavours must match those that synthesis maps to.
-proc read_libraries {corner} {
+proc read_libraries {corner {scene ""}} {
     global platform vts slice_views
     set code [dict get {slow SS fast FF typical TT} $corner]
+    set files {}
     foreach vt $vts {
-        foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${code}_nldm_2\[0-2\]*.lib*]] {
-            read_liberty $library
-        }
+        lappend files {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${code}_nldm_2\[0-2\]*.lib*]]
     }
     foreach macro [macro_cells] {
         if {$macro eq "tseq_slice"} {
-            read_liberty $slice_views/tseq_slice_$corner.lib
+            lappend files $slice_views/tseq_slice_$corner.lib
         } else {
-            read_liberty $platform/lib/NLDM/$macro.lib
+            lappend files $platform/lib/NLDM/$macro.lib
         }
     }
+    foreach library $files {
+        if {$scene eq ""} { read_liberty $library } else { read_liberty -corner $scene $library }
+    }
+}
+
+# slow and fast together for hold repair, each library under its own corner
+proc read_corners {corners} {
+    if {[llength $corners] == 1} {
+        read_libraries [lindex $corners 0]
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners { read_libraries $corner $corner }
 }
 
 proc macro_lefs {} {
@@ -46,19 +58,46 @@ proc read_constraints {{file ""} {scan_free 1}} {
     utl::teeStringBegin
     read_sdc $file
     set messages [utl::teeStringEnd]
+    # the fast SIMPLE library lacks a few XOR arcs, which the first timing of a propagated clock reports
+    regsub -all -line {^\[WARNING STA-1122\] .*$} $messages "" messages
     if {[regexp -line {^\[(WARNING|ERROR) .*$} $messages found]} {
         error "$file: $found"
     }
 }
 
-# the saved stage, its libraries, wire values and constraints
-proc open_stage {database {scan_free 1}} {
-    global platform signal_layers clock_layers
-    read_libraries slow
-    read_db $database
+# wire values of the platform, with clocks on M5
+# the platform's clock estimate (51 ohm/um) is far above the M5 that the tree is routed on (19 ohm/um).
+# M8 and M9 have no resistance in the platform, which stops the grid analysis, so they take the
+# extraction rules' values.
+proc set_wire_values {} {
+    global platform
     source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+}
+
+# the saved stage, its libraries, wire values and constraints
+# once the tree is built the clocks are propagated, and the port delays count from the registers' mean
+# clock arrival, so the constraints are read after the database.
+proc open_stage {database {scan_free 1} {corners slow} {tree 0}} {
+    global signal_layers clock_layers
+    set ::clock_tree_built $tree
+    read_corners $corners
+    read_db $database
+    set_wire_values
     read_constraints "" $scan_free
+    if {$tree} { set_propagated_clock [all_clocks] }
     set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc stage_parasitics {{kind placement}} {
+    global platform
+    if {$kind eq "extracted"} {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    } else {
+        estimate_parasitics -$kind
+    }
 }
 
 proc save_stage {name} {
@@ -148,4 +187,26 @@ proc halo_blockage {inst} {
         [expr {min([ord::dbu_to_microns [$box xMax]] + $macro_halo_x, [ord::dbu_to_microns [$die xMax]])}] \
         [expr {min([ord::dbu_to_microns [$box yMax]] + $macro_halo_y, [ord::dbu_to_microns [$die yMax]])}]]
     create_blockage -region $region -inst [$inst getName]
+}
+
+# clock arrival at a pin at one corner, midway between early and late, in ps; empty if no clock reaches it
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set times {}
+    foreach {match early late} [regexp -all -inline {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text] {
+        lappend times [expr {($early + $late) / 2}]
+    }
+    if {![llength $times]} { return {} }
+    return [lindex $times 0]
+}
+
+# register clock pins of a clock, without clock gates and macros
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set master [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        lappend pins $pin
+    }
+    return $pins
 }

@@ -87,8 +87,34 @@ set m9_spacing 1.6
 set m9_pitch 12.0
 set m9_offset 2.0
 
+# scan chains
+# segments are cut from flops taken in vertical strips, alternately up and down.
+set scan_segments 32
+set scan_strip_width 5.4
+
 # global placement
 set place_density 0.55
 
+# clock tree
+# the tree is bounded to the skew that the port registers may have against the mean. each SRAM is
+# clocked ahead of the registers by sram_lead, through a buffer of about sram_buffer_delay, which
+# must be strong, since each SRAM clock pin loads 25 fF.
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_max_skew 25.0
+set cts_cluster_size 20
+set cts_cluster_diameter 20
+set sram_lead 50.0
+set sram_clock_buffer BUFx12f_ASAP7_75t_R
+set sram_buffer_delay 40.0
+
 # repair
 set setup_margin 0.0
+set hold_margin 15.0
+
+# routing
+# every signal layer keeps a quarter of its tracks for the router's detours.
+set global_route_layers M2-M7
+set global_route_adjustment 0.25
+set eco_hold_margin 5.0
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
