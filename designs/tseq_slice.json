@@ -62,8 +62,8 @@
       "rtl/top/tseq_top.sv",
       "rtl/top/tseq_top_regs.sv",
       "tb/cells/ICGx1_ASAP7_75t_R.sv",
-      "model/tseq_model_pkg.sv",
       "tb/tseq_tb_pkg.sv",
+      "model/tseq_model_pkg.sv",
       "tb/tseq_axi_master.sv",
       "tb/tseq_tap_driver.sv",
       "tb/tseq_tb.sv"
@@ -74,7 +74,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist",
+      "+test=lanes",
+      "+test=loop",
+      "+test=credits",
+      "+test=fails",
+      "+test=log",
+      "+test=resets",
+      "+test=refuse",
+      "+test=regs"
     ]
   },
   "spec": "doc/plan.rst",

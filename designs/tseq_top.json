@@ -84,8 +84,8 @@
     "top": "tseq_tb",
     "files": [
       "tb/cells/ICGx1_ASAP7_75t_R.sv",
-      "model/tseq_model_pkg.sv",
       "tb/tseq_tb_pkg.sv",
+      "model/tseq_model_pkg.sv",
       "tb/tseq_axi_master.sv",
       "tb/tseq_tap_driver.sv",
       "tb/tseq_tb.sv"
@@ -95,7 +95,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist",
+      "+test=lanes",
+      "+test=loop",
+      "+test=credits",
+      "+test=fails",
+      "+test=log",
+      "+test=resets",
+      "+test=refuse",
+      "+test=regs"
     ]
   },
   "spec": "doc/plan.rst",
