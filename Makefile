@@ -100,7 +100,7 @@ floorplan-top: $(TOP)/4_grid.odb
 place-top: $(TOP)/7_placed.odb
 
 # slice views for the top, one corner a session, from constraints without driving cells
-$(SLICE)/views.sum: $(SLICE)/7_placed.odb flow/views.tcl flow/common.tcl constraints/tseq_slice.sdc FORCE
+$(SLICE)/views.sum: $(SLICE)/13_final.odb flow/views.tcl flow/common.tcl constraints/tseq_slice.sdc FORCE
 	$(refresh_sum)
 SLICE_VIEWS := $(SLICE)/views/tseq_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/tseq_slice_$(corner).lib)
 $(SLICE_VIEWS) &: $(SLICE)/views.sum
