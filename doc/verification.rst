@@ -37,6 +37,15 @@ every rising edge of ``clk``, so their rising edges coincide. ``tck`` runs at
 20 ns from a start offset of 3.37 ns, so it never lines up with the core
 clock.
 
+Every input of the design changes in a process of the bench's own, with a
+nonblocking assignment at a clock edge: the pins and the stream at the rising
+edge of ``clk``, the AXI inputs at the rising edge of ``axi_aclk``, the TAP
+inputs at the falling edge of ``tck`` and the resets at the falling edge of
+``clk``. The runs only set the values that these processes apply. A change
+made directly from a run's task in the middle of a cycle reached some of the
+design's combinational logic one ``axi_clk`` cycle late in Verilator, which
+made the two simulators disagree, so it is avoided.
+
 DUT clock and pins
 ------------------
 
@@ -100,8 +109,8 @@ top                 staging in banks of 64 words handed over when full or at the
 
 The slices leave reset two windows after ``rst_n`` is released, as seen at
 the model's input, and a write of ``LOOP_CFG`` or ``LOOP_RATE`` reaches the
-model in the window whose loop update first uses it, nine cycles after the
-write's valid on the AXI port. With these two alignments the model's loop
+model in the window whose loop update first uses it, eight cycles after the
+bench decides to write it (``+loop_write_cycles`` changes this). With these two alignments the model's loop
 follows the slice's bit for bit, which every run checks through the cycle in
 which ``pe_lock_o`` rises and through the lane of every fail record. The
 staging and credit timing of the top model is approximate, so the runs keep
@@ -290,7 +299,8 @@ run steps its first two slices with unit gain.
 Results
 =======
 
-Against the RTL of this revision eight runs pass and two fail.
+Against the RTL of this revision nine runs pass and one fails, with the same
+outcome and the same figures in Verilator and in the four-state simulator.
 
 ==========  ======  ===================================================================
 run         result  figure or failing check
@@ -302,8 +312,7 @@ loop        pass    5 cycles loop latency
 credits     pass
 fails       pass
 log         pass    33 of the 80 records of the end-of-pattern case are dropped
-resets      fail    a core-register read offered while ``rst_n`` is low is accepted and
-                    answered SLVERR, instead of waiting until the core leaves reset
+resets      pass
 refuse      pass
 regs        fail    an unused offset of the top core registers (0x0200) answers SLVERR,
                     where the interface specification gives OKAY and read data 0
