@@ -44,13 +44,16 @@ set outside [at_mean_arrival clk]
 
 # pin electronics, south edge
 # the top's tree reaches the slice's clock pin with its own latency error, and the slice's insertion delay
-# is added in the top's view of these ports, so both sides are tightened by a latency margin.
+# is added in the top's view of these ports, so both sides are tightened by a latency margin. hold is
+# checked at the fast corner, where latencies and their errors are about half of the slow corner's, so
+# the minimum input delay takes half the margin.
 set latency_margin 60.0
+set hold_latency_margin 30.0
 set pe_budget 720.0
 set south_inputs [get_ports {pe_data_i* pe_dclk_i*}]
 set south_outputs [get_ports {pe_fail_o* pe_lock_o}]
 set_input_delay {*}$outside -max $pe_budget $south_inputs
-set_input_delay {*}$outside -min [expr {0.0 - $latency_margin}] $south_inputs
+set_input_delay {*}$outside -min [expr {0.0 - $hold_latency_margin}] $south_inputs
 set_output_delay {*}$outside -max [expr {$pe_budget + $latency_margin}] $south_outputs
 set_output_delay {*}$outside -min 0.0 $south_outputs
 
