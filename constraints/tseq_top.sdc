@@ -43,6 +43,10 @@ if {!$scan_free} {
     set_case_analysis $scan_mode $scan_mode_pin
     # scan_en_i is static within a mode: shift selects the scan inputs, the other modes the data inputs
     set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en_i]
+} else {
+    # the layout flow leaves the scan enable free so that the shift paths get hold repair. its setup
+    # belongs to shift mode at 10 ns, and is not timed at the func period.
+    set_false_path -setup -from [get_ports scan_en_i]
 }
 
 # slice record lane bits
