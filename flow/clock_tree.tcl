@@ -1,13 +1,15 @@
 source flow/common.tcl
 open_stage $build/8_chains.odb 1 {slow fast}
+set_dont_use $repair_dont_use
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 
 # SRAM clock pins off the tree
 # the tree builder would put the SRAMs on a macro tree of their own, clocked far from the flops that
-# drive them. their pins are taken off before the tree is built and hung on it afterwards.
-set srams {}
+# drive them, so their pins are taken off before the tree is built and hung on it afterwards. a slice
+# stays on the tree, which balances it by the clock latency of its timing view.
+set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || [$master getName] eq "tseq_slice"} continue
@@ -15,10 +17,9 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {![regexp {clk$} [[$iterm getMTerm] getName]]} continue
         lappend pins [[$iterm getMTerm] getName]
-        set clock_net [$iterm getNet]
         $iterm disconnect
     }
-    lappend srams [list $inst $pins $clock_net]
+    lappend macros [list $inst $pins]
 }
 
 # clock trees
@@ -29,10 +30,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAMs ahead of their flops
-# each SRAM is driven by a buffer of its own from the tree net whose arrival puts the SRAM's clock pins
-# about sram_lead ahead of the mean register arrival, so that the SRAM inputs' hold is met by skew
-# rather than by buffers.
+# taps on the core clock's tree, with their arrival at the slow corner
 set times [lmap pin [register_clock_pins clk] { clock_arrival $pin slow }]
 set register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 set tree_nets {}
@@ -48,7 +46,7 @@ while {[llength $pending]} {
         if {$arrival ne "" && [string match BUF* [[$inst getMaster] getName]]} { lappend tree_nets [list $inst $output $arrival] }
     }
 }
-puts [format "clock tree: %d buffers timed, register mean %.1f ps" [llength $tree_nets] $register_mean]
+puts [format "clock tree: %d taps timed, register mean %.1f ps" [llength $tree_nets] $register_mean]
 
 proc nearest_tap {x y target} {
     set ranked {}
@@ -61,60 +59,99 @@ proc nearest_tap {x y target} {
     return [lrange [lindex [lsort -real -index 0 $ranked] 0] 1 end]
 }
 
-set sram_buffer [$db findMaster $sram_clock_buffer]
-set sram_aim [expr {$register_mean - $sram_lead}]
+# aims at the slow corner
+# each SRAM's clock pins stand about sram_lead ahead of the mean register arrival, so that its inputs'
+# hold is met by skew rather than by buffers.
+set aims {}
+foreach item $macros {
+    lassign $item inst pins
+    dict set aims [$inst getName] [expr {$register_mean - $sram_lead}]
+}
+
+# one strong buffer beside each macro's clock pins
+set macro_buffer [$db findMaster $macro_clock_buffer]
 set buffers {}
 set index 0
-foreach sram $srams {
-    lassign $sram inst pins clock_net
+foreach item $macros {
+    lassign $item inst pins
     set box [$inst getBBox]
     set first [[$inst findITerm [lindex $pins 0]] getBBox]
     set x [expr {([$first xMin] + [$first xMax]) / 2}]
     set y [expr {([$first yMin] + [$first yMax]) / 2}]
-    set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
+    set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
     $buffer setLocation [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 3000 : [$box xMax] + 1000}] $y
     $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block sram_clock_$index]
+    set leaf [odb::dbNet_create $block macro_clock_$index]
     $leaf setSigType CLOCK
     [$buffer findITerm Y] connect $leaf
     foreach pin $pins { [$inst findITerm $pin] connect $leaf }
-    lappend buffers [list $buffer $inst [lindex $pins 0] $x $y [expr {$sram_aim - $sram_buffer_delay}]]
+    lappend buffers [list $buffer $inst [lindex $pins 0] $x $y]
     incr index
 }
 global_connect
 detailed_placement
 
-# the tap is chosen again where the SRAM's arrival misses its aim by more than 10 ps
-for {set round 0} {$round < 4} {incr round} {
-    set missed 0
-    set next {}
-    foreach item $buffers {
-        lassign $item buffer inst pin x y target
-        lassign [nearest_tap $x $y $target] tap net arrival
-        set input [$buffer findITerm A]
-        if {[$input getNet] ne $net} {
-            $input disconnect
-            $input connect $net
+# taps chosen for the aims
+# the tap is chosen again where a macro's arrival misses its aim by more than 10 ps, and the best tap
+# of all rounds is kept.
+proc hang_macros {} {
+    global buffers aims
+    set best {}
+    set offsets {}
+    for {set round 0} {$round < 4} {incr round} {
+        set missed 0
+        foreach item $buffers {
+            lassign $item buffer inst pin x y
+            set name [$inst getName]
+            set offset [expr {[dict exists $offsets $name] ? [dict get $offsets $name] : 0.0}]
+            lassign [nearest_tap $x $y [expr {[dict get $aims $name] + $offset - $::macro_buffer_delay}]] tap net arrival
+            set input [$buffer findITerm A]
+            if {[$input getNet] ne $net} {
+                $input disconnect
+                $input connect $net
+            }
         }
-        lappend next [list $buffer $inst $pin $x $y $target $tap $arrival]
+        estimate_parasitics -placement
+        foreach item $buffers {
+            lassign $item buffer inst pin
+            set name [$inst getName]
+            set miss [expr {[clock_arrival [get_pins $name/$pin] slow] - [dict get $aims $name]}]
+            if {![dict exists $best $buffer] || abs($miss) < [lindex [dict get $best $buffer] 0]} {
+                dict set best $buffer [list [expr {abs($miss)}] [[$buffer findITerm A] getNet]]
+            }
+            if {abs($miss) > 10.0} { incr missed }
+            dict set offsets $name [expr {([dict exists $offsets $name] ? [dict get $offsets $name] : 0.0) - $miss}]
+        }
+        if {!$missed} break
+    }
+    foreach item $buffers {
+        lassign $item buffer
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [lindex [dict get $best $buffer] 1]
     }
     estimate_parasitics -placement
-    set buffers {}
-    foreach item $next {
-        lassign $item buffer inst pin x y target tap arrival
-        set at [clock_arrival [get_pins [get_full_name [get_cells [$inst getName]]]/$pin] slow]
-        set miss [expr {$at - $sram_aim}]
-        puts [format "sram clock: %s/%s at %.1f ps from %s (%.1f ps), aim %.1f ps" [$inst getName] $pin $at [$tap getName] $arrival $sram_aim]
-        if {abs($miss) > 10.0} { incr missed }
-        lappend buffers [list $buffer $inst $pin $x $y [expr {$target - $miss}]]
+    foreach item $buffers {
+        lassign $item buffer inst pin
+        set name [$inst getName]
+        puts [format "macro clock: %s/%s at %.1f ps from %s, aim %.1f ps" $name $pin \
+            [clock_arrival [get_pins $name/$pin] slow] [[[$buffer findITerm A] getNet] getName] [dict get $aims $name]]
     }
-    if {!$missed} break
 }
+hang_macros
 
 # constraints again, with the port budgets counted from the tree's mean arrival
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# south ports of the slices, which only the slices' clock can trade between input and output
+foreach slice [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "tseq_slice" ? [$inst getName] : [continue]} }]] {
+    puts [format "slice clock: %s/clk at %.1f ps, south inputs %.1f ps, outputs %.1f ps" $slice \
+        [clock_arrival [get_pins $slice/clk] slow] \
+        [worst_slack_of -to [get_pins "$slice/pe_data_i* $slice/pe_dclk_i*"]] \
+        [worst_slack_of -through [get_pins "$slice/pe_fail_o* $slice/pe_lock_o"]]]
+}
 
 # setup and hold at both corners
 repair_design

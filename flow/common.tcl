@@ -58,8 +58,11 @@ proc read_constraints {{file ""} {scan_free 1}} {
     utl::teeStringBegin
     read_sdc $file
     set messages [utl::teeStringEnd]
-    # the fast SIMPLE library lacks a few XOR arcs, which the first timing of a propagated clock reports
+    # the fast SIMPLE library lacks a few XOR arcs, which the first timing of a propagated clock reports.
+    # axi_clk is generated outside the block from the clk port, so no path inside leads from one to the
+    # other, which a propagated clock reports too.
     regsub -all -line {^\[WARNING STA-1122\] .*$} $messages "" messages
+    regsub -all -line {^\[WARNING STA-1062\] generated clock axi_clk .*$} $messages "" messages
     if {[regexp -line {^\[(WARNING|ERROR) .*$} $messages found]} {
         error "$file: $found"
     }
@@ -209,4 +212,13 @@ proc register_clock_pins {clock} {
         lappend pins $pin
     }
     return $pins
+}
+
+# worst setup slack of the paths to or through some pins: worst_slack_of -to PINS
+proc worst_slack_of {direction pins} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay max $direction $pins -group_path_count 1 -sort_by_slack] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
 }

@@ -5,6 +5,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en_i] getNet]
 
 proc location {inst} {
     set box [$inst getBBox]
@@ -210,11 +212,13 @@ for {set chain 0} {$chain < $scan_segments} {incr chain} {
         $slice_pin connect $previous
         incr latches
     } else {
+        # the output is gated by the scan enable, so that it stays low outside shift as the RTL ties it
         set output [strip_output scan_out_o$suffix]
-        set buffer [new_cell $buffer_master scan_out_buffer_$chain [near_pin scan_out_o$suffix]]
+        set gate [new_cell $gate_master scan_out_gate_$chain [near_pin scan_out_o$suffix]]
         incr buffers
-        [$buffer findITerm A] connect $previous
-        [$buffer findITerm Y] connect $output
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect $scan_enable
+        [$gate findITerm Y] connect $output
     }
 }
 puts "scan: $scan_segments segments of [llength [lindex $segments 0]] to [llength [lindex $segments end]] flops, $latches lockup latches, $buffers port buffers"

@@ -1,10 +1,12 @@
+import os
 import re
 
 import pya
 
 # variables from the command line: design, def_file, lyt, lefs, gds_files, allow_empty, out
-lef_files = [name for name in lefs.split() if name]
-layout_files = [name for name in gds_files.split() if name]
+# the reader takes LEF paths from the DEF's folder, so every path is made absolute
+lef_files = [os.path.abspath(name) for name in lefs.split() if name]
+layout_files = [os.path.abspath(name) for name in gds_files.split() if name]
 
 # the DEF with the platform's layer map, each cell as an empty cell of its name
 technology = pya.Technology()

@@ -99,20 +99,24 @@ set place_density 0.62
 
 # clock tree
 # the tree is bounded to the skew that the port registers may have against the mean. each SRAM is
-# clocked ahead of the registers by sram_lead, through a buffer of about sram_buffer_delay, which
-# must be strong, since each SRAM clock pin loads 25 fF.
+# clocked ahead of the registers by sram_lead. every macro is hung on the tree through a buffer of
+# about macro_buffer_delay, which must be strong, since each SRAM clock pin loads 25 fF.
 set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_max_skew 25.0
 set cts_cluster_size 20
 set cts_cluster_diameter 20
 set sram_lead 50.0
-set sram_clock_buffer BUFx12f_ASAP7_75t_R
-set sram_buffer_delay 40.0
+set macro_clock_buffer BUFx12f_ASAP7_75t_R
+set macro_buffer_delay 40.0
 
 # repair
 set setup_margin 0.0
 set hold_margin 15.0
+# the hold cells (HB*) lose over three times their fast-corner delay at the slow corner once their own
+# slow edges are chained, which the south inputs of the slice cannot afford, so hold is repaired with
+# plain buffers.
+set repair_dont_use {HB*_ASAP7_75t_*}
 
 # routing
 # every signal layer keeps a quarter of its tracks for the router's detours.
