@@ -10,6 +10,7 @@ TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 .PHONY: all ci synth-slice synth-top floorplan-slice place-slice floorplan-top place-top \
 	global-slice views-slice paths eqcheck early early-slice early-top early-placed \
+	route-slice gds-slice route-top gds-top chains clocks signoff-slice signoff-top \
 	check-floorplan check-floorplan-slice check-floorplan-top test-flow \
 	ci-signoff sim model signoff clean FORCE
 
@@ -96,8 +97,12 @@ $(TOP)/final.gds: $(TOP)/13_final.odb $(SLICE)/final.gds flow/stream.py
 floorplan-slice: $(SLICE)/4_grid.odb
 global-slice: $(SLICE)/6_global.odb
 place-slice: $(SLICE)/7_placed.odb
+route-slice: $(SLICE)/13_final.odb
+gds-slice: $(SLICE)/final.gds
 floorplan-top: $(TOP)/4_grid.odb
 place-top: $(TOP)/7_placed.odb
+route-top: $(TOP)/13_final.odb
+gds-top: $(TOP)/final.gds
 
 # slice views for the top, one corner a session, from constraints without driving cells
 $(SLICE)/views.sum: $(SLICE)/13_final.odb flow/views.tcl flow/common.tcl constraints/tseq_slice.sdc FORCE
@@ -110,6 +115,19 @@ $(SLICE_VIEWS) &: $(SLICE)/views.sum
 			$(call side_layout,flow/views.tcl,$(SLICE)/logs/views_$$corner.log) > /dev/null || exit 1; \
 	done
 views-slice: $(SLICE)/views/tseq_slice.lef
+
+# chain report of both levels, from the stitched databases
+chains: $(SLICE)/8_chains.odb $(TOP)/8_chains.odb
+	LEVEL=tseq_slice BUILD_DIR=$(SLICE) $(call side_layout,flow/chain_report.tcl,$(SLICE)/logs/chains.log) > /dev/null
+	LEVEL=tseq_top BUILD_DIR=$(TOP) $(call side_layout,flow/chain_report.tcl,$(TOP)/logs/chains.log) > /dev/null
+	@grep '^chains:' $(SLICE)/logs/chains.log $(TOP)/logs/chains.log
+
+# insertion delay, skew and hold buffers of each level's routed database
+clocks: $(SLICE)/13_final.odb $(TOP)/13_final.odb
+	LEVEL=tseq_slice BUILD_DIR=$(SLICE) STAGE=$(SLICE)/13_final.odb PARASITICS=extracted \
+		$(call side_layout,flow/clock_report.tcl,$(SLICE)/logs/clocks.log) > /dev/null
+	LEVEL=tseq_top BUILD_DIR=$(TOP) STAGE=$(TOP)/13_final.odb PARASITICS=extracted \
+		$(call side_layout,flow/clock_report.tcl,$(TOP)/logs/clocks.log) > /dev/null
 
 # worst paths at the slow corner in func mode
 paths: $(SLICE)/7_placed.odb $(TOP)/7_placed.odb
@@ -158,8 +176,20 @@ sim:
 	@echo "sim: the testbench target is not written yet"; exit 1
 model:
 	@echo "model: the reference model target is not written yet"; exit 1
+# sign-off, one whole run at a time
+signoff-slice: $(SLICE)/final.gds
+	signoff run signoff/tseq_slice.toml -j $(THREADS)
+signoff-top: $(TOP)/final.gds $(SLICE_VIEWS)
+	signoff run signoff/tseq_top.toml -j $(THREADS)
+
+# every level from a clean checkout to GDS, then sign-off on both levels and the project's own checks
 signoff:
-	@echo "signoff: the full rebuild and sign-off target is not written yet"; exit 1
+	$(MAKE) clean
+	$(MAKE) gds-slice views-slice
+	$(MAKE) gds-top chains clocks
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	if $(MAKE) -n checks > /dev/null 2>&1; then $(MAKE) checks; fi
 
 clean:
 	rm -rf $(SLICE) $(TOP)

@@ -45,8 +45,27 @@ sdc = ["constraints/tseq_slice.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# the top's SRAMs, for the top's testbench that tests the slice where it stands
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
 [[inserted]]
 hold = { scan_en_i = 0 }
 ports = ["scan_in_i*", "scan_out_o*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL carries the scan ports unconnected"
+
+[[allow]]
+what = "constant_output"
+names = ["flog_rec0_o[61]", "flog_rec1_o[61]"]
+reason = "the lane bit of each record slot is fixed by the interface: 0 in slot 0 and 1 in slot 1"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode_i"]
+reason = "the slice's clock gates are opened by scan_en_i alone and it has no reset bypass, so test mode is not read inside it"

@@ -71,3 +71,8 @@ hold = { scan_en_i = 0 }
 ports = ["scan_in_i*", "scan_out_o*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL carries the scan ports unconnected"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, where a chain passes from a top segment into a slice and from axi_clk to clk flops"
