@@ -285,10 +285,13 @@ lock bit ignored for the match                           ``lanes``
 lock loss not stopping RUN                               ``loop``
 disabled slice kept in the credit check                  ``credits``
 lane 1 after a lane-0 match not compared                 ``lanes``
-pattern done without waiting for the record queues       ``log``, ``fails``
+pattern done without waiting for the record queues       ``log``
 swap without ``LOG_RELEASE``                             ``log``
 queue drops not counted                                  ``fails``
 BIST start rule ignored                                  ``refuse``
+access cut by the core reset answered OKAY               ``resets``
+wrong IDCODE                                             ``regs``, ``bist``
+a BIST fail bit stuck at 1                               ``bist``
 =======================================================  ============================
 
 The pending-correction fault passes with the reset phase gain of 1/2, where a
