@@ -248,7 +248,7 @@ From the project's root:
    verilator --binary --timing -Wno-fatal --top-module tseq_tb \
       -f build/tb/files.f -Mdir build/tb/obj -o tseq_tb -j 4
    for run in workload bist lanes loop credits fails log resets refuse regs; do
-      build/tb/obj/tseq_tb +test=$run +period_ns=1.111 | tail -1
+      build/tb/obj/tseq_tb +test=$run +period_ns=1.111 | grep -E '^(FIGURE|ERROR|BENCH)'
    done
 
 ``+verbose`` prints each step, and ``+corrupt_word=N`` gives the model a
