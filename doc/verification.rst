@@ -241,8 +241,10 @@ From the project's root:
 
 .. code-block:: sh
 
-   ls rtl/common/tseq_pkg.sv rtl/common/*.sv rtl/models/*.sv tb/cells/*.sv \
-      rtl/slice/*.sv rtl/top/*.sv | awk '!seen[$0]++' > build/tb/files.f
+   mkdir -p build/tb
+   echo rtl/common/tseq_pkg.sv > build/tb/files.f
+   ls rtl/common/*.sv rtl/models/*.sv tb/cells/*.sv rtl/slice/*.sv rtl/top/*.sv \
+      | grep -v tseq_pkg.sv >> build/tb/files.f
    printf '%s\n' tb/tseq_tb_pkg.sv model/tseq_model_pkg.sv tb/tseq_axi_master.sv \
       tb/tseq_tap_driver.sv tb/tseq_tb.sv >> build/tb/files.f
    verilator --binary --timing -Wno-fatal --top-module tseq_tb \
