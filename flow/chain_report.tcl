@@ -28,7 +28,7 @@ proc next_element {net} {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             set master [[$inst getMaster] getName]
-            if {[is_buffer $inst]} {
+            if {[is_buffer $inst] || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
                 lappend pending [[$inst findITerm Y] getNet]
             } elseif {$pin eq "SI" && [regexp {^SDF} $master]} {
                 lappend found [list flop $inst]
@@ -111,7 +111,7 @@ foreach inst [$block getInsts] {
     } elseif {$clock eq "tck"} {
         set reason "TAP register, on the TAP clock, which stays live in scan"
     } else {
-        set reason "first stage of a synchronizer from tck, which samples an asynchronous signal"
+        set reason "clk flop fed from a tck register, which samples an asynchronous signal"
     }
     set register [string map {\\ ""} [$inst getName]]
     regsub {\$_.*$} $register "" register
@@ -171,7 +171,8 @@ puts $document [format "The top has %d chains of %d to %d flops, so the longest 
     [llength $chains] $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}]]
 puts $document "chain runs from its scan input through one segment of the top's own flops and a lockup latch into"
 puts $document "one segment of a slice, whose scan output is the chain's. Chains shift through the inverting ``QN``"
-puts $document "outputs of the scan flops."
+puts $document "outputs of the scan flops, and each slice's scan output is gated by ``scan_en_i``, so it is low"
+puts $document "outside shift."
 puts $document ""
 puts $document "Chains"
 puts $document "======"
