@@ -1,6 +1,6 @@
 source flow/common.tcl
 open_stage $build/8_chains.odb 1 {slow fast}
-set_dont_use $repair_dont_use
+if {[llength $repair_dont_use]} { set_dont_use $repair_dont_use }
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -139,6 +139,28 @@ proc hang_macros {} {
     }
 }
 hang_macros
+
+# slices a little behind the top's registers
+# the tree puts a slice's registers near the top's mean by its view's latency, which leaves the slice's
+# outputs into the top's port registers short of hold. one buffer before each slice's clock pin moves
+# its registers behind, which its south inputs' setup welcomes and its south outputs can afford.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tseq_slice"} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    set delay [odb::dbInst_create $block [$db findMaster $slice_clock_delay] slice_clock_delay_[$inst getName]]
+    set box [$pin getBBox]
+    $delay setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[[$inst getBBox] yMax] + 1080}]
+    $delay setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block slice_clock_[$inst getName]]
+    $leaf setSigType CLOCK
+    $pin disconnect
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $leaf
+    $pin connect $leaf
+}
+global_connect
+detailed_placement
 
 # constraints again, with the port budgets counted from the tree's mean arrival
 read_constraints

@@ -63,6 +63,8 @@ proc read_constraints {{file ""} {scan_free 1}} {
     # other, which a propagated clock reports too.
     regsub -all -line {^\[WARNING STA-1122\] .*$} $messages "" messages
     regsub -all -line {^\[WARNING STA-1062\] generated clock axi_clk .*$} $messages "" messages
+    # the slices' scan enable, held by case analysis at the top, gates their scan outputs inside the view
+    regsub -all -line {^\[WARNING STA-3793\] tied pins .* u_slice\d/scan_en_i.*$} $messages "" messages
     if {[regexp -line {^\[(WARNING|ERROR) .*$} $messages found]} {
         error "$file: $found"
     }

@@ -1,6 +1,6 @@
 source flow/common.tcl
 open_stage $build/11_route.odb 1 {slow fast} 1
-set_dont_use $repair_dont_use
+if {[llength $repair_dont_use]} { set_dont_use $repair_dont_use }
 file mkdir $build/reports
 
 # slack on extracted wires at both corners

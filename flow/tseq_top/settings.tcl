@@ -107,14 +107,15 @@ set cts_cluster_diameter 20
 set sram_lead 50.0
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
 set macro_buffer_delay 40.0
+set slice_clock_delay BUFx4_ASAP7_75t_R
 
 # repair
 set setup_margin 0.0
-set hold_margin 15.0
-# the hold cells (HB*) lose over three times their fast-corner delay at the slow corner once their own
-# slow edges are chained, which the south inputs of the slice cannot afford, so hold is repaired with
-# plain buffers.
-set repair_dont_use {HB*_ASAP7_75t_*}
+# the top's hold repair takes the hold cells, which give over twice the delay of a plain buffer for
+# their area, since its input budgets leave room for their slow-corner delay. the margin is 10 ps,
+# because the slice's routed hold came within 1 ps of sign-off's.
+set hold_margin 10.0
+set repair_dont_use {}
 
 # routing
 # every signal layer keeps a sixth of its tracks for the router's detours. a quarter left the slices'
