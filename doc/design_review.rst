@@ -53,9 +53,12 @@ Specification <plan.html>`__ and `Interface Specification
        underran.
      - ``vec_credit_o`` carries a count of 0, 1 or 2 vectors retired each
        cycle.
-     - testbench runs ``credits`` (at least 100 two-edge windows per slice)
-       and ``workload``, and the assertions that a credit counter stays
-       within 0 to 256 and that no word is sent against an empty one
+     - testbench runs ``credits`` (at least 100 two-edge windows per slice,
+       and credits plus occupancy equal to 256 whenever the buffers are at
+       rest) and ``workload``, and the assertions that a credit counter stays
+       within 0 to 256 and that no word is sent against an empty one. The
+       testbench sees only the ports, so the sum is not checked in the
+       cycles while words are in flight
    * - R4
      - high
      - The record port carried one record with valid and ready. Two failing
@@ -77,7 +80,11 @@ Specification <plan.html>`__ and `Interface Specification
        slice is done and every record queue and the merge are empty. The top
        then swaps the banks and publishes the record count.
      - testbench run ``log``, with fails on the last 40 vectors of two
-       slices: every record is read over AXI after the interrupt
+       slices: the interrupt comes only after the last record, and every
+       record is either read over AXI after it or counted as dropped. Both
+       slices fail every vector there, two records a cycle against the
+       merge's one write a cycle, so 33 of the 80 records are dropped and
+       counted, as finding R4 allows
    * - R6
      - high
      - A slice register read in flight when ``rst_n`` was asserted alone
@@ -198,3 +205,14 @@ Specification <plan.html>`__ and `Interface Specification
      - testbench run ``refuse``, with a start over unread records and over
        vectors in the buffers, each refused and flagged, and the vectors
        then compared intact
+   * - C5
+     - medium
+     - A DUT clock that stops with its next edge due late in a window (sample
+       4 to 7) is found missing only in the following window, so one DUT
+       cycle that never happened is compared against stale pins before the
+       compares stop.
+     - None yet. The missing-edge rule of the loop decides one window late
+       there, and holding the compares back by that window would lengthen
+       the pipeline. The outcome is stated in the interface specification.
+     - open; testbench run ``loop`` places its missing edge early in a window
+       and so does not show the extra compare

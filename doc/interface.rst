@@ -185,6 +185,13 @@ is empty, before the vector marked last has been compared, sets the sticky
 underrun flag and returns the slice to ARMED in the same way. The slice
 realigns on the next accepted match. Nothing is skipped silently.
 
+A DUT clock that stops is found missing when no edge has come within 1.5 DUT
+periods of the last one (see Tracking Loop). When the missing edge was due in
+samples 4 to 7 of a window, that point lies in the next window, so the loop
+predicts one more DUT cycle, which is compared against the pins as they
+stand before the loss of lock stops the compares. Its result can be a fail
+record and counts toward the fail counters and ``COMPARE_COUNT``.
+
 The vector marked last is always compared, in either lane. The slice then
 enters IDLE and asserts ``evt_done_o``, which stays high until the next
 ``ARM``.
