@@ -215,10 +215,14 @@ for {set chain 0} {$chain < $scan_segments} {incr chain} {
         # the output is gated by the scan enable, so that it stays low outside shift as the RTL ties it
         set output [strip_output scan_out_o$suffix]
         set gate [new_cell $gate_master scan_out_gate_$chain [near_pin scan_out_o$suffix]]
-        incr buffers
         [$gate findITerm A] connect $previous
         [$gate findITerm B] connect $scan_enable
-        [$gate findITerm Y] connect $output
+        set gated [new_net scan_out_gated_$chain]
+        [$gate findITerm Y] connect $gated
+        set buffer [new_cell $buffer_master scan_out_buffer_$chain [near_pin scan_out_o$suffix]]
+        incr buffers
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm Y] connect $output
     }
 }
 puts "scan: $scan_segments segments of [llength [lindex $segments 0]] to [llength [lindex $segments end]] flops, $latches lockup latches, $buffers port buffers"

@@ -18,9 +18,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# register-file banks, whose M4 rails meet the M5 stripes
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 1.08}
+# register-file banks, whose M4 rails meet M5 stripes of their own
+# each bank draws its 2 mW through its thin M4 rails, which the core's stripes cross only twice. the
+# grid's halo is half the keep-out, so that the rails of the rows next to a bank keep their vias.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 0.54}
+add_pdn_stripe -grid banks -layer M5 -width $m5_width -spacing $m5_spacing -pitch $bank_m5_pitch -offset $bank_m5_offset
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 check_supplies
