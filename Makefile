@@ -166,16 +166,39 @@ test-flow: $(SLICE)/7_placed.odb $(TOP)/7_placed.odb
 
 # continuous integration
 # the slice is tested where it stands, by the top's testbench, so its own run stops at its design.
+# the slice's bench is the top's, with the slice as dut.u_slice0; mutants are drawn over every module of the
+# top's RTL, the slices' included, so they run once, at the top
 ci-signoff:
-	signoff run signoff/tseq_slice.toml --only lock,design
-	signoff run signoff/tseq_top.toml --only lock,design,bench
+	signoff run signoff/tseq_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice -j $(SIDE_THREADS)
+	signoff run signoff/tseq_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top -j $(SIDE_THREADS)
 ci: ci-signoff global-slice eqcheck check-floorplan-slice test-flow early
 
 # room for the testbench, the reference model and sign-off
-sim:
-	@echo "sim: the testbench target is not written yet"; exit 1
-model:
-	@echo "model: the reference model target is not written yet"; exit 1
+# testbench and reference model
+BENCH_RUNS := workload bist lanes loop credits fails log resets refuse regs
+BENCH_FILES := $(TOP_RTL) rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv \
+	tb/cells/ICGx1_ASAP7_75t_R.sv tb/tseq_tb_pkg.sv model/tseq_model_pkg.sv tb/tseq_axi_master.sv tb/tseq_tap_driver.sv tb/tseq_tb.sv
+
+$(BUILD)/tb/obj/tseq_tb: $(BENCH_FILES)
+	@mkdir -p $(BUILD)/tb
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tseq_tb $(BENCH_FILES) \
+		-Mdir $(BUILD)/tb/obj -o tseq_tb -j $(SIDE_THREADS) > $(BUILD)/tb/build.log 2>&1 || (tail -20 $(BUILD)/tb/build.log; exit 1)
+
+sim: $(BUILD)/tb/obj/tseq_tb
+	@for run in $(BENCH_RUNS); do \
+		$(BUILD)/tb/obj/tseq_tb +test=$$run +period_ns=1.111 > $(BUILD)/tb/$$run.log 2>&1; \
+		printf '%-10s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/tb/$$run.log | tail -1)"; \
+		grep -h '^FIGURE' $(BUILD)/tb/$$run.log || true; \
+		[ "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/tb/$$run.log | tail -1)" = "BENCH PASS" ] || status=1; \
+	done; exit $${status:-0}
+
+$(BUILD)/tb/demo/demo: model/tseq_model_pkg.sv model/tseq_loop_demo.sv
+	@mkdir -p $(BUILD)/tb
+	verilator --binary --timing -Wno-fatal model/tseq_model_pkg.sv model/tseq_loop_demo.sv \
+		--top-module tseq_loop_demo -Mdir $(BUILD)/tb/demo -o demo > $(BUILD)/tb/demo.log 2>&1 || (tail -20 $(BUILD)/tb/demo.log; exit 1)
+
+model: $(BUILD)/tb/demo/demo
+	$(BUILD)/tb/demo/demo
 # sign-off, one whole run at a time
 signoff-slice: $(SLICE)/final.gds
 	signoff run signoff/tseq_slice.toml -j $(THREADS)
