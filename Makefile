@@ -10,7 +10,7 @@ TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 .PHONY: all ci synth-slice synth-top floorplan-slice place-slice floorplan-top place-top \
 	global-slice views-slice paths eqcheck early early-slice early-top early-placed \
-	route-slice gds-slice route-top gds-top chains clocks signoff-slice signoff-top \
+	route-slice gds-slice route-top gds-top chains clocks power-sources signoff-slice signoff-top \
 	check-floorplan check-floorplan-slice check-floorplan-top test-flow \
 	ci-signoff sim model signoff clean FORCE
 
@@ -128,6 +128,11 @@ clocks: $(SLICE)/13_final.odb $(TOP)/13_final.odb
 		$(call side_layout,flow/clock_report.tcl,$(SLICE)/logs/clocks.log) > /dev/null
 	LEVEL=tseq_top BUILD_DIR=$(TOP) STAGE=$(TOP)/13_final.odb PARASITICS=extracted \
 		$(call side_layout,flow/clock_report.tcl,$(TOP)/logs/clocks.log) > /dev/null
+
+# the top's bump feed points for the static drop, from the routed top's M9 straps
+power-sources: $(TOP)/13_final.odb
+	LEVEL=tseq_top BUILD_DIR=$(TOP) $(call side_layout,flow/power_sources.tcl,$(TOP)/logs/power_sources.log) > /dev/null
+	@echo "$(TOP)/reports/power_sources.toml holds the [power] sources of signoff/tseq_top.toml"
 
 # worst paths at the slow corner in func mode
 paths: $(SLICE)/7_placed.odb $(TOP)/7_placed.odb

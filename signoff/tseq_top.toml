@@ -76,3 +76,9 @@ reason = "scan chains are stitched after placement; the RTL carries the scan por
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, where a chain passes from a top segment into a slice and from axi_clk to clk flops"
+
+# bumps at a 50 um pitch over the block, VDD and VSS alternating, each fed at four points along every M9
+# strap under its 16 um pad; written by flow/power_sources.tcl (make power-sources) from the routed top
+[power]
+sources.VDD = [["M9", 30.064, 19.000], ["M9", 30.064, 23.000], ["M9", 30.064, 27.000], ["M9", 30.064, 31.000], ["M9", 18.064, 19.000], ["M9", 18.064, 23.000], ["M9", 18.064, 27.000], ["M9", 18.064, 31.000], ["M9", 126.064, 19.000], ["M9", 126.064, 23.000], ["M9", 126.064, 27.000], ["M9", 126.064, 31.000], ["M9", 222.064, 19.000], ["M9", 222.064, 23.000], ["M9", 222.064, 27.000], ["M9", 222.064, 31.000], ["M9", 78.064, 69.000], ["M9", 78.064, 73.000], ["M9", 78.064, 77.000], ["M9", 78.064, 81.000], ["M9", 174.064, 69.000], ["M9", 174.064, 73.000], ["M9", 174.064, 77.000], ["M9", 174.064, 81.000], ["M9", 270.064, 69.000], ["M9", 270.064, 73.000], ["M9", 270.064, 77.000], ["M9", 270.064, 81.000], ["M9", 30.064, 119.000], ["M9", 30.064, 123.000], ["M9", 30.064, 127.000], ["M9", 30.064, 131.000], ["M9", 18.064, 119.000], ["M9", 18.064, 123.000], ["M9", 18.064, 127.000], ["M9", 18.064, 131.000], ["M9", 126.064, 119.000], ["M9", 126.064, 123.000], ["M9", 126.064, 127.000], ["M9", 126.064, 131.000], ["M9", 222.064, 119.000], ["M9", 222.064, 123.000], ["M9", 222.064, 127.000], ["M9", 222.064, 131.000]]
+sources.VSS = [["M9", 74.864, 19.000], ["M9", 74.864, 23.000], ["M9", 74.864, 27.000], ["M9", 74.864, 31.000], ["M9", 182.864, 19.000], ["M9", 182.864, 23.000], ["M9", 182.864, 27.000], ["M9", 182.864, 31.000], ["M9", 170.864, 19.000], ["M9", 170.864, 23.000], ["M9", 170.864, 27.000], ["M9", 170.864, 31.000], ["M9", 26.864, 69.000], ["M9", 26.864, 73.000], ["M9", 26.864, 77.000], ["M9", 26.864, 81.000], ["M9", 122.864, 69.000], ["M9", 122.864, 73.000], ["M9", 122.864, 77.000], ["M9", 122.864, 81.000], ["M9", 230.864, 69.000], ["M9", 230.864, 73.000], ["M9", 230.864, 77.000], ["M9", 230.864, 81.000], ["M9", 218.864, 69.000], ["M9", 218.864, 73.000], ["M9", 218.864, 77.000], ["M9", 218.864, 81.000], ["M9", 74.864, 119.000], ["M9", 74.864, 123.000], ["M9", 74.864, 127.000], ["M9", 74.864, 131.000], ["M9", 182.864, 119.000], ["M9", 182.864, 123.000], ["M9", 182.864, 127.000], ["M9", 182.864, 131.000], ["M9", 170.864, 119.000], ["M9", 170.864, 123.000], ["M9", 170.864, 127.000], ["M9", 170.864, 131.000]]
