@@ -9,8 +9,10 @@ same sequence of stages, each a Tcl script of OpenROAD commands that finds
 its objects by query and saves a database. The tools that run each step are
 listed in the tool notes, *Tools*, which also give their versions.
 
-The flow stops after detailed placement. Clock tree synthesis, scan stitching
-and routing follow on the placed databases.
+After detailed placement each level has its scan chains stitched and its
+clock trees built, is routed, repaired on extracted wires, filled and written
+as DEF, netlist, SPEF and GDS. The slice's LEF and Liberty views are written
+from its routed database before the top is floorplanned.
 
 
 Constraints
@@ -63,8 +65,8 @@ clock tree is built.
 =====================  ==========  ===========  ===========  ===============================
 ports                  clock       max in/out   min in/out   reason
 =====================  ==========  ===========  ===========  ===============================
-slice ``pe_*`` in      ``clk``     720          -60          specification, less the latency
-                                                             margin on the minimum
+slice ``pe_*`` in      ``clk``     720          -30          specification, less half the
+                                                             latency margin on the minimum
 slice ``pe_*`` out     ``clk``     780          0            specification, plus the latency
                                                              margin
 slice north ports      ``clk``     500          0            registered on both sides
@@ -104,6 +106,12 @@ layout
 total, rounded up                                                 60
 ================================================================  =======
 
+Hold is checked at the fast corner, where the insertion delays and their
+errors are about half of the slow corner's, so the minimum input delay is
+lowered by half the margin (``hold_latency_margin``, 30 ps). The full 60 ps
+took about 290 ps of hold buffers at the slow corner on every sample input and
+left the top's pe inputs 60 ps short of setup (run 009).
+
 The locked limits allow this, since a tighter -max or a lower -min only adds
 to the specification's budget.
 
@@ -127,6 +135,11 @@ from ``rst_n``, top
 1,111 ps and ``set_false_path -hold``      the bound keeps a word's bits within one core
 between ``tck`` and ``clk``, both ways     period
 =========================================  ===================================================
+
+The top's file has one exception that only the layout flow reads. With
+``sdc_scan_free`` set, ``scan_en_i`` is free so that the shift paths get hold
+repair, and its setup is left untimed by ``set_false_path -setup``, because it
+belongs to shift mode at 10 ns. Sign-off never sets the variable.
 
 No path inside one clock is false or multicycle.
 
@@ -218,8 +231,13 @@ M5    vertical    0.12      5.4      0.3      stripes, VDD and VSS 0.072 apart
 M6    horizontal  0.288     5.4      0.513    straps, the slice's supply pins
 ====  ==========  ========  =======  =======  ================================
 
-The banks' M4 rails are joined to the M5 stripes by a macro grid. Signals
-route on M2 to M6 and clocks on M4 to M6.
+Each bank has a macro grid of its own M5 stripes (0.12 um at a pitch of
+1.08 um), joined to its M4 rails below and to the M6 straps above. Each bank
+draws its 2 mW through its thin M4 rails, and with only the core's two
+stripes across it sign-off read 0.56% of static drop there, against the
+slice's 0.4% (run 011). The macro grid's halo is half the placement keep-out,
+so the rails of the rows beside a bank keep their vias. Signals route on M2 to
+M6 and clocks on M4 to M6.
 
 
 Top floorplan
@@ -286,16 +304,26 @@ design rules allow. The slices are joined by a macro grid over their M6 pins,
 and the SRAMs' M4 rails by a macro grid to M5. Signals route on M2 to M7 and
 clocks on M4 to M7.
 
+Sign-off feeds the top's grid from bumps at a pitch of 50 um over the whole
+block, VDD and VSS alternating, so each rail's nearest bumps are 70.7 um
+apart. Each bump is given as four points along every M9 strap of its rail
+under its 16 um pad. ``flow/power_sources.tcl`` (``make power-sources``)
+writes these points from the routed top, and they stand in the ``[power]``
+table of ``signoff/tseq_top.toml``: 9 bumps a rail, 44 points on VDD and 40 on
+VSS.
+
 Slice views
 -----------
 
-The top reads the slice as an abstract written from the placed slice: a LEF
+The top reads the slice as an abstract written from the routed slice: a LEF
 that blocks every layer in use over the die, with the pins and the M6
 supply straps, and one Liberty view for each corner (slow, typical and fast),
 each written in a session with that corner alone and from the constraints without driving
 cells. A view written with several corners loaded gives the fast view the
-slow clock-to-output. Views from the placed slice have ideal clocks, and are
-written again once the slice has a clock tree.
+slow clock-to-output. The views are written from the routed slice
+(``13_final``) with its extracted wires and propagated clock, so each carries
+the slice's clock latency (``max_clock_tree_path``, 179 ps at the slow corner)
+and the top's tree balances the slice by it.
 
 
 Stages
@@ -322,11 +350,31 @@ stage  database            script                             what it does, and 
 7      ``7_placed``        ``flow/detail_place.tcl``          design and setup repair, detailed
                                                               placement; stops on an illegal placement
                                                               or a broken grid; writes ``placed.def``
+8      ``8_chains``        ``flow/scan_stitch.tcl``           stitches the scan chains, adds the lockup
+                                                              latches and port buffers, legalizes
+9      ``9_cts``           ``flow/clock_tree.tcl``            builds the clock trees, hangs the SRAMs on
+                                                              them, reads the constraints again for the
+                                                              port budgets, repairs setup and hold at
+                                                              the slow and fast corners
+10     ``10_groute``       ``flow/global_route.tcl``          global routing, repair on the global
+                                                              routes, incremental routing of the changes
+11     ``11_route``        ``flow/detail_route.tcl``          detailed routing; the router's violations
+                                                              go to ``reports/route_drc.rpt``
+12     ``12_eco``          ``flow/eco.tcl``                   extraction and slack at both corners; on a
+                                                              miss, an ECO of setup and hold repair with
+                                                              incremental routing of the touched nets
+13     ``13_final``        ``flow/finish.tcl``                fill, ``final.def``, ``final.v`` and
+                                                              ``final.spef``
 =====  ==================  =================================  ===========================================
 
 Every stage is a fresh session that reads the previous database and the slow
 (SS) Liberty of the flavours that synthesis used, with the platform's wire
-values, and times in func mode with the test controls free. Clocks are ideal.
+values, and times in func mode with the test controls free. Clocks are ideal
+up to stage 8. From stage 9 on, the slow and the fast (FF) Liberty are read
+as two corners, the clocks are propagated and clock wires are estimated as
+M5. The GDS is then merged by ``flow/stream.py`` from ``final.def`` and the
+cells' layouts with the platform's layer map, the top's with the slice's GDS.
+The SRAM abstracts have no layout and stay empty cells.
 A stage runs again only when the content of one of its inputs has changed:
 each has a stamp of the SHA-256 sums of its script, the settings, the
 constraints and the previous database, which make rewrites only when a sum
@@ -355,6 +403,119 @@ constraints as above, the scan flops and the clock gates in, and ideal
 clocks. ``make paths`` reports the worst func-mode paths of each level (at least 20 endpoints a path group), with
 the test controls held, in ``build/LEVEL/reports/func_paths.txt`` and one line
 a path in ``func_paths.tsv``.
+
+
+Scan chains
+-----------
+
+The chains are stitched after placement (stage 8), in placement order. Every
+scan flop of a level is on a chain. The flops are taken in vertical strips of
+5.4 um, alternately upward and downward, and the sequence is cut into
+segments of equal length, which are dealt to the chains from west to east.
+Each chain's scan input and output get a buffer of their own beside the pin.
+``SDFH`` has only the inverting ``QN``, so every chain inverts at each flop.
+
+The slice has 8 segments of 363 flops, from ``scan_in_i[j]`` to
+``scan_out_o[j]``, all on ``clk``. Each slice scan output is gated with
+``scan_en_i`` by an ``AND2``, so it stays low outside shift, as the RTL ties
+it. At the top, chain i runs from ``scan_in_i[i]`` through a top segment of
+108 or 109 flops and a lockup latch into segment i mod 8 of slice i/8, whose
+scan output drives ``scan_out_o[i]``. Chains are 471 or 472 flops long, so the
+longest is 0.21% over the shortest (run 010, commit 7f014fd).
+
+A lockup latch (``DLLx1_ASAP7_75t_R``, transparent while its clock is low)
+stands where a chain passes from one clock branch or domain to another. The
+``axi_clk`` flops lead the sequence, so only one top segment holds both
+domains, with a latch at the change. With the 32 latches into the slices, the
+top has 33. The flops kept off the chains are the TAP's on ``tck``, the
+reset synchronizers' (which have an asynchronous clear and no scan twin) and
+the ``clk`` flops that sample a ``tck`` register, 113 in all. The chain
+report, ``doc/chains.rst``, lists every chain, latch and kept flop. It is
+written by ``flow/chain_report.tcl`` from the stitched databases
+(``make chains``), which traces each chain from its scan input through
+buffers, flops, latches and the slice.
+
+Clock trees
+-----------
+
+Each level builds its own trees (stage 9) with ``BUFx12f`` at the root,
+``BUFx4`` to ``BUFx12f`` below it, sink clusters of at most 20 registers
+within 20 um, and a skew bound of 25 ps, which is the limit that keeps the
+port registers near the mean arrival. Clock wires are estimated as M5, whose
+resistance is a third of the platform's clock estimate.
+
+The SRAMs are taken off the tree before it is built and hung on it
+afterwards, each through a ``BUFx12f`` of its own (each SRAM clock pin loads
+25 fF), from the tree net whose arrival puts the SRAM's clock about 50 ps
+ahead of the mean register arrival. An SRAM's inputs then meet their 50 ps of
+hold by skew rather than by buffers, and its read data gains the same time.
+The tap is chosen again, up to four rounds, while the arrival misses its aim
+by more than 10 ps. The slices stay on the top's tree, which balances each
+slice by the clock latency that its timing view gives. After the tree the
+constraints are read again with ``clock_tree_built`` set, so that the port
+budgets count from the tree's mean arrival, and setup and hold are repaired
+at the slow and fast corners together.
+
+``flow/clock_report.tcl`` (``make clocks``) writes the insertion delay and
+skew of each clock's registers at both corners, each macro clock pin against
+the register mean, the hold buffers' share of the cell area and the slack of
+each corner to ``build/LEVEL/reports/clocks_13_final.txt``.
+
+=============================  ===========  ===========  ===========  ===========
+figure (routed, extracted)     slice, slow  slice, fast  top, slow    top, fast
+=============================  ===========  ===========  ===========  ===========
+``clk`` registers              2,904        2,904        3,327        3,327
+``clk`` insertion, mean        183.7 ps     98.4 ps      323.3 ps     173.4 ps
+``clk`` skew                   22.0 ps      13.6 ps      41.3 ps      23.7 ps
+``axi_clk`` insertion, skew                              86.6, 2.0    45.7, 1.5
+``tck`` insertion, skew                                  210.6, 1.6   117.3, 1.6
+SRAM clock against the mean    -57 to -59   -31 to -32   -59 to -65   -31 to -34
+slice clock pin                                          164 to 177   85 to 97
+hold buffers, share of area    4.82%                     6.18%
+worst setup                    +57.3 ps     +212.5 ps    +33.9 ps     +210.4 ps
+worst hold                     +41.4 ps     +13.5 ps     +33.0 ps     +10.0 ps
+=============================  ===========  ===========  ===========  ===========
+
+The figures are the flow's own, in func mode with the test controls held,
+from runs 011 and 010 at commit 7bee88f. The top's skew includes the spread
+of its port registers, and the slices' registers stand about 30 ps behind the
+top's mean at the slow corner: the tree puts a slice's clock pin at the top's
+mean less its view's latency, and one ``BUFx4`` before each slice's clock pin
+moves it later, because the slices' outputs into the top's port registers were
+short of hold and the slices' south inputs welcome the time (run 010).
+
+Routing
+-------
+
+The slice routes signals on M2 to M6 and clocks on M4 to M6, the top signals
+on M2 to M7 and clocks on M4 to M7. Global routing keeps a quarter of each
+layer's tracks in reserve at the slice and a sixth at the top, where a quarter
+left the slices' north pin rows over capacity on M4 and M6 (run 010). After
+global routing the design is repaired on the global routes and the changed
+nets are routed again incrementally. Detailed routing runs only from a global
+route without overflow on the physical tracks and with timing met at the
+global-route estimate.
+
+Hold is repaired at both corners with a margin of 15 ps at the slice and
+10 ps at the top. The slice repairs it with plain buffers, because the hold
+cells (``HB*``) lose over three times their fast-corner delay at the slow
+corner once their slow edges are chained, which the slice's sample inputs
+cannot afford. The top takes the hold cells, which give more delay for their
+area. Stage 12 extracts the routed wires, times both corners, and only on a
+miss repairs setup and hold on the routed database and routes the touched
+nets again. Stage 13 fills every free site with ``FILLER`` cells of both
+flavours. Extraction drops the router's patches, so every database and DEF is
+written before it.
+
+Sign-off
+--------
+
+``make signoff-slice`` and ``make signoff-top`` run the sign-off command on
+each level's routed DEF and GDS, one whole run at a time. ``make signoff``
+rebuilds both levels from a clean checkout to GDS, writes the chain and clock
+reports, runs sign-off on the slice and then the top, and then the project's
+own checks (``make checks``) where that target exists. Items that still fail
+stand in ``signoff/pending`` with their figure and cause.
 
 
 Checks
@@ -406,9 +567,24 @@ target                     result
 ``floorplan-slice``        stages 1 to 4 of the slice
 ``global-slice``           stages 1 to 6 of the slice (the CI flow)
 ``place-slice``            stages 1 to 7 of the slice, ``build/tseq_slice/placed.def``
-``views-slice``            the slice's LEF and its slow, typical and fast Liberty views
+``route-slice``            stages 1 to 13 of the slice, ``final.def``, ``final.v`` and
+                           ``final.spef``
+``gds-slice``              ``build/tseq_slice/final.gds``
+``views-slice``            the slice's LEF and its slow, typical and fast Liberty views,
+                           from the routed slice
 ``floorplan-top``          stages 1 to 4 of the top, after the slice's views
 ``place-top``              stages 1 to 7 of the top
+``route-top``              stages 1 to 13 of the top
+``gds-top``                ``build/tseq_top/final.gds``, with the slice's GDS merged in
+``chains``                 the chain report of both levels, ``doc/chains.rst``
+``clocks``                 insertion delay, skew, hold buffers and slack of both routed
+                           levels, in ``build/LEVEL/reports/clocks_13_final.txt``
+``power-sources``          the bump feed points of the top's static drop, for
+                           ``signoff/tseq_top.toml``
+``signoff-slice``          the sign-off command on the routed slice
+``signoff-top``            the sign-off command on the routed top
+``signoff``                every level from a clean checkout to GDS, the reports, sign-off
+                           on both levels and the project's own checks
 ``paths``                  func-mode path reports of both levels
 ``eqcheck``                the equivalence of ``6_global.v`` with the slice's RTL
 ``check-floorplan-slice``  the floorplan checks on the slice after global placement

@@ -18,3 +18,9 @@ run,level,commit,stage,cells,area_um2,utilization,wns_ps,tns_ps,hold_ps,overflow
 008,tseq_slice,c92d553,7_placed,15332,2754.1,0.576,120.4,0.0,-68.4,,,008-outline-at-depth-4.rst
 008,tseq_top,c92d553,6_global,21466,27277.9,0.643,43.2,0.0,-8.2,0.0924,,008-outline-at-depth-4.rst
 008,tseq_top,c92d553,7_placed,21601,27285.9,0.644,128.2,0.0,-8.2,,,008-outline-at-depth-4.rst
+009,tseq_slice,4598af1,12_eco,16342,2870.5,0.601,5.3,0.0,9.5,0,0,009-slice-route.rst
+009,tseq_slice,c8afca4,12_eco,16834,2918.1,0.611,75.8,0.0,13.3,0,0,009-slice-route.rst
+010,tseq_top,4598af1,10_groute,,,,-92.4,-24305.2,15.0,21,,010-top-route.rst
+010,tseq_top,c8afca4,12_eco,26972,27740.3,0.654,56.2,0.0,14.4,15,0,010-top-route.rst
+010,tseq_top,a983c1e,12_eco,27860,27710.4,0.654,58.8,0.0,10.1,27,0,010-top-route.rst
+010,tseq_top,7bee88f,12_eco,27657,27697.0,0.653,33.9,0.0,10.0,61,0,010-top-route.rst
