@@ -346,18 +346,23 @@ The slice core area is the cell area plus the macro area, divided by the
 starting utilization of 53%. The two register-file banks take
 2 x 8.36 um x 33.6 um = 561.8 um2.
 
-The first guess is 55 um x 140 um = 7,700 um2. It holds
+The first guess was 55 um x 140 um = 7,700 um2. It holds
 7,700 x 0.53 - 562 = 3,519 um2 of cells, an average of 0.16 um2 for each of the
-planned 22,000 cells. The floorplan rounds it to 55.296 um x 140.4 um, a
-whole number of 0.432 um steps (a common multiple of the 0.054 um site and the
-48 nm M5 pitch) and of 0.27 um rows.
+planned 22,000 cells. The floorplan keeps the width at 55.296 um, a whole
+number of 0.432 um steps (a common multiple of the 0.054 um site and the 48 nm
+M5 pitch), and sets the height from the synthesized area in 0.27 um rows.
+
+The first synthesis at the chosen history depth (run 006, commit 255fff4)
+gave 14,279 cells, fewer than planned, so the slice came out shorter than the
+first guess.
 
 =============================  ==========================================================
 figure                         value
 =============================  ==========================================================
-cell area, first synthesis     *to be entered from the first synthesis run*
-slice core area                (cell area + 561.8 um2) / 0.53
-slice core outline             55.296 um x 140.4 um until the first synthesis
+standard-cell area             1,967.3 um2 (14,277 cells and two banks, run 006)
+slice core area                (1,967.3 + 561.8) um2 / 0.53 = 4,772 um2
+slice core outline             55.296 um x 86.4 um (4,778 um2, 52.9%)
+slice die                      57.024 um x 88.56 um
 =============================  ==========================================================
 
 Slice south edge
@@ -379,7 +384,9 @@ Block size
 
 Four slices of 55 um and three channels of 12 um give 4 x 55 + 3 x 12 = 256 um,
 about 260 um with the core margins. The north band must hold the staging
-macros, which are 46.8 um tall, so the block is about 140 + 55 = 195 um tall.
+macros, which are 46.8 um tall, so with the first guess the block was about
+140 + 55 = 195 um tall. With the slice at its synthesized height it is about
+89 + 65 = 154 um tall.
 The four top macros take 2 x 33.25 + 2 x 16.72 = 99.9 um of the band's width
 and 2 x 33.25 x 46.8 + 2 x 16.72 x 42.0 = 4,516.7 um2 of its area.
 
@@ -390,9 +397,10 @@ holds the staging macros below the north port flops.
 ==================  =========================================================  ==========
 dimension           sum                                                        um
 ==================  =========================================================  ==========
-slice die           55.296 + 2 x 0.864 by 140.4 + 2 x 1.08                     57.0 x 142.6
+slice die           55.296 + 2 x 0.864 by 86.4 + 2 x 1.08                      57.0 x 88.6
 top core width      12.096 + 4 x 57.024 + 3 x 10.368 + 5.184                   276.5
-top core height     142.56 + 64.8                                              207.4
+top core height     88.56 + 64.8                                               153.4
+top die             core and margins                                           278.2 x 155.5
 ==================  =========================================================  ==========
 
 
@@ -535,8 +543,14 @@ samples (0 to 7 at depth 2, 0 to 15 at 3, 0 to 23 at 4), and each resampler
 multiplexer has 8 x ``HISTORY_DEPTH`` inputs. The reset offsets (A at 2, B at
 5) with a deskew of up to 2 samples either way are legal at every depth.
 
+Synthesis gave 13,155, 13,562 and 14,214 cells at depths 2, 3 and 4 (run
+001). Every depth leaves the slice under 22,000 cells, so the largest, 4, is
+nearest and is used. The register count does not change from 3 to 4, because
+the history is the four-stage delay line that already aligns the samples with
+their select.
+
 =====================  ===================================================
-``HISTORY_DEPTH``      *to be entered from the first synthesis run*
+``HISTORY_DEPTH``      4 (run 001)
 =====================  ===================================================
 
 Summary
