@@ -137,8 +137,8 @@ P1     edge finder       rising edges among the last sample of the previous cycl
                          eight new ones, at most two positions
 P2     phase detector    each measured edge against the predicted one, decoded as early,
                          late or inside the dead band
-P3     tracking loop     accumulator update, phase or rate correction, DUT edges in this
-                         window (0, 1 or 2), lock state
+P3     tracking loop     phase or rate correction, DUT edges in this window (0, 1 or 2),
+                         lock state; the accumulator itself advances in the P1 cycle
 P4     strobe select     per pin, strobe and lane: predicted edge plus strobe offset plus
                          deskew gives a sample index, held in replicated registers
 P5     resampler         per lane, pin and strobe, a multiplexer over the
@@ -492,7 +492,9 @@ From the slice's south pins to the registered strobe select is five cycles
 cycle of margin. A correction decided from window n enters the prediction of
 window n+3, and the corrections still in flight are taken off each error, as
 given in `Tracking Loop <loop.html>`__. The accumulator update and the slip
-decision close in one cycle.
+decision close in one cycle. The accumulator advances in the P1 cycle of its
+window, so that the prediction is registered by the time P2 compares against
+it.
 
 Credit loop and start level
 ---------------------------
