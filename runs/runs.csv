@@ -24,3 +24,5 @@ run,level,commit,stage,cells,area_um2,utilization,wns_ps,tns_ps,hold_ps,overflow
 010,tseq_top,c8afca4,12_eco,26972,27740.3,0.654,56.2,0.0,14.4,15,0,010-top-route.rst
 010,tseq_top,a983c1e,12_eco,27860,27710.4,0.654,58.8,0.0,10.1,27,0,010-top-route.rst
 010,tseq_top,7bee88f,12_eco,27657,27697.0,0.653,33.9,0.0,10.0,61,0,010-top-route.rst
+011,tseq_slice,c8afca4,sign-off,,2330.1,,82.8,0.0,13.0,0,0,011-slice-signoff.rst
+011,tseq_slice,7bee88f,sign-off,,2328.1,,65.4,0.0,13.0,0,0,011-slice-signoff.rst
