@@ -191,7 +191,7 @@ for {set chain 0} {$chain < $scan_segments} {incr chain} {
             set latch [new_cell $latch_master scan_lockup_$latches [location $previous_inst]]
             [$latch findITerm CLK] connect [dict get $clock_nets [domain_of $previous_inst]]
             [$latch findITerm D] connect $previous
-            set previous [new_net scan_lockup_$latches]
+            set previous [new_net scan_lockup_q_$latches]
             [$latch findITerm Q] connect $previous
             incr latches
         }
@@ -207,7 +207,7 @@ for {set chain 0} {$chain < $scan_segments} {incr chain} {
         set latch [new_cell $latch_master scan_lockup_$latches [location $previous_inst]]
         [$latch findITerm CLK] connect [dict get $clock_nets [domain_of $previous_inst]]
         [$latch findITerm D] connect $previous
-        set previous [new_net scan_lockup_$latches]
+        set previous [new_net scan_lockup_q_$latches]
         [$latch findITerm Q] connect $previous
         $slice_pin connect $previous
         incr latches

@@ -1,5 +1,7 @@
 include = "signoff/tseq_top.limits.toml"
 design = "designs/tseq_top.json"
+# axi_clk is clk divided by two outside the block, with rising edges aligned: one timed domain
+related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/tseq_top/synth/tseq_top.v"
@@ -76,6 +78,40 @@ reason = "scan chains are stitched after placement; the RTL carries the scan por
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, where a chain passes from a top segment into a slice and from axi_clk to clk flops"
+
+
+# TAP command into the core: a four-phase request, with the command held while the request is up
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.u_command.request"]
+reason = "the TAP's request into clk, through u_tap.u_command.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.u_command.command"]
+reason = "the command is held while the request is up and is read only on the request's synchronized edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.u_command.seen"]
+reason = "the core's acknowledge back into tck, through u_tap.u_command.u_acknowledge_sync"
+
+# BIST status into the TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.fail_q", "u_bist.done_q", "u_bist.run_o", "u_bist.refused_q", "u_bist.passed_q"]
+reason = "each status bit moves only at the start and the end of a BIST run, and the TAP reads it many tck cycles later, through u_tap.u_status_sync"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+reason = "asserted asynchronously and released through tseq_reset_sync in the clock of the logic it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+reason = "IEEE 1149.1 clears the TAP asynchronously into Test-Logic-Reset, which it leaves only on a TMS sequence, so a release near a tck edge changes no state"
 
 # bumps at a 50 um pitch over the block, VDD and VSS alternating, each fed at four points along every M9
 # strap under its 16 um pad; written by flow/power_sources.tcl (make power-sources) from the routed top
