@@ -105,13 +105,15 @@ route-top: $(TOP)/13_final.odb
 gds-top: $(TOP)/final.gds
 
 # slice views for the top, one corner a session, from constraints without driving cells
-$(SLICE)/views.sum: $(SLICE)/13_final.odb flow/views.tcl flow/common.tcl constraints/tseq_slice.sdc FORCE
+# they are written from the routed slice, and in CI, which does not route, from the placed one.
+VIEWS_STAGE ?= 13_final
+$(SLICE)/views.sum: $(SLICE)/$(VIEWS_STAGE).odb flow/views.tcl flow/common.tcl constraints/tseq_slice.sdc FORCE
 	$(refresh_sum)
 SLICE_VIEWS := $(SLICE)/views/tseq_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/tseq_slice_$(corner).lib)
 $(SLICE_VIEWS) &: $(SLICE)/views.sum
 	@mkdir -p $(SLICE)/views $(SLICE)/logs
 	for corner in slow typical fast; do \
-		LEVEL=tseq_slice BUILD_DIR=$(SLICE) CORNER=$$corner \
+		LEVEL=tseq_slice BUILD_DIR=$(SLICE) CORNER=$$corner VIEWS_STAGE=$(VIEWS_STAGE) \
 			$(call side_layout,flow/views.tcl,$(SLICE)/logs/views_$$corner.log) > /dev/null || exit 1; \
 	done
 views-slice: $(SLICE)/views/tseq_slice.lef
@@ -176,7 +178,8 @@ test-flow: $(SLICE)/7_placed.odb $(TOP)/7_placed.odb
 ci-signoff:
 	signoff run signoff/tseq_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice -j $(SIDE_THREADS)
 	signoff run signoff/tseq_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top -j $(SIDE_THREADS)
-ci: ci-signoff global-slice eqcheck check-floorplan-slice test-flow early
+ci:
+	$(MAKE) VIEWS_STAGE=7_placed ci-signoff global-slice eqcheck check-floorplan-slice test-flow early
 
 # room for the testbench, the reference model and sign-off
 # testbench and reference model
