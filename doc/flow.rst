@@ -323,7 +323,9 @@ cells. A view written with several corners loaded gives the fast view the
 slow clock-to-output. The views are written from the routed slice
 (``13_final``) with its extracted wires and propagated clock, so each carries
 the slice's clock latency (``max_clock_tree_path``, 179 ps at the slow corner)
-and the top's tree balances the slice by it.
+and the top's tree balances the slice by it. CI, which stops at placement,
+writes them from the placed slice instead (``VIEWS_STAGE=7_placed``), with
+ideal clocks and estimated wires.
 
 
 Stages
