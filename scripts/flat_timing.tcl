@@ -1,0 +1,77 @@
+set check_name flat_timing
+source scripts/check_common.tcl
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set tree [expr {[info exists ::env(TREE)] && $::env(TREE)}]
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+
+# libraries of both levels at one corner, with the SRAMs but without the slice's timing view, so that
+# the slice links as its netlist
+set netlists [list [check_input $::env(SLICE_NETLIST)] [check_input $::env(TOP_NETLIST)]]
+set code [dict get {slow SS fast FF typical TT} $corner]
+set flavours {}
+foreach netlist $netlists {
+    set channel [open $netlist]
+    foreach {match end} [regexp -all -inline {_ASAP7_75t_(R|L|SL)\M} [read $channel]] { dict set flavours [dict get {R RVT L LVT SL SLVT} $end] 1 }
+    close $channel
+}
+foreach vt [dict keys $flavours] {
+    foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${code}_nldm_2\[0-2\]*.lib*]] { read_liberty $library }
+}
+foreach macro {fakeregfile_128x64 fakeram7_64x256 fakeram_256x64} { read_liberty $platform/lib/NLDM/$macro.lib }
+
+# both netlists, linked flat, and each level's parasitics
+foreach netlist $netlists { read_verilog $netlist }
+link_design tseq_top
+utl::teeStringBegin
+read_spef [check_input $::env(TOP_SPEF)]
+foreach slice $slices { read_spef -path $slice [check_input $::env(SLICE_SPEF)] }
+report_parasitic_annotation
+set messages [utl::teeStringEnd]
+if {[regexp -line {^\[WARNING STA-\d+\] .*(not found|no such).*$} $messages found]} { check_error "the parasitics do not fit the netlists: $found" }
+
+# drivers without parasitics
+# extraction leaves out a few drivers of unloaded nets, and the placement estimate also clock nets and
+# macro outputs, about 2% in all, while a missing or misplaced file leaves most of a level bare.
+if {![regexp {Found (\d+) unannotated drivers} $messages -> unannotated]} { check_error "the parasitic annotation was not reported" }
+set nets [llength [get_nets -hierarchical *]]
+if {$unannotated > 0.03 * $nets} { check_error "$unannotated drivers of $nets nets have no parasitics" }
+
+# the top's constraints in this mode, with the test controls held
+set ::sdc_mode $mode
+set ::sdc_scan_free 0
+set ::clock_tree_built $tree
+read_sdc constraints/tseq_top.sdc
+if {$tree} { set_propagated_clock [all_clocks] }
+
+# slack and the worst paths
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set setup_total [sta::total_negative_slack -max]
+set hold_total [sta::total_negative_slack -min]
+set folder build/checks/flat
+file mkdir $folder
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $folder/${mode}_${corner}_setup.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $folder/${mode}_${corner}_hold.txt
+
+# worst slack inside the slices and in the top's own logic
+proc worst_by_place {delay} {
+    set inside 1e30
+    set outside 1e30
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+        set end [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {[string match u_slice* $end]} { set inside [expr {min($inside, $slack)}] } else { set outside [expr {min($outside, $slack)}] }
+    }
+    return [list $inside $outside]
+}
+lassign [worst_by_place max] setup_slices setup_top
+lassign [worst_by_place min] hold_slices hold_top
+
+proc ps {value} { return [expr {$value > 1e29 ? "-" : [format %.1f $value]}] }
+puts [format "%-7s %-4s setup %7s ps (slices %s, top %s), TNS %.1f; hold %7s ps (slices %s, top %s), TNS %.1f" $mode $corner \
+    [ps $setup] [ps $setup_slices] [ps $setup_top] $setup_total [ps $hold] [ps $hold_slices] [ps $hold_top] $hold_total]
+write_rows $folder/${mode}_${corner}.tsv {mode corner setup_ps setup_slices_ps setup_top_ps setup_tns_ps hold_ps hold_slices_ps hold_top_ps hold_tns_ps} \
+    [list [list $mode $corner [ps $setup] [ps $setup_slices] [ps $setup_top] [format %.1f $setup_total] [ps $hold] [ps $hold_slices] [ps $hold_top] [format %.1f $hold_total]]]
+if {$setup < 0 || $hold < 0} { check_fail [format "%s at %s: setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold] }
+puts "flat_timing: PASS ($mode, $corner)"
