@@ -9,6 +9,63 @@ module fakeram7_64x256 (
 
   logic [255:0] mem [0:63];
 
+  // Optional stuck cell for the memory test, off by default: +mem_fault=INSTANCE:ADDRESS:BIT[:VALUE], several
+  // separated by commas, where INSTANCE is any part of this model's instance path and VALUE is 1 unless given.
+  // The cell reads stuck; separators of netlist paths are taken as dots.
+  logic [5:0]   fault_address;
+  logic [255:0] fault_set;
+  logic [255:0] fault_clear;
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  initial begin
+    string spec;
+    string name;
+    string path;
+    string field [$];
+    fault_address = '0;
+    fault_set = '0;
+    fault_clear = '0;
+    name = $sformatf("%m");
+    path = "";
+    for (int i = 0; i < name.len(); i++) begin
+      if (name[i] == "/") begin
+        path = {path, "."};
+      end else if (name[i] != "\\" && name[i] != " ") begin
+        path = {path, name.substr(i, i)};
+      end
+    end
+    if ($value$plusargs("mem_fault=%s", spec)) begin
+      spec = {spec, ","};
+      field.push_back("");
+      for (int i = 0; i < spec.len(); i++) begin
+        if (spec[i] == ":") begin
+          field.push_back("");
+        end else if (spec[i] == ",") begin
+          if (field.size() >= 3 && field[0].len() > 0 && contains(path, field[0])) begin
+            fault_address = field[1].atoi();
+            if (field.size() > 3 && field[3] == "0") begin
+              fault_clear[field[2].atoi()] = 1'b1;
+            end else begin
+              fault_set[field[2].atoi()] = 1'b1;
+            end
+          end
+          field.delete();
+          field.push_back("");
+        end else begin
+          field[field.size() - 1] = {field[field.size() - 1], spec.substr(i, i)};
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
@@ -18,7 +75,7 @@ module fakeram7_64x256 (
   // the read port returns the old word, also in a write cycle
   always_ff @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= mem[addr_in];
+      rd_out <= addr_in == fault_address ? (mem[addr_in] | fault_set) & ~fault_clear : mem[addr_in];
     end
   end
 

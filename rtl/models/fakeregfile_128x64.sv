@@ -12,6 +12,63 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [0:127];
 
+  // Optional stuck cell for the memory test, off by default: +mem_fault=INSTANCE:ADDRESS:BIT[:VALUE], several
+  // separated by commas, where INSTANCE is any part of this model's instance path and VALUE is 1 unless given.
+  // The cell reads stuck; separators of netlist paths are taken as dots.
+  logic [6:0]  fault_address;
+  logic [63:0] fault_set;
+  logic [63:0] fault_clear;
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  initial begin
+    string spec;
+    string name;
+    string path;
+    string field [$];
+    fault_address = '0;
+    fault_set = '0;
+    fault_clear = '0;
+    name = $sformatf("%m");
+    path = "";
+    for (int i = 0; i < name.len(); i++) begin
+      if (name[i] == "/") begin
+        path = {path, "."};
+      end else if (name[i] != "\\" && name[i] != " ") begin
+        path = {path, name.substr(i, i)};
+      end
+    end
+    if ($value$plusargs("mem_fault=%s", spec)) begin
+      spec = {spec, ","};
+      field.push_back("");
+      for (int i = 0; i < spec.len(); i++) begin
+        if (spec[i] == ":") begin
+          field.push_back("");
+        end else if (spec[i] == ",") begin
+          if (field.size() >= 3 && field[0].len() > 0 && contains(path, field[0])) begin
+            fault_address = field[1].atoi();
+            if (field.size() > 3 && field[3] == "0") begin
+              fault_clear[field[2].atoi()] = 1'b1;
+            end else begin
+              fault_set[field[2].atoi()] = 1'b1;
+            end
+          end
+          field.delete();
+          field.push_back("");
+        end else begin
+          field[field.size() - 1] = {field[field.size() - 1], spec.substr(i, i)};
+        end
+      end
+    end
+  end
+
   // write under mask
   always_ff @(posedge wclk) begin
     if (wen_in) begin
@@ -22,7 +79,7 @@ module fakeregfile_128x64 (
   // registered read; a read of the address being written returns the old word
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      rdata_out <= raddr_in == fault_address ? (mem[raddr_in] | fault_set) & ~fault_clear : mem[raddr_in];
     end
   end
 
