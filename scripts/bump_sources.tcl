@@ -1,7 +1,3 @@
-# feed points of the top's supply for the IR-drop analysis, one set per bump
-# bumps stand at a 50 um pitch over the block, VDD and VSS alternating in a checkerboard. each bump
-# feeds the M9 straps of its rail under its pad, so it is given as points along those straps over the
-# pad's footprint rather than as one point, which would crowd its current into one strap.
 # usage: tclsh scripts/bump_sources.tcl TOP_DEF SLICE_DEF FRAGMENT
 
 lassign $argv top_def slice_def fragment
@@ -15,21 +11,27 @@ set point_step 2.0
 set layer M9
 set rails {VDD VSS}
 
+# a missed limit ends the run with 3, a check that cannot run with 2
 proc fail {message} {
-    puts "bump sources: FAIL: $message"
-    exit 1
+    puts "bump_sources: FAIL: $message"
+    exit 3
+}
+
+proc error_out {message} {
+    puts "bump_sources: ERROR: $message"
+    exit 2
 }
 
 # the part of a DEF from a section's first line to its END line
 proc section {text name path} {
     set start [string first "\n$name " $text]
     set end [string first "\nEND $name" $text $start]
-    if {$start < 0 || $end < 0} { fail "$path has no $name section" }
+    if {$start < 0 || $end < 0} { error_out "$path has no $name section" }
     return [string range $text $start $end]
 }
 
 proc read_text {path} {
-    if {![file readable $path]} { fail "$path cannot be read" }
+    if {![file readable $path]} { error_out "$path cannot be read" }
     set channel [open $path]
     set text [read $channel]
     close $channel
@@ -40,8 +42,8 @@ proc read_text {path} {
 # straps are the special wires of the net, given by their two end points and width.
 proc read_straps {path layer} {
     set text [read_text $path]
-    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units]} { fail "$path has no UNITS line" }
-    if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> x0 y0 x1 y1]} { fail "$path has no rectangular DIEAREA" }
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units]} { error_out "$path has no UNITS line" }
+    if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> x0 y0 x1 y1]} { error_out "$path has no rectangular DIEAREA" }
     set die [lmap value [list $x0 $y0 $x1 $y1] { expr {double($value) / $units} }]
     set straps {}
     set net ""
@@ -60,10 +62,10 @@ proc read_straps {path layer} {
 lassign [read_straps $top_def $layer] die straps
 lassign $die die_x0 die_y0 die_x1 die_y1
 foreach rail $rails {
-    if {![dict exists $straps $rail]} { fail "$top_def has no $layer straps on $rail" }
+    if {![dict exists $straps $rail]} { error_out "$top_def has no $layer straps on $rail" }
     foreach strap [dict get $straps $rail] {
         lassign $strap width xa ya xb yb
-        if {$xa != $xb} { fail "$rail has a $layer strap that is not vertical, at ($xa, $ya)" }
+        if {$xa != $xb} { error_out "$rail has a $layer strap that is not vertical, at ($xa, $ya)" }
     }
 }
 
@@ -71,7 +73,7 @@ foreach rail $rails {
 # each direction takes the most bumps whose pads fit inside the die.
 proc bump_count {length pitch pad} {
     set count [expr {int(floor(($length - $pad) / $pitch)) + 1}]
-    if {$count < 1} { fail "the die is smaller than one pad" }
+    if {$count < 1} { error_out "the die is smaller than one pad" }
     return $count
 }
 set columns [bump_count [expr {$die_x1 - $die_x0}] $pitch $pad]
@@ -80,6 +82,8 @@ set first_x [expr {$die_x0 + ($die_x1 - $die_x0 - ($columns - 1) * $pitch) / 2.0
 set first_y [expr {$die_y0 + ($die_y1 - $die_y0 - ($rows - 1) * $pitch) / 2.0}]
 
 # points on the straps under each pad
+# a bump feeds the M9 straps of its rail under its pad, so it is given as points along them over the pad
+# rather than as one point, which would crowd its current into one strap. VDD where row + column is even.
 set sources {}
 set bumps {}
 for {set row 0} {$row < $rows} {incr row} {
@@ -112,7 +116,7 @@ foreach rail $rails {
             set nearest [expr {min($nearest, hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1]))}]
         }
     }
-    if {[llength $own] < 2} { fail "$rail has [llength $own] bump" }
+    if {[llength $own] < 2} { error_out "$rail has [llength $own] bump" }
     set counts [lmap bump $own { lindex $bump 2 }]
     puts [format "%s: %d bumps, nearest %.1f um apart, %d to %d points a bump, %d points" $rail [llength $own] $nearest \
         [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts] [llength [dict get $sources $rail]]]
@@ -139,7 +143,7 @@ close $channel
 set pins [section [read_text $slice_def] PINS $slice_def]
 foreach rail $rails {
     set start [string first "- $rail + NET $rail " $pins]
-    if {$start < 0} { fail "$slice_def has no $rail pin" }
+    if {$start < 0} { error_out "$slice_def has no $rail pin" }
     set end [string first "\n    - " $pins $start]
     set shapes [string range $pins $start [expr {$end < 0 ? "end" : $end}]]
     set layers [lsort -unique [regexp -all -inline {LAYER M\d} $shapes]]
@@ -147,4 +151,4 @@ foreach rail $rails {
     if {$layers ne [list "LAYER M6"]} { fail "the slice's $rail pins are on [join $layers {, }], not on M6 alone" }
     puts "slice: $rail has $count block pin shapes on M6, where the analysis feeds it by default"
 }
-puts "bump sources: PASS, paste $fragment into signoff/tseq_top.toml (the two keys under its \[power\] table)"
+puts "bump_sources: PASS, paste $fragment into signoff/tseq_top.toml (the two keys under its \[power\] table)"

@@ -1,4 +1,3 @@
-# balance of the top's scan chains, from the chain reports of both levels
 # usage: tclsh scripts/chain_balance.tcl TOP_REPORT TOP_DATABASE SLICE_REPORT SLICE_DATABASE
 
 lassign $argv top_report top_database slice_report slice_database

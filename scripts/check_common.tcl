@@ -1,15 +1,25 @@
 source flow/common.tcl
 
+# a line of the check's report, also kept in CHECK_REPORT when it is set
+proc say {line} {
+    puts $line
+    if {[info exists ::env(CHECK_REPORT)]} {
+        set channel [open $::env(CHECK_REPORT) a]
+        puts $channel $line
+        close $channel
+    }
+}
+
 # a missed limit ends the run with 3, a check that cannot run with 2
 proc check_fail {message} {
     global check_name
-    puts "$check_name: FAIL: $message"
+    say "$check_name: FAIL: $message"
     exit 3
 }
 
 proc check_error {message} {
     global check_name
-    puts "$check_name: ERROR: $message"
+    say "$check_name: ERROR: $message"
     exit 2
 }
 

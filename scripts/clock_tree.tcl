@@ -39,7 +39,7 @@ foreach clock [all_clocks] {
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         dict set means $clock_name $corner $mean
         set skew [expr {$high - $low}]
-        puts [format "%s %s %-7s %-5s %5d registers, insertion %6.1f / %6.1f / %6.1f ps (min / mean / max), skew %5.1f ps (limit %.1f)" \
+        say [format "%s %s %-7s %-5s %5d registers, insertion %6.1f / %6.1f / %6.1f ps (min / mean / max), skew %5.1f ps (limit %.1f)" \
             $level $name $clock_name $corner [llength $times] $low $mean $high $skew [skew_limit $clock]]
         lappend rows [list $level $clock_name $corner [llength $times] [format %.1f $low] [format %.1f $mean] [format %.1f $high] [format %.1f $skew]]
         if {$skew > [skew_limit $clock]} { miss [format "%s skew at %s is %.1f ps, over %.1f" $clock_name $corner $skew [skew_limit $clock]] }
@@ -54,7 +54,7 @@ if {[dict exists $means axi_clk]} {
     foreach corner $corners {
         set offset [expr {[dict get $means axi_clk $corner] - [dict get $means clk $corner]}]
         set limit [skew_limit [get_clocks clk]]
-        puts [format "axi_clk registers %+.1f ps from clk's at %s (limit %.1f)" $offset $corner $limit]
+        say [format "axi_clk registers %+.1f ps from clk's at %s (limit %.1f)" $offset $corner $limit]
         if {abs($offset) > $limit} { miss [format "axi_clk's registers are %+.1f ps from clk's at %s, over %.1f" $offset $corner $limit] }
     }
 }
@@ -64,7 +64,7 @@ if {[dict exists $means axi_clk]} {
 set slice_insertion_limit 250.0
 if {$level eq "tseq_slice"} {
     set insertion [dict get $means clk slow]
-    puts [format "slice insertion delay %.1f ps at slow (limit %.0f)" $insertion $slice_insertion_limit]
+    say [format "slice insertion delay %.1f ps at slow (limit %.0f)" $insertion $slice_insertion_limit]
     if {$insertion > $slice_insertion_limit} { miss [format "the slice's insertion delay is %.1f ps, over %.0f" $insertion $slice_insertion_limit] }
 }
 
@@ -81,7 +81,7 @@ foreach inst [$block getInsts] {
         set at [clock_arrival $pin slow]
         if {$at eq ""} { miss "[$inst getName]/[[$iterm getMTerm] getName] has no clock arrival"; continue }
         set lead [expr {[dict get $means clk slow] - $at}]
-        puts [format "%s/%s at %.1f ps, %.1f ps ahead of the registers at slow (%.0f +/- %.0f)" [$inst getName] \
+        say [format "%s/%s at %.1f ps, %.1f ps ahead of the registers at slow (%.0f +/- %.0f)" [$inst getName] \
             [[$iterm getMTerm] getName] $at $lead $sram_lead $sram_tolerance]
         if {abs($lead - $sram_lead) > $sram_tolerance} {
             miss [format "%s/%s is %.1f ps ahead of the registers, not %.0f +/- %.0f" [$inst getName] [[$iterm getMTerm] getName] $lead $sram_lead $sram_tolerance]
@@ -107,7 +107,7 @@ if {$level eq "tseq_top"} {
             set at [clock_arrival [get_pins [$inst getName]/clk] $corner]
             if {$at eq ""} { miss "[$inst getName]/clk has no clock arrival at $corner"; continue }
             set offset [expr {$at + [dict get $slice_insertion $corner] - [dict get $means clk $corner]}]
-            puts [format "%s/clk at %.1f ps, its registers %+.1f ps from the top's at %s (limit %.0f)" [$inst getName] $at $offset $corner $slice_skew_limit]
+            say [format "%s/clk at %.1f ps, its registers %+.1f ps from the top's at %s (limit %.0f)" [$inst getName] $at $offset $corner $slice_skew_limit]
             if {abs($offset) > $slice_skew_limit} {
                 miss [format "%s's registers are %+.1f ps from the top's at %s, over %.0f" [$inst getName] $offset $corner $slice_skew_limit]
             }
@@ -116,4 +116,4 @@ if {$level eq "tseq_top"} {
 }
 
 if {[llength $failed]} { check_fail [join $failed "; "] }
-puts "clock_tree: PASS"
+say "clock_tree: PASS"

@@ -9,4 +9,4 @@ open_stage $stage 0 slow $tree
 file mkdir [file dirname $output]
 write_verilog $output.v
 estimate_parasitics -placement -spef_file $output.spef
-puts "estimate_spef: $output.v and $output.spef from [file tail $stage]"
+say "estimate_spef: $output.v and $output.spef from [file tail $stage]"

@@ -24,8 +24,13 @@ foreach macro {fakeregfile_128x64 fakeram7_64x256 fakeram_256x64} { read_liberty
 foreach netlist $netlists { read_verilog $netlist }
 link_design tseq_top
 utl::teeStringBegin
-read_spef [check_input $::env(TOP_SPEF)]
-foreach slice $slices { read_spef -path $slice [check_input $::env(SLICE_SPEF)] }
+if {[catch {
+    read_spef [check_input $::env(TOP_SPEF)]
+    foreach slice $slices { read_spef -path $slice [check_input $::env(SLICE_SPEF)] }
+} message]} {
+    utl::teeStringEnd
+    check_error "the parasitics do not fit the netlists: $message"
+}
 report_parasitic_annotation
 set messages [utl::teeStringEnd]
 if {[regexp -line {^\[WARNING STA-\d+\] .*(not found|no such).*$} $messages found]} { check_error "the parasitics do not fit the netlists: $found" }
@@ -69,9 +74,9 @@ lassign [worst_by_place max] setup_slices setup_top
 lassign [worst_by_place min] hold_slices hold_top
 
 proc ps {value} { return [expr {$value > 1e29 ? "-" : [format %.1f $value]}] }
-puts [format "%-7s %-4s setup %7s ps (slices %s, top %s), TNS %.1f; hold %7s ps (slices %s, top %s), TNS %.1f" $mode $corner \
+say [format "%-7s %-4s setup %7s ps (slices %s, top %s), TNS %.1f; hold %7s ps (slices %s, top %s), TNS %.1f" $mode $corner \
     [ps $setup] [ps $setup_slices] [ps $setup_top] $setup_total [ps $hold] [ps $hold_slices] [ps $hold_top] $hold_total]
 write_rows $folder/${mode}_${corner}.tsv {mode corner setup_ps setup_slices_ps setup_top_ps setup_tns_ps hold_ps hold_slices_ps hold_top_ps hold_tns_ps} \
     [list [list $mode $corner [ps $setup] [ps $setup_slices] [ps $setup_top] [format %.1f $setup_total] [ps $hold] [ps $hold_slices] [ps $hold_top] [format %.1f $hold_total]]]
 if {$setup < 0 || $hold < 0} { check_fail [format "%s at %s: setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold] }
-puts "flat_timing: PASS ($mode, $corner)"
+say "flat_timing: PASS ($mode, $corner)"

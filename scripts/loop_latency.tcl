@@ -1,4 +1,3 @@
-# loop latency from the slice pins to the registered strobe select, measured and documented
 # usage: tclsh scripts/loop_latency.tcl BENCH_LOG LOOP_DOCUMENT
 
 lassign $argv log document
@@ -35,6 +34,6 @@ if {![regexp -line {^strobe selects of window n registered\s+n\+(\d+)\s*$} $text
 }
 
 puts "loop latency: $measured cycles measured, $documented documented (limit $limit)"
-if {$measured != $documented} { fail "the testbench measures $measured cycles and the pipeline is documented with $documented" }
 if {$measured > $limit} { fail "$measured cycles from the slice pins to the strobe select, over $limit" }
+if {$measured != $documented} { fail "the testbench measures $measured cycles and the pipeline is documented with $documented" }
 puts "loop_latency: PASS"

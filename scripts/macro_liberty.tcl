@@ -1,6 +1,3 @@
-# run-time copies of the SRAM Liberty with internal and leakage power at zero
-# the kit's views charge 1.345 pJ a clock edge and 0.13 mW of leakage, on top of the specification's per-macro
-# estimates that power analysis adds, so analysis reads these copies instead.
 # usage: tclsh scripts/macro_liberty.tcl OUTPUT_FOLDER SOURCE_FOLDER MACRO...
 
 lassign $argv output source
@@ -11,13 +8,14 @@ if {$output eq "" || $source eq "" || ![llength $macros]} {
 }
 
 proc fail {message} {
-    puts "macro liberty: FAIL: $message"
-    exit 1
+    puts "macro_liberty: ERROR: $message"
+    exit 2
 }
 
 # zeroed text of one view, with counts of what was changed
-# a group is tracked by its opening line and brace depth. numbers inside values ( ... ) of a power group,
-# which may run over several lines, and every leakage figure are set to 0.
+# the kit's views charge 1.345 pJ a clock edge and 0.13 mW of leakage, which would add to the specification's
+# per-macro estimates. every number in the values of a power group, which may run over several lines, and
+# the cell leakage are set to 0.
 proc zero_power {text} {
     set stack {}
     set depth 0
@@ -116,4 +114,4 @@ close $channel
 if {[catch {exec sta -no_init -no_splash -exit $script 2>@1} log] || [regexp -line {^(MISSING .*|Error.*|\[ERROR.*)$} $log found]} {
     fail "the timer does not read the copies: [expr {[info exists found] ? $found : [lindex [split $log \n] end]}]"
 }
-puts "macro liberty: PASS, [llength $written] views in $output"
+puts "macro_liberty: PASS, [llength $written] views in $output"

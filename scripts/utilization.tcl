@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 }
 set percent [expr {100.0 * ($cells + $taps + $macros) / $core}]
 set ceiling [expr {100.0 * [lindex $utilization_limits 1]}]
-puts [format "%s %s: core %.1f um2, cells %.1f um2, taps %.1f um2, macros %.1f um2, utilization %.1f%%" \
+say [format "%s %s: core %.1f um2, cells %.1f um2, taps %.1f um2, macros %.1f um2, utilization %.1f%%" \
     $level $name $core $cells $taps $macros $percent]
 write_rows build/checks/utilization/${level}_$name.tsv {level database core_um2 cells_um2 taps_um2 macros_um2 utilization_pct} \
     [list [list $level $name [format %.1f $core] [format %.1f $cells] [format %.1f $taps] [format %.1f $macros] [format %.2f $percent]]]
@@ -36,9 +36,9 @@ if {[info exists ::env(START_PCT)] && $::env(START_PCT) ne ""} {
     if {abs($percent - $::env(START_PCT)) > $tolerance} {
         check_fail [format "the starting utilization of %s is %.1f%%, not %.0f%% +/- %.0f" $level $percent $::env(START_PCT) $tolerance]
     }
-    puts [format "utilization: PASS, starting utilization %.1f%% within %.0f%% +/- %.0f" $percent $::env(START_PCT) $tolerance]
+    say [format "utilization: PASS, starting utilization %.1f%% within %.0f%% +/- %.0f" $percent $::env(START_PCT) $tolerance]
 } elseif {$percent > $ceiling} {
     check_fail [format "%s is %.1f%% utilized, over the level's ceiling of %.0f%%" $level $percent $ceiling]
 } else {
-    puts [format "utilization: PASS, under the level's ceiling of %.0f%%" $ceiling]
+    say [format "utilization: PASS, under the level's ceiling of %.0f%%" $ceiling]
 }
