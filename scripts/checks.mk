@@ -1,0 +1,222 @@
+# the project's own checks of the targets that sign-off does not measure
+
+CHECKS_DIR := build/checks
+CHECK_SLICE := build/tseq_slice
+CHECK_TOP := build/tseq_top
+
+# inputs, the routed and extracted levels unless CHECK_STAGE=placed
+ifeq ($(CHECK_STAGE),placed)
+CHECK_SLICE_DB ?= $(CHECK_SLICE)/7_placed.odb
+CHECK_TOP_DB ?= $(CHECK_TOP)/7_placed.odb
+CHECK_SLICE_DEF ?= $(CHECK_SLICE)/placed.def
+CHECK_TOP_DEF ?= $(CHECK_TOP)/placed.def
+CHECK_SLICE_NETLIST ?= $(CHECKS_DIR)/flat/placed/tseq_slice.v
+CHECK_TOP_NETLIST ?= $(CHECKS_DIR)/flat/placed/tseq_top.v
+CHECK_SLICE_SPEF ?= $(CHECKS_DIR)/flat/placed/tseq_slice.spef
+CHECK_TOP_SPEF ?= $(CHECKS_DIR)/flat/placed/tseq_top.spef
+CHECK_TREE ?= 0
+else
+CHECK_SLICE_DB ?= $(CHECK_SLICE)/13_final.odb
+CHECK_TOP_DB ?= $(CHECK_TOP)/13_final.odb
+CHECK_SLICE_DEF ?= $(CHECK_SLICE)/final.def
+CHECK_TOP_DEF ?= $(CHECK_TOP)/final.def
+CHECK_SLICE_NETLIST ?= $(CHECK_SLICE)/final.v
+CHECK_TOP_NETLIST ?= $(CHECK_TOP)/final.v
+CHECK_SLICE_SPEF ?= $(CHECK_SLICE)/final.spef
+CHECK_TOP_SPEF ?= $(CHECK_TOP)/final.spef
+CHECK_TREE ?= 1
+endif
+CHECK_SLICE_START ?= $(CHECK_SLICE)/1_floorplan.odb
+CHECK_SLICE_CHAINS ?= $(CHECK_SLICE)/reports/chains.tsv
+CHECK_TOP_CHAINS ?= $(CHECK_TOP)/reports/chains.tsv
+CHECK_SLICE_STITCHED ?= $(CHECK_SLICE)/8_chains.odb
+CHECK_TOP_STITCHED ?= $(CHECK_TOP)/8_chains.odb
+CHECK_MODES ?= func shift capture bist
+CHECK_CORNERS ?= slow fast
+MACROS := fakeregfile_128x64 fakeram7_64x256 fakeram_256x64
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PYTHON ?= python3
+
+CHECK_RTL := rtl/common/tseq_pkg.sv $(filter-out rtl/common/tseq_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+	$(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+CHECK_MODELS := rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv
+CHECK_BENCH := tb/tseq_tb_pkg.sv model/tseq_model_pkg.sv tb/tseq_axi_master.sv tb/tseq_tap_driver.sv tb/tseq_tb.sv
+
+CHECKS := macro-liberty bump-sources utilization clock-tree slvt-share hold-buffers chain-balance loop-latency \
+	xcheck flat-timing power-loads
+
+.PHONY: checks checks-start test-checks $(CHECKS)
+
+# each level's session, and what flat timing and power read
+SLICE_ENV = LEVEL=tseq_slice BUILD_DIR=$(CHECK_SLICE) STAGE=$(CHECK_SLICE_DB)
+TOP_ENV = LEVEL=tseq_top BUILD_DIR=$(CHECK_TOP) STAGE=$(CHECK_TOP_DB)
+FLAT_ENV = LEVEL=tseq_top BUILD_DIR=$(CHECK_TOP) TREE=$(CHECK_TREE) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF)
+POWER_ENV = TREE=$(CHECK_TREE) MACRO_LIBERTY=$(CHECKS_DIR)/macro_liberty
+
+# verdicts
+# a check's script ends with 3 on a missed limit and with anything else on a fault. each run is recorded in
+# verdicts.txt; a fault stops make, and a miss does too unless CHECK_KEEP_GOING is 1, as under checks.
+define verdict
+mkdir -p $(CHECKS_DIR)/logs; \
+	$(2); status=$$?; \
+	case $$status in 0) result=pass;; 3) result=miss;; *) result=error;; esac; \
+	echo "$(1) $$result" >> $(CHECKS_DIR)/verdicts.txt; \
+	if [ $$result = error ]; then echo "$(1): could not run"; exit 2; fi; \
+	if [ $$result = miss ] && [ "$(CHECK_KEEP_GOING)" != 1 ]; then exit 1; fi
+endef
+
+# a layout session that shows only its script's report: $(call check_layout,SCRIPT,NAME,ENVIRONMENT)
+# the session's whole log stays in logs/NAME.log, whose end is shown when the script could not run.
+check_layout = rm -f $(CHECKS_DIR)/logs/$(2).txt; \
+	$(3) CHECK_REPORT=$(CHECKS_DIR)/logs/$(2).txt $(call side_layout,$(1),$(CHECKS_DIR)/logs/$(2).log) > /dev/null; status=$$?; \
+	cat $(CHECKS_DIR)/logs/$(2).txt 2> /dev/null; \
+	case $$status in 0|3) ;; *) tail -3 $(CHECKS_DIR)/logs/$(2).log;; esac; (exit $$status)
+
+# every check in order, misses recorded
+.NOTPARALLEL: checks
+checks: CHECK_KEEP_GOING = 1
+checks: checks-start $(CHECKS)
+	@echo; cat $(CHECKS_DIR)/verdicts.txt; ! grep -q ' miss$$' $(CHECKS_DIR)/verdicts.txt
+checks-start:
+	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/verdicts.txt
+
+# SRAM Liberty without power
+macro-liberty:
+	@$(call verdict,macro-liberty,tclsh scripts/macro_liberty.tcl $(CHECKS_DIR)/macro_liberty $(PLATFORM_LIB) $(MACROS))
+
+# bump feed points of the top
+bump-sources:
+	@$(call verdict,bump-sources,tclsh scripts/bump_sources.tcl $(CHECK_TOP_DEF) $(CHECK_SLICE_DEF) \
+		$(CHECKS_DIR)/bumps/tseq_top_sources.toml)
+
+# utilization of each level, and the slice's at its start
+utilization:
+	@$(call verdict,utilization slice,$(call check_layout,scripts/utilization.tcl,utilization_slice,$(SLICE_ENV)))
+	@$(call verdict,utilization slice start,$(call check_layout,scripts/utilization.tcl,utilization_start,\
+		LEVEL=tseq_slice BUILD_DIR=$(CHECK_SLICE) STAGE=$(CHECK_SLICE_START) START_PCT=53))
+	@$(call verdict,utilization top,$(call check_layout,scripts/utilization.tcl,utilization_top,$(TOP_ENV)))
+
+# skew and insertion delay after the tree; the top's check reads the slice's figures
+clock-tree:
+	@$(call verdict,clock-tree slice,$(call check_layout,scripts/clock_tree.tcl,clock_tree_slice,\
+		$(SLICE_ENV) PARASITICS=$(CHECK_SLICE_SPEF)))
+	@$(call verdict,clock-tree top,$(call check_layout,scripts/clock_tree.tcl,clock_tree_top,\
+		$(TOP_ENV) PARASITICS=$(CHECK_TOP_SPEF) SLICE_CLOCKS=$(CHECKS_DIR)/clocks/tseq_slice.tsv))
+
+# SLVT share of the cells
+slvt-share:
+	@$(call verdict,slvt-share slice,$(call check_layout,scripts/slvt_share.tcl,slvt_slice,$(SLICE_ENV)))
+	@$(call verdict,slvt-share top,$(call check_layout,scripts/slvt_share.tcl,slvt_top,$(TOP_ENV)))
+
+# hold buffers against the cell area
+hold-buffers:
+	@$(call verdict,hold-buffers slice,$(call check_layout,scripts/hold_buffers.tcl,hold_slice,$(SLICE_ENV)))
+	@$(call verdict,hold-buffers top,$(call check_layout,scripts/hold_buffers.tcl,hold_top,$(TOP_ENV)))
+
+# chain balance, from the chain reports
+chain-balance:
+	@$(call verdict,chain-balance,tclsh scripts/chain_balance.tcl $(CHECK_TOP_CHAINS) $(CHECK_TOP_STITCHED) \
+		$(CHECK_SLICE_CHAINS) $(CHECK_SLICE_STITCHED))
+
+# loop latency, from the testbench's loop run in the simulator
+$(CHECKS_DIR)/loop/files.f: $(CHECK_RTL) $(CHECK_MODELS) $(CHECK_BENCH)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(CHECK_BENCH) > $@
+loop-latency: $(CHECKS_DIR)/loop/files.f
+	@$(call verdict,loop-latency,$(call simulate,$<,tseq_tb,1) +test=loop > $(CHECKS_DIR)/loop/loop.log 2>&1; \
+		tclsh scripts/loop_latency.tcl $(CHECKS_DIR)/loop/loop.log doc/loop.rst)
+
+# four-state run of the top's RTL: no control output unknown after reset
+# the simulator ends with 1 on any error, so the bench's own verdict line tells a miss from a fault.
+XCHECK_BENCH := tests/cases/checks/xcheck/tseq_xcheck_tb.sv
+define xcheck_run
+$(call simulate,$(1),tseq_xcheck_tb,1) > $(2) 2>&1; \
+	grep -m 5 -e 'is unknown' -e '^XCHECK' $(2); \
+	if grep -q '^XCHECK PASS' $(2); then (exit 0); elif grep -q 'XCHECK FAIL' $(2); then (exit 3); else tail -5 $(2); (exit 2); fi
+endef
+$(CHECKS_DIR)/xcheck/files.f: $(CHECK_RTL) $(CHECK_MODELS) $(XCHECK_BENCH)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(XCHECK_BENCH) > $@
+xcheck: $(CHECKS_DIR)/xcheck/files.f
+	@$(call verdict,xcheck,$(call xcheck_run,$<,$(CHECKS_DIR)/xcheck/xcheck.log))
+
+# flat timing of the top with the four slices' netlists and parasitics, every mode and corner
+# placed databases have no extraction, so their netlists and estimated parasitics are written first. the
+# layout's own files are never prerequisites here, so that a check cannot start the flow.
+flat-timing:
+	@if [ "$(CHECK_STAGE)" = placed ]; then for level in tseq_slice tseq_top; do \
+		LEVEL=$$level BUILD_DIR=build/$$level STAGE=build/$$level/7_placed.odb OUTPUT=$(CHECKS_DIR)/flat/placed/$$level \
+			$(call side_layout,scripts/estimate_spef.tcl,$(CHECKS_DIR)/logs/estimate_$$level.log) > /dev/null || exit 2; \
+	done; fi
+	@for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+		( $(call verdict,flat-timing $$mode $$corner,$(call check_layout,scripts/flat_timing.tcl,flat_$${mode}_$$corner,\
+			$(FLAT_ENV) SLICE_SPEF=$(CHECK_SLICE_SPEF) MODE=$$mode CORNER=$$corner)) ) || exit $$?; \
+	done; done
+
+# power of the workload and BIST runs
+# both runs are simulated on the two levels' netlists with the kit's cells, each twice: once stopped where its
+# active window starts and once where it ends, so that the difference of the two activity files is the window.
+POWER := $(CHECKS_DIR)/power
+$(POWER)/cells.v: scripts/cell_models.tcl
+	@mkdir -p $(@D)
+	OUTPUT=$@ yosys -q -c scripts/cell_models.tcl
+POWER_FILES = $(POWER)/cells.v $(CHECK_MODELS) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST) rtl/common/tseq_pkg.sv \
+	$(CHECK_BENCH) scripts/power_window.sv
+$(POWER)/obj/tseq_tb: $(POWER_FILES)
+	verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-MULTIDRIVEN --top-module tseq_tb $(POWER_FILES) -Mdir $(POWER)/obj -o tseq_tb -j $(SIDE_THREADS) \
+		> $(POWER)/build.log 2>&1 || (tail -20 $(POWER)/build.log; exit 1)
+$(POWER)/%_window.saif: $(POWER)/obj/tseq_tb scripts/saif_window.py
+	for stop in start end; do \
+		$(POWER)/obj/tseq_tb +test=$* +power_run=$* +power_stop=$$stop +power_saif=$(POWER)/$*_$$stop.saif \
+			+verilator+rand+reset+2 > $(POWER)/$*_$$stop.log 2>&1; \
+		grep "^POWER WINDOW $$stop " $(POWER)/$*_$$stop.log || { tail -5 $(POWER)/$*_$$stop.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/saif_window.py $(POWER)/$*_start.saif $(POWER)/$*_end.saif $@
+power-loads: macro-liberty $(POWER)/workload_window.saif $(POWER)/bist_window.saif
+	@$(call verdict,power-loads slice,$(call check_layout,scripts/power_loads.tcl,power_slice,$(SLICE_ENV) $(POWER_ENV) \
+		PARASITICS=$(CHECK_SLICE_SPEF) SAIF_WORKLOAD=$(POWER)/workload_window.saif SAIF_BIST=$(POWER)/bist_window.saif \
+		OUTPUT=$(POWER)/tseq_slice.tsv))
+	@$(call verdict,power-loads top,$(call check_layout,scripts/power_loads.tcl,power_top,$(TOP_ENV) $(POWER_ENV) \
+		PARASITICS=$(CHECK_TOP_SPEF) SAIF_WORKLOAD=$(POWER)/workload_window.saif SAIF_BIST=$(POWER)/bist_window.saif \
+		OUTPUT=$(POWER)/tseq_top.tsv))
+	@$(call verdict,power-loads summary,tclsh scripts/power_summary.tcl $(POWER)/tseq_slice.tsv $(POWER)/tseq_top.tsv \
+		signoff/tseq_slice.limits.toml signoff/tseq_top.limits.toml $(POWER)/loads.txt)
+
+# each check on a bad input, which it must fail with the message named
+# $(call expect,CHECK,MESSAGE,COMMAND)
+define expect
+	@printf '%-14s ' $(1); output=$$( $(3) 2>&1 ); status=$$?; \
+	if [ $$status -ne 0 ] && echo "$$output" | grep -q -e "$(2)"; then \
+		echo "fails as it must: $$(echo "$$output" | grep -m 1 -e "$(2)")"; \
+	else \
+		echo "does not fail as it must (exit $$status)"; echo "$$output" | tail -5; exit 1; \
+	fi
+endef
+
+BAD := $(CHECKS_DIR)/bad
+UNRELATED := tests/cases/checks/power/unrelated.saif
+test-checks: $(CHECKS_DIR)/xcheck/files.f
+	@mkdir -p $(BAD)/liberty $(BAD)/xcheck $(BAD)/logs
+	@head -n -12 $(PLATFORM_LIB)/fakeram_256x64.lib > $(BAD)/liberty/fakeram_256x64.lib
+	$(call expect,macro-liberty,groups are not closed,tclsh scripts/macro_liberty.tcl $(BAD)/liberty_out $(BAD)/liberty fakeram_256x64)
+	$(call expect,bump-sources,has no M9 straps,tclsh scripts/bump_sources.tcl tests/cases/checks/bumps/grid_without_m9.def \
+		$(CHECK_SLICE_DEF) $(BAD)/sources.toml)
+	$(call expect,utilization,starting utilization of tseq_slice is,LEVEL=tseq_slice BUILD_DIR=$(CHECK_SLICE) \
+		STAGE=$(CHECK_SLICE)/7_placed.odb START_PCT=53 $(call side_layout,scripts/utilization.tcl,$(BAD)/logs/utilization.log))
+	$(call expect,clock-tree,insertion delay is,$(SLICE_ENV) PARASITICS=$(CHECK_SLICE_SPEF) SPOIL=1 \
+		$(call side_layout,scripts/clock_tree.tcl,$(BAD)/logs/clock_tree.log))
+	$(call expect,slvt-share,are SLVT,$(SLICE_ENV) SPOIL=1 $(call side_layout,scripts/slvt_share.tcl,$(BAD)/logs/slvt.log))
+	$(call expect,hold-buffers,not under 8%,$(SLICE_ENV) SPOIL=1 $(call side_layout,scripts/hold_buffers.tcl,$(BAD)/logs/hold.log))
+	$(call expect,chain-balance,over the shortest,tclsh scripts/chain_balance.tcl tests/cases/checks/chains/top_unbalanced.tsv - \
+		tests/cases/checks/chains/slice.tsv -)
+	$(call expect,loop-latency,over 6,tclsh scripts/loop_latency.tcl tests/cases/checks/loop/latency_seven.log doc/loop.rst)
+	@sed '0,/state <= tseq_pkg::ST_IDLE;/{/state <= tseq_pkg::ST_IDLE;/d}' rtl/slice/tseq_vec_pointer.sv > $(BAD)/xcheck/tseq_vec_pointer.sv
+	@sed 's|^rtl/slice/tseq_vec_pointer.sv$$|$(BAD)/xcheck/tseq_vec_pointer.sv|' $(CHECKS_DIR)/xcheck/files.f > $(BAD)/xcheck/files.f
+	$(call expect,xcheck,evt_busy_o is unknown,$(call simulate,$(BAD)/xcheck/files.f,tseq_xcheck_tb,1))
+	$(call expect,flat-timing,parasitics do not fit,$(FLAT_ENV) SLICE_SPEF=$(CHECK_TOP_SPEF) MODE=func CORNER=slow \
+		$(call side_layout,scripts/flat_timing.tcl,$(BAD)/logs/flat_timing.log))
+	$(call expect,power-loads,of the pins have activity,$(SLICE_ENV) $(POWER_ENV) PARASITICS=$(CHECK_SLICE_SPEF) \
+		SAIF_WORKLOAD=$(UNRELATED) SAIF_BIST=$(UNRELATED) OUTPUT=$(BAD)/power.tsv \
+		$(call side_layout,scripts/power_loads.tcl,$(BAD)/logs/power.log))
