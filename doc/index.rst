@@ -13,5 +13,6 @@ tester ASIC, in ASAP7 at 900 MHz, built as four hardened slices and a top.
 * `Register Access and TAP <access.html>`__
 * `Verification <verification.html>`__
 * `Physical Design <flow.html>`__
+* `Target Checks <checks.html>`__
 * `Integration Notes <integration.html>`__
 * `Design Review <design_review.html>`__
