@@ -40,6 +40,31 @@ foreach {name edge depth patterns} $port_bands {
     puts "band $name: [llength $flops] port flops"
 }
 
+# port buffers and their bands
+# a band holds the one cell on each of its ports' nets, which buffer_ports has just put there.
+if {$port_buffers} {
+    buffer_ports -buffer_cell $port_buffer_cell
+    foreach {name edge depth patterns} $buffer_bands {
+        set depth [ord::microns_to_dbu $depth]
+        switch $edge {
+            south { set box [list [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $depth}]] }
+            north { set box [list [$core xMin] [expr {[$core yMax] - $depth}] [$core xMax] [$core yMax]] }
+        }
+        set region [odb::dbRegion_create $block ${name}_buffers]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region {*}$box
+        set buffers 0
+        foreach port [get_ports $patterns] {
+            foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+                if {[[[$iterm getInst] getMaster] isBlock]} continue
+                $region addInst [$iterm getInst]
+                incr buffers
+            }
+        }
+        puts "band $name: $buffers port buffers"
+    }
+}
+
 # timing-driven placement
 global_placement -timing_driven -density $place_density
 

@@ -78,6 +78,10 @@ set port_bands {
     north north 6.48 {rst_n vec_* cfg_* flog_* evt_* mbist_* scan_mode_i scan_in_i* scan_out_o*}
 }
 
+# port buffers: the slice's ports meet their flops or the hold buffers of their inputs
+set port_buffers 0
+set buffer_bands {}
+
 # power grid
 set rail_width 0.018
 set m5_width 0.12

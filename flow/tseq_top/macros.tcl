@@ -17,12 +17,12 @@ proc instances_of {master} {
     return [lsort $names]
 }
 
-# slices, in index order, on the core's south edge
+# slices, in index order, above the south band of pe port buffers
 set slices [instances_of tseq_slice]
 if {[llength $slices] != 4} { error "expected four slices, found [llength $slices]" }
 set x [expr {$core_left + $west_column}]
 foreach name $slices {
-    place_macro -macro_name $name -location [list $x $core_bottom] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $x [expr {$core_bottom + $south_band}]] -orientation R0 -exact
     [$block findInst $name] setPlacementStatus FIRM
     set x [expr {$x + $slice_width + $channel}]
 }

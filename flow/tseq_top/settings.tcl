@@ -13,11 +13,14 @@ set channel 10.368
 set west_column 12.096
 set east_column 5.184
 set north_band 64.8
+# a band under the slices holds a buffer for every pe port, which must not meet a slice pin bare. it is
+# the slices' keep-out of 2.16 um and four rows below it.
+set south_band 3.24
 set site asap7sc7p5t
 set core_margin_x 0.864
 set core_margin_y 1.08
 set core_width [expr {$west_column + 4 * $slice_width + 3 * $channel + $east_column}]
-set core_height [expr {$slice_height + $north_band}]
+set core_height [expr {$south_band + $slice_height + $north_band}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set utilization_limits {0.40 0.75}
@@ -64,6 +67,14 @@ set port_bands {
     north north 8.64 {vs_* axi_*}
 }
 
+# port buffers and their bands: name, core edge, depth, ports
+# every port gets a buffer of its own, and those of the pe ports stay in the rows under the slices.
+set port_buffers 1
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set buffer_bands {
+    pe south 1.08 {pe*}
+}
+
 # power grid
 set rail_width 0.018
 set m5_width 0.12
@@ -74,17 +85,20 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
+# the mesh carries each slice's 27 mA from the bumps down to the slice's M6 pins. at a pitch of 12 um
+# on M8 and M9 and 5.4 um on M7 sign-off read 2.6% and 3.5% of static drop at the slices, against the
+# top's 2.0%, so the mesh is twice as dense.
 set m7_width 0.544
 set m7_spacing 0.64
-set m7_pitch 5.4
+set m7_pitch 2.7
 set m7_offset 1.0
 set m8_width 1.6
-set m8_spacing 1.6
-set m8_pitch 12.0
+set m8_spacing 1.4
+set m8_pitch 6.0
 set m8_offset 2.0
 set m9_width 1.6
-set m9_spacing 1.6
-set m9_pitch 12.0
+set m9_spacing 1.4
+set m9_pitch 6.0
 set m9_offset 2.0
 
 # scan chains
