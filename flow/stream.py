@@ -43,5 +43,8 @@ for index in top.each_child_cell():
 if empty:
     raise SystemExit(f"stream: {len(empty)} cells have no layout, such as {empty[0]}")
 
-layout.write(out)
+# no timestamps, so that a rebuild of the same layout gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"stream: wrote {out}, {layout.cells()} cells")
