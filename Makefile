@@ -134,7 +134,7 @@ clocks: $(SLICE)/13_final.odb $(TOP)/13_final.odb
 # the top's bump feed points for the static drop, from the routed top's M9 straps
 power-sources: $(TOP)/13_final.odb
 	LEVEL=tseq_top BUILD_DIR=$(TOP) $(call side_layout,flow/power_sources.tcl,$(TOP)/logs/power_sources.log) > /dev/null
-	@echo "$(TOP)/reports/power_sources.toml holds the [power] sources of signoff/tseq_top.toml"
+	@grep -c '"M9"' signoff/tseq_top.toml
 
 # worst paths at the slow corner in func mode
 paths: $(SLICE)/7_placed.odb $(TOP)/7_placed.odb
@@ -217,7 +217,7 @@ signoff-top: $(TOP)/final.gds $(SLICE_VIEWS)
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds-slice views-slice
-	$(MAKE) gds-top chains clocks
+	$(MAKE) gds-top power-sources chains clocks
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
 	if $(MAKE) -n checks > /dev/null 2>&1; then $(MAKE) checks; fi

@@ -243,20 +243,25 @@ M6 and clocks on M4 to M6.
 Top floorplan
 =============
 
-The four slices stand in a row on the core's south edge with channels of
+The four slices stand in a row near the core's south edge with channels of
 10.368 um between them, and the slice's outline is read from its settings, so
 the top follows it. A column of 12.096 um on the west takes the west pins and
 the start of the scan chains, and a band of 64.8 um along the north takes the
-shared logic and macros.
+shared logic and macros. Under the slices a south band of 3.24 um holds a
+buffer for every pe port, because sign-off wants a buffer at each port and a
+port must not meet a slice pin bare. The band is the slices' keep-out of
+2.16 um and four rows below it, and each buffer stands under its pin, at the
+south pins' pitch of 0.288 um, which is wider than a ``BUFx2``.
 
 ================================  ======================================
 figure                            value
 ================================  ======================================
 core width                        12.096 + 4 x 57.024 + 3 x 10.368 +
                                   5.184 = 276.48 um
-core height                       88.56 + 64.8 = 153.36 um (568 rows)
-die                               278.208 um x 155.52 um
-slice k lower left                x = 12.96 + 67.392 k um, y = 1.08 um
+core height                       3.24 + 88.56 + 64.8 = 156.6 um
+                                  (580 rows)
+die                               278.208 um x 158.76 um
+slice k lower left                x = 12.96 + 67.392 k um, y = 4.32 um
 ================================  ======================================
 
 The staging pair (``fakeram7_64x256``) stands at the west of the band and the

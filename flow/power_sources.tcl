@@ -43,9 +43,20 @@ for {set row 0} {($row + 0.5) * $pitch < $height} {incr row} {
     }
 }
 
-set channel [open $build/reports/power_sources.toml w]
-foreach net {VDD VSS} {
-    puts $channel "sources.$net = \[[join [dict get $points $net] {, }]\]"
+# the sources lines of the top's sign-off configuration, written in place
+set file signoff/tseq_top.toml
+set channel [open $file]
+set lines [split [read $channel] \n]
+close $channel
+set kept {}
+foreach line $lines {
+    if {[regexp {^sources\.(VDD|VSS) = } $line]} continue
+    lappend kept $line
+    if {$line eq "\[power\]"} {
+        foreach net {VDD VSS} { lappend kept "sources.$net = \[[join [dict get $points $net] {, }]\]" }
+    }
 }
+set channel [open $file w]
+puts -nonewline $channel [join $kept \n]
 close $channel
 puts "power sources: [dict get $bumps VDD] VDD and [dict get $bumps VSS] VSS bumps, [llength [dict get $points VDD]] and [llength [dict get $points VSS]] points"

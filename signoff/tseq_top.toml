@@ -69,10 +69,15 @@ name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[inserted]]
-hold = { scan_en_i = 0 }
+hold = { scan_en_i = 0, "u_slice*/scan_in_i*" = 0 }
 ports = ["scan_in_i*", "scan_out_o*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL carries the scan ports unconnected"
+reason = "scan chains are stitched after placement; the RTL carries the scan ports unconnected. the slices' scan inputs are rewired to the lockup latches, and with scan_en_i at 0 they reach no register"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr_i[0]", "axi_araddr_i[1]", "axi_awaddr_i[0]", "axi_awaddr_i[1]"]
+reason = "every register is one 32-bit word, so the two lowest byte-address bits of an AXI4-Lite access select nothing"
 
 [[allow]]
 what = "latch"
@@ -114,7 +119,8 @@ from = ["tap_trst_n"]
 reason = "IEEE 1149.1 clears the TAP asynchronously into Test-Logic-Reset, which it leaves only on a TMS sequence, so a release near a tck edge changes no state"
 
 # bumps at a 50 um pitch over the block, VDD and VSS alternating, each fed at four points along every M9
-# strap under its 16 um pad; written by flow/power_sources.tcl (make power-sources) from the routed top
+# strap under its 16 um pad; the sources lines are written by flow/power_sources.tcl (make power-sources)
+# from the routed top
 [power]
-sources.VDD = [["M9", 30.064, 19.000], ["M9", 30.064, 23.000], ["M9", 30.064, 27.000], ["M9", 30.064, 31.000], ["M9", 18.064, 19.000], ["M9", 18.064, 23.000], ["M9", 18.064, 27.000], ["M9", 18.064, 31.000], ["M9", 126.064, 19.000], ["M9", 126.064, 23.000], ["M9", 126.064, 27.000], ["M9", 126.064, 31.000], ["M9", 222.064, 19.000], ["M9", 222.064, 23.000], ["M9", 222.064, 27.000], ["M9", 222.064, 31.000], ["M9", 78.064, 69.000], ["M9", 78.064, 73.000], ["M9", 78.064, 77.000], ["M9", 78.064, 81.000], ["M9", 174.064, 69.000], ["M9", 174.064, 73.000], ["M9", 174.064, 77.000], ["M9", 174.064, 81.000], ["M9", 270.064, 69.000], ["M9", 270.064, 73.000], ["M9", 270.064, 77.000], ["M9", 270.064, 81.000], ["M9", 30.064, 119.000], ["M9", 30.064, 123.000], ["M9", 30.064, 127.000], ["M9", 30.064, 131.000], ["M9", 18.064, 119.000], ["M9", 18.064, 123.000], ["M9", 18.064, 127.000], ["M9", 18.064, 131.000], ["M9", 126.064, 119.000], ["M9", 126.064, 123.000], ["M9", 126.064, 127.000], ["M9", 126.064, 131.000], ["M9", 222.064, 119.000], ["M9", 222.064, 123.000], ["M9", 222.064, 127.000], ["M9", 222.064, 131.000]]
-sources.VSS = [["M9", 74.864, 19.000], ["M9", 74.864, 23.000], ["M9", 74.864, 27.000], ["M9", 74.864, 31.000], ["M9", 182.864, 19.000], ["M9", 182.864, 23.000], ["M9", 182.864, 27.000], ["M9", 182.864, 31.000], ["M9", 170.864, 19.000], ["M9", 170.864, 23.000], ["M9", 170.864, 27.000], ["M9", 170.864, 31.000], ["M9", 26.864, 69.000], ["M9", 26.864, 73.000], ["M9", 26.864, 77.000], ["M9", 26.864, 81.000], ["M9", 122.864, 69.000], ["M9", 122.864, 73.000], ["M9", 122.864, 77.000], ["M9", 122.864, 81.000], ["M9", 230.864, 69.000], ["M9", 230.864, 73.000], ["M9", 230.864, 77.000], ["M9", 230.864, 81.000], ["M9", 218.864, 69.000], ["M9", 218.864, 73.000], ["M9", 218.864, 77.000], ["M9", 218.864, 81.000], ["M9", 74.864, 119.000], ["M9", 74.864, 123.000], ["M9", 74.864, 127.000], ["M9", 74.864, 131.000], ["M9", 182.864, 119.000], ["M9", 182.864, 123.000], ["M9", 182.864, 127.000], ["M9", 182.864, 131.000], ["M9", 170.864, 119.000], ["M9", 170.864, 123.000], ["M9", 170.864, 127.000], ["M9", 170.864, 131.000]]
+sources.VDD = [["M9", 29.864, 19.000], ["M9", 29.864, 23.000], ["M9", 29.864, 27.000], ["M9", 29.864, 31.000], ["M9", 23.864, 19.000], ["M9", 23.864, 23.000], ["M9", 23.864, 27.000], ["M9", 23.864, 31.000], ["M9", 17.864, 19.000], ["M9", 17.864, 23.000], ["M9", 17.864, 27.000], ["M9", 17.864, 31.000], ["M9", 131.864, 19.000], ["M9", 131.864, 23.000], ["M9", 131.864, 27.000], ["M9", 131.864, 31.000], ["M9", 125.864, 19.000], ["M9", 125.864, 23.000], ["M9", 125.864, 27.000], ["M9", 125.864, 31.000], ["M9", 119.864, 19.000], ["M9", 119.864, 23.000], ["M9", 119.864, 27.000], ["M9", 119.864, 31.000], ["M9", 227.864, 19.000], ["M9", 227.864, 23.000], ["M9", 227.864, 27.000], ["M9", 227.864, 31.000], ["M9", 221.864, 19.000], ["M9", 221.864, 23.000], ["M9", 221.864, 27.000], ["M9", 221.864, 31.000], ["M9", 77.864, 69.000], ["M9", 77.864, 73.000], ["M9", 77.864, 77.000], ["M9", 77.864, 81.000], ["M9", 71.864, 69.000], ["M9", 71.864, 73.000], ["M9", 71.864, 77.000], ["M9", 71.864, 81.000], ["M9", 179.864, 69.000], ["M9", 179.864, 73.000], ["M9", 179.864, 77.000], ["M9", 179.864, 81.000], ["M9", 173.864, 69.000], ["M9", 173.864, 73.000], ["M9", 173.864, 77.000], ["M9", 173.864, 81.000], ["M9", 167.864, 69.000], ["M9", 167.864, 73.000], ["M9", 167.864, 77.000], ["M9", 167.864, 81.000], ["M9", 275.864, 69.000], ["M9", 275.864, 73.000], ["M9", 275.864, 77.000], ["M9", 275.864, 81.000], ["M9", 269.864, 69.000], ["M9", 269.864, 73.000], ["M9", 269.864, 77.000], ["M9", 269.864, 81.000], ["M9", 29.864, 119.000], ["M9", 29.864, 123.000], ["M9", 29.864, 127.000], ["M9", 29.864, 131.000], ["M9", 23.864, 119.000], ["M9", 23.864, 123.000], ["M9", 23.864, 127.000], ["M9", 23.864, 131.000], ["M9", 17.864, 119.000], ["M9", 17.864, 123.000], ["M9", 17.864, 127.000], ["M9", 17.864, 131.000], ["M9", 131.864, 119.000], ["M9", 131.864, 123.000], ["M9", 131.864, 127.000], ["M9", 131.864, 131.000], ["M9", 125.864, 119.000], ["M9", 125.864, 123.000], ["M9", 125.864, 127.000], ["M9", 125.864, 131.000], ["M9", 119.864, 119.000], ["M9", 119.864, 123.000], ["M9", 119.864, 127.000], ["M9", 119.864, 131.000], ["M9", 227.864, 119.000], ["M9", 227.864, 123.000], ["M9", 227.864, 127.000], ["M9", 227.864, 131.000], ["M9", 221.864, 119.000], ["M9", 221.864, 123.000], ["M9", 221.864, 127.000], ["M9", 221.864, 131.000]]
+sources.VSS = [["M9", 80.864, 19.000], ["M9", 80.864, 23.000], ["M9", 80.864, 27.000], ["M9", 80.864, 31.000], ["M9", 74.864, 19.000], ["M9", 74.864, 23.000], ["M9", 74.864, 27.000], ["M9", 74.864, 31.000], ["M9", 68.864, 19.000], ["M9", 68.864, 23.000], ["M9", 68.864, 27.000], ["M9", 68.864, 31.000], ["M9", 182.864, 19.000], ["M9", 182.864, 23.000], ["M9", 182.864, 27.000], ["M9", 182.864, 31.000], ["M9", 176.864, 19.000], ["M9", 176.864, 23.000], ["M9", 176.864, 27.000], ["M9", 176.864, 31.000], ["M9", 170.864, 19.000], ["M9", 170.864, 23.000], ["M9", 170.864, 27.000], ["M9", 170.864, 31.000], ["M9", 272.864, 19.000], ["M9", 272.864, 23.000], ["M9", 272.864, 27.000], ["M9", 272.864, 31.000], ["M9", 32.864, 69.000], ["M9", 32.864, 73.000], ["M9", 32.864, 77.000], ["M9", 32.864, 81.000], ["M9", 26.864, 69.000], ["M9", 26.864, 73.000], ["M9", 26.864, 77.000], ["M9", 26.864, 81.000], ["M9", 20.864, 69.000], ["M9", 20.864, 73.000], ["M9", 20.864, 77.000], ["M9", 20.864, 81.000], ["M9", 128.864, 69.000], ["M9", 128.864, 73.000], ["M9", 128.864, 77.000], ["M9", 128.864, 81.000], ["M9", 122.864, 69.000], ["M9", 122.864, 73.000], ["M9", 122.864, 77.000], ["M9", 122.864, 81.000], ["M9", 230.864, 69.000], ["M9", 230.864, 73.000], ["M9", 230.864, 77.000], ["M9", 230.864, 81.000], ["M9", 224.864, 69.000], ["M9", 224.864, 73.000], ["M9", 224.864, 77.000], ["M9", 224.864, 81.000], ["M9", 218.864, 69.000], ["M9", 218.864, 73.000], ["M9", 218.864, 77.000], ["M9", 218.864, 81.000], ["M9", 80.864, 119.000], ["M9", 80.864, 123.000], ["M9", 80.864, 127.000], ["M9", 80.864, 131.000], ["M9", 74.864, 119.000], ["M9", 74.864, 123.000], ["M9", 74.864, 127.000], ["M9", 74.864, 131.000], ["M9", 68.864, 119.000], ["M9", 68.864, 123.000], ["M9", 68.864, 127.000], ["M9", 68.864, 131.000], ["M9", 182.864, 119.000], ["M9", 182.864, 123.000], ["M9", 182.864, 127.000], ["M9", 182.864, 131.000], ["M9", 176.864, 119.000], ["M9", 176.864, 123.000], ["M9", 176.864, 127.000], ["M9", 176.864, 131.000], ["M9", 170.864, 119.000], ["M9", 170.864, 123.000], ["M9", 170.864, 127.000], ["M9", 170.864, 131.000], ["M9", 272.864, 119.000], ["M9", 272.864, 123.000], ["M9", 272.864, 127.000], ["M9", 272.864, 131.000]]
