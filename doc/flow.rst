@@ -472,19 +472,21 @@ each corner to ``build/LEVEL/reports/clocks_13_final.txt``.
 figure (routed, extracted)     slice, slow  slice, fast  top, slow    top, fast
 =============================  ===========  ===========  ===========  ===========
 ``clk`` registers              2,904        2,904        3,327        3,327
-``clk`` insertion, mean        183.7 ps     98.4 ps      323.3 ps     173.4 ps
-``clk`` skew                   22.0 ps      13.6 ps      41.3 ps      23.7 ps
-``axi_clk`` insertion, skew                              86.6, 2.0    45.7, 1.5
-``tck`` insertion, skew                                  210.6, 1.6   117.3, 1.6
-SRAM clock against the mean    -57 to -59   -31 to -32   -59 to -65   -31 to -34
-slice clock pin                                          164 to 177   85 to 97
-hold buffers, share of area    4.82%                     6.18%
-worst setup                    +57.3 ps     +212.5 ps    +33.9 ps     +210.4 ps
-worst hold                     +41.4 ps     +13.5 ps     +33.0 ps     +10.0 ps
+``clk`` insertion, mean        183.7 ps     98.4 ps      326.7 ps     172.4 ps
+``clk`` skew                   22.0 ps      13.6 ps      38.3 ps      19.5 ps
+``axi_clk`` insertion, skew                              90.1, 1.7    47.3, 1.6
+``tck`` insertion, skew                                  189.9, 1.1   109.3, 1.2
+SRAM clock against the mean    -57 to -59   -31 to -32   -37 to -47   -21
+slice clock pin                                          181 to 184   97 to 100
+hold buffers, share of area    4.82%                     4.45%
+worst setup                    +57.3 ps     +212.5 ps    +23.0 ps     +227.5 ps
+worst hold                     +41.4 ps     +13.5 ps     +30.2 ps     +10.0 ps
 =============================  ===========  ===========  ===========  ===========
 
 The figures are the flow's own, in func mode with the test controls held,
-from runs 011 and 010 at commit 7bee88f. The top's skew includes the spread
+the slice's from run 011 at commit 7bee88f and the top's from run 012 at
+commit 69aedf5. The staging SRAMs stand 37 ps ahead at the top, where no tap
+of the tree came nearer to the 50 ps aim. The top's skew includes the spread
 of its port registers, and the slices' registers stand about 30 ps behind the
 top's mean at the slow corner: the tree puts a slice's clock pin at the top's
 mean less its view's latency, and one ``BUFx4`` before each slice's clock pin
