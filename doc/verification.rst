@@ -10,16 +10,17 @@ and the model receives the same samples, the same accepted stream words and
 the same register writes. The slices are tested where they stand, inside the
 top.
 
-==========================  ======================================================================
-file                        content
-==========================  ======================================================================
-``tb/tseq_tb.sv``           clocks, resets, the design, the monitors and the runs
-``tb/tseq_tb_pkg.sv``       DUT clock and data pins in continuous time, vector generation
-``tb/tseq_axi_master.sv``   AXI4-Lite master on ``axi_aclk``
-``tb/tseq_tap_driver.sv``   ``tck`` generator and IEEE 1149.1 scans
-``model/tseq_model_pkg.sv`` reference model of the slices and of the top's staging and log
-``model/tseq_loop_demo.sv`` the tracking loop on a phase step and a frequency ramp
-==========================  ======================================================================
+============================  ======================================================================
+file                          content
+============================  ======================================================================
+``tb/tseq_tb.sv``             clocks, resets, the design, the monitors and the runs
+``tb/tseq_tb_pkg.sv``         DUT clock and data pins in continuous time, vector generation
+``tb/tseq_axi_master.sv``     AXI4-Lite master on ``axi_aclk``
+``tb/tseq_tap_driver.sv``     ``tck`` generator and IEEE 1149.1 scans
+``model/tseq_model_pkg.sv``   reference model of the slices and of the top's staging and log
+``model/tseq_loop_demo.sv``   the tracking loop on a phase step and a frequency ramp
+``rtl/models/*.sv``           macro models, each with an optional stuck cell (`Stuck cells`_)
+============================  ======================================================================
 
 The bench reads no file and writes none, and the runs take their data from
 the generators, so ``tests/cases`` holds nothing for it.
@@ -72,6 +73,41 @@ generated with equal strobe-A and strobe-B expectations wherever both are
 compared, so the good device passes every compare. A run injects fails by
 inverting chosen pins in chosen DUT cycles.
 
+Planned pins
+------------
+
+In the ``strobes`` run the data pins follow the model instead of the DUT
+clock. Before a window is driven, the model's loop gives the lanes and the
+rounded edge positions of that window, which depend only on the windows
+before it. Each lane is given the next DUT cycle number, and for every pin the
+sample that strobe A takes and the sample that strobe B takes, at the edge
+position plus the clamped offset, are set to that cycle's value. Every other
+sample carries noise. A strobe one sample off, or a history sample taken from
+the wrong window, therefore reads noise and fails against the model in half
+of its compares. A sample that two strobes plan with different values is
+counted, and the run requires none.
+
+Loop boundaries
+---------------
+
+In the same run the bench moves each DUT clock, while its loop is locked and
+settled, so that the next window's first edge lands exactly on a boundary of
+the phase detector. The model gives, for every first-edge sample of the next
+window, the distance to the late and early wrap bounds and the net error. The
+clock is moved when one of these cases is found, and the loop then relocks
+before the next:
+
+* one 1/256 sample inside the late bound (s + R/2) and inside the early bound
+  (s - R/2), so that a bound off by any of its fraction bits takes the other
+  neighbouring edge,
+* a net error of exactly plus and minus the dead band, which is inside it.
+
+The model must then show the case as placed, and the run fails when the four
+cases of every slice are not placed within 8,000 cycles.
+
+Match placement
+---------------
+
 Before its match, a slice sees idle DUT cycles that differ from the match
 word on every pin. The match word is placed on a DUT cycle that has not yet
 reached the pins, and the pattern's vectors follow it. Where a run needs the
@@ -79,6 +115,18 @@ match or the last vector in a given lane of a window with one or two DUT
 cycles, copies of the DUT clock and of the model's front half run ahead on
 pins that carry each DUT cycle's own number, and the run picks the cycle that
 the copies place there.
+
+
+Stuck cells
+-----------
+
+The three macro models read ``+mem_fault=INSTANCE:ADDRESS:BIT[:VALUE]``,
+several entries separated by commas. A model whose instance path contains
+INSTANCE returns the bit stuck at VALUE (1 when it is not given) whenever the
+address is read. Separators of netlist paths are taken as dots, so the same
+plusarg names a macro in the RTL and in a netlist. The option is off by
+default. The ``bist_fault`` run derives the macros that must fail from the
+same plusarg, by the same matching against the paths of the twelve macros.
 
 
 Reference model
@@ -132,15 +180,22 @@ Every run checks what applies of the following, at the end of each pattern.
 * ``pe_fail_o``: each bit is high in no more cycles than its fail counter and
   in at least half as many, since one cycle carries both lanes.
 * ``pe_lock_o`` rises five cycles after the window in which the model locks.
+* ``LOOP_STATUS`` bits 11:0 equal one of the model's rate words of the
+  last 48 cycles (``strobes``).
+* During a memory test (``bist_fault``), ``BIST_STATUS`` shows no fail bit
+  without its done bit, and every done bit is clear before and set after its
+  unit's length (staging pair 642, log pair 2,562 and slice 777 cycles from
+  their starts, with 16 cycles of margin).
 * ``IRQ_STATUS``, ``axi_irq_o`` with ``IRQ_ENABLE``, ``LOG_COUNT``, the
   release and swap, ``CREDIT<k>``, ``STAGE_STATUS`` and ``STATUS``.
 * AXI responses (OKAY or SLVERR and read data 0) and TAP captures.
 
-Monitors check in every cycle that ``scan_out_o`` is low, that ``vs_ready_o``
-is low from the first edge after ``rst_n`` is asserted, that ``tap_tdo_o``
-changes only on a falling edge of ``tck`` while it is enabled, that
-``tap_tdo_oe_o`` is high in the shift states and low in Run-Test/Idle, and that
-no AXI response arrives while none is awaited.
+Monitors check in every cycle that ``scan_out_o`` is low, that ``pe_lock_o``
+equals the model's lock state after the window of five cycles before (outside
+reset), that ``vs_ready_o`` is low from the first edge after ``rst_n`` is
+asserted, that ``tap_tdo_o`` changes only on a falling edge of ``tck`` while
+it is enabled, that ``tap_tdo_oe_o`` is high in the shift states and low in
+Run-Test/Idle, and that no AXI response arrives while none is awaited.
 
 
 Runs
@@ -148,89 +203,108 @@ Runs
 
 A run is chosen with ``+test=NAME``. Each starts from all three resets.
 
-============  ===========================================================  ===========================
-run           stimulus and checks                                          covers
-============  ===========================================================  ===========================
-``workload``  3,000 vectors on all four slices streamed at one word a       throughput, R3, power
-              cycle, each DUT clock at 900 MHz with a phase wander of 1.6   activity
-              cycles, 24 injected fails; start level 128 so that compares
-              begin while staging still has room
-``bist``      MBIST start through the TAP, a second start while it runs     R13, BIST goal
-              (refused), ``tap_trst_n`` during the test, log window
-              SLVERR and ``vs_ready_o`` low while it runs, every macro's
-              done and fail bits, the all-passed and refused bits, the
-              refused flag cleared through the TAP
-``lanes``     match in lane 0 of a one-edge window, lane 0 and lane 1 of    R1, R9, C3, end-of-pattern
-              two-edge windows, and a match word shown while the loop       drain, deskew
-              acquires (fourth slice); fails on vectors 0, 1, 2, 7, 150
-              and 299; then a match below the start level (ignored), and
-              the last vector in lane 0 and in lane 1 of two-edge windows
-              with a 300-vector pattern that leaves a partly filled
-              staging bank; data 2.5 samples after the edge with strobes
-              at 5 and 7, pins 3 and 12 three samples later and pin 7
-              two earlier, taken out by ``DESKEW_LO`` and ``DESKEW_HI``
-``loop``      2-sample phase steps either way with unit phase gain,         R2, R14
-              a ramp to 925 MHz and back, lock held throughout; the
-              fourth slice loses its clock after vector 500, the loop
-              latency is measured, the slice realigns from
-              ``VECTOR_INDEX`` on a new match and completes
-``credits``   DUT clocks at 1.02 GHz with ``LOOP_RATE`` 0x70F on three      R3, R12
-              slices; credits and occupancy add to 256 on all four while
-              the buffers fill; the fourth slice, full and without a
-              credit, is then disabled and must not hold back the others;
-              at least 100 two-edge windows per slice; every credit home
-              at the end
-``fails``     every pin failing in every DUT cycle on all four slices       R4
-              for 400 vectors: a full log bank, records logged plus
-              dropped equal the failing DUT cycles, the drop interrupt
-``log``       fails on the last 40 vectors of two slices, the count         R5, C1
-              fixed at the interrupt; a pattern with 150 records read
-              in part, then a pattern that ends before ``LOG_RELEASE``:
-              no swap and no interrupt until the release, the first
-              pattern's records read whole, then the second's
-``resets``    ``rst_n`` with a slice read outstanding (SLVERR), the AXI     R6
-              side during the core reset, a core read waiting across the
-              release; ``axi_aresetn`` with a slice write outstanding
-              (the write lands, the first read after it is served);
-              ``tap_trst_n`` in the middle of a scan (IDCODE in the first
-              scan after it); the pattern completes throughout
-``refuse``    BIST starts during a pattern, with unread records and with    R13, C4
-              vectors in staging and the buffers, each refused and
-              flagged; the vectors and records intact afterwards; a start
-              with the design empty is accepted and passes
-``regs``      reset values, read and write of every register, unused        register map, TAP
-              offsets, unmapped addresses, partial strobes, a read and a
-              write offered together, IDCODE, BYPASS, an unlisted
-              instruction, the SCAN register
-============  ===========================================================  ===========================
+==============  ===========================================================  ===========================
+run             stimulus and checks                                          covers
+==============  ===========================================================  ===========================
+``workload``    3,000 vectors on all four slices streamed at one word a       throughput, R3, power
+                cycle, each DUT clock at 900 MHz with a phase wander of 1.6   activity
+                cycles, 24 injected fails; start level 128 so that compares
+                begin while staging still has room
+``bist``        MBIST start through the TAP, a second start while it runs     R13, BIST goal
+                (refused), ``tap_trst_n`` during the test, log window
+                SLVERR and ``vs_ready_o`` low while it runs, every macro's
+                done and fail bits, the all-passed and refused bits, the
+                refused flag cleared through the TAP
+``lanes``       match in lane 0 of a one-edge window, lane 0 and lane 1 of    R1, R9, C3, end-of-pattern
+                two-edge windows, and a match word shown while the loop       drain, deskew
+                acquires (fourth slice); fails on vectors 0, 1, 2, 7, 150
+                and 299; then a match below the start level (ignored), and
+                the last vector in lane 0 and in lane 1 of two-edge windows
+                with a 300-vector pattern that leaves a partly filled
+                staging bank; data 2.5 samples after the edge with strobes
+                at 5 and 7, pins 3 and 12 three samples later and pin 7
+                two earlier, taken out by ``DESKEW_LO`` and ``DESKEW_HI``
+``loop``        2-sample phase steps either way with unit phase gain,         R2, R14
+                a ramp to 925 MHz and back, lock held throughout; the
+                fourth slice loses its clock after vector 500, the loop
+                latency is measured, the slice realigns from
+                ``VECTOR_INDEX`` on a new match and completes
+``credits``     DUT clocks at 1.02 GHz with ``LOOP_RATE`` 0x70F on three      R3, R12
+                slices; credits and occupancy add to 256 on all four while
+                the buffers fill; the fourth slice, full and without a
+                credit, is then disabled and must not hold back the others;
+                at least 100 two-edge windows per slice; every credit home
+                at the end
+``fails``       every pin failing in every DUT cycle on all four slices       R4
+                for 400 vectors: a full log bank, records logged plus
+                dropped equal the failing DUT cycles, the drop interrupt
+``log``         fails on the last 40 vectors of two slices, the count         R5, C1
+                fixed at the interrupt; a pattern with 150 records read
+                in part, then a pattern that ends before ``LOG_RELEASE``:
+                no swap and no interrupt until the release, the first
+                pattern's records read whole, then the second's
+``resets``      ``rst_n`` with a slice read outstanding (SLVERR), the AXI     R6
+                side during the core reset, a core read waiting across the
+                release; ``axi_aresetn`` with a slice write outstanding
+                (the write lands, the first read after it is served);
+                ``tap_trst_n`` in the middle of a scan (IDCODE in the first
+                scan after it); the pattern completes throughout
+``refuse``      BIST starts during a pattern, with unread records and with    R13, C4
+                vectors in staging and the buffers, each refused and
+                flagged; the vectors and records intact afterwards; a start
+                with the design empty is accepted and passes
+``regs``        reset values, read and write of every register, unused        register map, TAP
+                offsets, unmapped addresses, partial strobes, a read and a
+                write offered together, IDCODE, BYPASS, an unlisted
+                instruction, the SCAN register
+``strobes``     DUT clocks at 1.02 GHz on planned pins; the loop boundaries   strobe select, resampler,
+                on every slice and ``LOOP_STATUS``; four patterns of 300      phase detector, lane-1
+                vectors with four ``STROBE_CFG`` and ``DESKEW`` settings      records, last flags
+                that give every pin strobe-A offsets of 0, 8, 10 and 20
+                (strobe B two samples later, except where both sums are
+                negative and clamp to 0); every other lane-1 compare
+                fails, on all pins or on one, and one vector in 32;
+                then patterns of 3, 1, 2 and 1 vectors into empty buffers.
+                The run requires that every pin-strobe of both lanes took
+                selects with each of the five bits set and clear, that
+                every pin took history samples 0 to 30, and that lane-1
+                records set and cleared each of the 32 fail bits on every
+                slice
+``bist_fault``  stuck cells in staging bank A, log bank B and one bank of    R13, BIST goal
+                each slice, through ``+mem_fault``; two memory tests
+                through the TAP, each polled every 100 cycles: exactly
+                macros 0, 3, 5, 6, 9 and 10 fail, in ``BIST_STATUS`` and
+                in the MBIST register, with the all-passed bit clear
+==============  ===========================================================  ===========================
 
 Figures
 -------
 
-================================  ========  ==============================================================
-line                              run       meaning
-================================  ========  ==============================================================
-``FIGURE in_words_per_cycle``     workload  words accepted over the cycles from the first word offered to
-                                            the last accepted (goal 0.995 at least)
-``FIGURE compares_per_dut_cycle`` workload  compares counted by the four slices over four times the
-                                            pattern's DUT cycles (goal exactly 1)
-``FIGURE slips``                  workload  windows with no DUT edge and with two, from ``SLIP_COUNT`` of all
-                                            four slices (goal 4 at least); each slice must also show both
-``FIGURE mbist_cycles``           bist      core cycles during which ``vs_ready_o`` is low for the test
-                                            (goal 5,000 at most)
-``FIGURE loop_latency_cycles``    loop      cycles from the window of the missing edge to the fall of
-                                            ``pe_lock_o``; ``pe_lock_o`` is one flop after the loop's decision
-                                            and the strobe select one stage after it, so this is the latency
-                                            from the pins to the strobe select (6 at most)
-================================  ========  ==============================================================
+==================================  ========  ==============================================================
+line                                run       meaning
+==================================  ========  ==============================================================
+``FIGURE in_words_per_cycle``       workload  words accepted over the cycles from the first word offered to
+                                              the last accepted (goal 0.995 at least)
+``FIGURE compares_per_dut_cycle``   workload  compares counted by the four slices over four times the
+                                              pattern's DUT cycles (goal exactly 1)
+``FIGURE slips``                    workload  windows with no DUT edge and with two, from ``SLIP_COUNT`` of all
+                                              four slices (goal 4 at least); each slice must also show both
+``FIGURE mbist_cycles``             bist      core cycles during which ``vs_ready_o`` is low for the test
+                                              (goal 5,000 at most)
+``FIGURE loop_latency_cycles``      loop      cycles from the window of the missing edge to the fall of
+                                              ``pe_lock_o``; ``pe_lock_o`` is one flop after the loop's decision
+                                              and the strobe select one stage after it, so this is the latency
+                                              from the pins to the strobe select (6 at most)
+==================================  ========  ==============================================================
 
 Watchdog
 --------
 
 Every run has a watchdog of 200 us of simulated time, which ``+limit_us=N``
 changes. When it fires, the run prints the last step it reached and ends
-with ``BENCH FAIL``. The ten runs take about 4 s together in Verilator on
-the development machine, and the longest simulates 17,000 core cycles.
+with ``BENCH FAIL``. The twelve runs take about 7 s together in Verilator on
+the development machine, and the longest (``strobes``) simulates 28,000 core
+cycles.
 
 
 Running
@@ -249,13 +323,22 @@ From the project's root:
       tb/tseq_tap_driver.sv tb/tseq_tb.sv >> build/tb/files.f
    verilator --binary --timing -Wno-fatal --top-module tseq_tb \
       -f build/tb/files.f -Mdir build/tb/obj -o tseq_tb -j 4
-   for run in workload bist lanes loop credits fails log resets refuse regs; do
+   for run in workload bist lanes loop credits fails log resets refuse regs strobes; do
       build/tb/obj/tseq_tb +test=$run +period_ns=1.111 | grep -E '^(FIGURE|ERROR|BENCH)'
    done
 
 ``+verbose`` prints each step, and ``+corrupt_word=N`` gives the model a
 wrong expectation for the Nth accepted stream word, which every run with a
-pattern must then report. The loop demonstration runs alone:
+pattern must then report. ``bist_fault`` needs its stuck cells, for
+instance:
+
+.. code-block:: sh
+
+   build/tb/obj/tseq_tb +test=bist_fault +period_ns=1.111 \
+      +mem_fault=u_staging.u_bank_a:17:200,u_log.u_bank_b:201:33:0,u_slice0.u_back.u_buffer.u_bank1:100:63,u_slice1.u_back.u_buffer.u_bank0:0:0:0,u_slice2.u_back.u_buffer.u_bank1:127:31,u_slice3.u_back.u_buffer.u_bank0:64:5
+
+which is its entry in both design descriptions. The loop demonstration runs
+alone:
 
 .. code-block:: sh
 
@@ -294,39 +377,104 @@ BIST start rule ignored                                  ``refuse``
 access cut by the core reset answered OKAY               ``resets``
 wrong IDCODE                                             ``regs``, ``bist``
 a BIST fail bit stuck at 1                               ``bist``
+a stuck cell in one slice macro (``+mem_fault``)         ``bist``
 =======================================================  ============================
 
 The pending-correction fault passes with the reset phase gain of 1/2, where a
 correction applied twice still lands on the edge, which is why the ``loop``
 run steps its first two slices with unit gain.
 
+The requirements of the ``strobes`` run on its own stimulus were seen to fail
+as well: with two of its four strobe settings the select and history
+requirements fail, and with the hunt cut to 300 cycles the boundary cases are
+reported as not reached. A ``LOOP_STATUS`` check against the model's rate
+word plus one fails on every slice.
+
 
 Results
 =======
 
-Against the RTL of this revision nine runs pass and one fails, with the same
-outcome and the same figures in Verilator and in the four-state simulator.
+Against the RTL of this revision all twelve runs pass, with the same outcome
+and the same figures in Verilator and in the four-state simulator. The
+sign-off bench check passes on the top and on the slice (which runs the same
+bench with the slice as ``dut.u_slice0``).
 
-==========  ======  ===================================================================
-run         result  figure or failing check
-==========  ======  ===================================================================
-workload    pass    0.9997 words a cycle, 1.0000 compares per DUT cycle, 123 slips
-bist        pass    2,566 cycles
-lanes       pass
-loop        pass    5 cycles loop latency
-credits     pass
-fails       pass
-log         pass    33 of the 80 records of the end-of-pattern case are dropped
-resets      pass
-refuse      pass
-regs        fail    an unused offset of the top core registers (0x0200) answers SLVERR,
-                    where the interface specification gives OKAY and read data 0
-==========  ======  ===================================================================
+==============  ======  ===============================================================
+run             result  figure
+==============  ======  ===============================================================
+workload        pass    0.9997 words a cycle, 1.0000 compares per DUT cycle, 123 slips
+bist            pass    2,566 cycles
+lanes           pass
+loop            pass    5 cycles loop latency
+credits         pass
+fails           pass
+log             pass    33 of the 80 records of the end-of-pattern case are dropped
+resets          pass
+refuse          pass
+regs            pass
+strobes         pass
+bist_fault      pass
+==============  ======  ===============================================================
 
 The log run shows that two slices failing in every DUT cycle give two
 records a cycle, which the merge's single write a cycle and the four-record
 queues cannot keep, so the end-of-pattern case loses records to the drop
 counters while the interrupt and the read-out are correct.
+
+
+Mutation check
+==============
+
+The sign-off mutation check draws 30 mutants over all modules and 20 in
+control logic, and requires 26 and 14 of them caught. With the twelve runs,
+the check of the top gives the following. Coverage passes in the same check at
+98.6% of lines and 95.2% of branches, as it did before the two new runs.
+
+=======  ========  ==========  ===================================
+draw     caught    equivalent  before ``strobes`` and ``bist_fault``
+=======  ========  ==========  ===================================
+all      27 of 30  0           21 of 30
+control  18 of 20  1           14 of 20
+=======  ========  ==========  ===================================
+
+The mutants that the ten earlier runs missed are now caught as follows.
+
+===========================================================  ==============
+mutant                                                       caught by
+===========================================================  ==============
+lane-1 strobe-select MSB of one pin stuck at 0 (slice 1)     ``strobes``
+one history sample of one pin inverted (slice 1)             ``strobes``
+late wrap bound of the phase detector 8/256 sample off       ``strobes``
+(slice 0)
+fail bit 13 of the lane-1 record slot stuck at 0 (slice 1)   ``strobes``
+occupancy decode of the head and second last flags, a case   ``strobes``
+constant inverted and ``left_none`` stuck at 0
+memory test of slice 3 never comparing its reads             ``bist_fault``
+staging pair's engine in its write phase in every cycle      ``bist_fault``
+log pair's engine started in its write phase                 ``bist_fault``
+fail bits of BIST_STATUS captured before the unit's done     ``bist_fault``
+===========================================================  ==============
+
+Five survivors are left. No short run can reach three of them, and the other
+two cannot show at the ports under the specified clocks.
+
+* Bit 1 of the constant in the double-count saturation test of a fail counter
+  (``count[15:1] == 0x7FFF``). It shows only once a counter holds 0xFFFA or
+  more, which needs 65,530 fails of one pin-strobe. The slice back end's unit
+  bench runs the counters through saturation.
+* Bit 17 of a 32-bit drop counter stuck at 0, which needs 131,072 dropped
+  records.
+* Bit 25 of ``COMPARE_COUNT`` stuck at 0, which needs 2^25 compares.
+* Bit 1 of the TAP's held MBIST command stuck at 1 while no new command is
+  taken. The core takes the command two to three core cycles after the
+  request rises, while the held value changes only at the next rising edge of
+  ``tck``, 18 core cycles later at 900 MHz and 50 MHz. Only a core clock with
+  fewer than three cycles in a ``tck`` period would show it.
+* The bridge's request address following the AXI side while an access is
+  outstanding. The AXI side can change that address only through
+  ``axi_aresetn``, whose synchronizer reaches the address register after the
+  top registers and the slice port have already registered the access, and
+  the response of that access is then discarded.
 
 
 Limits
@@ -340,6 +488,12 @@ Limits
   the exact start of a pattern at the start level are not checked in the
   top bench; the slice back end's unit bench covers them.
 * ``pe_fail_o`` is checked per bit over the pattern, not cycle by cycle.
+* Planned pins and the loop boundaries rely on the model predicting each
+  window's lanes and edge positions exactly, so a loop that differs from the
+  model shows in the ``strobes`` run as fails and lock mismatches rather than
+  as a wrong strobe.
+* No run saturates a fail counter or reaches the upper bits of the 32-bit
+  counters (`Mutation check`_).
 * Scan shift and capture are left to the scan simulation, and the netlist
   runs to sign-off.
 * The credit balance is checked when the buffers are still, not in every
