@@ -183,7 +183,7 @@ ci:
 
 # room for the testbench, the reference model and sign-off
 # testbench and reference model
-BENCH_RUNS := workload bist lanes loop credits fails log resets refuse regs
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", "@") for run in json.load(open("designs/tseq_top.json"))["bench"]["plusargs"]))')
 BENCH_FILES := $(TOP_RTL) rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv \
 	tb/cells/ICGx1_ASAP7_75t_R.sv tb/tseq_tb_pkg.sv model/tseq_model_pkg.sv tb/tseq_axi_master.sv tb/tseq_tap_driver.sv tb/tseq_tb.sv
 
@@ -194,10 +194,11 @@ $(BUILD)/tb/obj/tseq_tb: $(BENCH_FILES)
 
 sim: $(BUILD)/tb/obj/tseq_tb
 	@for run in $(BENCH_RUNS); do \
-		$(BUILD)/tb/obj/tseq_tb +test=$$run +period_ns=1.111 > $(BUILD)/tb/$$run.log 2>&1; \
-		printf '%-10s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/tb/$$run.log | tail -1)"; \
-		grep -h '^FIGURE' $(BUILD)/tb/$$run.log || true; \
-		[ "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/tb/$$run.log | tail -1)" = "BENCH PASS" ] || status=1; \
+		name=$$(echo $$run | sed 's/^+test=//; s/@.*//'); \
+		$(BUILD)/tb/obj/tseq_tb $$(echo $$run | tr '@' ' ') +period_ns=1.111 > $(BUILD)/tb/$$name.log 2>&1; \
+		printf '%-10s %s\n' $$name "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/tb/$$name.log | tail -1)"; \
+		grep -h '^FIGURE' $(BUILD)/tb/$$name.log || true; \
+		[ "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/tb/$$name.log | tail -1)" = "BENCH PASS" ] || status=1; \
 	done; exit $${status:-0}
 
 $(BUILD)/tb/demo/demo: model/tseq_model_pkg.sv model/tseq_loop_demo.sv
