@@ -19,13 +19,33 @@ module fakeregfile_128x64 (
   logic [63:0] fault_set;
   logic [63:0] fault_clear;
 
-  function automatic bit contains(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) begin
-        return 1;
+  // INSTANCE may hold '*' for any run of characters, since netlists rename the levels between
+  function automatic bit contains(string text, string pattern);
+    int from;
+    int start;
+    string part;
+    from = 0;
+    start = 0;
+    for (int j = 0; j <= pattern.len(); j++) begin
+      if (j == pattern.len() || pattern[j] == "*") begin
+        part = pattern.substr(start, j - 1);
+        if (part.len() > 0) begin
+          int found;
+          found = -1;
+          for (int i = from; i + part.len() <= text.len() && found < 0; i++) begin
+            if (text.substr(i, i + part.len() - 1) == part) begin
+              found = i;
+            end
+          end
+          if (found < 0) begin
+            return 0;
+          end
+          from = found + part.len();
+        end
+        start = j + 1;
       end
     end
-    return 0;
+    return 1;
   endfunction
 
   initial begin
