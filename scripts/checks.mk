@@ -42,10 +42,10 @@ CHECK_RTL := rtl/common/tseq_pkg.sv $(filter-out rtl/common/tseq_pkg.sv,$(sort $
 CHECK_MODELS := rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv
 CHECK_BENCH := tb/tseq_tb_pkg.sv model/tseq_model_pkg.sv tb/tseq_axi_master.sv tb/tseq_tap_driver.sv tb/tseq_tb.sv
 
-CHECKS := macro-liberty bump-sources utilization clock-tree slvt-share hold-buffers chain-balance loop-latency \
-	xcheck flat-timing power-loads
+CHECKS := macro-liberty bump-sources utilization clock-tree slvt-share hold-buffers chain-balance scan-shift \
+	loop-latency xcheck flat-timing power-loads
 
-.PHONY: checks checks-start test-checks $(CHECKS)
+.PHONY: checks checks-start test-checks test-scan-shift $(CHECKS)
 
 # each level's session, and what flat timing and power read
 SLICE_ENV = LEVEL=tseq_slice BUILD_DIR=$(CHECK_SLICE) STAGE=$(CHECK_SLICE_DB)
@@ -118,6 +118,28 @@ hold-buffers:
 chain-balance:
 	@$(call verdict,chain-balance,tclsh scripts/chain_balance.tcl $(CHECK_TOP_CHAINS) $(CHECK_TOP_STITCHED) \
 		$(CHECK_SLICE_CHAINS) $(CHECK_SLICE_STITCHED))
+
+# scan shift through every chain of the routed top and its slices, in the four-state simulator
+# fill and tap cells have no function and are left out of the copies, which builds five times faster. the
+# simulator starts a thread for every core that it sees, so it is held to SIDE_THREADS cores.
+SCAN := $(CHECKS_DIR)/scan
+SCAN_BENCH := tb/tseq_tap_driver.sv tests/cases/scan/tseq_scan_tb.sv
+SCAN_PHYSICAL := ^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [^ ]* \(\);
+SCAN_TIMEOUT ?= 600
+$(SCAN)/cells.v: scripts/cell_models.tcl
+	@mkdir -p $(@D)
+	@OUTPUT=$@ yosys -q -c scripts/cell_models.tcl > /dev/null
+# $(call scan_shift,TOP_NETLIST,FOLDER,PLUSARGS)
+define scan_shift
+( mkdir -p $(2) && grep -E -v '$(SCAN_PHYSICAL)' $(1) > $(2)/tseq_top.v && \
+	grep -E -v '$(SCAN_PHYSICAL)' $(CHECK_SLICE_NETLIST) > $(2)/tseq_slice.v && \
+	printf '%s\n' $(SCAN)/cells.v $(CHECK_MODELS) $(2)/tseq_slice.v $(2)/tseq_top.v $(SCAN_BENCH) > $(2)/files.f || exit 2; \
+	timeout $(SCAN_TIMEOUT) taskset --cpu-list 0-$$(($(SIDE_THREADS) - 1)) $(call simulate,$(2)/files.f,tseq_scan_tb,1) $(3) \
+		> $(2)/shift.log 2>&1; \
+	tclsh scripts/scan_shift.tcl $(2)/shift.log $$? $(CHECK_TOP_CHAINS) )
+endef
+scan-shift: $(SCAN)/cells.v
+	@$(call verdict,scan-shift,$(call scan_shift,$(CHECK_TOP_NETLIST),$(SCAN)))
 
 # loop latency, from the testbench's loop run in the simulator
 $(CHECKS_DIR)/loop/files.f: $(CHECK_RTL) $(CHECK_MODELS) $(CHECK_BENCH)
@@ -197,7 +219,7 @@ endef
 
 BAD := $(CHECKS_DIR)/bad
 UNRELATED := tests/cases/checks/power/unrelated.saif
-test-checks: $(CHECKS_DIR)/xcheck/files.f
+test-checks: $(CHECKS_DIR)/xcheck/files.f test-scan-shift
 	@mkdir -p $(BAD)/liberty $(BAD)/xcheck $(BAD)/logs
 	@head -n -12 $(PLATFORM_LIB)/fakeram_256x64.lib > $(BAD)/liberty/fakeram_256x64.lib
 	$(call expect,macro-liberty,groups are not closed,tclsh scripts/macro_liberty.tcl $(BAD)/liberty_out $(BAD)/liberty fakeram_256x64)
@@ -220,3 +242,10 @@ test-checks: $(CHECKS_DIR)/xcheck/files.f
 	$(call expect,power-loads,of the pins have activity,$(SLICE_ENV) $(POWER_ENV) PARASITICS=$(CHECK_SLICE_SPEF) \
 		SAIF_WORKLOAD=$(UNRELATED) SAIF_BIST=$(UNRELATED) OUTPUT=$(BAD)/power.tsv \
 		$(call side_layout,scripts/power_loads.tcl,$(BAD)/logs/power.log))
+
+# the scan shift with one chain cut at a lockup latch, and with axi_aclk divided in shift
+test-scan-shift: $(SCAN)/cells.v
+	@mkdir -p $(BAD)/scan
+	@sed -f tests/cases/scan/cut_lockup.sed $(CHECK_TOP_NETLIST) > $(BAD)/scan/tseq_top.v
+	$(call expect,scan-shift,is unknown at,$(call scan_shift,$(BAD)/scan/tseq_top.v,$(BAD)/scan/cut))
+	$(call expect,scan-shift,does not return its pattern,$(call scan_shift,$(CHECK_TOP_NETLIST),$(BAD)/scan/divided,+axi_divided))
