@@ -75,6 +75,6 @@ module tseq_reg_bridge (
   end
 
   // the axi side holds the request low for a whole axi_clk cycle
-  request_gap: assert property (@(posedge clk) $rose(request_i) |-> !done_o);
+  request_gap: assert property (@(posedge clk) disable iff (!core_rst_n) $rose(request_i) |-> !done_o);
 
 endmodule
