@@ -7,9 +7,9 @@ times, checks and measures each hardened level from its own files. Several of
 the specification's targets lie outside what that command measures: the
 utilization, the clock skew and insertion delay, the SLVT share, the
 hold-buffer area, the chain balance and the loop latency, as well as timing
-across the hierarchy, unknown outputs after reset and the power of the two
-loads. Each is measured by a script of the project in ``scripts/``, and
-``scripts/checks.mk`` runs them. The scripts also write the run-time SRAM
+across the hierarchy, the scan shift through every chain, unknown outputs
+after reset and the power of the two loads. Each is measured by a script of
+the project in ``scripts/``, and ``scripts/checks.mk`` runs them. The scripts also write the run-time SRAM
 Liberty and the top's supply feed points that sign-off reads.
 
 Every script prints its figures and ends with one of three results.
@@ -35,7 +35,8 @@ every miss. The verdict of each part is appended to
 ``build/checks/verdicts.txt``, and ``checks`` fails if any part missed. Each
 check also has a target of its own, which fails on a miss. ``make
 test-checks`` runs each check on a bad input and fails unless every check
-fails with the expected message. Until the main Makefile includes
+fails with the expected message. ``test-scan-shift`` runs the scan shift's
+bad inputs alone. Until the main Makefile includes
 ``scripts/checks.mk``, the targets are run as ``make -f Makefile -f
 scripts/checks.mk checks``.
 
@@ -87,6 +88,10 @@ target              reads                                       limit           
                                                                                                     adding 4% of the area
 ``chain-balance``   both levels' chain reports                  longest chain at most 3% over the   ``tests/cases/checks/chains/``
                                                                 shortest                            ``top_unbalanced.tsv``
+``scan-shift``      both levels' netlists in the simulator,     every chain shifts in as many       the top's netlist with one lockup
+                    the top's chain report                      cycles as it has flops, at the      latch removed, and ``axi_aclk``
+                                                                slice pin and the scan output, and  divided by two in shift
+                                                                no bit is unknown
 ``loop-latency``    the testbench's loop run, the pipeline      at most 6 cycles, measured equal    ``tests/cases/checks/loop/``
                     table of *Tracking Loop*                    to documented                       ``latency_seven.log``
 ``xcheck``          the top's RTL in a four-state run           no control output unknown after     the slice's state register with its
@@ -228,6 +233,80 @@ from ``scan_in_i[i]`` through slice i/8's segment i mod 8 to
 report, and that the longest chain is at most 3% longer than the shortest.
 
 
+Scan shift
+----------
+
+The scan shift is simulated on the routed top with the slice's routed
+netlist in all four slice instances, in the four-state simulator and without
+delays. The cells are modelled from the kit's typical Liberty by
+``scripts/cell_models.tcl``. There, as in the Liberty, the lockup latches
+(``DLLx1`` to ``DLLx3``) are transparent while their clock is low, and each
+clock gate latches its enable while the clock is low. The SRAMs are the
+project's models. Fill and tap cells are left out of the netlist copies in
+``build/checks/scan``.
+
+The bench, ``tests/cases/scan/tseq_scan_tb.sv``, enters shift mode as the
+integration notes give it:
+
+1. It holds ``rst_n``, ``axi_aresetn`` and ``tap_trst_n`` low for 8 cycles of
+   the shift clock and releases them.
+2. It loads SCAN (1001) into the TAP's instruction register, shifts a 1 into
+   the SCAN data register and passes Update-DR. A second scan of the data
+   register must capture 1.
+3. It sets ``scan_en_i`` and clocks ``clk`` and ``axi_aclk`` with one 10 ns
+   clock, both changing in the same simulation step, as the shift
+   constraints define them.
+4. It shifts 1,024 bits into each ``scan_in_i[i]``, a pseudo-random sequence
+   of the chain's own, changing the inputs at each falling edge of ``clk``.
+
+A quarter period after each falling edge, while the lockup latches are open,
+the bench samples each chain at two points: the slice's scan input behind
+the lockup latch, which ends the top segment, and ``scan_out_o[i]``. At each
+point it finds the delay and polarity at which the samples repeat the
+chain's sequence to the end of the run, with an overlap of at least 128
+cycles, so that lengths up to 896 can be measured.
+``scripts/scan_shift.tcl`` compares both delays with the top's chain report
+(``reports/chains.tsv``). The delay at the slice pin must equal the number
+of flops in the top segment, and the delay at the output the chain's total.
+Every scan flop shifts through its inverting ``QN`` and the lockup latches
+add no cycle, so each point must see the sequence inverted when its flop
+count is odd and true when it is even. A point that is unknown in any of the last 128 samples, that matches at
+no delay or at more than one, or whose length or polarity differs is a miss.
+A run that ends with an error or does not finish within ``SCAN_TIMEOUT``
+(600 s) is an error. The simulator runs on ``SIDE_THREADS`` cores.
+
+Run at commit 106c4a2 on the routed netlists in ``build/``, every chain
+passes:
+
+==========================  ======================  ===========  =============  =====  ==============
+chains                      top segment clocks      top flops    slice flops    total  ``scan_out_o``
+==========================  ======================  ===========  =============  =====  ==============
+0 to 6, 8, 10 to 16,        ``clk``                 108          363            471    inverted
+18 to 20, 22 to 30
+7                           ``axi_clk`` (29 flops)  108          363            471    inverted
+                            and ``clk`` (79)
+17                          ``axi_clk``             108          363            471    inverted
+9, 21, 31                   ``clk``                 109          363            472    true
+==========================  ======================  ===========  =============  =====  ==============
+
+The run, from the netlist copies to the verdict, took 34 s on four cores.
+
+The run has no delays, so it cannot show a hold race. A lockup latch
+replaced by a wire still passes, since the latch adds no cycle. Hold on the
+shift paths, across the lockup latches included, is the concern of the flat
+timing in shift mode.
+
+The check is seen to fail twice. In the first run the lockup latch
+``scan_lockup_18``, which takes chain 17 from its ``axi_clk`` segment into
+``u_slice2``, is removed from a copy of the top's netlist
+(``tests/cases/scan/cut_lockup.sed``), so that the slice's segment input is
+undriven. In the second run the netlists are intact and ``axi_aclk`` runs at
+half the shift clock with its rising edges on ``clk``'s (``+axi_divided``),
+which *Integration Notes*, section Clocks, rules out. Chains 7 and 17, which
+hold the 137 ``axi_clk`` flops, then match their patterns at no length, and
+the 30 other chains pass.
+
+
 Loop latency
 ------------
 
@@ -321,6 +400,9 @@ clock-tree         ``the slice's insertion delay is 283.7 ps, over 250``
 slvt-share         ``50.00% of the cells of tseq_slice are SLVT, over 25%``
 hold-buffers       ``hold buffers are 8.48% of the cell area of tseq_slice, not under 8%``
 chain-balance      ``the longest chain is 3.40% over the shortest``
+scan-shift         ``chain 17 is unknown at u_slice2/scan_in_i[1] in 128 of the last 128``
+                   ``shift cycles``, and with ``axi_aclk`` divided, ``chain 7 does not return``
+                   ``its pattern at u_slice0/scan_in_i[7]``
 loop-latency       ``7 cycles from the slice pins to the strobe select, over 6``
 xcheck             ``u_slice0.evt_busy_o is unknown``
 flat-timing        ``the parasitics do not fit the netlists``, the top's file naming nets that
