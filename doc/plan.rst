@@ -399,9 +399,13 @@ dimension           sum                                                        u
 ==================  =========================================================  ==========
 slice die           55.296 + 2 x 0.864 by 86.4 + 2 x 1.08                      57.0 x 88.6
 top core width      12.096 + 4 x 57.024 + 3 x 10.368 + 5.184                   276.5
-top core height     88.56 + 64.8                                               153.4
-top die             core and margins                                           278.2 x 155.5
+top core height     3.24 + 88.56 + 64.8 (buffer band, slices, north band)      156.6
+top die             core and margins                                           278.2 x 158.8
 ==================  =========================================================  ==========
+
+The die area at RTL freeze follows from these: 57.024 um x 88.56 um =
+5,050 um2 for each slice, and 278.208 um x 158.76 um = 44,168 um2 for the
+block, of which the four slices take 20,200 um2.
 
 
 Clocking
