@@ -29,7 +29,7 @@ tseq_top,exceptions,10
 tseq_top,hold_slack_ns,0.009281
 tseq_top,max_delays_ns,1.111
 tseq_top,period_ns,1.111
-tseq_top,power_mw,24.4607
+tseq_top,power_mw,99.9544
 tseq_top,setup_slack_ns,0.058793
 tseq_top,synth_cells,10710
 tseq_top,timed_endpoints,36072
