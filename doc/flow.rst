@@ -521,10 +521,32 @@ Sign-off
 
 ``make signoff-slice`` and ``make signoff-top`` run the sign-off command on
 each level's routed DEF and GDS, one whole run at a time. ``make signoff``
-rebuilds both levels from a clean checkout to GDS, writes the chain and clock
-reports, runs sign-off on the slice and then the top, and then the project's
-own checks (``make checks``) where that target exists. Items that still fail
-stand in ``signoff/pending`` with their figure and cause.
+rebuilds both levels from a clean checkout to GDS, writes the bump feed
+points, the chain and clock reports, runs sign-off on the slice and then the
+top, and then the project's own checks (``make checks``) where that target
+exists. The top counts each slice with the power of the slice's own run, and
+only when that run judged the same GDS and RTL, so the slice's run must come
+first and be repeated after any change to either. Items that still fail stand
+in ``signoff/pending`` with their figure and cause.
+
+==============================  ==================  ==================
+figure (sign-off)               slice (run 011)     top (run 012)
+==============================  ==================  ==================
+worst setup, func, SS           +65.4 ps            +58.8 ps
+worst hold, func, FF            +13.0 ps            +9.3 ps
+worst setup, shift, SS          +5,683 ps           +858 ps
+clock latency, skew             182.5, 21.8 ps      329.6, 34.0 ps
+port skew                       11.3 ps             20.0 ps
+clock slew                      29.9 ps             26.0 ps
+utilization                     61.0%               63.8%
+power, workload                 18.87 mW            99.95 mW
+static drop                     0.238%              1.127%
+DRC, LVS, router violations     0, pass, 0          0, pass, 0
+==============================  ==================  ==================
+
+Setup and hold are the same in func, capture and bist, which time the same
+paths at the same period. The power and drop rest on the abstract SRAM models
+and the specification's SRAM power estimates, and are estimates.
 
 
 Checks
