@@ -530,7 +530,8 @@ first and be repeated after any change to either. Items that still fail stand
 in ``signoff/pending`` with their figure and cause.
 
 ==============================  ==================  ==================
-figure (sign-off)               slice (run 011)     top (run 012)
+figure (sign-off)               slice, run 011,     top, run 012,
+                                commit 7bee88f      commit 3e3065f
 ==============================  ==================  ==================
 worst setup, func, SS           +65.4 ps            +58.8 ps
 worst hold, func, FF            +13.0 ps            +9.3 ps
