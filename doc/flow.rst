@@ -349,7 +349,8 @@ stage  database            script                             what it does, and 
 4      ``4_grid``          ``flow/LEVEL/grid.tcl``            builds the power grid; stops on a supply
                                                               pin off its net or a broken grid
 5      ``5_scan``          ``flow/scan_swap.tcl``             swaps flops for scan flops
-6      ``6_global``        ``flow/global_place.tcl``          port flop bands, timing-driven global
+6      ``6_global``        ``flow/global_place.tcl``          port buffers and their band (top), port
+                                                              flop bands, timing-driven global
                                                               placement; stops on an unconstrained
                                                               endpoint, an illegal macro or a supply pin
                                                               off its net; writes ``6_global.def`` and
