@@ -225,3 +225,6 @@ signoff:
 
 clean:
 	rm -rf $(SLICE) $(TOP)
+
+# the project's own checks
+include scripts/checks.mk
