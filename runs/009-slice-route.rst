@@ -34,8 +34,8 @@ figure (extracted, both          HB cells,    plain        plain
 corners)                         -60 ps       buffers      buffers,
                                                            -30 ps
 ===============================  ===========  ===========  ===========
-worst setup, slow                +5.3 ps      +20.2 ps     +99.8 ps
-worst hold, fast                 +9.5 ps      +14.4 ps     +11.5 ps
+worst setup, slow                +5.3 ps      +20.2 ps     +75.8 ps
+worst hold, fast                 +9.5 ps      +14.4 ps     +13.3 ps
 hold buffers                     779          1,470        1,346
 hold buffers, share of area      2.73%        5.89%        4.93%
 utilization before fill          60.1%        61.6%        61.0%
@@ -44,8 +44,9 @@ router violations                0            0            0
 ===============================  ===========  ===========  ===========
 
 The last column is commit c8afca4, which also gates each scan output with
-``scan_en_i``. Its clocks (``make clocks``): 2,904 registers, insertion
-184.1 ps mean and 22.2 ps skew at the slow corner, 98.5 ps and 13.6 ps at the
+``scan_en_i``, timed in func mode with the test controls held. Before the
+gate the south inputs had +99.8 ps. Its clocks (``make clocks``): 2,904
+registers, insertion 184.1 ps mean and 22.2 ps skew at the slow corner, 98.5 ps and 13.6 ps at the
 fast corner, and the banks' clock pins 57 to 59 ps ahead of the mean at the
 slow corner and 31 to 32 ps at the fast corner.
 
