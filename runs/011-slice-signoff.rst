@@ -68,3 +68,12 @@ two, both of the testbench's:
 Both stand in ``signoff/pending``. Its figures: 0.9997 words a cycle, one
 compare per DUT cycle, 123 slips, 2,566 BIST cycles, 18.873 mW, 0.238% of
 drop, +65.4 ps of setup and +13.0 ps of hold.
+
+Final run
+---------
+
+After the testbench's netlist runs and its mutant checks were mended
+(commits 30e02b8 and 78f4113), a whole run on the same layout and GDS
+(SHA-256 330d4b5d) gave SIGNOFF PASS: 27 checks passed, with 26 of 30
+mutants caught (86.7%) and every netlist simulation passing from three random
+starts and from all ones. Its layout figures are those of the last run above.
