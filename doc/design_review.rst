@@ -133,8 +133,12 @@ Specification <plan.html>`__ and `Interface Specification
      - Power analysis reads copies of the macro Liberty with internal and
        leakage power set to zero, and the stated figures carry the SRAM
        power.
-     - the power report, in which each macro's power equals its stated
-       figure
+     - open: ``scripts/macro_liberty.tcl`` writes the zero-power copies and
+       the project's power of both loads uses them, but the sign-off
+       configurations still read the kit's macro Liberty, so sign-off's
+       power counts each macro's clock energy on top of its stated figure
+       (14.0 mW for the slice's two banks against 4.0 mW stated) and its IR
+       run sees more current than the plan assumes
    * - R11
      - medium
      - The 676 SRAM inputs in the top need about 50 ps of hold each. Repair
