@@ -76,3 +76,11 @@ failed one::
 
 The RTL of the bridge changed after the slice's run (an assertion), so the
 slice must be judged again before the top can rely on it.
+
+Final run
+---------
+
+Once the slice had passed on the same GDS and RTL (run 011), a fourth whole
+run of the top on the unchanged layout gave SIGNOFF PASS: 29 checks passed,
+with the levels check on the slice's passing run and every figure as in the
+third run (+58.8 ps of setup, +9.3 ps of hold, 1.127% of drop, 99.95 mW).
