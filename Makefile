@@ -10,7 +10,7 @@ TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 .PHONY: all ci synth-slice synth-top floorplan-slice place-slice floorplan-top place-top \
 	global-slice views-slice paths eqcheck early early-slice early-top early-placed \
-	route-slice gds-slice route-top gds-top chains clocks power-sources signoff-slice signoff-top \
+	route-slice gds-slice route-top gds-top chains clocks power-sources macro-libs signoff-slice signoff-top \
 	check-floorplan check-floorplan-slice check-floorplan-top test-flow \
 	ci-signoff sim model signoff clean FORCE
 
@@ -208,10 +208,16 @@ $(BUILD)/tb/demo/demo: model/tseq_model_pkg.sv model/tseq_loop_demo.sv
 
 model: $(BUILD)/tb/demo/demo
 	$(BUILD)/tb/demo/demo
+# SRAM Liberty for sign-off's power, with the macros' own energy and leakage at zero
+MACRO_LIBS := $(foreach macro,fakeregfile_128x64 fakeram7_64x256 fakeram_256x64,$(BUILD)/macros/$(macro).lib)
+$(MACRO_LIBS) &: flow/macro_liberty.tcl
+	tclsh flow/macro_liberty.tcl $(BUILD)/macros
+macro-libs: $(MACRO_LIBS)
+
 # sign-off, one whole run at a time
-signoff-slice: $(SLICE)/final.gds
+signoff-slice: $(SLICE)/final.gds $(MACRO_LIBS)
 	signoff run signoff/tseq_slice.toml -j $(THREADS)
-signoff-top: $(TOP)/final.gds $(SLICE_VIEWS)
+signoff-top: $(TOP)/final.gds $(SLICE_VIEWS) $(MACRO_LIBS)
 	signoff run signoff/tseq_top.toml -j $(THREADS)
 
 # every level from a clean checkout to GDS, then sign-off on both levels and the project's own checks

@@ -41,18 +41,23 @@ sdc = ["constraints/tseq_slice.sdc"]
 name = "bist"
 sdc = ["constraints/tseq_slice.sdc"]
 
+# the SRAMs' Liberty with its internal power and leakage set to zero, so that their power is the
+# specification's estimate alone (make macro-libs writes the copies)
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+lib = "build/macros/fakeregfile_128x64.lib"
 
 # the top's SRAMs, for the top's testbench that tests the slice where it stands
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
+lib = "build/macros/fakeram7_64x256.lib"
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
+lib = "build/macros/fakeram_256x64.lib"
 
 [[inserted]]
 hold = { scan_en_i = 0 }

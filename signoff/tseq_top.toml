@@ -56,17 +56,22 @@ lef = "build/tseq_slice/views/tseq_slice.lef"
 gds = "build/tseq_slice/final.gds"
 lib = { slow = "build/tseq_slice/views/tseq_slice_slow.lib", fast = "build/tseq_slice/views/tseq_slice_fast.lib", typical = "build/tseq_slice/views/tseq_slice_typical.lib" }
 
+# the SRAMs' Liberty with its internal power and leakage set to zero, so that their power is the
+# specification's estimate alone (make macro-libs writes the copies)
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
+lib = "build/macros/fakeram7_64x256.lib"
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
+lib = "build/macros/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+lib = "build/macros/fakeregfile_128x64.lib"
 
 [[inserted]]
 hold = { scan_en_i = 0, "u_slice*/scan_in_i*" = 0 }
