@@ -214,6 +214,9 @@ $(MACRO_LIBS) &: flow/macro_liberty.tcl
 	tclsh flow/macro_liberty.tcl $(BUILD)/macros
 macro-libs: $(MACRO_LIBS)
 
+# every sign-off run reads them, the early and partial ones of CI too
+early-slice early-top early-placed ci-signoff: $(MACRO_LIBS)
+
 # sign-off, one whole run at a time
 signoff-slice: $(SLICE)/final.gds $(MACRO_LIBS)
 	signoff run signoff/tseq_slice.toml -j $(THREADS)
