@@ -9,7 +9,7 @@ SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 .PHONY: all ci synth-slice synth-top floorplan-slice place-slice floorplan-top place-top \
-	global-slice views-slice paths eqcheck early early-slice early-top early-placed \
+	global-slice views-slice paths equivalence early early-slice early-top early-placed \
 	route-slice gds-slice route-top gds-top chains clocks power-sources macro-libs signoff-slice signoff-top \
 	check-floorplan check-floorplan-slice check-floorplan-top test-flow \
 	ci-signoff sim model signoff clean FORCE
@@ -142,7 +142,7 @@ paths: $(SLICE)/7_placed.odb $(TOP)/7_placed.odb
 	LEVEL=tseq_top BUILD_DIR=$(TOP) $(call side_layout,flow/report_paths.tcl,$(TOP)/logs/paths.log) > /dev/null
 
 # equivalence of the last netlist of the CI flow with the RTL
-eqcheck: $(SLICE)/6_global.odb
+equivalence: $(SLICE)/6_global.odb
 	$(call equivalence,tseq_slice,$(SLICE)/6_global.v,$(SLICE)/eq,$(SLICE_RTL))
 
 # floorplan and scan targets
@@ -179,7 +179,7 @@ ci-signoff:
 	signoff run signoff/tseq_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice -j $(SIDE_THREADS)
 	signoff run signoff/tseq_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top -j $(SIDE_THREADS)
 ci:
-	$(MAKE) VIEWS_STAGE=7_placed ci-signoff global-slice eqcheck check-floorplan-slice test-flow early
+	$(MAKE) VIEWS_STAGE=7_placed ci-signoff global-slice equivalence check-floorplan-slice test-flow early
 
 # room for the testbench, the reference model and sign-off
 # testbench and reference model

@@ -26,7 +26,7 @@ top placement overflow          0.0983           0.0924
 ==============================  ===============  ===============
 
 A clean build from c92d553 (``make place-slice views-slice place-top paths
-eqcheck check-floorplan-slice check-floorplan-top test-flow``) took 49 s on 8
+equivalence check-floorplan-slice check-floorplan-top test-flow``) took 49 s on 8
 threads after synthesis. The CI netlist was proved equal to the RTL, both
 floorplan checks passed, every bad input failed its check, and two builds of
 the same commit gave the same DEF files byte for byte.
