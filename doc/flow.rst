@@ -62,23 +62,23 @@ Port delays count from the mean clock arrival at the registers
 (``at_mean_arrival``), which is ``-clock`` with no reference pin before the
 clock tree is built.
 
-=====================  ==========  ===========  ===========  ===============================
-ports                  clock       max in/out   min in/out   reason
-=====================  ==========  ===========  ===========  ===============================
-slice ``pe_*`` in      ``clk``     720          -30          specification, less half the
-                                                             latency margin on the minimum
-slice ``pe_*`` out     ``clk``     780          0            specification, plus the latency
-                                                             margin
-slice north ports      ``clk``     500          0            registered on both sides
-slice ``scan_*``       ``clk``     40% of the   0            as the top's scan pins
-                                   period
-top ``pe*``            ``clk``     720          0            specification
-top ``vs_*``           ``clk``     500          0            specification
-top ``axi_*``          ``axi_clk`` 1,000        0            specification
-top ``tap_*``          ``tck``     8,000        0            specification (40%)
-top ``scan_*``         ``clk``     40% of the   0            specification (4,000 in shift)
-                                   period
-=====================  ==========  ===========  ===========  ===============================
+=====================  ===========  ===========  ===========  ===============================
+ports                  clock        max in/out   min in/out   reason
+=====================  ===========  ===========  ===========  ===============================
+slice ``pe_*`` in      ``clk``      720          -30          specification, less half the
+                                                              latency margin on the minimum
+slice ``pe_*`` out     ``clk``      780          0            specification, plus the latency
+                                                              margin
+slice north ports      ``clk``      500          0            registered on both sides
+slice ``scan_*``       ``clk``      40% of the   0            as the top's scan pins
+                                    period
+top ``pe*``            ``clk``      720          0            specification
+top ``vs_*``           ``clk``      500          0            specification
+top ``axi_*``          ``axi_clk``  1,000        0            specification
+top ``tap_*``          ``tck``      8,000        0            specification (40%)
+top ``scan_*``         ``clk``      40% of the   0            specification (4,000 in shift)
+                                    period
+=====================  ===========  ===========  ===========  ===============================
 
 The north ports of the slice are registered inside the slice and again in
 the top's distribution and record registers, which stand beside the slice's
@@ -222,14 +222,14 @@ north port flops.
 Power grid
 ----------
 
-====  ==========  ========  =======  =======  ================================
-layer direction   width     pitch    offset   role
-====  ==========  ========  =======  =======  ================================
-M1    horizontal  0.018     row      rail     cell rails
-M2    horizontal  0.018     row      rail     cell rails
-M5    vertical    0.12      5.4      0.3      stripes, VDD and VSS 0.072 apart
-M6    horizontal  0.288     5.4      0.513    straps, the slice's supply pins
-====  ==========  ========  =======  =======  ================================
+=====  ==========  ========  =======  =======  ================================
+layer  direction   width     pitch    offset   role
+=====  ==========  ========  =======  =======  ================================
+M1     horizontal  0.018     row      rail     cell rails
+M2     horizontal  0.018     row      rail     cell rails
+M5     vertical    0.12      5.4      0.3      stripes, VDD and VSS 0.072 apart
+M6     horizontal  0.288     5.4      0.513    straps, the slice's supply pins
+=====  ==========  ========  =======  =======  ================================
 
 Each bank has a macro grid of its own M5 stripes (0.12 um at a pitch of
 1.08 um), joined to its M4 rails below and to the M6 straps above. Each bank
@@ -295,13 +295,13 @@ Power grid
 The top repeats the slice's rails and M5 and M6 grid in its own rows and adds
 a mesh over the whole block.
 
-====  ==========  ========  =======  ====================================================
-layer direction   width     pitch    note
-====  ==========  ========  =======  ====================================================
-M7    vertical    0.544     5.4      joins the slices' M6 straps and the top's M6
-M8    horizontal  1.6       12.0
-M9    vertical    1.6       12.0     the top's supply pins
-====  ==========  ========  =======  ====================================================
+=====  ==========  ========  =======  ====================================================
+layer  direction   width     pitch    note
+=====  ==========  ========  =======  ====================================================
+M7     vertical    0.544     5.4      joins the slices' M6 straps and the top's M6
+M8     horizontal  1.6       12.0
+M9     vertical    1.6       12.0     the top's supply pins
+=====  ==========  ========  =======  ====================================================
 
 Vias between M6 and M7 are cut at a pitch of 0.34 um by 0.08 um, and between
 M8 and M9 at 0.114 um, because the default via arrays stand closer than the
@@ -619,7 +619,7 @@ target                     result
 ``signoff``                every level from a clean checkout to GDS, the reports, sign-off
                            on both levels and the project's own checks
 ``paths``                  func-mode path reports of both levels
-``eqcheck``                the equivalence of ``6_global.v`` with the slice's RTL
+``equivalence``            the equivalence of ``6_global.v`` with the slice's RTL
 ``check-floorplan-slice``  the floorplan checks on the slice after global placement
 ``check-floorplan-top``    the same on the top
 ``early``                  sign-off's early checks on the slice's DEF and the top's
