@@ -531,8 +531,8 @@ first and be repeated after any change to either. Items that still fail stand
 in ``signoff/pending`` with their figure and cause.
 
 ==============================  ==================  ==================
-figure (sign-off)               slice, run 011,     top, run 012,
-                                commit 7bee88f      commit 3e3065f
+figure (sign-off)               slice, run 013,     top, run 013,
+                                commit a2badb9      commit a2badb9
 ==============================  ==================  ==================
 worst setup, func, SS           +65.4 ps            +58.8 ps
 worst hold, func, FF            +13.0 ps            +9.3 ps
@@ -541,14 +541,21 @@ clock latency, skew             182.5, 21.8 ps      329.6, 34.0 ps
 port skew                       11.3 ps             20.0 ps
 clock slew                      29.9 ps             26.0 ps
 utilization                     61.0%               63.8%
-power, workload                 18.87 mW            99.95 mW
-static drop                     0.238%              1.127%
+power, workload                 8.92 mW             49.93 mW
+static drop                     0.238%              0.663%
 DRC, LVS, router violations     0, pass, 0          0, pass, 0
 ==============================  ==================  ==================
 
-Setup and hold are the same in func, capture and bist, which time the same
-paths at the same period. The power and drop rest on the abstract SRAM models
-and the specification's SRAM power estimates, and are estimates.
+Both levels give SIGNOFF PASS on these layouts. The slice's layout is that
+of commit 7bee88f and the top's that of commit 3e3065f. Setup and hold are the
+same in func, capture and bist, which time the same paths at the same period.
+The platform's SRAM Liberty charges 1.345 pJ for
+each clock edge, about 2.4 mW a clock pin at 900 MHz, on top of the
+specification's SRAM power, which sign-off adds to each instance. Sign-off
+therefore reads copies of that Liberty with every internal power table and
+the leakage at zero (``flow/macro_liberty.tcl``, ``make macro-libs``), so
+that each SRAM counts with its stated power alone. The power and drop rest on
+the abstract SRAM models and these estimates, and are estimates.
 
 
 Checks
@@ -614,6 +621,8 @@ target                     result
                            levels, in ``build/LEVEL/reports/clocks_13_final.txt``
 ``power-sources``          the bump feed points of the top's static drop, for
                            ``signoff/tseq_top.toml``
+``macro-libs``             copies of the SRAM Liberty with internal power and leakage at
+                           zero, for sign-off's power
 ``signoff-slice``          the sign-off command on the routed slice
 ``signoff-top``            the sign-off command on the routed top
 ``signoff``                every level from a clean checkout to GDS, the reports, sign-off

@@ -11,7 +11,7 @@ tseq_slice,excepted_endpoints,0
 tseq_slice,exceptions,2
 tseq_slice,hold_slack_ns,0.012988
 tseq_slice,period_ns,1.111
-tseq_slice,power_mw,18.8734
+tseq_slice,power_mw,8.91804
 tseq_slice,setup_slack_ns,0.065435
 tseq_slice,synth_cells,14208
 tseq_slice,timed_endpoints,24844
@@ -29,7 +29,7 @@ tseq_top,exceptions,10
 tseq_top,hold_slack_ns,0.009281
 tseq_top,max_delays_ns,1.111
 tseq_top,period_ns,1.111
-tseq_top,power_mw,99.9544
+tseq_top,power_mw,49.9318
 tseq_top,setup_slack_ns,0.058793
 tseq_top,synth_cells,10710
 tseq_top,timed_endpoints,36072
