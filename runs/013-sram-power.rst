@@ -20,7 +20,7 @@ figure                         before (runs    after
                                011, 012)       (a2badb9)
 =============================  ==============  ==============
 slice power, workload          18.87 mW        8.92 mW
-slice SRAM power               13.8 mW         4.01 mW
+slice SRAM power               13.97 mW        4.01 mW
 slice static drop              0.238%          0.238%
 top power, workload            99.95 mW        49.93 mW
 top macro power                94.77 mW        44.75 mW
