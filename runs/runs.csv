@@ -31,3 +31,5 @@ run,level,commit,stage,cells,area_um2,utilization,wns_ps,tns_ps,hold_ps,overflow
 012,tseq_top,dbbdaf3,sign-off,20662,2743.8,0.638,58.8,0.0,9.3,24,0,012-top-signoff.rst
 013,tseq_slice,a2badb9,sign-off,15905,2328.1,0.610,65.4,0.0,13.0,0,0,013-sram-power.rst
 013,tseq_top,a2badb9,sign-off,20662,2743.8,0.638,58.8,0.0,9.3,24,0,013-sram-power.rst
+014,tseq_slice,07dcfc8,sign-off,15905,2328.1,0.610,65.4,0.0,13.0,0,0,014-clean-rebuild.rst
+014,tseq_top,07dcfc8,sign-off,20662,2743.8,0.638,58.8,0.0,9.3,24,0,014-clean-rebuild.rst
