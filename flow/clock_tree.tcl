@@ -88,6 +88,39 @@ foreach item $macros {
     lappend buffers [list $buffer $inst [lindex $pins 0] $x $y]
     incr index
 }
+# slices a little behind the top's registers
+# the tree balances a slice by its view's clock latency, which left the slices' outputs into the top's
+# port registers short of hold. each slice's clock pin gets a buffer of its own, hung on the tap that
+# puts its registers slice_lag behind the top's mean, which its south inputs' setup welcomes and its
+# south outputs can afford.
+proc view_latency {} {
+    set channel [open $::slice_views/tseq_slice_slow.lib]
+    set text [read $channel]
+    close $channel
+    if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-\d.]+)} $text -> latency]} {
+        error "the slice's slow view has no clock tree latency"
+    }
+    return $latency
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tseq_slice"} continue
+    set pin [$inst findITerm clk]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[[$inst getBBox] yMax] + 1080}]
+    set delay [odb::dbInst_create $block [$db findMaster $slice_clock_delay] slice_clock_delay_[$inst getName]]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect [$pin getNet]
+    set leaf [odb::dbNet_create $block slice_clock_[$inst getName]]
+    $leaf setSigType CLOCK
+    $pin disconnect
+    [$delay findITerm Y] connect $leaf
+    $pin connect $leaf
+    dict set aims [$inst getName] [expr {$register_mean - [view_latency] + $slice_lag}]
+    lappend buffers [list $delay $inst clk $x $y]
+}
+
 global_connect
 detailed_placement
 
@@ -140,27 +173,35 @@ proc hang_macros {} {
 }
 hang_macros
 
-# slices a little behind the top's registers
-# the tree puts a slice's registers near the top's mean by its view's latency, which leaves the slice's
-# outputs into the top's port registers short of hold. one buffer before each slice's clock pin moves
-# its registers behind, which its south inputs' setup welcomes and its south outputs can afford.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "tseq_slice"} continue
-    set pin [$inst findITerm clk]
-    set net [$pin getNet]
-    set delay [odb::dbInst_create $block [$db findMaster $slice_clock_delay] slice_clock_delay_[$inst getName]]
-    set box [$pin getBBox]
-    $delay setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[[$inst getBBox] yMax] + 1080}]
-    $delay setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block slice_clock_[$inst getName]]
-    $leaf setSigType CLOCK
-    $pin disconnect
-    [$delay findITerm A] connect $net
-    [$delay findITerm Y] connect $leaf
-    $pin connect $leaf
+# axi_clk with clk
+# the two clocks are one timed domain, but axi_clk's own tree is far shorter. buffers at its root
+# bring its registers to within axi_tolerance of the core clock's mean at the slow corner.
+set axi_pins [expr {[llength [get_clocks -quiet axi_clk]] ? [register_clock_pins axi_clk] : {}}]
+set chain 0
+while {[llength $axi_pins] && $chain < 24} {
+    set core [lmap pin [register_clock_pins clk] { clock_arrival $pin slow }]
+    set axi [lmap pin $axi_pins { clock_arrival $pin slow }]
+    set gap [expr {[tcl::mathop::+ {*}$core] / [llength $core] - [tcl::mathop::+ {*}$axi] / [llength $axi]}]
+    puts [format "axi clock: %d buffers at the root, %.1f ps behind clk's mean" $chain $gap]
+    if {$gap < $axi_tolerance} break
+    set port [[$block findBTerm axi_aclk] getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster $slice_clock_delay] axi_clock_delay_$chain]
+    set box [[lindex [[$block findBTerm axi_aclk] getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [expr {[[$block getCoreArea] yMax] - 2000}]
+    $buffer setPlacementStatus PLACED
+    set root [odb::dbNet_create $block axi_clock_root_$chain]
+    $root setSigType CLOCK
+    foreach iterm [$port getITerms] {
+        $iterm disconnect
+        $iterm connect $root
+    }
+    [$buffer findITerm A] connect $port
+    [$buffer findITerm Y] connect $root
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    incr chain
 }
-global_connect
-detailed_placement
 
 # constraints again, with the port budgets counted from the tree's mean arrival
 read_constraints

@@ -122,6 +122,8 @@ set sram_lead 50.0
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
 set macro_buffer_delay 40.0
 set slice_clock_delay BUFx4_ASAP7_75t_R
+set slice_lag 15.0
+set axi_tolerance 20.0
 
 # repair
 set setup_margin 0.0
