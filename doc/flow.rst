@@ -473,26 +473,33 @@ each corner to ``build/LEVEL/reports/clocks_13_final.txt``.
 figure (routed, extracted)     slice, slow  slice, fast  top, slow    top, fast
 =============================  ===========  ===========  ===========  ===========
 ``clk`` registers              2,904        2,904        3,327        3,327
-``clk`` insertion, mean        183.7 ps     98.4 ps      326.7 ps     172.4 ps
-``clk`` skew                   22.0 ps      13.6 ps      38.3 ps      19.5 ps
-``axi_clk`` insertion, skew                              90.1, 1.7    47.3, 1.6
-``tck`` insertion, skew                                  189.9, 1.1   109.3, 1.2
-SRAM clock against the mean    -57 to -59   -31 to -32   -37 to -47   -21
-slice clock pin                                          181 to 184   97 to 100
-hold buffers, share of area    4.82%                     4.45%
-worst setup                    +57.3 ps     +212.5 ps    +23.0 ps     +227.5 ps
-worst hold                     +41.4 ps     +13.5 ps     +30.2 ps     +10.0 ps
+``clk`` insertion, mean        183.7 ps     98.4 ps      326.3 ps     171.0 ps
+``clk`` skew                   22.0 ps      13.6 ps      36.3 ps      17.6 ps
+``axi_clk`` insertion, skew                              313.0, 1.5   162.3, 1.5
+``tck`` insertion, skew                                  177.0, 1.1   99.0, 1.2
+SRAM clock against the mean    -57 to -59   -31 to -32   -38 to -47   -21 to -22
+slice clock pin                                          162 to 165   86 to 89
+hold buffers, share of area    4.82%                     4.10%
+worst setup                    +57.3 ps     +212.5 ps    +52.7 ps     +218.3 ps
+worst hold                     +41.4 ps     +13.5 ps     +31.6 ps     +9.7 ps
 =============================  ===========  ===========  ===========  ===========
 
 The figures are the flow's own, in func mode with the test controls held,
-the slice's from run 011 at commit 7bee88f and the top's from run 012 at
-commit 69aedf5. The staging SRAMs stand 37 ps ahead at the top, where no tap
-of the tree came nearer to the 50 ps aim. The top's skew includes the spread
-of its port registers, and the slices' registers stand about 30 ps behind the
-top's mean at the slow corner: the tree puts a slice's clock pin at the top's
-mean less its view's latency, and one ``BUFx4`` before each slice's clock pin
-moves it later, because the slices' outputs into the top's port registers were
-short of hold and the slices' south inputs welcome the time (run 010).
+the slice's from run 011 at commit 7bee88f and the top's from run 015 at
+commit 15830c1. The staging SRAMs stand 38 ps ahead at the top, where no tap
+of the tree came nearer to the 50 ps aim.
+
+Two adjustments follow the top's tree. The tree balances a slice by its
+view's clock latency, which left the slices' outputs into the top's port
+registers short of hold, so each slice's clock pin gets a ``BUFx4`` of its
+own, hung on the tap that puts the slice's registers 15 ps (``slice_lag``)
+behind the top's mean, within the 30 ps that the latency margin allows. The
+slices' registers then stand 20 to 23 ps behind at the slow corner, which the
+south inputs' setup welcomes (runs 010 and 015). ``axi_clk`` and ``clk`` are
+one timed domain, but the ``axi_clk`` tree of 139 registers is far shorter
+than the core clock's, so buffers are added at its root, one at a time, until
+its mean is within 20 ps (``axi_tolerance``) of the core clock's at the slow
+corner: seven ``BUFx4`` bring it from 240 ps to 13 ps behind.
 
 Routing
 -------
@@ -531,23 +538,23 @@ first and be repeated after any change to either. Items that still fail stand
 in ``signoff/pending`` with their figure and cause.
 
 ==============================  ==================  ==================
-figure (sign-off)               slice, run 013,     top, run 013,
-                                commit a2badb9      commit a2badb9
+figure (sign-off)               slice, run 013,     top, run 015,
+                                commit a2badb9      commit 15830c1
 ==============================  ==================  ==================
-worst setup, func, SS           +65.4 ps            +58.8 ps
-worst hold, func, FF            +13.0 ps            +9.3 ps
-worst setup, shift, SS          +5,683 ps           +858 ps
-clock latency, skew             182.5, 21.8 ps      329.6, 34.0 ps
-port skew                       11.3 ps             20.0 ps
-clock slew                      29.9 ps             26.0 ps
+worst setup, func, SS           +65.4 ps            +45.0 ps
+worst hold, func, FF            +13.0 ps            +10.4 ps
+worst setup, shift, SS          +5,683 ps           +857 ps
+clock latency, skew             182.5, 21.8 ps      327.2, 50.5 ps
+port skew                       11.3 ps             18.0 ps
+clock slew                      29.9 ps             25.6 ps
 utilization                     61.0%               63.8%
 power, workload                 8.92 mW             49.93 mW
-static drop                     0.238%              0.663%
+static drop                     0.238%              0.796%
 DRC, LVS, router violations     0, pass, 0          0, pass, 0
 ==============================  ==================  ==================
 
 Both levels give SIGNOFF PASS on these layouts. The slice's layout is that
-of commit 7bee88f and the top's that of commit 3e3065f. Setup and hold are the
+of commit 7bee88f and the top's that of commit 15830c1. Setup and hold are the
 same in func, capture and bist, which time the same paths at the same period.
 The platform's SRAM Liberty charges 1.345 pJ for
 each clock edge, about 2.4 mW a clock pin at 900 MHz, on top of the

@@ -33,3 +33,5 @@ run,level,commit,stage,cells,area_um2,utilization,wns_ps,tns_ps,hold_ps,overflow
 013,tseq_top,a2badb9,sign-off,20662,2743.8,0.638,58.8,0.0,9.3,24,0,013-sram-power.rst
 014,tseq_slice,07dcfc8,sign-off,15905,2328.1,0.610,65.4,0.0,13.0,0,0,014-clean-rebuild.rst
 014,tseq_top,07dcfc8,sign-off,20662,2743.8,0.638,58.8,0.0,9.3,24,0,014-clean-rebuild.rst
+015,tseq_top,15830c1,12_eco,26835,27631.6,0.638,52.7,0.0,9.7,4,0,015-top-clock-balance.rst
+015,tseq_top,15830c1,sign-off,,2738.3,0.638,45.0,0.0,10.4,4,0,015-top-clock-balance.rst
