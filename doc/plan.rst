@@ -54,12 +54,16 @@ Levels and instances
 ==============  ==============================  ============  ==================================
 level           instances                       cells (plan)  macros
 ==============  ==============================  ============  ==================================
-``tseq_slice``  ``u_slice0`` to ``u_slice3``,   22,000 each   2 x ``fakeregfile_128x64``
+``tseq_slice``  ``u_slice0`` to ``u_slice3``,   14,300 each   2 x ``fakeregfile_128x64``
                 all in R0 orientation                         (128 x 64, one read and one write
                                                               port)
-``tseq_top``    one                             14,000 of     2 x ``fakeram7_64x256``,
+``tseq_top``    one                             10,700 of     2 x ``fakeram7_64x256``,
                                                 its own       2 x ``fakeram_256x64`` (single port)
 ==============  ==============================  ============  ==================================
+
+The planned sizes are those of the first synthesis at the chosen history depth
+(14,279 and 10,718 cells, run 006). The first estimates, 22,000 and 14,000,
+came before any synthesis and were high.
 
 The slice is hardened once and placed four times without a parameter override.
 Its only sizing parameter is ``HISTORY_DEPTH``, the number of core cycles of
@@ -348,13 +352,13 @@ starting utilization of 53%. The two register-file banks take
 
 The first guess was 55 um x 140 um = 7,700 um2. It holds
 7,700 x 0.53 - 562 = 3,519 um2 of cells, an average of 0.16 um2 for each of the
-planned 22,000 cells. The floorplan keeps the width at 55.296 um, a whole
+22,000 cells first estimated. The floorplan keeps the width at 55.296 um, a whole
 number of 0.432 um steps (a common multiple of the 0.054 um site and the 48 nm
 M5 pitch), and sets the height from the synthesized area in 0.27 um rows.
 
 The first synthesis at the chosen history depth (run 006, commit 255fff4)
-gave 14,279 cells, fewer than planned, so the slice came out shorter than the
-first guess.
+gave 14,279 cells, which is the planned 14,300, so the slice came out shorter
+than the first guess.
 
 =============================  ==========================================================
 figure                         value
@@ -405,7 +409,8 @@ top die             core and margins                                           2
 
 The die area at RTL freeze follows from these: 57.024 um x 88.56 um =
 5,050 um2 for each slice, and 278.208 um x 158.76 um = 44,168 um2 for the
-block, of which the four slices take 20,200 um2.
+block, of which the four slices take 20,200 um2. The specification holds the
+slice between 4,950 and 5,100 um2 and the block at 44,600 um2 at most.
 
 
 Clocking
@@ -542,11 +547,11 @@ History depth
 
 ``HISTORY_DEPTH`` sets the sample history in the resampler and moves the
 slice's size more than any other choice. It is planned at 3, accepted from 2
-to 4, and set after the first synthesis to bring the slice nearest 22,000
-cells. It sets how far after the predicted edge a strobe can be placed. The
-sum of strobe offset and deskew may range from 0 to 8 x ``HISTORY_DEPTH`` - 9
-samples (0 to 7 at depth 2, 0 to 15 at 3, 0 to 23 at 4), and each resampler
-multiplexer has 8 x ``HISTORY_DEPTH`` inputs. The reset offsets (A at 2, B at
+to 4, and set after the first synthesis to bring the slice nearest the first
+estimate of 22,000 cells. It sets how far after the predicted edge a strobe
+can be placed. The sum of strobe offset and deskew may range from 0 to
+8 x ``HISTORY_DEPTH`` - 9 samples (0 to 7 at depth 2, 0 to 15 at 3, 0 to 23 at
+4), and each resampler multiplexer has 8 x ``HISTORY_DEPTH`` inputs. The reset offsets (A at 2, B at
 5) with a deskew of up to 2 samples either way are legal at every depth.
 
 Synthesis gave 13,155, 13,562 and 14,214 cells at depths 2, 3 and 4 (run
@@ -572,13 +577,16 @@ loop latency               6 cycles at most, 5 planned
 BIST                       5,000 cycles at most, 2,566 by design
 scan                       32 chains, longest within 3% of shortest
 slice utilization          53% at the start
+die area                   4,950 to 5,100 um2 a slice, at most 44,600 um2 the
+                           block (outlines at RTL freeze)
 SLVT                       at most 25% of cells
 hold buffers               under 8% of cell area at each level
 IR drop                    2.0% top and 0.4% slice at 1.0 times the worse load
 throughput                 one 256-bit word in per cycle, one compare per pin and
                            strobe per DUT cycle through any number of slips while
                            locked
-cells                      22,000 per slice and 14,000 at the top (plan)
+cells                      14,300 per slice and 10,700 at the top (plan), at most
+                           twice that
 =========================  ===========================================================
 
 The testbench's workload run reports the throughput as input words per cycle
