@@ -12,7 +12,7 @@ TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 	global-slice views-slice paths equivalence early early-slice early-top early-placed \
 	route-slice gds-slice route-top gds-top chains clocks power-sources macro-libs signoff-slice signoff-top \
 	check-floorplan check-floorplan-slice check-floorplan-top test-flow \
-	ci-signoff sim model signoff clean FORCE
+	ci-signoff sim model signoff clean pictures FORCE
 
 all: place-slice place-top
 
@@ -118,10 +118,25 @@ $(SLICE_VIEWS) &: $(SLICE)/views.sum
 	done
 views-slice: $(SLICE)/views/tseq_slice.lef
 
-# chain report of both levels, from the stitched databases
-chains: $(SLICE)/8_chains.odb $(TOP)/8_chains.odb
-	LEVEL=tseq_slice BUILD_DIR=$(SLICE) $(call side_layout,flow/chain_report.tcl,$(SLICE)/logs/chains.log) > /dev/null
-	LEVEL=tseq_top BUILD_DIR=$(TOP) $(call side_layout,flow/chain_report.tcl,$(TOP)/logs/chains.log) > /dev/null
+# chain reports of both levels, from the stitched databases
+# their sums read the databases without making them, so that a report is redone whenever the chains change
+# and never starts the flow; a database that is missing stops the report.
+define content_sum
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new || { rm -f $@.new; exit 2; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+$(SLICE)/reports/chains.sum: FORCE
+	$(call content_sum,$(SLICE)/8_chains.odb flow/chain_report.tcl flow/common.tcl)
+$(SLICE)/reports/chains.tsv: $(SLICE)/reports/chains.sum
+	LEVEL=tseq_slice BUILD_DIR=$(SLICE) $(call side_layout,flow/chain_report.tcl,$(SLICE)/logs/chains.log) > /dev/null \
+		|| (tail -5 $(SLICE)/logs/chains.log; exit 1)
+$(TOP)/reports/chains.sum: $(SLICE)/reports/chains.tsv FORCE
+	$(call content_sum,$(TOP)/8_chains.odb $(SLICE)/reports/chains.tsv flow/chain_report.tcl flow/common.tcl)
+$(TOP)/reports/chains.tsv: $(TOP)/reports/chains.sum
+	LEVEL=tseq_top BUILD_DIR=$(TOP) $(call side_layout,flow/chain_report.tcl,$(TOP)/logs/chains.log) > /dev/null \
+		|| (tail -5 $(TOP)/logs/chains.log; exit 1)
+chains: $(TOP)/reports/chains.tsv
 	@grep '^chains:' $(SLICE)/logs/chains.log $(TOP)/logs/chains.log
 
 # insertion delay, skew and hold buffers of each level's routed database
@@ -223,17 +238,26 @@ signoff-slice: $(SLICE)/final.gds $(MACRO_LIBS)
 signoff-top: $(TOP)/final.gds $(SLICE_VIEWS) $(MACRO_LIBS)
 	signoff run signoff/tseq_top.toml -j $(THREADS)
 
-# every level from a clean checkout to GDS, then sign-off on both levels and the project's own checks
+# every level from a clean checkout to GDS, then sign-off on both levels, the project's own checks and
+# the pictures
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds-slice views-slice
 	$(MAKE) gds-top power-sources chains clocks
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
-	if $(MAKE) -n checks > /dev/null 2>&1; then $(MAKE) checks; fi
+	$(MAKE) checks
+	$(MAKE) pictures
 
 clean:
 	rm -rf $(SLICE) $(TOP)
+
+PYTHON_EXE ?= python3
+
+# pictures of the routed levels for the documents, signal metals only
+pictures: $(SLICE)/final.gds $(TOP)/final.gds flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $(SLICE)/final.gds doc/images/tseq_slice_routed.png 400
+	$(PYTHON_EXE) flow/layout_picture.py $(TOP)/final.gds doc/images/tseq_top_routed.png 1000
 
 # the project's own checks
 include scripts/checks.mk

@@ -39,12 +39,21 @@ proc read_report {path} {
     return $rows
 }
 
-# a report older than the stitched database describes other chains
+# a report describes the chains of the database whose content sum was taken when it was written
 # a database given as - is not compared, for reports written by hand.
 foreach {report database} [list $top_report $top_database $slice_report $slice_database] {
     if {$database eq "-"} continue
-    if {![file exists $report] || ![file exists $database]} { error_out "$report or $database is missing" }
-    if {[file mtime $report] < [file mtime $database]} { error_out "$report is older than $database" }
+    set sums [file join [file dirname $report] chains.sum]
+    if {![file exists $report] || ![file exists $database] || ![file readable $sums]} {
+        error_out "$report, $database or $sums is missing"
+    }
+    set channel [open $sums]
+    set written [lindex [split [read $channel] \n] 0]
+    close $channel
+    if {[lindex $written 1] ne $database} { error_out "$sums does not begin with the sum of $database" }
+    if {[lindex $written 0] ne [lindex [exec sha256sum $database] 0]} {
+        error_out "$report was written from another $database"
+    }
 }
 
 # slice segments

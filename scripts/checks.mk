@@ -48,8 +48,8 @@ CHECKS := macro-liberty bump-sources utilization clock-tree slvt-share hold-buff
 .PHONY: checks checks-start test-checks test-scan-shift $(CHECKS)
 
 # each level's session, and what flat timing and power read
-SLICE_ENV = LEVEL=tseq_slice BUILD_DIR=$(CHECK_SLICE) STAGE=$(CHECK_SLICE_DB)
-TOP_ENV = LEVEL=tseq_top BUILD_DIR=$(CHECK_TOP) STAGE=$(CHECK_TOP_DB)
+SLICE_ENV = CLOCKS_DIR=$(CHECKS_DIR)/clocks LEVEL=tseq_slice BUILD_DIR=$(CHECK_SLICE) STAGE=$(CHECK_SLICE_DB)
+TOP_ENV = CLOCKS_DIR=$(CHECKS_DIR)/clocks LEVEL=tseq_top BUILD_DIR=$(CHECK_TOP) STAGE=$(CHECK_TOP_DB)
 FLAT_ENV = LEVEL=tseq_top BUILD_DIR=$(CHECK_TOP) TREE=$(CHECK_TREE) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF)
 POWER_ENV = TREE=$(CHECK_TREE) MACRO_LIBERTY=$(CHECKS_DIR)/macro_liberty
@@ -99,6 +99,7 @@ utilization:
 
 # skew and insertion delay after the tree; the top's check reads the slice's figures
 clock-tree:
+	@rm -f $(CHECKS_DIR)/clocks/tseq_slice.tsv
 	@$(call verdict,clock-tree slice,$(call check_layout,scripts/clock_tree.tcl,clock_tree_slice,\
 		$(SLICE_ENV) PARASITICS=$(CHECK_SLICE_SPEF)))
 	@$(call verdict,clock-tree top,$(call check_layout,scripts/clock_tree.tcl,clock_tree_top,\
@@ -115,7 +116,7 @@ hold-buffers:
 	@$(call verdict,hold-buffers top,$(call check_layout,scripts/hold_buffers.tcl,hold_top,$(TOP_ENV)))
 
 # chain balance, from the chain reports
-chain-balance:
+chain-balance: $(CHECK_TOP_CHAINS) $(CHECK_SLICE_CHAINS)
 	@$(call verdict,chain-balance,tclsh scripts/chain_balance.tcl $(CHECK_TOP_CHAINS) $(CHECK_TOP_STITCHED) \
 		$(CHECK_SLICE_CHAINS) $(CHECK_SLICE_STITCHED))
 
@@ -138,7 +139,7 @@ define scan_shift
 		> $(2)/shift.log 2>&1; \
 	tclsh scripts/scan_shift.tcl $(2)/shift.log $$? $(CHECK_TOP_CHAINS) )
 endef
-scan-shift: $(SCAN)/cells.v
+scan-shift: $(SCAN)/cells.v $(CHECK_TOP_CHAINS)
 	@$(call verdict,scan-shift,$(call scan_shift,$(CHECK_TOP_NETLIST),$(SCAN)))
 
 # loop latency, from the testbench's loop run in the simulator
@@ -233,6 +234,10 @@ test-checks: $(CHECKS_DIR)/xcheck/files.f test-scan-shift
 	$(call expect,hold-buffers,not under 8%,$(SLICE_ENV) SPOIL=1 $(call side_layout,scripts/hold_buffers.tcl,$(BAD)/logs/hold.log))
 	$(call expect,chain-balance,over the shortest,tclsh scripts/chain_balance.tcl tests/cases/checks/chains/top_unbalanced.tsv - \
 		tests/cases/checks/chains/slice.tsv -)
+	@mkdir -p $(BAD)/chains; cp tests/cases/checks/chains/slice.tsv $(BAD)/chains/chains.tsv; echo stitched > $(BAD)/chains/stitched.odb
+	@printf '%s  %s\n' 0000 $(BAD)/chains/stitched.odb > $(BAD)/chains/chains.sum
+	$(call expect,chain-balance,was written from another,tclsh scripts/chain_balance.tcl tests/cases/checks/chains/top_unbalanced.tsv - \
+		$(BAD)/chains/chains.tsv $(BAD)/chains/stitched.odb)
 	$(call expect,loop-latency,over 6,tclsh scripts/loop_latency.tcl tests/cases/checks/loop/latency_seven.log doc/loop.rst)
 	@sed '0,/state <= tseq_pkg::ST_IDLE;/{/state <= tseq_pkg::ST_IDLE;/d}' rtl/slice/tseq_vec_pointer.sv > $(BAD)/xcheck/tseq_vec_pointer.sv
 	@sed 's|^rtl/slice/tseq_vec_pointer.sv$$|$(BAD)/xcheck/tseq_vec_pointer.sv|' $(CHECKS_DIR)/xcheck/files.f > $(BAD)/xcheck/files.f
@@ -244,7 +249,7 @@ test-checks: $(CHECKS_DIR)/xcheck/files.f test-scan-shift
 		$(call side_layout,scripts/power_loads.tcl,$(BAD)/logs/power.log))
 
 # the scan shift with one chain cut at a lockup latch, and with axi_aclk divided in shift
-test-scan-shift: $(SCAN)/cells.v
+test-scan-shift: $(SCAN)/cells.v $(CHECK_TOP_CHAINS)
 	@mkdir -p $(BAD)/scan
 	@sed -f tests/cases/scan/cut_lockup.sed $(CHECK_TOP_NETLIST) > $(BAD)/scan/tseq_top.v
 	$(call expect,scan-shift,is unknown at,$(call scan_shift,$(BAD)/scan/tseq_top.v,$(BAD)/scan/cut))

@@ -46,7 +46,7 @@ foreach clock [all_clocks] {
     }
 }
 if {![dict exists $means clk]} { check_error "no register of clk has a clock arrival; the database has no clock tree" }
-write_rows build/checks/clocks/$level.tsv {level clock corner registers insertion_min_ps insertion_mean_ps insertion_max_ps skew_ps} $rows
+write_rows $::env(CLOCKS_DIR)/$level.tsv {level clock corner registers insertion_min_ps insertion_mean_ps insertion_max_ps skew_ps} $rows
 
 # axi_clk balanced with clk
 # paths between the two clocks are timed, so the divided clock's tree is balanced with the core's.
