@@ -5,8 +5,9 @@ open_stage $::env(STAGE)
 # cells are held to the keep-outs once detailed placement has made them legal
 set legal [expr {![string match *6_global* $::env(STAGE)]}]
 
+set checks [expr {[info exists ::env(FLOORPLAN_CHECKS)] ? $::env(FLOORPLAN_CHECKS) : "utilization keepouts macros pins scan layers"}]
 set failed {}
-foreach check {utilization keepouts macros pins scan layers} {
+foreach check $checks {
     set problems [expr {$check eq "keepouts" ? [check_keepouts $legal] : [check_$check]}]
     foreach problem [lrange $problems 0 9] { puts "  $problem" }
     if {[llength $problems] > 10} { puts "  and [expr {[llength $problems] - 10}] more" }

@@ -42,7 +42,7 @@ CHECK_RTL := rtl/common/tseq_pkg.sv $(filter-out rtl/common/tseq_pkg.sv,$(sort $
 CHECK_MODELS := rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv
 CHECK_BENCH := tb/tseq_tb_pkg.sv model/tseq_model_pkg.sv tb/tseq_axi_master.sv tb/tseq_tap_driver.sv tb/tseq_tb.sv
 
-CHECKS := macro-liberty bump-sources utilization clock-tree slvt-share hold-buffers chain-balance scan-shift \
+CHECKS := macro-liberty bump-sources utilization layout-rules clock-tree slvt-share hold-buffers chain-balance scan-shift \
 	loop-latency xcheck flat-timing power-loads
 
 .PHONY: checks checks-start test-checks test-scan-shift $(CHECKS)
@@ -96,6 +96,22 @@ utilization:
 	@$(call verdict,utilization slice start,$(call check_layout,scripts/utilization.tcl,utilization_start,\
 		LEVEL=tseq_slice BUILD_DIR=$(CHECK_SLICE) STAGE=$(CHECK_SLICE_START) START_PCT=53))
 	@$(call verdict,utilization top,$(call check_layout,scripts/utilization.tcl,utilization_top,$(TOP_ENV)))
+
+# keep-outs, macro orientation, pin sides, scan stitching and routing layers of each level
+# utilization is left to its own check, since fill cells count in the floorplan's.
+LAYOUT_RULES ?= keepouts macros pins scan layers
+define layout_rules
+rm -f $(CHECKS_DIR)/logs/$(2).txt; \
+	$(1) FLOORPLAN_CHECKS="$(3)" $(call side_layout,flow/check_floorplan.tcl,$(CHECKS_DIR)/logs/$(2).log) \
+		> $(CHECKS_DIR)/logs/$(2).txt 2>&1; \
+	grep -e '^  ' -e ': FAIL' -e '^floorplan checks' $(CHECKS_DIR)/logs/$(2).txt; \
+	if grep -q '^floorplan checks passed' $(CHECKS_DIR)/logs/$(2).txt; then (exit 0); \
+	elif grep -q '^floorplan checks failed' $(CHECKS_DIR)/logs/$(2).txt; then (exit 3); \
+	else tail -3 $(CHECKS_DIR)/logs/$(2).log; (exit 2); fi
+endef
+layout-rules:
+	@$(call verdict,layout-rules slice,$(call layout_rules,$(SLICE_ENV),rules_slice,$(LAYOUT_RULES)))
+	@$(call verdict,layout-rules top,$(call layout_rules,$(TOP_ENV),rules_top,$(LAYOUT_RULES)))
 
 # skew and insertion delay after the tree; the top's check reads the slice's figures
 clock-tree:
@@ -228,6 +244,7 @@ test-checks: $(CHECKS_DIR)/xcheck/files.f test-scan-shift
 		$(CHECK_SLICE_DEF) $(BAD)/sources.toml)
 	$(call expect,utilization,starting utilization of tseq_slice is,LEVEL=tseq_slice BUILD_DIR=$(CHECK_SLICE) \
 		STAGE=$(CHECK_SLICE)/7_placed.odb START_PCT=53 $(call side_layout,scripts/utilization.tcl,$(BAD)/logs/utilization.log))
+	$(call expect,layout-rules,is outside,$(call layout_rules,$(SLICE_ENV),../bad/logs/rules,utilization))
 	$(call expect,clock-tree,insertion delay is,$(SLICE_ENV) PARASITICS=$(CHECK_SLICE_SPEF) SPOIL=1 \
 		$(call side_layout,scripts/clock_tree.tcl,$(BAD)/logs/clock_tree.log))
 	$(call expect,slvt-share,are SLVT,$(SLICE_ENV) SPOIL=1 $(call side_layout,scripts/slvt_share.tcl,$(BAD)/logs/slvt.log))
