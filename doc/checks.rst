@@ -36,9 +36,8 @@ every miss. The verdict of each part is appended to
 check also has a target of its own, which fails on a miss. ``make
 test-checks`` runs each check on a bad input and fails unless every check
 fails with the expected message. ``test-scan-shift`` runs the scan shift's
-bad inputs alone. Until the main Makefile includes
-``scripts/checks.mk``, the targets are run as ``make -f Makefile -f
-scripts/checks.mk checks``.
+bad inputs alone. ``make signoff`` runs ``make checks`` after both sign-off
+runs, and fails with it.
 
 By default the checks read the routed and extracted levels. With
 ``CHECK_STAGE=placed`` they read the placed databases instead, and the flat
@@ -81,6 +80,9 @@ target              reads                                       limit           
                                                                 fed on M6                           ends on M8
 ``utilization``     both levels' databases, the slice's first   slice start 53% +/- 1; each level   the placed slice given as its start
                     floorplan                                   under its flow ceiling (68%, 75%)   (57.9%)
+``layout-rules``    both levels' databases                      keep-outs, macro orientation, pin   the slice's utilization asked for on
+                                                                sides, scan stitching and routing   the filled layout (97.6%)
+                                                                layers as in *Physical Design*
 ``clock-tree``      both levels' databases and parasitics       see `Clock tree`_                   the slice's clock 100 ps late at its
                                                                                                     source
 ``slvt-share``      both levels' databases                      at most 25% of the cells            every second cell swapped to SLVT
@@ -225,9 +227,11 @@ stay under 8% at each level.
 Chain balance
 -------------
 
-The check reads the chain reports that the flow writes from the stitched
-databases (``reports/chains.tsv`` of each level), and refuses a report older
-than its database. It checks that there are 32 chains, that chain i runs
+The check reads the chain reports that ``make chains`` writes from the
+stitched databases (``reports/chains.tsv`` of each level). Make redoes a
+report whenever the content of its database changes, and keeps the
+database's SHA-256 sum beside it (``reports/chains.sum``). The check compares
+that sum with the database and refuses a report written from another one. It checks that there are 32 chains, that chain i runs
 from ``scan_in_i[i]`` through slice i/8's segment i mod 8 to
 ``scan_out_o[i]``, that every slice segment count agrees with the slice's own
 report, and that the longest chain is at most 3% longer than the shortest.
@@ -396,10 +400,13 @@ check              message on its bad input
 macro-liberty      ``fakeram_256x64.lib: 5 groups are not closed``
 bump-sources       ``tests/cases/checks/bumps/grid_without_m9.def has no M9 straps on VDD``
 utilization        ``the starting utilization of tseq_slice is 57.9%, not 53% +/- 1``
+layout-rules       ``utilization 0.976 is outside 0.45 0.68``
 clock-tree         ``the slice's insertion delay is 283.7 ps, over 250``
 slvt-share         ``50.00% of the cells of tseq_slice are SLVT, over 25%``
 hold-buffers       ``hold buffers are 8.48% of the cell area of tseq_slice, not under 8%``
-chain-balance      ``the longest chain is 3.40% over the shortest``
+chain-balance      ``the longest chain is 3.40% over the shortest``, and with a sum of another
+                   database, ``build/checks/bad/chains/chains.tsv was written from another``
+                   ``build/checks/bad/chains/stitched.odb``
 scan-shift         ``chain 17 is unknown at u_slice2/scan_in_i[1] in 128 of the last 128``
                    ``shift cycles``, and with ``axi_aclk`` divided, ``chain 7 does not return``
                    ``its pattern at u_slice0/scan_in_i[7]``
