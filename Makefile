@@ -127,12 +127,12 @@ define content_sum
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 $(SLICE)/reports/chains.sum: FORCE
-	$(call content_sum,$(SLICE)/8_chains.odb flow/chain_report.tcl flow/common.tcl)
+	$(call content_sum,$(SLICE)/8_chains.odb flow/chain_report.tcl flow/chain_trace.tcl flow/common.tcl)
 $(SLICE)/reports/chains.tsv: $(SLICE)/reports/chains.sum
 	LEVEL=tseq_slice BUILD_DIR=$(SLICE) $(call side_layout,flow/chain_report.tcl,$(SLICE)/logs/chains.log) > /dev/null \
 		|| (tail -5 $(SLICE)/logs/chains.log; exit 1)
 $(TOP)/reports/chains.sum: $(SLICE)/reports/chains.tsv FORCE
-	$(call content_sum,$(TOP)/8_chains.odb $(SLICE)/reports/chains.tsv flow/chain_report.tcl flow/common.tcl)
+	$(call content_sum,$(TOP)/8_chains.odb $(SLICE)/reports/chains.tsv flow/chain_report.tcl flow/chain_trace.tcl flow/common.tcl)
 $(TOP)/reports/chains.tsv: $(TOP)/reports/chains.sum
 	LEVEL=tseq_top BUILD_DIR=$(TOP) $(call side_layout,flow/chain_report.tcl,$(TOP)/logs/chains.log) > /dev/null \
 		|| (tail -5 $(TOP)/logs/chains.log; exit 1)
@@ -261,3 +261,6 @@ pictures: $(SLICE)/final.gds $(TOP)/final.gds flow/layout_picture.py
 
 # the project's own checks
 include scripts/checks.mk
+
+# hand-off views
+include flow/views.mk

@@ -1,0 +1,114 @@
+# hand-off views of both levels
+# they are written from the routed levels, or from copies named by VIEWS_SLICE_IN and VIEWS_TOP_IN, into
+# VIEWS; the top's views read the slice's from there. stamps, logs and reports go to VIEWS/logs.
+VIEWS ?= $(BUILD)/views
+VIEWS_SLICE_IN ?= $(SLICE)
+VIEWS_TOP_IN ?= $(TOP)
+VIEW_MODES := func shift capture bist
+VIEW_LOGS := $(VIEWS)/logs
+
+.PHONY: views views-tseq_slice views-tseq_top test-views
+
+# $(call view_layout,LEVEL,INPUT,SCRIPT,LOG,ENVIRONMENT,NAME): one session of the layout tool and its time
+define view_layout
+	@mkdir -p $(VIEWS)/$(1) $(VIEW_LOGS)/$(1)
+	@start=$$(date +%s.%N); \
+	LEVEL=$(1) BUILD_DIR=$(2) SLICE_VIEWS=$(VIEWS)/tseq_slice VIEWS_OUT=$(VIEWS)/$(1) VIEWS_REPORTS=$(VIEW_LOGS)/$(1) \
+		VIEWS_STAGE=13_final $(5) $(call side_layout,$(3),$(VIEW_LOGS)/$(1)/$(4).log) > /dev/null \
+		|| { tail -20 $(VIEW_LOGS)/$(1)/$(4).log; rm -f $@ $<; exit 1; }; \
+	echo "$$start $$(date +%s.%N)" | awk '{ printf "views: %-34s %5.1f s\n", "$(6)", $$2 - $$1 }'
+endef
+
+# $(call level_views,LEVEL,INPUT,SLICE_TIMING,SLICE_CHAINS): every view of one level
+# SLICE_TIMING and SLICE_CHAINS are the slice's views that the top reads, empty for the slice.
+define level_views
+$(VIEW_LOGS)/$(1)/gds.sum: $(2)/final.gds FORCE
+	$$(refresh_sum)
+$(VIEWS)/$(1)/$(1).gds: $(VIEW_LOGS)/$(1)/gds.sum
+	@mkdir -p $$(@D)
+	cp $(2)/final.gds $$@
+
+$(VIEW_LOGS)/$(1)/timing.sum: $(2)/13_final.odb flow/views.tcl flow/common.tcl flow/$(1)/settings.tcl \
+		constraints/$(1).sdc $(3) FORCE
+	$$(refresh_sum)
+$(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1)_slow.lib &: $(VIEW_LOGS)/$(1)/timing.sum
+	$$(call view_layout,$(1),$(2),flow/views.tcl,views_slow,CORNER=slow,$(1) LEF and slow Liberty)
+$(VIEWS)/$(1)/$(1)_typical.lib: $(VIEW_LOGS)/$(1)/timing.sum
+	$$(call view_layout,$(1),$(2),flow/views.tcl,views_typical,CORNER=typical,$(1) typical Liberty)
+$(VIEWS)/$(1)/$(1)_fast.lib: $(VIEW_LOGS)/$(1)/timing.sum
+	$$(call view_layout,$(1),$(2),flow/views.tcl,views_fast,CORNER=fast,$(1) fast Liberty)
+
+$(VIEW_LOGS)/$(1)/parasitics.sum: $(2)/13_final.odb flow/views_parasitics.tcl flow/common.tcl \
+		flow/$(1)/settings.tcl FORCE
+	$$(refresh_sum)
+$(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1)_rcmax.spef $(VIEWS)/$(1)/$(1)_rcmin.spef &: $(VIEW_LOGS)/$(1)/parasitics.sum
+	$$(call view_layout,$(1),$(2),flow/views_parasitics.tcl,parasitics,,$(1) netlist and SPEF)
+
+$(VIEW_LOGS)/$(1)/constraints.sum: $(2)/13_final.odb flow/views_sdc.tcl flow/common.tcl flow/$(1)/settings.tcl \
+		constraints/$(1).sdc /opt/signoff/sdc.tcl $(3) FORCE
+	$$(refresh_sum)
+
+$(VIEW_LOGS)/$(1)/chains.sum: $(2)/8_chains.odb $(VIEWS)/$(1)/$(1).v flow/views_chains.tcl flow/chain_trace.tcl \
+		flow/common.tcl flow/$(1)/settings.tcl constraints/$(1).sdc $(4) FORCE
+	$$(refresh_sum)
+$(VIEWS)/$(1)/scan_chains/chains.tsv: $(VIEW_LOGS)/$(1)/chains.sum
+	$$(call view_layout,$(1),$(2),flow/views_chains.tcl,chains,,$(1) chain lists)
+
+views-$(1): $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef \
+	$(foreach corner,slow typical fast,$(VIEWS)/$(1)/$(1)_$(corner).lib) \
+	$(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1)_rcmax.spef $(VIEWS)/$(1)/$(1)_rcmin.spef \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(1)_$(mode).sdc) $(VIEWS)/$(1)/scan_chains/chains.tsv
+endef
+
+# $(call same_slack,PROJECT,CHECK,FILE): every endpoint's slack at both corners alike in the reports
+# PROJECT_CORNER.end and CHECK_CORNER.end, or FILE is removed
+define same_slack
+for corner in slow fast; do \
+		cmp -s $(1)_$$corner.end $(2)_$$corner.end || { \
+			echo "views: $(strip $(3)) times the level otherwise than its constraints at $$corner:"; \
+			diff $(1)_$$corner.end $(2)_$$corner.end | head -6; rm -f $(strip $(3)); exit 1; }; \
+	done
+endef
+
+# $(call mode_constraints,LEVEL,INPUT,MODE): the constraints of one mode as the timer writes them
+# a second session reads the file back alone, and every endpoint's slack at both corners must be the same
+# as with the project's constraints.
+define mode_constraints
+$(VIEWS)/$(1)/$(1)_$(3).sdc: $(VIEW_LOGS)/$(1)/constraints.sum
+	$$(call view_layout,$(1),$(2),flow/views_sdc.tcl,sdc_$(3),MODE=$(3),$(1) $(3) SDC)
+	$$(call view_layout,$(1),$(2),flow/views_sdc.tcl,sdc_$(3)_check,MODE=$(3) CHECK_SDC=$$@,$(1) $(3) SDC read back)
+	@$$(call same_slack,$(VIEW_LOGS)/$(1)/$(1)_$(3)_project,$(VIEW_LOGS)/$(1)/$(1)_$(3)_check,$$@)
+endef
+
+SLICE_TIMING_VIEWS := $(VIEWS)/tseq_slice/tseq_slice.lef \
+	$(foreach corner,slow typical fast,$(VIEWS)/tseq_slice/tseq_slice_$(corner).lib)
+$(eval $(call level_views,tseq_slice,$(VIEWS_SLICE_IN),,))
+$(eval $(call level_views,tseq_top,$(VIEWS_TOP_IN),$(SLICE_TIMING_VIEWS),$(VIEWS)/tseq_slice/scan_chains/chains.tsv))
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,tseq_slice,$(VIEWS_SLICE_IN),$(mode))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,tseq_top,$(VIEWS_TOP_IN),$(mode))))
+
+views: views-tseq_slice views-tseq_top
+
+# the views' own checks, each on a bad input that it must refuse: the slice's func constraints without the
+# scan enable's case analysis, which time the slice otherwise, and a final netlist without one scan flop
+VIEW_BAD := $(VIEW_LOGS)/bad
+test-views: $(VIEWS)/tseq_slice/tseq_slice_func.sdc $(VIEWS)/tseq_slice/tseq_slice.v
+	@mkdir -p $(VIEW_BAD)
+	@grep -v '^set_case_analysis 0 \[get_ports {scan_en_i}\]' $(VIEWS)/tseq_slice/tseq_slice_func.sdc \
+		> $(VIEW_BAD)/tseq_slice_func.sdc
+	@LEVEL=tseq_slice BUILD_DIR=$(VIEWS_SLICE_IN) VIEWS_OUT=$(VIEW_BAD) VIEWS_REPORTS=$(VIEW_BAD) MODE=func \
+		CHECK_SDC=$(VIEW_BAD)/tseq_slice_func.sdc \
+		$(call side_layout,flow/views_sdc.tcl,$(VIEW_BAD)/sdc_func_check.log) > /dev/null
+	@if ( $(call same_slack,$(VIEW_LOGS)/tseq_slice/tseq_slice_func_project,$(VIEW_BAD)/tseq_slice_func_check,\
+		$(VIEW_BAD)/tseq_slice_func.sdc) ); then \
+		echo "test-views: the read-back check passed constraints without the scan enable's case analysis"; exit 1; \
+	fi
+	@echo "test-views: the read-back check fails as it must"
+	@sed '0,/^ SDFH/{/^ SDFH/d}' $(VIEWS)/tseq_slice/tseq_slice.v > $(VIEW_BAD)/tseq_slice.v
+	@if LEVEL=tseq_slice BUILD_DIR=$(VIEWS_SLICE_IN) VIEWS_OUT=$(VIEW_BAD) FINAL_NETLIST=$(VIEW_BAD)/tseq_slice.v \
+		$(call side_layout,flow/views_chains.tcl,$(VIEW_BAD)/chains.log) > /dev/null; then \
+		echo "test-views: the chain lists were written against a netlist that lacks one of their flops"; exit 1; \
+	fi
+	@grep -q 'is not in the final netlist' $(VIEW_BAD)/chains.log || { tail -3 $(VIEW_BAD)/chains.log; exit 1; }
+	@echo "test-views: the chain lists fail as they must:" \
+		"$$(grep -m 1 -o '[^ ]* of the chains is not in the final netlist' $(VIEW_BAD)/chains.log)"
