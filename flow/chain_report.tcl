@@ -1,55 +1,23 @@
 source flow/common.tcl
+source flow/chain_trace.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "$build/8_chains.odb"}]
+set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "$build/reports"}]
+set slice_reports [expr {[info exists ::env(SLICE_REPORTS)] ? $::env(SLICE_REPORTS) : "build/tseq_slice/reports"}]
+set document_path [expr {[info exists ::env(DOC)] ? $::env(DOC) : "doc/chains.rst"}]
 open_stage $stage
 
 set block [ord::get_db_block]
-file mkdir $build/reports
-
-# clock of every register
-set domains {}
-foreach clock [all_clocks] {
-    foreach cell [all_registers -clock $clock -cells] { dict set domains [odb_name $cell] [get_name $clock] }
-}
-
-proc is_buffer {inst} { return [regexp {^(BUF|HB)[^_]*_ASAP7} [[$inst getMaster] getName]] }
-
-# the one scan element that a net feeds, through buffers: a scan flop's SI, a lockup latch, a slice's
-# scan input or a scan output port
-proc next_element {net} {
-    set found {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending current]
-        foreach term [$current getBTerms] {
-            if {[string match scan_out_o* [$term getName]]} { lappend found [list port [$term getName]] }
-        }
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            set master [[$inst getMaster] getName]
-            if {[is_buffer $inst] || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
-                lappend pending [[$inst findITerm Y] getNet]
-            } elseif {$pin eq "SI" && [regexp {^SDF} $master]} {
-                lappend found [list flop $inst]
-            } elseif {$pin eq "D" && [regexp {^DLL} $master]} {
-                lappend found [list latch $inst]
-            } elseif {$master eq "tseq_slice" && [string match scan_in_i* $pin]} {
-                lappend found [list slice $iterm]
-            }
-        }
-    }
-    if {[llength $found] != 1} { error "[$net getName] feeds [llength $found] scan elements" }
-    return [lindex $found 0]
-}
+file mkdir $reports
+set domains [register_clocks]
 
 # slice segments, from the slice's own report
 set slice_segments {}
 if {$level eq "tseq_top"} {
-    set channel [open build/tseq_slice/reports/chains.tsv]
-    foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
-        lassign [split $line \t] segment flops
-        dict set slice_segments $segment $flops
+    set channel [open $slice_reports/chains.tsv]
+    set header [split [gets $channel] \t]
+    while {[gets $channel line] >= 0} {
+        set row [dict create {*}[concat {*}[lmap column $header field [split $line \t] { list $column $field }]]]
+        dict set slice_segments [dict get $row chain] $row
     }
     close $channel
 }
@@ -58,44 +26,39 @@ if {$level eq "tseq_top"} {
 set chains {}
 set latches {}
 set on_chains {}
-foreach term [lsort -dictionary [lmap term [$block getBTerms] { expr {[string match scan_in_i* [$term getName]] ? [$term getName] : [continue]} }]] {
+foreach term [scan_inputs] {
     regexp {\[(\d+)\]} $term -> index
-    set net [[$block findBTerm $term] getNet]
     set flops 0
     set slice_flops 0
     set slice ""
     set clocks {}
-    set previous_clock ""
-    set end ""
-    while {$end eq ""} {
-        lassign [next_element $net] kind object
+    set chain_latches 0
+    set elements [trace_chain $term]
+    foreach element $elements following [lrange $elements 1 end] {
+        lassign $element kind object
         switch $kind {
             flop {
                 incr flops
                 dict set on_chains [$object getName] 1
-                set previous_clock [dict get $domains [$object getName]]
-                if {$previous_clock ni $clocks} { lappend clocks $previous_clock }
-                set net [[$object findITerm QN] getNet]
+                set clock [dict get $domains [$object getName]]
+                if {$clock ni $clocks} { lappend clocks $clock }
             }
             latch {
-                set after [next_element [[$object findITerm Q] getNet]]
-                set next_clock [expr {[lindex $after 0] eq "flop" ? [dict get $domains [[lindex $after 1] getName]] : "clk (slice)"}]
-                lappend latches [list [$object getName] $index [dict get $domains [$object getName]] $previous_clock $next_clock]
-                set net [[$object findITerm Q] getNet]
+                incr chain_latches
+                lassign $following next_kind next_object
+                set before [expr {$flops ? $clock : "none"}]
+                set after [expr {$next_kind eq "flop" ? [dict get $domains [$next_object getName]] : "clk (slice)"}]
+                lappend latches [list [$object getName] $index [dict get $domains [$object getName]] $before $after]
             }
             slice {
                 set slice "[[$object getInst] getName]/[[$object getMTerm] getName]"
                 regexp {\[(\d+)\]} [[$object getMTerm] getName] -> segment
-                set slice_flops [dict get $slice_segments $segment]
-                set output "scan_out_o\[$segment\]"
-                set net [[[$object getInst] findITerm $output] getNet]
-                set slice_end [next_element $net]
-                set end [lindex $slice_end 1]
+                set slice_flops [dict get $slice_segments $segment total]
             }
             port { set end $object }
         }
     }
-    lappend chains [list $index $term $end $flops $slice $slice_flops [expr {$flops + $slice_flops}] [join $clocks ,]]
+    lappend chains [list $index $flops $term $end $slice $slice_flops [expr {$flops + $slice_flops}] [join $clocks ,] $chain_latches]
 }
 
 # flops kept off the chains, with the reason
@@ -119,15 +82,12 @@ foreach inst [$block getInsts] {
     dict lappend kept [list $register $clock $reason] [$inst getName]
 }
 
-# the level's table for the report
-set table [open $build/reports/chains.tsv w]
-puts $table "chain\tflops\tscan_in\tscan_out\tslice_pin\tslice_flops\ttotal\tclocks"
-foreach chain $chains {
-    lassign $chain index term end flops slice slice_flops total clocks
-    puts $table "$index\t$flops\t$term\t$end\t$slice\t$slice_flops\t$total\t$clocks"
-}
+# the level's tables
+set table [open $reports/chains.tsv w]
+puts $table "chain\tflops\tscan_in\tscan_out\tslice_pin\tslice_flops\ttotal\tclocks\tlatches"
+foreach chain $chains { puts $table [join $chain \t] }
 close $table
-set table [open $build/reports/chains_kept.tsv w]
+set table [open $reports/chains_kept.tsv w]
 puts $table "register\tflops\tclock\treason"
 dict for {key names} $kept {
     lassign $key register clock reason
@@ -137,9 +97,10 @@ close $table
 set lengths [lmap chain $chains { lindex $chain 6 }]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
+set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
+set kept_flops [tcl::mathop::+ 0 {*}[lmap {key names} $kept { llength $names }]]
 puts [format "chains: %d, %d to %d flops, longest %.2f%% over shortest, %d lockup latches, %d flops off the chains" \
-    [llength $chains] $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}] [llength $latches] \
-    [tcl::mathop::+ 0 {*}[lmap {key names} $kept { llength $names }]]]
+    [llength $chains] $shortest $longest $spread [llength $latches] $kept_flops]
 
 # the chain report, written at the top with the slice's segments
 if {$level ne "tseq_top"} { exit 0 }
@@ -159,32 +120,57 @@ proc rst_table {channel header rows} {
     puts $channel ""
 }
 
-set document [open doc/chains.rst w]
+set slice_kept {}
+set slice_kept_flops 0
+set channel [open $slice_reports/chains_kept.tsv]
+foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
+    lassign [split $line \t] register flops clock reason
+    lappend slice_kept [list "``u_slice*.$register``" "4 x $flops" $clock $reason]
+    incr slice_kept_flops $flops
+}
+close $channel
+set slice_total [tcl::mathop::+ 0 {*}[lmap {segment row} $slice_segments { dict get $row total }]]
+set commit [exec git rev-parse --short HEAD]
+
+set document [open $document_path w]
 puts $document "==========="
 puts $document "Scan Chains"
 puts $document "==========="
 puts $document ""
-puts $document "This file is generated by ``flow/chain_report.tcl`` (``make chains``) from the stitched databases"
-puts $document "of both levels (``8_chains``), and is not edited by hand."
+puts $document "This file is generated by ``flow/chain_report.tcl`` (``make chains``, commit $commit) from the"
+puts $document "stitched databases of both levels (``8_chains``), and is not edited by hand."
 puts $document ""
-puts $document [format "The top has %d chains of %d to %d flops, so the longest is %.2f%% over the shortest. Each" \
-    [llength $chains] $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}]]
-puts $document "chain runs from its scan input through one segment of the top's own flops and a lockup latch into"
-puts $document "one segment of a slice, whose scan output is the chain's. Chains shift through the inverting ``QN``"
-puts $document "outputs of the scan flops, and each slice's scan output is gated by ``scan_en_i``, so it is low"
-puts $document "outside shift."
+puts $document "Each chain runs from its scan input through one segment of the top's own flops and a lockup latch"
+puts $document "into one segment of a slice, whose scan output is the chain's. Chains shift through the inverting"
+puts $document "``QN`` outputs of the scan flops, and each slice's scan output is gated by ``scan_en_i``, so it is"
+puts $document "low outside shift. The hand-off views list every chain's cells in shift order (see"
+puts $document "`Integration Notes <integration.html>`__, section Hand-off views)."
 puts $document ""
+rst_table $document {{figure value}} [list \
+    [list chains [llength $chains]] \
+    [list "shortest chain" "$shortest flops"] \
+    [list "longest chain" "$longest flops"] \
+    [list "longest over shortest" [format "%.2f%% (limit 3%%)" $spread]] \
+    [list "lockup latches" [llength $latches]] \
+    [list "flops on the chains" [tcl::mathop::+ {*}$lengths]] \
+    [list "flops off the chains" "$kept_flops in the top, [expr {4 * $slice_kept_flops}] in the slices"]]
 puts $document "Chains"
 puts $document "======"
 puts $document ""
-rst_table $document {{chain "top flops" "top clocks" "slice segment" "slice flops" total scan_out}} \
-    [lmap chain $chains { lassign $chain index term end flops slice slice_flops total clocks; list $index $flops $clocks $slice $slice_flops $total $end }]
+rst_table $document {{chain "scan in" "top flops" "top clocks" latches "slice segment" "slice flops" flops "scan out"}} \
+    [lmap chain $chains {
+        lassign $chain index flops term end slice slice_flops total clocks chain_latches
+        list $index $term $flops $clocks $chain_latches $slice $slice_flops $total $end
+    }]
 puts $document "Slice segments"
 puts $document "=============="
 puts $document ""
-puts $document "Every slice has the same segments, all on ``clk``."
+puts $document [format "Every slice has the same %d segments, with %d flops in all. Each runs from its own scan input" \
+    [dict size $slice_segments] $slice_total]
+puts $document "to the scan output of the same index, with no lockup latch."
 puts $document ""
-rst_table $document {{segment flops}} [lmap {segment flops} $slice_segments { list $segment $flops }]
+rst_table $document {{segment "scan in" flops clocks "scan out"}} \
+    [lmap {segment row} $slice_segments { list $segment [dict get $row scan_in] [dict get $row total] [dict get $row clocks] [dict get $row scan_out] }]
 puts $document "Lockup latches"
 puts $document "=============="
 puts $document ""
@@ -199,12 +185,7 @@ puts $document ""
 puts $document "Buses are shown with ``\[*\]``."
 puts $document ""
 set rows [lmap key [lsort -dictionary -index 0 [dict keys $kept]] { lassign $key register clock reason; list "``$register``" [llength [dict get $kept $key]] $clock $reason }]
-set channel [open build/tseq_slice/reports/chains_kept.tsv]
-foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
-    lassign [split $line \t] register flops clock reason
-    lappend rows [list "``u_slice*.$register``" "4 x $flops" $clock $reason]
-}
-close $channel
+lappend rows {*}$slice_kept
 if {[llength $rows]} {
     rst_table $document {{register flops clock reason}} $rows
 }
