@@ -255,21 +255,53 @@ off the scan chains, so the TAP works in every mode.
 Instructions
 ------------
 
-The instruction register has 4 bits, captures 0001 and holds IDCODE after a
-reset. One 32-bit shift register serves every data register. For the 1-bit
-registers only its bit 0 is used, and TDI enters at bit 31 for IDCODE and
-MBIST.
+The TAP has a 4-bit instruction register and four data registers. One 32-bit
+shift register serves every data register. A 1-bit register uses only its
+bit 0, and TDI enters at bit 31 for IDCODE and MBIST. Every register shifts
+out bit 0 first. There is no boundary-scan register, so SAMPLE/PRELOAD and
+EXTEST are not provided.
 
-===========  ======  ======  ==================================  ==================================
-instruction  code    length  capture                             update
-===========  ======  ======  ==================================  ==================================
-IDCODE       0001    32      0x17E51001                          none
-MBIST        1000    32      BIST status (below)                 command (below)
-SCAN         1001    1       ``scan_mode_reg``                   ``scan_mode_reg``
-BYPASS       1111    1       0                                   none
-===========  ======  ======  ==================================  ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 8 28 22 14
 
-Every other code selects BYPASS.
+   * - register
+     - code
+     - length
+     - captured at Capture-DR (Capture-IR)
+     - taken at Update-DR (Update-IR)
+     - selected by
+   * - instruction
+     - none
+     - 4
+     - 0001
+     - the instruction, at the falling edge of ``tck``
+     - every IR scan
+   * - IDCODE
+     - 0001
+     - 32
+     - 0x17E51001: version 0x1 in bits 31:28, part number 0x7E51 in bits
+       27:12, manufacturer 0x000 in bits 11:1, bit 0 set
+     - nothing
+     - IDCODE, which ``tap_trst_n`` and Test-Logic-Reset load
+   * - MBIST
+     - 1000
+     - 32
+     - BIST status (below)
+     - bits 1:0 as a command to the BIST controller
+     - MBIST
+   * - SCAN
+     - 1001
+     - 1
+     - ``scan_mode_reg``
+     - bit 0 into ``scan_mode_reg``, at the falling edge of ``tck``
+     - SCAN
+   * - BYPASS
+     - 1111
+     - 1
+     - 0
+     - nothing
+     - BYPASS and every other code (0000, 0010 to 0111, 1010 to 1110)
 
 =====  =======  ==================================================
 bits   access   MBIST data register
@@ -283,6 +315,15 @@ bits   access   MBIST data register
 0      update   1 sends a start
 1      update   1 sends a clear of the refused flag
 =====  =======  ==================================================
+
+=======  ================================  ======================
+macro    instance                          cell
+=======  ================================  ======================
+0, 1     ``u_staging.u_bank_a``, ``_b``    ``fakeram7_64x256``
+2, 3     ``u_log.u_bank_a``, ``_b``        ``fakeram_256x64``
+4 + 2k   bank 0 of ``u_slice<k>``          ``fakeregfile_128x64``
+5 + 2k   bank 1 of ``u_slice<k>``          ``fakeregfile_128x64``
+=======  ================================  ======================
 
 The update takes bits 1:0 of the shift register as they stand. A scan that
 passes from Capture-DR to Update-DR without 32 shifts therefore sends the
@@ -341,8 +382,75 @@ SCAN register
 
 ``scan_mode_reg`` is loaded from bit 0 of the shift register at Update-DR
 under SCAN, holds through every other instruction and is cleared in
-Test-Logic-Reset and by ``tap_trst_n``. Its Q is ``scan_mode_o``, and the
-constraints set the test-mode case analysis on that pin.
+Test-Logic-Reset and by ``tap_trst_n``. Its Q is ``scan_mode_o``. The
+constraints set the test-mode case analysis on the flop's output pin, with
+the value inverted where the netlist takes it from ``QN``.
+
+Procedures
+----------
+
+TMS and TDI are sampled at the rising edge of ``tck``, so the tester drives
+them at the falling edge. TDO changes at the falling edge and is read at the
+next rising edge. Every sequence below starts and ends in Run-Test/Idle, and
+each TMS value stands for one ``tck`` cycle.
+
+==============  ==================================================================
+sequence        TMS, one value a cycle
+==============  ==================================================================
+reset           ``tap_trst_n`` low, or 1 1 1 1 1; then 0 into Run-Test/Idle
+IR scan         1 1 0 0 to Shift-IR; 4 shifts with TMS 0 0 0 1 and the
+                instruction on TDI, bit 0 first; 1 to Update-IR; 0
+DR scan of n    1 0 0 to Shift-DR; n shifts with TMS 1 on the last and the data
+bits            on TDI, bit 0 first; 1 to Update-DR; 0
+==============  ==================================================================
+
+The IR scan returns 1, 0, 0, 0 on TDO, the captured 0001. The instruction
+stays loaded until the next IR scan or reset, so repeated DR scans of the
+same register need no new IR scan.
+
+Scan mode is entered and left as follows.
+
+1. Run ``clk`` and ``axi_aclk`` from the shift clock, in phase, at 100 MHz
+   at most.
+2. Hold ``rst_n`` and ``axi_aresetn`` low for at least 4 cycles and release
+   them. The reset synchronizers are kept off the chains, so they must hold
+   the logic out of reset before capture.
+3. Release ``tap_trst_n``, or reset the TAP by TMS, and enter
+   Run-Test/Idle.
+4. IR scan 1001 (SCAN).
+5. DR scan of 1 bit with TDI 1. ``scan_mode`` is 1 from the falling edge of
+   ``tck`` in Update-DR. A second such scan captures it, and bit 0 reads 1.
+6. Leave the TAP in Run-Test/Idle. Any state but Test-Logic-Reset keeps
+   ``scan_mode``.
+7. Raise ``scan_en_i`` and shift. ``scan_in_i`` is applied after the
+   falling edge of ``clk``, and 472 shifts load the longest chain.
+8. Lower ``scan_en_i`` for capture, with the functional clocks of capture
+   mode, and raise it again to unload.
+9. Leave scan mode by a DR scan of 1 bit with TDI 0 under SCAN, by a TAP
+   reset or by ``tap_trst_n``.
+
+The memory BIST is run and read as follows.
+
+1. Leave the core out of reset (``BRIDGE_STATUS`` bit 0 reads 0), with no
+   pattern running, staging and the slices' buffers empty and every record
+   read, as the start conditions require (see `Interface Specification
+   <interface.html>`__, section Memory BIST).
+2. IR scan 1000 (MBIST).
+3. DR scan of 32 bits with 0x00000001. The update sends a start, and the
+   bits captured in this scan are the status before it.
+4. Wait. The test ends within 5,000 ``clk`` cycles of the start.
+5. DR scan of 32 bits with 0x00000000, which sends no command, and read the
+   captured status. Repeat while bit 24 (running) is 1, then scan once more,
+   because a capture just after the end can mix old and new bits.
+6. Read the result. Bits 23:12 are all 1 when every macro has finished,
+   bits 11:0 give the macros that failed, and bit 26 is 1 when all passed.
+   Bit 25 set means the start was refused. In that case a DR scan with
+   0x00000002 clears the flag, and the start is repeated once the
+   conditions hold.
+
+The top's testbench runs the BIST procedure (see `Verification
+<verification.html>`__), and the scan shift check enters scan mode as above
+(see `Target Checks <checks.html>`__).
 
 
 Verification
