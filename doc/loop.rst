@@ -49,11 +49,12 @@ P0     n           136 samples registered beside the south pins, nothing in fron
 P1     n+1         rising edges (count, first, last), and the accumulator's
                    prediction of window n with its record
 P2     n+2         first edge against the prediction record, phase error wrapped
-                   into one period, missing-edge check
+                   into one period, missing-edge check, unconfirmed lanes
 P3     n+3         correction net of the pending ones, early, late or inside,
                    phase and rate corrections, lock state
 P4     n+4         sample index per lane, pin and strobe, one register per
-                   multiplexer
+                   multiplexer, unconfirmed lanes dropped on the missing-edge
+                   check of window n+1
 P5     n+5         resampling from the aligned history, outputs registered
 =====  ==========  ==============================================================
 
@@ -61,7 +62,8 @@ The accumulator runs in the P1 cycle rather than in P3, so that the phase
 detector at P2 finds the prediction, its neighbours one period away and its
 wrap bounds already registered. The accumulator update and the slip decision
 still close in one cycle. The count and positions of window n ride with the
-window through P2 and P3 and leave P3 together with its lock state.
+window through P2 and P3, are joined by its unconfirmed lanes after P2, and
+leave P3 together with its lock state.
 
 =========================================================  ===========
 event                                                      first cycle
@@ -166,6 +168,34 @@ edge that was due before it. With a steady 8.0-sample clock whose edges are
 measured at position k, a skipped edge in window j is flagged in window j when
 k is 0 to 3 and in window j+1 when k is 4 to 7. ``loop_locked_o`` then falls
 four cycles after the flagged window, and ``pe_lock_o`` five.
+
+A window that is still locked can thus carry a predicted DUT cycle whose edge
+is found missing only by the next window. To keep such a cycle from the back
+half, the detector marks a lane of window n as unconfirmed when its predicted
+edge lies more than half a period after the last measured edge. With G[n] the
+new value of G above (the samples from the last measured edge to the end of
+window n)::
+
+   b0[n] = s[n]     + 256 x (G[n] - 8) > R >> 1
+   b1[n] = s[n] + R + 256 x (G[n] - 8) > R >> 1
+
+The flags use the prediction record of window n without a correction term.
+They ride with the window through P3, and only the lanes that the window
+carries (count[n] of them) are taken. In P4 of window n the missing-edge flag
+of window n+1 is already registered, and lane l of window n loses its valid
+bit when b_l[n] and missing[n+1] are both set. That lane reaches the back half
+as a lane with no DUT cycle, so it makes no compare, counter step, record,
+credit or pointer step. The lock state, the slip flags and the timing of every
+output are unchanged, and the loss of lock follows from window n+1 as before.
+With the steady 8.0-sample clock above and k from 4 to 7, lane 0 of window j
+is dropped in this way.
+Every real DUT cycle is therefore compared once, and after restart and
+realignment on ``MATCH_WORD`` the first vector compared is the first one that
+was not compared before the stop.
+
+While the clock runs, no edge is missing and no lane is dropped. A lane can
+still be unconfirmed in normal running, when its edge is predicted near the
+end of a window and measured at the start of the next.
 
 
 Corrections (P3)
@@ -343,8 +373,10 @@ port                 dir  width  function
 ``res_locked_o``     out  1      the loop was locked after this window's decision
 ``loop_locked_o``    out  1      lock state, two cycles ahead of ``res_locked_o``
 ``loop_lost_o``      out  1      one-cycle pulse in the cycle ``res_locked_o`` falls
-``slip_zero_o``      out  1      this window holds no DUT cycle and ``res_locked_o`` is set
-``slip_two_o``       out  1      this window holds two DUT cycles and ``res_locked_o`` is set
+``slip_zero_o``      out  1      the loop predicted no DUT cycle in this window and
+                                 ``res_locked_o`` is set
+``slip_two_o``       out  1      the loop predicted two DUT cycles in this window and
+                                 ``res_locked_o`` is set
 ``loop_status_o``    out  32     ``LOOP_STATUS``
 ===================  ===  =====  ==============================================================
 

@@ -35,8 +35,11 @@ Pipeline timing
 ===============
 
 A window is the core cycle in which the front presents a DUT-cycle count and
-two strobed words on ``res_*``. Counting that cycle as n, the window moves
-through the back half as follows.
+two strobed words on ``res_*``. A lane is valid only for a DUT cycle that the
+loop predicted and that the next window did not prove missing, as the Phase
+detector section of Tracking Loop describes, so the back half never sees a
+DUT cycle after the last edge of a clock that stops. Counting the window's
+cycle as n, the window moves through the back half as follows.
 
 =====  =====  ===============================================================
 cycle  stage  work

@@ -7,6 +7,7 @@ module tseq_resampler #(
   input  logic [127:0]              data_i,
   input  logic [64*SELECT_BITS-1:0] select_i,
   input  logic [1:0]                valid_i,
+  input  logic [1:0]                predicted_i,
   input  logic                      locked_i,
   output logic [1:0]                res_valid_o,
   output logic [31:0]               res_word0_o,
@@ -66,8 +67,8 @@ module tseq_resampler #(
       res_valid_o  <= valid_i;
       res_locked_o <= locked_i;
       loop_lost_o  <= res_locked_o && !locked_i;
-      slip_zero_o  <= locked_i && valid_i == 2'b00;
-      slip_two_o   <= locked_i && valid_i == 2'b11;
+      slip_zero_o  <= locked_i && predicted_i == 2'b00;
+      slip_two_o   <= locked_i && predicted_i == 2'b11;
     end
   end
 

@@ -45,14 +45,17 @@ module tseq_slice_front #(
   logic                      edge_found;
   logic signed [12:0]        phase_error;
   logic                      edge_missing;
+  logic [1:0]                beyond;
 
   logic [1:0]                window_count;
   logic [3:0]                position0;
   logic [3:0]                position1;
   logic                      locked;
+  logic [1:0]                window_beyond;
 
   logic [64*SELECT_BITS-1:0] select;
   logic [1:0]                select_valid;
+  logic [1:0]                select_predicted;
   logic                      select_locked;
 
   // p0 port flops, nothing in front of them
@@ -87,7 +90,8 @@ module tseq_slice_front #(
     .correction_i   (correction),
     .edge_found_o   (edge_found),
     .phase_error_o  (phase_error),
-    .edge_missing_o (edge_missing)
+    .edge_missing_o (edge_missing),
+    .beyond_o       (beyond)
   );
 
   // accumulator at p1, decision and lock at p3
@@ -103,6 +107,7 @@ module tseq_slice_front #(
     .edge_found_i   (edge_found),
     .phase_error_i  (phase_error),
     .edge_missing_i (edge_missing),
+    .beyond_i       (beyond),
     .predict_o      (predict),
     .predict_next_o (predict_next),
     .predict_prev_o (predict_prev),
@@ -113,6 +118,7 @@ module tseq_slice_front #(
     .edge_count_o   (window_count),
     .position0_o    (position0),
     .position1_o    (position1),
+    .beyond_o       (window_beyond),
     .locked_o       (locked),
     .status_o       (loop_status_o)
   );
@@ -121,18 +127,21 @@ module tseq_slice_front #(
   tseq_strobe_select #(
     .HISTORY_DEPTH (HISTORY_DEPTH)
   ) u_strobe_select (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .offset_a_i   (strobe_cfg_i[3:0]),
-    .offset_b_i   (strobe_cfg_i[11:8]),
-    .deskew_i     (deskew_i),
-    .edge_count_i (window_count),
-    .position0_i  (position0),
-    .position1_i  (position1),
-    .locked_i     (locked),
-    .select_o     (select),
-    .valid_o      (select_valid),
-    .locked_o     (select_locked)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .offset_a_i     (strobe_cfg_i[3:0]),
+    .offset_b_i     (strobe_cfg_i[11:8]),
+    .deskew_i       (deskew_i),
+    .edge_count_i   (window_count),
+    .position0_i    (position0),
+    .position1_i    (position1),
+    .locked_i       (locked),
+    .beyond_i       (window_beyond),
+    .edge_missing_i (edge_missing),
+    .select_o       (select),
+    .valid_o        (select_valid),
+    .predicted_o    (select_predicted),
+    .locked_o       (select_locked)
   );
 
   // p5
@@ -144,6 +153,7 @@ module tseq_slice_front #(
     .data_i       (data_q),
     .select_i     (select),
     .valid_i      (select_valid),
+    .predicted_i  (select_predicted),
     .locked_i     (select_locked),
     .res_valid_o  (res_valid_o),
     .res_word0_o  (res_word0_o),

@@ -11,8 +11,11 @@ module tseq_strobe_select #(
   input  logic [3:0]                position0_i,
   input  logic [3:0]                position1_i,
   input  logic                      locked_i,
+  input  logic [1:0]                beyond_i,
+  input  logic                      edge_missing_i,
   output logic [64*SELECT_BITS-1:0] select_o,
   output logic [1:0]                valid_o,
+  output logic [1:0]                predicted_o,
   output logic                      locked_o
 );
 
@@ -21,6 +24,7 @@ module tseq_strobe_select #(
   logic signed [5:0]      delay_sum [16][2];
   logic [SELECT_BITS-1:0] delay [16][2];
   logic [SELECT_BITS-1:0] select_next [2][16][2];
+  logic [1:0]             predicted;
 
   // offset plus deskew, clamped
   always_comb begin
@@ -65,13 +69,20 @@ module tseq_strobe_select #(
     end
   end
 
+  // lanes
+  // edge_missing_i already belongs to the next window, so a lane predicted after the last measured edge
+  // is dropped here when that window finds the edge missing, before the back half compares it.
+  assign predicted = {edge_count_i == 2'd2, edge_count_i != 2'd0};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_o  <= 2'b00;
-      locked_o <= 1'b0;
+      valid_o     <= 2'b00;
+      predicted_o <= 2'b00;
+      locked_o    <= 1'b0;
     end else begin
-      valid_o  <= {edge_count_i == 2'd2, edge_count_i != 2'd0};
-      locked_o <= locked_i;
+      valid_o     <= predicted & ~(beyond_i & {2{edge_missing_i}});
+      predicted_o <= predicted;
+      locked_o    <= locked_i;
     end
   end
 

@@ -12,6 +12,7 @@ module tseq_track_loop (
   input  logic               edge_found_i,
   input  logic signed [12:0] phase_error_i,
   input  logic               edge_missing_i,
+  input  logic [1:0]         beyond_i,
 
   output logic signed [13:0] predict_o,
   output logic signed [13:0] predict_next_o,
@@ -24,6 +25,7 @@ module tseq_track_loop (
   output logic [1:0]         edge_count_o,
   output logic [3:0]         position0_o,
   output logic [3:0]         position1_o,
+  output logic [1:0]         beyond_o,
   output logic               locked_o,
   output logic [31:0]        status_o
 );
@@ -150,7 +152,7 @@ module tseq_track_loop (
     end
   end
 
-  // count and positions, p1 to p3
+  // count, positions and unconfirmed lanes, p1 to p3
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_p1     <= 2'd0;
@@ -162,6 +164,7 @@ module tseq_track_loop (
       edge_count_o <= 2'd0;
       position0_o  <= 4'd0;
       position1_o  <= 4'd0;
+      beyond_o     <= 2'b00;
     end else begin
       count_p1     <= count;
       position0_p1 <= position0;
@@ -172,6 +175,7 @@ module tseq_track_loop (
       edge_count_o <= count_p2;
       position0_o  <= position0_p2;
       position1_o  <= position1_p2;
+      beyond_o     <= beyond_i;
     end
   end
 
