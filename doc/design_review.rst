@@ -133,12 +133,10 @@ Specification <plan.html>`__ and `Interface Specification
      - Power analysis reads copies of the macro Liberty with internal and
        leakage power set to zero, and the stated figures carry the SRAM
        power.
-     - open: ``scripts/macro_liberty.tcl`` writes the zero-power copies and
-       the project's power of both loads uses them, but the sign-off
-       configurations still read the kit's macro Liberty, so sign-off's
-       power counts each macro's clock energy on top of its stated figure
-       (14.0 mW for the slice's two banks against 4.0 mW stated) and its IR
-       run sees more current than the plan assumes
+     - sign-off reads the zero-power copies that ``flow/macro_liberty.tcl``
+       writes (``make macro-libs``), so that its power and drop count each
+       macro at its stated figure (run 013: the slice's SRAMs 4.01 mW), and
+       the project's power of both loads reads the same copies
    * - R11
      - medium
      - The 676 SRAM inputs in the top need about 50 ps of hold each. Repair
@@ -215,8 +213,12 @@ Specification <plan.html>`__ and `Interface Specification
        4 to 7) is found missing only in the following window, so one DUT
        cycle that never happened is compared against stale pins before the
        compares stop.
-     - None yet. The missing-edge rule of the loop decides one window late
-       there, and holding the compares back by that window would lengthen
-       the pipeline. The outcome is stated in the interface specification.
-     - open; testbench run ``loop`` places its missing edge early in a window
-       and so does not show the extra compare
+     - Each lane predicted more than half a period after the last measured
+       edge is marked at P2, and P4 drops it when the next window finds the
+       edge missing, so the cycle never reaches the compare. The loop latency
+       stays at five cycles (see *Tracking Loop*, Phase detector).
+     - testbench run ``loop``, which stops the DUT clock with its next edge
+       due at each of samples 0 to 7 of a window, in lane 0 and in lane 1,
+       checks that the cycle that never came makes no compare, counter step,
+       record or pointer step, and that the first vector compared after
+       realignment is the first uncompared one
