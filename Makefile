@@ -3,6 +3,7 @@ include tools/tools.mk
 BUILD := build
 SLICE := $(BUILD)/tseq_slice
 TOP := $(BUILD)/tseq_top
+SLICE_VIEWS := $(SLICE)/views/tseq_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/tseq_slice_$(corner).lib)
 
 COMMON_RTL := rtl/common/tseq_pkg.sv $(filter-out rtl/common/tseq_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
@@ -41,8 +42,10 @@ synth-top: $(TOP)/synth/tseq_top.v
 
 # layout stages
 # $(call stage,LEVEL,STAGE,SCRIPT,INPUTS): the database of STAGE from SCRIPT and INPUTS
+# every stage of the top reads the slice's views, so each is redone when they change.
 define stage
-$(BUILD)/$(1)/$(2).sum: $(3) $(4) flow/common.tcl flow/$(1)/settings.tcl constraints/$(1).sdc FORCE
+$(BUILD)/$(1)/$(2).sum: $(3) $(4) flow/common.tcl flow/$(1)/settings.tcl constraints/$(1).sdc \
+		$(if $(filter tseq_top,$(1)),$(SLICE_VIEWS)) FORCE
 	$$(refresh_sum)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -109,7 +112,6 @@ gds-top: $(TOP)/final.gds
 VIEWS_STAGE ?= 13_final
 $(SLICE)/views.sum: $(SLICE)/$(VIEWS_STAGE).odb flow/views.tcl flow/common.tcl constraints/tseq_slice.sdc FORCE
 	$(refresh_sum)
-SLICE_VIEWS := $(SLICE)/views/tseq_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/tseq_slice_$(corner).lib)
 $(SLICE_VIEWS) &: $(SLICE)/views.sum
 	@mkdir -p $(SLICE)/views $(SLICE)/logs
 	for corner in slow typical fast; do \

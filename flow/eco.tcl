@@ -11,6 +11,7 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 if {$setup >= 0 && $hold >= 0} {
     file copy -force $build/11_route.odb $build/12_eco.odb
+    file mtime $build/12_eco.odb [clock seconds]
     exit 0
 }
 
