@@ -240,8 +240,8 @@ signoff-slice: $(SLICE)/final.gds $(MACRO_LIBS)
 signoff-top: $(TOP)/final.gds $(SLICE_VIEWS) $(MACRO_LIBS)
 	signoff run signoff/tseq_top.toml -j $(THREADS)
 
-# every level from a clean checkout to GDS, then sign-off on both levels, the project's own checks and
-# the pictures
+# every level from a clean checkout to GDS, then sign-off on both levels, the project's own checks, the
+# hand-off views, the BIST and IR results and the pictures
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds-slice views-slice
@@ -249,7 +249,7 @@ signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
 	$(MAKE) checks
-	$(MAKE) pictures
+	$(MAKE) views bist-results ir-results pictures
 
 clean:
 	rm -rf $(SLICE) $(TOP)
@@ -264,5 +264,6 @@ pictures: $(SLICE)/final.gds $(TOP)/final.gds flow/layout_picture.py
 # the project's own checks
 include scripts/checks.mk
 
-# hand-off views
+# hand-off views, and the BIST and IR results
 include flow/views.mk
+include scripts/results.mk
