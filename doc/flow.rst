@@ -311,10 +311,10 @@ clocks on M4 to M7.
 
 Sign-off feeds the top's grid from bumps at a pitch of 50 um over the whole
 block, VDD and VSS alternating, so each rail's nearest bumps are 70.7 um
-apart. Each bump is given as four points along every M9 strap of its rail
-under its 16 um pad. ``flow/power_sources.tcl`` (``make power-sources``)
+apart. Each bump is given as points along every M9 strap of its rail under
+its 16 um pad. ``flow/power_sources.tcl`` (``make power-sources``)
 writes these points from the routed top, and they stand in the ``[power]``
-table of ``signoff/tseq_top.toml``: 9 bumps a rail, 44 points on VDD and 40 on
+table of ``signoff/tseq_top.toml``: 9 bumps a rail, 92 points on VDD and 88 on
 VSS.
 
 Slice views
