@@ -422,7 +422,8 @@ proc write_report {slice_table top_table slice_limits top_limits document pictur
             sign-off configuration, which lie on the M9 straps under the bumps. The slice has no sources of\
             its own and is fed over its M6 supply pins, as sign-off feeds it. Wire resistances are the platform's\
             wire values, with M8 and M9 from the extraction rules, as the layout flow sets them (*Physical Design*,\
-            section Stages). The drop is the largest over the cells' and macros' supply pins, at a supply of\
+            section Stages), about 0.34 and 0.36 ohm a square. The sign-off command takes 0.40 ohm a square there,\
+            and a trial with that figure gave the top's drop about 4% higher. The drop is the largest over the cells' and macros' supply pins, at a supply of\
             [format %.2f $supply] V. The slice is analysed once with the activity of each of its four instances, and\
             its table gives the worst (instance [join [lmap name $slice_instances { format ``%s`` $name }] {, }])."] "" \
         [wrap "Each level's drop at 1.0 times the load must stay within its share of the block's limit, as the locked\
