@@ -186,11 +186,16 @@ underrun flag and returns the slice to ARMED in the same way. The slice
 realigns on the next accepted match. Nothing is skipped silently.
 
 A DUT clock that stops is found missing when no edge has come within 1.5 DUT
-periods of the last one (see Tracking Loop). When the missing edge was due in
-samples 4 to 7 of a window, that point lies in the next window, so the loop
-predicts one more DUT cycle, which is compared against the pins as they
-stand before the loss of lock stops the compares. Its result can be a fail
-record and counts toward the fail counters and ``COMPARE_COUNT``.
+periods of the last one (see Tracking Loop). That point can lie in the window
+after the one that was to carry the missing DUT cycle, as it does for a steady
+8.0-sample clock whose missing edge was due at samples 4 to 7, and for a
+missing second edge of a window. The lane that the loop predicted for the
+missing edge, more than half a period after the last measured edge, then
+carries no DUT cycle. It is not matched or compared, adds nothing to the fail
+counters, ``COMPARE_COUNT`` or the records, and moves neither the pointer nor
+the credits. Every DUT cycle that came before the stop is compared once, and
+after the slice realigns on a new match the first vector compared is the
+first one not yet compared.
 
 The vector marked last is always compared, in either lane. The slice then
 enters IDLE and asserts ``evt_done_o``, which stays high until the next

@@ -116,6 +116,55 @@ cycles, copies of the DUT clock and of the model's front half run ahead on
 pins that carry each DUT cycle's own number, and the run picks the cycle that
 the copies place there.
 
+Stopped clocks
+--------------
+
+The second part of the ``loop`` run stops a DUT clock in RUN once for each
+case, with the missing edge due at a given sample of a window and carried in
+a given lane. Only the slice under test is enabled, because a stopped slice
+holds every credit and would starve the others. The third slice runs at 8.06
+samples with ``LOOP_RATE`` 0x80F, so that its edges drift through every
+sample of the window, and stops with the missing edge at samples 0 to 7 in
+lane 0. The fourth slice then runs at 7.23 samples with ``LOOP_RATE`` 0x73B,
+so that about one window in ten holds two DUT cycles. It stops with the
+missing edge in lane 0 at samples 0 to 7, and in lane 1 of a two-cycle window
+twice, once seen at sample 7 and once at sample 0 of the next window. A
+second edge in a window lies at least 7.0 samples after the first, so lane 1
+is never due at samples 1 to 6.
+
+Before each stop the bench runs copies of the source and of the model's
+front half ahead, as for match placement, and takes the first edge at least
+16 DUT cycles after the match that the model carries in the wanted lane of a
+locked window and that the edge finder would see at the wanted sample. From
+the edge times it also finds the window that flags the edge missing, the
+first to end more than 1.5 periods after the last edge seen. Where that flag
+can drop the lanes of the last real DUT cycle's window, the cycle must have
+been predicted more than 1/16 sample after its measured edge, so that a bound
+short of half a period would drop it. The source then stops low where the
+chosen edge would rise. Every vector of these patterns differs from the one
+before it on at least one pin, so a compare of the missing cycle against the
+pins left by the last real cycle fails.
+
+The stream is fed in banks of 64 words, never more than 320 words ahead of
+the compares, so that every word accepted lies in staging or in the buffer.
+Once the loop has let go, the bench checks from its own count of the edges
+it generated that every real DUT cycle since the match was compared once and
+that nothing was done for the missing one:
+
+* ``VECTOR_INDEX`` and ``COMPARE_COUNT`` equal the number of vectors before
+  the missing one,
+* ``RECORD_COUNT``, the 32 fail counters and ``pe_fail_o`` show only the
+  fails injected into those vectors,
+* the occupancy in ``SLICE_STATUS``, ``STAGE_STATUS`` and ``CREDIT<k>``
+  account for every word accepted, less the vectors compared.
+
+The model must have dropped the missing cycle's lane where the flag comes one
+window after that lane's window, and no lane otherwise. The clock then
+restarts, the loop relocks, and the match word goes out on the next DUT cycle
+with the missing vector as the first to compare. That vector fails on one
+pin, so the log must hold a record with its index, and the end of the pattern
+compares every record and counter with the model and with the pins.
+
 
 Stuck cells
 -----------
@@ -143,6 +192,10 @@ edge finder, loop   the arithmetic of `Tracking Loop <loop.html>`__ in 1/256 sam
                     phase detector with both compensations, missing-edge gap, corrections, rate
                     word, lock counters, and no decision while a correction is pending and the loop
                     is unlocked
+lanes after a       a lane of window n predicted more than half a period after the last measured
+missing edge        edge (s[n] + 256 x (G[n] - 8) > R >> 1 for lane 0, with s[n] + R for lane 1,
+                    G[n] the gap after window n) carries no DUT cycle when window n+1 finds the
+                    edge missing: no match, compare, count, record, pointer step or credit
 strobe select,      rounded edge positions, offsets and deskew clamped to 0 to 8 x 4 - 9
 resampler           (``HISTORY_DEPTH`` 4), samples taken from the window history
 buffer and states   IDLE, ARMED and RUN with the start condition, the lock bit of each window,
@@ -224,11 +277,13 @@ run             stimulus and checks                                          cov
                 staging bank; data 2.5 samples after the edge with strobes
                 at 5 and 7, pins 3 and 12 three samples later and pin 7
                 two earlier, taken out by ``DESKEW_LO`` and ``DESKEW_HI``
-``loop``        2-sample phase steps either way with unit phase gain,         R2, R14
+``loop``        2-sample phase steps either way with unit phase gain,         R2, R14, C5
                 a ramp to 925 MHz and back, lock held throughout; the
                 fourth slice loses its clock after vector 500, the loop
                 latency is measured, the slice realigns from
-                ``VECTOR_INDEX`` on a new match and completes
+                ``VECTOR_INDEX`` on a new match and completes; then
+                18 clock stops with the missing edge at samples 0 to 7
+                in lane 0 and in lane 1 (`Stopped clocks`_)
 ``credits``     DUT clocks at 1.02 GHz with ``LOOP_RATE`` 0x70F on three      R3, R12
                 slices; credits and occupancy add to 256 on all four while
                 the buffers fill; the fourth slice, full and without a
@@ -297,14 +352,49 @@ line                                run       meaning
                                               from the pins to the strobe select (6 at most)
 ==================================  ========  ==============================================================
 
+BIST lines
+----------
+
+The ``bist`` and ``bist_fault`` runs print, for every memory test, one line
+per macro and a total, which the BIST results are made from:
+
+.. code-block:: text
+
+   BIST MACRO <index> <instance path of the macro> <engine> done_cycle <cycles> <pass|fail>
+   BIST TOTAL <cycles>
+
+The index is the macro's bit in ``BIST_STATUS`` (`Interface Specification
+<interface.html>`__, section Top core registers), and the engine is
+``staging``, ``log`` or ``slice0`` to ``slice3``. The done bits are set by
+engine, both macros of a pair in the same cycle, so the two macros of a pair
+show their engine's done cycle. The result is the macro's own fail bit, read
+with its done bit. Cycles count from the one in which ``vs_ready_o`` fell for
+the test, as ``FIGURE mbist_cycles`` does. ``done_cycle`` dates the read that
+first showed the done bit set and ``TOTAL`` the read that first showed all
+twelve, so both lie up to one polling interval after the event.
+
+==============  ============================================  ===============================
+run             read                                          polling interval
+==============  ============================================  ===============================
+``bist``        MBIST register through the TAP, dated at its  47 ``tck`` cycles (about 846
+                Capture-DR                                    core cycles) from scan to scan
+``bist_fault``  ``BIST_STATUS`` over AXI, dated at the read   90 cycles plus the read, 102
+                response                                      core cycles
+==============  ============================================  ===============================
+
+In ``bist`` the refused start, the TAP reset and the IDCODE scan lie between
+the start and the first scan that reads the done bits, which therefore comes
+about 2,080 cycles after the start.
+
+
 Watchdog
 --------
 
 Every run has a watchdog of 200 us of simulated time, which ``+limit_us=N``
 changes. When it fires, the run prints the last step it reached and ends
-with ``BENCH FAIL``. The twelve runs take about 7 s together in Verilator on
+with ``BENCH FAIL``. The twelve runs take about 9 s together in Verilator on
 the development machine, and the longest (``strobes``) simulates 28,000 core
-cycles.
+cycles, ahead of ``loop`` with 15,000.
 
 
 Running
@@ -378,7 +468,23 @@ access cut by the core reset answered OKAY               ``resets``
 wrong IDCODE                                             ``regs``, ``bist``
 a BIST fail bit stuck at 1                               ``bist``
 a stuck cell in one slice macro (``+mem_fault``)         ``bist``
+the slice of commit f2d9100, which compares the DUT      ``loop``
+cycle of a missing edge found one window late
+lane 1 kept when the next window finds its edge missing  ``loop``
+lane 0 dropped without the half-period bound (bit 10 of  ``loop``
+the bound stuck at 0)
 =======================================================  ============================
+
+On the RTL of commit f2d9100 the first stop (sample 0 at 8.06 samples, found
+one window late) reads ``VECTOR_INDEX``, ``COMPARE_COUNT``, ``RECORD_COUNT``
+and ``CREDIT2`` one above and the occupancy one below, with four fail counters
+and ``pe_fail_o`` stepped by the compare against the stale pins. Every later
+stop found one window late adds one more compare: samples 0, 1 and 5 to 7 at
+8.06 samples, samples 5 to 7 in lane 0 at 7.23 samples and both lane-1
+cases. With lane 1 never dropped, only the two
+lane-1 cases fail. With the bound's bit 10 stuck at 0, lane 0 is dropped
+from the last measured edge on at 8.06 samples, and the stop at sample 2
+reads ``VECTOR_INDEX`` one below, because the real cycle before it was lost.
 
 The pending-correction fault passes with the reset phase gain of 1/2, where a
 correction applied twice still lands on the edge, which is why the ``loop``
@@ -394,18 +500,18 @@ word plus one fails on every slice.
 Results
 =======
 
-Against the RTL of this revision all twelve runs pass, with the same outcome
-and the same figures in Verilator and in the four-state simulator. The
-sign-off bench check passes on the top and on the slice (which runs the same
-bench with the slice as ``dut.u_slice0``).
+Against the RTL of this revision all twelve runs pass (``make sim``), with
+the same outcome, the same figures and the same BIST lines in Verilator and
+in the four-state simulator. The sign-off bench check passes on the top and on
+the slice (which runs the same bench with the slice as ``dut.u_slice0``).
 
 ==============  ======  ===============================================================
 run             result  figure
 ==============  ======  ===============================================================
 workload        pass    0.9997 words a cycle, 1.0000 compares per DUT cycle, 123 slips
-bist            pass    2,566 cycles
+bist            pass    2,566 cycles, BIST TOTAL 2,929 by the TAP
 lanes           pass
-loop            pass    5 cycles loop latency
+loop            pass    5 cycles loop latency, 18 clock stops
 credits         pass
 fails           pass
 log             pass    33 of the 80 records of the end-of-pattern case are dropped
@@ -413,7 +519,7 @@ resets          pass
 refuse          pass
 regs            pass
 strobes         pass
-bist_fault      pass
+bist_fault      pass    BIST TOTAL 2,664 and 2,665 over AXI
 ==============  ======  ===============================================================
 
 The log run shows that two slices failing in every DUT cycle give two
@@ -428,7 +534,10 @@ Mutation check
 The sign-off mutation check draws 30 mutants over all modules and 20 in
 control logic, and requires 26 and 14 of them caught. With the twelve runs,
 the check of the top gives the following. Coverage passes in the same check at
-98.6% of lines and 95.2% of branches, as it did before the two new runs.
+98.6% of lines and 95.2% of branches, as it did before the two new runs. On
+the RTL that drops the lane of a missing edge, the draw holds bit 10 of the
+lane-0 half-period bound stuck at 0 in the third slice, which only the stops
+of the ``loop`` run catch, and the figures below are unchanged.
 
 =======  ========  ==========  ===================================
 draw     caught    equivalent  before ``strobes`` and ``bist_fault``
