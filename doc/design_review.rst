@@ -218,7 +218,8 @@ Specification <plan.html>`__ and `Interface Specification
        edge missing, so the cycle never reaches the compare. The loop latency
        stays at five cycles (see *Tracking Loop*, Phase detector).
      - testbench run ``loop``, which stops the DUT clock with its next edge
-       due at each of samples 0 to 7 of a window, in lane 0 and in lane 1,
-       checks that the cycle that never came makes no compare, counter step,
+       due at each of samples 0 to 7 of a window in lane 0, and in lane 1 at
+       sample 7 and at sample 0 of the next window (the only places a second
+       edge can fall at a period of 7 samples or more), checks that the cycle that never came makes no compare, counter step,
        record or pointer step, and that the first vector compared after
        realignment is the first uncompared one
