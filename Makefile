@@ -235,10 +235,11 @@ macro-libs: $(MACRO_LIBS)
 early-slice early-top early-placed ci-signoff: $(MACRO_LIBS)
 
 # sign-off, one whole run at a time
+# SIGNOFF_FLAGS passes --record or --release
 signoff-slice: $(SLICE)/final.gds $(MACRO_LIBS)
-	signoff run signoff/tseq_slice.toml -j $(THREADS)
+	signoff run signoff/tseq_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff-top: $(TOP)/final.gds $(SLICE_VIEWS) $(MACRO_LIBS)
-	signoff run signoff/tseq_top.toml -j $(THREADS)
+	signoff run signoff/tseq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # every level from a clean checkout to GDS, then sign-off on both levels, the project's own checks, the
 # hand-off views, the BIST and IR results and the pictures
