@@ -4,18 +4,18 @@ tseq_slice,bench_in_words_per_cycle,0.9997
 tseq_slice,bench_loop_latency_cycles,5
 tseq_slice,bench_mbist_cycles,2566
 tseq_slice,bench_slips,123
-tseq_slice,cell_area_um2,2328.12
+tseq_slice,cell_area_um2,2346.18
 tseq_slice,core_area_um2,4777.57
 tseq_slice,die_area_um2,5050.05
 tseq_slice,excepted_endpoints,0
 tseq_slice,exceptions,2
-tseq_slice,hold_slack_ns,0.012988
+tseq_slice,hold_slack_ns,0.012816
 tseq_slice,period_ns,1.111
-tseq_slice,power_mw,8.91804
-tseq_slice,setup_slack_ns,0.065435
-tseq_slice,synth_cells,14208
-tseq_slice,timed_endpoints,24844
-tseq_slice,wire_length_um,80448.3
+tseq_slice,power_mw,8.97239
+tseq_slice,setup_slack_ns,0.072805
+tseq_slice,synth_cells,14409
+tseq_slice,timed_endpoints,24908
+tseq_slice,wire_length_um,82239.7
 tseq_top,bench_compares_per_dut_cycle,1
 tseq_top,bench_in_words_per_cycle,0.9997
 tseq_top,bench_loop_latency_cycles,5
