@@ -15,4 +15,7 @@ tester ASIC, in ASAP7 at 900 MHz, built as four hardened slices and a top.
 * `Physical Design <flow.html>`__
 * `Target Checks <checks.html>`__
 * `Integration Notes <integration.html>`__
+* `Scan Chains <chains.html>`__
+* `BIST Results <bist_results.html>`__
+* `IR Results <ir_results.html>`__
 * `Design Review <design_review.html>`__
