@@ -9,8 +9,7 @@ core register bus (``creq_*``, ``cresp_*``) and, through a fan-out stage, the
 register port of each slice (``cfg_*``). Memory BIST and scan mode are reached
 through an IEEE 1149.1 TAP on ``tck``. The address map, the registers and the
 response to each kind of access are given in the
-`Interface Specification <interface.html>`__. This document covers the
-channel behaviour, the latencies, the bridge and the TAP.
+`Interface Specification <interface.html>`__.
 
 ==========================  ============  ================================================
 module                      clock         function
@@ -32,8 +31,8 @@ AXI4-Lite slave
 Ports
 -----
 
-The AXI ports carry the names of the top's ports (see the interface
-specification) and are not repeated here.
+The AXI ports carry the names of the top's ports (*Interface Specification*,
+section Ports of tseq_top) and are not repeated here.
 
 =================  ===  =====  ===========  ===================================================
 port               dir  width  clock        function
@@ -280,8 +279,8 @@ EXTEST are not provided.
    * - IDCODE
      - 0001
      - 32
-     - 0x17E51001: version 0x1 in bits 31:28, part number 0x7E51 in bits
-       27:12, manufacturer 0x000 in bits 11:1, bit 0 set
+     - 0x17E51001 (version 0x1 in bits 31:28, part number 0x7E51 in bits
+       27:12, manufacturer 0x000 in bits 11:1, bit 0 set)
      - nothing
      - IDCODE, which ``tap_trst_n`` and Test-Logic-Reset load
    * - MBIST
@@ -397,11 +396,11 @@ each TMS value stands for one ``tck`` cycle.
 ==============  ==================================================================
 sequence        TMS, one value a cycle
 ==============  ==================================================================
-reset           ``tap_trst_n`` low, or 1 1 1 1 1; then 0 into Run-Test/Idle
-IR scan         1 1 0 0 to Shift-IR; 4 shifts with TMS 0 0 0 1 and the
-                instruction on TDI, bit 0 first; 1 to Update-IR; 0
-DR scan of n    1 0 0 to Shift-DR; n shifts with TMS 1 on the last and the data
-bits            on TDI, bit 0 first; 1 to Update-DR; 0
+reset           ``tap_trst_n`` low, or 1 1 1 1 1, then 0 into Run-Test/Idle
+IR scan         1 1 0 0 to Shift-IR, 4 shifts with TMS 0 0 0 1 and the
+                instruction on TDI (bit 0 first), then 1 to Update-IR and 0
+DR scan of n    1 0 0 to Shift-DR, n shifts with TMS 1 on the last and the data
+bits            on TDI (bit 0 first), then 1 to Update-DR and 0
 ==============  ==================================================================
 
 The IR scan returns 1, 0, 0, 0 on TDO, the captured 0001. The instruction
@@ -490,7 +489,7 @@ one is open.
      - pass
    * - core read held in core reset, a write passes it, the read is served in the first cycle after the core leaves reset
      - pass
-   * - AXI reset during an outstanding read and an outstanding write: late answers drained and dropped, a core read and an ``ID`` read in the first cycle after the reset served after the drain
+   * - AXI reset during an outstanding read and an outstanding write, with the late answers drained and dropped, and a core read and an ``ID`` read in the first cycle after the reset served after the drain
      - pass
    * - both resets together, then a core read
      - pass

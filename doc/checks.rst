@@ -9,8 +9,10 @@ utilization, the clock skew and insertion delay, the SLVT share, the
 hold-buffer area, the chain balance and the loop latency, as well as timing
 across the hierarchy, the scan shift through every chain, unknown outputs
 after reset and the power of the two loads. Each is measured by a script of
-the project in ``scripts/``, and ``scripts/checks.mk`` runs them. The scripts also write the run-time SRAM
-Liberty and the top's supply feed points that sign-off reads.
+the project in ``scripts/``, and ``scripts/checks.mk`` runs them. The SRAM
+Liberty copies and the bump feed points that sign-off reads come from the
+layout flow (``make macro-libs``, ``make power-sources``), as *Physical
+Design* describes.
 
 Every script prints its figures and ends with one of three results.
 
@@ -18,7 +20,7 @@ Every script prints its figures and ends with one of three results.
 result   exit code  meaning
 =======  =========  =================================================================
 pass     0          every figure is within its limit
-miss     3          a figure is outside its limit; the message names it
+miss     3          a figure is outside its limit, and the message names it
 error    other      the check could not run: a missing or stale file, a line or report
                     section that it cannot read, a crash or a time-out
 =======  =========  =================================================================
@@ -76,9 +78,9 @@ target              reads                                       limit           
 ``macro-liberty``   the kit's SRAM Liberty                      every power figure of the copies    a view cut short by 12 lines
                                                                 is 0 and the timer reads them
 ``bump-sources``    both levels' DEF                            every bump has a strap of its       ``tests/cases/checks/bumps/``
-                                                                rail under its pad; the slice is    ``grid_without_m9.def``, a grid that
-                                                                fed on M6                           ends on M8
-``utilization``     both levels' databases, the slice's first   slice start 53% +/- 1; each level   the placed slice given as its start
+                                                                rail under its pad, and the slice   ``grid_without_m9.def``, a grid that
+                                                                is fed on M6                        ends on M8
+``utilization``     both levels' databases, the slice's first   slice start 53% +/- 1, each level   the placed slice given as its start
                     floorplan                                   under its flow ceiling (68%, 75%)   (57.9%)
 ``layout-rules``    both levels' databases                      keep-outs, macro orientation, pin   the slice's utilization asked for on
                                                                 sides, scan stitching and routing   the filled layout (97.6%)
@@ -100,7 +102,7 @@ target              reads                                       limit           
                                                                 reset                               reset removed
 ``flat-timing``     both levels' netlists and parasitics        no negative setup or hold slack,    the top's parasitics given for the
                                                                 every mode and corner               slices
-``power-loads``     both levels' netlists and databases, two    none; names the worse load          an activity file of other nets
+``power-loads``     both levels' netlists and databases, two    none, names the worse load          an activity file of other nets
                     runs of the testbench
 ==================  ==========================================  ==================================  ========================================
 
@@ -122,19 +124,20 @@ copy serves slow, typical and fast. The script fails if a view is missing,
 has no internal power, has an unclosed group or a power table that does not
 end, keeps a power figure other than 0, or cannot be read by the timer.
 
-Sign-off reads the copies once the configurations name them. Each SRAM's
-``[[macro]]`` entry needs a ``lib`` key, at every level where the SRAM
-appears: ``fakeregfile_128x64`` in ``signoff/tseq_slice.toml`` and
-``signoff/tseq_top.toml``, the other two in ``signoff/tseq_top.toml``. A
-single path serves every corner, as the kit's own view does. The slice's
-entry reads::
+These copies serve the power of the two loads (`Power of the two loads`_).
+Sign-off reads copies of its own, which ``flow/macro_liberty.tcl`` writes to
+``build/macros`` (``make macro-libs``) with every internal power table and
+the cell leakage at zero. Each SRAM's ``[[macro]]`` entry in
+``signoff/tseq_slice.toml`` and ``signoff/tseq_top.toml`` names its copy with
+a ``lib`` key. A single path serves every corner, as the kit's own view
+does. The slice's entry for its register file reads::
 
    [[macro]]
    name = "fakeregfile_128x64"
    model = ["rtl/models/fakeregfile_128x64.sv"]
-   lib = "build/checks/macro_liberty/fakeregfile_128x64.lib"
+   lib = "build/macros/fakeregfile_128x64.lib"
 
-The copies must be made (``make macro-liberty``) before sign-off runs.
+The sign-off targets make these copies before they run.
 
 
 Bump feed points
@@ -154,9 +157,11 @@ specification gives only the pitch. The bump is given as points every 2 um
 along each such strap over the pad's height, 9 or 18 points a bump, rather
 than as one point, which would force its current into one strap. The points
 are written as a ``[power]`` fragment to
-``build/checks/bumps/tseq_top_sources.toml``, whose two keys go under the
-``[power]`` table of ``signoff/tseq_top.toml``. The check misses if a pad
-covers no strap of its rail or if the rails do not alternate.
+``build/checks/bumps/tseq_top_sources.toml``. Sign-off does not read this
+fragment. It reads the points that ``make power-sources`` writes into
+``signoff/tseq_top.toml``, four along each strap (*Physical Design*, section
+Top floorplan). The check misses if a pad covers no strap of its rail or if
+the rails do not alternate.
 
 The slice needs no entry. Without sources, the analysis feeds a net at its
 block pins on their highest layer, and the slice's VDD and VSS pins are its
@@ -209,7 +214,7 @@ SLVT share
 ----------
 
 Logic cells are counted by flavour from the ``_R``, ``_L`` and ``_SL``
-endings of their masters; taps, fill and decap are not counted. Each level
+endings of their masters, and taps, fill and decap are not counted. Each level
 must hold at most 25% SLVT cells, which holds the block as a whole to the
 same share.
 
@@ -231,10 +236,11 @@ The check reads the chain reports that ``make chains`` writes from the
 stitched databases (``reports/chains.tsv`` of each level). Make redoes a
 report whenever the content of its database changes, and keeps the
 database's SHA-256 sum beside it (``reports/chains.sum``). The check compares
-that sum with the database and refuses a report written from another one. It checks that there are 32 chains, that chain i runs
-from ``scan_in_i[i]`` through slice i/8's segment i mod 8 to
-``scan_out_o[i]``, that every slice segment count agrees with the slice's own
-report, and that the longest chain is at most 3% longer than the shortest.
+that sum with the database and refuses a report written from another one. It
+checks that there are 32 chains, that chain i runs from ``scan_in_i[i]``
+through slice i/8's segment i mod 8 to ``scan_out_o[i]``, that every slice
+segment count agrees with the slice's own report, and that the longest chain
+is at most 3% longer than the shortest.
 
 
 Scan shift
@@ -249,8 +255,8 @@ clock gate latches its enable while the clock is low. The SRAMs are the
 project's models. Fill and tap cells are left out of the netlist copies in
 ``build/checks/scan``.
 
-The bench, ``tests/cases/scan/tseq_scan_tb.sv``, enters shift mode as the
-integration notes give it:
+The bench, ``tests/cases/scan/tseq_scan_tb.sv``, enters shift mode as
+*Integration Notes*, section Scan and TAP, gives it:
 
 1. It holds ``rst_n``, ``axi_aresetn`` and ``tap_trst_n`` low for 8 cycles of
    the shift clock and releases them.
@@ -274,8 +280,9 @@ cycles, so that lengths up to 896 can be measured.
 of flops in the top segment, and the delay at the output the chain's total.
 Every scan flop shifts through its inverting ``QN`` and the lockup latches
 add no cycle, so each point must see the sequence inverted when its flop
-count is odd and true when it is even. A point that is unknown in any of the last 128 samples, that matches at
-no delay or at more than one, or whose length or polarity differs is a miss.
+count is odd and true when it is even. A point that is unknown in any of the
+last 128 samples, that matches at no delay or at more than one, or whose
+length or polarity differs is a miss.
 A run that ends with an error or does not finish within ``SCAN_TIMEOUT``
 (600 s) is an error. The simulator runs on ``SIDE_THREADS`` cores.
 

@@ -9,7 +9,9 @@ below was shown with its failing case, and the plan was changed to carry the
 fix. Findings R1 to R15 come from the first review and C1 to C4 from a second
 reading of the fixed plan. The fixes are described in `Vanern-TSEQ
 Specification <plan.html>`__ and `Interface Specification
-<interface.html>`__.
+<interface.html>`__. Finding C5 was entered later, once the RTL had been
+written, and its fix is in the RTL and in `Tracking Loop <loop.html>`__
+(run 016).
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +105,7 @@ Specification <plan.html>`__ and `Interface Specification
        pulses and corrupted every chain that held them.
      - The chip's clock generator passes the shift clock to ``axi_aclk``
        undivided and in phase, and the shift constraints define ``axi_clk``
-       as a 10 ns clock. The integration notes state it.
+       as a 10 ns clock. *Integration Notes*, section Clocks, states it.
      - the scan shift simulation through every chain, with both clocks as
        the constraints define them
    * - R8
@@ -114,7 +116,8 @@ Specification <plan.html>`__ and `Interface Specification
      - The drop is shared as 2.0% in the top and 0.4% in the slice. The top
        has a dense M8 and M9 mesh, and each bump is fed over its pad's
        footprint.
-     - the first grid and IR run of the top, and the slice's own IR run
+     - the first grid and IR run of the top (run 012), and the slice's own
+       IR run (run 011)
    * - R9
      - medium
      - A match before the buffer had filled started RUN with only a few
@@ -135,8 +138,9 @@ Specification <plan.html>`__ and `Interface Specification
        power.
      - sign-off reads the zero-power copies that ``flow/macro_liberty.tcl``
        writes (``make macro-libs``), so that its power and drop count each
-       macro at its stated figure (run 013: the slice's SRAMs 4.01 mW), and
-       the project's power of both loads reads the same copies
+       macro at its stated figure (the slice's SRAMs 4.01 mW in run 013),
+       and the project's power of both loads reads zero-power copies of
+       its own (``make macro-liberty``)
    * - R11
      - medium
      - The 676 SRAM inputs in the top need about 50 ps of hold each. Repair
@@ -173,7 +177,7 @@ Specification <plan.html>`__ and `Interface Specification
      - low
      - The 24-bit vector index wrapped after 18.6 ms at 900 MHz.
      - The index has 29 bits and wraps after 0.60 s. The wrap is specified.
-     - the interface specification
+     - *Interface Specification*, section Vector stream
    * - C1
      - high
      - The automatic log swap at pattern done took away a bank that software
@@ -216,10 +220,11 @@ Specification <plan.html>`__ and `Interface Specification
      - Each lane predicted more than half a period after the last measured
        edge is marked at P2, and P4 drops it when the next window finds the
        edge missing, so the cycle never reaches the compare. The loop latency
-       stays at five cycles (see *Tracking Loop*, Phase detector).
+       stays at five cycles (*Tracking Loop*, section Phase detector).
      - testbench run ``loop``, which stops the DUT clock with its next edge
        due at each of samples 0 to 7 of a window in lane 0, and in lane 1 at
        sample 7 and at sample 0 of the next window (the only places a second
-       edge can fall at a period of 7 samples or more), checks that the cycle that never came makes no compare, counter step,
-       record or pointer step, and that the first vector compared after
-       realignment is the first uncompared one
+       edge can fall at a period of 7 samples or more). It checks that the
+       cycle that never came makes no compare, counter step, record or
+       pointer step, and that the first vector compared after realignment
+       is the first uncompared one

@@ -151,10 +151,10 @@ Outline
 -------
 
 The slice is sized from its synthesis at the chosen history depth of 4 (RVT
-and LVT, slow corner): 14,279 cells with 2,904 registers, of which 14,277 are
-standard cells of 1,967.3 um2 and two are the register-file banks of
-2 x 8.36 um x 33.6 um = 561.8 um2. At the starting utilization of 53% the core
-is
+and LVT, slow corner, runs 006 and 008): 14,279 cells with 2,904 registers, of
+which 14,277 are standard cells of 1,967.3 um2 and two are the register-file
+banks of 2 x 8.36 um x 33.6 um = 561.8 um2. At the starting utilization of 53%
+the core is
 
     (1,967.3 + 561.8) um2 / 0.53 = 4,772 um2.
 
@@ -164,7 +164,7 @@ the core is 55.296 um x 86.4 um = 4,778 um2 (52.9%). A margin of 0.864 um on
 the sides and 1.08 um at the bottom and top gives a die of 57.024 um x
 88.56 um. The scan-flop swap (about 0.073 um2 a flop), the taps and the
 buffers of timing-driven placement raise the utilization to about 58% at
-placement.
+placement (run 008).
 
 Every width and x position is a multiple of 0.432 um, which holds both the
 site (0.054 um) and the M5 track pitch (0.048 um), so the slice's pins are on
@@ -181,8 +181,8 @@ logic between them, and no short row is left beside a bank. Their lower edge
 lies on a multiple of 2.16 um from the die origin, where the rows (0.27 um)
 and the M4 tracks (0.048 um) meet, so every bank pin is on a track.
 
-Each bank has a keep-out of 1.0 um in x and 1.08 um in y: the rows are cut
-around it by the tap step and a hard placement blockage covers the same area,
+Each bank has a keep-out of 1.0 um in x and 1.08 um in y. The rows are cut
+around it by the tap step, and a hard placement blockage covers the same area,
 so that global placement stays out of it too.
 
 Pins
@@ -196,8 +196,8 @@ edge        pins     pitch   order, west to east
 ==========  =======  ======  =====================================================
 south       169      0.288   for pins 0 to 7: ``pe_data_i[8p]`` to
                              ``pe_data_i[8p+7]``, ``pe_fail_o[2p]``,
-                             ``pe_fail_o[2p+1]``; then ``pe_dclk_i[0]`` to
-                             ``pe_dclk_i[7]`` and ``pe_lock_o``; then pins 8 to 15
+                             ``pe_fail_o[2p+1]``, then ``pe_dclk_i[0]`` to
+                             ``pe_dclk_i[7]`` and ``pe_lock_o``, then pins 8 to 15
                              as pins 0 to 7
 north       295      0.144   ``scan_in_i``, ``scan_mode_i``, ``scan_en_i``,
                              ``mbist_*``, ``cfg_*`` in then out, ``rst_n``,
@@ -213,11 +213,11 @@ Port flops
 A port's flop is the one register (or two) that the port reaches, or that
 reaches the port, through buffers and gates alone. The flow finds them by a
 fan-out query from each port and puts them in an inclusive placement region
-along their edge: 4.32 um (16 rows) at the south for the ``pe_*`` ports and
-6.48 um at the north for the others. The flops must stay inside their band,
-and other cells may join them there. Ports that reach more registers
-(``clk``, ``scan_en_i``) have none. The first placement found 169 south and 274
-north port flops.
+along their edge, 4.32 um (16 rows) deep at the south for the ``pe_*`` ports
+and 6.48 um at the north for the others. The flops must stay inside their
+band, and other cells may join them there. Ports that reach more registers
+(``clk``, ``scan_en_i``) have none. The first placement found 169 south and
+274 north port flops (run 006).
 
 Power grid
 ----------
@@ -298,9 +298,9 @@ a mesh over the whole block.
 =====  ==========  ========  =======  ====================================================
 layer  direction   width     pitch    note
 =====  ==========  ========  =======  ====================================================
-M7     vertical    0.544     5.4      joins the slices' M6 straps and the top's M6
-M8     horizontal  1.6       12.0
-M9     vertical    1.6       12.0     the top's supply pins
+M7     vertical    0.544     2.7      joins the slices' M6 straps and the top's M6
+M8     horizontal  1.6       6.0
+M9     vertical    1.6       6.0      the top's supply pins
 =====  ==========  ========  =======  ====================================================
 
 Vias between M6 and M7 are cut at a pitch of 0.34 um by 0.08 um, and between
@@ -313,8 +313,8 @@ Sign-off feeds the top's grid from bumps at a pitch of 50 um over the whole
 block, VDD and VSS alternating, so each rail's nearest bumps are 70.7 um
 apart. Each bump is given as points along every M9 strap of its rail under
 its 16 um pad. ``flow/power_sources.tcl`` (``make power-sources``)
-writes these points from the routed top, and they stand in the ``[power]``
-table of ``signoff/tseq_top.toml``: 9 bumps a rail, 92 points on VDD and 88 on
+writes these points from the routed top into the ``[power]`` table of
+``signoff/tseq_top.toml``, with 9 bumps a rail, 92 points on VDD and 88 on
 VSS.
 
 Slice views
@@ -340,37 +340,39 @@ Stages
 stage  database            script                             what it does, and where it stops
 =====  ==================  =================================  ===========================================
 1      ``1_floorplan``     ``flow/floorplan.tcl``             reads the netlist and constraints, makes
-                                                              the die, rows and tracks; a warning while
-                                                              reading the constraints stops it
+                                                              the die, rows and tracks, and stops on a
+                                                              warning while reading the constraints
 2      ``2_macros``        ``flow/LEVEL/macros.tcl``          places the macros, their keep-outs, taps
                                                               and endcaps
-3      ``3_pins``          ``flow/LEVEL/pins.tcl``            places the pins; the slice stops if its
-                                                              order lists do not hold every port once
-4      ``4_grid``          ``flow/LEVEL/grid.tcl``            builds the power grid; stops on a supply
-                                                              pin off its net or a broken grid
+3      ``3_pins``          ``flow/LEVEL/pins.tcl``            places the pins, and at the slice stops if
+                                                              its order lists do not hold every port once
+4      ``4_grid``          ``flow/LEVEL/grid.tcl``            builds the power grid, and stops on a
+                                                              supply pin off its net or a broken grid
 5      ``5_scan``          ``flow/scan_swap.tcl``             swaps flops for scan flops
 6      ``6_global``        ``flow/global_place.tcl``          port buffers and their band (top), port
-                                                              flop bands, timing-driven global
-                                                              placement; stops on an unconstrained
+                                                              flop bands and timing-driven global
+                                                              placement, which stops on an unconstrained
                                                               endpoint, an illegal macro or a supply pin
-                                                              off its net; writes ``6_global.def`` and
-                                                              ``6_global.v``
-7      ``7_placed``        ``flow/detail_place.tcl``          design and setup repair, detailed
-                                                              placement; stops on an illegal placement
-                                                              or a broken grid; writes ``placed.def``
+                                                              off its net, and writes ``6_global.def``
+                                                              and ``6_global.v``
+7      ``7_placed``        ``flow/detail_place.tcl``          design and setup repair and detailed
+                                                              placement, which stops on an illegal
+                                                              placement or a broken grid, and writes
+                                                              ``placed.def``
 8      ``8_chains``        ``flow/scan_stitch.tcl``           stitches the scan chains, adds the lockup
                                                               latches and port buffers, legalizes
 9      ``9_cts``           ``flow/clock_tree.tcl``            builds the clock trees, hangs the SRAMs on
                                                               them, reads the constraints again for the
-                                                              port budgets, repairs setup and hold at
-                                                              the slow and fast corners
+                                                              port budgets, repairs setup and hold at the
+                                                              slow and fast corners
 10     ``10_groute``       ``flow/global_route.tcl``          global routing, repair on the global
                                                               routes, incremental routing of the changes
-11     ``11_route``        ``flow/detail_route.tcl``          detailed routing; the router's violations
-                                                              go to ``reports/route_drc.rpt``
-12     ``12_eco``          ``flow/eco.tcl``                   extraction and slack at both corners; on a
-                                                              miss, an ECO of setup and hold repair with
-                                                              incremental routing of the touched nets
+11     ``11_route``        ``flow/detail_route.tcl``          detailed routing, with the router's
+                                                              violations in ``reports/route_drc.rpt``
+12     ``12_eco``          ``flow/eco.tcl``                   extraction and slack at both corners, and
+                                                              on a miss an ECO of setup and hold repair
+                                                              with incremental routing of the touched
+                                                              nets
 13     ``13_final``        ``flow/finish.tcl``                fill, ``final.def``, ``final.v`` and
                                                               ``final.spef``
 =====  ==================  =================================  ===========================================
@@ -383,8 +385,9 @@ as two corners, the clocks are propagated and clock wires are estimated as
 M5. The GDS is then merged by ``flow/stream.py`` from ``final.def`` and the
 cells' layouts with the platform's layer map, the top's with the slice's GDS.
 The SRAM abstracts have no layout and stay empty cells.
-A stage runs again only when the content of one of its inputs has changed:
-each has a stamp of the SHA-256 sums of its script, the settings, the
+
+A stage runs again only when the content of one of its inputs has changed.
+Each stage has a stamp of the SHA-256 sums of its script, the settings, the
 constraints and the previous database, which make rewrites only when a sum
 differs.
 
@@ -408,9 +411,10 @@ Timing at placement
 
 Placement and repair time at the slow corner (SS, 0.63 V, 100 C) with the
 constraints as above, the scan flops and the clock gates in, and ideal
-clocks. ``make paths`` reports the worst func-mode paths of each level (at least 20 endpoints a path group), with
-the test controls held, in ``build/LEVEL/reports/func_paths.txt`` and one line
-a path in ``func_paths.tsv``.
+clocks. ``make paths`` reports the worst func-mode paths of each level (at
+least 20 endpoints a path group), with the test controls held, in
+``build/LEVEL/reports/func_paths.txt`` and one line a path in
+``func_paths.tsv``.
 
 
 Scan chains
@@ -438,8 +442,8 @@ domains, with a latch at the change. With the 32 latches into the slices, the
 top has 33. The flops kept off the chains are the TAP's on ``tck``, the
 reset synchronizers' (which have an asynchronous clear and no scan twin) and
 the ``clk`` flops that sample a ``tck`` register, 113 in all. The chain
-report, ``doc/chains.rst``, lists every chain, latch and kept flop. It is
-written by ``flow/chain_report.tcl`` from the stitched databases
+report (`Scan Chains <chains.html>`__) lists every chain, latch and kept
+flop. It is written by ``flow/chain_report.tcl`` from the stitched databases
 (``make chains``), which traces each chain from its scan input through
 buffers, flops, latches and the slice.
 
@@ -499,7 +503,7 @@ south inputs' setup welcomes (runs 010 and 015). ``axi_clk`` and ``clk`` are
 one timed domain, but the ``axi_clk`` tree of 139 registers is far shorter
 than the core clock's, so buffers are added at its root, one at a time, until
 its mean is within 20 ps (``axi_tolerance``) of the core clock's at the slow
-corner: seven ``BUFx4`` bring it from 240 ps to 13 ps behind.
+corner. Seven ``BUFx4`` bring it from 240 ps to 13 ps behind (run 015).
 
 Routing
 -------
@@ -513,13 +517,13 @@ nets are routed again incrementally. Detailed routing runs only from a global
 route without overflow on the physical tracks and with timing met at the
 global-route estimate.
 
-Hold is repaired at both corners with a margin of 15 ps at the slice and
-10 ps at the top. The slice repairs it with plain buffers, because the hold
-cells (``HB*``) lose over three times their fast-corner delay at the slow
-corner once their slow edges are chained, which the slice's sample inputs
-cannot afford. The top takes the hold cells, which give more delay for their
-area. Stage 12 extracts the routed wires, times both corners, and only on a
-miss repairs setup and hold on the routed database and routes the touched
+Hold is repaired at both corners with a margin of 15 ps at the slice and 10 ps
+at the top. The slice repairs it with plain buffers, because the hold cells
+(``HB*``) lose over three times their fast-corner delay at the slow corner
+once their slow edges are chained, which the slice's sample inputs cannot
+afford (run 009). The top takes the hold cells, which give more delay for
+their area. Stage 12 extracts the routed wires, times both corners, and only
+on a miss repairs setup and hold on the routed database and routes the touched
 nets again. Stage 13 fills every free site with ``FILLER`` cells of both
 flavours. Extraction drops the router's patches, so every database and DEF is
 written before it.
@@ -531,11 +535,12 @@ Sign-off
 each level's routed DEF and GDS, one whole run at a time. ``make signoff``
 rebuilds both levels from a clean checkout to GDS, writes the bump feed
 points, the chain and clock reports, runs sign-off on the slice and then the
-top, and then the project's own checks (``make checks``) where that target
-exists. The top counts each slice with the power of the slice's own run, and
-only when that run judged the same GDS and RTL, so the slice's run must come
-first and be repeated after any change to either. Items that still fail stand
-in ``signoff/pending`` with their figure and cause.
+top, and then runs the project's own checks (``make checks``), the hand-off
+views, the BIST and IR results and the pictures. The top counts each slice
+with the power of the slice's own run, and only when that run judged the same
+GDS and RTL, so the slice's run must come first and be repeated after any
+change to either. Items that still fail stand in ``signoff/pending`` with
+their figure and cause.
 
 ==============================  ==================  ==================
 figure (sign-off)               slice, run 013,     top, run 015,
@@ -583,8 +588,9 @@ macros             a macro has the wrong orientation, is not fixed, lies outside
                    overlaps another, or leaves a channel over 12 um between slices
 pins               a pin is on the wrong edge or out of order, or a top ``pe`` pin is not
                    straight under its slice pin
-scan               a flop that belongs on a chain has no scan twin; once a scan input reaches
-                   a scan flop, a scan input starts no chain or a scan output ends none
+scan               a flop that belongs on a chain has no scan twin, or, once a scan input
+                   reaches a scan flop, a scan input starts no chain or a scan output ends
+                   none
 routing layers     the settings' signal, clock or top routing layer, or a pin, lies above the
                    specification's top layer, or the grid does not end on its top supply
                    layer
@@ -592,14 +598,20 @@ routing layers     the settings' signal, clock or top routing layer, or a pin, l
 
 ``make test-flow`` runs ``tests/cases/flow/bad_inputs.tcl`` on the placed
 slice and the placed top. It spoils one input at a time, checks that the
-matching check fails with the expected message, and puts the input back:
-decap cells as large as the core, a cell in a keep-out, a macro turned,
-moved off its grid, moved onto its neighbour or unfixed, a flop left without
-its scan twin, a routing layer above the limit, an output without its delay,
-a constraint that matches nothing and a supply pin taken off its net at both
-levels; two south pins swapped and a pin moved to the north edge at the
-slice; a ``pe`` pin moved from under its slice pin and a slice moved to leave
-a channel of 14.7 um at the top.
+matching check fails with the expected message, and puts the input back.
+
+=======  ======================================================================
+level    bad inputs
+=======  ======================================================================
+both     decap cells as large as the core, a cell in a keep-out, a macro
+         turned, moved off its grid, moved onto its neighbour or unfixed, a
+         flop left without its scan twin, a routing layer above the limit, an
+         output without its delay, a constraint that matches nothing and a
+         supply pin taken off its net
+slice    two south pins swapped and a pin moved to the north edge
+top      a ``pe`` pin moved from under its slice pin and a slice moved to
+         leave a channel of 14.7 um
+=======  ======================================================================
 
 
 Running the flow
@@ -623,7 +635,7 @@ target                     result
 ``place-top``              stages 1 to 7 of the top
 ``route-top``              stages 1 to 13 of the top
 ``gds-top``                ``build/tseq_top/final.gds``, with the slice's GDS merged in
-``chains``                 the chain report of both levels, ``doc/chains.rst``
+``chains``                 the chain report of both levels, *Scan Chains*
 ``clocks``                 insertion delay, skew, hold buffers and slack of both routed
                            levels, in ``build/LEVEL/reports/clocks_13_final.txt``
 ``power-sources``          the bump feed points of the top's static drop, for

@@ -233,36 +233,38 @@ counted into every arc.
      - none
      - ``make gds-slice``, ``make gds-top`` (``flow/stream.py``), copied
      - the SRAMs, whose cells are empty, since their abstracts have no
-       layout; the top's GDS holds the slices'
+       layout (the top's GDS holds the slices')
    * - ``<level>.lef``
      - both
      - none
      - ``flow/views.tcl``, in the slow session
-     - everything inside the die, which is blocked on every layer in use;
-       antenna data, which the platform has none of
+     - everything inside the die, which is blocked on every layer in use,
+       and antenna data, which the platform has none of
    * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - both
      - SS, TT, FF
      - ``flow/views.tcl``, one session each, func mode with the test
        controls free, no driving cells, extracted wires and the clock tree's
        latency
-     - timing inside the block beyond its port arcs; power; exact delays
-       through the SRAMs at SS and FF, whose Liberty is typical only and is
-       derated by 10%; any load or input slew beyond the tables (about
-       320 ps); at the top, the hold of ``rst_n`` and the setup of
-       ``scan_en_i``, which its constraints do not time in func mode
+     - * timing inside the block beyond its port arcs
+       * power
+       * exact delays through the SRAMs at SS and FF, whose Liberty is
+         typical only and is derated by 10%
+       * any load or input slew beyond the tables (about 320 ps)
+       * at the top, the hold of ``rst_n`` and the setup of ``scan_en_i``,
+         which its constraints do not time in func mode
    * - ``<level>.v``
      - both
      - none
      - ``flow/views_parasitics.tcl``, from the routed database
-     - supply connections; the fill and tap cells are kept
+     - supply connections (the fill and tap cells are kept)
    * - ``<level>_rcmax.spef``, ``_rcmin.spef``
      - both
      - max RC (SS), min RC (FF)
      - ``flow/views_parasitics.tcl``, with the platform's rules and via
        resistances
-     - the nets inside the slices, which the slice's own SPEF covers; the
-       rules hold one model, so both files are the same
+     - the nets inside the slices, which the slice's own SPEF covers (both
+       files are the same, because the rules hold one model)
    * - ``<level>_func.sdc``, ``_shift``, ``_capture``, ``_bist``
      - both
      - func, shift, capture, bist

@@ -2,8 +2,9 @@
 Interface Specification
 =======================
 
-This document gives what is seen at the ports and registers of ``tseq_top``
-and ``tseq_slice``. Bit numbering is little-endian, pin p is 0 to 15, sample s
+Software and the chip see Vanern-TSEQ through the ports and registers of
+``tseq_top``, and the top sees each slice through the ports and registers of
+``tseq_slice``. Bit numbering is little-endian, pin p is 0 to 15, sample s
 is 0 to 7 with 0 the earliest, and strobe s is 0 for strobe A and 1 for strobe
 B. Values in hexadecimal carry a ``0x`` prefix. The design itself is described
 in `Vanern-TSEQ Specification <plan.html>`__.
@@ -71,7 +72,7 @@ The south ports connect directly to the top's ``pe<k>`` pins. Every north
 port is registered inside the slice and again inside the top, and has 500 ps
 outside the slice in each direction. The south budgets are those of the top,
 corrected by the clock-latency margin given in `Physical Design
-<flow.html>`__.
+<flow.html>`__, section Latency margin.
 
 =================  ===  =====  =====  ===================================================================
 port               dir  width  edge   function
@@ -128,9 +129,9 @@ discarded.
 ``vs_ready_o`` is low while the core is in reset, while BIST runs, and while
 both staging banks are busy (one full and waiting to drain, the other full or
 draining). It is also low for two cycles after a BIST start request reaches
-the core, while the request is decided. It is high otherwise. A staging bank holds 64 words and is passed
-to the drain side when it is full or when its word marked last has been
-written.
+the core, while the request is decided. It is high otherwise. A staging bank
+holds 64 words and is passed to the drain side when it is full or when its
+word marked last has been written.
 
 A word goes from staging to every enabled slice in the same cycle, and only
 in a cycle in which the top's credit counter of every enabled slice is at
@@ -140,8 +141,8 @@ in this check. A word goes to the slices that are enabled in the cycle it is
 read from staging. With no slice enabled, words stay in staging and
 ``vs_ready_o`` falls once staging and the port flops are full (129 words).
 An accepted word reaches ``vec_valid_i`` of the slices 5 cycles later when
-its bank is draining and every enabled slice holds a credit (see `Top
-Datapath <top.html>`__).
+its bank is draining and every enabled slice holds a credit (`Top Datapath
+<top.html>`__, section Vector path).
 
 The vector index of a vector is its position in its pattern. It is 0 for the
 first vector after reset and for the first vector after the previous
@@ -186,16 +187,16 @@ underrun flag and returns the slice to ARMED in the same way. The slice
 realigns on the next accepted match. Nothing is skipped silently.
 
 A DUT clock that stops is found missing when no edge has come within 1.5 DUT
-periods of the last one (see Tracking Loop). That point can lie in the window
-after the one that was to carry the missing DUT cycle, as it does for a steady
-8.0-sample clock whose missing edge was due at samples 4 to 7, and for a
-missing second edge of a window. The lane that the loop predicted for the
-missing edge, more than half a period after the last measured edge, then
-carries no DUT cycle. It is not matched or compared, adds nothing to the fail
-counters, ``COMPARE_COUNT`` or the records, and moves neither the pointer nor
-the credits. Every DUT cycle that came before the stop is compared once, and
-after the slice realigns on a new match the first vector compared is the
-first one not yet compared.
+periods of the last one (*Tracking Loop*, section Phase detector). That point
+can lie in the window after the one that was to carry the missing DUT cycle,
+as it does for a steady 8.0-sample clock whose missing edge was due at samples
+4 to 7, and for a missing second edge of a window. The lane that the loop
+predicted for the missing edge, more than half a period after the last
+measured edge, then carries no DUT cycle. It is not matched or compared, adds
+nothing to the fail counters, ``COMPARE_COUNT`` or the records, and moves
+neither the pointer nor the credits. Every DUT cycle that came before the stop
+is compared once, and after the slice realigns on a new match the first vector
+compared is the first one not yet compared.
 
 The vector marked last is always compared, in either lane. The slice then
 enters IDLE and asserts ``evt_done_o``, which stays high until the next
@@ -250,9 +251,9 @@ fails             31:0        fail bit 2p+s of pin p, strobe s
 ================  ==========  ==============================================
 
 The slice pushes a record with its valid bit and never waits. The top keeps a
-queue of four records per slice that takes 0 to 2 records a cycle and merges the queues
-round-robin into the logging bank. In the log each record is 64 bits, with the
-slice number added, and is read over AXI as two words.
+queue of four records per slice that takes 0 to 2 records a cycle, and merges
+the queues round-robin into the logging bank. In the log each record is 64
+bits, with the slice number added, and is read over AXI as two words.
 
 =======================  ==========  ==========================================
 AXI address              bits        field
@@ -301,9 +302,9 @@ offset  name               access  reset       fields
 ======  =================  ======  ==========  ===============================================
 
 ``BRIDGE_STATUS`` bit 1 always reads 0, because no access is accepted while
-one is outstanding. ``axi_irq_o`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, bit by bit,
-registered on ``axi_clk``. It follows a change of either register at the next
-rising edge of ``axi_clk``.
+one is outstanding. ``axi_irq_o`` is high when any bit is set in both
+``IRQ_STATUS`` and ``IRQ_ENABLE``, and is registered on ``axi_clk``. It
+follows a change of either register at the next rising edge of ``axi_clk``.
 
 
 Top core registers
@@ -450,17 +451,17 @@ synchronizer. The start is accepted only when all of these hold:
 * the top's credit counter of every enabled slice is 256, so its buffer is
   empty,
 * no pattern done is pending,
-* no unread record remains: the handed-over bank is released and the logging
-  bank holds no record.
+* no unread record remains (the handed-over bank is released and the logging
+  bank holds no record).
 
 A start that fails this check is refused. It sets ``BIST_STATUS`` bit 25,
 ``IRQ_STATUS`` bit 2 and the refused bit of the TAP's MBIST register, and
 changes nothing else. An accepted start clears the refused flag and all done
-and fail bits, and runs March C- on all 12 macros at once, including those of disabled
-slices. While BIST runs, ``vs_ready_o`` is low, every access to the log window
-is answered with SLVERR, and a record that reaches the log is dropped and
-counted. The test ends within 5,000 core cycles of the start as seen by the
-core. BIST leaves the macros' contents undefined.
+and fail bits, and runs March C- on all 12 macros at once, including those of
+disabled slices. While BIST runs, ``vs_ready_o`` is low, every access to the
+log window is answered with SLVERR, and a record that reaches the log is
+dropped and counted. The test ends within 5,000 core cycles of the start as
+seen by the core. BIST leaves the macros' contents undefined.
 
 
 AXI4-Lite slave
@@ -468,12 +469,12 @@ AXI4-Lite slave
 
 The slave handles one access at a time and accepts none while the bridge has
 one outstanding. A write is taken when both its address and its data are
-offered. When a read and a write wait together, the read goes first. A read
-of a core target that waits for the core to leave reset does not hold back a
-write that can be accepted. Accesses to the AXI-side registers complete on ``axi_clk``.
-Other accesses are passed through the bridge to the core, and complete when
-the core answers. A slice register access completes after the slice's
-acknowledgement.
+offered. When a read and a write wait together, the read goes first. A read of
+a core target that waits for the core to leave reset does not hold back a
+write that can be accepted. Accesses to the AXI-side registers complete on
+``axi_clk``. Other accesses are passed through the bridge to the core, and
+complete when the core answers. A slice register access completes after the
+slice's acknowledgement.
 
 =======================================================  ==========================================
 access                                                   response
@@ -659,7 +660,7 @@ accept both.
    * - ``axi_aresetn`` with a bridged access outstanding
      - The access completes in the core and its response is discarded.
    * - ``tap_trst_n`` within a few ``tck`` cycles of an MBIST update
-     - Free: the start or clear is carried out or lost. Software reads
+     - Free. The start or clear is carried out or lost, and software reads
        ``BIST_STATUS`` to know which.
    * - AXI read and write waiting in the same cycle
      - The read goes first, unless it is a core access waiting for the core

@@ -186,12 +186,11 @@ of window n+1 is already registered, and lane l of window n loses its valid
 bit when b_l[n] and missing[n+1] are both set. That lane reaches the back half
 as a lane with no DUT cycle, so it makes no compare, counter step, record,
 credit or pointer step. The lock state, the slip flags and the timing of every
-output are unchanged, and the loss of lock follows from window n+1 as before.
-With the steady 8.0-sample clock above and k from 4 to 7, lane 0 of window j
-is dropped in this way.
-Every real DUT cycle is therefore compared once, and after restart and
-realignment on ``MATCH_WORD`` the first vector compared is the first one that
-was not compared before the stop.
+output do not depend on the drop, and the loss of lock follows from window
+n+1. With the steady 8.0-sample clock above and k from 4 to 7, lane 0 of
+window j is dropped in this way. Every real DUT cycle is therefore compared
+once, and after restart and realignment on ``MATCH_WORD`` the first vector
+compared is the first one that was not compared before the stop.
 
 While the clock runs, no edge is missing and no lane is dropped. A lane can
 still be unconfirmed in normal running, when its edge is predicted near the
@@ -241,9 +240,9 @@ dropped.
 With a dead band of one sample and unit phase gain (``PHASE_SHIFT`` = 0), a
 2-sample phase step in lock is taken out by a single correction of 2 samples.
 The next window's error is 0 after the compensation, so the loop does not
-correct the step a second time. With the reset gain of 1/2 the step leaves an error
-of about one sample, inside the dead band, and the rate step that came with
-the correction draws the phase back to the centre over the next windows.
+correct the step a second time. With the reset gain of 1/2 the step leaves an
+error of about one sample, inside the dead band, and the rate step that came
+with the correction draws the phase back to the centre over the next windows.
 
 
 Lock
@@ -353,7 +352,7 @@ Ports
 =====
 
 ``tseq_slice_front`` has one parameter, ``HISTORY_DEPTH`` (2 to 4, default 3),
-given by ``tseq_slice``.
+which ``tseq_slice`` sets to 4.
 
 ===================  ===  =====  ==============================================================
 port                 dir  width  function

@@ -111,7 +111,7 @@ reset             domain        behavior
 Every other flop has a synchronous reset, because the ASAP7 scan flop
 (``SDFHx1``) has no asynchronous clear. No port accepts a transfer while the
 logic behind it is in reset. The effect of each reset alone on the other
-domains is given in the interface specification.
+domains is given in *Interface Specification*, section Resets.
 
 ==========  ==============  =============  ===============  =====================================
 mode        ``scan_mode``   ``scan_en_i``  BIST running     timed paths
@@ -142,7 +142,7 @@ P1     edge finder       rising edges among the last sample of the previous cycl
 P2     phase detector    each measured edge against the predicted one, decoded as early,
                          late or inside the dead band
 P3     tracking loop     phase or rate correction, DUT edges in this window (0, 1 or 2),
-                         lock state; the accumulator itself advances in the P1 cycle
+                         lock state (the accumulator itself advances in the P1 cycle)
 P4     strobe select     per pin, strobe and lane: predicted edge plus strobe offset plus
                          deskew gives a sample index, held in replicated registers
 P5     resampler         per lane, pin and strobe, a multiplexer over the
@@ -231,10 +231,10 @@ TAP                IEEE 1149.1 controller on ``tck`` with IDCODE, BYPASS, MBIST 
 
 A slice that is disabled in the top's ``CTRL`` register receives no vectors
 and takes no part in the credit check or in pattern done. The log hand-over
-waits for software to release the previous bank, as given in the interface
-specification. The top's datapath is described in `Top Datapath <top.html>`__,
-and the AXI slave, the bridge and the TAP in `Register Access and TAP
-<access.html>`__.
+waits for software to release the previous bank, as given in *Interface
+Specification*, section Log hand-over and pattern done. The top's datapath is
+described in `Top Datapath <top.html>`__, and the AXI slave, the bridge and
+the TAP in `Register Access and TAP <access.html>`__.
 
 
 Test
@@ -299,12 +299,11 @@ once, so the test lasts as long as the log pair. From the start request in
 the core to the end of the test the design takes 2,566 cycles against the
 specification's 5,000, which leaves a margin of about half. Run one engine
 after another, they would take 642 + 2,562 + 4 x 777 = 6,312 cycles, more
-than the specification allows. The cycle counts are
-those of the design as specified in `Top Datapath <top.html>`__ and `Slice
-Compare and Vector Buffer <slice.html>`__. The testbench's BIST run measures
-the figure. A start is refused while a
-pattern or any of its data is still in the design (see the interface
-specification).
+than the specification allows. The cycle counts are those of the design as
+specified in `Top Datapath <top.html>`__ and `Slice Compare and Vector Buffer
+<slice.html>`__. The testbench's BIST run measures the figure. A start is
+refused while a pattern or any of its data is still in the design
+(*Interface Specification*, section Memory BIST).
 
 
 Floorplan
@@ -440,9 +439,9 @@ The slice grid runs from the standard-cell rails up to M6, whose straps are
 the slice's supply pins. The top joins them through M7 and carries power on a
 dense M8 and M9 mesh. Bumps are placed at a 50 um pitch over the whole block,
 VDD and VSS alternating, so the nearest bumps of one rail are
-50 um x sqrt(2) = 70.7 um apart. Over the 278 um x 210 um die that is 20 to
-24 bumps, 10 to 12 per rail. Each bump is modelled for sign-off as a set of source
-points over its pad's footprint on the M9 straps, not as one point.
+50 um x sqrt(2) = 70.7 um apart. Over the 278.208 um x 158.76 um die that
+is 18 bumps, 9 per rail. Each bump is modelled for sign-off as a set of
+source points over its pad's footprint on the M9 straps, not as one point.
 
 Static drop scales with current. The specification's 3% per rail at 1.25
 times the worse load is 3% / 1.25 = 2.4% at 1.0 times. The top's mesh carries
@@ -551,8 +550,9 @@ to 4, and set after the first synthesis to bring the slice nearest the first
 estimate of 22,000 cells. It sets how far after the predicted edge a strobe
 can be placed. The sum of strobe offset and deskew may range from 0 to
 8 x ``HISTORY_DEPTH`` - 9 samples (0 to 7 at depth 2, 0 to 15 at 3, 0 to 23 at
-4), and each resampler multiplexer has 8 x ``HISTORY_DEPTH`` inputs. The reset offsets (A at 2, B at
-5) with a deskew of up to 2 samples either way are legal at every depth.
+4), and each resampler multiplexer has 8 x ``HISTORY_DEPTH`` inputs. The
+reset offsets (A at 2, B at 5) with a deskew of up to 2 samples either way
+are legal at every depth.
 
 Synthesis gave 13,155, 13,562 and 14,214 cells at depths 2, 3 and 4 (run
 001). Every depth leaves the slice under 22,000 cells, so the largest, 4, is

@@ -9,8 +9,7 @@ counters and records (P8), the slice registers and the memory test of the two
 register-file banks. The ports, the register map and the outcomes of
 concurrent requests are given in the `Interface Specification
 <interface.html>`__, and the loop that produces the strobed words in
-`Tracking Loop <loop.html>`__. This document gives the cycle timing and the
-decisions behind them.
+`Tracking Loop <loop.html>`__.
 
 =======================  ============================================================
 module                   function
@@ -36,10 +35,10 @@ Pipeline timing
 
 A window is the core cycle in which the front presents a DUT-cycle count and
 two strobed words on ``res_*``. A lane is valid only for a DUT cycle that the
-loop predicted and that the next window did not prove missing, as the Phase
-detector section of Tracking Loop describes, so the back half never sees a
-DUT cycle after the last edge of a clock that stops. Counting the window's
-cycle as n, the window moves through the back half as follows.
+loop predicted and that the next window did not prove missing (*Tracking
+Loop*, section Phase detector), so the back half never sees a DUT cycle after
+the last edge of a clock that stops. Counting the window's cycle as n, the
+window moves through the back half as follows.
 
 =====  =====  ===============================================================
 cycle  stage  work
@@ -193,8 +192,8 @@ W1C and a new underrun or lock loss   the flag stays set
 Only the implemented bits of a register are kept, and the others read 0:
 ``MATCH_WORD`` and ``MATCH_MASK`` bits 15:0, ``START_LEVEL`` bits 8:0,
 ``STROBE_CFG`` bits 11:8 and 3:0, and the ``LOOP_CFG`` and ``LOOP_RATE``
-fields of the loop specification. ``START_LEVEL`` values above 256 leave the
-last vector as the only start condition.
+fields of *Tracking Loop*, section Registers. ``START_LEVEL`` values above 256
+leave the last vector as the only start condition.
 
 
 Clock gating

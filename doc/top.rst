@@ -6,9 +6,8 @@ The core domain of the top stages the vector stream, sends it to the slices
 against credits, merges their fail records into the log, decides pattern done
 and runs the memory test of its four macros. The ports, the register map and
 the outcomes that software sees are given in the `Interface Specification
-<interface.html>`__. This document gives the cycle timing and the decisions
-behind it. The AXI slave, the bridge and the TAP are described in `Register
-Access and TAP <access.html>`__.
+<interface.html>`__. The AXI slave, the bridge and the TAP are described in
+`Register Access and TAP <access.html>`__.
 
 ========================  ================================================================
 module                    function
@@ -46,8 +45,8 @@ both high.
 cycle  work
 =====  ======================================================================
 0      word captured by the port flops at the end of the cycle
-1      word written into the filling bank; the bank is handed to the drain
-       side at the end of the cycle
+1      word written into the filling bank, which is handed to the drain side
+       at the end of the cycle
 2      send decision, credit counters decremented, bank read
 3      macro output selected into the distribution register
 4      slice port register
@@ -195,8 +194,8 @@ d       slice port register captures ``evt_done_o``
 d+1     condition met
 d+2     rising edge seen, banks swap, ``LOG_COUNT`` published
 d+3     drop counts published, ``IRQ_STATUS`` bit 0 set
-d+4     ``IRQ_STATUS`` bit 0 reads 1; ``axi_irq_o`` follows at the next
-        rising edge of ``axi_clk``
+d+4     ``IRQ_STATUS`` bit 0 reads 1, and ``axi_irq_o`` follows at the
+        next rising edge of ``axi_clk``
 ======  ===================================================================
 
 A record that leaves the slice in cycle d adds 3 cycles, because it must be
@@ -212,10 +211,10 @@ core registers, so the swap comes two cycles after the request and
 request                                    outcome
 =========================================  ==================================
 release while no pattern done is pending   bank marked released
-release in the cycle of the rising edge    pending; swap in the next cycle
+release in the cycle of the rising edge    pending, swap in the next cycle
 release in the cycle of a swap             the release applies to the bank
-                                           handed over before the swap; the
-                                           new bank is not released
+                                           handed over before the swap, and
+                                           the new bank is not released
 rising edge while pending                  merged into the pending one
 CTRL write that completes the condition    counts as a rising edge
 =========================================  ==================================
@@ -251,12 +250,12 @@ set.
 Memory BIST
 ===========
 
-The start request from the TAP is decided one cycle after it reaches the
-core. The stream is held during that cycle, so the check sees any word that
-was accepted in the cycle of the request. Besides the rules in the interface
-specification, the check requires the record queues and the merge to be
-empty, which is part of "no unread record remains". A start while the test
-runs is refused.
+The start request from the TAP is decided one cycle after it reaches the core.
+The stream is held during that cycle, so the check sees any word that was
+accepted in the cycle of the request. Besides the rules in *Interface
+Specification*, section Memory BIST, the check requires the record queues and
+the merge to be empty, which is part of "no unread record remains". A start
+while the test runs is refused.
 
 An accepted start sets ``BIST_STATUS`` bit 24 and sends a one-cycle start to
 both engines and, through the slice port registers, to every slice, enabled

@@ -343,13 +343,13 @@ line                                run       meaning
 ``FIGURE compares_per_dut_cycle``   workload  compares counted by the four slices over four times the
                                               pattern's DUT cycles (goal exactly 1)
 ``FIGURE slips``                    workload  windows with no DUT edge and with two, from ``SLIP_COUNT`` of all
-                                              four slices (goal 4 at least); each slice must also show both
+                                              four slices (goal 4 at least), and each slice must also show both
 ``FIGURE mbist_cycles``             bist      core cycles during which ``vs_ready_o`` is low for the test
                                               (goal 5,000 at most)
 ``FIGURE loop_latency_cycles``      loop      cycles from the window of the missing edge to the fall of
-                                              ``pe_lock_o``; ``pe_lock_o`` is one flop after the loop's decision
-                                              and the strobe select one stage after it, so this is the latency
-                                              from the pins to the strobe select (6 at most)
+                                              ``pe_lock_o``, which is the latency from the pins to the strobe
+                                              select (6 at most), because ``pe_lock_o`` is one flop after the
+                                              loop's decision and the strobe select one stage after it
 ==================================  ========  ==============================================================
 
 BIST lines
@@ -437,7 +437,7 @@ alone:
    build/tb/demo/demo
 
 The four-state run takes the same file list and plusargs in the four-state
-simulator, whose command line is given in the tool notes (``tools/``). It
+simulator, through the make function ``simulate`` (*Tools*, section Steps). It
 shows that no control output is unknown after reset and that the checks
 pass with unknowns propagated.
 
@@ -533,11 +533,12 @@ Mutation check
 
 The sign-off mutation check draws 30 mutants over all modules and 20 in
 control logic, and requires 26 and 14 of them caught. With the twelve runs,
-the check of the top gives the following. Coverage passes in the same check at
-98.6% of lines and 95.2% of branches, as it did before the two new runs. On
-the RTL that drops the lane of a missing edge, the draw holds bit 10 of the
-lane-0 half-period bound stuck at 0 in the third slice, which only the stops
-of the ``loop`` run catch, and the figures below are unchanged.
+the check of the top gives the following (runs 013 and 016, the first at
+commit 92b76c1). Coverage passes in the same check at 98.6% of lines and 95.2%
+of branches, as it did without ``strobes`` and ``bist_fault``. On the RTL that
+drops the lane of a missing edge, the draw holds bit 10 of the lane-0
+half-period bound stuck at 0 in the third slice, which only the stops of the
+``loop`` run catch, and the figures below are unchanged.
 
 =======  ========  ==========  ===================================
 draw     caught    equivalent  before ``strobes`` and ``bist_fault``
@@ -546,7 +547,7 @@ all      27 of 30  0           21 of 30
 control  18 of 20  1           14 of 20
 =======  ========  ==========  ===================================
 
-The mutants that the ten earlier runs missed are now caught as follows.
+The mutants that the ten other runs miss are caught as follows.
 
 ===========================================================  ==============
 mutant                                                       caught by
@@ -595,7 +596,7 @@ Limits
   and lock-time mismatches rather than as a wrong compare.
 * The top model's staging and credit timing is approximate, so underrun and
   the exact start of a pattern at the start level are not checked in the
-  top bench; the slice back end's unit bench covers them.
+  top bench. The slice back end's unit bench covers them.
 * ``pe_fail_o`` is checked per bit over the pattern, not cycle by cycle.
 * Planned pins and the loop boundaries rely on the model predicting each
   window's lanes and edge positions exactly, so a loop that differs from the

@@ -21,9 +21,9 @@ per pin, strobe and lane) and the select registers.
 
 Every depth leaves the slice well under its 22,000-cell estimate, so the
 largest accepted depth, 4, is nearest and is now the default. The slice is
-neither padded nor cut to reach the estimate; the difference is reported
-against the estimate in the README.
+neither padded nor cut to reach the estimate, and the difference is reported
+in the project's status (*Vanern-TSEQ*, section Status).
 
 Slack figures here are the synthesis report's, with ideal clocks and wires
-estimated by fan-out before repair, and were not used for the decision;
-placement figures are in the run table.
+estimated by fan-out before repair, and were not used for the decision.
+Placement figures are in the run table.

@@ -88,5 +88,5 @@ PARTIAL.
 
 The top's run notes that its 32 scan outputs have no driver yet, which only
 an early run allows, and that ``rst_n`` is timed by ``set_max_delay`` alone,
-as an asynchronous input. Until the committed configurations carry the
-entries, ``make early`` fails on ``sdc``.
+as an asynchronous input. Without these entries ``make early`` fails on
+``sdc``, and both committed configurations carry them.

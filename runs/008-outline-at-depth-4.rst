@@ -37,5 +37,5 @@ ps), from ``u_track_loop.period[2]`` to ``u_track_loop.bound_early_o[12]``
 (+121.0 ps) and the accumulator's own update, ``u_track_loop.accum[0]`` to
 ``accum[10]`` (+123.8 ps). The top's are the credit counters behind
 ``u_staging.drain_sel`` (+128.2 ps) and the log's drop counters (+143.1 ps).
-Hold is not repaired before the clock tree; its total at the slice is
+Hold is not repaired before the clock tree. Its total at the slice is
 -19.3 ns over the south port flops and their SI pins.

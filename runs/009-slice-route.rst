@@ -45,9 +45,15 @@ router violations                0            0            0
 
 The last column is commit c8afca4, which also gates each scan output with
 ``scan_en_i``, timed in func mode with the test controls held. Before the
-gate the south inputs had +99.8 ps. Its clocks (``make clocks``): 2,904
-registers, insertion 184.1 ps mean and 22.2 ps skew at the slow corner, 98.5 ps and 13.6 ps at the
-fast corner, and the banks' clock pins 57 to 59 ps ahead of the mean at the
-slow corner and 31 to 32 ps at the fast corner.
+gate the south inputs had +99.8 ps. Its clock report (``make clocks``) counts
+2,904 registers on ``clk``:
 
-Not checked here: the slack that sign-off reads (run 011).
+===================================  ============  ============
+figure (c8afca4)                     slow corner   fast corner
+===================================  ============  ============
+mean insertion                       184.1 ps      98.5 ps
+skew                                 22.2 ps       13.6 ps
+banks' clock pins ahead of the mean  57 to 59 ps   31 to 32 ps
+===================================  ============  ============
+
+The slack that sign-off reads was not checked here (run 011).

@@ -64,7 +64,7 @@ router violations                             0            0
 ===============================  ===========  ===========  ===========
 
 Every edge over the reserve had free tracks left, and detailed routing ended
-with no violation each time. The top's clocks in the last column: ``clk`` has
+with no violation each time. In the last column, ``clk`` has
 3,327 registers with 326.3 ps of insertion and 41.5 ps of skew at the slow
 corner (175.3 ps and 22.3 ps at the fast corner), ``axi_clk`` 139 registers
 with 86.6 ps and 1.8 ps, ``tck`` 99 with 211.9 ps and 1.7 ps. The SRAMs'

@@ -55,19 +55,19 @@ Last run
 The last run (commit 7bee88f, with ``--record``) passed 25 checks and failed
 two, both of the testbench's:
 
-* mutants: 23 of 30 caught, 76.7% against 85%; the survivors include
-  ``evt_lock_o`` stuck at 1 and ``underrun_o`` stuck at 0. The control draw
-  passed with 18 of 20.
-* gatesim: every run on the final netlist stops at 1 ns on the top's credit
-  assertion (``tseq_distribute.sv``, line 50), from every random start and
-  from all ones. The assertion is enabled by the core reset synchronizer's
+* The mutant check caught 23 of 30, 76.7% against 85%. The survivors
+  include ``evt_lock_o`` stuck at 1 and ``underrun_o`` stuck at 0. The
+  control draw passed with 18 of 20.
+* In the netlist check (gatesim), every run on the final netlist stopped at
+  1 ns on the top's credit assertion (``tseq_distribute.sv``, line 50), from
+  every random start and from all ones. The assertion is enabled by the core reset synchronizer's
   output, which starts released in a random start, before the testbench has
   asserted ``rst_n``, so the credit counters are checked at their random
   values. The synthesized netlist's testbench did not build in that run.
 
-Both stand in ``signoff/pending``. Its figures: 0.9997 words a cycle, one
-compare per DUT cycle, 123 slips, 2,566 BIST cycles, 18.873 mW, 0.238% of
-drop, +65.4 ps of setup and +13.0 ps of hold.
+Both stood in ``signoff/pending``. The run's figures were 0.9997 words a
+cycle, one compare per DUT cycle, 123 slips, 2,566 BIST cycles, 18.873 mW,
+0.238% of drop, +65.4 ps of setup and +13.0 ps of hold.
 
 Final run
 ---------

@@ -4,7 +4,7 @@ Testbench on netlists, and mutants
 Sign-off runs the testbench on the synthesized and the final netlists from
 three random starts and from all ones, and plants mutants in the RTL. The
 slice's whole run (run 011, commit 7bee88f) was open on both. The fixes are
-in the testbench and in one assertion; no logic of the design changed.
+in the testbench and in one assertion, and no logic of the design changed.
 
 Netlist runs
 ------------

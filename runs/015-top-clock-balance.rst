@@ -42,7 +42,16 @@ router violations                 0               0
 The slice's layout did not change (GDS SHA-256 330d4b5d).
 
 A whole sign-off run of the new top (with ``--record``) gave SIGNOFF PASS
-with 29 checks passed: setup +45.0 ps at the slow corner and hold +10.4 ps at
-the fast corner in func, capture and bist, +856.5 ps of setup in shift, clock
-latency 327.2 ps and skew 50.5 ps, port skew 18.0 ps, 49.93 mW and 0.796% of
-static drop.
+with 29 checks passed.
+
+==========================================  ==================
+figure (sign-off, 15830c1)                  value
+==========================================  ==================
+worst setup, func, capture and bist, SS     +45.0 ps
+worst hold, func, capture and bist, FF      +10.4 ps
+worst setup, shift, SS                      +856.5 ps
+clock latency, skew                         327.2 ps, 50.5 ps
+port skew                                   18.0 ps
+power, workload                             49.93 mW
+static drop                                 0.796%
+==========================================  ==================

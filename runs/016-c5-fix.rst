@@ -1,7 +1,7 @@
 Missing edge found a window late (C5)
 =====================================
 
-Design-review finding C5 was open: a DUT clock that stops with its next edge
+Design-review finding C5 was open. A DUT clock that stops with its next edge
 due in samples 4 to 7 of a window is found missing only in the next window,
 because the check waits 1.5 periods from the last measured edge. The window
 before it was still locked, so the back half compared the DUT cycle that the
@@ -40,7 +40,7 @@ The ``loop`` run passes with the fix, and so do the other eleven runs with
 unchanged figures. The sign-off command's coverage and mutant checks at the
 top gave 98.6% of lines, 95.2% of branches, 27 of 30 mutants and 18 of 20 in
 control logic. A first mutant draw left bit 10 of the half-period bound
-alive; the 8-sample series was then moved to slice 2 and made to require a
+alive, so the 8-sample series was then moved to slice 2 and made to require a
 real edge within 1/16 sample, which catches it.
 
 Layout
@@ -82,5 +82,5 @@ the slow corner, and the slice's input setup arc grew from 81.0 to 84.6 ps
 with its new layout. The slice's clock pin came only 6.5 ps later. Moving
 each slice's clock tap later would give the inputs back what it takes from
 the slice's outputs, and was not done. Hold at both levels stays at the
-flow's repair target of about 10 ps at the top and 13 ps at the slice; the
-worst hold paths moved between equal-margin register pairs.
+flow's repair target of about 10 ps at the top and 13 ps at the slice, and
+the worst hold paths moved between equal-margin register pairs.

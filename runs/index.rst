@@ -30,12 +30,13 @@ column           synthesis                             layout stages (``6_global
                                                        after)
 ``tns_ps``       total negative setup slack, as        as above                              as above
                  above
-``hold_ps``      empty                                 worst hold slack of the same timing;  sign-off's worst hold slack, every
-                                                       before the clock tree the clocks are  mode, both corners
-                                                       ideal and the figure means little
+``hold_ps``      empty                                 worst hold slack of the same timing   sign-off's worst hold slack, every
+                                                       (before the clock tree the clocks     mode, both corners
+                                                       are ideal and the figure means
+                                                       little)
 ``overflow``     empty                                 at ``6_global`` the placer's final    global-route edges over their
-                                                       overflow fraction; from global        reserve in the layout that was
-                                                       routing on, the edges over their      signed off
+                                                       overflow fraction, and from global    reserve in the layout that was
+                                                       routing on the edges over their       signed off
                                                        reserve
 ``drc``          empty                                 router violations after detailed      DRC markers of sign-off's deck
                                                        routing
