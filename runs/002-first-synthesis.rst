@@ -37,6 +37,6 @@ Note that the area figure of synthesis holds the macros' Liberty area. The
 first outline of the slice counted the banks twice because of it (run 003).
 
 Synthesis warns that ``tseq_resampler.sv`` line 47 can read past the end of
-its 24-sample window (SV-276 in the log). Simulation gives x there and the
+its 24-sample window (the message is kept in *Tools*, section Log Excerpts). Simulation gives x there and the
 netlist any value. This bears on equivalence (run 004) and is left to the
 RTL.
