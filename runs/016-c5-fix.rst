@@ -51,9 +51,13 @@ run with ``--record``, SIGNOFF PASS, 28 checks), then the top on the new
 slice's views (partial run of timing and layout).
 
 =============================  ====================  ====================
-figure                         before                after (9c57547)
+figure                         before                after (RTL 9c57547,
+                                                     top laid out at
+                                                     324cc1e)
 =============================  ====================  ====================
-slice cells, synthesis         14,279 (run 006)      14,409
+slice cells, synthesis         14,279 (run 006)      14,409 (sign-off's
+                                                     count, 14,411 in the
+                                                     synthesis report)
 slice registers                2,904                 2,912
 slice cell area                2,328.1 um2           2,346.2 um2
 slice utilization, routed      61.0%                 61.4%
