@@ -148,13 +148,13 @@ alternating, so that the nearest bumps of one rail are 70.7 um apart.
 ``scripts/bump_sources.tcl`` reads the die and the M9 straps of both supply
 nets from the top's DEF and centres the bump array on the die, taking in each
 direction the most bumps whose pads fit inside it. On the 278.208 um x
-155.52 um die that is six columns by three rows, 9 bumps a rail, the first at
-(14.104, 27.760). The bump in column c and row r is VDD when c + r is even.
+158.76 um die that is six columns by three rows, 9 bumps a rail, the first at
+(14.104, 29.380) (``make bump-sources`` on the layout of run 016). The bump in column c and row r is VDD when c + r is even.
 
 Each bump feeds the M9 straps of its rail that lie under its pad. The pad is
 taken as a square of 16 um, an assumption of the project, since the
 specification gives only the pitch. The bump is given as points every 2 um
-along each such strap over the pad's height, 9 or 18 points a bump, rather
+along each such strap over the pad's height, 18 to 27 points a bump, rather
 than as one point, which would force its current into one strap. The points
 are written as a ``[power]`` fragment to
 ``build/checks/bumps/tseq_top_sources.toml``. Sign-off does not read this
