@@ -543,23 +543,23 @@ change to either. Items that still fail stand in ``signoff/pending`` with
 their figure and cause.
 
 ==============================  ==================  ==================
-figure (sign-off)               slice, run 013,     top, run 015,
-                                commit a2badb9      commit 15830c1
+figure (sign-off)               slice, run 017,     top, run 017,
+                                commit 7483173      commit 7483173
 ==============================  ==================  ==================
-worst setup, func, SS           +65.4 ps            +45.0 ps
-worst hold, func, FF            +13.0 ps            +10.4 ps
-worst setup, shift, SS          +5,683 ps           +857 ps
-clock latency, skew             182.5, 21.8 ps      327.2, 50.5 ps
-port skew                       11.3 ps             18.0 ps
-clock slew                      29.9 ps             25.6 ps
-utilization                     61.0%               63.8%
-power, workload                 8.92 mW             49.93 mW
-static drop                     0.238%              0.796%
+worst setup, func, SS           +72.8 ps            +36.8 ps
+worst hold, func, FF            +12.8 ps            +9.5 ps
+worst setup, shift, SS          +5,690 ps           +870 ps
+clock latency, skew             185.8, 19.5 ps      343.6, 57.2 ps
+port skew                       10.9 ps             22.6 ps
+clock slew                      29.7 ps             32.2 ps
+utilization                     61.4%               63.9%
+power, workload                 8.97 mW             50.11 mW
+static drop                     0.266%              0.637%
 DRC, LVS, router violations     0, pass, 0          0, pass, 0
 ==============================  ==================  ==================
 
-Both levels give SIGNOFF PASS on these layouts. The slice's layout is that
-of commit 7bee88f and the top's that of commit 15830c1. Setup and hold are the
+Both levels give SIGNOFF PASS with the release bars on these layouts, which
+the release build made from a clean clone (run 017). Setup and hold are the
 same in func, capture and bist, which time the same paths at the same period.
 The platform's SRAM Liberty charges 1.345 pJ for
 each clock edge, about 2.4 mW a clock pin at 900 MHz, on top of the

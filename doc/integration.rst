@@ -9,9 +9,8 @@ vector stream, AXI4-Lite, clocks and resets on its north edge, and JTAG and
 scan on its west edge. Ports and registers are specified in `Interface
 Specification <interface.html>`__.
 
-Figures from the hand-off views come from ``make views`` on the routed
-layouts of run 014 (slice) and run 015 (top, commit 15830c1). The others name
-their own source.
+Figures from the hand-off views come from ``make views`` in the release
+build (run 017, commit 7483173). The others name their own source.
 
 
 Outline and pins
@@ -60,8 +59,8 @@ corner binds.
 =================================================  ========  ========
 ``axi_aclk`` at the pins, against ``clk``          slow      fast
 =================================================  ========  ========
-latest, by the hold of ``clk`` to ``axi_clk``      101.8 ps  49.7 ps
-earliest, by the hold of ``axi_clk`` to ``clk``    103.7 ps  41.0 ps
+latest, by the hold of ``clk`` to ``axi_clk``      71.9 ps   36.3 ps
+earliest, by the hold of ``axi_clk`` to ``clk``    150.2 ps  57.8 ps
 =================================================  ========  ========
 
 In scan shift the generator must pass the shift clock to ``axi_aclk``
@@ -76,14 +75,14 @@ a port must therefore be clocked with the block's insertion delay after the
 block's clock pin, or the budget shrinks by the difference. The Liberty
 models carry this delay as the clock-tree arcs of each clock pin, so a chip
 tree built with them balances the block by it. The means below are from the
-top's clock report (``make clocks``, run 015, commit 15830c1).
+top's clock report (``make clocks``, run 017, commit 7483173).
 
 ============  =====================  =====================
 clock         mean insertion, slow   mean insertion, fast
 ============  =====================  =====================
-``clk``       326.3 ps               171.0 ps
-``axi_clk``   313.0 ps               162.3 ps
-``tck``       177.0 ps               99.0 ps
+``clk``       334.5 ps               179.9 ps
+``axi_clk``   344.9 ps               178.5 ps
+``tck``       188.1 ps               110.5 ps
 ============  =====================  =====================
 
 
@@ -157,7 +156,7 @@ the top's configuration gives them (``make power-sources``).
 The specification allows 3% of static drop per rail at 1.25 times the worse
 of the two loads (full-rate compare and BIST on all macros), which is 2.4% at
 1.0 times. The top's mesh takes 2.0% of it and each slice 0.4%. Sign-off read
-0.796% in the top (run 015) and 0.238% in the slice (run 013). The drop is
+0.637% in the top and 0.266% in the slice (run 017). The drop is
 counted from the bumps, so the package and the chip's supply must hold every
 bump at the nominal supply. These figures rest on abstract SRAM models, with
 25 mW for the twelve macros, and are estimates.
@@ -211,7 +210,7 @@ and ``build/views/tseq_top``, from the routed databases and the stitched
 databases (``8_chains``) of each level. The top's views read the slice's
 views from there and treat the slices as macros. A view is written again
 only when the content of one of its inputs has changed, and the whole set
-took 2 minutes 21 seconds on 4 threads. Stamps, logs and the reports of the
+took about 2 minutes 8 seconds on 4 threads (run 017). Stamps, logs and the reports of the
 checks below go to ``build/views/logs``.
 
 Each Liberty model is written in a session with one corner's libraries alone
@@ -289,8 +288,8 @@ without the scan enable's case analysis and on a netlist without one scan
 flop. A timer without ``-reference_pin`` must replace it by ``-clock`` and
 the mean insertion delay given in Clocks. The reference register is chosen
 at both corners together, while sign-off chooses it at each corner alone,
-with its own extraction. The top's worst setup in func mode reads 43.2 ps
-with these files and 45.0 ps in sign-off (run 015).
+with its own extraction. The top's worst setup in func mode reads 33.5 ps
+with these files and 36.8 ps in sign-off (run 017).
 
 Each chain list gives, one line an element in shift order, the kind
 (``scan_in``, ``flop``, ``lockup``, ``scan_out``), the bit (flops counted from
