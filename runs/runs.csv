@@ -39,3 +39,5 @@ run,level,commit,stage,cells,area_um2,utilization,wns_ps,tns_ps,hold_ps,overflow
 016,tseq_slice,9c57547,12_eco,17087,2934.2,0.614,54.6,0.0,13.6,3,0,016-c5-fix.rst
 016,tseq_slice,080d572,sign-off,,2346.2,0.614,72.8,0.0,12.8,3,0,016-c5-fix.rst
 016,tseq_top,324cc1e,12_eco,27593,27658.3,0.639,44.5,0.0,9.4,9,0,016-c5-fix.rst
+017,tseq_slice,7483173,sign-off,16187,2346.2,0.614,72.8,0.0,12.8,3,0,017-release.rst
+017,tseq_top,7483173,sign-off,21535,2765.1,0.639,36.8,0.0,9.5,9,0,017-release.rst
