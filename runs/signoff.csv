@@ -21,16 +21,16 @@ tseq_top,bench_in_words_per_cycle,0.9997
 tseq_top,bench_loop_latency_cycles,5
 tseq_top,bench_mbist_cycles,2566
 tseq_top,bench_slips,123
-tseq_top,cell_area_um2,2738.34
+tseq_top,cell_area_um2,2765.07
 tseq_top,core_area_um2,43296.8
 tseq_top,die_area_um2,44168.3
 tseq_top,excepted_endpoints,264
 tseq_top,exceptions,10
-tseq_top,hold_slack_ns,0.010396
+tseq_top,hold_slack_ns,0.009466
 tseq_top,max_delays_ns,1.111
 tseq_top,period_ns,1.111
-tseq_top,power_mw,49.9288
-tseq_top,setup_slack_ns,0.045009
+tseq_top,power_mw,50.1061
+tseq_top,setup_slack_ns,0.036752
 tseq_top,synth_cells,10710
 tseq_top,timed_endpoints,36072
-tseq_top,wire_length_um,200862
+tseq_top,wire_length_um,201261
