@@ -172,12 +172,13 @@ the top's tracks wherever the slice stands on that grid.
 
 .. image:: images/tseq_slice_routed.png
    :width: 300
-   :alt: routed tseq_slice, register-file banks at the north corners, sample pins along the south edge
+   :alt: routed tseq_slice, register-file banks on the west and east edges of the upper half, sample pins along the south edge
 
 The picture shows the routed slice of the release build (run 017, commit
 7483173) with its signal routing on M3 (green), M4 (blue) and M5 (orange),
 drawn by ``flow/layout_picture.py`` (``make pictures``). The two register-file
-banks stand at the north corners, and the sample pins along the south edge.
+banks stand on the west and east edges of the upper half, and the sample pins
+along the south edge.
 
 Macros and keep-outs
 --------------------
