@@ -175,7 +175,7 @@ the top's tracks wherever the slice stands on that grid.
    :alt: routed tseq_slice, register-file banks on the west and east edges of the upper half, sample pins along the south edge
 
 The picture shows the routed slice of the release build (run 017, commit
-7483173) with its signal routing on M3 (green), M4 (blue) and M5 (orange),
+7483173) with its wires and straps on M3 (green), M4 (blue) and M5 (orange),
 drawn by ``flow/layout_picture.py`` (``make pictures``). The two register-file
 banks stand on the west and east edges of the upper half, and the sample pins
 along the south edge.
