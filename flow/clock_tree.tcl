@@ -88,11 +88,12 @@ foreach item $macros {
     lappend buffers [list $buffer $inst [lindex $pins 0] $x $y]
     incr index
 }
+
 # slices a little behind the top's registers
-# the tree balances a slice by its view's clock latency, which left the slices' outputs into the top's
-# port registers short of hold. each slice's clock pin gets a buffer of its own, hung on the tap that
-# puts its registers slice_lag behind the top's mean, which its south inputs' setup welcomes and its
-# south outputs can afford.
+# the tree balances a slice by its view's clock latency alone, which would leave the slices' outputs
+# into the top's port registers short of hold. each slice's clock pin gets a buffer of its own, hung on
+# the tap that puts its registers slice_lag behind the top's mean, which its south inputs' setup
+# welcomes and its south outputs can afford.
 proc view_latency {} {
     set channel [open $::slice_views/tseq_slice_slow.lib]
     set text [read $channel]

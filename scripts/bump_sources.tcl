@@ -1,5 +1,3 @@
-# usage: tclsh scripts/bump_sources.tcl TOP_DEF SLICE_DEF FRAGMENT
-
 lassign $argv top_def slice_def fragment
 if {$fragment eq ""} {
     puts stderr "usage: tclsh scripts/bump_sources.tcl TOP_DEF SLICE_DEF FRAGMENT"

@@ -1,5 +1,3 @@
-# usage: OUTPUT=FILE yosys -c scripts/cell_models.tcl
-
 set platform $::env(FLOW_HOME)/platforms/asap7
 set output $::env(OUTPUT)
 

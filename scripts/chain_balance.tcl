@@ -1,5 +1,3 @@
-# usage: tclsh scripts/chain_balance.tcl TOP_REPORT TOP_DATABASE SLICE_REPORT SLICE_DATABASE
-
 lassign $argv top_report top_database slice_report slice_database
 set chains 32
 set limit 3.0

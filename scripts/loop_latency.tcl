@@ -1,5 +1,3 @@
-# usage: tclsh scripts/loop_latency.tcl BENCH_LOG LOOP_DOCUMENT
-
 lassign $argv log document
 set limit 6
 

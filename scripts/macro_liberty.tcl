@@ -1,5 +1,3 @@
-# usage: tclsh scripts/macro_liberty.tcl OUTPUT_FOLDER SOURCE_FOLDER MACRO...
-
 lassign $argv output source
 set macros [lrange $argv 2 end]
 if {$output eq "" || $source eq "" || ![llength $macros]} {

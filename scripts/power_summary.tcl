@@ -1,5 +1,3 @@
-# usage: tclsh scripts/power_summary.tcl SLICE_TABLE TOP_TABLE LIMITS... SUMMARY
-
 set tables [lrange $argv 0 1]
 set limits [lrange $argv 2 end-1]
 set summary [lindex $argv end]

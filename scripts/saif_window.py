@@ -1,6 +1,4 @@
-"""Usage: python3 scripts/saif_window.py START.saif END.saif WINDOW.saif
-
-The window's activity is the difference of two activity files of one run, stopped at the window's ends."""
+"""The window's activity is the difference of two activity files of one run, stopped at the window's ends."""
 
 import re
 import sys

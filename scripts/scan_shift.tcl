@@ -1,5 +1,3 @@
-# usage: tclsh scripts/scan_shift.tcl SIMULATION_LOG SIMULATOR_STATUS CHAIN_REPORT
-
 lassign $argv log status report
 set chains 32
 

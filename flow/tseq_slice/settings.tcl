@@ -3,7 +3,7 @@ set vts {RVT LVT}
 proc macro_cells {} { return {fakeregfile_128x64} }
 
 # floorplan
-# the core is (cell area + macro area) / 0.53 after the first synthesis, tall, in whole sites and rows.
+# the core is (cell area + macro area) / 0.53, tall, in whole sites and rows.
 # widths are multiples of 0.432 um, which holds both the site (0.054) and the M5 track pitch (0.048), so
 # the slice's pins stay on the top's tracks wherever the slice stands on that grid.
 set site asap7sc7p5t

@@ -85,9 +85,8 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
-# the mesh carries each slice's 27 mA from the bumps down to the slice's M6 pins. at a pitch of 12 um
-# on M8 and M9 and 5.4 um on M7 sign-off read 2.6% and 3.5% of static drop at the slices, against the
-# top's 2.0%, so the mesh is twice as dense.
+# the mesh carries each slice's 27 mA from the bumps down to the slice's M6 pins. its pitches keep the
+# static drop at the slices within the top's 2.0%.
 set m7_width 0.544
 set m7_spacing 0.64
 set m7_pitch 2.7
@@ -128,14 +127,14 @@ set axi_tolerance 20.0
 # repair
 set setup_margin 0.0
 # the top's hold repair takes the hold cells, which give over twice the delay of a plain buffer for
-# their area, since its input budgets leave room for their slow-corner delay. the margin is 10 ps,
-# because the slice's routed hold came within 1 ps of sign-off's.
+# their area, since its input budgets leave room for their slow-corner delay. a margin of 10 ps is
+# enough, because the flow's routed hold agrees with sign-off's to about 1 ps.
 set hold_margin 10.0
 set repair_dont_use {}
 
 # routing
-# every signal layer keeps a sixth of its tracks for the router's detours. a quarter left the slices'
-# north pin rows over their capacity on M4 and M6.
+# every signal layer keeps 15% of its tracks for the router's detours. the slice's quarter would leave
+# the slices' north pin rows over their capacity on M4 and M6.
 set global_route_layers M2-M7
 set global_route_adjustment 0.15
 set eco_hold_margin 5.0
