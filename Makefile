@@ -227,8 +227,8 @@ model: $(BUILD)/tb/demo/demo
 	$(BUILD)/tb/demo/demo
 # SRAM Liberty for sign-off's power, with the macros' own energy and leakage at zero
 MACRO_LIBS := $(foreach macro,fakeregfile_128x64 fakeram7_64x256 fakeram_256x64,$(BUILD)/macros/$(macro).lib)
-$(MACRO_LIBS) &: flow/macro_liberty.tcl
-	tclsh flow/macro_liberty.tcl $(BUILD)/macros
+$(MACRO_LIBS) &: scripts/macro_liberty.tcl
+	tclsh scripts/macro_liberty.tcl $(BUILD)/macros $(PLATFORM)/lib/NLDM $(basename $(notdir $(MACRO_LIBS)))
 macro-libs: $(MACRO_LIBS)
 
 # every sign-off run reads them, the early and partial ones of CI too

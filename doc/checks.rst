@@ -125,9 +125,8 @@ has no internal power, has an unclosed group or a power table that does not
 end, keeps a power figure other than 0, or cannot be read by the timer.
 
 These copies serve the power of the two loads (`Power of the two loads`_).
-Sign-off reads copies of its own, which ``flow/macro_liberty.tcl`` writes to
-``build/macros`` (``make macro-libs``) with every internal power table and
-the cell leakage at zero. Each SRAM's ``[[macro]]`` entry in
+The same script writes the copies that sign-off reads to ``build/macros``
+(``make macro-libs``). Each SRAM's ``[[macro]]`` entry in
 ``signoff/tseq_slice.toml`` and ``signoff/tseq_top.toml`` names its copy with
 a ``lib`` key. A single path serves every corner, as the kit's own view
 does. The slice's entry for its register file reads::

@@ -136,11 +136,11 @@ written, and its fix is in the RTL and in `Tracking Loop <loop.html>`__
      - Power analysis reads copies of the macro Liberty with internal and
        leakage power set to zero, and the stated figures carry the SRAM
        power.
-     - sign-off reads the zero-power copies that ``flow/macro_liberty.tcl``
+     - sign-off reads the zero-power copies that ``scripts/macro_liberty.tcl``
        writes (``make macro-libs``), so that its power and drop count each
        macro at its stated figure (the slice's SRAMs 4.01 mW in run 013),
-       and the project's power of both loads reads zero-power copies of
-       its own (``make macro-liberty``)
+       and the project's power of both loads reads copies from the same
+       script (``make macro-liberty``)
    * - R11
      - medium
      - The 676 SRAM inputs in the top need about 50 ps of hold each. Repair

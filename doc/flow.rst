@@ -575,7 +575,7 @@ The platform's SRAM Liberty charges 1.345 pJ for
 each clock edge, about 2.4 mW a clock pin at 900 MHz, on top of the
 specification's SRAM power, which sign-off adds to each instance. Sign-off
 therefore reads copies of that Liberty with every internal power table and
-the leakage at zero (``flow/macro_liberty.tcl``, ``make macro-libs``), so
+the leakage at zero (``scripts/macro_liberty.tcl``, ``make macro-libs``), so
 that each SRAM counts with its stated power alone. The power and drop rest on
 the abstract SRAM models and these estimates, and are estimates.
 
