@@ -130,7 +130,12 @@ foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
 }
 close $channel
 set slice_total [tcl::mathop::+ 0 {*}[lmap {segment row} $slice_segments { dict get $row total }]]
-set commit [exec git rev-parse --short HEAD]
+
+# the documents and pictures that the build writes are not local changes
+set generated {doc/bist_results.rst doc/ir_results.rst doc/chains.rst doc/images/tseq_slice_routed.png
+    doc/images/tseq_top_routed.png doc/images/tseq_top_ir.png}
+set changes [exec git status --porcelain --untracked-files=no -- :/ {*}[lmap path $generated { string cat ":(top,exclude)" $path }]]
+set commit [exec git rev-parse --short HEAD][expr {$changes eq "" ? "" : " with local changes"}]
 
 set document [open $document_path w]
 puts $document "==========="

@@ -107,11 +107,19 @@ def fault_spec(design):
     raise InputError(f"{design} has no bist_fault run")
 
 
+# the documents and pictures that the build writes are not local changes
+GENERATED = ["doc/bist_results.rst", "doc/ir_results.rst", "doc/chains.rst", "doc/images/tseq_slice_routed.png",
+             "doc/images/tseq_top_routed.png", "doc/images/tseq_top_ir.png"]
+
+
 def revision():
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True)
     if commit.returncode:
         raise InputError("git cannot name the commit")
-    changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
+    changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ":/",
+                              *[f":(top,exclude){path}" for path in GENERATED]], capture_output=True, text=True)
+    if changes.returncode:
+        raise InputError("git cannot tell the state of the tree")
     return commit.stdout.strip() + (" with local changes" if changes.stdout.strip() else "")
 
 

@@ -295,9 +295,15 @@ proc wrap {text} {
     return [join $lines \n]
 }
 
+# the documents and pictures that the build writes are not local changes
 proc revision {} {
+    set generated {doc/bist_results.rst doc/ir_results.rst doc/chains.rst doc/images/tseq_slice_routed.png
+        doc/images/tseq_top_routed.png doc/images/tseq_top_ir.png}
+    set pathspecs [concat :/ [lmap path $generated { string cat ":(top,exclude)" $path }]]
     if {[catch {exec git rev-parse --short HEAD} commit]} { check_error "git cannot name the commit" }
-    if {[catch {exec git status --porcelain --untracked-files=no} changes]} { check_error "git cannot tell the state of the tree" }
+    if {[catch {exec git status --porcelain --untracked-files=no -- {*}$pathspecs} changes]} {
+        check_error "git cannot tell the state of the tree"
+    }
     return [expr {$changes eq "" ? $commit : "$commit with local changes"}]
 }
 
