@@ -257,10 +257,14 @@ clean:
 
 PYTHON_EXE ?= python3
 
-# pictures of the routed levels for the documents, signal metals only
-pictures: $(SLICE)/final.gds $(TOP)/final.gds flow/layout_picture.py
-	$(PYTHON_EXE) flow/layout_picture.py $(SLICE)/final.gds doc/images/tseq_slice_routed.png 400
-	$(PYTHON_EXE) flow/layout_picture.py $(TOP)/final.gds doc/images/tseq_top_routed.png 1000
+# pictures of the routed levels for the documents, signal metals under the outlines of the slices and macros
+# each picture is drawn at the width the documents show it, so that its labels are not scaled.
+pictures: $(SLICE)/final.gds $(TOP)/final.gds $(SLICE)/views/tseq_slice.lef flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $(SLICE)/final.gds doc/images/tseq_slice_routed.png 300 \
+		$(PLATFORM)/lef/fakeregfile_128x64.lef
+	$(PYTHON_EXE) flow/layout_picture.py $(TOP)/final.gds doc/images/tseq_top_routed.png 640 \
+		$(SLICE)/views/tseq_slice.lef $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeram_256x64.lef \
+		$(PLATFORM)/lef/fakeregfile_128x64.lef
 
 # the project's own checks
 include scripts/checks.mk
