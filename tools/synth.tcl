@@ -42,10 +42,12 @@ link_design
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
 
-# constraints, func mode with the scan controls free
+# constraints, func mode with the scan controls free, or those that SYNTH_SDC names
 set sdc_mode func
 set sdc_scan_free 1
-read_sdc -read_dir /opt/signoff [file normalize constraints/$top.sdc]
+set constraints constraints/$top.sdc
+if {[info exists ::env(SYNTH_SDC)]} { set constraints $::env(SYNTH_SDC) }
+read_sdc -read_dir /opt/signoff [file normalize $constraints]
 
 synthesize -stages $out/stages
 report_results > $out/results.txt
