@@ -13,7 +13,7 @@ TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 	global-slice views-slice paths equivalence early early-slice early-top early-placed \
 	route-slice gds-slice route-top gds-top chains clocks power-sources macro-libs signoff-slice signoff-top \
 	check-floorplan check-floorplan-slice check-floorplan-top test-flow \
-	ci-signoff sim model signoff clean pictures FORCE
+	ci-signoff sim sim_runs model signoff clean pictures FORCE
 
 all: place-slice place-top
 
@@ -87,10 +87,12 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
-# $(call stream,LEVEL,MACRO_LEFS,MACRO_GDS)
-stream = klayout -zz -rd design=$(1) -rd def_file=$(BUILD)/$(1)/final.def -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
+# $(call stream,LEVEL,MACRO_LEFS,MACRO_GDS,FOLDER): FOLDER/final.gds from FOLDER/final.def, FOLDER by default
+# the level's own build folder
+stream = klayout -zz -rd design=$(1) -rd def_file=$(or $(4),$(BUILD)/$(1))/final.def -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
 	-rd lefs="$(CELL_LEFS) $(2)" -rd gds_files="$(CELL_GDS) $(3)" -rd allow_empty='fake.*' \
-	-rd out=$(BUILD)/$(1)/final.gds -r flow/stream.py > $(BUILD)/$(1)/logs/stream.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/stream.log; exit 1)
+	-rd out=$(or $(4),$(BUILD)/$(1))/final.gds -r flow/stream.py > $(or $(4),$(BUILD)/$(1))/logs/stream.log 2>&1 \
+	|| (tail -20 $(or $(4),$(BUILD)/$(1))/logs/stream.log; exit 1)
 
 $(SLICE)/final.gds: $(SLICE)/13_final.odb flow/stream.py
 	$(call stream,tseq_slice,$(PLATFORM)/lef/fakeregfile_128x64.lef,)
@@ -210,12 +212,16 @@ $(BUILD)/tb/obj/tseq_tb: $(BENCH_FILES)
 		-Mdir $(BUILD)/tb/obj -o tseq_tb -j $(SIDE_THREADS) > $(BUILD)/tb/build.log 2>&1 || (tail -20 $(BUILD)/tb/build.log; exit 1)
 
 sim: $(BUILD)/tb/obj/tseq_tb
+	@$(MAKE) --no-print-directory sim_runs BENCH_BINARY=$< BENCH_LOGS=$(BUILD)/tb
+
+# every run of a built testbench, BENCH_BINARY, with its logs in BENCH_LOGS
+sim_runs:
 	@for run in $(BENCH_RUNS); do \
 		name=$$(echo $$run | sed 's/^+test=//; s/@.*//'); \
-		$(BUILD)/tb/obj/tseq_tb $$(echo $$run | tr '@' ' ') +period_ns=1.111 > $(BUILD)/tb/$$name.log 2>&1; \
-		printf '%-10s %s\n' $$name "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/tb/$$name.log | tail -1)"; \
-		grep -h '^FIGURE' $(BUILD)/tb/$$name.log || true; \
-		[ "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/tb/$$name.log | tail -1)" = "BENCH PASS" ] || status=1; \
+		$(BENCH_BINARY) $$(echo $$run | tr '@' ' ') +period_ns=1.111 > $(BENCH_LOGS)/$$name.log 2>&1; \
+		printf '%-10s %s\n' $$name "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_LOGS)/$$name.log | tail -1)"; \
+		grep -h '^FIGURE' $(BENCH_LOGS)/$$name.log || true; \
+		[ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_LOGS)/$$name.log | tail -1)" = "BENCH PASS" ] || status=1; \
 	done; exit $${status:-0}
 
 $(BUILD)/tb/demo/demo: model/tseq_model_pkg.sv model/tseq_loop_demo.sv
@@ -271,4 +277,5 @@ include scripts/checks.mk
 
 # hand-off views, and the BIST and IR results
 include flow/views.mk
+include flow/eco.mk
 include scripts/results.mk
