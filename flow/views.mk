@@ -6,6 +6,8 @@ VIEWS_SLICE_IN ?= $(SLICE)
 VIEWS_TOP_IN ?= $(TOP)
 VIEW_MODES := func shift capture bist
 VIEW_LOGS := $(VIEWS)/logs
+# the database whose chains the chain lists trace
+VIEWS_CHAINS_STAGE ?= 8_chains
 
 .PHONY: views views-tseq_slice views-tseq_top test-views
 
@@ -48,11 +50,11 @@ $(VIEW_LOGS)/$(1)/constraints.sum: $(2)/13_final.odb flow/views_sdc.tcl flow/com
 		constraints/$(1).sdc /opt/signoff/sdc.tcl $(3) FORCE
 	$$(refresh_sum)
 
-$(VIEW_LOGS)/$(1)/chains.sum: $(2)/8_chains.odb $(VIEWS)/$(1)/$(1).v flow/views_chains.tcl flow/chain_trace.tcl \
+$(VIEW_LOGS)/$(1)/chains.sum: $(2)/$(VIEWS_CHAINS_STAGE).odb $(VIEWS)/$(1)/$(1).v flow/views_chains.tcl flow/chain_trace.tcl \
 		flow/common.tcl flow/$(1)/settings.tcl constraints/$(1).sdc $(4) FORCE
 	$$(refresh_sum)
 $(VIEWS)/$(1)/scan_chains/chains.tsv: $(VIEW_LOGS)/$(1)/chains.sum
-	$$(call view_layout,$(1),$(2),flow/views_chains.tcl,chains,,$(1) chain lists)
+	$$(call view_layout,$(1),$(2),flow/views_chains.tcl,chains,CHAINS_STAGE=$(VIEWS_CHAINS_STAGE),$(1) chain lists)
 
 views-$(1): $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef \
 	$(foreach corner,slow typical fast,$(VIEWS)/$(1)/$(1)_$(corner).lib) \

@@ -2,7 +2,8 @@ source flow/common.tcl
 source flow/chain_trace.tcl
 set folder $::env(VIEWS_OUT)/scan_chains
 set netlist [expr {[info exists ::env(FINAL_NETLIST)] ? $::env(FINAL_NETLIST) : "$::env(VIEWS_OUT)/$level.v"}]
-open_stage $build/8_chains.odb
+set chains_stage [expr {[info exists ::env(CHAINS_STAGE)] ? $::env(CHAINS_STAGE) : "8_chains"}]
+open_stage $build/$chains_stage.odb
 
 set domains [register_clocks]
 set commit [exec git rev-parse --short HEAD]
@@ -79,7 +80,7 @@ foreach port [scan_inputs] {
     set file chain_$chain.txt
     set channel [open $folder/$file w]
     puts $channel "# scan chain $chain of $level, written by flow/views_chains.tcl (make views, commit $commit)"
-    puts $channel "# order and polarity from the stitched database (8_chains), cells from the final netlist"
+    puts $channel "# order and polarity from the stitched database ($chains_stage), cells from the final netlist"
     puts $channel "# $flops flops and $latches lockup latches from $port to $scan_out, $inverting elements inverting"
     puts $channel "# bit counts the flops from the scan input; a lockup latch holds no bit of its own"
     puts $channel "kind\tbit\tinstance\tcell\tclock\tpolarity"

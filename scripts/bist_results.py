@@ -138,6 +138,7 @@ def main():
     parser.add_argument("--design", default="designs/tseq_top.json")
     parser.add_argument("--output", required=True)
     parser.add_argument("--target", default="make bist-results")
+    parser.add_argument("--release", default="1.0")
     arguments = parser.parse_args()
 
     clean = read_tests(arguments.bist_log)
@@ -205,7 +206,8 @@ def main():
         f"Memory BIST runs March C- on all {MACROS} SRAM macros of the block at once. It is started and read through "
         "the TAP, and the engines report done and fail for each macro (*Top Datapath*, section Memory BIST).",
         "The figures come from the testbench's ``bist`` and ``bist_fault`` runs in gate-level simulation of the "
-        "routed netlists: the top's netlist with the slice's netlist in all four slice instances, the project's SRAM "
+        f"routed netlists of release {arguments.release}: the top's netlist with the slice's netlist in all four slice "
+        "instances, the project's SRAM "
         "models, and cell models made from the kit's typical Liberty, without fill and tap cells. The simulator runs "
         "in four states from an unknown start and without delays, so the runs show the function of the routed "
         "netlists and the cycle counts. The timing of the BIST paths at 900 MHz is signed off in the bist mode.",

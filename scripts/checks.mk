@@ -41,6 +41,7 @@ CHECK_RTL := rtl/common/tseq_pkg.sv $(filter-out rtl/common/tseq_pkg.sv,$(sort $
 	$(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 CHECK_MODELS := rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv
 CHECK_BENCH := tb/tseq_tb_pkg.sv model/tseq_model_pkg.sv tb/tseq_axi_master.sv tb/tseq_tap_driver.sv tb/tseq_tb.sv
+CHECK_PKG := rtl/common/tseq_pkg.sv
 
 CHECKS := macro-liberty bump-sources utilization layout-rules clock-tree slvt-share hold-buffers chain-balance scan-shift \
 	loop-latency xcheck flat-timing power-loads
@@ -200,7 +201,7 @@ POWER := $(CHECKS_DIR)/power
 $(POWER)/cells.v: scripts/cell_models.tcl
 	@mkdir -p $(@D)
 	OUTPUT=$@ yosys -q -c scripts/cell_models.tcl
-POWER_FILES = $(POWER)/cells.v $(CHECK_MODELS) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST) rtl/common/tseq_pkg.sv \
+POWER_FILES = $(POWER)/cells.v $(CHECK_MODELS) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_PKG) \
 	$(CHECK_BENCH) scripts/power_window.sv
 $(POWER)/obj/tseq_tb: $(POWER_FILES)
 	verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \

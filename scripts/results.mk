@@ -7,6 +7,9 @@ RESULTS_CPUS ?= 0-$$(($(SIDE_THREADS) - 1))
 BIST_DOC ?= doc/bist_results.rst
 IR_DOC ?= doc/ir_results.rst
 IR_PICTURE ?= doc/images/tseq_top_ir.png
+RESULTS_SLICE_CONFIG ?= signoff/tseq_slice.toml
+BIST_RELEASE ?= 1.0
+RESULTS_TOP_CONFIG ?= signoff/tseq_top.toml
 
 .PHONY: bist-results ir-results results-loads test-results
 
@@ -23,7 +26,7 @@ $(BIST_DIR)/cells.v: scripts/cell_models.tcl
 $(BIST_DIR)/files.f: $(BIST_DIR)/cells.v $(RESULTS_SLICE)/final.v $(RESULTS_TOP)/final.v
 	grep -E -v '$(SCAN_PHYSICAL)' $(RESULTS_TOP)/final.v > $(BIST_DIR)/tseq_top.v
 	grep -E -v '$(SCAN_PHYSICAL)' $(RESULTS_SLICE)/final.v > $(BIST_DIR)/tseq_slice.v
-	printf '%s\n' $(BIST_DIR)/cells.v $(CHECK_MODELS) $(BIST_DIR)/tseq_slice.v $(BIST_DIR)/tseq_top.v rtl/common/tseq_pkg.sv \
+	printf '%s\n' $(BIST_DIR)/cells.v $(CHECK_MODELS) $(BIST_DIR)/tseq_slice.v $(BIST_DIR)/tseq_top.v $(CHECK_PKG) \
 		$(CHECK_BENCH) > $@
 
 # $(call bist_run,LOG,PLUSARGS)
@@ -37,7 +40,7 @@ $(BIST_DIR)/bist_fault.log: $(BIST_DIR)/files.f $(CHECK_MODELS) $(CHECK_BENCH) d
 	$(call bist_run,$@,$(foreach word,$(BIST_FAULT_RUN),'$(word)'))
 
 bist-results: $(BIST_DIR)/bist.log $(BIST_DIR)/bist_fault.log
-	$(PYTHON) scripts/bist_results.py $^ --output $(BIST_DOC)
+	$(PYTHON) scripts/bist_results.py $^ --output $(BIST_DOC) --release $(BIST_RELEASE)
 	$(PYTHON) -m docutils --halt=warning $(BIST_DOC) /dev/null
 
 # activity windows of both loads, made by the power check's own rules from these netlists
@@ -52,10 +55,10 @@ IR_DIR := $(RESULTS_DIR)/ir
 IR_ENV = SLICE_VIEWS=$(RESULTS_SLICE)/views MACRO_LIBERTY=$(BUILD)/macros \
 	SAIF_WORKLOAD=$(RESULTS_LOADS)/power/workload_window.saif SAIF_BIST=$(RESULTS_LOADS)/power/bist_window.saif
 IR_SLICE_ENV = LEVEL=tseq_slice BUILD_DIR=$(RESULTS_SLICE) STAGE=$(RESULTS_SLICE)/13_final.odb \
-	PARASITICS=$(RESULTS_SLICE)/final.spef LIMITS=signoff/tseq_slice.limits.toml CONFIG=signoff/tseq_slice.toml \
+	PARASITICS=$(RESULTS_SLICE)/final.spef LIMITS=signoff/tseq_slice.limits.toml CONFIG=$(RESULTS_SLICE_CONFIG) \
 	OUTPUT=$(IR_DIR)/tseq_slice.tsv
 IR_TOP_ENV = LEVEL=tseq_top BUILD_DIR=$(RESULTS_TOP) STAGE=$(RESULTS_TOP)/13_final.odb \
-	PARASITICS=$(RESULTS_TOP)/final.spef LIMITS=signoff/tseq_top.limits.toml CONFIG=signoff/tseq_top.toml \
+	PARASITICS=$(RESULTS_TOP)/final.spef LIMITS=signoff/tseq_top.limits.toml CONFIG=$(RESULTS_TOP_CONFIG) \
 	OUTPUT=$(IR_DIR)/tseq_top.tsv SLICE_TABLE=$(IR_DIR)/tseq_slice.tsv
 
 # $(call ir_layout,NAME,ENVIRONMENT): a layout session that shows only the script's report
