@@ -279,7 +279,7 @@ EXTEST are not provided.
    * - IDCODE
      - 0001
      - 32
-     - 0x17E51001 (version 0x1 in bits 31:28, part number 0x7E51 in bits
+     - 0x27E51001 (version 0x2 in bits 31:28, part number 0x7E51 in bits
        27:12, manufacturer 0x000 in bits 11:1, bit 0 set)
      - nothing
      - IDCODE, which ``tap_trst_n`` and Test-Logic-Reset load
@@ -301,6 +301,11 @@ EXTEST are not provided.
      - 0
      - nothing
      - BYPASS and every other code (0000, 0010 to 0111, 1010 to 1110)
+
+Release 1.0 captures 0x17E51001 in IDCODE, with version 0x1 in bits 31:28.
+The part number and the manufacturer field are the same in both releases.
+The manufacturer field is set at chip integration (*Integration Notes*,
+section Scan and TAP).
 
 =====  =======  ==================================================
 bits   access   MBIST data register

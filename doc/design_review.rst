@@ -228,3 +228,82 @@ written, and its fix is in the RTL and in `Tracking Loop <loop.html>`__
        cycle that never came makes no compare, counter step, record or
        pointer step, and that the first vector compared after realignment
        is the first uncompared one
+
+
+Release 1.1
+===========
+
+Findings E1 to E5 come from the review of the release 1.1 change, made by ECO
+on the 1.0 layouts. Their fixes are in *Vanern-TSEQ Specification*, section
+Release 1.1, in *Interface Specification*, section Slice registers, and in
+the ECO's scripts and sign-off configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - Stitched by placement, the 34 new flops fell into one or two slice
+       segments, since each segment is a strip about 7 um wide. All in one
+       segment made four top chains of 505 to 506 flops against 472, 7% over
+       the shortest. Split over two, they made chains of 489 to 490, 3.6%
+       over. Both break the 3% that the specification allows.
+     - The new flops are spread by count over all eight segments of the
+       slice, four or five in each, and stitched by placement within each
+       segment. Chains are 476 to 478 flops long.
+     - the chain report and the ``chain-balance`` check on the 1.1
+       databases, and the scan shift through all 32 chains on the 1.1
+       netlists
+   * - E2
+     - high
+     - A logic difference taken from a resynthesis copied all 32 cones of the
+       read-data registers, each a 30-source multiplexer that takes in the
+       512 fail-count bits, and came to hundreds of cells. Sweeping the old
+       cones removed 1.0 cells, which fails the frozen placement, and keeping
+       them left dead logic in the layout.
+     - A small difference written by hand: in the slice the counters, the
+       decode of offset 0x3C and an AND-OR ahead of each read-data
+       register's D pin, and at the top the three constant bits, each
+       re-tied or given one gate. Equivalence proves each ECO netlist
+       against the patched RTL resynthesized.
+     - the ``equiv`` and ``rtl`` checks of both ECO sign-off runs, and
+       their frozen-layout figures of cells moved and cells removed
+   * - E3
+     - medium
+     - The lock was taken at P3 and the state at P7. At a clean pattern
+       end the stopped DUT clock dropped the lock while the state still
+       showed RUN, so a clean run read one lock loss and two or three
+       unlocked windows.
+     - Both fields count at P7, with the lock bit that reaches the pointer
+       with its window. The field of unlocked windows, which would saturate
+       after 73 us of a stopped clock, is replaced by a count of the matches
+       accepted.
+     - testbench run ``loop``: a clean pattern end with a stopped clock reads
+       0 lock losses and 1 match, and lock losses and realignments in
+       mid-pattern are counted exactly
+   * - E4
+     - medium
+     - The goal of keeping the 1.0 margins as nearly as the added logic
+       allowed set no bound. A new lock-fall flop repaired to the flow's
+       5 ps hold margin passed at each level, and flat timing, 4 to 6 ps
+       worse inside a block, then failed.
+     - Numeric ECO goals: setup slack of at least 60 ps and hold slack of
+       at least 12 ps in the slice, 30 ps and 9 ps at the top, and 20 ps and
+       8 ps in flat timing.
+     - the goals of both ECO sign-off runs, and the ``flat-timing`` check on
+       the 1.1 netlists
+   * - E5
+     - medium
+     - A new IDCODE constant of 0x27E51001 overwrote the manufacturer field
+       that the integrator sets in the common package, so the chip's JTAG
+       identification check failed or the patch no longer applied.
+     - Only the version field (bits 31:28) changes, from 1 to 2. The part
+       number and the manufacturer field stay separate constants.
+     - testbench IDCODE read on the patched RTL and on the 1.1 netlists
+       (runs ``bist`` and ``regs``)

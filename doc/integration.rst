@@ -9,8 +9,14 @@ vector stream, AXI4-Lite, clocks and resets on its north edge, and JTAG and
 scan on its west edge. Ports and registers are specified in `Interface
 Specification <interface.html>`__.
 
-Figures from the hand-off views come from ``make views`` in the release
+Figures from the hand-off views come from ``make views`` in the release 1.0
 build (run 017, commit 7483173). The others name their own source.
+
+These notes describe release 1.1, which is made by ECO on the 1.0 layouts
+(*Vanern-TSEQ Specification*, section Release 1.1). It keeps the outlines,
+pins and constraints of 1.0, and its views are written by ``make eco-views``
+into ``build/eco/views``. A figure below that names no release is that of
+release 1.0.
 
 
 Outline and pins
@@ -167,12 +173,16 @@ Scan and TAP
 
 The block has 32 scan chains. Chain i runs from ``scan_in_i[i]`` through a
 segment of 108 or 109 of the top's flops and a lockup latch into segment
-i mod 8 of slice i/8, whose scan output drives ``scan_out_o[i]``. Chains are
-471 or 472 flops long, with 33 lockup latches in all, one at every passage
-into a slice and one where chain 7 passes from ``axi_clk`` to ``clk``
-flops. Every scan flop shifts through its inverting ``QN``, so a chain of odd
-length returns its input inverted. The chain report (`Scan Chains
-<chains.html>`__) gives every chain and latch.
+i mod 8 of slice i/8, whose scan output drives ``scan_out_o[i]``. In
+release 1.1 each slice segment holds 368 or 369 flops, four or five of them
+new flops of the lock statistics, and chains are 476 to 478 flops long. In
+release 1.0 each slice segment holds 364 flops and chains are 472 or 473
+flops long. Both releases have 33 lockup latches, one at every passage
+into a slice and one where chain 7 passes from ``axi_clk`` to ``clk`` flops.
+Every scan flop shifts through its inverting ``QN``, so a chain of odd length
+returns its input inverted. The chain report (`Scan Chains <chains.html>`__)
+gives every chain and latch of release 1.0, and ``make eco-chains`` reports
+those of release 1.1.
 
 Scan mode is set through the TAP (SCAN instruction), and ``scan_en_i`` is a
 port that selects shift while it is high. ``scan_out_o`` is low while
@@ -193,11 +203,12 @@ func       TAP reset, or 0 in the SCAN data register
 
 In the chip's JTAG chain the block's TAP has a 4-bit instruction register,
 which captures 0001, and a 1-bit bypass register, which every unlisted code
-selects. Its IDCODE is 0x17E51001, with the manufacturer field at 0x000 in
-this release. The field is set in the common package at chip integration,
-which requires a rebuild of the top. ``tap_tdo_oe_o`` is high only in
-Shift-IR and Shift-DR, so the block can share a TDO line or sit in a daisy
-chain of TAPs. The TAP has no boundary-scan register. The BIST result is
+selects. Its IDCODE is 0x27E51001, version 2 with part number 0x7E51, and
+release 1.0 gives 0x17E51001, version 1. The manufacturer field reads 0x000
+in the block in both releases. It is set in the common package at chip
+integration, which requires a rebuild of the top. ``tap_tdo_oe_o`` is high
+only in Shift-IR and Shift-DR, so the block can share a TDO line or sit in a
+daisy chain of TAPs. The TAP has no boundary-scan register. The BIST result is
 read through the MBIST data register, and the test takes less than 5,000
 ``clk`` cycles.
 

@@ -7,7 +7,8 @@ Software and the chip see Vanern-TSEQ through the ports and registers of
 ``tseq_slice``. Bit numbering is little-endian, pin p is 0 to 15, sample s
 is 0 to 7 with 0 the earliest, and strobe s is 0 for strobe A and 1 for strobe
 B. Values in hexadecimal carry a ``0x`` prefix. The design itself is described
-in `Vanern-TSEQ Specification <plan.html>`__.
+in `Vanern-TSEQ Specification <plan.html>`__. This document describes release
+1.1, and the values in which release 1.0 differs are listed in `Release 1.0`_.
 
 
 Ports of tseq_top
@@ -294,7 +295,8 @@ AXI-side registers
 ======  =================  ======  ==========  ===============================================
 offset  name               access  reset       fields
 ======  =================  ======  ==========  ===============================================
-0x00    ``ID``             R       0x7E510100  design identifier
+0x00    ``ID``             R       0x7E510101  31:16 part number 0x7E51, 15:8 major
+                                               revision 1, 7:0 minor revision 1
 0x04    ``SCRATCH``        RW      0           31:0 free for software
 0x08    ``IRQ_ENABLE``     RW      0           0 pattern done, 1 slice error, 2 BIST refused,
                                                3 log drop
@@ -385,6 +387,8 @@ offset  name                 access  reset       fields
                                                  31:16 windows with two, each saturating
 0x34    ``RECORD_COUNT``     R       0           31:0 fail records made, wraps
 0x38    ``VECTOR_INDEX``     R       0           28:0 index of the next vector to compare
+0x3C    ``LOCK_STATS``       R       0           15:0 lock losses, 31:16 matches accepted, each
+                                                 saturating
 0x40    ``FAIL_COUNT<j>``    R       0           j = 0 to 15 at offset 0x40 + 4j: 15:0 pin-strobe 2j,
                                                  31:16 pin-strobe 2j+1, 16 bits saturating
 ======  ===================  ======  ==========  ======================================================
@@ -401,8 +405,20 @@ condition.
 ``ARM`` moves the slice to ARMED from any state and clears done. ``DISARM``
 moves it to IDLE. Neither empties the buffer or moves the pointer.
 ``CLEAR_COUNTS`` clears the fail counters and ``COMPARE_COUNT``,
-``SLIP_COUNT`` and ``RECORD_COUNT``. The deskew is added to both strobe
-offsets of its pin. Pin-strobe 2p+s is pin p, strobe s.
+``SLIP_COUNT``, ``RECORD_COUNT`` and ``LOCK_STATS``. The deskew is added to
+both strobe offsets of its pin. Pin-strobe 2p+s is pin p, strobe s.
+
+``LOCK_STATS`` holds two counts of a slice's tracking. Bits 15:0 count lock
+losses, the windows in which the lock falls while the slice is ARMED or in
+RUN. Bits 31:16 count the matches accepted, which are the entries to RUN. Both
+fields are taken at P7, from the lock bit that each window carries to the
+vector pointer and the state in which the pointer takes that window. A
+pattern that loses lock once in RUN and then realigns reads 1 lock loss and
+2 matches. Each field stops at 0xFFFF. ``CLEAR_COUNTS`` and reset clear both
+fields, and a clear in the cycle of a lock fall or a match wins (see
+`Concurrent requests`_). A pattern that ends cleanly, with the DUT clock
+stopping after the last vector, reads 0 lock losses and 1 match, because the
+slice is IDLE by the window in which the missing edge is found.
 
 
 Log hand-over and pattern done
@@ -500,13 +516,13 @@ by five ``tck`` cycles with ``tap_tms_i`` high. The instruction register has
 ===========  ========  ==========  ===============================================
 instruction  code      DR length   function
 ===========  ========  ==========  ===============================================
-IDCODE       0001      32          0x17E51001, selected after reset
+IDCODE       0001      32          0x27E51001, selected after reset
 MBIST        1000      32          BIST start and results
 SCAN         1001      1           the ``scan_mode`` flop
 BYPASS       1111      1           bypass, also selected by every unlisted code
 ===========  ========  ==========  ===============================================
 
-The IDCODE is version 1, part number 0x7E51 and manufacturer field 0x000,
+The IDCODE is version 2, part number 0x7E51 and manufacturer field 0x000,
 which is set at chip integration.
 
 =====  ===========================================================================
@@ -615,8 +631,10 @@ accept both.
        the pointer holds.
    * - ``ARM`` and ``DISARM`` in one write
      - ``DISARM`` wins. The slice enters IDLE and done is not cleared.
-   * - ``CLEAR_COUNTS`` in the cycle of a compare
-     - The counters read 0 after the write. That compare is not counted.
+   * - ``CLEAR_COUNTS`` in the cycle of a compare, a lock fall or an
+       accepted match
+     - The counters read 0 after the write. That compare, lock fall or
+       match is not counted.
    * - W1C of a status bit in the cycle in which it is set again
      - The bit stays set.
    * - BIST start during a pattern, with accepted vectors, with unread
@@ -667,3 +685,18 @@ accept both.
        to leave reset. Then a write that can be accepted goes first.
    * - write with partial strobes
      - Ignored, SLVERR.
+
+
+Release 1.0
+===========
+
+Release 1.0 differs from release 1.1 only in the values below. Everything else
+in this document applies to both.
+
+=====================  ===================================  ===================================
+item                   release 1.1                          release 1.0
+=====================  ===================================  ===================================
+slice offset 0x3C      ``LOCK_STATS``                       empty offset, reads 0
+``ID``                 0x7E510101, minor revision 1         0x7E510100, minor revision 0
+TAP IDCODE             0x27E51001, version 2                0x17E51001, version 1
+=====================  ===================================  ===================================

@@ -594,3 +594,51 @@ The testbench's workload run reports the throughput as input words per cycle
 (at least 4), and its BIST run reports the BIST cycles. The project's own
 scripts measure utilization, skew, insertion delay, the SLVT share, the
 hold-buffer area, the chain balance and the BIST cycles.
+
+
+Release 1.1
+===========
+
+Release 1.1 adds one slice register, ``LOCK_STATS`` at offset 0x3C, which
+counts the windows in which a slice in ARMED or RUN loses lock and the
+matches that it accepts. The top's ``ID`` reads 0x7E510101 (minor revision 1)
+and the TAP's IDCODE carries version 2 (0x27E51001 in the block). In release
+1.0 the offset holds no register and reads 0, ``ID`` reads 0x7E510100 and
+the IDCODE version is 1. The register is specified in *Interface
+Specification*, section Slice registers.
+
+Both counts are taken at P7, where the vector pointer sees each window's lock
+bit beside the state in which it takes that window, so each count stays on
+the window that the state belongs to. The loop's lock at P3 runs four stages
+ahead of the state. When the DUT clock stops after a pattern's last vector,
+the lock falls at P3 while the state at P7 still shows RUN, and a count made
+there would give a clean pattern a lock loss. At P7 the slice is IDLE by the
+window in which the missing edge is found, so a clean end reads 0 lock
+losses. Counting at P7 also keeps the new load off P3, whose accumulator
+update and slip decision must close in one cycle (see `Loop latency`_).
+
+The release is made by ECO on the signed-off 1.0 layouts. The 1.0 RTL,
+constraints and layout scripts stay as they are. The change is a patch in
+``eco/`` to the RTL, the testbench and the reference model, which make
+applies to a copy, and every 1.1 result is written under ``build/eco/``. The
+ECO netlist is the logic difference written small. In the slice it holds the
+two counters, the lock-fall detection at P7 (a flop of the previous window's
+lock and one of whether the previous window was in RUN), a decode of offset
+0x3C and an AND-OR ahead of the D pin of each read-data register, where the
+1.0 read multiplexer gives 0 for that offset. At the top it changes three
+constant bits:
+
+* ``ID`` bit 0, by an OR ahead of the last AND-OR of its read-data register,
+  fed by the ``ID`` select term that bit 8 already uses,
+* IDCODE bit 28, by tying low the capture term's input of its AND-OR,
+* IDCODE bit 29, by an OR of that capture term ahead of its D pin.
+
+The slice gains 198 cells from the difference netlist, 34 of them scan
+flops, and the top gains 3. No 1.0 cell is moved or removed, and equivalence
+proves each ECO netlist against the patched RTL resynthesized. The new flops
+are spread by count over the slice's eight chain segments, four or five in
+each, and stitched by placement within each segment, so the chains stay
+within 3% at 476 to 478 flops. The ECO must leave at least 60 ps of setup and
+12 ps of hold slack in the slice, 30 ps and 9 ps at the top, and 20 ps and
+8 ps in flat timing of the block. The reasons for these choices are given in
+*Design Review*, findings E1 to E5.
