@@ -67,8 +67,8 @@ set new_cells {}
 # taps: each 1.0 net that the difference reads feeds it through one buffer beside the net's driver, so that
 # the 1.0 net gains one load and no wire, since some of them lie on the slice's critical paths
 set taps {}
-proc tap {net name} {
-    set buffer [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_R] eco_tap_$name]
+proc tap {net name {master BUFx2_ASAP7_75t_R}} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster $master] eco_tap_$name]
     $buffer setLocation {*}[location [[driver_of $net] getInst]]
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $::block eco_net_tap_$name]
@@ -216,23 +216,10 @@ foreach iterm [dict get $deferred clk] {
     }
 }
 
-# reset: the nearest net of the port's buffer tree
-set reset_nets {}
-set pending [list [[$block findBTerm rst_n] getNet]]
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set driver [driver_of $net]
-    if {$driver ne "NULL"} { lappend reset_nets [list [location [$driver getInst]] $net] }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-            lappend pending [[[$iterm getInst] findITerm Y] getNet]
-        }
-    }
-}
-set reset_net [nearest $centre $reset_nets]
-set reset_tap [tap $reset_net reset]
+# reset: the slice registers its reset port once before it fans out, so the new flops take that register's
+# inverted output through an inverting tap
+set reset_tap [tap [inverted_output reset_n] reset INVx2_ASAP7_75t_R]
 foreach iterm [dict get $deferred rst_n] { $iterm connect $reset_tap }
-puts "eco: reset from [$reset_net getName], one of [llength $reset_nets] nets of the tree"
 
 # scan: the new flops dealt to the eight segments by count, west to east, and each put between the two
 # neighbouring flops of its segment where it adds the least wire

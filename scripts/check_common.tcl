@@ -1,4 +1,5 @@
 source flow/common.tcl
+set checks_dir [expr {[info exists ::env(CHECKS_DIR)] ? $::env(CHECKS_DIR) : "build/checks"}]
 
 # a line of the check's report, also kept in CHECK_REPORT when it is set
 proc say {line} {

@@ -49,9 +49,9 @@ CHECKS := macro-liberty bump-sources utilization layout-rules clock-tree slvt-sh
 .PHONY: checks checks-start test-checks test-scan-shift $(CHECKS)
 
 # each level's session, and what flat timing and power read
-SLICE_ENV = CLOCKS_DIR=$(CHECKS_DIR)/clocks LEVEL=tseq_slice BUILD_DIR=$(CHECK_SLICE) STAGE=$(CHECK_SLICE_DB)
-TOP_ENV = CLOCKS_DIR=$(CHECKS_DIR)/clocks LEVEL=tseq_top BUILD_DIR=$(CHECK_TOP) STAGE=$(CHECK_TOP_DB)
-FLAT_ENV = LEVEL=tseq_top BUILD_DIR=$(CHECK_TOP) TREE=$(CHECK_TREE) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+SLICE_ENV = CHECKS_DIR=$(CHECKS_DIR) CLOCKS_DIR=$(CHECKS_DIR)/clocks LEVEL=tseq_slice BUILD_DIR=$(CHECK_SLICE) STAGE=$(CHECK_SLICE_DB)
+TOP_ENV = CHECKS_DIR=$(CHECKS_DIR) CLOCKS_DIR=$(CHECKS_DIR)/clocks LEVEL=tseq_top BUILD_DIR=$(CHECK_TOP) STAGE=$(CHECK_TOP_DB)
+FLAT_ENV = LEVEL=tseq_top BUILD_DIR=$(CHECK_TOP) TREE=$(CHECK_TREE) TOP_NETLIST=$(CHECK_TOP_NETLIST) FOLDER=$(CHECKS_DIR)/flat \
 	SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF)
 POWER_ENV = TREE=$(CHECK_TREE) MACRO_LIBERTY=$(CHECKS_DIR)/macro_liberty
 
@@ -95,7 +95,7 @@ bump-sources:
 utilization:
 	@$(call verdict,utilization slice,$(call check_layout,scripts/utilization.tcl,utilization_slice,$(SLICE_ENV)))
 	@$(call verdict,utilization slice start,$(call check_layout,scripts/utilization.tcl,utilization_start,\
-		LEVEL=tseq_slice BUILD_DIR=$(CHECK_SLICE) STAGE=$(CHECK_SLICE_START) START_PCT=53))
+		CHECKS_DIR=$(CHECKS_DIR) LEVEL=tseq_slice BUILD_DIR=$(CHECK_SLICE) STAGE=$(CHECK_SLICE_START) START_PCT=53))
 	@$(call verdict,utilization top,$(call check_layout,scripts/utilization.tcl,utilization_top,$(TOP_ENV)))
 
 # keep-outs, macro orientation, pin sides, scan stitching and routing layers of each level

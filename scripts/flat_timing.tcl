@@ -4,6 +4,11 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set tree [expr {[info exists ::env(TREE)] && $::env(TREE)}]
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set folder [expr {[info exists ::env(FOLDER)] ? $::env(FOLDER) : "build/checks/flat"}]
+
+# margins kept flat: hold inside a slice reads 4 to 6 ps worse than the slice alone
+set setup_limit 20.0
+set hold_limit 8.0
 
 # libraries of both levels at one corner, with the SRAMs but without the slice's timing view, so that
 # the slice links as its netlist
@@ -54,7 +59,6 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set setup_total [sta::total_negative_slack -max]
 set hold_total [sta::total_negative_slack -min]
-set folder build/checks/flat
 file mkdir $folder
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $folder/${mode}_${corner}_setup.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $folder/${mode}_${corner}_hold.txt
@@ -78,5 +82,7 @@ say [format "%-7s %-4s setup %7s ps (slices %s, top %s), TNS %.1f; hold %7s ps (
     [ps $setup] [ps $setup_slices] [ps $setup_top] $setup_total [ps $hold] [ps $hold_slices] [ps $hold_top] $hold_total]
 write_rows $folder/${mode}_${corner}.tsv {mode corner setup_ps setup_slices_ps setup_top_ps setup_tns_ps hold_ps hold_slices_ps hold_top_ps hold_tns_ps} \
     [list [list $mode $corner [ps $setup] [ps $setup_slices] [ps $setup_top] [format %.1f $setup_total] [ps $hold] [ps $hold_slices] [ps $hold_top] [format %.1f $hold_total]]]
-if {$setup < 0 || $hold < 0} { check_fail [format "%s at %s: setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold] }
+if {$setup < $setup_limit || $hold < $hold_limit} {
+    check_fail [format "%s at %s: setup %.1f ps, hold %.1f ps, under %.0f and %.0f ps" $mode $corner $setup $hold $setup_limit $hold_limit]
+}
 say "flat_timing: PASS ($mode, $corner)"

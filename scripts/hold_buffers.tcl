@@ -41,7 +41,7 @@ if {[info exists ::env(SPOIL)] && $::env(SPOIL)} {
 lassign [areas $block] cells hold count
 set share [expr {100.0 * $hold / $cells}]
 say [format "%s %s: %d hold buffers of %.1f um2 in %.1f um2 of cells, %.2f%% (limit under %.0f%%)" $level $name $count $hold $cells $share $limit]
-write_rows build/checks/hold/$level.tsv {level database hold_buffers hold_um2 cells_um2 hold_pct} \
+write_rows $checks_dir/hold/$level.tsv {level database hold_buffers hold_um2 cells_um2 hold_pct} \
     [list [list $level $name $count [format %.1f $hold] [format %.1f $cells] [format %.2f $share]]]
 if {$share >= $limit} { check_fail [format "hold buffers are %.2f%% of the cell area of %s, not under %.0f%%" $share $level $limit] }
 say "hold_buffers: PASS"

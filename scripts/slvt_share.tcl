@@ -35,6 +35,6 @@ set slvt [expr {[dict exists $counts SL] ? [dict get $counts SL] : 0}]
 set share [expr {100.0 * $slvt / $cells}]
 say [format "%s %s: %d cells, %s, SLVT %.2f%% (limit %.0f%%)" $level $name $cells \
     [join [lmap {flavour count} $counts { format "%s %d" [dict get {R RVT L LVT SL SLVT SRAM SRAM} $flavour] $count }] ", "] $share $limit]
-write_rows build/checks/slvt/$level.tsv {level database cells slvt_cells slvt_pct} [list [list $level $name $cells $slvt [format %.2f $share]]]
+write_rows $checks_dir/slvt/$level.tsv {level database cells slvt_cells slvt_pct} [list [list $level $name $cells $slvt [format %.2f $share]]]
 if {$share > $limit} { check_fail [format "%.2f%% of the cells of %s are SLVT, over %.0f%%" $share $level $limit] }
 say "slvt_share: PASS"

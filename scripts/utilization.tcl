@@ -25,7 +25,7 @@ set percent [expr {100.0 * ($cells + $taps + $macros) / $core}]
 set ceiling [expr {100.0 * [lindex $utilization_limits 1]}]
 say [format "%s %s: core %.1f um2, cells %.1f um2, taps %.1f um2, macros %.1f um2, utilization %.1f%%" \
     $level $name $core $cells $taps $macros $percent]
-write_rows build/checks/utilization/${level}_$name.tsv {level database core_um2 cells_um2 taps_um2 macros_um2 utilization_pct} \
+write_rows $checks_dir/utilization/${level}_$name.tsv {level database core_um2 cells_um2 taps_um2 macros_um2 utilization_pct} \
     [list [list $level $name [format %.1f $core] [format %.1f $cells] [format %.1f $taps] [format %.1f $macros] [format %.2f $percent]]]
 
 # starting utilization
