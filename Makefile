@@ -138,7 +138,8 @@ $(SLICE)/reports/chains.tsv: $(SLICE)/reports/chains.sum
 $(TOP)/reports/chains.sum: $(SLICE)/reports/chains.tsv FORCE
 	$(call content_sum,$(TOP)/8_chains.odb $(SLICE)/reports/chains.tsv flow/chain_report.tcl flow/chain_trace.tcl flow/common.tcl)
 $(TOP)/reports/chains.tsv: $(TOP)/reports/chains.sum
-	LEVEL=tseq_top BUILD_DIR=$(TOP) $(call side_layout,flow/chain_report.tcl,$(TOP)/logs/chains.log) > /dev/null \
+	LEVEL=tseq_top BUILD_DIR=$(TOP) DOC=$(TOP)/reports/chains.rst \
+		$(call side_layout,flow/chain_report.tcl,$(TOP)/logs/chains.log) > /dev/null \
 		|| (tail -5 $(TOP)/logs/chains.log; exit 1)
 chains: $(TOP)/reports/chains.tsv
 	@grep '^chains:' $(SLICE)/logs/chains.log $(TOP)/logs/chains.log
@@ -194,9 +195,12 @@ test-flow: $(SLICE)/7_placed.odb $(TOP)/7_placed.odb
 # the slice is tested where it stands, by the top's testbench, so its own run stops at its design.
 # the slice's bench is the top's, with the slice as dut.u_slice0; mutants are drawn over every module of the
 # top's RTL, the slices' included, so they run once, at the top
-ci-signoff:
+# release 1.1 runs its design and bench checks on the patched copy.
+ci-signoff: eco-src
 	signoff run signoff/tseq_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice -j $(SIDE_THREADS)
 	signoff run signoff/tseq_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top -j $(SIDE_THREADS)
+	signoff run signoff/tseq_slice_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice_eco -j $(SIDE_THREADS)
+	signoff run signoff/tseq_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top_eco -j $(SIDE_THREADS)
 ci:
 	$(MAKE) VIEWS_STAGE=7_placed ci-signoff global-slice equivalence check-floorplan-slice test-flow early
 
@@ -247,29 +251,35 @@ signoff-slice: $(SLICE)/final.gds $(MACRO_LIBS)
 signoff-top: $(TOP)/final.gds $(SLICE_VIEWS) $(MACRO_LIBS)
 	signoff run signoff/tseq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# every level from a clean checkout to GDS, then sign-off on both levels, the project's own checks, the
-# hand-off views, the BIST and IR results and the pictures
+# both releases from a clean checkout: 1.0 to GDS and its sign-off at both levels, then the 1.1 ECO and its
+# sign-off, and on the 1.1 layouts the project's own checks, the BIST and IR results and the pictures; the
+# hand-off views of both releases
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds-slice views-slice
-	$(MAKE) gds-top power-sources chains clocks
+	$(MAKE) gds-top power-sources
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
-	$(MAKE) checks
-	$(MAKE) views bist-results ir-results pictures
+	$(MAKE) eco-slice eco-top eco-chains
+	$(MAKE) signoff-slice-eco
+	$(MAKE) signoff-top-eco
+	$(MAKE) eco-checks
+	$(MAKE) views eco-results eco-pictures
 
 clean:
-	rm -rf $(SLICE) $(TOP)
+	rm -rf $(SLICE) $(TOP) $(ECO)
 
 PYTHON_EXE ?= python3
 
 # pictures of the routed levels for the documents, signal metals under the outlines of the slices and macros
 # each picture is drawn at the width the documents show it, so that its labels are not scaled.
-pictures: $(SLICE)/final.gds $(TOP)/final.gds $(SLICE)/views/tseq_slice.lef flow/layout_picture.py
-	$(PYTHON_EXE) flow/layout_picture.py $(SLICE)/final.gds doc/images/tseq_slice_routed.png 300 \
+PICTURE_SLICE ?= $(SLICE)
+PICTURE_TOP ?= $(TOP)
+pictures: $(PICTURE_SLICE)/final.gds $(PICTURE_TOP)/final.gds $(PICTURE_SLICE)/views/tseq_slice.lef flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $(PICTURE_SLICE)/final.gds doc/images/tseq_slice_routed.png 300 \
 		$(PLATFORM)/lef/fakeregfile_128x64.lef
-	$(PYTHON_EXE) flow/layout_picture.py $(TOP)/final.gds doc/images/tseq_top_routed.png 640 \
-		$(SLICE)/views/tseq_slice.lef $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeram_256x64.lef \
+	$(PYTHON_EXE) flow/layout_picture.py $(PICTURE_TOP)/final.gds doc/images/tseq_top_routed.png 640 \
+		$(PICTURE_SLICE)/views/tseq_slice.lef $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeram_256x64.lef \
 		$(PLATFORM)/lef/fakeregfile_128x64.lef
 
 # the project's own checks

@@ -7,7 +7,8 @@ ECO_PATCH := eco/release_1_1.patch
 ECO_SLICE := $(ECO)/tseq_slice
 ECO_TOP := $(ECO)/tseq_top
 
-.PHONY: eco-src eco-synth eco-slice eco-top eco-sim eco-chains eco-checks eco-views eco-results
+.PHONY: eco-src eco-synth eco-slice eco-top eco-sim eco-chains eco-checks eco-views eco-results eco-pictures \
+	signoff-slice-eco signoff-top-eco
 
 # patched copy
 $(ECO_SRC)/patch.sum: $(ECO_PATCH) $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/cells/*.sv model/*.sv)) FORCE
@@ -83,6 +84,12 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/13_final.odb $(ECO_SLICE)/final.gds flow/stream
 		$(PLATFORM)/lef/fakeram_256x64.lef,$(ECO_SLICE)/final.gds,$(ECO_TOP))
 eco-top: $(ECO_TOP)/final.gds
 
+# sign-off of release 1.1, one whole run at a time
+signoff-slice-eco: $(ECO_SLICE)/final.gds $(ECO_SRC)/patched $(MACRO_LIBS)
+	signoff run signoff/tseq_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+signoff-top-eco: $(ECO_TOP)/final.gds $(ECO_SLICE_VIEWS) $(ECO_SRC)/patched $(MACRO_LIBS)
+	signoff run signoff/tseq_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
 # the testbench on the patched RTL
 ECO_BENCH_FILES := $(ECO_TOP_RTL) rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv \
 	$(addprefix $(ECO_SRC)/,tb/cells/ICGx1_ASAP7_75t_R.sv tb/tseq_tb_pkg.sv model/tseq_model_pkg.sv tb/tseq_axi_master.sv \
@@ -121,9 +128,15 @@ ECO_CHECKS := CHECKS_DIR=$(ECO)/checks CHECK_SLICE=$(ECO_SLICE) CHECK_TOP=$(ECO_
 eco-checks: eco-chains
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
 eco-views: $(ECO_SLICE)/13_final.odb $(ECO_TOP)/13_final.odb $(ECO_SLICE)/final.gds $(ECO_TOP)/final.gds
-	$(MAKE) --no-print-directory views VIEWS=$(ECO)/views VIEWS_SLICE_IN=$(ECO_SLICE) VIEWS_TOP_IN=$(ECO_TOP) \
+	$(MAKE) --no-print-directory views-release VIEWS=$(ECO)/views VIEWS_SLICE_IN=$(ECO_SLICE) VIEWS_TOP_IN=$(ECO_TOP) \
 		VIEWS_CHAINS_STAGE=13_final
 eco-results: $(ECO_SLICE)/final.v $(ECO_TOP)/final.v
 	$(MAKE) --no-print-directory bist-results ir-results $(ECO_CHECKS) RESULTS_SLICE=$(ECO_SLICE) RESULTS_TOP=$(ECO_TOP) \
 		RESULTS_DIR=$(ECO)/results RESULTS_LOADS=$(ECO)/checks RESULTS_SLICE_CONFIG=signoff/tseq_slice_eco.toml \
 		RESULTS_TOP_CONFIG=signoff/tseq_top_eco.toml BIST_RELEASE=1.1
+
+# the documents' pictures, of the 1.1 layouts
+eco-pictures: $(ECO_SLICE)/final.gds $(ECO_TOP)/final.gds $(ECO_SLICE_VIEWS)
+	$(MAKE) --no-print-directory pictures PICTURE_SLICE=$(ECO_SLICE) PICTURE_TOP=$(ECO_TOP)
+
+views: eco-views

@@ -9,7 +9,7 @@ VIEW_LOGS := $(VIEWS)/logs
 # the database whose chains the chain lists trace
 VIEWS_CHAINS_STAGE ?= 8_chains
 
-.PHONY: views views-tseq_slice views-tseq_top test-views
+.PHONY: views views-release views-tseq_slice views-tseq_top test-views
 
 # $(call view_layout,LEVEL,INPUT,SCRIPT,LOG,ENVIRONMENT,NAME): one session of the layout tool and its time
 define view_layout
@@ -89,7 +89,9 @@ $(eval $(call level_views,tseq_top,$(VIEWS_TOP_IN),$(SLICE_TIMING_VIEWS),$(VIEWS
 $(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,tseq_slice,$(VIEWS_SLICE_IN),$(mode))))
 $(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,tseq_top,$(VIEWS_TOP_IN),$(mode))))
 
-views: views-tseq_slice views-tseq_top
+# the views of one release, and with those of 1.0 the ECO's add release 1.1's beside them
+views-release: views-tseq_slice views-tseq_top
+views: views-release
 
 # the views' own checks, each on a bad input that it must refuse: the slice's func constraints without the
 # scan enable's case analysis, which time the slice otherwise, and a final netlist without one scan flop
