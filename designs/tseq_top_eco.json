@@ -91,7 +91,9 @@
       "build/eco/src/tb/tseq_tap_driver.sv",
       "build/eco/src/tb/tseq_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/eco/src/tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
