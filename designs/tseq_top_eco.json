@@ -91,9 +91,7 @@
       "build/eco/src/tb/tseq_tap_driver.sv",
       "build/eco/src/tb/tseq_tb.sv"
     ],
-    "inc": [
-      "build/eco/src/tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

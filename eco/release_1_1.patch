@@ -252,125 +252,10 @@ diff -ruN a/tb/tseq_tb.sv b/tb/tseq_tb.sv
        expect_reg(slice_reg(k, 'h04), slice.status(), 32'h0003_FF3B, $sformatf("slice %0d SLICE_STATUS", k));
        for (int j = 0; j < 16; j++) begin
          expect_reg(slice_reg(k, 'h40 + 4 * j), slice.fail_count_word(j), '1, $sformatf("slice %0d FAIL_COUNT%0d", k, j));
-@@ -963,6 +964,8 @@
+@@ -963,6 +964,424 @@
        // 7.06 samples in 4.8 format, a DUT clock of 1.02 GHz
      localparam logic [31:0] LOOP_RATE_FAST = 32'h0000_070F;
  
-+    `include "tseq_tb_stats.svh"
-+
-     // a pattern's common end: interrupt, slices, log, release
-     task automatic finish_pattern(logic [3:0] which, bit drops_allowed, int limit);
-       logic [31:0] value;
-@@ -1113,7 +1116,7 @@
-       set_resets(1'b1, 1'b1, 1'b1);
-       u_tap.idle(1);
-       u_tap.dr_scan(32, 64'h0, out);
--      check(out[31:0] == 32'h17E5_1001, $sformatf("IDCODE after tap_trst_n: 0x%08h", out[31:0]));
-+      check_idcode(out[31:0], "IDCODE after tap_trst_n");
- 
-       polls = 0;
-       do begin
-@@ -1523,6 +1526,7 @@
-       source[k].set_period(period_samples);
-       @(negedge clk);
-       source[k].restart_at(real'(8 * (source[k].sample_index / 8 + 3)) + 2.3);
-+      idle_lock_fall(k);
- 
-       // every vector differs from the one before it, so a compare against the pins of the previous cycle fails
-       make_pattern(length, 0);
-@@ -1583,6 +1587,7 @@
-                                                                 source[k].missing_edge_time, plan.at));
-         wait_cycles(40);
-         check_stopped(k, missing, label);
-+        expect_lock_stats(k, c + 1, c + 1, label);
- 
-         // the model drops the lane only where the edge is found missing one window late
-         check(model.slice[k].dropped[lanes[c]] == dropped + int'(plan.late),
-@@ -1604,8 +1609,10 @@
- 
-       push_pattern(stream_pushed, pattern_length - stream_pushed);
-       present_match(k, resume);
-+      stop_after_last(k, resume);
-       finish_pattern(4'(1 << k), 0, 6000);
-       credits_home(4'(1 << k));
-+      clean_end_stats(k, samples.size(), samples.size() + 1);
-     endtask
- 
-     // many two-edge windows on three slices; the fourth holds a full buffer and is then disabled
-@@ -1922,7 +1929,7 @@
-       set_resets(1'b1, 1'b1, 1'b1);
-       u_tap.idle(1);
-       u_tap.dr_scan(32, 64'h0, out);
--      check(out[31:0] == 32'h17E5_1001, $sformatf("first scan after tap_trst_n: 0x%08h", out[31:0]));
-+      check_idcode(out[31:0], "first scan after tap_trst_n");
-       u_tap.ir_scan(4'b1001, ir);
-       u_tap.dr_scan(1, 64'h0, out);
-       check(out[0] == 1'b0, "scan_mode set after the TAP reset");
-@@ -2030,7 +2037,7 @@
-       logic [63:0] out;
- 
-       reset_all();
--      expect_reg(16'h0000, 32'h7E51_0100, '1, "ID");
-+      check_id();
-       expect_reg(16'h0004, 32'h0, '1, "SCRATCH reset");
-       reg_write(16'h0004, 32'hDEAD_BEEF);
-       expect_reg(16'h0004, 32'hDEAD_BEEF, '1, "SCRATCH");
-@@ -2058,7 +2065,7 @@
-         expect_reg(slice_reg(k, 'h2C), 32'h0, '1, "COMPARE_COUNT reset");
-         expect_reg(slice_reg(k, 'h34), 32'h0, '1, "RECORD_COUNT reset");
-         expect_reg(slice_reg(k, 'h38), 32'h0, '1, "VECTOR_INDEX reset");
--        expect_reg(slice_reg(k, 'h3C), 32'h0, '1, "unused slice offset");
-+        expect_reg(slice_reg(k, 'h3C), 32'h0, '1, "LOCK_STATS reset");
-         expect_reg(slice_reg(k, 'h80), 32'h0, '1, "unused slice offset above the counters");
-       end
- 
-@@ -2078,7 +2085,7 @@
-         expect_reg(slice_reg(k, 'h10), 32'h0000_0100 - k, 32'h1FF, "START_LEVEL");
-         expect_reg(slice_reg(k, 'h20), 32'h1234_5678 + k, '1, "DESKEW_LO");
-         expect_reg(slice_reg(k, 'h24), 32'h8765_4321 - k, '1, "DESKEW_HI");
--        expect_reg(slice_reg(k, 'h3C), 32'h0, '1, "unused slice offset after a write");
-+        expect_reg(slice_reg(k, 'h3C), 32'h0, '1, "LOCK_STATS after a write");
-         expect_reg(slice_reg(k, 'h2C), 32'h0, '1, "COMPARE_COUNT after a write");
-       end
-       reg_write(16'h0100, 32'h5);
-@@ -2132,7 +2139,7 @@
-       // TAP: IDCODE after a reset by TMS, bypass, unlisted codes, the SCAN register
-       u_tap.reset_by_tms();
-       u_tap.dr_scan(32, 64'h0, out);
--      check(out[31:0] == 32'h17E5_1001, $sformatf("IDCODE 0x%08h", out[31:0]));
-+      check_idcode(out[31:0], "IDCODE");
-       u_tap.ir_scan(4'b1111, ir);
-       check(ir == 4'b0001, $sformatf("IR capture 0b%b", ir));
-       u_tap.dr_scan(8, 64'hA5, out);
-@@ -2142,7 +2149,7 @@
-       check(out[7:0] == 8'h78, $sformatf("unlisted instruction shifted 0x%02h", out[7:0]));
-       u_tap.ir_scan(4'b0001, ir);
-       u_tap.dr_scan(32, 64'h0, out);
--      check(out[31:0] == 32'h17E5_1001, $sformatf("IDCODE by instruction 0x%08h", out[31:0]));
-+      check_idcode(out[31:0], "IDCODE by instruction");
-       u_tap.ir_scan(4'b1001, ir);
-       u_tap.dr_scan(1, 64'h1, out);
-       check(out[0] == 1'b0, "scan_mode captured as 1 after reset");
-@@ -2156,6 +2163,7 @@
-       for (int k = 0; k < SLICES; k++) begin
-         expect_counters_zero(k, "after reset");
-       end
-+      run_lock_stats();
-     endtask
- 
-     // STROBE_CFG and DESKEW of one of four settings: every pin of every slice meets offsets of 0, 8, 10 and 20
-@@ -2432,6 +2440,7 @@
-       end
-       expect_reg(slice_reg(k, 'h34), 32'h0, '1, $sformatf("slice %0d RECORD_COUNT %s", k, when));
-       expect_reg(slice_reg(k, 'h38), 32'h0, '1, $sformatf("slice %0d VECTOR_INDEX %s", k, when));
-+      expect_reg(slice_reg(k, 'h3C), 32'h0, '1, $sformatf("slice %0d LOCK_STATS %s", k, when));
-       for (int j = 0; j < 16; j++) begin
-         expect_reg(slice_reg(k, 'h40 + 4 * j), 32'h0, '1, $sformatf("slice %0d FAIL_COUNT%0d %s", k, j, when));
-       end
-diff -ruN a/tb/tseq_tb_stats.svh b/tb/tseq_tb_stats.svh
---- a/tb/tseq_tb_stats.svh
-+++ b/tb/tseq_tb_stats.svh
-@@ -0,0 +1,417 @@
 +    // identification of release 1.1
 +    localparam logic [15:0] ID_PART = 16'h7E51;
 +    localparam logic [7:0]  ID_MAJOR = 8'h01;
@@ -788,3 +673,113 @@ diff -ruN a/tb/tseq_tb_stats.svh b/tb/tseq_tb_stats.svh
 +      expect_lock_stats(k, STATS_FULL, STATS_FULL, "three lock losses after a full count");
 +      $display("saturation: %0d missing edges in %0d cycles", churned, cycle);
 +    endtask
++
+     // a pattern's common end: interrupt, slices, log, release
+     task automatic finish_pattern(logic [3:0] which, bit drops_allowed, int limit);
+       logic [31:0] value;
+@@ -1113,7 +1532,7 @@
+       set_resets(1'b1, 1'b1, 1'b1);
+       u_tap.idle(1);
+       u_tap.dr_scan(32, 64'h0, out);
+-      check(out[31:0] == 32'h17E5_1001, $sformatf("IDCODE after tap_trst_n: 0x%08h", out[31:0]));
++      check_idcode(out[31:0], "IDCODE after tap_trst_n");
+ 
+       polls = 0;
+       do begin
+@@ -1523,6 +1942,7 @@
+       source[k].set_period(period_samples);
+       @(negedge clk);
+       source[k].restart_at(real'(8 * (source[k].sample_index / 8 + 3)) + 2.3);
++      idle_lock_fall(k);
+ 
+       // every vector differs from the one before it, so a compare against the pins of the previous cycle fails
+       make_pattern(length, 0);
+@@ -1583,6 +2003,7 @@
+                                                                 source[k].missing_edge_time, plan.at));
+         wait_cycles(40);
+         check_stopped(k, missing, label);
++        expect_lock_stats(k, c + 1, c + 1, label);
+ 
+         // the model drops the lane only where the edge is found missing one window late
+         check(model.slice[k].dropped[lanes[c]] == dropped + int'(plan.late),
+@@ -1604,8 +2025,10 @@
+ 
+       push_pattern(stream_pushed, pattern_length - stream_pushed);
+       present_match(k, resume);
++      stop_after_last(k, resume);
+       finish_pattern(4'(1 << k), 0, 6000);
+       credits_home(4'(1 << k));
++      clean_end_stats(k, samples.size(), samples.size() + 1);
+     endtask
+ 
+     // many two-edge windows on three slices; the fourth holds a full buffer and is then disabled
+@@ -1922,7 +2345,7 @@
+       set_resets(1'b1, 1'b1, 1'b1);
+       u_tap.idle(1);
+       u_tap.dr_scan(32, 64'h0, out);
+-      check(out[31:0] == 32'h17E5_1001, $sformatf("first scan after tap_trst_n: 0x%08h", out[31:0]));
++      check_idcode(out[31:0], "first scan after tap_trst_n");
+       u_tap.ir_scan(4'b1001, ir);
+       u_tap.dr_scan(1, 64'h0, out);
+       check(out[0] == 1'b0, "scan_mode set after the TAP reset");
+@@ -2030,7 +2453,7 @@
+       logic [63:0] out;
+ 
+       reset_all();
+-      expect_reg(16'h0000, 32'h7E51_0100, '1, "ID");
++      check_id();
+       expect_reg(16'h0004, 32'h0, '1, "SCRATCH reset");
+       reg_write(16'h0004, 32'hDEAD_BEEF);
+       expect_reg(16'h0004, 32'hDEAD_BEEF, '1, "SCRATCH");
+@@ -2058,7 +2481,7 @@
+         expect_reg(slice_reg(k, 'h2C), 32'h0, '1, "COMPARE_COUNT reset");
+         expect_reg(slice_reg(k, 'h34), 32'h0, '1, "RECORD_COUNT reset");
+         expect_reg(slice_reg(k, 'h38), 32'h0, '1, "VECTOR_INDEX reset");
+-        expect_reg(slice_reg(k, 'h3C), 32'h0, '1, "unused slice offset");
++        expect_reg(slice_reg(k, 'h3C), 32'h0, '1, "LOCK_STATS reset");
+         expect_reg(slice_reg(k, 'h80), 32'h0, '1, "unused slice offset above the counters");
+       end
+ 
+@@ -2078,7 +2501,7 @@
+         expect_reg(slice_reg(k, 'h10), 32'h0000_0100 - k, 32'h1FF, "START_LEVEL");
+         expect_reg(slice_reg(k, 'h20), 32'h1234_5678 + k, '1, "DESKEW_LO");
+         expect_reg(slice_reg(k, 'h24), 32'h8765_4321 - k, '1, "DESKEW_HI");
+-        expect_reg(slice_reg(k, 'h3C), 32'h0, '1, "unused slice offset after a write");
++        expect_reg(slice_reg(k, 'h3C), 32'h0, '1, "LOCK_STATS after a write");
+         expect_reg(slice_reg(k, 'h2C), 32'h0, '1, "COMPARE_COUNT after a write");
+       end
+       reg_write(16'h0100, 32'h5);
+@@ -2132,7 +2555,7 @@
+       // TAP: IDCODE after a reset by TMS, bypass, unlisted codes, the SCAN register
+       u_tap.reset_by_tms();
+       u_tap.dr_scan(32, 64'h0, out);
+-      check(out[31:0] == 32'h17E5_1001, $sformatf("IDCODE 0x%08h", out[31:0]));
++      check_idcode(out[31:0], "IDCODE");
+       u_tap.ir_scan(4'b1111, ir);
+       check(ir == 4'b0001, $sformatf("IR capture 0b%b", ir));
+       u_tap.dr_scan(8, 64'hA5, out);
+@@ -2142,7 +2565,7 @@
+       check(out[7:0] == 8'h78, $sformatf("unlisted instruction shifted 0x%02h", out[7:0]));
+       u_tap.ir_scan(4'b0001, ir);
+       u_tap.dr_scan(32, 64'h0, out);
+-      check(out[31:0] == 32'h17E5_1001, $sformatf("IDCODE by instruction 0x%08h", out[31:0]));
++      check_idcode(out[31:0], "IDCODE by instruction");
+       u_tap.ir_scan(4'b1001, ir);
+       u_tap.dr_scan(1, 64'h1, out);
+       check(out[0] == 1'b0, "scan_mode captured as 1 after reset");
+@@ -2156,6 +2579,7 @@
+       for (int k = 0; k < SLICES; k++) begin
+         expect_counters_zero(k, "after reset");
+       end
++      run_lock_stats();
+     endtask
+ 
+     // STROBE_CFG and DESKEW of one of four settings: every pin of every slice meets offsets of 0, 8, 10 and 20
+@@ -2432,6 +2856,7 @@
+       end
+       expect_reg(slice_reg(k, 'h34), 32'h0, '1, $sformatf("slice %0d RECORD_COUNT %s", k, when));
+       expect_reg(slice_reg(k, 'h38), 32'h0, '1, $sformatf("slice %0d VECTOR_INDEX %s", k, when));
++      expect_reg(slice_reg(k, 'h3C), 32'h0, '1, $sformatf("slice %0d LOCK_STATS %s", k, when));
+       for (int j = 0; j < 16; j++) begin
+         expect_reg(slice_reg(k, 'h40 + 4 * j), 32'h0, '1, $sformatf("slice %0d FAIL_COUNT%0d %s", k, j, when));
+       end
