@@ -16,6 +16,23 @@ tseq_slice,setup_slack_ns,0.072805
 tseq_slice,synth_cells,14409
 tseq_slice,timed_endpoints,24908
 tseq_slice,wire_length_um,82239.7
+tseq_slice_eco,bench_compares_per_dut_cycle,1
+tseq_slice_eco,bench_in_words_per_cycle,0.9997
+tseq_slice_eco,bench_loop_latency_cycles,5
+tseq_slice_eco,bench_mbist_cycles,2566
+tseq_slice_eco,bench_slips,123
+tseq_slice_eco,cell_area_um2,2373.61
+tseq_slice_eco,core_area_um2,4777.57
+tseq_slice_eco,die_area_um2,5050.05
+tseq_slice_eco,excepted_endpoints,0
+tseq_slice_eco,exceptions,2
+tseq_slice_eco,hold_slack_ns,0.012916
+tseq_slice_eco,period_ns,1.111
+tseq_slice_eco,power_mw,9.02413
+tseq_slice_eco,setup_slack_ns,0.072804
+tseq_slice_eco,synth_cells,14589
+tseq_slice_eco,timed_endpoints,25180
+tseq_slice_eco,wire_length_um,84912.7
 tseq_top,bench_compares_per_dut_cycle,1
 tseq_top,bench_in_words_per_cycle,0.9997
 tseq_top,bench_loop_latency_cycles,5
