@@ -25,6 +25,8 @@ module                   function
 ``tseq_fail_counters``   32 saturating fail counters
 ``tseq_fail_record``     record slots on ``flog_*``
 ``tseq_run_counters``    ``COMPARE_COUNT``, ``SLIP_COUNT``, ``RECORD_COUNT``
+``tseq_lock_stats``      P7: ``LOCK_STATS``, lock losses and matches accepted
+                         (release 1.1, present only in the patched RTL)
 ``tseq_slice_regs``      ``cfg_*`` port and the slice registers
 ``tseq_slice_bist``      March C- engine for both banks
 =======================  ============================================================

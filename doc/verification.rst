@@ -277,33 +277,65 @@ run             stimulus and checks                                          cov
                 staging bank; data 2.5 samples after the edge with strobes
                 at 5 and 7, pins 3 and 12 three samples later and pin 7
                 two earlier, taken out by ``DESKEW_LO`` and ``DESKEW_HI``
-``loop``        2-sample phase steps either way with unit phase gain,         R2, R14, C5
-                a ramp to 925 MHz and back, lock held throughout; the
+``loop``        2-sample phase steps either way with unit phase gain,         R2, R14, C5, lock count 0,
+                a ramp to 925 MHz and back, lock held throughout; the         slip count
                 fourth slice loses its clock after vector 500, the loop
                 latency is measured, the slice realigns from
                 ``VECTOR_INDEX`` on a new match and completes; then
                 18 clock stops with the missing edge at samples 0 to 7
-                in lane 0 and in lane 1 (`Stopped clocks`_)
-``credits``     DUT clocks at 1.02 GHz with ``LOOP_RATE`` 0x70F on three      R3, R12
+                in lane 0 and in lane 1 (`Stopped clocks`_); then the
+                first slice alone, its clock stopped while ``LOOP_CFG``
+                takes lock count 0 and ``LOOP_RATE`` 0x880, restarted
+                at 8.5 samples with the lock rise checked against the
+                model, and a 600-vector pattern with fails run to its
+                end; with the clock stopped again ``SLIP_COUNT`` equals
+                the model's count exactly (102 windows with no edge,
+                more than 32 required), and every counter reads 0 after
+                ``CLEAR_COUNTS``
+``credits``     DUT clocks at 1.02 GHz with ``LOOP_RATE`` 0x70F on three      R3, R12, underrun
                 slices; credits and occupancy add to 256 on all four while
                 the buffers fill; the fourth slice, full and without a
                 credit, is then disabled and must not hold back the others;
                 at least 100 two-edge windows per slice; every credit home
-                at the end
+                at the end; then a 600-vector pattern on the first three
+                slices whose stream stops after 320 words: each slice
+                underruns and waits in ARMED with the underrun flag set,
+                occupancy 0, ``VECTOR_INDEX`` and ``COMPARE_COUNT`` at
+                320, ``STATUS`` busy and not done, ``IRQ_STATUS`` bit 1
+                and ``axi_irq_o`` high and every credit home; the flag
+                cleared by W1C leaves the slice ARMED and clears
+                ``IRQ_STATUS`` bit 1, and with the rest of the stream
+                the slices realign at vector 320 and complete. The stall
+                is a multiple of 64 words, because staging hands a bank
+                over only when it is full or holds the last word
 ``fails``       every pin failing in every DUT cycle on all four slices       R4
                 for 400 vectors: a full log bank, records logged plus
                 dropped equal the failing DUT cycles, the drop interrupt
-``log``         fails on the last 40 vectors of two slices, the count         R5, C1
+``log``         fails on the last 40 vectors of two slices, the count         R5, C1, last flags
                 fixed at the interrupt; a pattern with 150 records read
                 in part, then a pattern that ends before ``LOG_RELEASE``:
                 no swap and no interrupt until the release, the first
-                pattern's records read whole, then the second's
-``resets``      ``rst_n`` with a slice read outstanding (SLVERR), the AXI     R6
+                pattern's records read whole, then the second's; then
+                258 single-vector patterns on the first slice alone,
+                sent back to back with its buffer full, so that a last
+                vector lies once in every slot of both banks:
+                ``COMPARE_COUNT`` 258, ``RECORD_COUNT`` 0,
+                ``VECTOR_INDEX`` 0, IDLE and done, ``pe_fail_o`` low,
+                every credit home, the pending pattern done and both
+                log releases
+``resets``      ``rst_n`` with a slice read outstanding (SLVERR), the AXI     R6, counters at reset
                 side during the core reset, a core read waiting across the
                 release; ``axi_aresetn`` with a slice write outstanding
                 (the write lands, the first read after it is served);
                 ``tap_trst_n`` in the middle of a scan (IDCODE in the first
-                scan after it); the pattern completes throughout
+                scan after it); the pattern completes throughout. Every
+                fourth vector from 20 to 56 fails on all pins of every
+                slice, and before the core reset the first slice's 32
+                fail counters must be non-zero and equal the model's.
+                After ``rst_n`` every counter of all four slices reads
+                0, except ``SLIP_COUNT``, which must equal the model's
+                count or lie one slip behind it, because the wandering
+                clocks slip again once the loops relock
 ``refuse``      BIST starts during a pattern, with unread records and with    R13, C4
                 vectors in staging and the buffers, each refused and
                 flagged; the vectors and records intact afterwards; a start
@@ -311,7 +343,9 @@ run             stimulus and checks                                          cov
 ``regs``        reset values, read and write of every register, unused        register map, TAP
                 offsets, unmapped addresses, partial strobes, a read and a
                 write offered together, IDCODE, BYPASS, an unlisted
-                instruction, the SCAN register
+                instruction, the SCAN register; at the end every counter
+                of all four slices, ``SLIP_COUNT`` and the 16
+                ``FAIL_COUNT`` registers included, reads exactly 0
 ``strobes``     DUT clocks at 1.02 GHz on planned pins; the loop boundaries   strobe select, resampler,
                 on every slice and ``LOOP_STATUS``; four patterns of 300      phase detector, lane-1
                 vectors with four ``STROBE_CFG`` and ``DESKEW`` settings      records, last flags
@@ -392,9 +426,12 @@ Watchdog
 
 Every run has a watchdog of 200 us of simulated time, which ``+limit_us=N``
 changes. When it fires, the run prints the last step it reached and ends
-with ``BENCH FAIL``. The twelve runs take about 9 s together in Verilator on
-the development machine, and the longest (``strobes``) simulates 28,000 core
-cycles, ahead of ``loop`` with 15,000.
+with ``BENCH FAIL``. The twelve runs simulate 138,104 core cycles together
+and take about 8.5 s in Verilator on the development machine. The tests of
+lock count 0, the stalled stream, the last flags and the counters at reset
+added 11.9% to the 123,458 cycles of the runs before them. The longest run
+(``strobes``) simulates 28,100 core cycles, ahead of ``log`` and ``loop``
+with 17,700 and 17,200.
 
 
 Running
@@ -532,13 +569,19 @@ Mutation check
 ==============
 
 The sign-off mutation check draws 30 mutants over all modules and 20 in
-control logic, and requires 26 and 14 of them caught. With the twelve runs,
-the check of the top gives the following (runs 013 and 016, the first at
-commit 92b76c1). Coverage passes in the same check at 98.6% of lines and 95.2%
-of branches, as it did without ``strobes`` and ``bist_fault``. On the RTL that
-drops the lane of a missing edge, the draw holds bit 10 of the lane-0
-half-period bound stuck at 0 in the third slice, which only the stops of the
-``loop`` run catch, and the figures below are unchanged.
+control logic, and requires 26 and 14 of them caught. The check of the slice
+runs the same bench with the mutant in the slice.
+
+Top
+---
+
+With the twelve runs, the check of the top gives the following (runs 013 and
+016, the first at commit 92b76c1). These figures predate the tests that
+`Slice`_ describes. Coverage passes in the same check at 98.6% of lines and
+95.2% of branches, as it did without ``strobes`` and ``bist_fault``. On the
+RTL that drops the lane of a missing edge, the draw holds bit 10 of the
+lane-0 half-period bound stuck at 0 in the third slice, which only the stops
+of the ``loop`` run catch, and the figures below are unchanged.
 
 =======  ========  ==========  ===================================
 draw     caught    equivalent  before ``strobes`` and ``bist_fault``
@@ -586,6 +629,40 @@ two cannot show at the ports under the specified clocks.
   top registers and the slice port have already registered the access, and
   the response of that access is then discarded.
 
+Slice
+-----
+
+In run 013 (commit caaf7d0) the check of the slice caught 26 of 30 and 18 of
+20, and six mutants survived. The tests of lock count 0, the stalled stream,
+the last flags and the counters at reset were written to catch them. With
+the testbench of commit 1550ed5 the check catches every mutant of both draws
+and proves one more equivalent. These figures come from a partial run of the
+check alone (``--only mutants``), not from a release run.
+
+=======  ========  ==========  ================
+draw     caught    equivalent  before the tests
+=======  ========  ==========  ================
+all      30 of 30  1           26 of 30
+control  20 of 20  0           18 of 20
+=======  ========  ==========  ================
+
+The six mutants that survived before are caught as follows.
+
+===========================================================  ==================
+mutant                                                       caught by
+===========================================================  ==================
+the loop's test for a lock count of 0 stuck at 0, so that    ``loop``
+a count of 0 no longer acts as 1
+last flag of buffer slot 42 (even bank, address 21) stuck    ``log``
+at 0
+the pointer's underrun output stuck at 0                     ``credits``
+bit 14 of the cleared value of ``SLIP_COUNT`` bits 15:0      ``loop``, ``resets``,
+stuck at 1                                                   ``regs``
+bit 4 of the increment of ``SLIP_COUNT`` bits 15:0 stuck     ``loop``
+at 0
+reset of the fail counter of pin-strobe 1 never applied      ``resets``, ``regs``
+===========================================================  ==================
+
 
 Limits
 ======
@@ -594,9 +671,10 @@ Limits
   aligned to the slice by the two alignments above. A change of the reset
   latency of the slices, or of the register path to the loop, shows as lane
   and lock-time mismatches rather than as a wrong compare.
-* The top model's staging and credit timing is approximate, so underrun and
-  the exact start of a pattern at the start level are not checked in the
-  top bench. The slice back end's unit bench covers them.
+* The top model's staging and credit timing is approximate, so the exact
+  start of a pattern at the start level is not checked in the top bench. The
+  slice back end's unit bench covers it. An underrun is checked in the
+  ``credits`` run once the stream has stopped and the buffers are still.
 * ``pe_fail_o`` is checked per bit over the pattern, not cycle by cycle.
 * Planned pins and the loop boundaries rely on the model predicting each
   window's lanes and edge positions exactly, so a loop that differs from the
@@ -608,3 +686,99 @@ Limits
   runs to sign-off.
 * The credit balance is checked when the buffers are still, not in every
   cycle, since the words and credits in flight are not visible at the ports.
+
+
+Release 1.1
+===========
+
+The testbench and reference model of release 1.1 are those of release 1.0
+with the patch ``eco/release_1_1.patch`` applied, which also carries the 1.1
+RTL. The make target ``eco-src`` applies it to a copy in ``build/eco/src/``,
+and ``make eco-sim`` builds the bench from that copy and runs the twelve
+runs. Both 1.1 sign-off configurations take their bench from the same copy,
+with the same twelve runs. On the patched RTL every run passes, and the
+twelve simulate 142,218 core cycles.
+
+The model counts ``LOCK_STATS`` window by window, with the lock bit that each
+window carries and the state that the window meets at the pointer. A window
+whose lock bit falls while the slice is ARMED or in RUN adds a lock loss, and
+the first window in RUN adds a match. Each field stops at 65,535, and
+``CLEAR_COUNTS`` and reset clear both.
+
+=================  ========================================================================
+run                added checks
+=================  ========================================================================
+every run with a   ``LOCK_STATS`` of every slice in the pattern against the model at each
+pattern            pattern's end, beside the other counters (``workload``, ``lanes``,
+                   ``loop``, ``credits``, ``fails``, ``log``, ``resets``, ``refuse``,
+                   ``strobes``)
+``loop``           before the stops of the third and fourth slices, a lock fall in IDLE
+                   leaves ``LOCK_STATS`` as last read; after stop c of a slice (from 0)
+                   it reads c+1 lock losses and c+1 matches; each slice's pattern ends
+                   with its clock stopped behind the last vector, which adds a match and
+                   no loss (8 losses and 9 matches on the third slice, 10 and 11 on the
+                   fourth); ``LOCK_STATS`` 0 after ``CLEAR_COUNTS`` at 8.5 samples
+``resets``         ``LOCK_STATS`` 0 on all four slices after ``rst_n``
+``regs``           ``LOCK_STATS`` of all four slices 0 after reset and after a write of ones;
+                   ``ID`` over AXI (part number 0x7E51, major revision 1, minor revision
+                   1); IDCODE through the TAP after a reset by TMS and by instruction
+                   (version 2, part number 0x7E51, manufacturer 0x000, bit 0 set); then
+                   the sequence below on the first slice
+=================  ========================================================================
+
+In the ``regs`` sequence the first slice runs alone on a steady clock of 8.0
+samples whose edges lie early in their windows, so that a missing edge is
+found in the window that was to carry it. The cycle of a lock fall or of a
+match is predicted from the source's edge times, and ``CLEAR_COUNTS`` is
+launched at a chosen ``axi_aclk`` edge relative to it. The first clear is
+sent 14 cycles ahead of the window of a missing edge, and the compares that
+it lets through give the distance at which the later clears are placed.
+
+==================================================================  =============================
+case                                                                ``LOCK_STATS`` must read
+==================================================================  =============================
+lock fall in IDLE before any ``ARM``                                0 losses, 0 matches
+``CLEAR_COUNTS`` ahead of a lock fall in RUN, the distance given    1 loss, 0 matches
+by the compares counted after it
+``CLEAR_COUNTS`` while ARMED, then a realignment from               0 losses, 0 matches
+``VECTOR_INDEX``
+``CLEAR_COUNTS`` in the cycle of the lock fall, which is also the   0 losses, 0 matches, and no
+cycle of the last compare                                           compare counted
+end of the realigned pattern                                        the model's counts
+``CLEAR_COUNTS`` after a match                                      0 losses, 0 matches
+``CLEAR_COUNTS`` in the cycle in which RUN is entered, one cycle    0 losses, 0 matches, and all
+ahead of the first compare                                          24 compares counted
+clean end, the clock stopped behind the last vector and found       0 losses, 1 match
+missing in IDLE
+a new ``ARM`` (no clear) and a lock fall in ARMED                   1 loss, 1 match
+writes of all ones and all zeros to 0x3C                            1 loss, 1 match
+``rst_n`` alone                                                     0 on all four slices
+24 missing edges on a clock that relocks at once, with lock count   24 losses, and the model's
+1, ``START_LEVEL`` 0, an empty buffer and the match word on every   matches (at least 24)
+DUT cycle, so that the slice enters RUN and underruns in turn
+==================================================================  =============================
+
+Of the earlier runs, ``bist`` changed only in the IDCODE that it expects
+after ``tap_trst_n``, and ``bist_fault`` did not change. ``resets`` and
+``regs`` expect the 1.1 IDCODE (and ``regs`` the 1.1 ``ID``) besides the
+checks above.
+
+Saturation
+----------
+
+The plusarg ``+saturate`` extends the ``regs`` run beyond the sequence above
+and drives both fields into saturation. The missing edges continue until the
+model's match count is 8 short of 65,535, where both fields must read the
+model's counts exactly. They must then read 65,534 losses and 65,535
+matches, 65,535 and 65,535 after one more loss, and the same after three
+more. The run simulates about 468,000 core cycles (520 us), so it needs
+``+limit_us=800`` or more. With a smaller limit it fails with a message
+instead of being stopped by the watchdog. It is run by hand on the 1.1 bench:
+
+.. code-block:: sh
+
+   make eco-sim
+   build/eco/tb/obj/tseq_tb +test=regs +saturate +limit_us=800 +period_ns=1.111
+
+It is not one of the twelve runs, so neither CI nor the sign-off bench check
+runs it.
