@@ -252,7 +252,7 @@ diff -ruN a/tb/tseq_tb.sv b/tb/tseq_tb.sv
        expect_reg(slice_reg(k, 'h04), slice.status(), 32'h0003_FF3B, $sformatf("slice %0d SLICE_STATUS", k));
        for (int j = 0; j < 16; j++) begin
          expect_reg(slice_reg(k, 'h40 + 4 * j), slice.fail_count_word(j), '1, $sformatf("slice %0d FAIL_COUNT%0d", k, j));
-@@ -963,6 +964,424 @@
+@@ -963,6 +964,431 @@
        // 7.06 samples in 4.8 format, a DUT clock of 1.02 GHz
      localparam logic [31:0] LOOP_RATE_FAST = 32'h0000_070F;
  
@@ -639,6 +639,13 @@ diff -ruN a/tb/tseq_tb.sv b/tb/tseq_tb.sv
 +      expect_lock_stats(0, 24, model.slice[0].run_entries, "after 24 missing edges");
 +      check(model.slice[0].run_entries >= 24, $sformatf("only %0d entries to RUN", model.slice[0].run_entries));
 +
++      // matches past bit 12
++      churn_resume(0);
++      lock_churn(0, 4096, 4100);
++      churn_pause(0);
++      check(model.slice[0].run_entries > 4096, $sformatf("only %0d entries to RUN", model.slice[0].run_entries));
++      expect_lock_stats(0, churned, model.slice[0].run_entries, $sformatf("after %0d missing edges", churned));
++
 +      if ($test$plusargs("saturate")) begin
 +        saturate_lock_stats(0);
 +      end
@@ -677,7 +684,7 @@ diff -ruN a/tb/tseq_tb.sv b/tb/tseq_tb.sv
      // a pattern's common end: interrupt, slices, log, release
      task automatic finish_pattern(logic [3:0] which, bit drops_allowed, int limit);
        logic [31:0] value;
-@@ -1113,7 +1532,7 @@
+@@ -1113,7 +1539,7 @@
        set_resets(1'b1, 1'b1, 1'b1);
        u_tap.idle(1);
        u_tap.dr_scan(32, 64'h0, out);
@@ -686,7 +693,7 @@ diff -ruN a/tb/tseq_tb.sv b/tb/tseq_tb.sv
  
        polls = 0;
        do begin
-@@ -1523,6 +1942,7 @@
+@@ -1523,6 +1949,7 @@
        source[k].set_period(period_samples);
        @(negedge clk);
        source[k].restart_at(real'(8 * (source[k].sample_index / 8 + 3)) + 2.3);
@@ -694,7 +701,7 @@ diff -ruN a/tb/tseq_tb.sv b/tb/tseq_tb.sv
  
        // every vector differs from the one before it, so a compare against the pins of the previous cycle fails
        make_pattern(length, 0);
-@@ -1583,6 +2003,7 @@
+@@ -1583,6 +2010,7 @@
                                                                  source[k].missing_edge_time, plan.at));
          wait_cycles(40);
          check_stopped(k, missing, label);
@@ -702,7 +709,7 @@ diff -ruN a/tb/tseq_tb.sv b/tb/tseq_tb.sv
  
          // the model drops the lane only where the edge is found missing one window late
          check(model.slice[k].dropped[lanes[c]] == dropped + int'(plan.late),
-@@ -1604,8 +2025,10 @@
+@@ -1604,8 +2032,10 @@
  
        push_pattern(stream_pushed, pattern_length - stream_pushed);
        present_match(k, resume);
@@ -713,7 +720,7 @@ diff -ruN a/tb/tseq_tb.sv b/tb/tseq_tb.sv
      endtask
  
      // many two-edge windows on three slices; the fourth holds a full buffer and is then disabled
-@@ -1922,7 +2345,7 @@
+@@ -1922,7 +2352,7 @@
        set_resets(1'b1, 1'b1, 1'b1);
        u_tap.idle(1);
        u_tap.dr_scan(32, 64'h0, out);
@@ -722,7 +729,7 @@ diff -ruN a/tb/tseq_tb.sv b/tb/tseq_tb.sv
        u_tap.ir_scan(4'b1001, ir);
        u_tap.dr_scan(1, 64'h0, out);
        check(out[0] == 1'b0, "scan_mode set after the TAP reset");
-@@ -2030,7 +2453,7 @@
+@@ -2030,7 +2460,7 @@
        logic [63:0] out;
  
        reset_all();
@@ -731,7 +738,7 @@ diff -ruN a/tb/tseq_tb.sv b/tb/tseq_tb.sv
        expect_reg(16'h0004, 32'h0, '1, "SCRATCH reset");
        reg_write(16'h0004, 32'hDEAD_BEEF);
        expect_reg(16'h0004, 32'hDEAD_BEEF, '1, "SCRATCH");
-@@ -2058,7 +2481,7 @@
+@@ -2058,7 +2488,7 @@
          expect_reg(slice_reg(k, 'h2C), 32'h0, '1, "COMPARE_COUNT reset");
          expect_reg(slice_reg(k, 'h34), 32'h0, '1, "RECORD_COUNT reset");
          expect_reg(slice_reg(k, 'h38), 32'h0, '1, "VECTOR_INDEX reset");
@@ -740,7 +747,7 @@ diff -ruN a/tb/tseq_tb.sv b/tb/tseq_tb.sv
          expect_reg(slice_reg(k, 'h80), 32'h0, '1, "unused slice offset above the counters");
        end
  
-@@ -2078,7 +2501,7 @@
+@@ -2078,7 +2508,7 @@
          expect_reg(slice_reg(k, 'h10), 32'h0000_0100 - k, 32'h1FF, "START_LEVEL");
          expect_reg(slice_reg(k, 'h20), 32'h1234_5678 + k, '1, "DESKEW_LO");
          expect_reg(slice_reg(k, 'h24), 32'h8765_4321 - k, '1, "DESKEW_HI");
@@ -749,7 +756,7 @@ diff -ruN a/tb/tseq_tb.sv b/tb/tseq_tb.sv
          expect_reg(slice_reg(k, 'h2C), 32'h0, '1, "COMPARE_COUNT after a write");
        end
        reg_write(16'h0100, 32'h5);
-@@ -2132,7 +2555,7 @@
+@@ -2132,7 +2562,7 @@
        // TAP: IDCODE after a reset by TMS, bypass, unlisted codes, the SCAN register
        u_tap.reset_by_tms();
        u_tap.dr_scan(32, 64'h0, out);
@@ -758,7 +765,7 @@ diff -ruN a/tb/tseq_tb.sv b/tb/tseq_tb.sv
        u_tap.ir_scan(4'b1111, ir);
        check(ir == 4'b0001, $sformatf("IR capture 0b%b", ir));
        u_tap.dr_scan(8, 64'hA5, out);
-@@ -2142,7 +2565,7 @@
+@@ -2142,7 +2572,7 @@
        check(out[7:0] == 8'h78, $sformatf("unlisted instruction shifted 0x%02h", out[7:0]));
        u_tap.ir_scan(4'b0001, ir);
        u_tap.dr_scan(32, 64'h0, out);
@@ -767,7 +774,7 @@ diff -ruN a/tb/tseq_tb.sv b/tb/tseq_tb.sv
        u_tap.ir_scan(4'b1001, ir);
        u_tap.dr_scan(1, 64'h1, out);
        check(out[0] == 1'b0, "scan_mode captured as 1 after reset");
-@@ -2156,6 +2579,7 @@
+@@ -2156,6 +2586,7 @@
        for (int k = 0; k < SLICES; k++) begin
          expect_counters_zero(k, "after reset");
        end
@@ -775,7 +782,7 @@ diff -ruN a/tb/tseq_tb.sv b/tb/tseq_tb.sv
      endtask
  
      // STROBE_CFG and DESKEW of one of four settings: every pin of every slice meets offsets of 0, 8, 10 and 20
-@@ -2432,6 +2856,7 @@
+@@ -2432,6 +2863,7 @@
        end
        expect_reg(slice_reg(k, 'h34), 32'h0, '1, $sformatf("slice %0d RECORD_COUNT %s", k, when));
        expect_reg(slice_reg(k, 'h38), 32'h0, '1, $sformatf("slice %0d VECTOR_INDEX %s", k, when));
