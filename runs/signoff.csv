@@ -51,3 +51,21 @@ tseq_top,setup_slack_ns,0.036752
 tseq_top,synth_cells,10710
 tseq_top,timed_endpoints,36072
 tseq_top,wire_length_um,201261
+tseq_top_eco,bench_compares_per_dut_cycle,1
+tseq_top_eco,bench_in_words_per_cycle,0.9997
+tseq_top_eco,bench_loop_latency_cycles,5
+tseq_top_eco,bench_mbist_cycles,2566
+tseq_top_eco,bench_slips,123
+tseq_top_eco,cell_area_um2,2765.29
+tseq_top_eco,core_area_um2,43296.8
+tseq_top_eco,die_area_um2,44168.3
+tseq_top_eco,excepted_endpoints,264
+tseq_top_eco,exceptions,10
+tseq_top_eco,hold_slack_ns,0.009464
+tseq_top_eco,max_delays_ns,1.111
+tseq_top_eco,period_ns,1.111
+tseq_top_eco,power_mw,50.3021
+tseq_top_eco,setup_slack_ns,0.037348
+tseq_top_eco,synth_cells,10750
+tseq_top_eco,timed_endpoints,36072
+tseq_top_eco,wire_length_um,201271
