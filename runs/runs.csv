@@ -41,3 +41,7 @@ run,level,commit,stage,cells,area_um2,utilization,wns_ps,tns_ps,hold_ps,overflow
 016,tseq_top,324cc1e,12_eco,27593,27658.3,0.639,44.5,0.0,9.4,9,0,016-c5-fix.rst
 017,tseq_slice,7483173,sign-off,16187,2346.2,0.614,72.8,0.0,12.8,3,0,017-release.rst
 017,tseq_top,7483173,sign-off,21535,2765.1,0.639,36.8,0.0,9.5,9,0,017-release.rst
+018,tseq_slice,5246ae6,12_eco,17299,2961.6,0.620,53.0,0.0,13.6,,0,018-eco.rst
+018,tseq_top,5246ae6,12_eco,27596,27658.6,0.639,45.1,0.0,9.4,,0,018-eco.rst
+018,tseq_slice,466f3d3,sign-off,16399,2373.6,0.620,72.8,0.0,12.9,,0,018-eco.rst
+018,tseq_top,eb444db,sign-off,21538,2765.3,0.639,37.3,0.0,9.5,,0,018-eco.rst
