@@ -195,12 +195,13 @@ test-flow: $(SLICE)/7_placed.odb $(TOP)/7_placed.odb
 # the slice is tested where it stands, by the top's testbench, so its own run stops at its design.
 # the slice's bench is the top's, with the slice as dut.u_slice0; mutants are drawn over every module of the
 # top's RTL, the slices' included, so they run once, at the top
-# release 1.1 runs its design and bench checks on the patched copy.
+# release 1.1 runs its design and bench checks on the patched copy. nothing else runs beside these checks,
+# so they take the level flows' thread count.
 ci-signoff: eco-src
-	signoff run signoff/tseq_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice -j $(SIDE_THREADS)
-	signoff run signoff/tseq_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top -j $(SIDE_THREADS)
-	signoff run signoff/tseq_slice_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice_eco -j $(SIDE_THREADS)
-	signoff run signoff/tseq_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top_eco -j $(SIDE_THREADS)
+	signoff run signoff/tseq_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice -j $(THREADS)
+	signoff run signoff/tseq_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top -j $(THREADS)
+	signoff run signoff/tseq_slice_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice_eco -j $(THREADS)
+	signoff run signoff/tseq_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top_eco -j $(THREADS)
 ci:
 	$(MAKE) VIEWS_STAGE=7_placed ci-signoff global-slice equivalence check-floorplan-slice test-flow early
 
