@@ -38,13 +38,18 @@ every miss. The verdict of each part is appended to
 check also has a target of its own, which fails on a miss. ``make
 test-checks`` runs each check on a bad input and fails unless every check
 fails with the expected message. ``test-scan-shift`` runs the scan shift's
-bad inputs alone. ``make signoff`` runs ``make checks`` after both sign-off
-runs, and fails with it.
+bad inputs alone. ``make signoff`` runs the checks on the 1.1 layouts
+(``make eco-checks``) after the sign-off runs of both releases, and fails
+with them.
 
 By default the checks read the routed and extracted levels. With
 ``CHECK_STAGE=placed`` they read the placed databases instead, and the flat
 timing then uses parasitics estimated from the placement, with ideal clocks.
 Every input is a make variable and can be given on the command line.
+``make eco-checks`` sets them to the 1.1 levels in ``build/eco/``, the
+patched RTL and testbench, and the chain reports of the 1.1 databases, which
+hold the new flops on the chains, and writes to ``build/eco/checks``. The
+slice's starting utilization is still that of its 1.0 floorplan.
 
 ========================  =======================================  =====================================
 variable                  default                                  with ``CHECK_STAGE=placed``
@@ -100,8 +105,8 @@ target              reads                                       limit           
                     table of *Tracking Loop*                    to documented                       ``latency_seven.log``
 ``xcheck``          the top's RTL in a four-state run           no control output unknown after     the slice's state register with its
                                                                 reset                               reset removed
-``flat-timing``     both levels' netlists and parasitics        no negative setup or hold slack,    the top's parasitics given for the
-                                                                every mode and corner               slices
+``flat-timing``     both levels' netlists and parasitics        at least +20 ps setup and +8 ps     the top's parasitics given for the
+                                                                hold, every mode and corner         slices
 ``power-loads``     both levels' netlists and databases, two    none, names the worse load          an activity file of other nets
                     runs of the testbench
 ==================  ==========================================  ==================================  ========================================
@@ -355,8 +360,11 @@ netlist with the slice's netlist in all four slice instances, reads the
 top's parasitics and the slice's at each instance (``read_spef -path``), and
 times each mode at the slow and fast corners with the top's constraints and
 propagated clocks. It reports the worst setup and hold slack, with the worst
-inside the slices and in the top's own logic apart. Any negative slack is a
-miss. The check refuses the parasitics if the timer reports nets that it
+inside the slices and in the top's own logic apart. Setup slack under
++20 ps or hold slack under +8 ps is a miss. Hold inside a slice reads 4 to
+6 ps worse flat than at the slice's own level, so the floor keeps a change
+that passes each level from passing here with nothing in hand (*Design
+Review*, finding E4). The check refuses the parasitics if the timer reports nets that it
 cannot find, or if more than 3% of the drivers stay without parasitics. On
 extracted levels 27 drivers of unloaded nets have none, and on placement
 estimates about 2%, mostly clock nets and SRAM outputs.
