@@ -580,6 +580,44 @@ that each SRAM counts with its stated power alone. The power and drop rest on
 the abstract SRAM models and these estimates, and are estimates.
 
 
+Release 1.1 by ECO
+------------------
+
+Release 1.1 is made on the final 1.0 databases, which stay as make builds
+them, and writes every result under ``build/eco/`` (``make eco-slice
+eco-top``). Make applies ``eco/release_1_1.patch`` to a copy of the RTL,
+testbench and model in ``build/eco/src``, and resynthesizes the patched RTL
+for the equivalence checks only.
+
+The slice's netlist change is ``eco/tseq_slice_eco.sv`` synthesized alone
+with ``eco/tseq_slice_eco.sdc``: the patched ``tseq_lock_stats``, a decode of
+offset 0x3C and an OR ahead of each read-data register's D pin. Its ports
+take the inverted outputs of the 1.0 registers that it reads, since the scan
+flops have only ``QN``. ``flow/eco_slice.tcl`` reads this netlist into the
+routed slice and
+
+* feeds it from each 1.0 net through one buffer beside the net's driver, and
+  takes the registered reset through an inverting one;
+* starts each new cell at the mean of the pins it reaches and legalizes the
+  new cells into free sites with every 1.0 cell locked;
+* hangs each new flop on the clock leaf and scan enable of the nearest 1.0
+  register on the ungated clock, two new flops a leaf at most;
+* deals the new scan flops by count to the eight chain segments, west to
+  east, and puts each between the two neighbouring flops of its segment
+  where it adds the least wire;
+* repairs only new cells and nets, routes again every net whose pins
+  changed, and checks after each step that no 1.0 cell has moved, changed
+  size, turned or gone.
+
+``flow/eco_top.tcl`` changes the top's three constant bits in the same way,
+with two OR gates and a tie, timed against the 1.1 slice's views. Stage 13
+of the flow (``flow/finish.tcl``) then fills, extracts and writes each level.
+``signoff/tseq_slice_eco.toml`` and ``signoff/tseq_top_eco.toml`` judge the
+results against the patched RTL, with a frozen table against the 1.0 final
+DEF and the ECO's goals (*Vanern-TSEQ Specification*, section Release 1.1).
+Run 018 records the figures.
+
+
 Checks
 ======
 
@@ -654,8 +692,11 @@ target                     result
                            zero, for sign-off's power
 ``signoff-slice``          the sign-off command on the routed slice
 ``signoff-top``            the sign-off command on the routed top
-``signoff``                every level from a clean checkout to GDS, the reports, sign-off
-                           on both levels and the project's own checks
+``signoff``                both releases from a clean checkout to GDS, sign-off on every
+                           level of each, and the project's own checks on the 1.1 layouts
+``eco-slice``              release 1.1 by ECO on the routed 1.0 slice, in ``build/eco/``
+``eco-top``                the same on the top, with the 1.1 slice's views
+``eco-chains``             the chain report of both 1.1 levels, *Scan Chains*
 ``paths``                  func-mode path reports of both levels
 ``equivalence``            the equivalence of ``6_global.v`` with the slice's RTL
 ``check-floorplan-slice``  the floorplan checks on the slice after global placement
