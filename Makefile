@@ -264,7 +264,7 @@ signoff:
 	$(MAKE) eco-slice eco-top eco-chains
 	$(MAKE) signoff-slice-eco
 	$(MAKE) signoff-top-eco
-	$(MAKE) eco-checks
+	$(MAKE) eco-checks eco-saturate
 	$(MAKE) views eco-results eco-pictures
 
 clean:

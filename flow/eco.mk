@@ -8,7 +8,7 @@ ECO_SLICE := $(ECO)/tseq_slice
 ECO_TOP := $(ECO)/tseq_top
 
 .PHONY: eco-src eco-synth eco-slice eco-top eco-sim eco-chains eco-checks eco-views eco-results eco-pictures \
-	signoff-slice-eco signoff-top-eco
+	signoff-slice-eco signoff-top-eco eco-saturate
 
 # patched copy
 $(ECO_SRC)/patch.sum: $(ECO_PATCH) $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/cells/*.sv model/*.sv)) FORCE
@@ -100,6 +100,12 @@ $(ECO)/tb/obj/tseq_tb: $(ECO_SRC)/patched
 		-Mdir $(ECO)/tb/obj -o tseq_tb -j $(SIDE_THREADS) > $(ECO)/tb/build.log 2>&1 || (tail -20 $(ECO)/tb/build.log; exit 1)
 eco-sim: $(ECO)/tb/obj/tseq_tb
 	@$(MAKE) --no-print-directory sim_runs BENCH_BINARY=$< BENCH_LOGS=$(ECO)/tb
+
+# both LOCK_STATS fields through saturation, about 470,000 cycles, outside the twelve runs and CI
+eco-saturate: $(ECO)/tb/obj/tseq_tb
+	$< +test=regs +saturate +limit_us=1000 +period_ns=1.111 > $(ECO)/tb/saturate.log 2>&1; \
+		grep -h -e '^saturation' -e '^BENCH' $(ECO)/tb/saturate.log; \
+		[ "$$(grep -E '^BENCH (PASS|FAIL)' $(ECO)/tb/saturate.log | tail -1)" = "BENCH PASS" ]
 
 # chain reports of the 1.1 levels, from the ECO's final databases, which hold the new flops on the chains
 $(ECO_SLICE)/reports/chains.sum: FORCE
