@@ -773,12 +773,8 @@ model's counts exactly. They must then read 65,534 losses and 65,535
 matches, 65,535 and 65,535 after one more loss, and the same after three
 more. The run simulates about 468,000 core cycles (520 us), so it needs
 ``+limit_us=800`` or more. With a smaller limit it fails with a message
-instead of being stopped by the watchdog. It is run by hand on the 1.1 bench:
-
-.. code-block:: sh
-
-   make eco-sim
-   build/eco/tb/obj/tseq_tb +test=regs +saturate +limit_us=800 +period_ns=1.111
-
-It is not one of the twelve runs, so neither CI nor the sign-off bench check
-runs it.
+instead of being stopped by the watchdog. ``make eco-saturate`` runs it on
+the 1.1 bench with ``+limit_us=1000``, and ``make signoff`` runs that after
+the checks. At commit baa7234 it passed with 65,538 missing edges in
+467,733 cycles, in about 20 s of simulation. It is not one of the twelve
+runs, so neither CI nor the sign-off bench check runs it.
