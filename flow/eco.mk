@@ -85,9 +85,9 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/13_final.odb $(ECO_SLICE)/final.gds flow/stream
 eco-top: $(ECO_TOP)/final.gds
 
 # sign-off of release 1.1, one whole run at a time
-signoff-slice-eco: $(ECO_SLICE)/final.gds $(ECO_SRC)/patched $(MACRO_LIBS)
+signoff-slice-eco: $(ECO_SLICE)/final.gds $(ECO_SLICE)/synth/tseq_slice.v $(ECO_SRC)/patched $(MACRO_LIBS)
 	signoff run signoff/tseq_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-signoff-top-eco: $(ECO_TOP)/final.gds $(ECO_SLICE_VIEWS) $(ECO_SRC)/patched $(MACRO_LIBS)
+signoff-top-eco: $(ECO_TOP)/final.gds $(ECO_TOP)/synth/tseq_top.v $(ECO_SLICE_VIEWS) $(ECO_SRC)/patched $(MACRO_LIBS)
 	signoff run signoff/tseq_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # the testbench on the patched RTL
