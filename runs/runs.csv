@@ -45,3 +45,7 @@ run,level,commit,stage,cells,area_um2,utilization,wns_ps,tns_ps,hold_ps,overflow
 018,tseq_top,5246ae6,12_eco,27596,27658.6,0.639,45.1,0.0,9.4,,0,018-eco.rst
 018,tseq_slice,466f3d3,sign-off,16399,2373.6,0.620,72.8,0.0,12.9,,0,018-eco.rst
 018,tseq_top,eb444db,sign-off,21538,2765.3,0.639,37.3,0.0,9.5,,0,018-eco.rst
+019,tseq_slice,ead9ae6,sign-off,16187,2346.2,0.614,72.8,0.0,12.8,3,0,019-release-1.1.rst
+019,tseq_top,ead9ae6,sign-off,21535,2765.1,0.639,36.8,0.0,9.5,9,0,019-release-1.1.rst
+019,tseq_slice_eco,f2431f7,sign-off,16399,2373.6,0.620,72.8,0.0,12.9,,0,019-release-1.1.rst
+019,tseq_top_eco,f2431f7,sign-off,21538,2765.3,0.639,37.3,0.0,9.5,,0,019-release-1.1.rst
