@@ -74,6 +74,7 @@ The chain report, the BIST and IR results and the pictures in ``doc/`` were
 generated at commit f2431f7 by ``make eco-chains eco-results eco-pictures``
 from the step-by-step build of run 018, whose 1.1 GDS, netlists and
 parasitics are the release build's. When the work was handed in, the
-release build had passed its checks and was running the saturation test,
-with the views and the BIST and IR results still to come, so its own copies
-of these documents are not the ones committed.
+release build had passed its checks and the saturation test (65,538 missing
+edges in 467,733 cycles) and was writing the views, with the BIST and IR
+results still to come, so its own copies of these documents are not the
+ones committed.
