@@ -13,7 +13,7 @@ TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 	global-slice views-slice paths equivalence early early-slice early-top early-placed \
 	route-slice gds-slice route-top gds-top chains clocks power-sources macro-libs signoff-slice signoff-top \
 	check-floorplan check-floorplan-slice check-floorplan-top test-flow \
-	ci-signoff sim sim_runs model signoff clean pictures FORCE
+	ci-signoff sim sim_runs model saturate signoff clean pictures FORCE
 
 all: place-slice place-top
 
@@ -194,14 +194,11 @@ test-flow: $(SLICE)/7_placed.odb $(TOP)/7_placed.odb
 # continuous integration
 # the slice is tested where it stands, by the top's testbench, so its own run stops at its design.
 # the slice's bench is the top's, with the slice as dut.u_slice0; mutants are drawn over every module of the
-# top's RTL, the slices' included, so they run once, at the top
-# release 1.1 runs its design and bench checks on the patched copy. nothing else runs beside these checks,
-# so they take the level flows' thread count.
-ci-signoff: eco-src
+# top's RTL, the slices' included, so they run once, at the top. nothing else runs beside these checks, so
+# they take the level flows' thread count.
+ci-signoff:
 	signoff run signoff/tseq_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice -j $(THREADS)
 	signoff run signoff/tseq_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top -j $(THREADS)
-	signoff run signoff/tseq_slice_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice_eco -j $(THREADS)
-	signoff run signoff/tseq_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top_eco -j $(THREADS)
 ci:
 	$(MAKE) VIEWS_STAGE=7_placed ci-signoff global-slice equivalence check-floorplan-slice test-flow early
 
@@ -209,7 +206,7 @@ ci:
 # testbench and reference model
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", "@") for run in json.load(open("designs/tseq_top.json"))["bench"]["plusargs"]))')
 BENCH_FILES := $(TOP_RTL) rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv \
-	tb/cells/ICGx1_ASAP7_75t_R.sv tb/tseq_tb_pkg.sv model/tseq_model_pkg.sv tb/tseq_axi_master.sv tb/tseq_tap_driver.sv tb/tseq_tb.sv
+	$(sort $(wildcard tb/cells/*.sv)) tb/tseq_tb_pkg.sv model/tseq_model_pkg.sv tb/tseq_axi_master.sv tb/tseq_tap_driver.sv tb/tseq_tb.sv
 
 $(BUILD)/tb/obj/tseq_tb: $(BENCH_FILES)
 	@mkdir -p $(BUILD)/tb
@@ -236,6 +233,12 @@ $(BUILD)/tb/demo/demo: model/tseq_model_pkg.sv model/tseq_loop_demo.sv
 
 model: $(BUILD)/tb/demo/demo
 	$(BUILD)/tb/demo/demo
+
+# both LOCK_STATS fields through saturation, about 470,000 cycles, outside the twelve runs and CI
+saturate: $(BUILD)/tb/obj/tseq_tb
+	$< +test=regs +saturate +limit_us=1000 +period_ns=1.111 > $(BUILD)/tb/saturate.log 2>&1; \
+		grep -h -e '^saturation' -e '^BENCH' $(BUILD)/tb/saturate.log; \
+		[ "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/tb/saturate.log | tail -1)" = "BENCH PASS" ]
 # SRAM Liberty for sign-off's power, with the macros' own energy and leakage at zero
 MACRO_LIBS := $(foreach macro,fakeregfile_128x64 fakeram7_64x256 fakeram_256x64,$(BUILD)/macros/$(macro).lib)
 $(MACRO_LIBS) &: scripts/macro_liberty.tcl
@@ -252,23 +255,19 @@ signoff-slice: $(SLICE)/final.gds $(MACRO_LIBS)
 signoff-top: $(TOP)/final.gds $(SLICE_VIEWS) $(MACRO_LIBS)
 	signoff run signoff/tseq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# both releases from a clean checkout: 1.0 to GDS and its sign-off at both levels, then the 1.1 ECO and its
-# sign-off, and on the 1.1 layouts the project's own checks, the BIST and IR results and the pictures; the
-# hand-off views of both releases
+# the release from a clean checkout: both levels to GDS and their sign-off, then on the final layouts the
+# project's own checks, the saturation test, the hand-off views, the BIST and IR results and the pictures
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds-slice views-slice
-	$(MAKE) gds-top power-sources
+	$(MAKE) gds-top power-sources chains clocks
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
-	$(MAKE) eco-slice eco-top eco-chains
-	$(MAKE) signoff-slice-eco
-	$(MAKE) signoff-top-eco
-	$(MAKE) eco-checks eco-saturate
-	$(MAKE) views eco-results eco-pictures
+	$(MAKE) checks saturate
+	$(MAKE) views bist-results ir-results pictures
 
 clean:
-	rm -rf $(SLICE) $(TOP) $(ECO)
+	rm -rf $(SLICE) $(TOP)
 
 PYTHON_EXE ?= python3
 
@@ -288,5 +287,4 @@ include scripts/checks.mk
 
 # hand-off views, and the BIST and IR results
 include flow/views.mk
-include flow/eco.mk
 include scripts/results.mk

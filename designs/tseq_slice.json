@@ -8,6 +8,7 @@
     "rtl/slice/tseq_edge_finder.sv",
     "rtl/slice/tseq_fail_counters.sv",
     "rtl/slice/tseq_fail_record.sv",
+    "rtl/slice/tseq_lock_stats.sv",
     "rtl/slice/tseq_match.sv",
     "rtl/slice/tseq_phase_detect.sv",
     "rtl/slice/tseq_resampler.sv",

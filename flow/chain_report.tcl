@@ -4,7 +4,7 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "$build/8_chains.o
 set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "$build/reports"}]
 set slice_reports [expr {[info exists ::env(SLICE_REPORTS)] ? $::env(SLICE_REPORTS) : "build/tseq_slice/reports"}]
 set document_path [expr {[info exists ::env(DOC)] ? $::env(DOC) : "doc/chains.rst"}]
-set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "1.0"}]
+set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "1.2"}]
 set target [expr {[info exists ::env(TARGET)] ? $::env(TARGET) : "make chains"}]
 open_stage $stage
 

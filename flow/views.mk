@@ -89,7 +89,7 @@ $(eval $(call level_views,tseq_top,$(VIEWS_TOP_IN),$(SLICE_TIMING_VIEWS),$(VIEWS
 $(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,tseq_slice,$(VIEWS_SLICE_IN),$(mode))))
 $(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,tseq_top,$(VIEWS_TOP_IN),$(mode))))
 
-# the views of one release, and with those of 1.0 the ECO's add release 1.1's beside them
+# the views of the release
 views-release: views-tseq_slice views-tseq_top
 views: views-release
 

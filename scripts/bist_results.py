@@ -138,7 +138,7 @@ def main():
     parser.add_argument("--design", default="designs/tseq_top.json")
     parser.add_argument("--output", required=True)
     parser.add_argument("--target", default="make bist-results")
-    parser.add_argument("--release", default="1.0")
+    parser.add_argument("--release", default="1.2")
     arguments = parser.parse_args()
 
     clean = read_tests(arguments.bist_log)

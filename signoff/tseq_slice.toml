@@ -6,6 +6,15 @@ synth = "build/tseq_slice/synth/tseq_slice.v"
 def = "build/tseq_slice/final.def"
 gds = "build/tseq_slice/final.gds"
 
+# release 1.2's own margins
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.060
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.012
+
 # north ports, registered on both sides of the boundary: the project's own budget
 [[timing.port]]
 name = ["rst_n", "vec_*", "cfg_*", "flog_*", "evt_*", "mbist_*"]

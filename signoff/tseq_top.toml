@@ -8,6 +8,15 @@ synth = "build/tseq_top/synth/tseq_top.v"
 def = "build/tseq_top/final.def"
 gds = "build/tseq_top/final.gds"
 
+# release 1.2's own margins
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.035
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.009
+
 # mission ports in shift, at their budgets of the other modes
 [[timing.port]]
 name = ["pe*"]
@@ -55,6 +64,7 @@ name = "tseq_slice"
 lef = "build/tseq_slice/views/tseq_slice.lef"
 gds = "build/tseq_slice/final.gds"
 lib = { slow = "build/tseq_slice/views/tseq_slice_slow.lib", fast = "build/tseq_slice/views/tseq_slice_fast.lib", typical = "build/tseq_slice/views/tseq_slice_typical.lib" }
+report = "build/signoff/tseq_slice/report.json"
 
 # the SRAMs' Liberty with its internal power and leakage set to zero, so that their power is the
 # specification's estimate alone (make macro-libs writes the copies)

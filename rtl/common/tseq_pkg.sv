@@ -11,7 +11,7 @@ package tseq_pkg;
   localparam logic [7:0] REG_SCRATCH       = 8'h04;
   localparam logic [7:0] REG_IRQ_ENABLE    = 8'h08;
   localparam logic [7:0] REG_BRIDGE_STATUS = 8'h0C;
-  localparam logic [31:0] ID_VALUE         = 32'h7E51_0100;
+  localparam logic [31:0] ID_VALUE         = 32'h7E51_0101;
 
   // top core registers
   localparam logic [15:0] REG_CTRL         = 16'h0100;
@@ -40,6 +40,7 @@ package tseq_pkg;
   localparam logic [7:0] SREG_SLIP_COUNT    = 8'h30;
   localparam logic [7:0] SREG_RECORD_COUNT  = 8'h34;
   localparam logic [7:0] SREG_VECTOR_INDEX  = 8'h38;
+  localparam logic [7:0] SREG_LOCK_STATS    = 8'h3C;
   localparam logic [7:0] SREG_FAIL_COUNT0   = 8'h40;
 
   // sizes
@@ -64,6 +65,10 @@ package tseq_pkg;
   localparam logic [3:0] IR_MBIST  = 4'b1000;
   localparam logic [3:0] IR_SCAN   = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE_VALUE = 32'h17E5_1001;
+  // the manufacturer field is set at chip integration
+  localparam logic [3:0]  IDCODE_VERSION      = 4'h2;
+  localparam logic [15:0] IDCODE_PART         = 16'h7E51;
+  localparam logic [10:0] IDCODE_MANUFACTURER = 11'h000;
+  localparam logic [31:0] IDCODE_VALUE        = {IDCODE_VERSION, IDCODE_PART, IDCODE_MANUFACTURER, 1'b1};
 
 endpackage

@@ -77,6 +77,7 @@ module tseq_slice #(
   logic [31:0]  record_count;
   logic [28:0]  vector_index;
   logic [511:0] fail_count;
+  logic [31:0]  lock_stats;
 
   // front to back
   logic [1:0]   res_valid;
@@ -165,6 +166,7 @@ module tseq_slice #(
     .record_count_o   (record_count),
     .vector_index_o   (vector_index),
     .fail_count_o     (fail_count),
+    .lock_stats_o     (lock_stats),
     .bist_active_i    (bist_active),
     .bist_wr_en_i     (bist_wr_en),
     .bist_wr_addr_i   (bist_wr_addr),
@@ -208,7 +210,8 @@ module tseq_slice #(
     .slip_count_i     (slip_count),
     .record_count_i   (record_count),
     .vector_index_i   (vector_index),
-    .fail_count_i     (fail_count)
+    .fail_count_i     (fail_count),
+    .lock_stats_i     (lock_stats)
   );
 
   tseq_slice_bist u_bist (

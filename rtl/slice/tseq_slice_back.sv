@@ -47,6 +47,7 @@ module tseq_slice_back (
   output logic [31:0]  record_count_o,
   output logic [28:0]  vector_index_o,
   output logic [511:0] fail_count_o,
+  output logic [31:0]  lock_stats_o,
 
   input  logic         bist_active_i,
   input  logic         bist_wr_en_i,
@@ -208,6 +209,15 @@ module tseq_slice_back (
     .compare_count_o(compare_count_o),
     .slip_count_o   (slip_count_o),
     .record_count_o (record_count_o)
+  );
+
+  tseq_lock_stats u_lock_stats (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .locked_i(match_locked),
+    .state_i (state_o),
+    .clear_i (clear_counts_i),
+    .stats_o (lock_stats_o)
   );
 
   // south port flops

@@ -34,7 +34,8 @@ module tseq_slice_regs (
   input  logic [31:0]  slip_count_i,
   input  logic [31:0]  record_count_i,
   input  logic [28:0]  vector_index_i,
-  input  logic [511:0] fail_count_i
+  input  logic [511:0] fail_count_i,
+  input  logic [31:0]  lock_stats_i
 );
 
   // north port flops, low through reset because the top's are
@@ -217,6 +218,7 @@ module tseq_slice_regs (
       tseq_pkg::SREG_SLIP_COUNT[7:2]:    read_data = slip_count_i;
       tseq_pkg::SREG_RECORD_COUNT[7:2]:  read_data = record_count_i;
       tseq_pkg::SREG_VECTOR_INDEX[7:2]:  read_data = {3'b000, vector_index_i};
+      tseq_pkg::SREG_LOCK_STATS[7:2]:    read_data = lock_stats_i;
       default: begin
         if (word[5:4] == 2'b01) begin
           read_data = fail_count_i[32 * word[3:0] +: 32];
