@@ -1,4 +1,4 @@
-# steps shared by the ECOs on the routed levels
+# steps of a change made on a routed level, functional or metal-only
 
 proc location {inst} {
     set box [$inst getBBox]
@@ -16,7 +16,7 @@ proc driver_of {net} {
     return NULL
 }
 
-# the one 1.0 flop of a register of the RTL, whatever suffix synthesis gave it
+# the one flop of a register of the RTL, whatever suffix synthesis gave it
 proc flop {register} {
     set found {}
     foreach inst [$::block getInsts] {
@@ -32,7 +32,7 @@ proc flop {register} {
 set touched {}
 proc touch {net} { dict set ::touched [$net getName] $net }
 
-# the 1.0 cells as they stand, compared after each step: none may move, change size, turn or go
+# the base cells as they stand, compared after each step: none may move, change size, turn or go
 proc record_cells {} {
     set ::before {}
     foreach inst [$::block getInsts] {
@@ -48,13 +48,13 @@ proc unchanged {step} {
         set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
         if {$now ne $state} { lappend changed "$name: $state -> $now" }
     }
-    if {[llength $changed]} { error "eco: after $step, [llength $changed] 1.0 cells changed, such as [lindex $changed 0]" }
+    if {[llength $changed]} { error "eco: after $step, [llength $changed] base cells changed, such as [lindex $changed 0]" }
 }
 
 # placement, repair and routing of the new cells, which stand at their first places
 proc complete_eco {new_cells} {
     # legal places for the new cells only
-    # the 1.0 cells stay locked through the repair too, whose own legalizing would otherwise shift them.
+    # the base cells stay locked through the repair too, whose own legalizing would otherwise shift them.
     set statuses {}
     foreach inst [$::block getInsts] {
         if {[lsearch -exact $new_cells $inst] >= 0} continue
@@ -67,8 +67,8 @@ proc complete_eco {new_cells} {
     foreach inst $new_cells { foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL"} { touch [$iterm getNet] } } }
     global_route -end_incremental
 
-    # repair of the new logic only: every 1.0 cell and net is held, so that no 1.0 load is moved behind a
-    # buffer. the new cells' inputs on 1.0 nets are only sized.
+    # repair of the new logic only: every base cell and net is held, so that no base load is moved behind a
+    # buffer. the new cells' inputs on base nets are only sized.
     estimate_parasitics -global_routing
     report_stage 12_eco_placed
     foreach inst [$::block getInsts] {
