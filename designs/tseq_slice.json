@@ -40,6 +40,7 @@
     "top": "tseq_tb",
     "files": [
       "rtl/common/tseq_reset_sync.sv",
+      "rtl/common/tseq_revision_cell.sv",
       "rtl/common/tseq_sram_256x64.sv",
       "rtl/common/tseq_sram_64x256.sv",
       "rtl/common/tseq_sync.sv",
@@ -63,6 +64,8 @@
       "rtl/top/tseq_top.sv",
       "rtl/top/tseq_top_regs.sv",
       "tb/cells/ICGx1_ASAP7_75t_R.sv",
+      "tb/cells/TIEHIx1_ASAP7_75t_R.sv",
+      "tb/cells/TIELOx1_ASAP7_75t_R.sv",
       "tb/tseq_tb_pkg.sv",
       "model/tseq_model_pkg.sv",
       "tb/tseq_axi_master.sv",

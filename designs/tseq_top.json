@@ -4,6 +4,7 @@
     "rtl/common/tseq_pkg.sv",
     "rtl/common/tseq_clock_gate.sv",
     "rtl/common/tseq_reset_sync.sv",
+    "rtl/common/tseq_revision_cell.sv",
     "rtl/common/tseq_rf_128x64.sv",
     "rtl/common/tseq_sram_256x64.sv",
     "rtl/common/tseq_sram_64x256.sv",
@@ -85,6 +86,8 @@
     "top": "tseq_tb",
     "files": [
       "tb/cells/ICGx1_ASAP7_75t_R.sv",
+      "tb/cells/TIEHIx1_ASAP7_75t_R.sv",
+      "tb/cells/TIELOx1_ASAP7_75t_R.sv",
       "tb/tseq_tb_pkg.sv",
       "model/tseq_model_pkg.sv",
       "tb/tseq_axi_master.sv",

@@ -21,6 +21,17 @@ module tseq_axi_regs (
 
   logic [31:0] scratch;
   logic [3:0]  irq_enable;
+  logic [31:0] id_word;
+
+  // the revision half of ID comes from revision cells, not from a constant, so that a metal-only
+  // change can set it
+  assign id_word[31:16] = ID_VALUE[31:16];
+
+  for (genvar index = 0; index < 16; index++) begin : g_rev_id
+    tseq_revision_cell #(.VALUE(ID_VALUE[index])) u_revision (
+      .value_o(id_word[index])
+    );
+  end
 
   // the two status copies reset to the blocking value, so nothing reaches the
   // bridge in the first cycle after the axi reset before the core side is seen
@@ -46,7 +57,7 @@ module tseq_axi_regs (
 
   always_comb begin
     case (offset_i)
-      REG_ID[7:2]:            rdata_o = ID_VALUE;
+      REG_ID[7:2]:            rdata_o = id_word;
       REG_SCRATCH[7:2]:       rdata_o = scratch;
       REG_IRQ_ENABLE[7:2]:    rdata_o = {28'h0000000, irq_enable};
       REG_BRIDGE_STATUS[7:2]: rdata_o = {30'h00000000, bridge_busy_o, core_in_reset_o};

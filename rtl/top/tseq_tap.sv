@@ -16,6 +16,7 @@ module tseq_tap (
   import tseq_pkg::IR_IDCODE;
   import tseq_pkg::IR_MBIST;
   import tseq_pkg::IR_SCAN;
+  import tseq_pkg::IDCODE_PART;
   import tseq_pkg::IDCODE_VALUE;
 
   logic        test_reset;
@@ -36,6 +37,7 @@ module tseq_tap (
   logic        select_scan;
   logic        dr_long;
   logic [1:0]  mbist_command;
+  logic [31:0] idcode_word;
 
   tseq_tap_fsm u_fsm (
     .tck         (tck),
@@ -83,13 +85,30 @@ module tseq_tap (
     .q  (status)
   );
 
+  // version and manufacturer come from revision cells, not from constants, so that a metal-only
+  // change can set them
+  assign idcode_word[27:12] = IDCODE_PART;
+  assign idcode_word[0]     = 1'b1;
+
+  for (genvar index = 28; index < 32; index++) begin : g_rev_idcode_version
+    tseq_revision_cell #(.VALUE(IDCODE_VALUE[index])) u_revision (
+      .value_o(idcode_word[index])
+    );
+  end
+
+  for (genvar index = 1; index < 12; index++) begin : g_rev_idcode_manufacturer
+    tseq_revision_cell #(.VALUE(IDCODE_VALUE[index])) u_revision (
+      .value_o(idcode_word[index])
+    );
+  end
+
   // one shift register serves every data register
   always_ff @(posedge tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       dr_shift <= '0;
     end else if (capture_dr) begin
       if (select_idcode) begin
-        dr_shift <= IDCODE_VALUE;
+        dr_shift <= idcode_word;
       end else if (select_mbist) begin
         dr_shift <= {5'b00000, status};
       end else if (select_scan) begin

@@ -330,7 +330,7 @@ module tseq_axi_slave_tb;
     core_rst_n <= 1'b1;
 
     // axi-side registers, first cycle after reset
-    read_check("ID", 16'h0000, 32'h7E51_0100, OKAY);
+    read_check("ID", 16'h0000, tseq_pkg::ID_VALUE, OKAY);
     read_check("SCRATCH reset", 16'h0004, 32'h0, OKAY);
     write_check("SCRATCH write", 16'h0004, 32'hA5A5_1234, 4'hF, OKAY);
     read_check("SCRATCH", 16'h0004, 32'hA5A5_1234, OKAY);
@@ -338,7 +338,7 @@ module tseq_axi_slave_tb;
     read_check("IRQ_ENABLE", 16'h0008, 32'h0000_000A, OKAY);
     read_check("BRIDGE_STATUS", 16'h000C, 32'h0, OKAY);
     write_check("ID write ignored", 16'h0000, 32'h1234_5678, 4'hF, OKAY);
-    read_check("ID after write", 16'h0000, 32'h7E51_0100, OKAY);
+    read_check("ID after write", 16'h0000, tseq_pkg::ID_VALUE, OKAY);
     read_check("empty offset", 16'h0040, 32'h0, OKAY);
     read_check("address bits 1:0", 16'h0007, 32'hA5A5_1234, OKAY);
 
@@ -491,7 +491,7 @@ module tseq_axi_slave_tb;
     axi_rst_n <= 1'b1;
     requests_before = core_finished;
     fork
-      read_check("ID first cycle after axi reset", 16'h0000, 32'h7E51_0100, OKAY);
+      read_check("ID first cycle after axi reset", 16'h0000, tseq_pkg::ID_VALUE, OKAY);
       begin
         wait (core_finished == requests_before + 1);
         drain_time = $time;

@@ -159,7 +159,7 @@ module tseq_tap_tb;
 
     // IDCODE selected after reset, IR capture, BYPASS
     shift_dr(32, 32'h0, captured);
-    check("IDCODE after trst", captured, 32'h17E5_1001);
+    check("IDCODE after trst", captured, tseq_pkg::IDCODE_VALUE);
     shift_ir(4'b1111, ir);
     check("IR capture", {28'd0, ir}, 32'h1);
     shift_dr(8, 32'h0000_00B5, captured);
@@ -170,7 +170,7 @@ module tseq_tap_tb;
     shift_ir(4'b0001, ir);
     check("IR capture again", {28'd0, ir}, 32'h1);
     shift_dr(32, 32'hFFFF_FFFF, captured);
-    check("IDCODE", captured, 32'h17E5_1001);
+    check("IDCODE", captured, tseq_pkg::IDCODE_VALUE);
 
     // MBIST status, and no command from a zero update
     starts_before = starts;
@@ -225,7 +225,7 @@ module tseq_tap_tb;
     tms_reset();
     check("scan_mode cleared by TLR", {31'd0, scan_mode}, 32'd0);
     shift_dr(32, 32'h0, captured);
-    check("IDCODE after TLR from Shift-DR", captured, 32'h17E5_1001);
+    check("IDCODE after TLR from Shift-DR", captured, tseq_pkg::IDCODE_VALUE);
     shift_ir(4'b1001, ir);
     shift_dr(1, 32'h1, captured);
     check("scan_mode set again", {31'd0, scan_mode}, 32'd1);
@@ -239,7 +239,7 @@ module tseq_tap_tb;
     trst_n = 1'b1;
     move(1'b0);
     shift_dr(32, 32'h0, captured);
-    check("IDCODE after trst", captured, 32'h17E5_1001);
+    check("IDCODE after trst", captured, tseq_pkg::IDCODE_VALUE);
 
     // an update while the core is in reset is dropped, and the handshake recovers
     shift_ir(4'b1000, ir);
