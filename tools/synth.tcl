@@ -42,6 +42,11 @@ link_design
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
 
+# revision cells
+# both ties of every revision bit are held, the one with its output open too.
+set revision_ties [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+if {[llength $revision_ties]} { set_dont_touch $revision_ties }
+
 # constraints, func mode with the scan controls free, or those that SYNTH_SDC names
 set sdc_mode func
 set sdc_scan_free 1
