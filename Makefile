@@ -49,7 +49,7 @@ $(BUILD)/$(1)/$(2).sum: $(3) $(4) flow/common.tcl flow/$(1)/settings.tcl constra
 	$$(refresh_sum)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	@mkdir -p $(BUILD)/$(1)/logs
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v SLICE_VIEWS=$(SLICE)/views \
 		$$(call layout,$(3),$(BUILD)/$(1)/logs/$(2).log) > /dev/null || (tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1)
 endef
 
@@ -59,7 +59,7 @@ $(eval $(call stage,tseq_slice,3_pins,flow/tseq_slice/pins.tcl,$(SLICE)/2_macros
 $(eval $(call stage,tseq_slice,4_grid,flow/tseq_slice/grid.tcl,$(SLICE)/3_pins.odb))
 $(eval $(call stage,tseq_slice,5_scan,flow/scan_swap.tcl,$(SLICE)/4_grid.odb))
 $(eval $(call stage,tseq_slice,6_global,flow/global_place.tcl,$(SLICE)/5_scan.odb))
-$(eval $(call stage,tseq_slice,7_placed,flow/detail_place.tcl,$(SLICE)/6_global.odb))
+$(eval $(call stage,tseq_slice,7_placed,flow/detail_place.tcl,$(SLICE)/6_global.odb flow/spares.tcl flow/revision_cells.tcl))
 $(eval $(call stage,tseq_slice,8_chains,flow/scan_stitch.tcl,$(SLICE)/7_placed.odb))
 $(eval $(call stage,tseq_slice,9_cts,flow/clock_tree.tcl,$(SLICE)/8_chains.odb))
 $(eval $(call stage,tseq_slice,10_groute,flow/global_route.tcl,$(SLICE)/9_cts.odb))
@@ -73,7 +73,7 @@ $(eval $(call stage,tseq_top,3_pins,flow/tseq_top/pins.tcl,$(TOP)/2_macros.odb))
 $(eval $(call stage,tseq_top,4_grid,flow/tseq_top/grid.tcl,$(TOP)/3_pins.odb))
 $(eval $(call stage,tseq_top,5_scan,flow/scan_swap.tcl,$(TOP)/4_grid.odb))
 $(eval $(call stage,tseq_top,6_global,flow/global_place.tcl,$(TOP)/5_scan.odb))
-$(eval $(call stage,tseq_top,7_placed,flow/detail_place.tcl,$(TOP)/6_global.odb))
+$(eval $(call stage,tseq_top,7_placed,flow/detail_place.tcl,$(TOP)/6_global.odb flow/spares.tcl flow/revision_cells.tcl))
 $(eval $(call stage,tseq_top,8_chains,flow/scan_stitch.tcl,$(TOP)/7_placed.odb))
 $(eval $(call stage,tseq_top,9_cts,flow/clock_tree.tcl,$(TOP)/8_chains.odb))
 $(eval $(call stage,tseq_top,10_groute,flow/global_route.tcl,$(TOP)/9_cts.odb))
@@ -155,6 +155,17 @@ clocks: $(SLICE)/13_final.odb $(TOP)/13_final.odb
 power-sources: $(TOP)/13_final.odb
 	LEVEL=tseq_top BUILD_DIR=$(TOP) $(call side_layout,flow/power_sources.tcl,$(TOP)/logs/power_sources.log) > /dev/null
 	@grep -c '"M9"' signoff/tseq_top.toml
+
+# the 1.1 outline, macros and pins, which sign-off's frozen check holds the layouts to, taken from the final
+# layouts of make signoff at commit f2431f7 (PIN_REFERENCE_BUILD, that checkout's build folder)
+PIN_REFERENCE_ORIGIN = the final layout of release 1.1 (make signoff at commit f2431f7)
+pin-reference:
+	@test -n "$(PIN_REFERENCE_BUILD)" || { echo "pin-reference: PIN_REFERENCE_BUILD is not set"; exit 2; }
+	@mkdir -p signoff/reference
+	$(PYTHON_EXE) scripts/pin_reference.py $(PIN_REFERENCE_BUILD)/eco/tseq_slice/final.def \
+		signoff/reference/tseq_slice_1_1.def "$(PIN_REFERENCE_ORIGIN)" fakeregfile_128x64
+	$(PYTHON_EXE) scripts/pin_reference.py $(PIN_REFERENCE_BUILD)/eco/tseq_top/final.def \
+		signoff/reference/tseq_top_1_1.def "$(PIN_REFERENCE_ORIGIN)" tseq_slice fakeram7_64x256 fakeram_256x64
 
 # worst paths at the slow corner in func mode
 paths: $(SLICE)/7_placed.odb $(TOP)/7_placed.odb
@@ -288,3 +299,4 @@ include scripts/checks.mk
 # hand-off views, and the BIST and IR results
 include flow/views.mk
 include scripts/results.mk
+

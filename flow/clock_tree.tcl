@@ -22,6 +22,23 @@ foreach inst [$block getInsts] {
     lappend macros [list $inst $pins]
 }
 
+# spare flops far from the registers off the tree
+# spare flops below spare_hung_below stand far from every register, and the tree builder would deepen
+# the whole tree to balance them, so they are taken off before the tree is built and hung on it
+# afterwards like the SRAMs, each through a buffer of its own beside it.
+set hung_spares {}
+if {[info exists spare_hung_below] && $spare_hung_below > 0} {
+    set limit [expr {[[$block getCoreArea] yMin] + [ord::microns_to_dbu $spare_hung_below]}]
+    set core_clock [[$block findBTerm clk] getNet]
+    foreach inst [$block getInsts] {
+        if {![string match spare_c*_dff_* [$inst getName]]} continue
+        set pin [$inst findITerm CLK]
+        if {[$pin getNet] ne $core_clock || [lindex [$inst getLocation] 1] >= $limit} continue
+        $pin disconnect
+        lappend hung_spares $inst
+    }
+}
+
 # clock trees
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
@@ -121,6 +138,20 @@ foreach inst [$block getInsts] {
     dict set aims [$inst getName] [expr {$register_mean - [view_latency] + $slice_lag}]
     lappend buffers [list $delay $inst clk $x $y]
 }
+
+foreach inst $hung_spares {
+    lassign [$inst getLocation] x y
+    set buffer [odb::dbInst_create $block [$db findMaster $spare_clock_buffer] spare_clock_buffer_[$inst getName]]
+    $buffer setLocation $x [expr {$y + 270}]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block spare_clock_[$inst getName]]
+    $leaf setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf
+    [$inst findITerm CLK] connect $leaf
+    dict set aims [$inst getName] $register_mean
+    lappend buffers [list $buffer $inst CLK $x $y]
+}
+puts "clock tree: [llength $hung_spares] spare flops hung on the tree"
 
 global_connect
 detailed_placement

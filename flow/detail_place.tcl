@@ -1,6 +1,10 @@
 source flow/common.tcl
 open_stage $build/6_global.odb
 
+# spare cells
+source flow/spares.tcl
+source flow/revision_cells.tcl
+
 # electrical and setup repair on the placement
 estimate_parasitics -placement
 repair_design
@@ -9,7 +13,9 @@ repair_timing -setup -setup_margin $setup_margin
 # legal placement
 detailed_placement
 improve_placement
+if {[reach_far_cells]} { detailed_placement }
 check_placement -verbose
+check_spares
 
 global_connect
 check_supplies

@@ -103,6 +103,42 @@ set scan_strip_width 5.4
 # global placement
 set place_density 0.62
 
+# spare cells
+# the cluster of spares nearest to any cell is at most spare_bound away once legalized, and the grid
+# leaves spare_reach at placement. the slice is dense, so its clusters are few and hold about twice
+# the base mix, one on every grid point of a 3 x 5 grid that is on the rows. a point on a bank moves to
+# the nearest row and is kept only where it reaches cells that no other cluster does. the clusters'
+# ties are low and high in turn. spares count as 1.5 to 4% of the placed cells, taps and fillers aside.
+set spare_pitch {18.432 17.28}
+set spare_origin {9.216 8.64}
+set spare_stagger 0
+set spare_keep_grid 1
+set spare_anchors {}
+set spare_reach 18.0
+set spare_bound 20.0
+set spare_share {1.5 4.0}
+# the tree, hold repair and routing add about a tenth of the cells after placement, so the placed share is
+# held to these bounds, which leave the routed level within spare_share
+set spare_share_placed {1.65 4.0}
+set spare_mix {
+    inv INVx1_ASAP7_75t_R 2
+    buf BUFx2_ASAP7_75t_R 2
+    nand2 NAND2x1_ASAP7_75t_R 2
+    nor2 NOR2x1_ASAP7_75t_R 2
+    and2 AND2x2_ASAP7_75t_R 2
+    or2 OR2x2_ASAP7_75t_R 2
+    xor2 XOR2x1_ASAP7_75t_R 1
+    xnor2 XNOR2x1_ASAP7_75t_R 1
+    aoi21 AOI21x1_ASAP7_75t_R 1
+    oai21 OAI21x1_ASAP7_75t_R 1
+    aoi22 AOI22x1_ASAP7_75t_R 1
+    oai22 OAI22x1_ASAP7_75t_R 1
+    dff SDFHx1_ASAP7_75t_R 2
+}
+set spare_ties {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
+set spare_clock clk
+set spare_second_clock {}
+
 # clock tree
 # the tree is bounded to the skew that the port registers may have against the mean. each SRAM is
 # clocked ahead of the registers by sram_lead. every macro is hung on the tree through a buffer of
@@ -128,5 +164,9 @@ set repair_dont_use {HB*_ASAP7_75t_*}
 # every signal layer keeps a quarter of its tracks for the router's detours.
 set global_route_layers M2-M6
 set global_route_adjustment 0.25
-set eco_hold_margin 5.0
+# the routed slice's worst hold paths are scan hops, which sign-off reads about a picosecond tighter than
+# the flow, so they are repaired to well above the slice's hold goal, never at the cost of setup below
+# its goal
+set eco_hold_margin 16.0
+set eco_setup_floor 65.0
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

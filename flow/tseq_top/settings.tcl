@@ -108,6 +108,48 @@ set scan_strip_width 5.4
 # global placement
 set place_density 0.55
 
+# spare cells
+# the top is sparse, so its clusters are many and hold the base mix alone. the grid's columns fall on
+# the slices' middles and the channels, its rows every 64 cell rows from the south band, and every
+# other row is shifted by half a pitch, which leaves no point more than 17.3 um from a grid point. grid
+# points on the slices and SRAMs move to the nearest rows, and grid points are taken only while they
+# reach cells that no cluster reaches yet. the channels alone leave the pe port buffers under the
+# middle of a slice out of reach, so a cluster is anchored in the south band under each slice.
+set spare_pitch [list [expr {($slice_width + $channel) / 2}] 17.28]
+set spare_origin [list [expr {$west_column + $slice_width / 2}] [expr {($south_band - $macro_halo_y) / 2}]]
+set spare_stagger 1
+set spare_keep_grid 0
+set spare_anchors {}
+foreach column {0 1 2 3} {
+    lappend spare_anchors [list [expr {[lindex $spare_origin 0] + $column * ($slice_width + $channel)}] [lindex $spare_origin 1]]
+}
+# the channels, columns and south band are covered in full, not only where global placement put cells,
+# since the tree and the scan hops to their spare flops put buffers there later.
+set spare_cover_below [expr {$south_band + $slice_height}]
+set spare_reach 18.0
+set spare_bound 20.0
+set spare_share {1.5 4.0}
+# the tree, hold repair and routing add about a quarter of the cells after placement, so the placed share is
+# held to these bounds, which leave the routed level within spare_share
+set spare_share_placed {1.5 4.8}
+set spare_mix {
+    inv INVx1_ASAP7_75t_R 1
+    buf BUFx2_ASAP7_75t_R 1
+    nand2 NAND2x1_ASAP7_75t_R 1
+    nor2 NOR2x1_ASAP7_75t_R 1
+    and2 AND2x2_ASAP7_75t_R 1
+    or2 OR2x2_ASAP7_75t_R 1
+    {xor2 xnor2} {XOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R} 1
+    {aoi21 oai21} {AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R} 1
+    {aoi22 oai22} {AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R} 1
+    dff SDFHx1_ASAP7_75t_R 1
+}
+set spare_ties {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
+set spare_clock clk
+# clusters by the AXI bridge, in reach of at least this many axi_clk registers, hold a second flop on it
+set spare_second_clock {axi_clk axi_aclk}
+set spare_second_clock_registers 10
+
 # clock tree
 # the tree is bounded to the skew that the port registers may have against the mean. each SRAM is
 # clocked ahead of the registers by sram_lead. every macro is hung on the tree through a buffer of
@@ -123,6 +165,9 @@ set macro_buffer_delay 40.0
 set slice_clock_delay BUFx4_ASAP7_75t_R
 set slice_lag 15.0
 set axi_tolerance 20.0
+# spare flops in the channels, columns and south band are hung on the tree after it is built
+set spare_hung_below $spare_cover_below
+set spare_clock_buffer BUFx2_ASAP7_75t_R
 
 # repair
 set setup_margin 0.0
@@ -138,4 +183,5 @@ set repair_dont_use {}
 set global_route_layers M2-M7
 set global_route_adjustment 0.15
 set eco_hold_margin 5.0
+set eco_setup_floor 0.0
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
