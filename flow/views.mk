@@ -56,10 +56,17 @@ $(VIEW_LOGS)/$(1)/chains.sum: $(2)/$(VIEWS_CHAINS_STAGE).odb $(VIEWS)/$(1)/$(1).
 $(VIEWS)/$(1)/scan_chains/chains.tsv: $(VIEW_LOGS)/$(1)/chains.sum
 	$$(call view_layout,$(1),$(2),flow/views_chains.tcl,chains,CHAINS_STAGE=$(VIEWS_CHAINS_STAGE),$(1) chain lists)
 
+$(VIEW_LOGS)/$(1)/spares.sum: $(2)/13_final.odb flow/views_spares.tcl flow/chain_trace.tcl flow/common.tcl \
+		flow/$(1)/settings.tcl constraints/$(1).sdc $(3) FORCE
+	$$(refresh_sum)
+$(VIEWS)/$(1)/spares.tsv: $(VIEW_LOGS)/$(1)/spares.sum
+	$$(call view_layout,$(1),$(2),flow/views_spares.tcl,spares,REVISION_PATTERN='$$(REVISION_PATTERN)',$(1) spare list)
+
 views-$(1): $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef \
 	$(foreach corner,slow typical fast,$(VIEWS)/$(1)/$(1)_$(corner).lib) \
 	$(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1)_rcmax.spef $(VIEWS)/$(1)/$(1)_rcmin.spef \
-	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(1)_$(mode).sdc) $(VIEWS)/$(1)/scan_chains/chains.tsv
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(1)_$(mode).sdc) $(VIEWS)/$(1)/scan_chains/chains.tsv \
+	$(VIEWS)/$(1)/spares.tsv
 endef
 
 # $(call same_slack,PROJECT,CHECK,FILE): every endpoint's slack at both corners alike in the reports

@@ -42,11 +42,13 @@ CHECK_RTL := rtl/common/tseq_pkg.sv $(filter-out rtl/common/tseq_pkg.sv,$(sort $
 CHECK_MODELS := rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv
 CHECK_BENCH := tb/tseq_tb_pkg.sv model/tseq_model_pkg.sv tb/tseq_axi_master.sv tb/tseq_tap_driver.sv tb/tseq_tb.sv
 CHECK_PKG := rtl/common/tseq_pkg.sv
+# revision cells by instance name, the first group the field (id or idcode) and the second the bit
+REVISION_PATTERN ?= rev_(idcode|id)\w*\[(\d+)\]
 
-CHECKS := macro-liberty bump-sources utilization layout-rules clock-tree slvt-share hold-buffers chain-balance scan-shift \
-	loop-latency xcheck flat-timing power-loads
+CHECKS := macro-liberty bump-sources utilization layout-rules clock-tree slvt-share hold-buffers spares chain-balance \
+	scan-shift loop-latency xcheck flat-timing power-loads
 
-.PHONY: checks checks-start test-checks test-scan-shift $(CHECKS)
+.PHONY: checks checks-start test-checks test-scan-shift test-spares $(CHECKS)
 
 # each level's session, and what flat timing and power read
 SLICE_ENV = CHECKS_DIR=$(CHECKS_DIR) CLOCKS_DIR=$(CHECKS_DIR)/clocks LEVEL=tseq_slice BUILD_DIR=$(CHECK_SLICE) STAGE=$(CHECK_SLICE_DB)
@@ -54,6 +56,7 @@ TOP_ENV = CHECKS_DIR=$(CHECKS_DIR) CLOCKS_DIR=$(CHECKS_DIR)/clocks LEVEL=tseq_to
 FLAT_ENV = LEVEL=tseq_top BUILD_DIR=$(CHECK_TOP) TREE=$(CHECK_TREE) TOP_NETLIST=$(CHECK_TOP_NETLIST) FOLDER=$(CHECKS_DIR)/flat \
 	SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF)
 POWER_ENV = TREE=$(CHECK_TREE) MACRO_LIBERTY=$(CHECKS_DIR)/macro_liberty
+SPARE_ENV = PACKAGE=$(CHECK_PKG) REVISION_PATTERN='$(REVISION_PATTERN)'
 
 # verdicts
 # a check's script ends with 3 on a missed limit and with anything else on a fault. each run is recorded in
@@ -131,6 +134,11 @@ slvt-share:
 hold-buffers:
 	@$(call verdict,hold-buffers slice,$(call check_layout,scripts/hold_buffers.tcl,hold_slice,$(SLICE_ENV)))
 	@$(call verdict,hold-buffers top,$(call check_layout,scripts/hold_buffers.tcl,hold_top,$(TOP_ENV)))
+
+# spare clusters, spare connections and revision cells
+spares:
+	@$(call verdict,spares slice,$(call check_layout,scripts/spare_check.tcl,spares_slice,$(SLICE_ENV) $(SPARE_ENV)))
+	@$(call verdict,spares top,$(call check_layout,scripts/spare_check.tcl,spares_top,$(TOP_ENV) $(SPARE_ENV)))
 
 # chain balance, from the chain reports
 chain-balance: $(CHECK_TOP_CHAINS) $(CHECK_SLICE_CHAINS)
@@ -237,7 +245,7 @@ endef
 
 BAD := $(CHECKS_DIR)/bad
 UNRELATED := tests/cases/checks/power/unrelated.saif
-test-checks: $(CHECKS_DIR)/xcheck/files.f test-scan-shift
+test-checks: $(CHECKS_DIR)/xcheck/files.f test-scan-shift test-spares
 	@mkdir -p $(BAD)/liberty $(BAD)/xcheck $(BAD)/logs
 	@head -n -12 $(PLATFORM_LIB)/fakeram_256x64.lib > $(BAD)/liberty/fakeram_256x64.lib
 	$(call expect,macro-liberty,groups are not closed,tclsh scripts/macro_liberty.tcl $(BAD)/liberty_out $(BAD)/liberty fakeram_256x64)
@@ -272,3 +280,29 @@ test-scan-shift: $(SCAN)/cells.v $(CHECK_TOP_CHAINS)
 	@sed -f tests/cases/scan/cut_lockup.sed $(CHECK_TOP_NETLIST) > $(BAD)/scan/tseq_top.v
 	$(call expect,scan-shift,is unknown at,$(call scan_shift,$(BAD)/scan/tseq_top.v,$(BAD)/scan/cut))
 	$(call expect,scan-shift,does not return its pattern,$(call scan_shift,$(CHECK_TOP_NETLIST),$(BAD)/scan/divided,+axi_divided))
+
+# the spare check passes each level, and misses on a copy with one cluster's NAND2 removed, one spare's input
+# open and, at the top, one revision bit moved to its partner
+# $(call spare_test,LEVEL,BUILD_DIR,DATABASE,MESSAGES)
+define spare_test
+	@mkdir -p $(BAD)/spares; rm -f $(BAD)/spares/$(1)_*.txt
+	@LEVEL=$(1) BUILD_DIR=$(2) STAGE=$(3) CHECKS_DIR=$(BAD)/spares CHECK_REPORT=$(BAD)/spares/$(1)_good.txt $(SPARE_ENV) \
+		$(call side_layout,scripts/spare_check.tcl,$(BAD)/spares/$(1)_good.log) > /dev/null \
+		|| { cat $(BAD)/spares/$(1)_good.txt; echo "test-spares: the check does not pass $(3)"; exit 1; }
+	@STAGE=$(3) OUTPUT=$(BAD)/spares/$(1)_spoiled.odb $(SPARE_ENV) \
+		$(call side_layout,tests/cases/checks/spares/spoil.tcl,$(BAD)/spares/$(1)_spoil.log) > /dev/null \
+		|| { tail -3 $(BAD)/spares/$(1)_spoil.log; exit 1; }
+	@LEVEL=$(1) BUILD_DIR=$(2) STAGE=$(BAD)/spares/$(1)_spoiled.odb CHECKS_DIR=$(BAD)/spares CHECK_REPORT=$(BAD)/spares/$(1)_bad.txt \
+		$(SPARE_ENV) $(call side_layout,scripts/spare_check.tcl,$(BAD)/spares/$(1)_bad.log) > /dev/null; status=$$?; \
+	if [ $$status -ne 3 ]; then \
+		echo "test-spares: the check ends with $$status on the spoiled $(1), not 3"; tail -3 $(BAD)/spares/$(1)_bad.log; exit 1; \
+	fi; \
+	echo "spares $(1): passes, and fails as it must on the spoiled copy:"; \
+	for message in $(4); do \
+		grep -m 1 -e "$$message" $(BAD)/spares/$(1)_bad.txt \
+			|| { echo "test-spares: the spoiled $(1) lacks the miss \"$$message\""; cat $(BAD)/spares/$(1)_bad.txt; exit 1; }; \
+	done
+endef
+test-spares:
+	$(call spare_test,tseq_slice,$(CHECK_SLICE),$(CHECK_SLICE_DB),'nand2 of the' 'driven by nothing')
+	$(call spare_test,tseq_top,$(CHECK_TOP),$(CHECK_TOP_DB),'nand2 of the' 'driven by nothing' 'the package sets')

@@ -1,0 +1,77 @@
+read_db $::env(STAGE)
+set block [ord::get_db_block]
+
+proc spare_names {pattern} {
+    lsort [lmap inst [[ord::get_db_block] getInsts] { expr {[string match $pattern [$inst getName]] ? [$inst getName] : [continue]} }]
+}
+
+# an edit of a dont_touch cell or of one on a dont_touch net, which keeps the flags
+proc release {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            lappend nets $net
+            $net setDoNotTouch 0
+        }
+    }
+    return $nets
+}
+
+proc edit {inst script} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set nets [release $inst]
+    uplevel 1 $script
+    foreach net $nets { $net setDoNotTouch 1 }
+    $inst setDoNotTouch $held
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+}
+
+# the first cluster loses a NAND2, and a NOR2 of another cluster its input A
+set nand [lindex [spare_names spare_c*_nand2_*] 0]
+regexp {^spare_c(\d\d)_} $nand -> cluster
+set removed [$block findInst $nand]
+$removed setDoNotTouch 0
+set nets [release $removed]
+odb::dbInst_destroy $removed
+foreach net $nets { $net setDoNotTouch 1 }
+set nor [lindex [lsearch -all -inline -not [spare_names spare_c*_nor2_*] spare_c${cluster}_*] 0]
+set opened [$block findInst $nor]
+edit $opened { [$opened findITerm A] disconnect }
+puts "spoiled: $nand removed, $nor/A open"
+
+# at the top, the first revision bit moves to its partner
+set pairs {}
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]] &&
+            [regexp -- $::env(REVISION_PATTERN) [string map {\\ ""} [$inst getName]] -> field bit]} {
+        dict lappend pairs [list $field $bit] $inst
+    }
+}
+if {[dict size $pairs]} {
+    foreach inst [dict get $pairs [lindex [lsort [dict keys $pairs]] 0]] {
+        set net [[output_of $inst] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+            set driving $inst
+            set bit_net $net
+        } else {
+            set partner $inst
+        }
+    }
+    edit $driving {
+        [output_of $driving] disconnect
+        edit $partner {
+            [output_of $partner] disconnect
+            [output_of $partner] connect $bit_net
+        }
+    }
+    puts "spoiled: [$partner getName] drives [$bit_net getName] in place of [$driving getName]"
+}
+
+write_db $::env(OUTPUT)
