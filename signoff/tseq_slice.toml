@@ -6,6 +6,12 @@ synth = "build/tseq_slice/synth/tseq_slice.v"
 def = "build/tseq_slice/final.def"
 gds = "build/tseq_slice/final.gds"
 
+# the outline, macros, ports and pins of release 1.1, which the chip's integration keeps
+[frozen]
+start = "signoff/reference/tseq_slice_1_1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a new layout inside the 1.1 outline: the reference holds only the 1.1 die, rows, macros and pins (make pin-reference), so no cell or wire is compared"
+
 # release 1.2's own margins
 [[goal]]
 figure = "setup_slack_ns"

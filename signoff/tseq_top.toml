@@ -8,6 +8,12 @@ synth = "build/tseq_top/synth/tseq_top.v"
 def = "build/tseq_top/final.def"
 gds = "build/tseq_top/final.gds"
 
+# the outline, macros, ports and pins of release 1.1, which the chip's integration keeps
+[frozen]
+start = "signoff/reference/tseq_top_1_1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a new layout inside the 1.1 outline: the reference holds only the 1.1 die, rows, macros and pins (make pin-reference), so no cell or wire is compared"
+
 # release 1.2's own margins
 [[goal]]
 figure = "setup_slack_ns"
