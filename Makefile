@@ -300,3 +300,55 @@ include scripts/checks.mk
 include flow/views.mk
 include scripts/results.mk
 
+# long counts, outside the twelve runs and CI
+# the fail counters through saturation and the log's drop counters past bit 17 run on the bench of make sim.
+# COMPARE_COUNT past bit 25 starts from a deposit instead, made by tb/tseq_preload.sv, whose hierarchical
+# references only this bench compiles, so that the benches on the netlists stay without them.
+.PHONY: long-counts test-long-counts
+LONG_LIMIT_US := 400
+MUTANTS := $(BUILD)/mutants
+
+# $(call build_bench,FILES,FOLDER): the testbench of FILES, as FOLDER/tseq_tb
+build_bench = mkdir -p $(2) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tseq_tb $(1) \
+	-Mdir $(2) -o tseq_tb -j $(SIDE_THREADS) > $(2)/build.log 2>&1 || (tail -20 $(2)/build.log; exit 1)
+
+$(BUILD)/tb/preload/tseq_tb: $(BENCH_FILES) tb/tseq_preload.sv
+	$(call build_bench,$^,$(@D))
+
+# $(call long_run,BINARY,TEST,LOG): one run, its result lines and time; false unless it passes
+long_run = start=$$(date +%s%N); \
+	$(1) +test=$(2) +limit_us=$(LONG_LIMIT_US) +period_ns=1.111 > $(3) 2>&1; \
+	tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	verdict="$$(grep -E '^BENCH (PASS|FAIL)' $(3) | tail -1)"; \
+	printf '%-17s %-11s %d.%d s\n' $(2) "$${verdict:-no verdict}" $$((tenths / 10)) $$((tenths % 10)); \
+	grep -h -e '^long' -e '^preload' -e '^run ' $(3); grep -m 4 '^ERROR' $(3); \
+	[ "$$verdict" = "BENCH PASS" ]
+
+long-counts: $(BUILD)/tb/obj/tseq_tb $(BUILD)/tb/preload/tseq_tb
+	@mkdir -p $(BUILD)/tb/long
+	@status=0; \
+	{ $(call long_run,$(BUILD)/tb/obj/tseq_tb,long_fails,$(BUILD)/tb/long/long_fails.log); } || status=1; \
+	{ $(call long_run,$(BUILD)/tb/obj/tseq_tb,long_drops,$(BUILD)/tb/long/long_drops.log); } || status=1; \
+	{ $(call long_run,$(BUILD)/tb/preload/tseq_tb,preload_compares,$(BUILD)/tb/long/preload_compares.log); } || status=1; \
+	exit $$status
+
+# $(call mutant,NAME,FILE,SED,TEST,EXTRA_FILES,ERROR): the test on a copy of the RTL with one change, which
+# must fail with an error that names ERROR
+define mutant
+	@rm -rf $(MUTANTS)/$(1) && mkdir -p $(MUTANTS)/$(1) && cp -r rtl $(MUTANTS)/$(1)/rtl
+	@sed -i "$(3)" $(MUTANTS)/$(1)/$(2)
+	@! cmp -s $(2) $(MUTANTS)/$(1)/$(2) || { echo "mutant $(1): $(2) left unchanged"; exit 1; }
+	@$(call build_bench,$(patsubst rtl/%,$(MUTANTS)/$(1)/rtl/%,$(BENCH_FILES)) $(5),$(MUTANTS)/$(1)/obj)
+	@$(MUTANTS)/$(1)/obj/tseq_tb +test=$(4) +limit_us=$(LONG_LIMIT_US) +period_ns=1.111 > $(MUTANTS)/$(1)/run.log 2>&1; \
+		verdict="$$(grep -E '^BENCH (PASS|FAIL)' $(MUTANTS)/$(1)/run.log | tail -1)"; \
+		printf '%-17s %-17s %s\n' $(1) $(4) "$${verdict:-no verdict}"; \
+		grep -m 2 '^ERROR' $(MUTANTS)/$(1)/run.log; \
+		[ "$$verdict" = "BENCH FAIL" ] && grep -q '^ERROR.*$(6)' $(MUTANTS)/$(1)/run.log \
+			|| { echo "mutant $(1) not caught by $(4)"; exit 1; }
+endef
+
+# the three mutants, after the unmutated runs have passed
+test-long-counts: long-counts
+	$(call mutant,fail_saturation,rtl/slice/tseq_fail_counters.sv,s/count\[15:1\] == 15'h7FFF/count[15:1] == 15'h7FFD/,long_fails,,FAIL_COUNT)
+	$(call mutant,drop_bit17,rtl/top/tseq_log.sv,s/running <= total;/running <= total \& 32'hFFFD_FFFF;/,long_drops,,dropped)
+	$(call mutant,compare_bit25,rtl/slice/tseq_run_counters.sv,s/compare_count_o <= compare_plus\([12]\);/compare_count_o <= compare_plus\1 \& 32'hFDFF_FFFF;/,preload_compares,tb/tseq_preload.sv,COMPARE_COUNT)
