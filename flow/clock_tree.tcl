@@ -48,10 +48,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # taps on the core clock's tree, with their arrival at the slow corner
+# where root_tap is 0 the root buffer's net is no tap: at the top the placement estimate of a long wire
+# from the die's middle is far above its extracted delay, which left a slice hung there clocked 22 ps
+# early after routing.
 set times [lmap pin [register_clock_pins clk] { clock_arrival $pin slow }]
 set register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 set tree_nets {}
-set pending [list [[$block findBTerm clk] getNet]]
+set root_net [[$block findBTerm clk] getNet]
+set pending [list $root_net]
 while {[llength $pending]} {
     set pending [lassign $pending net]
     foreach iterm [$net getITerms] {
@@ -60,7 +64,9 @@ while {[llength $pending]} {
         set output [[$inst findITerm Y] getNet]
         lappend pending $output
         set arrival [clock_arrival [get_pins [get_full_name [get_cells [$inst getName]]]/Y] slow]
-        if {$arrival ne "" && [string match BUF* [[$inst getMaster] getName]]} { lappend tree_nets [list $inst $output $arrival] }
+        if {$arrival ne "" && [string match BUF* [[$inst getMaster] getName]] && ($root_tap || $net ne $root_net)} {
+            lappend tree_nets [list $inst $output $arrival]
+        }
     }
 }
 puts [format "clock tree: %d taps timed, register mean %.1f ps" [llength $tree_nets] $register_mean]
@@ -139,20 +145,6 @@ foreach inst [$block getInsts] {
     lappend buffers [list $delay $inst clk $x $y]
 }
 
-foreach inst $hung_spares {
-    lassign [$inst getLocation] x y
-    set buffer [odb::dbInst_create $block [$db findMaster $spare_clock_buffer] spare_clock_buffer_[$inst getName]]
-    $buffer setLocation $x [expr {$y + 270}]
-    $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block spare_clock_[$inst getName]]
-    $leaf setSigType CLOCK
-    [$buffer findITerm Y] connect $leaf
-    [$inst findITerm CLK] connect $leaf
-    dict set aims [$inst getName] $register_mean
-    lappend buffers [list $buffer $inst CLK $x $y]
-}
-puts "clock tree: [llength $hung_spares] spare flops hung on the tree"
-
 global_connect
 detailed_placement
 
@@ -204,6 +196,30 @@ proc hang_macros {} {
     }
 }
 hang_macros
+
+# far spare flops on the tree
+# each hangs on the tap nearest to it whose arrival, with a buffer beside the tap, comes near the mean.
+# the buffer drives the long wire, so that the tap and the macros hung on it keep their arrival.
+foreach inst $hung_spares {
+    lassign [$inst getLocation] x y
+    lassign [nearest_tap $x $y [expr {$register_mean - $spare_clock_delay}]] tap net arrival
+    set buffer [odb::dbInst_create $block [$db findMaster $spare_clock_buffer] spare_clock_buffer_[$inst getName]]
+    $buffer setLocation [[$tap getBBox] xMin] [expr {[[$tap getBBox] yMin] + 270}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set leaf [odb::dbNet_create $block spare_clock_[$inst getName]]
+    $leaf setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf
+    [$inst findITerm CLK] connect $leaf
+}
+if {[llength $hung_spares]} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set times [lmap inst $hung_spares { expr {[clock_arrival [get_pins [get_full_name [get_cells [$inst getName]]]/CLK] slow] - $register_mean} }]
+    puts [format "clock tree: %d spare flops hung on the tree, %.1f to %.1f ps from the mean" [llength $hung_spares] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
 
 # axi_clk with clk
 # the two clocks are one timed domain, but axi_clk's own tree is far shorter. buffers at its root

@@ -65,6 +65,9 @@ proc read_constraints {{file ""} {scan_free 1}} {
     regsub -all -line {^\[WARNING STA-1062\] generated clock axi_clk .*$} $messages "" messages
     # the slices' scan enable, held by case analysis at the top, gates their scan outputs inside the view
     regsub -all -line {^\[WARNING STA-3793\] tied pins .* u_slice\d/scan_en_i.*$} $messages "" messages
+    # a chain whose top segment ends on a spare flop, whose D is tied, gives its slice's scan input a
+    # constant in func mode
+    regsub -all -line {^\[WARNING STA-3792\] a model cannot know that these pins switch as one: (u_slice\d/scan_in_i\[\d+\](, )?)+\.$} $messages "" messages
     if {[regexp -line {^\[(WARNING|ERROR) .*$} $messages found]} {
         error "$file: $found"
     }

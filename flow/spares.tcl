@@ -121,7 +121,7 @@ proc index_cells {} {
 
 # rows covered in full
 # rows below spare_cover_below stand for the cells that the tree, repair and the scan hops will put
-# there later, so points along them, every micron on every fourth row, count as cells.
+# there later, so points along them, every micron on every other row, count as cells.
 proc open_area_points {} {
     global spans row_bottoms spare_cover_below
     if {![info exists spare_cover_below] || $spare_cover_below <= 0} { return {} }
@@ -132,7 +132,7 @@ proc open_area_points {} {
     set index 0
     foreach bottom $row_bottoms {
         if {$bottom >= $limit} break
-        if {[incr index] % 4} continue
+        if {[incr index] % 2} continue
         foreach span [dict get $spans $bottom] {
             lassign $span left right top
             set y [expr {($bottom + $top) / 2}]

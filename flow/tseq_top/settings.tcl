@@ -123,15 +123,15 @@ set spare_anchors {}
 foreach column {0 1 2 3} {
     lappend spare_anchors [list [expr {[lindex $spare_origin 0] + $column * ($slice_width + $channel)}] [lindex $spare_origin 1]]
 }
-# the channels, columns and south band are covered in full, not only where global placement put cells,
-# since the tree and the scan hops to their spare flops put buffers there later.
-set spare_cover_below [expr {$south_band + $slice_height}]
+# every row is covered in full, not only where global placement put cells, since the tree, repair and
+# the scan hops to the spare flops put buffers in the channels, columns and gaps of the north band later
+set spare_cover_below $core_height
 set spare_reach 18.0
 set spare_bound 20.0
 set spare_share {1.5 4.0}
 # the tree, hold repair and routing add about a quarter of the cells after placement, so the placed share is
 # held to these bounds, which leave the routed level within spare_share
-set spare_share_placed {1.5 4.8}
+set spare_share_placed {1.9 5.0}
 set spare_mix {
     inv INVx1_ASAP7_75t_R 1
     buf BUFx2_ASAP7_75t_R 1
@@ -162,12 +162,15 @@ set cts_cluster_diameter 20
 set sram_lead 50.0
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
 set macro_buffer_delay 40.0
+set root_tap 0
 set slice_clock_delay BUFx4_ASAP7_75t_R
 set slice_lag 15.0
 set axi_tolerance 20.0
-# spare flops in the channels, columns and south band are hung on the tree after it is built
-set spare_hung_below $spare_cover_below
-set spare_clock_buffer BUFx2_ASAP7_75t_R
+# spare flops in the channels, columns and south band are hung on the tree after it is built, each
+# through a buffer beside its tap
+set spare_hung_below [expr {$south_band + $slice_height}]
+set spare_clock_buffer BUFx4_ASAP7_75t_R
+set spare_clock_delay 25.0
 
 # repair
 set setup_margin 0.0
@@ -182,6 +185,8 @@ set repair_dont_use {}
 # the slices' north pin rows over their capacity on M4 and M6.
 set global_route_layers M2-M7
 set global_route_adjustment 0.15
-set eco_hold_margin 5.0
-set eco_setup_floor 0.0
+# the routed top's worst hold paths are the AXI inputs into their hold registers, which sign-off reads
+# a little tighter than the flow, so hold is repaired to 12 ps, never at the cost of setup below 40 ps
+set eco_hold_margin 12.0
+set eco_setup_floor 40.0
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
