@@ -13,7 +13,7 @@ TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 	global-slice views-slice paths equivalence early early-slice early-top early-placed \
 	route-slice gds-slice route-top gds-top chains clocks power-sources macro-libs signoff-slice signoff-top \
 	check-floorplan check-floorplan-slice check-floorplan-top test-flow \
-	ci-signoff sim sim_runs model saturate signoff clean pictures FORCE
+	ci-signoff sim sim_runs model saturate signoff clean pictures spare-pictures FORCE
 
 all: place-slice place-top
 
@@ -292,6 +292,16 @@ pictures: $(PICTURE_SLICE)/final.gds $(PICTURE_TOP)/final.gds $(PICTURE_SLICE)/v
 	$(PYTHON_EXE) flow/layout_picture.py $(PICTURE_TOP)/final.gds doc/images/tseq_top_routed.png 640 \
 		$(PICTURE_SLICE)/views/tseq_slice.lef $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeram_256x64.lef \
 		$(PLATFORM)/lef/fakeregfile_128x64.lef
+
+# the spare clusters marked on both levels, from the spare lists of the hand-off views
+pictures: spare-pictures
+spare-pictures: $(PICTURE_SLICE)/final.gds $(PICTURE_TOP)/final.gds $(BUILD)/views/tseq_slice/spares.tsv \
+		$(BUILD)/views/tseq_top/spares.tsv flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py --spares $(BUILD)/views/tseq_slice/spares.tsv $(PICTURE_SLICE)/final.gds \
+		doc/images/tseq_slice_spares.png 300 $(PLATFORM)/lef/fakeregfile_128x64.lef
+	$(PYTHON_EXE) flow/layout_picture.py --spares $(BUILD)/views/tseq_top/spares.tsv $(PICTURE_TOP)/final.gds \
+		doc/images/tseq_top_spares.png 640 $(PICTURE_SLICE)/views/tseq_slice.lef $(PLATFORM)/lef/fakeram7_64x256.lef \
+		$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
 
 # the project's own checks
 include scripts/checks.mk

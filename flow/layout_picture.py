@@ -4,8 +4,32 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-gds, image, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-lef_files = sys.argv[4:]
+arguments = sys.argv[1:]
+spare_list = None
+if "--spares" in arguments:
+    at = arguments.index("--spares")
+    spare_list = arguments[at + 1]
+    del arguments[at:at + 2]
+gds, image, width = arguments[0], arguments[1], int(arguments[2])
+lef_files = arguments[3:]
+
+# spare clusters from the spare list: the mean of each cluster's cell origins
+clusters = {}
+if spare_list:
+    with open(spare_list) as rows:
+        header = None
+        for row in rows:
+            if row.startswith("#") or not row.strip():
+                continue
+            fields = row.rstrip("\n").split("\t")
+            if header is None:
+                header = fields
+                continue
+            entry = dict(zip(header, fields))
+            if entry["cluster"] not in ("", "-"):
+                clusters.setdefault(entry["cluster"], []).append((float(entry["x_um"]), float(entry["y_um"])))
+    if not clusters:
+        raise SystemExit(f"layout_picture: {spare_list} lists no spare cluster")
 
 # block sizes from the LEF views of the slice and the macros
 sizes = {}
@@ -53,11 +77,12 @@ view.clear_layers()
 outline = layout.layer(db.LayerInfo("picture_outline"))
 plate = layout.layer(db.LayerInfo("picture_plate"))
 label = layout.layer(db.LayerInfo("picture_label"))
+marker = layout.layer(db.LayerInfo("picture_spares"))
 layers = [(30, 0x3CB44B, 0, 0), (40, 0x4363D8, 0, 0), (50, 0xF58231, 0, 0),
-          (outline, 0x000000, 1, 3), (plate, 0xFFFFFF, 0, 0), (label, 0x000000, 0, 0)]
+          (outline, 0x000000, 1, 3), (plate, 0xFFFFFF, 0, 0), (label, 0x000000, 0, 0), (marker, 0xE6194B, 0, 1)]
 for source, colour, pattern, line in layers:
     properties = lay.LayerProperties()
-    if source in (outline, plate, label):
+    if source in (outline, plate, label, marker):
         properties.source_layer_index = source
     else:
         properties.source_layer = source
@@ -74,6 +99,12 @@ frame = die.enlarged(4 / scale, 4 / scale)
 top.shapes(outline).insert(die)
 for box, name in blocks:
     top.shapes(outline).insert(box)
+
+# spare clusters as squares of 6 pixels
+for cells in clusters.values():
+    x = sum(cell[0] for cell in cells) / len(cells)
+    y = sum(cell[1] for cell in cells) / len(cells)
+    top.shapes(marker).insert(db.DBox(x, y, x, y).enlarged(3 / scale, 3 / scale))
 
 # labels, 10 pixels high whatever the width of the picture
 font = db.TextGenerator.default_generator()
