@@ -49,3 +49,7 @@ run,level,commit,stage,cells,area_um2,utilization,wns_ps,tns_ps,hold_ps,overflow
 019,tseq_top,ead9ae6,sign-off,21535,2765.1,0.639,36.8,0.0,9.5,9,0,019-release-1.1.rst
 019,tseq_slice_eco,f2431f7,sign-off,16399,2373.6,0.620,72.8,0.0,12.9,,0,019-release-1.1.rst
 019,tseq_top_eco,f2431f7,sign-off,21538,2765.3,0.639,37.3,0.0,9.5,,0,019-release-1.1.rst
+020,tseq_slice,f2431f7,sign-off,16187,2346.2,0.614,72.8,0.0,12.8,3,0,020-confirm-1.1.rst
+020,tseq_top,f2431f7,sign-off,21535,2765.1,0.639,36.8,0.0,9.5,9,0,020-confirm-1.1.rst
+020,tseq_slice_eco,f2431f7,sign-off,16399,2373.6,0.620,72.8,0.0,12.9,,0,020-confirm-1.1.rst
+020,tseq_top_eco,f2431f7,sign-off,21538,2765.3,0.639,37.3,0.0,9.5,,0,020-confirm-1.1.rst
