@@ -47,12 +47,10 @@ if {[llength $clock_gates]} { set_dont_touch $clock_gates }
 set revision_ties [get_cells -hierarchical -filter "ref_name =~ TIE*"]
 if {[llength $revision_ties]} { set_dont_touch $revision_ties }
 
-# constraints, func mode with the scan controls free, or those that SYNTH_SDC names
+# constraints, func mode with the scan controls free
 set sdc_mode func
 set sdc_scan_free 1
-set constraints constraints/$top.sdc
-if {[info exists ::env(SYNTH_SDC)]} { set constraints $::env(SYNTH_SDC) }
-read_sdc -read_dir /opt/signoff [file normalize $constraints]
+read_sdc -read_dir /opt/signoff [file normalize constraints/$top.sdc]
 
 synthesize -stages $out/stages
 report_results > $out/results.txt
