@@ -170,7 +170,7 @@ scan-shift: $(SCAN)/cells.v $(CHECK_TOP_CHAINS)
 # loop latency, from the testbench's loop run in the simulator
 $(CHECKS_DIR)/loop/files.f: $(CHECK_RTL) $(CHECK_MODELS) $(CHECK_BENCH)
 	@mkdir -p $(@D)
-	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(CHECK_BENCH) > $@
+	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) $(sort $(wildcard tb/cells/*.sv)) $(CHECK_BENCH) > $@
 loop-latency: $(CHECKS_DIR)/loop/files.f
 	@$(call verdict,loop-latency,$(call simulate,$<,tseq_tb,1) +test=loop > $(CHECKS_DIR)/loop/loop.log 2>&1; \
 		tclsh scripts/loop_latency.tcl $(CHECKS_DIR)/loop/loop.log doc/loop.rst)
@@ -185,7 +185,7 @@ $(call simulate,$(1),tseq_xcheck_tb,1) > $(2) 2>&1; \
 endef
 $(CHECKS_DIR)/xcheck/files.f: $(CHECK_RTL) $(CHECK_MODELS) $(XCHECK_BENCH)
 	@mkdir -p $(@D)
-	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(XCHECK_BENCH) > $@
+	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) $(sort $(wildcard tb/cells/*.sv)) $(XCHECK_BENCH) > $@
 xcheck: $(CHECKS_DIR)/xcheck/files.f
 	@$(call verdict,xcheck,$(call xcheck_run,$<,$(CHECKS_DIR)/xcheck/xcheck.log))
 
