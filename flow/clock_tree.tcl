@@ -197,27 +197,99 @@ proc hang_macros {} {
 }
 hang_macros
 
+# slice clock buffers sized to their aims
+# the taps leave each slice some picoseconds off its aim, which the drive of its buffer takes up.
+proc size_slice_buffers {} {
+    global buffers aims slice_clock_sizes
+    foreach item $buffers {
+        lassign $item buffer inst pin
+        if {[[$inst getMaster] getName] ne "tseq_slice"} continue
+        set name [$inst getName]
+        set best {}
+        foreach size $slice_clock_sizes {
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+            estimate_parasitics -placement
+            set miss [expr {abs([clock_arrival [get_pins $name/$pin] slow] - [dict get $aims $name])}]
+            if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $size] }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    }
+    estimate_parasitics -placement
+    foreach item $buffers {
+        lassign $item buffer inst pin
+        if {[[$inst getMaster] getName] ne "tseq_slice"} continue
+        set name [$inst getName]
+        puts [format "slice clock buffer: %s %s, %s/%s at %.1f ps, aim %.1f ps" [$buffer getName] \
+            [[$buffer getMaster] getName] $name $pin [clock_arrival [get_pins $name/$pin] slow] [dict get $aims $name]]
+    }
+}
+if {[llength $slice_clock_sizes]} { size_slice_buffers }
+
 # far spare flops on the tree
-# each hangs on the tap nearest to it whose arrival, with a buffer beside the tap, comes near the mean.
-# the buffer drives the long wire, so that the tap and the macros hung on it keep their arrival.
+# each hangs through a buffer beside a tap, which drives the long wire, so that the tap and the macros
+# hung on it keep their arrival. the tap is chosen again, up to four rounds, while the flop misses its
+# aim, spare_clock_aim behind the mean, by more than 10 ps, since the long wire's delay is only known
+# once it is estimated.
+set spare_buffers {}
 foreach inst $hung_spares {
-    lassign [$inst getLocation] x y
-    lassign [nearest_tap $x $y [expr {$register_mean - $spare_clock_delay}]] tap net arrival
     set buffer [odb::dbInst_create $block [$db findMaster $spare_clock_buffer] spare_clock_buffer_[$inst getName]]
-    $buffer setLocation [[$tap getBBox] xMin] [expr {[[$tap getBBox] yMin] + 270}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
     set leaf [odb::dbNet_create $block spare_clock_[$inst getName]]
     $leaf setSigType CLOCK
     [$buffer findITerm Y] connect $leaf
     [$inst findITerm CLK] connect $leaf
+    lappend spare_buffers [list $inst $buffer]
 }
-if {[llength $hung_spares]} {
+proc hang_spare {inst buffer target} {
+    lassign [$inst getLocation] x y
+    lassign [nearest_tap $x $y $target] tap net arrival
+    $buffer setLocation [[$tap getBBox] xMin] [expr {[[$tap getBBox] yMin] + 270}]
+    $buffer setPlacementStatus PLACED
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $net} {
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect $net
+    }
+    return $net
+}
+proc spare_arrival {inst} {
+    return [clock_arrival [get_pins [get_full_name [get_cells [$inst getName]]]/CLK] slow]
+}
+if {[llength $spare_buffers]} {
+    set offsets {}
+    set best {}
+    for {set round 0} {$round < 4} {incr round} {
+        foreach item $spare_buffers {
+            lassign $item inst buffer
+            set offset [expr {[dict exists $offsets $inst] ? [dict get $offsets $inst] : -$spare_clock_delay}]
+            dict set chosen $inst [hang_spare $inst $buffer [expr {$register_mean + $spare_clock_aim + $offset}]]
+        }
+        estimate_parasitics -placement
+        set missed 0
+        foreach item $spare_buffers {
+            lassign $item inst buffer
+            set miss [expr {[spare_arrival $inst] - $register_mean - $spare_clock_aim}]
+            if {![dict exists $best $inst] || abs($miss) < [lindex [dict get $best $inst] 0]} {
+                dict set best $inst [list [expr {abs($miss)}] [dict get $chosen $inst] [$buffer getLocation]]
+            }
+            if {abs($miss) > 10.0} { incr missed }
+            set offset [expr {[dict exists $offsets $inst] ? [dict get $offsets $inst] : -$spare_clock_delay}]
+            dict set offsets $inst [expr {$offset - $miss}]
+        }
+        if {!$missed} break
+    }
+    foreach item $spare_buffers {
+        lassign $item inst buffer
+        lassign [dict get $best $inst] miss net location
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $net
+        $buffer setLocation {*}$location
+    }
     global_connect
     detailed_placement
     estimate_parasitics -placement
-    set times [lmap inst $hung_spares { expr {[clock_arrival [get_pins [get_full_name [get_cells [$inst getName]]]/CLK] slow] - $register_mean} }]
-    puts [format "clock tree: %d spare flops hung on the tree, %.1f to %.1f ps from the mean" [llength $hung_spares] \
+    set times [lmap item $spare_buffers { expr {[spare_arrival [lindex $item 0]] - $register_mean} }]
+    puts [format "clock tree: %d spare flops hung on the tree, %.1f to %.1f ps from the mean" [llength $spare_buffers] \
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 

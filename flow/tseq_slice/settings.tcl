@@ -152,6 +152,7 @@ set sram_lead 50.0
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
 set macro_buffer_delay 40.0
 set root_tap 1
+set slice_clock_sizes {}
 
 # repair
 set setup_margin 0.0

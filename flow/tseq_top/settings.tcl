@@ -164,13 +164,18 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_R
 set macro_buffer_delay 40.0
 set root_tap 0
 set slice_clock_delay BUFx4_ASAP7_75t_R
-set slice_lag 15.0
+# the slices' registers stand about slice_lag behind the top's, which the south inputs' setup welcomes,
+# within the 30 ps that the clock-tree check allows; each slice's clock buffer is sized to that aim
+set slice_lag 24.0
+set slice_clock_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set axi_tolerance 20.0
 # spare flops in the channels, columns and south band are hung on the tree after it is built, each
-# through a buffer beside its tap
+# through a buffer beside its tap. their long wires' placement estimate runs above the extracted delay,
+# so they are aimed spare_clock_aim behind the mean.
 set spare_hung_below [expr {$south_band + $slice_height}]
 set spare_clock_buffer BUFx4_ASAP7_75t_R
 set spare_clock_delay 25.0
+set spare_clock_aim 40.0
 
 # repair
 set setup_margin 0.0
