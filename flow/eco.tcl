@@ -9,7 +9,57 @@ stage_parasitics extracted
 report_stage 12_eco_before
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-if {$setup >= 0 && $hold >= $eco_hold_margin} {
+
+# far spare flops on the extracted tree
+# their buffers were sized on the placement estimate, which misjudges their long wires, so each flop
+# outside the window that the other registers leave within the skew bound takes the buffer size that
+# brings it nearest the window's middle. the extracted wires still hold, since only the driver changes.
+proc spare_clock_window {} {
+    set times {}
+    foreach pin [register_clock_pins clk] {
+        if {![string match spare_c* [get_full_name $pin]]} { lappend times [clock_arrival $pin slow] }
+    }
+    set bound [expr {0.05 * [get_property [get_clocks clk] period] - $::spare_skew_margin}]
+    return [list [expr {[tcl::mathfunc::max {*}$times] - $bound}] [expr {[tcl::mathfunc::min {*}$times] + $bound}]]
+}
+proc trim_spare_clocks {} {
+    set block [ord::get_db_block]
+    lassign [spare_clock_window] low high
+    set middle [expr {($low + $high) / 2}]
+    set trimmed 0
+    foreach buffer [$block getInsts] {
+        if {![string match spare_clock_buffer_* [$buffer getName]]} continue
+        set flop [get_pins [string range [$buffer getName] [string length spare_clock_buffer_] end]/CLK]
+        set arrival [clock_arrival $flop slow]
+        if {$arrival >= $low && $arrival <= $high} continue
+        set best [list [expr {abs($arrival - $middle)}] [[$buffer getMaster] getName] $arrival]
+        foreach size $::spare_clock_sizes {
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+            set now [clock_arrival $flop slow]
+            if {abs($now - $middle) < [lindex $best 0]} { set best [list [expr {abs($now - $middle)}] $size $now] }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        puts [format "spare clock: %s at %.1f ps, window %.1f to %.1f ps, %s gives %.1f ps" [$buffer getName] $arrival \
+            $low $high [lindex $best 1] [lindex $best 2]]
+        incr trimmed
+    }
+    return $trimmed
+}
+set far_spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_clock_buffer_* [$inst getName]]} { incr far_spares }
+}
+set spare_outside 0
+if {$far_spares} {
+    lassign [spare_clock_window] low high
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_clock_buffer_* [$inst getName]]} continue
+        set arrival [clock_arrival [get_pins [string range [$inst getName] [string length spare_clock_buffer_] end]/CLK] slow]
+        if {$arrival < $low || $arrival > $high} { incr spare_outside }
+    }
+}
+
+if {$setup >= 0 && $hold >= $eco_hold_margin && !$spare_outside} {
     file copy -force $build/11_route.odb $build/12_eco.odb
     file mtime $build/12_eco.odb [clock seconds]
     exit 0
@@ -19,6 +69,7 @@ if {$setup >= 0 && $hold >= $eco_hold_margin} {
 # only the nets that the repair touches are routed again.
 set_global_routing_layer_adjustment $global_route_layers $global_route_adjustment
 global_route -start_incremental
+if {$spare_outside} { puts "spare clock: [trim_spare_clocks] buffers sized again" }
 if {$setup < 0} { repair_timing -setup -setup_margin 0 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_floor
 detailed_placement

@@ -176,6 +176,9 @@ set spare_hung_below [expr {$south_band + $slice_height}]
 set spare_clock_buffer BUFx4_ASAP7_75t_R
 set spare_clock_delay 25.0
 set spare_clock_aim 40.0
+# on the routed top, far spare flops outside the skew bound less this margin take another buffer size
+set spare_skew_margin 5.0
+set spare_clock_sizes $slice_clock_sizes
 
 # repair
 set setup_margin 0.0
