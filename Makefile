@@ -69,7 +69,7 @@ $(eval $(call stage,tseq_slice,13_final,flow/finish.tcl,$(SLICE)/12_eco.odb))
 
 $(eval $(call stage,tseq_top,1_floorplan,flow/floorplan.tcl,$(TOP)/synth/tseq_top.v $(SLICE)/views/tseq_slice.lef $(SLICE)/views/tseq_slice_slow.lib))
 $(eval $(call stage,tseq_top,2_macros,flow/tseq_top/macros.tcl,$(TOP)/1_floorplan.odb))
-$(eval $(call stage,tseq_top,3_pins,flow/tseq_top/pins.tcl,$(TOP)/2_macros.odb))
+$(eval $(call stage,tseq_top,3_pins,flow/tseq_top/pins.tcl,$(TOP)/2_macros.odb signoff/reference/tseq_top_1_1.def))
 $(eval $(call stage,tseq_top,4_grid,flow/tseq_top/grid.tcl,$(TOP)/3_pins.odb))
 $(eval $(call stage,tseq_top,5_scan,flow/scan_swap.tcl,$(TOP)/4_grid.odb))
 $(eval $(call stage,tseq_top,6_global,flow/global_place.tcl,$(TOP)/5_scan.odb))

@@ -35,8 +35,29 @@ foreach name {axi_aresetn axi_aclk clk rst_n} {
     set x [expr {$x + 4 * $track_pitch}]
 }
 
-# the stream and AXI pins along the north edge, by wire length
-place_pins -hor_layers $west_pin_layer -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks \
-    -exclude bottom:* -exclude left:* -exclude right:*
+# the stream and AXI pins along the north edge, where release 1.1 has them
+# the pin placer sets them by wire length, which moves them with every netlist, so they are read from the
+# 1.1 reference that sign-off's frozen check holds the top to.
+proc reference_pins {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set pins {}
+    foreach {all name x1 y1 x2 y2 x y} [regexp -all -inline \
+            {\n\s*- (\S+) \+ NET \S+[^;]*?\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $text] {
+        dict set pins $name [list $x1 $y1 $x2 $y2 $x $y]
+    }
+    return $pins
+}
+set reference [reference_pins $pin_reference]
+foreach term [$block getBTerms] {
+    if {[llength [$term getBPins]] || [$term getSigType] in {POWER GROUND}} continue
+    set name [$term getName]
+    if {![dict exists $reference $name]} { error "pins: $name is not in $pin_reference" }
+    lassign [dict get $reference $name] x1 y1 x2 y2 x y
+    place_pin -pin_name $name -layer $pin_layer \
+        -location [list [ord::dbu_to_microns [expr {$x + ($x1 + $x2) / 2}]] [ord::dbu_to_microns [expr {$y + ($y1 + $y2) / 2}]]] \
+        -pin_size [list [ord::dbu_to_microns [expr {$x2 - $x1}]] [ord::dbu_to_microns [expr {$y2 - $y1}]]]
+}
 
 save_stage 3_pins

@@ -49,6 +49,7 @@ set tap_distance 25
 
 # pins
 set pin_layer M5
+set pin_reference signoff/reference/tseq_top_1_1.def
 set west_pin_layer M4
 set pin_size {0.024 0.192}
 set west_pin_size {0.192 0.024}
@@ -164,9 +165,11 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_R
 set macro_buffer_delay 40.0
 set root_tap 0
 set slice_clock_delay BUFx4_ASAP7_75t_R
-# the slices' registers stand about slice_lag behind the top's, which the south inputs' setup welcomes,
-# within the 30 ps that the clock-tree check allows; each slice's clock buffer is sized to that aim
-set slice_lag 24.0
+# the slices' registers stand behind the top's, which the south inputs' setup welcomes, within the 30 ps
+# that the clock-tree check allows; each slice's clock buffer is sized to the aim. the aim counts a slice
+# by its view's clock latency, about 9 ps under its registers' mean insertion, and the routed tree moved
+# the slices by up to 15 ps against the placement estimate (run 021), so the lag is kept small.
+set slice_lag 12.0
 set slice_clock_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set axi_tolerance 20.0
 # spare flops in the channels, columns and south band are hung on the tree after it is built, each
