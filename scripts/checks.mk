@@ -213,7 +213,7 @@ POWER_FILES = $(POWER)/cells.v $(CHECK_MODELS) $(CHECK_SLICE_NETLIST) $(CHECK_TO
 	$(CHECK_BENCH) scripts/power_window.sv
 $(POWER)/obj/tseq_tb: $(POWER_FILES)
 	verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-		-Wno-MULTIDRIVEN --top-module tseq_tb $(POWER_FILES) -Mdir $(POWER)/obj -o tseq_tb -j $(SIDE_THREADS) \
+		-Wno-MULTIDRIVEN -fno-gate --top-module tseq_tb $(POWER_FILES) -Mdir $(POWER)/obj -o tseq_tb -j $(SIDE_THREADS) \
 		> $(POWER)/build.log 2>&1 || (tail -20 $(POWER)/build.log; exit 1)
 $(POWER)/%_window.saif: $(POWER)/obj/tseq_tb scripts/saif_window.py
 	for stop in start end; do \
