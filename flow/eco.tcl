@@ -22,6 +22,18 @@ proc spare_clock_window {} {
     set bound [expr {0.05 * [get_property [get_clocks clk] period] - $::spare_skew_margin}]
     return [list [expr {[tcl::mathfunc::max {*}$times] - $bound}] [expr {[tcl::mathfunc::min {*}$times] + $bound}]]
 }
+proc spare_wire {buffer} {
+    set flop [[ord::get_db_block] findInst [string range [$buffer getName] [string length spare_clock_buffer_] end]]
+    lassign [$buffer getLocation] x1 y1
+    lassign [$flop getLocation] x2 y2
+    return [ord::dbu_to_microns [expr {abs($x1 - $x2) + abs($y1 - $y2)}]]
+}
+proc spare_outside {buffer low high} {
+    set flop [get_pins [string range [$buffer getName] [string length spare_clock_buffer_] end]/CLK]
+    set arrival [clock_arrival $flop slow]
+    return [expr {$arrival < $low || $arrival > $high
+        || ([spare_wire $buffer] > $::spare_long_wire && [lsearch $::spare_long_sizes [[$buffer getMaster] getName]] < 0)}]
+}
 proc trim_spare_clocks {} {
     set block [ord::get_db_block]
     lassign [spare_clock_window] low high
@@ -31,12 +43,14 @@ proc trim_spare_clocks {} {
         if {![string match spare_clock_buffer_* [$buffer getName]]} continue
         set flop [get_pins [string range [$buffer getName] [string length spare_clock_buffer_] end]/CLK]
         set arrival [clock_arrival $flop slow]
-        if {$arrival >= $low && $arrival <= $high} continue
-        set best [list [expr {abs($arrival - $middle)}] [[$buffer getMaster] getName] $arrival]
-        foreach size $::spare_clock_sizes {
+        if {![spare_outside $buffer $low $high]} continue
+        # a long wire takes a strong buffer whatever its arrival, for the clock slew at the flop
+        set sizes [expr {[spare_wire $buffer] > $::spare_long_wire ? $::spare_long_sizes : $::spare_clock_sizes}]
+        set best {}
+        foreach size $sizes {
             $buffer swapMaster [[ord::get_db] findMaster $size]
             set now [clock_arrival $flop slow]
-            if {abs($now - $middle) < [lindex $best 0]} { set best [list [expr {abs($now - $middle)}] $size $now] }
+            if {![llength $best] || abs($now - $middle) < [lindex $best 0]} { set best [list [expr {abs($now - $middle)}] $size $now] }
         }
         $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
         puts [format "spare clock: %s at %.1f ps, window %.1f to %.1f ps, %s gives %.1f ps" [$buffer getName] $arrival \
@@ -53,9 +67,7 @@ set spare_outside 0
 if {$far_spares} {
     lassign [spare_clock_window] low high
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match spare_clock_buffer_* [$inst getName]]} continue
-        set arrival [clock_arrival [get_pins [string range [$inst getName] [string length spare_clock_buffer_] end]/CLK] slow]
-        if {$arrival < $low || $arrival > $high} { incr spare_outside }
+        if {[string match spare_clock_buffer_* [$inst getName]] && [spare_outside $inst $low $high]} { incr spare_outside }
     }
 }
 

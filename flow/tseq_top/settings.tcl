@@ -182,6 +182,10 @@ set spare_clock_aim 40.0
 # on the routed top, far spare flops outside the skew bound less this margin take another buffer size
 set spare_skew_margin 5.0
 set spare_clock_sizes $slice_clock_sizes
+# a far spare flop more than spare_long_wire from its buffer takes one of the strong sizes, since a
+# BUFx4 left 60.8 ps of clock slew at the end of 123 um (run 021)
+set spare_long_wire 100.0
+set spare_long_sizes {BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 
 # repair
 set setup_margin 0.0
