@@ -22,6 +22,7 @@ module                      clock         function
 ``tseq_tap``                ``tck``       instruction and data registers, TDO
 ``tseq_tap_fsm``            ``tck``       TAP controller
 ``tseq_tap_command``        both          MBIST start and clear handshake to ``clk``
+``tseq_revision_cell``      none          one revision bit of ``ID`` or the IDCODE
 ==========================  ============  ================================================
 
 
@@ -279,7 +280,7 @@ EXTEST are not provided.
    * - IDCODE
      - 0001
      - 32
-     - 0x27E51001 (version 0x2 in bits 31:28, part number 0x7E51 in bits
+     - 0x37E51001 (version 0x3 in bits 31:28, part number 0x7E51 in bits
        27:12, manufacturer 0x000 in bits 11:1, bit 0 set)
      - nothing
      - IDCODE, which ``tap_trst_n`` and Test-Logic-Reset load
@@ -302,10 +303,11 @@ EXTEST are not provided.
      - nothing
      - BYPASS and every other code (0000, 0010 to 0111, 1010 to 1110)
 
-Release 1.0 captures 0x17E51001 in IDCODE, with version 0x1 in bits 31:28.
-The part number and the manufacturer field are the same in both releases.
-The manufacturer field is set at chip integration (*Integration Notes*,
-section Scan and TAP).
+Release 1.1 captured 0x27E51001 in IDCODE, with version 0x2 in bits 31:28,
+and release 1.0 captured 0x17E51001, with version 0x1. The part number and
+the manufacturer field are the same in all three releases. The manufacturer
+field is set at chip integration by a metal-only change (see `Revision
+bits`_).
 
 =====  =======  ==================================================
 bits   access   MBIST data register
@@ -427,7 +429,8 @@ Scan mode is entered and left as follows.
 6. Leave the TAP in Run-Test/Idle. Any state but Test-Logic-Reset keeps
    ``scan_mode``.
 7. Raise ``scan_en_i`` and shift. ``scan_in_i`` is applied after the
-   falling edge of ``clk``, and 472 shifts load the longest chain.
+   falling edge of ``clk``, and 483 shifts load the longest chain
+   (`Scan Chains <chains.html>`__).
 8. Lower ``scan_en_i`` for capture, with the functional clocks of capture
    mode, and raise it again to unload.
 9. Leave scan mode by a DR scan of 1 bit with TDI 0 under SCAN, by a TAP
@@ -455,6 +458,38 @@ The memory BIST is run and read as follows.
 The top's testbench runs the BIST procedure (see `Verification
 <verification.html>`__), and the scan shift check enters scan mode as above
 (see `Target Checks <checks.html>`__).
+
+
+Revision bits
+=============
+
+``ID`` bits 15:0 and IDCODE bits 31:28 and 11:1 are not constants in the
+read multiplexer or the capture logic. Each bit comes from an instance of
+``tseq_revision_cell``, whose parameter ``VALUE`` is the bit of ``ID_VALUE``
+or ``IDCODE_VALUE`` in the common package. The module holds a
+``TIEHIx1_ASAP7_75t_R`` (``u_tie_high``) and a ``TIELOx1_ASAP7_75t_R``
+(``u_tie_low``) and passes on the output of the one that ``VALUE`` selects.
+Each bit is therefore a net of its own from a tie cell, and the tie of the
+other value stays in the netlist with its output open. The rest of ``ID``
+(the part number) and of the IDCODE (the part number and bit 0) are package
+constants in the logic.
+
+=============  ========================================  ==================================================
+bits           generate block                            instances in the layout
+=============  ========================================  ==================================================
+``ID`` 15:0    ``g_rev_id[bit]`` in ``tseq_axi_regs``    ``u_axi.u_regs.g_rev_id[<bit>].u_revision.u_tie_high``
+                                                         and ``.u_tie_low``
+IDCODE 31:28   ``g_rev_idcode_version[bit]`` in          ``u_tap.g_rev_idcode_version[<bit>].u_revision.``
+               ``tseq_tap``                              ``u_tie_high`` and ``.u_tie_low``
+IDCODE 11:1    ``g_rev_idcode_manufacturer[bit]`` in     ``u_tap.g_rev_idcode_manufacturer[<bit>].``
+               ``tseq_tap``                              ``u_revision.u_tie_high`` and ``.u_tie_low``
+=============  ========================================  ==================================================
+
+Synthesis keeps both tie cells of every bit. The layout holds them through
+repair and places the open one beside the one that drives the bit (*Physical
+Design*, section Revision cells). A metal-only change sets a bit by moving
+the bit's load pins from one tie cell to the other (*Integration Notes*,
+section Revision cells).
 
 
 Verification

@@ -6,9 +6,9 @@ Vanern-TSEQ is signed off level by level by the sign-off command, which
 times, checks and measures each hardened level from its own files. Several of
 the specification's targets lie outside what that command measures: the
 utilization, the clock skew and insertion delay, the SLVT share, the
-hold-buffer area, the chain balance and the loop latency, as well as timing
-across the hierarchy, the scan shift through every chain, unknown outputs
-after reset and the power of the two loads. Each is measured by a script of
+hold-buffer area, the spare cells, the chain balance and the loop latency,
+as well as timing across the hierarchy, the scan shift through every chain,
+unknown outputs after reset and the power of the two loads. Each is measured by a script of
 the project in ``scripts/``, and ``scripts/checks.mk`` runs them. The SRAM
 Liberty copies and the bump feed points that sign-off reads come from the
 layout flow (``make macro-libs``, ``make power-sources``), as *Physical
@@ -38,18 +38,14 @@ every miss. The verdict of each part is appended to
 check also has a target of its own, which fails on a miss. ``make
 test-checks`` runs each check on a bad input and fails unless every check
 fails with the expected message. ``test-scan-shift`` runs the scan shift's
-bad inputs alone. ``make signoff`` runs the checks on the 1.1 layouts
-(``make eco-checks``) after the sign-off runs of both releases, and fails
+bad inputs alone, and ``test-spares`` those of the spare check. ``make
+signoff`` runs the checks after the sign-off runs of both levels, and fails
 with them.
 
 By default the checks read the routed and extracted levels. With
 ``CHECK_STAGE=placed`` they read the placed databases instead, and the flat
 timing then uses parasitics estimated from the placement, with ideal clocks.
 Every input is a make variable and can be given on the command line.
-``make eco-checks`` sets them to the 1.1 levels in ``build/eco/``, the
-patched RTL and testbench, and the chain reports of the 1.1 databases, which
-hold the new flops on the chains, and writes to ``build/eco/checks``. The
-slice's starting utilization is still that of its 1.0 floorplan.
 
 ========================  =======================================  =====================================
 variable                  default                                  with ``CHECK_STAGE=placed``
@@ -66,6 +62,8 @@ variable                  default                                  with ``CHECK_
 ``CHECK_SLICE_START``     ``build/tseq_slice/1_floorplan.odb``     the same
 ``CHECK_SLICE_CHAINS``    ``build/tseq_slice/reports/chains.tsv``  the same
 ``CHECK_TOP_CHAINS``      ``build/tseq_top/reports/chains.tsv``    the same
+``CHECK_PKG``             ``rtl/common/tseq_pkg.sv``               the same
+``REVISION_PATTERN``      ``rev_(idcode|id)\w*\[(\d+)\]``           the same
 ``CHECK_MODES``           func shift capture bist                  the same
 ``CHECK_CORNERS``         slow fast                                the same
 ========================  =======================================  =====================================
@@ -95,6 +93,10 @@ target              reads                                       limit           
 ``slvt-share``      both levels' databases                      at most 25% of the cells            every second cell swapped to SLVT
 ``hold-buffers``    both levels' databases                      under 8% of the cell area           buffers named as hold repair names them,
                                                                                                     adding 4% of the area
+``spares``          both levels' databases, the common          see `Spares`_                       a copy of each level with a NAND2
+                    package                                                                         removed and a NOR2 input open, and at
+                                                                                                    the top a revision bit moved to its
+                                                                                                    partner
 ``chain-balance``   both levels' chain reports                  longest chain at most 3% over the   ``tests/cases/checks/chains/``
                                                                 shortest                            ``top_unbalanced.tsv``
 ``scan-shift``      both levels' netlists in the simulator,     every chain shifts in as many       the top's netlist with one lockup
@@ -231,6 +233,67 @@ cell that it inserts ``hold`` followed by a number, and no other step uses
 that name, so the cells are found by name. Their area is compared with the
 area of all logic cells of the level, without taps, fill and decap, and must
 stay under 8% at each level.
+
+
+Spares
+------
+
+The check reads each level's routed database and finds the spare cells by
+name (``spare_c<NN>_<kind>_<k>``). A spare whose name does not follow that
+form, or whose cell is not of its kind, is a miss. The rules are those of
+*Vanern-TSEQ Specification*, section Release 1.2.
+
+==========================  ==========================================================================
+rule                        limit
+==========================  ==========================================================================
+mix                         every cluster holds at least the level's mix: in the slice two each of
+                            ``inv``, ``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``dff``, of
+                            ``xor2`` or ``xnor2``, of ``aoi21`` or ``oai21`` and of ``aoi22`` or
+                            ``oai22``, at the top one of each, and a tie cell at both
+share                       spares are 1.5% to 4% of the level's placed standard cells, counting
+                            neither macros nor filler, tap and decap cells
+distance                    every such cell lies within 20 um (Manhattan, from its centre) of the
+                            mean centre of a full cluster's cells
+combinational spares        dont_touch, every input driven by a tie cell, the output driving no pin
+and ties
+spare flops                 D driven by a tie cell, the clock a sink of the tree from ``clk`` (at the
+                            top ``clk`` or ``axi_aclk``) and not inverted, the scan enable from
+                            ``scan_en_i``, and on a chain traced from a scan input
+revision bits (top)         each of the 31 bits has one ``TIEHI`` and one ``TIELO`` cell, one of
+                            them drives the bit, and its value is the bit of ``ID_VALUE`` or of the
+                            IDCODE built from ``IDCODE_VERSION``, ``IDCODE_PART`` and
+                            ``IDCODE_MANUFACTURER`` in the common package
+==========================  ==========================================================================
+
+An input may reach its tie cell through buffers and inverters, which repair
+can add on a net that is not held. A flop clock that hangs on its port
+beside other sinks, with no tree, is a miss. The revision cells are found by
+``REVISION_PATTERN`` on their names, whose first group gives the field and
+whose second the bit. A tie cell that matches it but stands for no revision
+bit is a miss.
+
+The check writes a row per cluster (its cells, its position, its count of
+each kind and whether it is full) to ``build/checks/spares/<level>.tsv`` and
+the level's figures to ``<level>_summary.tsv``. At the top it also reads
+back ``ID`` bits 15:0 and IDCODE bits 31:28 and 11:1 from the driving ties,
+and gives the largest distance between the two cells of a pair.
+
+``make test-spares`` runs the check on both levels, which must pass, and
+then on a copy of each written by ``tests/cases/checks/spares/spoil.tcl``.
+In the copy the first cluster loses its first NAND2, a NOR2 of another
+cluster has its input A disconnected, and at the top the first revision bit
+(``ID`` bit 0) is driven by its partner instead of its tie. The check must
+end with a miss and name each of these faults.
+
+=====================================  ===========  ===========
+figure (routed, run 021)               slice        top
+=====================================  ===========  ===========
+clusters, full                         13, 13       79, 79
+spares, share of placed cells          273, 1.62%   871, 3.82%
+worst distance                         18.1 um      18.8 um
+spare flops                            26           81
+revision bits, partners apart                       31, 3.0 um
+=====================================  ===========  ===========
 
 
 Chain balance
@@ -430,4 +493,5 @@ flat-timing        ``the parasitics do not fit the netlists``, the top's file na
                    leave each slice
 power-loads        ``tseq_tb/dut/u_slice0: only 0.0% of the pins have activity from``
                    ``tests/cases/checks/power/unrelated.saif``
+spares             ``cluster c00 holds 1 nand2 of the 2 that a full cluster of tseq_slice holds``
 =================  ============================================================================

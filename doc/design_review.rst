@@ -307,3 +307,64 @@ the ECO's scripts and sign-off configurations.
        number and the manufacturer field stay separate constants.
      - testbench IDCODE read on the patched RTL and on the 1.1 netlists
        (runs ``bist`` and ``regs``)
+
+
+Release 1.2
+===========
+
+Findings F1 to F3 come from the review of release 1.2, which adds spare
+cells and revision bits to both levels. Their fixes are in *Vanern-TSEQ
+Specification*, section Release 1.2, and in *Integration Notes*, sections
+Revision cells and Spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - The IDCODE manufacturer field was a constant of the common package,
+       set at chip integration by building the top again. The chip's top
+       was then a new synthesis and layout, so its base layers were not
+       those of the signed-off 1.2 database against which a metal-only
+       change is made and frozen, and the spare list no longer described
+       the silicon.
+     - IDCODE bits 11:1 become revision bits too, each a tie cell with a
+       tie cell of the other value beside it, and read 0x000 in the block.
+       Chip integration sets them by a metal-only change to the signed-off
+       top.
+     - * testbench runs ``regs``, ``bist`` and ``resets``, which read
+         ``ID`` over AXI and the IDCODE through the TAP field by field, on
+         the RTL and on both netlists
+       * the revision part of the ``spares`` check, which finds every
+         revision cell with its partner and its value
+       * the procedure in *Integration Notes*, section Revision cells
+   * - F2
+     - medium
+     - One mix could not give both levels 1.5 to 4%. The 20 um bound needs
+       about 11 slice clusters and 33 to 55 top clusters, since the top has
+       about 2,800 um2 of cells in 15,800 um2 of rows. A mix of 11 cells
+       gave the slice 0.7%, and one of 23 cells gave the top about 6%. The
+       plan did not say of which cells the share is taken.
+     - A mix and a grid for each level. The top's clusters hold the base
+       mix alone and the slice's about twice it. The share is of the
+       level's placed standard cells without filler and tap cells, about
+       16,400 in the slice and 21,500 at the top in release 1.1.
+     - the ``spares`` check on the routed databases of both levels, which
+       holds the share, the mix of every cluster and the 20 um bound
+   * - F3
+     - medium
+     - The top's spare area left out the south band, where the 676 buffers
+       of the ``pe`` ports stand under the slices. With clusters in the
+       channels, about 95 buffers under the middle 27 um of each slice lay
+       more than 20 um from any cluster, so the plan's own check failed on
+       the first routed top.
+     - The south band and the east column join the top's spare area, with
+       a cluster in the south band under the middle of each slice.
+     - the ``spares`` check on the routed top, whose 20 um bound covers the
+       buffers of the south band

@@ -365,10 +365,11 @@ stage  database            script                             what it does, and 
                                                               endpoint, an illegal macro or a supply pin
                                                               off its net, and writes ``6_global.def``
                                                               and ``6_global.v``
-7      ``7_placed``        ``flow/detail_place.tcl``          design and setup repair and detailed
-                                                              placement, which stops on an illegal
-                                                              placement or a broken grid, and writes
-                                                              ``placed.def``
+7      ``7_placed``        ``flow/detail_place.tcl``          spare clusters and revision cells, design
+                                                              and setup repair and detailed placement,
+                                                              which stops on an illegal placement, a
+                                                              spare rule missed or a broken grid, and
+                                                              writes ``placed.def``
 8      ``8_chains``        ``flow/scan_stitch.tcl``           stitches the scan chains, adds the lockup
                                                               latches and port buffers, legalizes
 9      ``9_cts``           ``flow/clock_tree.tcl``            builds the clock trees, hangs the SRAMs on
@@ -426,6 +427,134 @@ least 20 endpoints a path group), with the test controls held, in
 ``build/LEVEL/reports/func_paths.txt`` and one line a path in
 ``func_paths.tsv``.
 
+Spare cells
+-----------
+
+``flow/spares.tcl`` inserts the spare clusters in stage 7, on the globally
+placed design and before repair, with the settings of each level's
+``flow/<level>/settings.tcl``.
+
+==========================  ===================================  ===================================
+setting                     slice                                top
+==========================  ===================================  ===================================
+grid (``spare_pitch``)      18.432 um x 17.28 um, 3 x 5 over     36 um x 18 um, every other row
+                            the core                             shifted by half a pitch
+grid points                 every point on the rows is kept      points are taken as needed
+anchors                     none                                 one in the south band under the
+                                                                 middle of each slice
+reach at placement          18 um                                18 um
+bound after legalization    20 um                                20 um
+share of placed cells       1.5% to 4%                           1.5% to 4%
+second clock                none                                 ``axi_clk``, in clusters within
+                                                                 reach of at least 10 of its
+                                                                 registers
+==========================  ===================================  ===================================
+
+============================  ========================================  ===========  ==================
+kind                          cell (``_ASAP7_75t_R``)                   slice        top
+============================  ========================================  ===========  ==================
+``inv``                       ``INVx1``                                 2            1
+``buf``                       ``BUFx2``                                 2            1
+``nand2``                     ``NAND2x1``                               2            1
+``nor2``                      ``NOR2x1``                                2            1
+``and2``                      ``AND2x2``                                2            1
+``or2``                       ``OR2x2``                                 2            1
+``xor2``, ``xnor2``           ``XOR2x1``, ``XNOR2x1``                   1 of each    1, in turn
+``aoi21``, ``oai21``          ``AOI21x1``, ``OAI21x1``                  1 of each    1, in turn
+``aoi22``, ``oai22``          ``AOI22x1``, ``OAI22x1``                  1 of each    1, in turn
+``dff``                       ``SDFHx1``                                2            1, and 1 more
+                                                                                     on ``axi_clk``
+                                                                                     by the bridge
+``tie``                       ``TIELOx1`` or ``TIEHIx1``, in turn       1            1
+cells                                                                   21           11 or 12
+============================  ========================================  ===========  ==================
+
+Where a kind has two cells, clusters take them in turn by cluster number, as
+they take the low and high tie cells. At the slice every point of a grid
+cell lies within 9.216 + 8.64 = 17.9 um of the cell's middle, inside the
+18 um reach, and the 2 um left to the 20 um bound covers legalization.
+
+The cluster points are chosen as follows.
+
+1. Anchors are kept. Grid points that fall on a macro or a slice move to the
+   nearest row spot.
+2. At the slice every grid point on the rows is kept. The other grid
+   points, and at the top all of them, are taken one at a time while
+   needed, each the one that reaches most cells still out of reach, with
+   those on the rows first among equals.
+3. A cell that is still out of reach gets a cluster on the row spot nearest
+   to it. A cell that global placement left over a macro counts at the
+   nearest row spot, where legalization will put it.
+
+The step fails if a cell remains out of reach, or if more than 100 clusters
+are needed, since the names carry two digits. Clusters are numbered from
+south to north in bands of the grid's row pitch, and from west to east
+within a band.
+
+Each cluster's tie cell drives a net of its own (``spare_c<NN>_tie_net``).
+Every input of a combinational spare is on that net and its output on none,
+and the gates, the tie cell and the tie net are dont_touch, so that repair
+neither sizes nor removes them. A spare flop has D on the tie net, its scan
+enable on the enable net of the nearest scan flop, which global placement
+has already buffered, its clock on the net of the ``clk`` port (or of
+``axi_aclk``) and ``QN`` on a net of its own. Its scan input is left open
+for the stitcher, which could not take it off a dont_touch net. Spare flops
+are not dont_touch, because the tree builder stops at a dont_touch flop. The
+cells of a cluster are laid in a block of rows, about as tall as it is
+wide, around the cluster's point, and detailed placement legalizes them
+with the rest.
+
+After detailed placement the stage checks that every cluster holds its full
+mix with its inputs tied and its outputs open, that every logic cell lies
+within 20 um of the mean position of a cluster's cells, and that the share
+lies within the placed share of each level's settings (1.65% to 4% at the
+slice, 1.9% to 5% at the top, since the tree, repair and routing add about a
+tenth of the slice's cells and a quarter of the top's). Stage 8 stitches the
+spare flops into the chains in placement order with the other scan flops.
+Stage 9 builds the tree to the slice's spare flops and to the top's in the
+north band as to any other sink. The top's far spare flops, in the channels,
+columns and south band, are hung on it afterwards (`Clock trees`_). The project's ``spares`` check holds the routed
+databases to the same rules (*Target Checks*, section Spares).
+
+=====================================  ===========  ===========
+figure                                 slice        top
+=====================================  ===========  ===========
+clusters                               13           79
+spare cells                            273          871
+share of placed cells                  1.62%        3.82%
+farthest cell from a full cluster      18.1 um      18.8 um
+spare flops on ``clk``                 26           79
+spare flops on ``axi_clk``                          2
+=====================================  ===========  ===========
+
+The figures are those of the ``spares`` check on the routed levels of run
+021. The pictures mark each cluster with a red square at the mean of its
+cells, over the routed signal metals (``make pictures``, from the spare
+lists).
+
+.. image:: images/tseq_top_spares.png
+   :width: 640
+   :alt: routed tseq_top with its 79 spare clusters marked
+
+.. image:: images/tseq_slice_spares.png
+   :width: 300
+   :alt: routed tseq_slice with its 13 spare clusters marked
+
+Revision cells
+--------------
+
+``flow/revision_cells.tcl`` runs in stage 7 right after the spares. It finds
+each pair of revision cells by name (``u_revision.u_tie_high`` and its
+``u_tie_low``) and requires that one of the two, and only one, drives a
+load. It puts the open partner at the place of the driving tie and makes
+both dont_touch, so that repair keeps them, and detailed placement then
+legalizes the partner beside its driver. The stage fails if a pair lacks a
+partner, if both ties or neither drive, or if a tie cell of that name stands
+outside a pair. The top has 31 pairs (16 for ``ID``, 4 for the IDCODE
+version and 11 for the manufacturer field), and the slice none. Synthesis
+keeps every tie cell that the RTL instantiates, so the open partners reach
+the netlist. Partners stand at most 3.0 um apart in the routed top.
+
 
 Scan chains
 -----------
@@ -443,7 +572,10 @@ The slice has 8 segments of 363 flops, from ``scan_in_i[j]`` to
 it. At the top, chain i runs from ``scan_in_i[i]`` through a top segment of
 108 or 109 flops and a lockup latch into segment i mod 8 of slice i/8, whose
 scan output drives ``scan_out_o[i]``. Chains are 471 or 472 flops long, so the
-longest is 0.21% over the shortest (run 010, commit 7f014fd).
+longest is 0.21% over the shortest (run 010, commit 7f014fd). In release 1.2
+the spare flops are stitched with the others. The slice's segments hold
+371 or 372 flops, and the chains are 481 to 483 flops long, the longest 0.42%
+over the shortest.
 
 A lockup latch (``DLLx1_ASAP7_75t_R``, transparent while its clock is low)
 stands where a chain passes from one clock branch or domain to another. The
@@ -473,7 +605,25 @@ ahead of the mean register arrival. An SRAM's inputs then meet their 50 ps of
 hold by skew rather than by buffers, and its read data gains the same time.
 The tap is chosen again, up to four rounds, while the arrival misses its aim
 by more than 10 ps. The slices stay on the top's tree, which balances each
-slice by the clock latency that its timing view gives. After the tree the
+slice by the clock latency that its timing view gives. At the top the root
+buffer's own net is no tap, since the placement estimate of a long wire from
+the die's middle lies far above its extracted delay, which left a slice hung
+there clocked 22 ps early after routing (run 021).
+
+The top's 34 far spare flops stand 50 to 90 um from any register. Left to
+the tree builder, they deepened the tree by a level, raised the mean
+insertion from about 319 to 374 ps and, with the slices kept within 30 ps of
+the top's registers, cost the south inputs their setup margin (run 021).
+They are therefore taken off before the tree is built and hung on it
+afterwards, each through a ``BUFx4`` beside a tap that drives the long wire,
+so that the tap and what hangs on it keep their arrival. The tap is chosen in
+up to four rounds for an arrival 40 ps behind the mean on the placement
+estimate, which reads these long wires slower than extraction does. Stage 12
+then takes the extracted arrival of each far spare flop, and a flop outside
+the window that the other registers leave within the skew bound (less 5 ps)
+gets the buffer size that brings it nearest the window's middle, before the
+touched nets are routed again. Thirteen were resized in run 021, and the
+``clk`` skew at the slow corner reads 50.1 ps against the 55.6 ps bound. After the tree the
 constraints are read again with ``clock_tree_built`` set, so that the port
 budgets count from the tree's mean arrival, and setup and hold are repaired
 at the slow and fast corners together.
@@ -505,9 +655,15 @@ of the tree came nearer to the 50 ps aim.
 
 Two adjustments follow the top's tree. The tree balances a slice by its
 view's clock latency, which left the slices' outputs into the top's port
-registers short of hold, so each slice's clock pin gets a ``BUFx4`` of its
-own, hung on the tap that puts the slice's registers 15 ps (``slice_lag``)
-behind the top's mean, within the 30 ps that the latency margin allows. The
+registers short of hold, so each slice's clock pin gets a buffer of its own,
+hung on the tap that puts the slice's registers ``slice_lag`` behind the
+top's mean, within the 30 ps that the latency margin allows. In release 1.2
+each slice's buffer is then sized, from ``BUFx2`` to ``BUFx12``, to the size
+that brings its clock pin nearest the aim. The aim counts a slice by its
+view's clock latency, about 9 ps under its registers' mean insertion, and
+the routed tree moved the slices by up to 15 ps against the placement
+estimate, so the lag is 12 ps. The slices' registers stand 4 to 16 ps behind
+the top's at the slow corner (run 021). The
 slices' registers then stand 20 to 23 ps behind at the slow corner, which the
 south inputs' setup welcomes (runs 010 and 015). ``axi_clk`` and ``clk`` are
 one timed domain, but the ``axi_clk`` tree of 139 registers is far shorter
@@ -532,9 +688,14 @@ at the top. The slice repairs it with plain buffers, because the hold cells
 (``HB*``) lose over three times their fast-corner delay at the slow corner
 once their slow edges are chained, which the slice's sample inputs cannot
 afford (run 009). The top takes the hold cells, which give more delay for
-their area. Stage 12 extracts the routed wires, times both corners, and only
-on a miss repairs setup and hold on the routed database and routes the touched
-nets again. Stage 13 fills every free site with ``FILLER`` cells of both
+their area. Stage 12 extracts the routed wires, times both corners, and
+repairs setup and hold on the routed database, and routes the touched nets
+again, on a miss of setup, on hold short of 16 ps at the slice or 12 ps at
+the top, or on a far spare flop outside its window. Sign-off reads the
+slice's scan hops and the top's AXI inputs a little tighter than the flow,
+which left the top 0.2 ps short of its +9 ps hold goal before these margins
+(run 021). The repair never takes setup below 65 ps at the slice or 40 ps at
+the top. Stage 13 fills every free site with ``FILLER`` cells of both
 flavours. Extraction drops the router's patches, so every database and DEF is
 written before it.
 
@@ -545,12 +706,32 @@ Sign-off
 each level's routed DEF and GDS, one whole run at a time. ``make signoff``
 rebuilds both levels from a clean checkout to GDS, writes the bump feed
 points, the chain and clock reports, runs sign-off on the slice and then the
-top, and then runs the project's own checks (``make checks``), the hand-off
-views, the BIST and IR results and the pictures. The top counts each slice
-with the power of the slice's own run, and only when that run judged the same
-GDS and RTL, so the slice's run must come first and be repeated after any
-change to either. Items that still fail stand in ``signoff/pending`` with
+top, and then runs the project's own checks (``make checks``), the
+saturation test, the hand-off views, the BIST and IR results and the
+pictures. The top counts each slice with the power of the slice's own run,
+and only when that run judged the same GDS and RTL, so the slice's run must
+come first and be repeated after any change to either. Items that still fail stand in ``signoff/pending`` with
 their figure and cause.
+
+The 1.2 configurations carry the release's own goals besides the
+specification's limits.
+
+==============================  ==================  ==================
+figure (sign-off, release 1.2)  slice, goal         top, goal
+==============================  ==================  ==================
+worst setup, func, SS           +69.1, +60 ps       +35.3, +35 ps
+worst hold, func, FF            +16.5, +12 ps       +12.2, +9 ps
+utilization                     63.0%               64.4%
+power, workload                 9.09 mW             51.08 mW
+static drop                     0.351%              0.806%
+DRC, LVS, router violations     0, pass, 0          0, pass, 0
+==============================  ==================  ==================
+
+Flat timing of the block must leave at least +20 ps of setup and +8 ps of
+hold (*Target Checks*, section Flat timing). It read +34.7 ps and +11.5 ps on
+the 1.2 layouts, and the figures above come from run 021.
+
+The figures of release 1.0 follow.
 
 ==============================  ==================  ==================
 figure (sign-off)               slice, run 017,     top, run 017,
@@ -580,42 +761,30 @@ that each SRAM counts with its stated power alone. The power and drop rest on
 the abstract SRAM models and these estimates, and are estimates.
 
 
-Release 1.1 by ECO
-------------------
+Pin reference
+-------------
 
-Release 1.1 is made on the final 1.0 databases, which stay as make builds
-them, and writes every result under ``build/eco/`` (``make eco-slice
-eco-top``). Make applies ``eco/release_1_1.patch`` to a copy of the RTL,
-testbench and model in ``build/eco/src``, and resynthesizes the patched RTL
-for the equivalence checks only.
+Release 1.2 keeps the outline, the macros and the pin shapes of release 1.1.
+``make pin-reference PIN_REFERENCE_BUILD=<folder>`` reads each level's final
+DEF (``eco/<level>/final.def``) from the build folder of a checkout of commit
+f2431f7 and writes ``signoff/reference/tseq_slice_1_1.def`` and
+``signoff/reference/tseq_top_1_1.def`` with ``scripts/pin_reference.py``.
+Each holds the die area, the rows, the macros and every pin with its shape,
+and no other cell or net. The files are committed, and the ``[frozen]``
+table of each level's sign-off compares the final layout with its reference,
+keeping ``ports``, ``pins``, ``pin_order`` and ``outline``.
 
-The slice's netlist change is ``eco/tseq_slice_eco.sv`` synthesized alone
-with ``eco/tseq_slice_eco.sdc``: the patched ``tseq_lock_stats``, a decode of
-offset 0x3C and an OR ahead of each read-data register's D pin. Its ports
-take the inverted outputs of the 1.0 registers that it reads, since the scan
-flops have only ``QN``. ``flow/eco_slice.tcl`` reads this netlist into the
-routed slice and
+Release 1.1
+-----------
 
-* feeds it from each 1.0 net through one buffer beside the net's driver, and
-  takes the registered reset through an inverting one;
-* starts each new cell at the mean of the pins it reaches and legalizes the
-  new cells into free sites with every 1.0 cell locked;
-* hangs each new flop on the clock leaf and scan enable of the nearest 1.0
-  register on the ungated clock, two new flops a leaf at most;
-* deals the new scan flops by count to the eight chain segments, west to
-  east, and puts each between the two neighbouring flops of its segment
-  where it adds the least wire;
-* repairs only new cells and nets, routes again every net whose pins
-  changed, and checks after each step that no 1.0 cell has moved, changed
-  size, turned or gone.
-
-``flow/eco_top.tcl`` changes the top's three constant bits in the same way,
-with two OR gates and a tie, timed against the 1.1 slice's views. Stage 13
-of the flow (``flow/finish.tcl``) then fills, extracts and writes each level.
-``signoff/tseq_slice_eco.toml`` and ``signoff/tseq_top_eco.toml`` judge the
-results against the patched RTL, with a frozen table against the 1.0 final
-DEF and the ECO's goals (*Vanern-TSEQ Specification*, section Release 1.1).
-Run 018 records the figures.
+Release 1.1 was made by ECO on the final 1.0 databases. A netlist
+difference written by hand (the lock statistics in the slice and three
+constant bits at the top) was read into the routed levels, placed with every
+1.0 cell locked, dealt by count to the slice's chain segments and routed
+incrementally, and each level was signed off with a frozen table against the
+1.0 final DEF (run 018). The ECO patch, its scripts and its sign-off
+configurations are not part of this flow. Release 1.1 is rebuilt from
+commit f2431f7 and release 1.0 from commit 7483173.
 
 
 Checks
@@ -692,11 +861,11 @@ target                     result
                            zero, for sign-off's power
 ``signoff-slice``          the sign-off command on the routed slice
 ``signoff-top``            the sign-off command on the routed top
-``signoff``                both releases from a clean checkout to GDS, sign-off on every
-                           level of each, and the project's own checks on the 1.1 layouts
-``eco-slice``              release 1.1 by ECO on the routed 1.0 slice, in ``build/eco/``
-``eco-top``                the same on the top, with the 1.1 slice's views
-``eco-chains``             the chain report of both 1.1 levels, *Scan Chains*
+``signoff``                the release from a clean checkout to GDS, sign-off on both
+                           levels, the project's own checks, the saturation test, the
+                           views, the BIST and IR results and the pictures
+``pin-reference``          the 1.1 references of the frozen check, from the build folder
+                           of commit f2431f7 given as ``PIN_REFERENCE_BUILD``
 ``paths``                  func-mode path reports of both levels
 ``equivalence``            the equivalence of ``6_global.v`` with the slice's RTL
 ``check-floorplan-slice``  the floorplan checks on the slice after global placement

@@ -12,10 +12,12 @@ Specification <interface.html>`__.
 Figures from the hand-off views come from ``make views`` in the release 1.0
 build (run 017, commit 7483173). The others name their own source.
 
-These notes describe release 1.1, which is made by ECO on the 1.0 layouts
-(*Vanern-TSEQ Specification*, section Release 1.1). It keeps the outlines,
-pins and constraints of 1.0, and its views are written by ``make eco-views``
-into ``build/eco/views``. A figure below that names no release is that of
+These notes describe release 1.2 (*Vanern-TSEQ Specification*, section
+Release 1.2), which is built by the whole flow from the RTL. It keeps the
+outlines, pins and constraints of releases 1.0 and 1.1, so the chip's
+hook-up does not change, and adds spare cells and revision cells for later
+changes in the metal layers alone. Its views are written by ``make views``
+into ``build/views``. A figure below that names no release is that of
 release 1.0.
 
 
@@ -59,8 +61,9 @@ between them. The block's constraints define ``axi_clk`` as ``clk`` divided
 by two with no skew at the pins, so the chip's clock generator must deliver
 both with their rising edges aligned at the block's pins. The hold slack of
 the paths between the two domains bounds the skew that the chip may leave
-there, as below (``make views``, the top's func-mode constraints). The fast
-corner binds.
+there, as below (``make views``, the top's func-mode constraints, release
+1.0, run 017). The fast corner binds. These bounds were not measured again on
+the 1.2 layout.
 
 =================================================  ========  ========
 ``axi_aclk`` at the pins, against ``clk``          slow      fast
@@ -81,14 +84,15 @@ a port must therefore be clocked with the block's insertion delay after the
 block's clock pin, or the budget shrinks by the difference. The Liberty
 models carry this delay as the clock-tree arcs of each clock pin, so a chip
 tree built with them balances the block by it. The means below are from the
-top's clock report (``make clocks``, run 017, commit 7483173).
+top's clock report of release 1.2 (``make clocks``, run 021, commit 3f41d37),
+over the top's own registers.
 
 ============  =====================  =====================
 clock         mean insertion, slow   mean insertion, fast
 ============  =====================  =====================
-``clk``       334.5 ps               179.9 ps
-``axi_clk``   344.9 ps               178.5 ps
-``tck``       188.1 ps               110.5 ps
+``clk``       318.9 ps               170.8 ps
+``axi_clk``   310.3 ps               161.3 ps
+``tck``       159.7 ps               87.6 ps
 ============  =====================  =====================
 
 
@@ -172,17 +176,24 @@ Scan and TAP
 ============
 
 The block has 32 scan chains. Chain i runs from ``scan_in_i[i]`` through a
-segment of 108 or 109 of the top's flops and a lockup latch into segment
-i mod 8 of slice i/8, whose scan output drives ``scan_out_o[i]``. In
-release 1.1 each slice segment holds 368 or 369 flops, four or five of them
-new flops of the lock statistics, and chains are 476 to 478 flops long. In
-release 1.0 each slice segment holds 364 flops and chains are 472 or 473
-flops long. Both releases have 33 lockup latches, one at every passage
-into a slice and one where chain 7 passes from ``axi_clk`` to ``clk`` flops.
+segment of the top's flops and a lockup latch into segment i mod 8 of slice
+i/8, whose scan output drives ``scan_out_o[i]``. A lockup latch stands at
+every passage into a slice and where a top segment passes from ``axi_clk``
+to ``clk`` flops. In release 1.2 the spare flops of both levels are on the
+chains (`Spare cells`_). Lengths are counted in flops.
+
+=======  ============  ==============  ============  ==============
+release  top segment   slice segment   chain         lockup latches
+=======  ============  ==============  ============  ==============
+1.2      110 or 111    371 or 372      481 to 483    33
+1.1      108 or 109    368 or 369      476 to 478    33
+1.0      108 or 109    364             472 or 473    33
+=======  ============  ==============  ============  ==============
+
 Every scan flop shifts through its inverting ``QN``, so a chain of odd length
 returns its input inverted. The chain report (`Scan Chains <chains.html>`__)
-gives every chain and latch of release 1.0, and ``make eco-chains`` reports
-those of release 1.1.
+gives every chain and latch, and the hand-off views list each chain's cells
+in shift order.
 
 Scan mode is set through the TAP (SCAN instruction), and ``scan_en_i`` is a
 port that selects shift while it is high. ``scan_out_o`` is low while
@@ -203,10 +214,11 @@ func       TAP reset, or 0 in the SCAN data register
 
 In the chip's JTAG chain the block's TAP has a 4-bit instruction register,
 which captures 0001, and a 1-bit bypass register, which every unlisted code
-selects. Its IDCODE is 0x27E51001, version 2 with part number 0x7E51, and
-release 1.0 gives 0x17E51001, version 1. The manufacturer field reads 0x000
-in the block in both releases. It is set in the common package at chip
-integration, which requires a rebuild of the top. ``tap_tdo_oe_o`` is high
+selects. Its IDCODE is 0x37E51001, version 3 with part number 0x7E51.
+Release 1.1 gives 0x27E51001 (version 2) and release 1.0 0x17E51001
+(version 1). The manufacturer field reads 0x000 in the block and is set at
+chip integration by a metal-only change to the signed-off top, as given in
+`Revision cells`_. ``tap_tdo_oe_o`` is high
 only in Shift-IR and Shift-DR, so the block can share a TDO line or sit in a
 daisy chain of TAPs. The TAP has no boundary-scan register. The BIST result is
 read through the MBIST data register, and the test takes less than 5,000
@@ -288,6 +300,11 @@ counted into every arc.
      - none
      - ``flow/views_chains.tcl``, from ``8_chains``
      - the flops kept off the chains, which the chain report lists
+   * - ``spares.tsv``
+     - both
+     - none
+     - ``flow/views_spares.tcl``, from ``13_final``
+     - at the top, the spares of the slices, which the slice's list gives
 
 Each constraints file is read back alone in a second session, and every
 endpoint's slack at the slow and the fast corner must be the same as with
@@ -314,3 +331,117 @@ For flat timing of the chip, read both netlists and link ``tseq_top``, then
 read the top's SPEF and each slice's with ``-path u_slice<k>``, the max-RC
 files at SS and the min-RC files at FF, and the top's constraints of the
 mode.
+
+
+Revision cells
+==============
+
+``ID`` bits 15:0 and IDCODE bits 31:28 and 11:1 are revision bits. Each is a
+net of its own, driven by a tie cell of the bit's value (``TIEHIx1`` or
+``TIELOx1``), and a tie cell of the other value stands beside it with its
+output open. Both are dont_touch. The instances are listed in *Register
+Access and TAP*, section Revision bits, and the top's spare list gives each
+with its bit, its place and its value (`Spare cells`_).
+
+The manufacturer field (IDCODE bits 11:1) reads 0x000 in the block, so each
+of its bits is driven by its ``u_tie_low``. The chip's manufacturer code is
+set by a metal-only change to the signed-off 1.2 top, and the top is not
+synthesized or laid out again.
+
+1. Take a copy of the signed-off final database of the top (``13_final``).
+2. For each bit b that must read 1, move the load pins of the bit's net from
+   the output of ``u_tap.g_rev_idcode_manufacturer[b].u_revision.u_tie_low``
+   to the output of its partner
+   ``u_tap.g_rev_idcode_manufacturer[b].u_revision.u_tie_high``. The low
+   tie is left with its output open. Bits that read 0 are not touched.
+3. Add, move and remove no cell. Route again only the nets of the moved
+   bits.
+4. Set the same code in ``IDCODE_MANUFACTURER`` of the common package,
+   which equivalence and the spare check read, and of the testbench
+   (``tb/tseq_tb.sv``). The flow must not be run on the changed package,
+   because it would synthesize the top again.
+5. Sign off the changed top with a ``[frozen]`` table against the signed-off
+   1.2 top that keeps ``base_layers``, ``ports``, ``pins`` and ``outline``.
+   ``base_layers`` requires the same cells in the same places, fill included,
+   so it holds only for a change in the metal layers. Run the ``spares``
+   check on the changed database as well (*Target Checks*, section Spares),
+   which reads the field back from the revision cells.
+
+The GDS handed off with release 1.2 then holds the base layers of the chip's
+block, and the spare list stays true for it. Only the rows of the moved bits
+change, each low tie becoming ``revision_spare`` and its partner
+``revision``.
+
+
+Spare cells
+===========
+
+Both levels carry spare cells for changes in the metal layers alone. They
+stand in clusters over the standard-cell area, so that every standard cell
+lies within 20 um (Manhattan) of a full cluster, and at the top the clusters
+also cover the south band under the slices. Every cluster holds the level's
+mix of gates, scan flops and one tie cell, as given in *Physical Design*,
+section Spare cells. The gates have their inputs tied to the cluster's tie
+cell and their outputs open, and are dont_touch. The spare flops have D
+tied, are clocked by the level's ungated core clock and are on the scan
+chains. At the top the clusters by the AXI bridge also hold a flop on
+``axi_clk``. No spare is clocked by ``tck``.
+
+``make views`` writes the spare list of each level to
+``build/views/<level>/spares.tsv``, one line a cell, with the revision cells
+at the end of the top's list.
+
+=================  ===========================================================================
+column             content
+=================  ===========================================================================
+``instance``       ``spare_c<NN>_<kind>_<k>`` (for example ``spare_c07_nand2_0``,
+                   ``spare_c07_dff_1``, ``spare_c07_tie_0``), or a revision cell's name
+``cell``           the cell
+``kind``           ``inv``, ``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``xor2``,
+                   ``xnor2``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``dff`` or ``tie``,
+                   and for revision cells ``revision`` (drives its bit) or
+                   ``revision_spare`` (output open)
+``cluster``        ``c<NN>``, or ``-`` for a revision cell
+``x_um``           the cell's origin as placed, in um
+``y_um``
+``orientation``    the cell's orientation
+``clock``          the clock of a spare flop
+``bit``            the revision bit, ``ID[n]`` or ``IDCODE[n]``
+``value``          the output of a tie cell, 0 or 1
+=================  ===========================================================================
+
+Tie cells alternate low and high from cluster to cluster, so a cluster's
+spare inputs rest at the value its tie gives. At the top the slices' spares
+stand inside ``u_slice<k>/`` under the names of the slice's list. The slice
+is one hardened block placed four times, so a change in the slice's metal
+layers applies to all four slices.
+
+A metal-only change uses the spares as follows.
+
+1. Find the cluster nearest to the logic to be changed from the locations in
+   the level's list, and the cells of the kinds needed by their names.
+2. For a gate, move the inputs that the new function needs from the
+   cluster's tie net (``spare_c<NN>_tie_net``) to the logic's nets, and
+   connect the open output to its loads. Inputs that the function does not
+   need stay tied. The gate is dont_touch, so the change must release it
+   before the edit.
+3. For a flop, move D from the tie net to the new logic and add the loads to
+   its ``QN`` output, which is inverting like that of every scan flop and
+   already drives the next element of its chain. The flop is already a sink
+   of the clock tree and on a scan chain, so neither the tree nor the chains
+   change.
+4. Add, move and remove no cell, and route again only the touched nets. The
+   ``[frozen]`` table of the change keeps ``base_layers``, ``ports``,
+   ``pins`` and ``outline`` against the signed-off database, as for the
+   revision cells.
+
+The top's 34 spare flops in the channels, columns and south band are
+clocked through a buffer of their own (``spare_clock_buffer_<flop>``),
+hung on the tree after it was built. At the slow corner the top's spare
+flops stand from 12 ps before to 37 ps after the mean arrival of its
+registers, 347.3 ps (run 021), so a change that puts one on a timed path
+must time it with its own arrival.
+
+.. image:: images/tseq_top_spares.png
+   :width: 640
+   :alt: routed tseq_top with its 79 spare clusters marked in red

@@ -8,7 +8,8 @@ Software and the chip see Vanern-TSEQ through the ports and registers of
 is 0 to 7 with 0 the earliest, and strobe s is 0 for strobe A and 1 for strobe
 B. Values in hexadecimal carry a ``0x`` prefix. The design itself is described
 in `Vanern-TSEQ Specification <plan.html>`__. This document describes release
-1.1, and the values in which release 1.0 differs are listed in `Release 1.0`_.
+1.2, and the values in which releases 1.0 and 1.1 differ are listed in
+`Earlier releases`_.
 
 
 Ports of tseq_top
@@ -295,8 +296,8 @@ AXI-side registers
 ======  =================  ======  ==========  ===============================================
 offset  name               access  reset       fields
 ======  =================  ======  ==========  ===============================================
-0x00    ``ID``             R       0x7E510101  31:16 part number 0x7E51, 15:8 major
-                                               revision 1, 7:0 minor revision 1
+0x00    ``ID``             R       0x7E510102  31:16 part number 0x7E51, 15:8 major
+                                               revision 1, 7:0 minor revision 2
 0x04    ``SCRATCH``        RW      0           31:0 free for software
 0x08    ``IRQ_ENABLE``     RW      0           0 pattern done, 1 slice error, 2 BIST refused,
                                                3 log drop
@@ -516,14 +517,14 @@ by five ``tck`` cycles with ``tap_tms_i`` high. The instruction register has
 ===========  ========  ==========  ===============================================
 instruction  code      DR length   function
 ===========  ========  ==========  ===============================================
-IDCODE       0001      32          0x27E51001, selected after reset
+IDCODE       0001      32          0x37E51001, selected after reset
 MBIST        1000      32          BIST start and results
 SCAN         1001      1           the ``scan_mode`` flop
 BYPASS       1111      1           bypass, also selected by every unlisted code
 ===========  ========  ==========  ===============================================
 
-The IDCODE is version 2, part number 0x7E51 and manufacturer field 0x000,
-which is set at chip integration.
+The IDCODE is version 3, part number 0x7E51 and manufacturer field 0x000,
+which is set at chip integration (see `Revision bits`_).
 
 =====  ===========================================================================
 bits   MBIST data register
@@ -550,6 +551,28 @@ the captured fail bits of macros 0 and 1 are sent as a command.
 The SCAN data register captures the current ``scan_mode``. At Update-DR the
 shifted bit becomes ``scan_mode``, which holds until the next update or TAP
 reset.
+
+
+Revision bits
+=============
+
+The revision fields are not constants of the logic. Each of the bits below
+is driven by a tie cell of its own, and a tie cell of the other value stands
+beside it, so that a change in the metal layers alone can set the bit.
+
+===========  ======  ===================  ==========================================
+register     bits    field                value in the block
+===========  ======  ===================  ==========================================
+``ID``       15:8    major revision       1
+``ID``       7:0     minor revision       2
+IDCODE       31:28   version              3
+IDCODE       11:1    manufacturer         0x000, set at chip integration by a
+                                          metal-only change (*Integration Notes*,
+                                          section Revision cells)
+===========  ======  ===================  ==========================================
+
+The part number (``ID`` bits 31:16 and IDCODE bits 27:12) and IDCODE bit 0
+are fixed in the logic.
 
 
 Resets
@@ -687,16 +710,37 @@ accept both.
      - Ignored, SLVERR.
 
 
-Release 1.0
-===========
+Earlier releases
+================
 
-Release 1.0 differs from release 1.1 only in the values below. Everything else
-in this document applies to both.
+Releases 1.0 and 1.1 differ from release 1.2 only in the items below.
+Everything else in this document applies to all three.
 
-=====================  ===================================  ===================================
-item                   release 1.1                          release 1.0
-=====================  ===================================  ===================================
-slice offset 0x3C      ``LOCK_STATS``                       empty offset, reads 0
-``ID``                 0x7E510101, minor revision 1         0x7E510100, minor revision 0
-TAP IDCODE             0x27E51001, version 2                0x17E51001, version 1
-=====================  ===================================  ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - item
+     - release 1.2
+     - release 1.1
+     - release 1.0
+   * - slice offset 0x3C
+     - ``LOCK_STATS``
+     - ``LOCK_STATS``
+     - empty offset, reads 0
+   * - ``ID``
+     - 0x7E510102, minor revision 2
+     - 0x7E510101, minor revision 1
+     - 0x7E510100, minor revision 0
+   * - TAP IDCODE
+     - 0x37E51001, version 3
+     - 0x27E51001, version 2
+     - 0x17E51001, version 1
+   * - revision fields
+     - revision bits, set by a metal-only change
+     - constants of the logic
+     - constants of the logic
+   * - manufacturer field set at chip integration
+     - by a metal-only change to the top
+     - in the common package
+     - in the common package

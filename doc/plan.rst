@@ -599,46 +599,122 @@ hold-buffer area, the chain balance and the BIST cycles.
 Release 1.1
 ===========
 
-Release 1.1 adds one slice register, ``LOCK_STATS`` at offset 0x3C, which
+Release 1.1 added one slice register, ``LOCK_STATS`` at offset 0x3C, which
 counts the windows in which a slice in ARMED or RUN loses lock and the
-matches that it accepts. The top's ``ID`` reads 0x7E510101 (minor revision 1)
-and the TAP's IDCODE carries version 2 (0x27E51001 in the block). In release
-1.0 the offset holds no register and reads 0, ``ID`` reads 0x7E510100 and
-the IDCODE version is 1. The register is specified in *Interface
-Specification*, section Slice registers.
+matches that it accepts. Its ``ID`` read 0x7E510101 (minor revision 1) and
+its IDCODE carried version 2 (0x27E51001 in the block). The register is
+specified in *Interface Specification*, section Slice registers.
 
 Both counts are taken at P7, where the vector pointer sees each window's lock
-bit beside the state in which it takes that window, so each count stays on
-the window that the state belongs to. The loop's lock at P3 runs four stages
-ahead of the state. When the DUT clock stops after a pattern's last vector,
-the lock falls at P3 while the state at P7 still shows RUN, and a count made
-there would give a clean pattern a lock loss. At P7 the slice is IDLE by the
-window in which the missing edge is found, so a clean end reads 0 lock
-losses. Counting at P7 also keeps the new load off P3, whose accumulator
-update and slip decision must close in one cycle (see `Loop latency`_).
+bit beside the state in which it takes that window. The loop's lock at P3
+runs four stages ahead of the state. When the DUT clock stops after a
+pattern's last vector, the lock falls at P3 while the state at P7 still shows
+RUN, and a count made there would give a clean pattern a lock loss. At P7 the
+slice is IDLE by the window in which the missing edge is found, so a clean
+end reads 0 lock losses. Counting at P7 also keeps the new load off P3, whose
+accumulator update and slip decision must close in one cycle (see `Loop
+latency`_).
 
-The release is made by ECO on the signed-off 1.0 layouts. The 1.0 RTL,
-constraints and layout scripts stay as they are. The change is a patch in
-``eco/`` to the RTL, the testbench and the reference model, which make
-applies to a copy, and every 1.1 result is written under ``build/eco/``. The
-ECO netlist is the logic difference written small. In the slice it holds the
-two counters, the lock-fall detection at P7 (a flop of the previous window's
-lock and one of whether the previous window was in RUN), a decode of offset
-0x3C and an AND-OR ahead of the D pin of each read-data register, where the
-1.0 read multiplexer gives 0 for that offset. At the top it changes three
-constant bits:
-
-* ``ID`` bit 0, by an OR ahead of the last AND-OR of its read-data register,
-  fed by the ``ID`` select term that bit 8 already uses,
-* IDCODE bit 28, by tying low the capture term's input of its AND-OR,
-* IDCODE bit 29, by an OR of that capture term ahead of its D pin.
-
-The slice gains 198 cells from the difference netlist, 34 of them scan
-flops, and the top gains 3. No 1.0 cell is moved or removed, and equivalence
-proves each ECO netlist against the patched RTL resynthesized. The new flops
-are spread by count over the slice's eight chain segments, four or five in
-each, and stitched by placement within each segment, so the chains stay
-within 3% at 476 to 478 flops. The ECO must leave at least 60 ps of setup and
-12 ps of hold slack in the slice, 30 ps and 9 ps at the top, and 20 ps and
-8 ps in flat timing of the block. The reasons for these choices are given in
+The release was made by ECO on the signed-off 1.0 layouts, from a patch to
+the RTL, testbench and reference model and a small netlist difference placed
+with no 1.0 cell moved or removed. It is rebuilt from commit f2431f7, and
+release 1.0 from commit 7483173. The reasons for its choices are given in
 *Design Review*, findings E1 to E5.
+
+
+Release 1.2
+===========
+
+Release 1.2 is a revision of the block in all layers. It carries the
+function of release 1.1, with the lock statistics folded into the RTL,
+testbench and reference model, and adds spare cells and revision bits to
+both levels so that a later change can be made in the metal layers alone.
+The ECO patch and the ECO stages of release 1.1 are not part of this RTL and
+flow. The release is built by the whole flow from synthesis on the
+floorplan of release 1.1.
+
+==================  ========================================================================
+item                release 1.2
+==================  ========================================================================
+``ID``              0x7E510102 (major revision 1, minor revision 2)
+IDCODE              0x37E51001 (version 3, part number 0x7E51, manufacturer field 0x000)
+revision bits       ``ID`` bits 15:0 and IDCODE bits 31:28 and 11:1, each driven by a tie
+                    cell with a tie cell of the other value beside it
+spare cells         clusters in both levels, inserted after global placement
+timing goals        slice setup at least +60 ps and hold at least +12 ps, top setup at
+                    least +35 ps and hold at least +9 ps, flat timing at least +20 ps and
+                    +8 ps
+==================  ========================================================================
+
+Levels, clocks, modes, ports, port budgets, outlines and pins stay those of
+release 1.1, so the chip's integration does not change. The slice die stays
+57.024 um x 88.56 um and the top die 278.208 um x 158.76 um, the macros stand
+where they stood, and every pin keeps its layer, shape and place. Sign-off's
+``[frozen]`` table holds the ports, pins, pin order and outline of each
+level's final layout to a reference taken from the final 1.1 layout of that
+level (*Physical Design*, section Pin reference). The specification's limits
+and die-area goals are unchanged, and the spares count in cells,
+utilization, power and IR like every other cell.
+
+Spare cells
+-----------
+
+Spare cells stand in clusters on a grid over each level's standard-cell
+area, so that every standard cell lies within 20 um (Manhattan) of a full
+cluster. At the top that area is the north band, the west and east columns,
+the channels and the south band under the slices, where the buffers of the
+``pe`` ports stand. Clusters in the channels alone would leave the buffers
+under the middle 27 um of each slice out of reach, so a cluster is placed in
+the south band under the middle of each slice.
+
+The base mix serves the usual fixes (a decode, a multiplexer bit, a counter
+bit, a register). It holds an inverter, a buffer, a NAND2, a NOR2, an AND2,
+an OR2, an XOR2 or XNOR2, an AOI21 or OAI21, an AOI22 or OAI22, a scan flop
+and the cluster's tie cell. Spares must make up 1.5 to 4% of the level's
+placed standard cells, counting neither filler nor tap cells, of which
+release 1.1 had about 16,400 in the slice and 21,500 at the top. One mix
+cannot meet that share at both levels. The top is sparse, with about
+2,800 um2 of cells in 15,800 um2 of rows, so its clusters are many and hold
+the base mix alone. The slice is dense, so its clusters are few and hold
+about twice the base mix.
+
+==============================  ==============================  ==============================
+figure                          slice                           top
+==============================  ==============================  ==============================
+clusters for the 20 um bound    about 12 to 20                  about 35 to 55
+cells in a cluster              21                              11
+spares                          252 to 420 cells, 1.5% to 2.6%  385 to 605 cells, 1.8% to 2.8%
+==============================  ==============================  ==============================
+
+Spares are inserted after global placement and before the clock tree. Every
+combinational spare has its inputs tied to its cluster's tie cell and its
+output open, and is dont_touch, so that repair neither sizes nor removes it.
+Spare flops have D tied and are clocked by the level's ungated core clock,
+so that the tree balances them like any other sink. They are not dont_touch,
+because the tree builder stops at a dont_touch flop. They are scan flops on
+the chains, in the slice's eight segments and the top's 32 chains, which
+stay within 3%, so a spare flop taken into use is already scanned. Clusters
+by the AXI bridge also hold a flop on ``axi_clk``, stitched with that
+domain's flops. The ``tck`` flops stay off the chains, and no spare is
+clocked by ``tck``.
+
+Spares are named ``spare_c<NN>_<kind>_<k>`` after their cluster and kind,
+and ``make views`` writes a list of them for each level. *Integration
+Notes*, section Spare cells, says how a metal-only change uses them. A check
+of the project's own holds the routed databases to these rules (*Target
+Checks*, section Spares).
+
+Revision cells
+--------------
+
+The fields that a revision or the chip changes are not folded into the AXI
+read multiplexer or the TAP's capture logic as constants. They are ``ID``
+bits 15:0, the IDCODE version field (bits 31:28) and the IDCODE manufacturer
+field (bits 11:1). Each bit is a net of its own, driven by a tie cell of its
+value, with a tie cell of the other value placed beside it and kept, so that
+a metal-only change flips the bit by moving its loads. The manufacturer field
+reads 0x000 in the block. It is set at chip integration by such a change to
+the signed-off top, not by a new synthesis, so that the base layers of the
+chip's block are those handed off and the spare list stays true for them.
+The revision cells are in the top's spare list. The testbench reads every
+field over AXI and through the TAP, on the RTL and on both netlists.

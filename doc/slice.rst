@@ -26,7 +26,7 @@ module                   function
 ``tseq_fail_record``     record slots on ``flog_*``
 ``tseq_run_counters``    ``COMPARE_COUNT``, ``SLIP_COUNT``, ``RECORD_COUNT``
 ``tseq_lock_stats``      P7: ``LOCK_STATS``, lock losses and matches accepted
-                         (release 1.1, present only in the patched RTL)
+                         (from release 1.1)
 ``tseq_slice_regs``      ``cfg_*`` port and the slice registers
 ``tseq_slice_bist``      March C- engine for both banks
 =======================  ============================================================

@@ -613,8 +613,7 @@ two cannot show at the ports under the specified clocks.
 
 * Bit 1 of the constant in the double-count saturation test of a fail counter
   (``count[15:1] == 0x7FFF``). It shows only once a counter holds 0xFFFA or
-  more, which needs 65,530 fails of one pin-strobe. The slice back end's unit
-  bench runs the counters through saturation.
+  more, which needs 65,530 fails of one pin-strobe.
 * Bit 17 of a 32-bit drop counter stuck at 0, which needs 131,072 dropped
   records.
 * Bit 25 of ``COMPARE_COUNT`` stuck at 0, which needs 2^25 compares.
@@ -628,6 +627,73 @@ two cannot show at the ports under the specified clocks.
   ``axi_aresetn``, whose synchronizer reaches the address register after the
   top registers and the slice port have already registered the access, and
   the response of that access is then discarded.
+
+The sign-off check runs the twelve runs alone, so it still counts the first three
+as survivors. The runs of `Long counts`_ reach them, and each was seen to fail
+on its mutant.
+
+
+Long counts
+-----------
+
+Three runs of their own reach the three survivors that need long counts. They
+are not among the twelve runs, so neither CI nor the sign-off bench check runs
+them. ``make long-counts`` runs all three, and ``make test-long-counts`` also
+checks each against its mutant. The bench simulates about 15,000 core cycles
+a second, so the fail and drop counters are run through in full. 2^25
+compares would take about 40 minutes, so ``COMPARE_COUNT`` starts from a
+preload.
+
+====================  ====================  ========  ======  ==============================
+run                   counter               cycles    time    bench
+====================  ====================  ========  ======  ==============================
+``long_fails``        ``FAIL_COUNT<j>``     87,251    6 s     that of ``make sim``
+``long_drops``        ``LOG_DROP<k>``       140,273   10 s    that of ``make sim``
+``preload_compares``  ``COMPARE_COUNT``     4,193     0.2 s   with ``tb/tseq_preload.sv``
+====================  ====================  ========  ======  ==============================
+
+``long_fails`` needs ``+limit_us=150`` and ``long_drops`` ``+limit_us=300``.
+Below that they fail with a message. Make passes 400.
+
+In ``long_fails`` every pin of every slice fails in every vector, so each of
+the 128 fail counters counts one fail per DUT cycle, and two in a window with
+two DUT cycles. A first pattern of 65,530 vectors must leave every counter at
+exactly 0xFFFA. A second of 4,096 vectors follows ``ARM`` alone, without
+``CLEAR_COUNTS``, and every counter must then read 0xFFFF. The run counts
+the two-lane windows of the second pattern from ``pe_fail_o``, which rises
+once per window, and requires at least one per slice.
+
+In ``long_drops`` every pin of slice k fails in the first 131,072 + 64(k + 1)
+vectors of one pattern of 131,328. The log keeps 256 records, 64 from each
+slice, and drops the rest. Each ``LOG_DROP<k>`` must equal the records of its
+slice less those logged, and be at least 131,072. They read 0x00020000,
+0x00020040, 0x00020080 and 0x000200C0.
+
+``preload_compares`` runs on a bench built with ``tb/tseq_preload.sv``. That
+module is bound into the testbench and deposits 0x01FFFF00 into the
+``COMPARE_COUNT`` register of all four slices after the clear of ``ARM``, and
+the model takes the same value. The preload skips the 33,554,176 compares
+below that value, so the carries into bits 8 to 24 are made only once, at
+the crossing into bit 25. A pattern of 255 vectors must then leave every
+counter at 0x01FFFFFF, and a second of 256 vectors, after ``ARM`` alone, at
+0x020000FF. The hierarchical references stay in that file, so the benches of
+CI and of the netlist runs compile without them, and the run fails with a
+message on a bench built without it. It runs on the RTL only.
+
+``make test-long-counts`` first requires the three runs to pass. It then
+builds each mutant on a copy of the RTL under ``build/mutants/``, changed by
+sed in every instance of its module, and requires its run to end in BENCH
+FAIL with an error that names the counter. It passed in 16.5 minutes.
+
+====================================================  ====================  ===================================================
+mutant                                                run                   first error
+====================================================  ====================  ===================================================
+``count[15:1] == 15'h7FFD`` in the two-lane           ``long_fails``        slice 0 ``FAIL_COUNT0`` reads 0x0FF70FF7 after the
+saturation test                                                             second pattern
+bit 17 of the drop counter register stuck at 0        ``long_drops``        slice 0: 64 records logged and 0 dropped, 131,136
+                                                                            made
+bit 25 of ``COMPARE_COUNT`` stuck at 0                ``preload_compares``  reads 0x000000FF, expected 0x020000FF
+====================================================  ====================  ===================================================
 
 Slice
 -----
@@ -688,16 +754,13 @@ Limits
   cycle, since the words and credits in flight are not visible at the ports.
 
 
-Release 1.1
+Release 1.2
 ===========
 
-The testbench and reference model of release 1.1 are those of release 1.0
-with the patch ``eco/release_1_1.patch`` applied, which also carries the 1.1
-RTL. The make target ``eco-src`` applies it to a copy in ``build/eco/src/``,
-and ``make eco-sim`` builds the bench from that copy and runs the twelve
-runs. Both 1.1 sign-off configurations take their bench from the same copy,
-with the same twelve runs. On the patched RTL every run passes, and the
-twelve simulate 142,218 core cycles.
+The tests of ``LOCK_STATS`` that release 1.1 added are part of the testbench
+and the reference model, as the register is part of the RTL. Release 1.2
+changes only the revision values that the runs expect. The twelve runs
+simulate 151,672 core cycles, against 142,218 on the bench of release 1.1.
 
 The model counts ``LOCK_STATS`` window by window, with the lock bit that each
 window carries and the state that the window meets at the pointer. A window
@@ -721,8 +784,8 @@ pattern            pattern's end, beside the other counters (``workload``, ``lan
 ``resets``         ``LOCK_STATS`` 0 on all four slices after ``rst_n``
 ``regs``           ``LOCK_STATS`` of all four slices 0 after reset and after a write of ones;
                    ``ID`` over AXI (part number 0x7E51, major revision 1, minor revision
-                   1); IDCODE through the TAP after a reset by TMS and by instruction
-                   (version 2, part number 0x7E51, manufacturer 0x000, bit 0 set); then
+                   2); IDCODE through the TAP after a reset by TMS and by instruction
+                   (version 3, part number 0x7E51, manufacturer 0x000, bit 0 set); then
                    the sequence below on the first slice
 =================  ========================================================================
 
@@ -758,10 +821,15 @@ writes of all ones and all zeros to 0x3C                            1 loss, 1 ma
 DUT cycle, so that the slice enters RUN and underruns in turn
 ==================================================================  =============================
 
-Of the earlier runs, ``bist`` changed only in the IDCODE that it expects
-after ``tap_trst_n``, and ``bist_fault`` did not change. ``resets`` and
-``regs`` expect the 1.1 IDCODE (and ``regs`` the 1.1 ``ID``) besides the
-checks above.
+``bist`` and ``resets`` read the IDCODE after ``tap_trst_n``, and ``regs``
+reads ``ID`` and the IDCODE as above. Each field is compared alone (part
+number, major and minor revision of ``ID``, and version, part number,
+manufacturer field and bit 0 of the IDCODE), so an error names the field.
+The runs expect 0x7E510102 and 0x37E51001, the values of release 1.2, where
+release 1.1 gave 0x7E510101 and 0x27E51001. The RTL and both netlists take
+the revision fields from the revision cells (*Register Access and TAP*,
+section Revision bits), so these reads cover them wherever the bench
+runs.
 
 Saturation
 ----------
@@ -773,8 +841,8 @@ model's counts exactly. They must then read 65,534 losses and 65,535
 matches, 65,535 and 65,535 after one more loss, and the same after three
 more. The run simulates about 468,000 core cycles (520 us), so it needs
 ``+limit_us=800`` or more. With a smaller limit it fails with a message
-instead of being stopped by the watchdog. ``make eco-saturate`` runs it on
-the 1.1 bench with ``+limit_us=1000``, and ``make signoff`` runs that after
-the checks. At commit baa7234 it passed with 65,538 missing edges in
+instead of being stopped by the watchdog. ``make saturate`` runs it with
+``+limit_us=1000``, and ``make signoff`` runs that after the checks. On the
+bench of release 1.1 (commit baa7234) it passed with 65,538 missing edges in
 467,733 cycles, in about 20 s of simulation. It is not one of the twelve
 runs, so neither CI nor the sign-off bench check runs it.

@@ -53,3 +53,5 @@ run,level,commit,stage,cells,area_um2,utilization,wns_ps,tns_ps,hold_ps,overflow
 020,tseq_top,f2431f7,sign-off,21535,2765.1,0.639,36.8,0.0,9.5,9,0,020-confirm-1.1.rst
 020,tseq_slice_eco,f2431f7,sign-off,16399,2373.6,0.620,72.8,0.0,12.9,,0,020-confirm-1.1.rst
 020,tseq_top_eco,f2431f7,sign-off,21538,2765.3,0.639,37.3,0.0,9.5,,0,020-confirm-1.1.rst
+021,tseq_slice,7e821da,sign-off,16843,2422.0,0.630,69.1,0.0,16.5,,0,021-release-1.2-layout.rst
+021,tseq_top,7e821da,sign-off,23695,2970.7,0.644,35.3,0.0,12.2,,0,021-release-1.2-layout.rst
