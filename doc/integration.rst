@@ -166,7 +166,8 @@ the top's configuration gives them (``make power-sources``).
 The specification allows 3% of static drop per rail at 1.25 times the worse
 of the two loads (full-rate compare and BIST on all macros), which is 2.4% at
 1.0 times. The top's mesh takes 2.0% of it and each slice 0.4%. Sign-off read
-0.637% in the top and 0.266% in the slice (run 017). The drop is
+0.806% in the top and 0.351% in the slice in release 1.2 (run 021), against
+0.637% and 0.266% in release 1.0 (run 017). The drop is
 counted from the bumps, so the package and the chip's supply must hold every
 bump at the nominal supply. These figures rest on abstract SRAM models, with
 25 mW for the twelve macros, and are estimates.

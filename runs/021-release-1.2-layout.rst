@@ -163,7 +163,10 @@ mutants, all / control          30/30, 20/20        27/30, 18/20
 synthesis cells (sign-off)      14,589              10,800
 ==============================  ==================  ==================
 
-The top's setup goal is met by 0.3 ps, on the south inputs of slice 1.
+The top's setup goal is met by 0.3 ps, on the south inputs of slice 1. The
+slice's static drop rose from 0.268% in 1.1 to 0.351% of its 0.4% share, and
+the top's from 0.637% to 0.806% of 2.0%, for 1% and 2% more power. The cause
+of the slice's rise was not examined in this run.
 Both runs wrote their figures to ``runs/signoff.csv`` (``--record``), which
 the release build compares with.
 
