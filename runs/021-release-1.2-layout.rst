@@ -181,4 +181,10 @@ optimization had merged the nets between the chained repair and hold
 buffers, which the 12 ps hold repair had made more numerous. The power bench
 is now built with that optimization off, and 100% of the pins are annotated.
 
-The release build from a clean clone of the release commit is run 022.
+A release build, one uninterrupted ``make signoff SIGNOFF_FLAGS=--release``
+from a fresh clone of commit 542b0c0 with an empty build folder, was started
+at 16:51 and had not finished when this record was written. The BIST and IR
+results, the chain report and the pictures in ``doc/`` come from the
+step-by-step build of the same layouts (commits 6e1509a and a51f4a8): all 12
+macros pass in 2,566 cycles, and both levels together drop 1.626% on VDD
+and 1.372% on VSS at 1.25 times the workload, against 3.0%.
