@@ -864,6 +864,10 @@ target                     result
 ``signoff``                the release from a clean checkout to GDS, sign-off on both
                            levels, the project's own checks, the saturation test, the
                            views, the BIST and IR results and the pictures
+``axi-skew``               the skew that ``axi_aclk`` may have against ``clk`` at the
+                           pins, from the top's views, *Integration Notes*
+``test-axi-skew``          the same on constraints without a path between the two
+                           clocks, which it must refuse
 ``pin-reference``          the 1.1 references of the frozen check, from the build folder
                            of commit f2431f7 given as ``PIN_REFERENCE_BUILD``
 ``paths``                  func-mode path reports of both levels

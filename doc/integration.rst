@@ -59,18 +59,27 @@ port             func and capture                 scan shift       source
 ``clk`` and ``axi_aclk`` are timed as one domain, and no synchronizer stands
 between them. The block's constraints define ``axi_clk`` as ``clk`` divided
 by two with no skew at the pins, so the chip's clock generator must deliver
-both with their rising edges aligned at the block's pins. The hold slack of
-the paths between the two domains bounds the skew that the chip may leave
-there, as below (``make views``, the top's func-mode constraints, release
-1.0, run 017). The fast corner binds. These bounds were not measured again on
-the 1.2 layout.
+both with their rising edges aligned at the block's pins. The slack of the
+paths between the two domains bounds the skew that the chip may leave there.
+A later ``axi_aclk`` shortens the hold of the paths from ``clk`` to
+``axi_clk`` and the setup of those from ``axi_clk`` to ``clk``; an earlier one
+the other two. Each bound below is the smaller of its two slacks, which
+include the clocks' uncertainty, from the
+hand-off views with the top's func-mode constraints, one corner at a time
+(``make axi-skew``, which writes ``build/views/logs/tseq_top/axi_skew/``,
+on the views of run 021, release 1.2). Hold binds every bound, and the fast
+corner binds both. ``make test-axi-skew`` shows the measurement refusing
+constraints that leave no path between the two clocks.
 
 =================================================  ========  ========
 ``axi_aclk`` at the pins, against ``clk``          slow      fast
 =================================================  ========  ========
-latest, by the hold of ``clk`` to ``axi_clk``      71.9 ps   36.3 ps
-earliest, by the hold of ``axi_clk`` to ``clk``    150.2 ps  57.8 ps
+latest, by the hold of ``clk`` to ``axi_clk``      103.6 ps  52.1 ps
+earliest, by the hold of ``axi_clk`` to ``clk``    185.6 ps  70.4 ps
 =================================================  ========  ========
+
+Release 1.0 read 71.9 and 36.3 ps late and 150.2 and 57.8 ps early (run 017),
+from the hold slack alone.
 
 In scan shift the generator must pass the shift clock to ``axi_aclk``
 undivided and in phase with ``clk``. If ``axi_aclk`` were divided in shift, the
@@ -167,7 +176,10 @@ The specification allows 3% of static drop per rail at 1.25 times the worse
 of the two loads (full-rate compare and BIST on all macros), which is 2.4% at
 1.0 times. The top's mesh takes 2.0% of it and each slice 0.4%. Sign-off read
 0.806% in the top and 0.351% in the slice in release 1.2 (run 021), against
-0.637% and 0.266% in release 1.0 (run 017). The drop is
+0.637% and 0.266% in release 1.0 (run 017). The slice's worst point in
+1.2 is the supply pin of the register-file banks' clock buffer
+``macro_clock_buffer_0``, at the west end of a row segment where its rails
+are fed from one side only; the mean drop is as in 1.1. The drop is
 counted from the bumps, so the package and the chip's supply must hold every
 bump at the nominal supply. These figures rest on abstract SRAM models, with
 25 mW for the twelve macros, and are estimates.

@@ -123,3 +123,38 @@ test-views: $(VIEWS)/tseq_slice/tseq_slice_func.sdc $(VIEWS)/tseq_slice/tseq_sli
 	@grep -q 'is not in the final netlist' $(VIEW_BAD)/chains.log || { tail -3 $(VIEW_BAD)/chains.log; exit 1; }
 	@echo "test-views: the chain lists fail as they must:" \
 		"$$(grep -m 1 -o '[^ ]* of the chains is not in the final netlist' $(VIEW_BAD)/chains.log)"
+
+# the skew between axi_aclk and clk that the top's views allow at its pins, by the hold slack between the two
+# clocks at each corner, a session a corner (Integration Notes, section Clocks)
+# the views are not prerequisites, so that the measurement cannot start the flow: make views first.
+AXI_SKEW := $(VIEW_LOGS)/tseq_top/axi_skew
+.PHONY: axi-skew
+axi-skew:
+	@mkdir -p $(AXI_SKEW)
+	@for corner in slow fast; do \
+		rm -f $(AXI_SKEW)/$$corner.tsv; \
+		LEVEL=tseq_top BUILD_DIR=$(VIEWS_TOP_IN) SLICE_VIEWS=$(VIEWS)/tseq_slice VIEWS_DIR=$(VIEWS) CORNER=$$corner \
+			OUTPUT=$(AXI_SKEW)/$$corner.tsv $(call side_layout,scripts/axi_skew.tcl,$(AXI_SKEW)/$$corner.log) > /dev/null; \
+		status=$$?; grep -E '^(slow|fast) |^axi_skew: ' $(AXI_SKEW)/$$corner.log; \
+		[ $$status -eq 0 ] && [ -s $(AXI_SKEW)/$$corner.tsv ] || { echo "axi-skew: $$corner did not run (exit $$status)"; exit 2; }; \
+	done
+
+# the measurement on a bad input that it must refuse: func constraints with every path between the two
+# clocks false, which leave nothing to measure
+AXI_SKEW_BAD := $(AXI_SKEW)/bad
+.PHONY: test-axi-skew
+test-axi-skew:
+	@rm -rf $(AXI_SKEW_BAD) && mkdir -p $(AXI_SKEW_BAD)/tseq_top
+	@ln -s $(abspath $(VIEWS)/tseq_slice) $(AXI_SKEW_BAD)/tseq_slice
+	@for file in tseq_top.v tseq_top_rcmax.spef tseq_top_rcmin.spef; do \
+		ln -s $(abspath $(VIEWS)/tseq_top/$$file) $(AXI_SKEW_BAD)/tseq_top/$$file; done
+	@cp $(VIEWS)/tseq_top/tseq_top_func.sdc $(AXI_SKEW_BAD)/tseq_top/
+	@printf '%s\n' 'set_false_path -from [get_clocks clk] -to [get_clocks axi_clk]' \
+		'set_false_path -from [get_clocks axi_clk] -to [get_clocks clk]' >> $(AXI_SKEW_BAD)/tseq_top/tseq_top_func.sdc
+	@if LEVEL=tseq_top BUILD_DIR=$(VIEWS_TOP_IN) SLICE_VIEWS=$(AXI_SKEW_BAD)/tseq_slice VIEWS_DIR=$(AXI_SKEW_BAD) CORNER=fast \
+		OUTPUT=$(AXI_SKEW_BAD)/fast.tsv $(call side_layout,scripts/axi_skew.tcl,$(AXI_SKEW_BAD)/fast.log) > /dev/null; then \
+		echo "test-axi-skew: the measurement ran on constraints with no path between clk and axi_clk"; exit 1; \
+	fi
+	@grep -q '^axi_skew: ERROR: no path from clk to axi_clk at fast' $(AXI_SKEW_BAD)/fast.log || \
+		{ echo "test-axi-skew: the measurement failed otherwise than expected:"; tail -5 $(AXI_SKEW_BAD)/fast.log; exit 1; }
+	@echo "test-axi-skew: the measurement refuses constraints with no path between the clocks, as it must"
