@@ -267,7 +267,8 @@ signoff-top: $(TOP)/final.gds $(SLICE_VIEWS) $(MACRO_LIBS)
 	signoff run signoff/tseq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # the release from a clean checkout: both levels to GDS and their sign-off, then on the final layouts the
-# project's own checks, the saturation and long-count runs, the hand-off views, the BIST and IR results and the pictures
+# project's own checks, the saturation and long-count runs, the hand-off views, the BIST and IR results, the pictures
+# and the skew bounds of axi_aclk
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds-slice views-slice
@@ -276,6 +277,7 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) checks saturate long-counts
 	$(MAKE) views bist-results ir-results pictures
+	$(MAKE) axi-skew test-axi-skew
 
 clean:
 	rm -rf $(SLICE) $(TOP)

@@ -863,7 +863,8 @@ target                     result
 ``signoff-top``            the sign-off command on the routed top
 ``signoff``                the release from a clean checkout to GDS, sign-off on both
                            levels, the project's own checks, the saturation test, the
-                           views, the BIST and IR results and the pictures
+                           views, the BIST and IR results, the pictures and the skew
+                           bounds of ``axi_aclk``
 ``axi-skew``               the skew that ``axi_aclk`` may have against ``clk`` at the
                            pins, from the top's views, *Integration Notes*
 ``test-axi-skew``          the same on constraints without a path between the two

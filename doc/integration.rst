@@ -66,7 +66,8 @@ A later ``axi_aclk`` shortens the hold of the paths from ``clk`` to
 the other two. Each bound below is the smaller of its two slacks, which
 include the clocks' uncertainty, from the
 hand-off views with the top's func-mode constraints, one corner at a time
-(``make axi-skew``, which writes ``build/views/logs/tseq_top/axi_skew/``,
+(``make axi-skew``, part of ``make signoff``, which writes
+``build/views/logs/tseq_top/axi_skew/``,
 on the views of run 021, release 1.2). Hold binds every bound, and the fast
 corner binds both. ``make test-axi-skew`` shows the measurement refusing
 constraints that leave no path between the two clocks.
