@@ -286,13 +286,13 @@ cluster has its input A disconnected, and at the top the first revision bit
 end with a miss and name each of these faults.
 
 =====================================  ===========  ===========
-figure (routed, run 021)               slice        top
+figure (routed, run 022)               slice        top
 =====================================  ===========  ===========
 clusters, full                         13, 13       79, 79
-spares, share of placed cells          273, 1.62%   871, 3.82%
-worst distance                         18.1 um      18.8 um
+spares, share of placed cells          273, 1.62%   871, 3.68%
+worst distance                         18.1 um      18.4 um
 spare flops                            26           81
-revision bits, partners apart                       31, 3.0 um
+revision bits, partners apart                       31, 1.9 um
 =====================================  ===========  ===========
 
 

@@ -521,14 +521,14 @@ figure                                 slice        top
 =====================================  ===========  ===========
 clusters                               13           79
 spare cells                            273          871
-share of placed cells                  1.62%        3.82%
-farthest cell from a full cluster      18.1 um      18.8 um
+share of placed cells                  1.62%        3.68%
+farthest cell from a full cluster      18.1 um      18.4 um
 spare flops on ``clk``                 26           79
 spare flops on ``axi_clk``                          2
 =====================================  ===========  ===========
 
 The figures are those of the ``spares`` check on the routed levels of run
-021. The pictures mark each cluster with a red square at the mean of its
+022, whose GDS is that of run 021. The pictures mark each cluster with a red square at the mean of its
 cells, over the routed signal metals (``make pictures``, from the spare
 lists).
 
@@ -553,7 +553,7 @@ partner, if both ties or neither drive, or if a tie cell of that name stands
 outside a pair. The top has 31 pairs (16 for ``ID``, 4 for the IDCODE
 version and 11 for the manufacturer field), and the slice none. Synthesis
 keeps every tie cell that the RTL instantiates, so the open partners reach
-the netlist. Partners stand at most 3.0 um apart in the routed top.
+the netlist. Partners stand at most 1.9 um apart in the routed top (run 022).
 
 
 Scan chains

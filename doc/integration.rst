@@ -64,13 +64,12 @@ paths between the two domains bounds the skew that the chip may leave there.
 A later ``axi_aclk`` shortens the hold of the paths from ``clk`` to
 ``axi_clk`` and the setup of those from ``axi_clk`` to ``clk``; an earlier one
 the other two. Each bound below is the smaller of its two slacks, which
-include the clocks' uncertainty, from the
-hand-off views with the top's func-mode constraints, one corner at a time
-(``make axi-skew``, part of ``make signoff``, which writes
-``build/views/logs/tseq_top/axi_skew/``,
-on the views of run 021, release 1.2). Hold binds every bound, and the fast
-corner binds both. ``make test-axi-skew`` shows the measurement refusing
-constraints that leave no path between the two clocks.
+include the clocks' uncertainty, from the hand-off views with the top's
+func-mode constraints, one corner at a time (``make axi-skew``, part of
+``make signoff``, which writes ``build/views/logs/tseq_top/axi_skew/``, on
+the views of the release build, run 022). Hold binds every bound, and the
+fast corner binds both. ``make test-axi-skew`` shows the measurement
+refusing constraints that leave no path between the two clocks.
 
 =================================================  ========  ========
 ``axi_aclk`` at the pins, against ``clk``          slow      fast
@@ -94,15 +93,15 @@ a port must therefore be clocked with the block's insertion delay after the
 block's clock pin, or the budget shrinks by the difference. The Liberty
 models carry this delay as the clock-tree arcs of each clock pin, so a chip
 tree built with them balances the block by it. The means below are from the
-top's clock report of release 1.2 (``make clocks``, run 021, commit 3f41d37),
+top's clock report of release 1.2 (``make clocks``, run 022, commit 8a630e8),
 over the top's own registers.
 
 ============  =====================  =====================
 clock         mean insertion, slow   mean insertion, fast
 ============  =====================  =====================
-``clk``       318.9 ps               170.8 ps
-``axi_clk``   310.3 ps               161.3 ps
-``tck``       159.7 ps               87.6 ps
+``clk``       347.5 ps               190.7 ps
+``axi_clk``   358.7 ps               187.0 ps
+``tck``       183.3 ps               101.3 ps
 ============  =====================  =====================
 
 

@@ -22,7 +22,7 @@ global placement had put cells (73 clusters), and the routed top then had
 branches to the far spare flops, up to 51 um from any cluster. Covering
 every row of the top instead, with points every micron on every other row
 standing for cells that come later, gives 79 clusters of the base mix. The
-share is 4.91% of the placed cells at placement and 3.84% of the routed
+share is 4.91% of the placed cells at placement and 3.68% of the routed
 ones, within 1.5 to 4%.
 
 ==============================  ==============  ==============
@@ -30,13 +30,19 @@ figure (routed, ``spares``)     tseq_slice      tseq_top
 ==============================  ==============  ==============
 clusters, all full              13              79
 spare cells                     273             871
-share of placed cells           1.62%           3.84%
-farthest cell from a cluster    18.1 um         19.0 um
+share of placed cells           1.62%           3.68%
+farthest cell from a cluster    18.1 um         18.4 um
 spare flops                     26 on ``clk``   79 on ``clk``, 2 on
                                                 ``axi_clk``
 revision pairs                  none            31, partners at most
-                                                3.0 um apart
+                                                1.9 um apart
 ==============================  ==============  ==============
+
+The table first gave the top's share, farthest cell and partner distance as
+3.84%, 19.0 um and 3.0 um, which are not what the ``spares`` check reads on
+the final top. The check reads 3.68%, 18.4 um and 1.9 um on this run's final
+layout and on that of run 022, whose GDS is the same, and the table now gives
+those.
 
 The top's clock tree
 --------------------
