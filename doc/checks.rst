@@ -375,14 +375,14 @@ shift paths, across the lockup latches included, is the concern of the flat
 timing in shift mode.
 
 The check is seen to fail twice. In the first run the lockup latch
-``scan_lockup_18``, which takes chain 17 from its ``axi_clk`` segment into
-``u_slice2``, is removed from a copy of the top's netlist
+``scan_lockup_18``, which takes chain 17 into ``u_slice2``, is removed from a copy of the top's netlist
 (``tests/cases/scan/cut_lockup.sed``), so that the slice's segment input is
 undriven. In the second run the netlists are intact and ``axi_aclk`` runs at
 half the shift clock with its rising edges on ``clk``'s (``+axi_divided``),
-which *Integration Notes*, section Clocks, rules out. Chains 7 and 17, which
-hold the 137 ``axi_clk`` flops, then match their patterns at no length, and
-the 30 other chains pass.
+which *Integration Notes*, section Clocks, rules out. Chains 7 and 18, which
+hold the 139 ``axi_clk`` flops, then match their patterns at no length, and
+the 30 other chains pass (``make test-scan-shift`` on the layouts of run
+022).
 
 
 Loop latency
@@ -424,13 +424,15 @@ top's parasitics and the slice's at each instance (``read_spef -path``), and
 times each mode at the slow and fast corners with the top's constraints and
 propagated clocks. It reports the worst setup and hold slack, with the worst
 inside the slices and in the top's own logic apart. Setup slack under
-+20 ps or hold slack under +8 ps is a miss. Hold inside a slice reads 4 to
-6 ps worse flat than at the slice's own level, so the floor keeps a change
-that passes each level from passing here with nothing in hand (*Design
-Review*, finding E4). The check refuses the parasitics if the timer reports nets that it
++20 ps or hold slack under +8 ps is a miss. In releases 1.0 and 1.1 hold
+inside a slice read 4 to 6 ps worse flat than at the slice's own level, so
+the floor keeps a change that passes each level from passing here with
+nothing in hand (*Design Review*, finding E4). In 1.2 it reads 17.0 ps flat
+and 16.5 ps in the slice's sign-off (run 022). The check refuses the parasitics if the timer reports nets that it
 cannot find, or if more than 3% of the drivers stay without parasitics. On
-extracted levels 27 drivers of unloaded nets have none, and on placement
-estimates about 2%, mostly clock nets and SRAM outputs.
+the extracted 1.2 levels 1,694 drivers of unloaded nets have none, 1,647 of
+them the open outputs of the combinational spares (run 022), and on
+placement estimates about 2%, mostly clock nets and SRAM outputs.
 
 
 Power of the two loads

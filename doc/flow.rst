@@ -174,8 +174,8 @@ the top's tracks wherever the slice stands on that grid.
    :width: 300
    :alt: routed tseq_slice, register-file banks on the west and east edges of the upper half, sample pins along the south edge
 
-The picture shows the routed slice of the release build (run 017, commit
-7483173) with its wires and straps on M3 (green), M4 (blue) and M5 (orange),
+The picture shows the routed slice of the release build (run 022, commit
+8a630e8) with its wires and straps on M3 (green), M4 (blue) and M5 (orange),
 drawn by ``flow/layout_picture.py`` (``make pictures``). The two register-file
 banks stand on the west and east edges of the upper half, and the sample pins
 along the south edge.
@@ -337,7 +337,8 @@ each written in a session with that corner alone and from the constraints withou
 cells. A view written with several corners loaded gives the fast view the
 slow clock-to-output. The views are written from the routed slice
 (``13_final``) with its extracted wires and propagated clock, so each carries
-the slice's clock latency (``max_clock_tree_path``, 179 ps at the slow corner)
+the slice's clock latency (``max_clock_tree_path``, 174.6 ps at the slow
+corner and the table's smallest input slew, run 022)
 and the top's tree balances the slice by it. CI, which stops at placement,
 writes them from the placed slice instead (``VIEWS_STAGE=7_placed``), with
 ideal clocks and estimated wires.
@@ -610,7 +611,8 @@ buffer's own net is no tap, since the placement estimate of a long wire from
 the die's middle lies far above its extracted delay, which left a slice hung
 there clocked 22 ps early after routing (run 021).
 
-The top's 34 far spare flops stand 50 to 90 um from any register. Left to
+The top's 33 far spare flops, in the channels, columns and south band, lie
+away from the registers that the tree is built for. Left to
 the tree builder, they deepened the tree by a level, raised the mean
 insertion from about 319 to 374 ps and, with the slices kept within 30 ps of
 the top's registers, cost the south inputs their setup margin (run 021).
@@ -622,8 +624,9 @@ estimate, which reads these long wires slower than extraction does. Stage 12
 then takes the extracted arrival of each far spare flop, and a flop outside
 the window that the other registers leave within the skew bound (less 5 ps)
 gets the buffer size that brings it nearest the window's middle, before the
-touched nets are routed again. Thirteen were resized in run 021, and the
-``clk`` skew at the slow corner reads 50.1 ps against the 55.6 ps bound. After the tree the
+touched nets are routed again. Nineteen are resized, and the ``clk`` skew
+at the slow corner reads 54.1 ps against the 55.6 ps bound (run 022). After
+the tree the
 constraints are read again with ``clock_tree_built`` set, so that the port
 budgets count from the tree's mean arrival, and setup and hold are repaired
 at the slow and fast corners together.
@@ -661,12 +664,13 @@ top's mean, within the 30 ps that the latency margin allows. In release 1.2
 each slice's buffer is then sized, from ``BUFx2`` to ``BUFx12``, to the size
 that brings its clock pin nearest the aim. The aim counts a slice by its
 view's clock latency, about 9 ps under its registers' mean insertion, and
-the routed tree moved the slices by up to 15 ps against the placement
-estimate, so the lag is 12 ps. The slices' registers stand 4 to 16 ps behind
-the top's at the slow corner (run 021). The
-slices' registers then stand 20 to 23 ps behind at the slow corner, which the
-south inputs' setup welcomes (runs 010 and 015). ``axi_clk`` and ``clk`` are
-one timed domain, but the ``axi_clk`` tree of 139 registers is far shorter
+in one variant of run 021 the routed tree moved the slices by up to 15 ps
+against the placement estimate, so the lag is 12 ps. In the release layout
+the slices' clock pins moved by 4 to 6 ps, and the slices' registers stand
+4 to 16 ps behind the top's at the slow corner (run 022). In release 1.0
+they stood 20 to 23 ps behind, which the south inputs' setup welcomed (runs
+010 and 015). ``axi_clk`` and ``clk`` are one timed domain, but the
+``axi_clk`` tree of 141 registers (139 in release 1.0) is far shorter
 than the core clock's, so buffers are added at its root, one at a time, until
 its mean is within 20 ps (``axi_tolerance``) of the core clock's at the slow
 corner. Seven ``BUFx4`` bring it from 240 ps to 13 ps behind (run 015).

@@ -9,8 +9,8 @@ vector stream, AXI4-Lite, clocks and resets on its north edge, and JTAG and
 scan on its west edge. Ports and registers are specified in `Interface
 Specification <interface.html>`__.
 
-Figures from the hand-off views come from ``make views`` in the release 1.0
-build (run 017, commit 7483173). The others name their own source.
+Figures from the hand-off views come from ``make views`` in the release
+build of 1.2 (run 022, commit 8a630e8). The others name their own source.
 
 These notes describe release 1.2 (*Vanern-TSEQ Specification*, section
 Release 1.2), which is built by the whole flow from the RTL. It keeps the
@@ -18,7 +18,7 @@ outlines, pins and constraints of releases 1.0 and 1.1, so the chip's
 hook-up does not change, and adds spare cells and revision cells for later
 changes in the metal layers alone. Its views are written by ``make views``
 into ``build/views``. A figure below that names no release is that of
-release 1.0.
+release 1.2.
 
 
 Outline and pins
@@ -175,7 +175,7 @@ the top's configuration gives them (``make power-sources``).
 The specification allows 3% of static drop per rail at 1.25 times the worse
 of the two loads (full-rate compare and BIST on all macros), which is 2.4% at
 1.0 times. The top's mesh takes 2.0% of it and each slice 0.4%. Sign-off read
-0.806% in the top and 0.351% in the slice in release 1.2 (run 021), against
+0.806% in the top and 0.351% in the slice in release 1.2 (run 022), against
 0.637% and 0.266% in release 1.0 (run 017). The slice's worst point in
 1.2 is the supply pin of the register-file banks' clock buffer
 ``macro_clock_buffer_0``, at the west end of a row segment where its rails
@@ -246,8 +246,8 @@ and ``build/views/tseq_top``, from the routed databases and the stitched
 databases (``8_chains``) of each level. The top's views read the slice's
 views from there and treat the slices as macros. A view is written again
 only when the content of one of its inputs has changed, and the whole set
-took about 2 minutes 8 seconds on 4 threads (run 017). Stamps, logs and the reports of the
-checks below go to ``build/views/logs``.
+took about 2 minutes 5 seconds on 4 threads (run 022). Stamps, logs and
+the reports of the checks below go to ``build/views/logs``.
 
 Each Liberty model is written in a session with one corner's libraries alone
 and from the constraints without driving cells. With several corners loaded,
@@ -329,8 +329,11 @@ without the scan enable's case analysis and on a netlist without one scan
 flop. A timer without ``-reference_pin`` must replace it by ``-clock`` and
 the mean insertion delay given in Clocks. The reference register is chosen
 at both corners together, while sign-off chooses it at each corner alone,
-with its own extraction. The top's worst setup in func mode reads 33.5 ps
-with these files and 36.8 ps in sign-off (run 017).
+with its own extraction. The top's worst setup in func mode reads 35.7 ps
+with these files and 35.3 ps in sign-off (run 022). The session that writes
+the func constraints also gives the slack between each pair of clocks at
+both corners (``sdc_func.log``), and its figures for ``clk`` and ``axi_clk``
+equal those of ``make axi-skew``.
 
 Each chain list gives, one line an element in shift order, the kind
 (``scan_in``, ``flop``, ``lockup``, ``scan_out``), the bit (flops counted from
@@ -448,11 +451,11 @@ A metal-only change uses the spares as follows.
    ``pins`` and ``outline`` against the signed-off database, as for the
    revision cells.
 
-The top's 34 spare flops in the channels, columns and south band are
+The top's 33 spare flops in the channels, columns and south band are
 clocked through a buffer of their own (``spare_clock_buffer_<flop>``),
 hung on the tree after it was built. At the slow corner the top's spare
-flops stand from 12 ps before to 37 ps after the mean arrival of its
-registers, 347.3 ps (run 021), so a change that puts one on a timed path
+flops stand from 16 ps before to 38 ps after the mean arrival of its
+registers, 347.5 ps (run 022), so a change that puts one on a timed path
 must time it with its own arrival.
 
 .. image:: images/tseq_top_spares.png

@@ -426,12 +426,12 @@ Watchdog
 
 Every run has a watchdog of 200 us of simulated time, which ``+limit_us=N``
 changes. When it fires, the run prints the last step it reached and ends
-with ``BENCH FAIL``. The twelve runs simulate 138,104 core cycles together
-and take about 8.5 s in Verilator on the development machine. The tests of
-lock count 0, the stalled stream, the last flags and the counters at reset
-added 11.9% to the 123,458 cycles of the runs before them. The longest run
-(``strobes``) simulates 28,100 core cycles, ahead of ``log`` and ``loop``
-with 17,700 and 17,200.
+with ``BENCH FAIL``. In release 1.2 the twelve runs simulate 151,664 core
+cycles together and take about 10 s in Verilator (``make sim``). The longest
+run (``strobes``) simulates 28,565 core cycles, ahead of ``regs`` and
+``log`` with 18,395 and 17,901. In release 1.0 the tests of lock count 0,
+the stalled stream, the last flags and the counters at reset added 11.9% to
+the 123,458 cycles of the runs before them.
 
 
 Running
@@ -760,7 +760,7 @@ Release 1.2
 The tests of ``LOCK_STATS`` that release 1.1 added are part of the testbench
 and the reference model, as the register is part of the RTL. Release 1.2
 changes only the revision values that the runs expect. The twelve runs
-simulate 151,672 core cycles, against 142,218 on the bench of release 1.1.
+simulate 151,664 core cycles, against 142,218 on the bench of release 1.1.
 
 The model counts ``LOCK_STATS`` window by window, with the lock bit that each
 window carries and the state that the window meets at the pointer. A window

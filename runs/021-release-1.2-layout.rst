@@ -77,10 +77,13 @@ estimate of the long wires to the far spare flops is well above their
 extracted delay, and not by a fixed amount: aimed at the mean they came out
 up to 59 ps early, aimed 28 ps late the skew grew to 90 ps, and sizing their
 buffers to the estimate made it 78 ps. The routed-database stage therefore
-sizes their buffers again on the extracted wires (13 in the signed-off top).
-There the other registers span 334.4 to 360.2 ps at the slow corner and the
-spare flops 335.5 to 384.6 ps, so the latest spare flop sets the skew,
-50.1 ps against the 55.6 ps bound.
+sizes their buffers again on the extracted wires. In the variant with the
+north pins from the 1.1 reference it sized 13, the other registers spanned
+334.4 to 360.2 ps at the slow corner and the spare flops 335.5 to 384.6 ps,
+so the latest spare flop set the skew, 50.1 ps against the 55.6 ps bound. In
+the signed-off top, with the strong buffers below, it sizes 19, and the skew
+reads 54.1 ps. This paragraph first gave the variant's figures as those of
+the signed-off top; run 022 read the signed-off ones.
 
 The top's pin placer had set the stream and AXI pins by wire length, which
 moved 365 of them with the new netlist, so sign-off's frozen check failed on
@@ -141,10 +144,13 @@ a picosecond and the port buffer about 25 ps. A later slice clock shortens
 the path one for one, up to the clock-tree check's 30 ps bound, and so would
 an earlier mean of the top's registers, against which the budget counts. In
 1.2 the worst path is ``pe1_dclk_i[5]`` into slice 1 (+35.3 ps), the slice
-that the top clocks earliest, 4 ps behind its registers. 251 of the 676
-south port buffers are still the hold cell ``HB1xp67``, which the port
-buffering step takes in place of the named ``BUFx2``, although the south
-inputs hold about 35 ps of hold slack at the fast corner. A swap of the
+that the top clocks earliest, 4 ps behind its registers. The port buffering
+step puts the hold cell ``HB1xp67`` on all 544 south inputs in place of the
+named ``BUFx2``, and timing repair later sizes 523 of them to ``BUFx2`` or
+``BUFx3``, so 21 are ``HB1xp67`` in the signed-off top. (This record first
+said that 251 of the 676 south port buffers stay ``HB1xp67``, with about
+35 ps of hold slack, figures that do not hold for the signed-off top; the
+counts here are from its final DEF, read in run 022.) A swap of the
 buffers after buffering changed the top's placement (its setup at global
 placement fell from +81 to +20 ps) and was dropped, since its cause was not
 found in this run.

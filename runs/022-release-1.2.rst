@@ -131,7 +131,7 @@ hand:
 * The buffer stands at the west end of a row segment, beside the bank's
   keep-out. The M5 stripe west of it lies over the keep-out, where the rows'
   rails have no via, so its current runs one way along M1 and M2 to the VDD
-  stripe at x = 12.156 um, over about 1.4 um of rail.
+  stripe at x = 12.156 um, over about 1.3 um of rail from its supply pin.
 * In 1.1 it stood 0.43 um further east, on the row below, and read 1.87 mV;
   in 1.2 it reads 2.46 mV.
 * The mean drop of the slice is 0.264 mV, against 0.260 mV in 1.1.
@@ -139,5 +139,41 @@ hand:
 A buffer placed under an M5 stripe, or a via at the end of the segment,
 would remove the peak. The layout keeps it, and it is listed among the
 README's weaknesses.
+
+Documents against this build
+----------------------------
+
+The 1.2 figures of the README and the hand-written documents were compared
+with this build's reports, logs, views and final DEF. About 216 matched.
+These had been taken from variants of run 021 or from earlier releases, and
+now give this build's values:
+
+==================================  ====================  ====================
+figure                              was                   this build
+==================================  ====================  ====================
+far spare flops at the top          34                    33
+spare flops against the mean        -12 to +37 ps of      -16 to +38 ps of
+                                    347.3 ps              347.5 ps
+far spare buffers sized again       13, skew 50.1 ps      19, skew 54.1 ps
+mean insertion ``clk``, slow/fast   318.9 / 170.8 ps      347.5 / 190.7 ps
+mean insertion ``axi_clk``          310.3 / 161.3 ps      358.7 / 187.0 ps
+mean insertion ``tck``              159.7 / 87.6 ps       183.3 / 101.3 ps
+slice view latency, slow            179 ps                174.6 ps
+slices' clock pins, routed against  up to 15 ps           4 to 6 ps
+the placement estimate
+south input buffers ``HB1xp67``     251 of 676            21 of 544
+``axi_clk`` tree registers          139                   141
+``axi_clk`` chains, flops           7 and 17, 137         7 and 18, 139
+hold inside a slice, flat           4 to 6 ps worse       17.0 ps flat, 16.5
+                                                          at the slice
+drivers without parasitics,         27                    1,694
+extracted
+twelve runs, core cycles            151,672               151,664
+views of both levels, time          2 min 8 s (run 017)   about 2 min 5 s
+==================================  ====================  ====================
+
+The routed slice picture and the hand-off views are now named as this
+build's. ``make test-scan-shift`` was run again on the same layouts and fails
+as it must, on chain 17 and on chains 7 and 18.
 
 Nothing in this run failed.
