@@ -267,15 +267,15 @@ signoff-top: $(TOP)/final.gds $(SLICE_VIEWS) $(MACRO_LIBS)
 	signoff run signoff/tseq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # the release from a clean checkout: both levels to GDS and their sign-off, then on the final layouts the
-# project's own checks, the saturation and long-count runs, the hand-off views, the BIST and IR results, the pictures
-# and the skew bounds of axi_aclk
+# project's own checks and their bad-input tests, the saturation and long-count runs, the hand-off views,
+# the BIST and IR results, the pictures and the skew bounds of axi_aclk
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds-slice views-slice
 	$(MAKE) gds-top power-sources chains clocks
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
-	$(MAKE) checks saturate long-counts
+	$(MAKE) checks test-checks saturate long-counts
 	$(MAKE) views bist-results ir-results pictures
 	$(MAKE) axi-skew test-axi-skew
 

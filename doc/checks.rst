@@ -84,13 +84,14 @@ target              reads                                       limit           
                                                                 rail under its pad, and the slice   ``grid_without_m9.def``, a grid that
                                                                 is fed on M6                        ends on M8
 ``utilization``     both levels' databases, the slice's first   slice start 53% +/- 1, each level   the placed slice given as its start
-                    floorplan                                   under its flow ceiling (68%, 75%)   (57.9%)
+                    floorplan                                   under its flow ceiling (68%, 75%)   (59.3%)
 ``layout-rules``    both levels' databases                      keep-outs, macro orientation, pin   the slice's utilization asked for on
                                                                 sides, scan stitching and routing   the filled layout (97.6%)
                                                                 layers as in *Physical Design*
 ``clock-tree``      both levels' databases and parasitics       see `Clock tree`_                   the slice's clock 100 ps late at its
                                                                                                     source
-``slvt-share``      both levels' databases                      at most 25% of the cells            every second cell swapped to SLVT
+``slvt-share``      both levels' databases                      at most 25% of the cells            every second cell swapped to SLVT,
+                                                                                                    the dont_touch spares kept
 ``hold-buffers``    both levels' databases                      under 8% of the cell area           buffers named as hold repair names them,
                                                                                                     adding 4% of the area
 ``spares``          both levels' databases, the common          see `Spares`_                       a copy of each level with a NAND2
@@ -473,16 +474,22 @@ runs first, as ``checks`` orders it.
 Seen to fail
 ============
 
+``make test-checks`` gives these messages on the layouts of run 021, whose
+GDS run 022 repeats, and ``make signoff`` runs it after the checks. On the
+1.2 layouts it first stopped at ``slvt-share``, whose bad input swapped
+every second cell to SLVT and met the dont_touch spares, which the database
+refuses to swap. The spoiled copy now keeps them.
+
 =================  ============================================================================
 check              message on its bad input
 =================  ============================================================================
 macro-liberty      ``fakeram_256x64.lib: 5 groups are not closed``
 bump-sources       ``tests/cases/checks/bumps/grid_without_m9.def has no M9 straps on VDD``
-utilization        ``the starting utilization of tseq_slice is 57.9%, not 53% +/- 1``
+utilization        ``the starting utilization of tseq_slice is 59.3%, not 53% +/- 1``
 layout-rules       ``utilization 0.976 is outside 0.45 0.68``
-clock-tree         ``the slice's insertion delay is 283.7 ps, over 250``
-slvt-share         ``50.00% of the cells of tseq_slice are SLVT, over 25%``
-hold-buffers       ``hold buffers are 8.48% of the cell area of tseq_slice, not under 8%``
+clock-tree         ``the slice's insertion delay is 283.4 ps, over 250``
+slvt-share         ``49.27% of the cells of tseq_slice are SLVT, over 25%``
+hold-buffers       ``hold buffers are 9.11% of the cell area of tseq_slice, not under 8%``
 chain-balance      ``the longest chain is 3.40% over the shortest``, and with a sum of another
                    database, ``build/checks/bad/chains/chains.tsv was written from another``
                    ``build/checks/bad/chains/stitched.odb``

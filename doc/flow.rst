@@ -866,9 +866,9 @@ target                     result
 ``signoff-slice``          the sign-off command on the routed slice
 ``signoff-top``            the sign-off command on the routed top
 ``signoff``                the release from a clean checkout to GDS, sign-off on both
-                           levels, the project's own checks, the saturation test, the
-                           views, the BIST and IR results, the pictures and the skew
-                           bounds of ``axi_aclk``
+                           levels, the project's own checks and their bad-input tests,
+                           the saturation test, the views, the BIST and IR results,
+                           the pictures and the skew bounds of ``axi_aclk``
 ``axi-skew``               the skew that ``axi_aclk`` may have against ``clk`` at the
                            pins, from the top's views, *Integration Notes*
 ``test-axi-skew``          the same on constraints without a path between the two

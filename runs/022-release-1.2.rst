@@ -173,7 +173,17 @@ views of both levels, time          2 min 8 s (run 017)   about 2 min 5 s
 ==================================  ====================  ====================
 
 The routed slice picture and the hand-off views are now named as this
-build's. ``make test-scan-shift`` was run again on the same layouts and fails
-as it must, on chain 17 and on chains 7 and 18.
+build's.
+
+``make test-checks``, which shows each of the project's checks failing on
+its bad input, was run after this build on the layouts of run 021 (the same
+GDS). It stopped at ``slvt-share``: the bad input swaps every second cell to
+its SLVT twin, and the database refused to swap a dont_touch spare
+(ODB-0368). The spoiled copy now keeps the spares, every check then fails as
+it must, and ``make signoff`` now runs ``make test-checks`` after the checks.
+The messages on the bad inputs that *Target Checks* gives are now those of
+the 1.2 layouts (starting utilization 59.3%, insertion delay 283.4 ps, SLVT
+49.27%, hold buffers 9.11%). ``make test-scan-shift`` fails as it must, on
+chain 17 and on chains 7 and 18.
 
 Nothing in this run failed.

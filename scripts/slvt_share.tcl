@@ -7,11 +7,13 @@ read_db $stage
 set block [ord::get_db_block]
 
 # spoiled input for the check's own test: every second SLVT-free cell swapped to its SLVT twin
+# the database refuses to swap a dont_touch cell, so the spare cells keep theirs.
 if {[info exists ::env(SPOIL)] && $::env(SPOIL)} {
     read_lef [lindex [glob $platform/lef/asap7sc7p5t_*_SL_1x_*.lef] 0]
     set index 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$inst isDoNotTouch]} continue
         if {[$master isBlock] || [physical_only $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} continue
         if {[incr index] % 2} continue
         set twin [[ord::get_db] findMaster ${stem}SL]
