@@ -276,7 +276,7 @@ signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
 	$(MAKE) checks test-checks saturate long-counts
-	$(MAKE) views bist-results ir-results pictures
+	$(MAKE) views test-views bist-results ir-results test-results pictures
 	$(MAKE) axi-skew test-axi-skew
 
 clean:
