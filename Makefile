@@ -215,7 +215,8 @@ ci:
 
 # room for the testbench, the reference model and sign-off
 # testbench and reference model
-BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", "@") for run in json.load(open("designs/tseq_top.json"))["bench"]["plusargs"]))')
+BENCH_DESIGN ?= designs/tseq_top.json
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", "@") for run in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
 BENCH_FILES := $(TOP_RTL) rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv \
 	$(sort $(wildcard tb/cells/*.sv)) tb/tseq_tb_pkg.sv model/tseq_model_pkg.sv tb/tseq_axi_master.sv tb/tseq_tap_driver.sv tb/tseq_tb.sv
 
@@ -310,6 +311,9 @@ include scripts/checks.mk
 
 # hand-off views, and the BIST and IR results
 include flow/views.mk
+
+# release 1.3, made in the metal layers of the 1.2 levels
+include flow/release13.mk
 include scripts/results.mk
 
 # long counts, outside the twelve runs and CI
