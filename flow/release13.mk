@@ -146,7 +146,7 @@ r13-checks: r13-chains $(R13_SRC)/patched
 	$(MAKE) --no-print-directory checks $(R13_CHECKS)
 r13-views: $(R13_SLICE)/13_final.odb $(R13_TOP)/13_final.odb $(R13_SLICE)/final.gds $(R13_TOP)/final.gds
 	$(MAKE) --no-print-directory views-release VIEWS=$(R13)/views VIEWS_SLICE_IN=$(R13_SLICE) VIEWS_TOP_IN=$(R13_TOP) \
-		VIEWS_CHAINS_STAGE=13_final REVISION_PACKAGE=$(R13_SRC)/rtl/common/tseq_pkg.sv \
+		VIEWS_CHAINS_STAGE=13_final \
 		SPARE_SLICE_USED=$(R13_SLICE)/reports/spares_used.tsv SPARE_TOP_USED=$(R13_TOP)/reports/spares_used.tsv
 r13-results: $(R13_SLICE)/final.v $(R13_TOP)/final.v
 	$(MAKE) --no-print-directory bist-results ir-results $(R13_CHECKS) RESULTS_SLICE=$(R13_SLICE) RESULTS_TOP=$(R13_TOP) \

@@ -21,8 +21,9 @@ define view_layout
 	echo "$$start $$(date +%s.%N)" | awk '{ printf "views: %-34s %5.1f s\n", "$(6)", $$2 - $$1 }'
 endef
 
-# $(call level_views,LEVEL,INPUT,SLICE_TIMING,SLICE_CHAINS): every view of one level
-# SLICE_TIMING and SLICE_CHAINS are the slice's views that the top reads, empty for the slice.
+# $(call level_views,LEVEL,INPUT,SLICE_TIMING,SLICE_CHAINS,USED): every view of one level
+# SLICE_TIMING and SLICE_CHAINS are the slice's views that the top reads, empty for the slice. USED is the
+# level's list of used spares after a metal change (SPARE_SLICE_USED or SPARE_TOP_USED), or empty.
 define level_views
 $(VIEW_LOGS)/$(1)/gds.sum: $(2)/final.gds FORCE
 	$$(refresh_sum)
@@ -57,10 +58,10 @@ $(VIEWS)/$(1)/scan_chains/chains.tsv: $(VIEW_LOGS)/$(1)/chains.sum
 	$$(call view_layout,$(1),$(2),flow/views_chains.tcl,chains,CHAINS_STAGE=$(VIEWS_CHAINS_STAGE),$(1) chain lists)
 
 $(VIEW_LOGS)/$(1)/spares.sum: $(2)/13_final.odb flow/views_spares.tcl flow/chain_trace.tcl flow/common.tcl \
-		flow/$(1)/settings.tcl constraints/$(1).sdc $(3) FORCE
+		flow/$(1)/settings.tcl constraints/$(1).sdc $(3) $(5) FORCE
 	$$(refresh_sum)
 $(VIEWS)/$(1)/spares.tsv: $(VIEW_LOGS)/$(1)/spares.sum
-	$$(call view_layout,$(1),$(2),flow/views_spares.tcl,spares,REVISION_PATTERN='$$(REVISION_PATTERN)',$(1) spare list)
+	$$(call view_layout,$(1),$(2),flow/views_spares.tcl,spares,REVISION_PATTERN='$$(REVISION_PATTERN)' SPARE_USED=$(5),$(1) spare list)
 
 views-$(1): $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef \
 	$(foreach corner,slow typical fast,$(VIEWS)/$(1)/$(1)_$(corner).lib) \
@@ -91,8 +92,8 @@ endef
 
 SLICE_TIMING_VIEWS := $(VIEWS)/tseq_slice/tseq_slice.lef \
 	$(foreach corner,slow typical fast,$(VIEWS)/tseq_slice/tseq_slice_$(corner).lib)
-$(eval $(call level_views,tseq_slice,$(VIEWS_SLICE_IN),,))
-$(eval $(call level_views,tseq_top,$(VIEWS_TOP_IN),$(SLICE_TIMING_VIEWS),$(VIEWS)/tseq_slice/scan_chains/chains.tsv))
+$(eval $(call level_views,tseq_slice,$(VIEWS_SLICE_IN),,,$(SPARE_SLICE_USED)))
+$(eval $(call level_views,tseq_top,$(VIEWS_TOP_IN),$(SLICE_TIMING_VIEWS),$(VIEWS)/tseq_slice/scan_chains/chains.tsv,$(SPARE_TOP_USED)))
 $(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,tseq_slice,$(VIEWS_SLICE_IN),$(mode))))
 $(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,tseq_top,$(VIEWS_TOP_IN),$(mode))))
 

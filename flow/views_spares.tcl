@@ -24,6 +24,21 @@ proc drives_logic {inst} {
     return 0
 }
 
+# function of each spare and revision tie that a metal change wired in (release 1.3), by shown name
+set used {}
+set listing [expr {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""}]
+if {$listing} {
+    set channel [open $::env(SPARE_USED)]
+    set lines [split [string trimright [read $channel] \n] \n]
+    close $channel
+    if {[lindex $lines 0] ne "instance\tkind\tfunction"} { error "$::env(SPARE_USED) does not begin with instance, kind, function" }
+    foreach line [lrange $lines 1 end] {
+        if {[string trim $line] eq ""} continue
+        lassign [split $line \t] instance kind function
+        dict set used [string map {\\ ""} $instance] [list $kind $function]
+    }
+}
+
 # spares by cluster and kind
 set spares {}
 foreach inst [$block getInsts] {
@@ -47,18 +62,54 @@ foreach inst [$block getInsts] {
 }
 set revisions [lsort -index 0 [lsort -integer -index 1 [lsort -index 2 $revisions]]]
 
+# in 1.3, what each row is used for: a spare's function from the list, and for a moved revision bit its
+# value now on the tie that drives it and its value before on the partner
+set uses {}
+if {$listing} {
+    foreach row $spares {
+        set name [lindex $row 3]
+        dict set uses $name [expr {[dict exists $used $name] ? [lindex [dict get $used $name] 1] : "-"}]
+    }
+    foreach row $revisions {
+        lassign $row field bit role name cell x y orientation value
+        if {![dict exists $used $name]} continue
+        if {$role ne "revision"} { error "$name is in the used list but does not drive [string toupper $field]\[$bit\]" }
+        dict set uses $name "now $value"
+        foreach partner $revisions {
+            if {[lrange $partner 0 1] eq [list $field $bit] && [lindex $partner 3] ne $name} {
+                dict set uses [lindex $partner 3] "was [lindex $partner end]"
+            }
+        }
+    }
+    dict for {name item} $used {
+        if {![dict exists $uses $name]} { error "$name of the used list is no spare or revision cell of $level" }
+    }
+    foreach row $revisions {
+        if {![dict exists $uses [lindex $row 3]]} { dict set uses [lindex $row 3] - }
+    }
+}
+proc with_use {name fields} {
+    if {!$::listing} { return $fields }
+    return [concat $fields [list [dict get $::uses $name]]]
+}
+
 file mkdir $views
 set channel [open $views/spares.tsv w]
 puts $channel "# spare and revision cells of $level, from $stage by flow/views_spares.tcl (make views, commit $commit)"
 puts $channel "# location is the cell's origin as placed, value the output of a tie cell"
-puts $channel [join {instance cell kind cluster x_um y_um orientation clock bit value} \t]
+if {$listing} {
+    puts $channel "# use is the function of a spare that the metal change wired in, as $::env(SPARE_USED) lists it,"
+    puts $channel "# and for a moved revision bit its value now and before"
+}
+set header {instance cell kind cluster x_um y_um orientation clock bit value}
+puts $channel [join [expr {$listing ? [concat $header use] : $header}] \t]
 foreach row $spares {
     lassign $row cluster kind index name cell x y orientation clock value
-    puts $channel [join [list $name $cell $kind c$cluster $x $y $orientation $clock - $value] \t]
+    puts $channel [join [with_use $name [list $name $cell $kind c$cluster $x $y $orientation $clock - $value]] \t]
 }
 foreach row $revisions {
     lassign $row field bit role name cell x y orientation value
-    puts $channel [join [list $name $cell $role - $x $y $orientation - "[string toupper $field]\[$bit\]" $value] \t]
+    puts $channel [join [with_use $name [list $name $cell $role - $x $y $orientation - "[string toupper $field]\[$bit\]" $value]] \t]
 }
 close $channel
 set clusters [lsort -unique [lmap row $spares { lindex $row 0 }]]
