@@ -42,7 +42,8 @@ port               dir  width  clock        function
 ``axi_rst_n``      in   1      ``axi_clk``  ``axi_aresetn`` after its reset synchronizer
 ``clk``            in   1                   core clock
 ``core_rst_n``     in   1      ``clk``      core reset after its reset synchronizer
-``irq_status_i``   in   4      ``clk``      ``IRQ_STATUS`` of the core registers
+``irq_status_i``   in   5      ``clk``      ``IRQ_STATUS`` of the core registers (4 bits in
+                                               release 1.2)
 ``creq_valid_o``   out  1      ``clk``      one-cycle request for 0x0100 to 0x0FFF
 ``creq_write_o``   out  1      ``clk``      the request is a write
 ``creq_addr_o``    out  14     ``clk``      byte address bits 15:2
@@ -120,7 +121,9 @@ adds on the way back.
 
 ``axi_irq_o`` is registered on ``axi_clk`` from ``irq_status_i`` and
 ``IRQ_ENABLE``, so it follows ``IRQ_STATUS`` at the first ``axi_clk`` edge
-after the change.
+after the change. The term of bit 4 joins those of bits 3:0 at the D pin of
+that register, so the port keeps its register and every term is a path from
+``clk`` to ``axi_clk``.
 
 Bridge
 ------
@@ -280,7 +283,7 @@ EXTEST are not provided.
    * - IDCODE
      - 0001
      - 32
-     - 0x37E51001 (version 0x3 in bits 31:28, part number 0x7E51 in bits
+     - 0x47E51001 (version 0x4 in bits 31:28, part number 0x7E51 in bits
        27:12, manufacturer 0x000 in bits 11:1, bit 0 set)
      - nothing
      - IDCODE, which ``tap_trst_n`` and Test-Logic-Reset load
@@ -303,9 +306,10 @@ EXTEST are not provided.
      - nothing
      - BYPASS and every other code (0000, 0010 to 0111, 1010 to 1110)
 
-Release 1.1 captured 0x27E51001 in IDCODE, with version 0x2 in bits 31:28,
-and release 1.0 captured 0x17E51001, with version 0x1. The part number and
-the manufacturer field are the same in all three releases. The manufacturer
+Release 1.2 captured 0x37E51001 in IDCODE, with version 0x3 in bits 31:28,
+release 1.1 0x27E51001, with version 0x2, and release 1.0 0x17E51001, with
+version 0x1. The part number and the manufacturer field are the same in all
+four releases. The manufacturer
 field is set at chip integration by a metal-only change (see `Revision
 bits`_).
 
@@ -455,6 +459,11 @@ The memory BIST is run and read as follows.
    0x00000002 clears the flag, and the start is repeated once the
    conditions hold.
 
+In release 1.3 the end of the test also sets ``IRQ_STATUS`` bit 4, so
+software on the AXI side can wait for that interrupt, with ``IRQ_ENABLE`` bit
+4 set, instead of polling in step 5, and then read the result in
+``BIST_STATUS`` or through the TAP.
+
 The top's testbench runs the BIST procedure (see `Verification
 <verification.html>`__), and the scan shift check enters scan mode as above
 (see `Target Checks <checks.html>`__).
@@ -474,22 +483,38 @@ other value stays in the netlist with its output open. The rest of ``ID``
 (the part number) and of the IDCODE (the part number and bit 0) are package
 constants in the logic.
 
-=============  ========================================  ==================================================
-bits           generate block                            instances in the layout
-=============  ========================================  ==================================================
-``ID`` 15:0    ``g_rev_id[bit]`` in ``tseq_axi_regs``    ``u_axi.u_regs.g_rev_id[<bit>].u_revision.u_tie_high``
-                                                         and ``.u_tie_low``
-IDCODE 31:28   ``g_rev_idcode_version[bit]`` in          ``u_tap.g_rev_idcode_version[<bit>].u_revision.``
-               ``tseq_tap``                              ``u_tie_high`` and ``.u_tie_low``
-IDCODE 11:1    ``g_rev_idcode_manufacturer[bit]`` in     ``u_tap.g_rev_idcode_manufacturer[<bit>].``
-               ``tseq_tap``                              ``u_revision.u_tie_high`` and ``.u_tie_low``
-=============  ========================================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 13 25 37 25
+
+   * - bits
+     - generate block
+     - instances in the layout
+     - moved in release 1.3
+   * - ``ID`` 15:0
+     - ``g_rev_id[bit]`` in ``tseq_axi_regs``
+     - ``u_axi.u_regs.g_rev_id[<bit>].u_revision.u_tie_high`` and
+       ``.u_tie_low``
+     - bit 0, to ``u_tie_high`` (minor revision 2 to 3)
+   * - IDCODE 31:28
+     - ``g_rev_idcode_version[bit]`` in ``tseq_tap``
+     - ``u_tap.g_rev_idcode_version[<bit>].u_revision.u_tie_high`` and
+       ``.u_tie_low``
+     - bits 28 and 29, to ``u_tie_low``, and bit 30, to ``u_tie_high``
+       (version 3 to 4)
+   * - IDCODE 11:1
+     - ``g_rev_idcode_manufacturer[bit]`` in ``tseq_tap``
+     - ``u_tap.g_rev_idcode_manufacturer[<bit>].u_revision.u_tie_high``
+       and ``.u_tie_low``
+     - none
 
 Synthesis keeps both tie cells of every bit. The layout holds them through
 repair and places the open one beside the one that drives the bit (*Physical
 Design*, section Revision cells). A metal-only change sets a bit by moving
 the bit's load pins from one tie cell to the other (*Integration Notes*,
-section Revision cells).
+section Revision cells). Release 1.3 set its four bits in this way, and the
+package of its RTL gives each of them its new value, so the revision cell
+of the RTL selects the tie that drives the bit in the layout.
 
 
 Verification
@@ -567,7 +592,9 @@ core reset release to the held read's handshake                5 ``clk`` cycles
 
 The last figure is 6 cycles when the release falls on an ``axi_clk`` edge.
 
-The benches model the synchronizers without metastability, so each crossing
+The benches run on the RTL of the mainline, which is that of release 1.2, so
+they do not cover ``IRQ_ENABLE`` bit 4 or the IDCODE of release 1.3. The
+benches model the synchronizers without metastability, so each crossing
 resolves in its shortest time. The gate-level netlist, the crossing check of
 the sign-off and the scan shift through the slave's flops are run at the top
 level and are not covered here.

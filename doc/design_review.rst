@@ -85,8 +85,9 @@ written, and its fix is in the RTL and in `Tracking Loop <loop.html>`__
        slices: the interrupt comes only after the last record, and every
        record is either read over AXI after it or counted as dropped. Both
        slices fail every vector there, two records a cycle against the
-       merge's one write a cycle, so 33 of the 80 records are dropped and
-       counted, as finding R4 allows
+       merge's one write a cycle, so the run logs 47 of the 80 records and
+       the other 33 are dropped and counted, as finding R4 allows
+       (*Verification*, section Results)
    * - R6
      - high
      - A slice register read in flight when ``rst_n`` was asserted alone
@@ -368,3 +369,123 @@ Revision cells and Spare cells.
        a cluster in the south band under the middle of each slice.
      - the ``spares`` check on the routed top, whose 20 um bound covers the
        buffers of the south band
+
+
+Release 1.3
+===========
+
+Findings G1 to G7 come from the review of release 1.3, the change of the
+signed-off 1.2 levels in the metal layers alone. The plan of the change was
+read against the requirements by reading only, and the design as built was
+checked against each case. Their fixes are in *Vanern-TSEQ Specification*,
+section Release 1.3, in *Interface Specification*, sections Slice registers
+and Top core registers, and in the 1.3 stages and sign-off configurations
+(*Physical Design*, section Release 1.3 metal-only change).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - With the event winning, an ``ARM`` written in the cycle of an
+       underrun or a lock fall left the flag set for the new pattern.
+       ``evt_error_o`` stayed high, so the new pattern's first error made no
+       rising edge and ``IRQ_STATUS`` bit 1 was not raised, which is the
+       fault that 1.3 removes.
+     - ``ARM`` wins. Each flag's next state is gated at its D pin by the
+       term that already clears done (``ARM`` without ``DISARM``), since the
+       event belongs to the pattern being left. The gate added to the
+       underrun path is held to the slice's +60 ps goal.
+     - * testbench run ``TBD-test``, with ``ARM`` in the cycle of an
+         underrun and of a lock fall, and two patterns armed without a W1C
+         write raising bit 1 twice, on the patched RTL and on the 1.3
+         netlists
+       * the setup goal of the 1.3 slice sign-off
+         (``signoff/tseq_slice_1_3.toml``)
+   * - G2
+     - high
+     - The ``[frozen]`` table and the zero-cell goals compared 1.3 with the
+       1.2 rebuilt in the same build. A base that differed from the
+       signed-off one (a changed tool, thread count or platform file) passed
+       every check, and the metal was drawn for a base that the chip does
+       not have.
+     - A committed digest of each level's signed-off 1.2 base, the GDS
+       SHA-256 of run 023 and a digest of every instance's master, place and
+       orientation, with its generator (``make base-digest``). Every 1.3
+       stage refuses a rebuilt 1.2 that does not match it.
+     - * the base check that every 1.3 stage runs before it edits anything
+       * ``make test-base``, in which the check refuses the slice with one
+         cell moved by a site
+   * - G3
+     - high
+     - The plan put the global registers on ``axi_clk`` while
+       ``IRQ_STATUS`` bit 4 stood on ``clk``, and left open where its term
+       joins ``axi_irq_o``. Joined after the last ``axi_clk`` register, the
+       output path had 78 ps left of its 2,222 ps against the 1,000 ps
+       budget, and the port lost its own register.
+     - ``IRQ_STATUS`` is a core register on ``clk``, and ``IRQ_ENABLE`` and
+       the ``axi_irq_o`` register are on ``axi_clk``. The term of bit 4
+       joins at that register's D pin, as those of bits 3:0 do, a path from
+       ``clk`` to ``axi_clk`` timed at one core period.
+     - * the 1.3 top sign-off (``signoff/tseq_top_1_3.toml``) in every mode
+       * testbench run ``TBD-test``, with ``IRQ_ENABLE`` bit 4 into
+         ``axi_irq_o``
+   * - G4
+     - medium
+     - The 1.2 spare check holds a full mix in every cluster and a full
+       cluster within 20 um of every cell. Clusters whose gates and flops
+       1.3 uses fail it, so the check would fail or be weakened unnoticed.
+     - The 1.3 spare check holds unused spares to the rules for a single
+       cell, used spares to the marked list and revision pairs to their
+       values, and reports the full-mix and 20 um figures without holding
+       them.
+     - the 1.3 spare check on the routed 1.3 levels, and ``make
+       test-spares-13``, in which it fails on a spoiled copy of each (a used
+       gate left out of the list, an input of another put back on its tie, a
+       free gate listed and, at the top, a moved revision bit put back on its
+       old tie)
+   * - G5
+     - medium
+     - "Set when ``BIST_STATUS`` bit 24 falls" also fired when a reset of
+       another domain changed the image of that bit, or when a run was
+       stopped rather than ended.
+     - Bit 4 is set by the controller's end of a run, in the core domain.
+       ``rst_n`` stops a run and does not set it, and neither
+       ``axi_aresetn`` nor ``tap_trst_n`` stops a run or sets it.
+     - testbench run ``TBD-test``, with each reset alone during a run and an
+       end of a run in the cycle of a W1C clear
+   * - G6
+     - low
+     - A strap segment on M6 would change the slice's supply pins, which
+       the frozen ``pins`` check holds, and one rail fed alone would leave
+       the other's peak.
+     - Vias and a strap segment below M6 feed both rails at
+       ``macro_clock_buffer_0``, with no supply pin changed and no clock net
+       routed again.
+     - the 1.3 slice sign-off, with ``pins`` frozen and the ``ir_drop_pct``
+       goal of 0.30%
+   * - G7
+     - low
+     - A 1.2 driver that writes ones to reserved bits enables
+       ``IRQ_STATUS`` bit 4 in 1.3, the new reset terms of the spare flops
+       went untested by the four-state run, and the TAP definitions handed
+       off would still carry IDCODE version 3.
+     - The specification requires reserved bits to be written as 0. The
+       four-state reset run and the TAP definitions are part of the 1.3
+       set.
+     - * the four-state reset run on the 1.3 netlists
+       * the TAP definitions of *Register Access and TAP*, section TAP, with
+         IDCODE version 4, and testbench run ``TBD-test``, which reads it
+
+One finding was not taken as stated. A slice that stays in RUN with an empty
+buffer and raises an underrun in every DUT cycle does not arise, because an
+underrun returns the slice to ARMED. The same-cycle case behind it stands,
+as G1. The suggestion to leave out the supply fix was not taken either,
+because the slice's drop in the IR results reads 0.398% of its 0.4% share,
+and a metal revision fixes it without a new base.

@@ -106,11 +106,15 @@ layout
 total, rounded up                                                 60
 ================================================================  =======
 
+The last contribution is an allowance. In release 1.2 the view's clock
+latency lies about 9 ps under the mean insertion of the slice's registers
+(run 021, *Release 1.2 layout*).
+
 Hold is checked at the fast corner, where the insertion delays and their
 errors are about half of the slow corner's, so the minimum input delay is
 lowered by half the margin (``hold_latency_margin``, 30 ps). The full 60 ps
 took about 290 ps of hold buffers at the slow corner on every sample input and
-left the top's pe inputs 60 ps short of setup (run 009).
+left the top's pe inputs 35 to 60 ps short of setup (runs 009 and 010).
 
 The locked limits allow this, since a tighter -max or a lower -min only adds
 to the specification's budget.
@@ -162,7 +166,7 @@ The width is 55.296 um, which holds the 169 south pins at 0.288 um (48.4 um)
 and the north pins at 0.144 um. The height follows as 86.4 um (320 rows), and
 the core is 55.296 um x 86.4 um = 4,778 um2 (52.9%). A margin of 0.864 um on
 the sides and 1.08 um at the bottom and top gives a die of 57.024 um x
-88.56 um. The scan-flop swap (about 0.073 um2 a flop), the taps and the
+88.56 um. The scan-flop swap (0.073 um2 a flop, run 003), the taps and the
 buffers of timing-driven placement raise the utilization to about 58% at
 placement (run 008).
 
@@ -509,8 +513,12 @@ After detailed placement the stage checks that every cluster holds its full
 mix with its inputs tied and its outputs open, that every logic cell lies
 within 20 um of the mean position of a cluster's cells, and that the share
 lies within the placed share of each level's settings (1.65% to 4% at the
-slice, 1.9% to 5% at the top, since the tree, repair and routing add about a
-tenth of the slice's cells and a quarter of the top's). Stage 8 stitches the
+slice, 1.9% to 5% at the top). The placed share is set higher than the
+specification's because the tree, repair and routing add cells after
+placement. In release 1.2 the slice went from 15,056 placed cells to 16,843
+in sign-off and the top from 17,811 to 23,695, so the spares' share fell
+from 1.81% to 1.62% and from 4.89% to 3.68% (the stage's own ``spares:``
+line, and the ``spares`` check of run 022). Stage 8 stitches the
 spare flops into the chains in placement order with the other scan flops.
 Stage 9 builds the tree to the slice's spare flops and to the top's in the
 north band as to any other sink. The top's far spare flops, in the channels,
@@ -576,7 +584,7 @@ scan output drives ``scan_out_o[i]``. Chains are 471 or 472 flops long, so the
 longest is 0.21% over the shortest (run 010, commit 7f014fd). In release 1.2
 the spare flops are stitched with the others. The slice's segments hold
 371 or 372 flops, and the chains are 481 to 483 flops long, the longest 0.42%
-over the shortest.
+over the shortest (run 022).
 
 A lockup latch (``DLLx1_ASAP7_75t_R``, transparent while its clock is low)
 stands where a chain passes from one clock branch or domain to another. The
@@ -584,7 +592,8 @@ stands where a chain passes from one clock branch or domain to another. The
 domains, with a latch at the change. With the 32 latches into the slices, the
 top has 33. The flops kept off the chains are the TAP's on ``tck``, the
 reset synchronizers' (which have an asynchronous clear and no scan twin) and
-the ``clk`` flops that sample a ``tck`` register, 113 in all. The chain
+the ``clk`` flops that sample a ``tck`` register, 113 in all (*Scan
+Chains*). The chain
 report (`Scan Chains <chains.html>`__) lists every chain, latch and kept
 flop. It is written by ``flow/chain_report.tcl`` from the stitched databases
 (``make chains``), which traces each chain from its scan input through
@@ -596,8 +605,9 @@ Clock trees
 Each level builds its own trees (stage 9) with ``BUFx12f`` at the root,
 ``BUFx4`` to ``BUFx12f`` below it, sink clusters of at most 20 registers
 within 20 um, and a skew bound of 25 ps, which is the limit that keeps the
-port registers near the mean arrival. Clock wires are estimated as M5, whose
-resistance is a third of the platform's clock estimate.
+port registers near the mean arrival. Clock wires are estimated as M5, on
+which the tree is routed, since the platform's clock estimate takes
+51 ohm/um against the 19 ohm/um of M5 in the platform's own wire values.
 
 The SRAMs are taken off the tree before it is built and hung on it
 afterwards, each through a ``BUFx12f`` of its own (each SRAM clock pin loads
@@ -670,7 +680,7 @@ the slices' clock pins moved by 4 to 6 ps, and the slices' registers stand
 4 to 16 ps behind the top's at the slow corner (run 022). In release 1.0
 they stood 20 to 23 ps behind, which the south inputs' setup welcomed (runs
 010 and 015). ``axi_clk`` and ``clk`` are one timed domain, but the
-``axi_clk`` tree of 141 registers (139 in release 1.0) is far shorter
+``axi_clk`` tree of 141 registers (run 022, 139 in release 1.0) is far shorter
 than the core clock's, so buffers are added at its root, one at a time, until
 its mean is within 20 ps (``axi_tolerance``) of the core clock's at the slow
 corner. Seven ``BUFx4`` bring it from 240 ps to 13 ps behind (run 015).
@@ -790,6 +800,179 @@ incrementally, and each level was signed off with a frozen table against the
 configurations are not part of this flow. Release 1.1 is rebuilt from
 commit f2431f7 and release 1.0 from commit 7483173.
 
+
+Release 1.3 metal-only change
+=============================
+
+Release 1.3 is made on the final 1.2 databases of both levels, in the metal
+layers alone. The RTL, constraints and layout scripts of the mainline stay
+those of release 1.2, so ``make`` still rebuilds the 1.2 databases and GDS
+byte for byte, and the 1.3 stages start from them. The targets are in
+``flow/release13.mk``, and every 1.3 output is written under ``build/r13``:
+the patched copy of the sources (``src``) and, for each level, the changed
+databases, the final DEF, netlist, SPEF and GDS, the slice's views and the
+reports. ``make signoff`` runs the 1.3 stages, their sign-off and their
+checks after those of release 1.2.
+
+=====  ============  ============================================  ==========================================
+stage  database      script                                        what it does
+=====  ============  ============================================  ==========================================
+12     ``12_eco``    ``flow/metal_slice.tcl``,                     base check, spares and revision cells
+                     ``flow/metal_top.tcl``                        rewired, the slice's rail feed, touched
+                                                                   nets routed, slack of the new paths
+13     ``13_final``  ``flow/finish.tcl``                           as in 1.2: fill, ``final.def``,
+                                                                   ``final.v`` and ``final.spef``
+=====  ============  ============================================  ==========================================
+
+Both scripts open the final 1.2 database (``13_final``) of their level with
+the slow and fast Liberty, as stage 12 does. The top's stage reads the views
+of the 1.3 slice, which are written from its final database one corner a
+session, as in 1.2. The procedures that both levels share are in
+``flow/metal_common.tcl``.
+
+Base check
+----------
+
+The digest of each level, ``eco/base_1_2/<level>.digest``, is written by
+``flow/base_digest.tcl`` (``make base-digest BASE_BUILD=<folder>``) from the
+final database and GDS of the 1.2 release build (run 023). It holds the
+SHA-256 of the GDS, the number of instances and the SHA-256 of a sorted list
+of every instance's name, master, place and orientation, fill and tap cells
+included. The change stage first computes the same figures from the rebuilt
+1.2 database and GDS, and stops with ``base: the rebuilt 1.2 is not the
+signed-off base`` and the figures that differ, before it edits anything.
+``make test-base`` moves one cell of the rebuilt slice by one site, in the
+check's own session, and requires the check to refuse it on the instance
+digest.
+
+The stage then records the master, place, orientation and placement status
+of every cell, and stops if any of them has changed, or a cell has been
+added, after the rewiring and again after the routing.
+
+Choice of spares
+----------------
+
+A spare gate is free while each of its data inputs is on a tie cell and its
+output drives nothing, and no earlier step of the stage has taken it. For
+each function the stage takes the free spare of the kind needed whose
+centre lies nearest (Manhattan) to the middle of the cells that the function
+serves. A spare flop must hang on the right clock, traced back through the
+tree's buffers to its port (``clk`` or ``axi_aclk``). It is chosen by its
+distance plus half a micron for each picosecond between its clock arrival
+and that of the register it joins, both at the slow corner, because a near
+flop whose clock arrives far from the register's would cost the new path
+its margin. Each choice is printed with its distance and, for a flop, both
+arrivals. The spares taken are written with their function to
+``reports/spares_used.tsv`` of the level, which the spare list and the 1.3
+spare check read.
+
+Rewiring
+--------
+
+The stage finds the nets that the change reads from the signed-off cells by
+name and checks each cell's master. For example, the gate ahead of done's D
+pin must be an ``OA331`` whose B2 input is the complement of the arm flop.
+A name or a master that does not match stops the stage.
+
+==============  ===========================================================================
+level           rewiring
+==============  ===========================================================================
+``tseq_slice``  An OR2 takes the complement of arm and disarm, which gives the
+                complement of ``ARM`` without ``DISARM``. An AND2 at the D pin of each
+                flag flop (underrun and lock lost) takes the flag's next state and that
+                complement.
+``tseq_top``    Write data bit 4 on a spare ``clk`` flop by the core registers. The
+                next state of ``IRQ_STATUS`` bit 4 (set by the controller's end of run,
+                kept unless cleared, with the core reset) on another spare ``clk`` flop
+                through an OR2, a NOR2, an OR2 and an AOI21. Its read term (NOR2, AND2)
+                and an OR2 ahead of the D pin of core read data bit 4. ``IRQ_ENABLE``
+                bit 4 on a spare ``axi_clk`` flop by the bridge, through a NAND2 and an
+                OAI22 in the form of bit 3's load. Its AXI read term (NAND2, NOR2) and
+                an OR2 into the AO32 ahead of AXI read data bit 4. The interrupt term
+                of bit 4 (NOR2) and an OR2 into the OA21 ahead of the ``axi_irq_o``
+                register. ``ID`` bit 0 and IDCODE bits 28 to 30 moved to their
+                partner ties.
+==============  ===========================================================================
+
+A spare is released from dont_touch while its pins move and is dont_touch
+again once it is wired. A spare flop's D is moved from its tie net to the
+new logic, and its ``QN``, which already drives the next element of its
+chain, gives the gates the complement of the register's value. The flop's
+clock, scan enable and chain are those of 1.2. Spare flops have no reset
+pin, so each new register is reset synchronously by a term of its next
+state, as in the RTL: ``IRQ_STATUS`` bit 4 takes the core reset from the
+reset synchronizer, and ``IRQ_ENABLE`` bit 4 loads 0 under the load term
+that the AXI reset raises, as bit 3 does. A revision bit is moved by taking
+its loads from the tie that drives it to its partner, whose open output net
+goes to the old tie, and both ties stay dont_touch.
+
+Routing of the touched nets
+---------------------------
+
+Every net whose pins moved is marked. Global routing runs incrementally over
+the marked nets, their detailed wires are removed and detailed routing
+routes them again with every other wire kept, writing its violations to
+``reports/eco13_drc.rpt``. Supply nets are not routed. The stage checks the
+supplies and the base cells, saves ``12_eco``, extracts the wires and
+writes the slack of the new paths to ``reports/eco13_paths.txt``: setup at
+the slow corner and hold at both corners, at the D pins of the two flag
+flops in the slice, and at the top at those of the three spare flops, of
+core and AXI read data bit 4 and of the ``axi_irq_o`` register.
+
+Supply at the west bank's clock buffer
+--------------------------------------
+
+``macro_clock_buffer_0``, the ``BUFx12f`` that clocks the west register-file
+bank, stands at the west end of a row segment beside the bank's keep-out.
+The M5 stripe west of it lies over the keep-out, where the rails have no
+via, so both of its rails were fed from the east alone, from the stripes at
+x = 12.156 um, and its supply pin set the slice's worst drop in 1.2 (run
+022). The slice's stage extends each rail of the buffer on M2 west into the
+bank's halo and joins it there by a via stack from M2 to M5. The ground
+rail rises on M5 to the M6 ground strap above it, and the supply rail runs
+on M5 to the M6 supply strap to the north, each with a via from M5 to M6
+inside the strap. Each metal between two vias of a stack is drawn as one
+rectangle, because the router takes the cross of two via enclosures, which
+is not a rectangle, as the shape. No M6 strap or supply pin is changed and
+no clock net is routed again. The stage prints each rail's feed, with its
+x position, its rail and its strap.
+
+Sign-off of 1.3
+---------------
+
+``signoff/tseq_slice_1_3.toml`` and ``signoff/tseq_top_1_3.toml`` judge the
+1.3 DEF and GDS under ``build/r13`` with the locked limits of 1.2. Their
+``[frozen]`` table compares each level with its final 1.2 DEF and keeps
+``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and
+``outline``. Equivalence reads the patched RTL resynthesized, and the top's
+configuration reads the views of the 1.3 slice. The goals are given in
+*Vanern-TSEQ Specification*, section Release 1.3.
+
+====================  ===========================================================
+target                result
+====================  ===========================================================
+``base-digest``       the digests of both levels from the 1.2 build given as
+                      ``BASE_BUILD``
+``test-base``         the base check on the slice with one cell moved, which it
+                      must refuse
+``r13-src``           the sources with ``eco/release_1_3.patch`` applied, in
+                      ``build/r13/src``
+``r13-synth``         the patched RTL of both levels synthesized, for equivalence
+``r13-slice``         the slice's stages 12 and 13, its GDS and its views
+``r13-top``           the top's stages 12 and 13 and its GDS, with the 1.3
+                      slice's
+``signoff-slice-13``  the sign-off command on the 1.3 slice
+``signoff-top-13``    the sign-off command on the 1.3 top
+``r13-sim``           the testbench on the patched sources
+``r13-chains``        the chain reports of both 1.3 levels, which must equal
+                      those of 1.2
+``r13-checks``        the project's checks on the 1.3 levels, the spare check
+                      against the used spares
+``r13-views``         the hand-off views of both 1.3 levels, in
+                      ``build/r13/views``
+``r13-results``       the BIST and IR results of the 1.3 levels
+``r13-pictures``      the pictures of the 1.3 layouts
+====================  ===========================================================
 
 Checks
 ======

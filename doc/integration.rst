@@ -13,12 +13,13 @@ Figures from the hand-off views come from ``make views`` in the release
 build of 1.2 (run 022, commit 8a630e8). The others name their own source.
 
 These notes describe release 1.2 (*Vanern-TSEQ Specification*, section
-Release 1.2), which is built by the whole flow from the RTL. It keeps the
-outlines, pins and constraints of releases 1.0 and 1.1, so the chip's
-hook-up does not change, and adds spare cells and revision cells for later
-changes in the metal layers alone. Its views are written by ``make views``
-into ``build/views``. A figure below that names no release is that of
-release 1.2.
+Release 1.2), which is built by the whole flow from the RTL, and release 1.3,
+which changes 1.2 in the metal layers alone (`Release 1.3`_). Release 1.2
+keeps the outlines, pins and constraints of releases 1.0 and 1.1, so the
+chip's hook-up does not change, and adds spare cells and revision cells for
+later changes in the metal layers alone. ``make views`` writes the views of
+1.2 into ``build/views`` and those of 1.3 into ``build/r13/views``. A figure
+below that names no release is that of release 1.2.
 
 
 Outline and pins
@@ -179,7 +180,9 @@ of the two loads (full-rate compare and BIST on all macros), which is 2.4% at
 0.637% and 0.266% in release 1.0 (run 017). The slice's worst point in
 1.2 is the supply pin of the register-file banks' clock buffer
 ``macro_clock_buffer_0``, at the west end of a row segment where its rails
-are fed from one side only; the mean drop is as in 1.1. The drop is
+are fed from one side only; the mean drop is as in 1.1. Release 1.3 feeds
+both rails of that buffer from the west as well, and its sign-off holds the
+slice's drop to at most 0.30%. The drop is
 counted from the bumps, so the package and the chip's supply must hold every
 bump at the nominal supply. These figures rest on abstract SRAM models, with
 25 mW for the twelve macros, and are estimates.
@@ -193,7 +196,9 @@ segment of the top's flops and a lockup latch into segment i mod 8 of slice
 i/8, whose scan output drives ``scan_out_o[i]``. A lockup latch stands at
 every passage into a slice and where a top segment passes from ``axi_clk``
 to ``clk`` flops. In release 1.2 the spare flops of both levels are on the
-chains (`Spare cells`_). Lengths are counted in flops.
+chains (`Spare cells`_), and release 1.3 keeps the chains of 1.2 (``make
+r13-chains`` requires the chain reports of both releases to be equal).
+Lengths are counted in flops.
 
 =======  ============  ==============  ============  ==============
 release  top segment   slice segment   chain         lockup latches
@@ -227,9 +232,9 @@ func       TAP reset, or 0 in the SCAN data register
 
 In the chip's JTAG chain the block's TAP has a 4-bit instruction register,
 which captures 0001, and a 1-bit bypass register, which every unlisted code
-selects. Its IDCODE is 0x37E51001, version 3 with part number 0x7E51.
-Release 1.1 gives 0x27E51001 (version 2) and release 1.0 0x17E51001
-(version 1). The manufacturer field reads 0x000 in the block and is set at
+selects. Its IDCODE is 0x47E51001 in release 1.3, version 4 with part
+number 0x7E51. Release 1.2 gives 0x37E51001 (version 3), release 1.1
+0x27E51001 (version 2) and release 1.0 0x17E51001 (version 1). The manufacturer field reads 0x000 in the block and is set at
 chip integration by a metal-only change to the signed-off top, as given in
 `Revision cells`_. ``tap_tdo_oe_o`` is high
 only in Shift-IR and Shift-DR, so the block can share a TDO line or sit in a
@@ -388,6 +393,13 @@ block, and the spare list stays true for it. Only the rows of the moved bits
 change, each low tie becoming ``revision_spare`` and its partner
 ``revision``.
 
+For release 1.3 the same steps are taken on the final 1.3 top
+(``build/r13/tseq_top/13_final.odb``), with the ``[frozen]`` table against
+that database. Its base layers are those of 1.2, so the chip's block keeps
+them. Release 1.3 itself moved ``ID`` bit 0 and IDCODE bits 28 to 30
+(*Register Access and TAP*, section Revision bits), and the manufacturer
+field still reads 0x000.
+
 
 Spare cells
 ===========
@@ -424,6 +436,8 @@ column             content
 ``clock``          the clock of a spare flop
 ``bit``            the revision bit, ``ID[n]`` or ``IDCODE[n]``
 ``value``          the output of a tie cell, 0 or 1
+``use``            release 1.3 only: the function that the change gave a spare, and for a
+                   moved revision bit its value now and before, or ``-``
 =================  ===========================================================================
 
 Tie cells alternate low and high from cluster to cluster, so a cluster's
@@ -461,3 +475,81 @@ must time it with its own arrival.
 .. image:: images/tseq_top_spares.png
    :width: 640
    :alt: routed tseq_top with its 79 spare clusters marked in red
+
+
+Release 1.3
+===========
+
+Release 1.3 changes the function of the signed-off 1.2 block in the metal
+layers alone, with the spare cells and revision cells that 1.2 placed. Every
+cell of both levels, fill and tap cells included, stands where it stands in
+1.2 with the same master and orientation, and the clock tree, the outline
+and every pin are those of 1.2. The base layers of the chip's block are
+therefore those of release 1.2, and only the wiring and vias above the cells
+differ. Ports, port budgets, clocks, resets and the power pins do not
+change, so the hook-up of release 1.2 holds as given above.
+
+=====================================  ==========================================================
+item                                   release 1.3
+=====================================  ==========================================================
+slice ``ARM``                          also clears the underrun and lock-lost flags, so a
+                                       pattern armed without a W1C write raises the slice-error
+                                       interrupt again
+``IRQ_STATUS`` and ``IRQ_ENABLE``      BIST finished, so ``axi_irq_o`` can also rise at the end
+bit 4                                  of a memory test
+``ID``                                 0x7E510103 (1.2: 0x7E510102)
+IDCODE                                 0x47E51001, version 4 (1.2: 0x37E51001, version 3),
+                                       manufacturer field still 0x000
+slice supply                           both rails of ``macro_clock_buffer_0`` fed from the west
+                                       as well, by vias and an M5 segment to the M6 straps
+=====================================  ==========================================================
+
+The registers are specified in *Interface Specification*. The chip's
+software must write every reserved bit as 0. A driver of release 1.2 that
+writes ones to ``IRQ_ENABLE`` enables the BIST-finished interrupt, which
+then raises ``axi_irq_o`` at the end of each memory test. The chip's JTAG
+identification must expect version 4.
+
+Views
+-----
+
+``make views`` writes the views of 1.3 into ``build/r13/views/tseq_slice``
+and ``build/r13/views/tseq_top``, beside those of 1.2, from the final 1.3
+databases and with the files and checks given in `Hand-off views`_. The
+top's views read the 1.3 slice's. Each level's spare list keeps the rows of
+1.2, since no cell was added, and marks every spare that 1.3 took into use
+with the function that it now implements, and every moved revision bit with
+its value now and before (column ``use`` in `Spare cells`_). A used spare
+keeps its name, place, chain position and clock, and the revision bits
+moved by 1.3 change their ``revision`` and ``revision_spare`` rows as
+described in `Revision cells`_.
+
+What remains for the next change
+--------------------------------
+
+A spare taken into use by 1.3 is no longer free, and a cluster that gave a
+cell no longer holds the full mix. The table gives the free spares of each
+kind left at each level after 1.3, as the 1.3 spare check counts them. Every
+cluster keeps its tie cell. A change to the slice applies to all four
+slices, so each spare of the slice list stands four times in the block. The
+1.3 spare check also reports, for each kind, the cell farthest from a free
+spare of that kind, which bounds the wire that the next change may need.
+
+==========================  ================  ================
+kind                        ``tseq_slice``    ``tseq_top``
+==========================  ================  ================
+``inv``                     TBD               TBD
+``buf``                     TBD               TBD
+``nand2``                   TBD               TBD
+``nor2``                    TBD               TBD
+``and2``                    TBD               TBD
+``or2``                     TBD               TBD
+``xor2``                    TBD               TBD
+``xnor2``                   TBD               TBD
+``aoi21``                   TBD               TBD
+``oai21``                   TBD               TBD
+``aoi22``                   TBD               TBD
+``oai22``                   TBD               TBD
+``dff`` on ``clk``          TBD               TBD
+``dff`` on ``axi_clk``      none              TBD
+==========================  ================  ================

@@ -8,8 +8,9 @@ Software and the chip see Vanern-TSEQ through the ports and registers of
 is 0 to 7 with 0 the earliest, and strobe s is 0 for strobe A and 1 for strobe
 B. Values in hexadecimal carry a ``0x`` prefix. The design itself is described
 in `Vanern-TSEQ Specification <plan.html>`__. This document describes release
-1.2, and the values in which releases 1.0 and 1.1 differ are listed in
-`Earlier releases`_.
+1.3. Where release 1.2 differs, its value or behavior is given beside that of
+1.3, and the values in which earlier releases differ are listed in `Earlier
+releases`_.
 
 
 Ports of tseq_top
@@ -182,11 +183,16 @@ the next vector and the pointer advances by the number of lanes compared.
 the number compared.
 
 Compares are made only while the loop is locked. A loss of lock in RUN sets
-the sticky lock-lost flag and returns the slice to ARMED with the pointer at
-the next uncompared vector. A DUT cycle that needs a vector while the buffer
-is empty, before the vector marked last has been compared, sets the sticky
-underrun flag and returns the slice to ARMED in the same way. The slice
-realigns on the next accepted match. Nothing is skipped silently.
+the lock-lost flag and returns the slice to ARMED with the pointer at the
+next uncompared vector. A DUT cycle that needs a vector while the buffer is
+empty, before the vector marked last has been compared, sets the underrun
+flag and returns the slice to ARMED in the same way. The slice realigns on
+the next accepted match. Nothing is skipped silently.
+
+Both flags stay set until a W1C write of their bit in ``SLICE_STATUS`` or an
+``ARM`` written without ``DISARM``, which clears them as it clears done. In
+release 1.2 only the W1C write clears them, so a pattern armed without it
+starts with ``evt_error_o`` high.
 
 A DUT clock that stops is found missing when no edge has come within 1.5 DUT
 periods of the last one (*Tracking Loop*, section Phase detector). That point
@@ -289,6 +295,11 @@ in the AXI-side window and in a slice window, and SLVERR in the top core
 window (0x0100 to 0x07FF). Address bits 1:0 are ignored. Registers marked W
 read 0, and writes to registers marked R are ignored with an OKAY response.
 
+Bits that a register does not define are reserved. They read 0, and software
+must write them as 0 in every register, because a later release can give
+them a function. A driver of release 1.2 that writes ones to ``IRQ_ENABLE``
+would enable bit 4 in release 1.3.
+
 
 AXI-side registers
 ==================
@@ -296,11 +307,13 @@ AXI-side registers
 ======  =================  ======  ==========  ===============================================
 offset  name               access  reset       fields
 ======  =================  ======  ==========  ===============================================
-0x00    ``ID``             R       0x7E510102  31:16 part number 0x7E51, 15:8 major
-                                               revision 1, 7:0 minor revision 2
+0x00    ``ID``             R       0x7E510103  31:16 part number 0x7E51, 15:8 major
+                                               revision 1, 7:0 minor revision 3 (release
+                                               1.2: 0x7E510102, minor revision 2)
 0x04    ``SCRATCH``        RW      0           31:0 free for software
 0x08    ``IRQ_ENABLE``     RW      0           0 pattern done, 1 slice error, 2 BIST refused,
-                                               3 log drop
+                                               3 log drop, 4 BIST finished (release 1.2:
+                                               bits 3:0, bit 4 reads 0)
 0x0C    ``BRIDGE_STATUS``  R                   0 core in reset, 1 access outstanding
 ======  =================  ======  ==========  ===============================================
 
@@ -322,7 +335,8 @@ offset  name              access  reset   fields
                                           14 staging empty, 15 log bank handed over and not
                                           released
 0x108   ``IRQ_STATUS``    R/W1C   0       0 pattern done, 1 slice error, 2 BIST start refused,
-                                          3 record dropped
+                                          3 record dropped, 4 BIST finished (release 1.2:
+                                          bits 3:0, bit 4 reads 0)
 0x10C   ``LOG_COUNT``     R       0       8:0 records in the handed-over bank (0 to 256)
 0x110   ``LOG_RELEASE``   W               0: write 1 when software has finished with the
                                           handed-over bank
@@ -342,7 +356,10 @@ offset  name              access  reset   fields
 After reset ``STATUS`` shows staging empty and the handed-over bank released.
 
 ``IRQ_STATUS`` bit 1 is set when ``evt_error_o`` of any enabled slice rises,
-and bit 3 when any record is dropped. ``LOG_DROP<k>`` counts the records of
+and bit 3 when any record is dropped. Bit 4 is set when a BIST run ends with
+every engine done, in the cycle in which ``BIST_STATUS`` bit 24 falls, whether
+the macros passed or not. A run stopped by ``rst_n`` does not end and sets
+nothing. ``LOG_DROP<k>`` counts the records of
 slice k dropped while the handed-over bank was logging. ``BIST_STATUS`` bit 25
 is sticky and is cleared by the next accepted start or through the TAP.
 
@@ -368,7 +385,9 @@ offset  name                 access  reset       fields
 ======  ===================  ======  ==========  ======================================================
 0x00    ``SLICE_CTRL``       W                   0 ARM, 1 DISARM, 2 CLEAR_COUNTS (write 1 to act)
 0x04    ``SLICE_STATUS``     R/W1C   0           1:0 state, 2 locked, 3 done, 4 underrun (W1C),
-                                                 5 lock lost while running (W1C), 17:8 occupancy
+                                                 5 lock lost while running (W1C), 17:8 occupancy.
+                                                 ``ARM`` also clears bits 4 and 5 (not in
+                                                 release 1.2)
 0x08    ``MATCH_WORD``       RW      0           15:0 expected strobe-A value of pin p at bit p
 0x0C    ``MATCH_MASK``       RW      0           15:0 1 = pin ignored in the match
 0x10    ``START_LEVEL``      RW      248         8:0 occupancy at which a match is accepted
@@ -403,8 +422,9 @@ changes ``LOOP_RATE`` restarts frequency acquisition from the new value.
 ``START_LEVEL`` values above 256 leave the last vector as the only start
 condition.
 
-``ARM`` moves the slice to ARMED from any state and clears done. ``DISARM``
-moves it to IDLE. Neither empties the buffer or moves the pointer.
+``ARM`` moves the slice to ARMED from any state and clears done and the
+underrun and lock-lost flags (release 1.2: done alone). ``DISARM`` moves it
+to IDLE. Neither empties the buffer or moves the pointer.
 ``CLEAR_COUNTS`` clears the fail counters and ``COMPARE_COUNT``,
 ``SLIP_COUNT``, ``RECORD_COUNT`` and ``LOCK_STATS``. The deskew is added to
 both strobe offsets of its pin. Pin-strobe 2p+s is pin p, strobe s.
@@ -478,7 +498,8 @@ and fail bits, and runs March C- on all 12 macros at once, including those of
 disabled slices. While BIST runs, ``vs_ready_o`` is low, every access to the
 log window is answered with SLVERR, and a record that reaches the log is
 dropped and counted. The test ends within 5,000 core cycles of the start as
-seen by the core. BIST leaves the macros' contents undefined.
+seen by the core, and its end sets ``IRQ_STATUS`` bit 4 (not in release 1.2).
+BIST leaves the macros' contents undefined.
 
 
 AXI4-Lite slave
@@ -517,14 +538,15 @@ by five ``tck`` cycles with ``tap_tms_i`` high. The instruction register has
 ===========  ========  ==========  ===============================================
 instruction  code      DR length   function
 ===========  ========  ==========  ===============================================
-IDCODE       0001      32          0x37E51001, selected after reset
+IDCODE       0001      32          0x47E51001, selected after reset
 MBIST        1000      32          BIST start and results
 SCAN         1001      1           the ``scan_mode`` flop
 BYPASS       1111      1           bypass, also selected by every unlisted code
 ===========  ========  ==========  ===============================================
 
-The IDCODE is version 3, part number 0x7E51 and manufacturer field 0x000,
-which is set at chip integration (see `Revision bits`_).
+The IDCODE is version 4, part number 0x7E51 and manufacturer field 0x000,
+which is set at chip integration (see `Revision bits`_). Release 1.2 gives
+0x37E51001, version 3.
 
 =====  ===========================================================================
 bits   MBIST data register
@@ -564,15 +586,17 @@ beside it, so that a change in the metal layers alone can set the bit.
 register     bits    field                value in the block
 ===========  ======  ===================  ==========================================
 ``ID``       15:8    major revision       1
-``ID``       7:0     minor revision       2
-IDCODE       31:28   version              3
+``ID``       7:0     minor revision       3 (release 1.2: 2)
+IDCODE       31:28   version              4 (release 1.2: 3)
 IDCODE       11:1    manufacturer         0x000, set at chip integration by a
                                           metal-only change (*Integration Notes*,
                                           section Revision cells)
 ===========  ======  ===================  ==========================================
 
 The part number (``ID`` bits 31:16 and IDCODE bits 27:12) and IDCODE bit 0
-are fixed in the logic.
+are fixed in the logic. Release 1.3 moved ``ID`` bit 0 and IDCODE bits 28 to
+30 to the tie cells of their new values (*Register Access and TAP*, section
+Revision bits).
 
 
 Resets
@@ -589,14 +613,16 @@ reset alone        outcome
                    targets wait (``axi_awready_o`` and ``axi_arready_o`` stay low for them) and a
                    bridged access already outstanding completes with SLVERR. The AXI-side
                    registers keep their values and stay accessible, and ``BRIDGE_STATUS`` bit 0
-                   reads 1. ``IRQ_STATUS`` is cleared, so ``axi_irq_o`` falls. The TAP and
-                   ``scan_mode`` are not affected.
+                   reads 1. ``IRQ_STATUS`` is cleared, so ``axi_irq_o`` falls, and the stopped
+                   BIST run does not set bit 4. The TAP and ``scan_mode`` are not affected.
 ``axi_aresetn``    The slave and the AXI-side registers are reset, so ``axi_irq_o`` is low. The
-                   core keeps running. A bridged access outstanding in the core completes there
+                   core keeps running, and a running BIST ends as it would and sets
+                   ``IRQ_STATUS`` bit 4. A bridged access outstanding in the core completes there
                    (a write takes effect) and its response is discarded. After release the
                    slave accepts nothing until the core side has no access outstanding.
 ``tap_trst_n``     The TAP enters Test-Logic-Reset with IDCODE selected, and ``scan_mode`` is 0.
-                   A running BIST continues. The core and the AXI side are not affected.
+                   A running BIST continues and sets ``IRQ_STATUS`` bit 4 when it ends. The core
+                   and the AXI side are not affected.
 =================  ===============================================================================
 
 An access offered in the first cycle after a reset ends is served normally.
@@ -648,17 +674,24 @@ accept both.
        pattern incomplete in a newly enabled slice.
    * - ``ARM`` during RUN
      - The compare of that cycle completes. The slice then enters ARMED
-       with the pointer at the next uncompared vector and done cleared.
+       with the pointer at the next uncompared vector and done, underrun and
+       lock lost cleared (release 1.2: done alone).
+   * - ``ARM`` in the cycle of an underrun or a lock fall
+     - ``ARM`` wins. The slice enters ARMED with the flag clear, since the
+       event belongs to the pattern being left. In release 1.2 the flag is
+       set.
    * - ``DISARM`` during RUN
      - The compare of that cycle completes. The slice then enters IDLE and
        the pointer holds.
    * - ``ARM`` and ``DISARM`` in one write
-     - ``DISARM`` wins. The slice enters IDLE and done is not cleared.
+     - ``DISARM`` wins. The slice enters IDLE, and done and the flags are
+       not cleared.
    * - ``CLEAR_COUNTS`` in the cycle of a compare, a lock fall or an
        accepted match
      - The counters read 0 after the write. That compare, lock fall or
        match is not counted.
-   * - W1C of a status bit in the cycle in which it is set again
+   * - W1C of a status bit in the cycle in which it is set again,
+       ``IRQ_STATUS`` bit 4 at the end of a BIST run included
      - The bit stays set.
    * - BIST start during a pattern, with accepted vectors, with unread
        records or with pattern done pending
@@ -713,34 +746,51 @@ accept both.
 Earlier releases
 ================
 
-Releases 1.0 and 1.1 differ from release 1.2 only in the items below.
-Everything else in this document applies to all three.
+Releases 1.0 to 1.2 differ from release 1.3 only in the items below.
+Everything else in this document applies to all four.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 24 19 19 19 19
 
    * - item
+     - release 1.3
      - release 1.2
      - release 1.1
      - release 1.0
    * - slice offset 0x3C
      - ``LOCK_STATS``
      - ``LOCK_STATS``
+     - ``LOCK_STATS``
      - empty offset, reads 0
+   * - ``ARM``
+     - clears done, underrun and lock lost, and wins over an underrun or a
+       lock fall in its cycle
+     - clears done
+     - clears done
+     - clears done
+   * - ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 4
+     - BIST finished and its enable
+     - reserved, reads 0
+     - reserved, reads 0
+     - reserved, reads 0
    * - ``ID``
+     - 0x7E510103, minor revision 3
      - 0x7E510102, minor revision 2
      - 0x7E510101, minor revision 1
      - 0x7E510100, minor revision 0
    * - TAP IDCODE
+     - 0x47E51001, version 4
      - 0x37E51001, version 3
      - 0x27E51001, version 2
      - 0x17E51001, version 1
    * - revision fields
      - revision bits, set by a metal-only change
+     - revision bits, set by a metal-only change
      - constants of the logic
      - constants of the logic
    * - manufacturer field set at chip integration
+     - by a metal-only change to the top
      - by a metal-only change to the top
      - in the common package
      - in the common package

@@ -195,8 +195,9 @@ done. The final-word loss of the reference, in which the empty-buffer check
 wins the race against the last word (*Inside Paula's Floppy Controller, Part
 I*, section 6.3), cannot occur here because done follows the compare of the
 vector marked last, not the buffer's occupancy. A DUT cycle that finds the
-buffer empty is an underrun, and a loss of lock stops the compares. Both are
-sticky errors that return the slice to ARMED, and the pattern realigns on the
+buffer empty is an underrun, and a loss of lock stops the compares. Both
+return the slice to ARMED and set an error flag, which stays set until a W1C
+write or, from release 1.3, the next ``ARM``. The pattern realigns on the
 next accepted match. The compare side of the slice is described in
 `Slice Compare and Vector Buffer <slice.html>`__.
 
@@ -303,7 +304,8 @@ than the specification allows. The cycle counts are those of the design as
 specified in `Top Datapath <top.html>`__ and `Slice Compare and Vector Buffer
 <slice.html>`__. The testbench's BIST run measures the figure. A start is
 refused while a pattern or any of its data is still in the design
-(*Interface Specification*, section Memory BIST).
+(*Interface Specification*, section Memory BIST). From release 1.3 the end
+of a run also sets ``IRQ_STATUS`` bit 4 (`Release 1.3`_).
 
 
 Floorplan
@@ -718,3 +720,149 @@ the signed-off top, not by a new synthesis, so that the base layers of the
 chip's block are those handed off and the spare list stays true for them.
 The revision cells are in the top's spare list. The testbench reads every
 field over AXI and through the TAP, on the RTL and on both netlists.
+
+
+Release 1.3
+===========
+
+Release 1.3 changes the function of release 1.2 in the metal layers alone.
+Release 1.2 is signed off (commit 1bfa993) and its base layers are those of
+the chip, so the change is made with the spare cells and revision cells that
+1.2 placed. No cell is added, removed, moved or resized at either level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - slice ``ARM`` (``SLICE_CTRL`` bit 0)
+     - moves the slice to ARMED and clears done. The underrun and lock-lost
+       flags (``SLICE_STATUS`` bits 4 and 5) stay set until a W1C write
+     - also clears both flags, under the condition that clears done
+       (``ARM`` written without ``DISARM``). ``ARM`` wins over an underrun
+       or a lock fall in the same cycle, as it does over done
+   * - top ``IRQ_STATUS`` bit 4 (0x108)
+     - reads 0
+     - BIST finished, W1C. Set by the BIST controller in the core domain at
+       the end of a run, when every engine is done. A new event wins over a
+       clear in the same cycle, as for bits 3:0
+   * - ``IRQ_ENABLE`` bit 4 (AXI 0x08)
+     - reads 0 and ignores writes
+     - enables ``IRQ_STATUS`` bit 4 onto ``axi_irq_o``
+   * - ``ID``
+     - 0x7E510102 (minor revision 2)
+     - 0x7E510103 (minor revision 3)
+   * - IDCODE
+     - 0x37E51001 (version 3)
+     - 0x47E51001 (version 4), manufacturer field still 0x000
+
+In release 1.2 a sequencer that arms the next pattern without a W1C write
+leaves ``evt_error_o`` high, so the next pattern's first error makes no
+rising edge and the top raises no slice-error interrupt (``IRQ_STATUS`` bit
+1). With the flags cleared by ``ARM``, ``evt_error_o`` falls and the next
+error raises bit 1 again. An underrun or a lock fall in the cycle of the
+``ARM`` belongs to the pattern being left, and a flag set by it would stay
+set for the new pattern, so ``ARM`` wins (*Design Review*, finding G1).
+
+Software learns of a refused BIST start from ``IRQ_STATUS`` bit 2, but in
+release 1.2 it must poll ``BIST_STATUS`` for the end of a run. Bit 4 is set
+by the controller's own end of a run, not by the fall of ``BIST_STATUS`` bit
+24, because that bit also falls when a run is stopped. ``rst_n`` stops a run
+and does not set bit 4 (it clears ``IRQ_STATUS``), and neither
+``axi_aresetn`` nor ``tap_trst_n`` stops a run or sets it (G5).
+
+``IRQ_STATUS`` is a core register on ``clk``, while ``IRQ_ENABLE`` and the
+register that drives ``axi_irq_o`` are on ``axi_clk``. The term of bit 4
+joins the others at the D pin of that register, so the port keeps its own
+register and the new path is one from ``clk`` to ``axi_clk``, timed at one
+core period like every path between the two clocks (G3).
+
+Every register's reserved bits must be written as 0. A driver of release 1.2
+that writes ones to them would otherwise enable ``IRQ_STATUS`` bit 4 in
+release 1.3 (G7).
+
+The change
+----------
+
+The RTL, constraints and layout scripts of the mainline stay those of
+release 1.2, so ``make`` still rebuilds the 1.2 databases and GDS byte for
+byte. The 1.3 RTL is a patch in ``eco/`` that make applies to a copy of the
+sources, and every 1.3 result is written under a folder of its own. The
+patched RTL is written as the metal change implements it (for example the
+top's registered write data widened to bit 4), so that equivalence pairs
+every register with a flop of the changed netlist.
+
+The change is drawn for the base that was signed off. A digest of each
+level's signed-off 1.2 base is committed with its generator: the SHA-256 of
+its GDS from the release build (run 023) and a digest of every instance's
+master, place and orientation. Every 1.3 stage checks the rebuilt 1.2 level
+against it before it edits anything, and refuses a base that differs, as a
+changed tool, thread count or platform file could make it (G2).
+
+==============  ======================================================================
+level           change
+==============  ======================================================================
+``tseq_slice``  An OR2 spare forms the complement of the term that clears done
+                (``ARM`` without ``DISARM``), from the complement of arm and from
+                disarm. Two AND2 spares gate the next state of the two flags at their
+                D pins. The gate added to the underrun path must keep the slice's
+                +60 ps goal.
+``tseq_top``    Three spare flops hold write data bit 4 and ``IRQ_STATUS`` bit 4 on
+                ``clk``, by the core registers, and ``IRQ_ENABLE`` bit 4 on
+                ``axi_clk``, by the bridge. Fourteen spare gates make the set, clear,
+                reset, read-multiplexer and interrupt terms. ``ID`` bit 0 and IDCODE
+                bits 28 to 30 are moved to their partner ties.
+==============  ======================================================================
+
+The controller's end of a run is a one-cycle pulse, in the last cycle of the
+run, at whose end its run flag falls, so ``IRQ_STATUS`` bit 4 needs no
+follower register. Reset of
+the new registers is synchronous, as in the RTL, because the spare flops have
+no reset pin. A spare taken into use keeps its name and place, and a flop
+keeps its chain and clock-tree position. Spares are chosen by distance and,
+for flops, by clock arrival, timing is closed with metal alone, and only the
+touched nets are routed again. The spare list of 1.3 marks every spare used
+with what it now implements, and *Integration Notes*, section Release 1.3,
+gives how many of each kind remain.
+
+The slice's worst static drop in release 1.2 lies at the supply pin of
+``macro_clock_buffer_0``, the clock buffer of the west register-file bank,
+whose rails were fed from the east alone. It reads 0.351% in sign-off and
+0.398% in the IR results (run 022), which leaves almost none of the slice's
+0.4% share. Release 1.3 feeds both rails of that buffer from the west as
+well, through vias and a strap segment below M6, so no supply pin changes
+and no clock net is routed again (G6).
+
+The 1.3 spare check holds every unused spare to the rules of 1.2 for a
+single cell (inputs tied, output open, dont_touch, a flop on the tree and on
+a chain), every used spare to its entry in the spare list and every revision
+pair to its value. A cluster with a used cell no longer holds the full mix,
+so the mix and the 20 um bound are reported and not held (G4). The
+four-state reset run on the 1.3 netlists and the TAP definitions with IDCODE
+version 4 (*Register Access and TAP*, section TAP) are part of the 1.3 set
+(G7).
+
+Sign-off goals
+--------------
+
+Each level has a sign-off configuration of its own for release 1.3, with the
+same locked limits as 1.2 and a ``[frozen]`` table against the final 1.2
+database of that level that keeps ``base_layers``, ``clock_tree``,
+``ports``, ``pins``, ``pin_order`` and ``outline``. The top's configuration
+reads the views of the 1.3 slice. Equivalence compares each level with the
+patched RTL resynthesized, and the RTL checks read the patched RTL.
+
+==========================================  ==================  ==================
+goal                                        ``tseq_slice``      ``tseq_top``
+==========================================  ==================  ==================
+worst setup                                 at least +60 ps     at least +35 ps
+worst hold                                  at least +12 ps     at least +9 ps
+static drop                                 at most 0.30%       the 2.0% share
+cells added, removed, moved and resized     0                   0
+==========================================  ==================  ==================
+
+Flat timing of the block must leave at least +20 ps of setup and +8 ps of
+hold, as in release 1.2. The reasons for these choices are given in *Design
+Review*, findings G1 to G7.

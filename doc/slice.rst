@@ -20,7 +20,8 @@ module                   function
 ``tseq_match``           P6: strobe-A match per lane
 ``tseq_vec_buffer``      port flops, write pointer, last flags, the two banks and the
                          memory test's access to them
-``tseq_vec_pointer``     P7: state, read pointer, occupancy, credits, vector index
+``tseq_vec_pointer``     P7: state, read pointer, occupancy, credits, vector index, done
+                         and the underrun and lock-lost flags
 ``tseq_compare``         P8: expected-vector selection and fail bits
 ``tseq_fail_counters``   32 saturating fail counters
 ``tseq_fail_record``     record slots on ``flog_*``
@@ -133,6 +134,11 @@ After underrun or lock loss the pointer stays at the next uncompared vector
 and ``VECTOR_INDEX`` keeps its value, so the pattern continues from there at
 the next accepted match. After the vector marked last, ``VECTOR_INDEX`` is 0.
 
+Done and the two flags are set in P7 and cleared by the same term, ``ARM``
+without ``DISARM``, which wins over a set in its cycle. A W1C write also
+clears a flag, but loses to a set in its cycle. In release 1.2 ``ARM`` clears
+done alone, and a flag stays set until its W1C write.
+
 Credits equal the vectors compared in P7. With the top's counter C, the
 vectors in flight toward the slice F, the occupancy N and the credits on their
 way back R, C + F + N + R = 256 holds in every cycle.
@@ -183,10 +189,13 @@ cycle.
 command meets P7 in the same cycle    outcome
 ====================================  =========================================================
 ``ARM`` and a compare                 the compare completes (vector retired, counted,
-                                      recorded), then state ARMED and done cleared, also
-                                      after the compare of the vector marked last
+                                      recorded), then state ARMED with done and both flags
+                                      cleared (release 1.2: done alone), also after the
+                                      compare of the vector marked last
+``ARM`` and a new underrun or lock    state ARMED, the flag clear (release 1.2: the flag
+loss                                  set)
 ``DISARM`` and a compare              the compare completes, then state IDLE
-``ARM`` and ``DISARM`` together       state IDLE, done unchanged
+``ARM`` and ``DISARM`` together       state IDLE, done and the flags not cleared
 ``CLEAR_COUNTS`` and a P8 update      the counters read 0, the update of that cycle is lost
 W1C and a new underrun or lock loss   the flag stays set
 ====================================  =========================================================

@@ -24,7 +24,7 @@ module                    function
 ``tseq_log``              log banks A and B, record count, drop counters, hand-over
 ``tseq_pattern_done``     pattern-done condition, release and swap
 ``tseq_top_regs``         top core registers on the core-register bus
-``tseq_bist_ctrl``        start rule, engine start, per-macro status
+``tseq_bist_ctrl``        start rule, engine start, per-macro status, end of a run
 ``tseq_bist_engine``      March C- on one macro pair (staging pair and log pair)
 ========================  ================================================================
 
@@ -243,8 +243,10 @@ end, so the read returns the bank handed over before the swap. A request that
 reaches the core in the cycle of a swap reads the new bank.
 
 ``IRQ_STATUS`` bit 1 reads 1 from the second cycle after ``evt_error_o`` of
-an enabled slice rises. A bit that is set in the cycle of its W1C clear stays
-set.
+an enabled slice rises, and bit 4 from the cycle in which ``BIST_STATUS`` bit
+24 falls at the end of a run. A bit that is set in the cycle of its W1C clear
+stays set. The request's write data is registered in bits 4:0 (3:0 in
+release 1.2), which is all that a core register takes.
 
 
 Memory BIST
@@ -281,6 +283,13 @@ From the start request in the core to bit 24 falling, the test takes 2,566
 cycles, which the log pair sets. Bit 26 of the TAP's status (all passed)
 rises in the cycle in which bit 24 falls.
 
+In release 1.3 the controller gives the end of a run as a pulse in the last
+cycle of the run, the cycle in which every done bit is set and the run flag
+is about to fall. It sets ``IRQ_STATUS`` bit 4 at the same edge at which bit
+24 falls, whatever the fail bits. The pulse comes only from a run that ends,
+so a run stopped by ``rst_n`` sets nothing, and a start that is refused sets
+bit 2 alone.
+
 A record that reaches the merge during the test is dropped and counted,
 because the log banks belong to the engine. The test leaves staging empty and
 the record count of the logging bank at 0, as the start rule found them, and
@@ -297,9 +306,10 @@ reset alone        cycle detail
                    reset at the next rising edge of ``clk``, which also clears
                    ``vs_ready_o``. A word transferred at that edge is lost, as
                    are all words in staging and on their way to the slices,
-                   all queued records and a running test. The slices enter
-                   reset one edge later, through their reset flop. After
-                   release the top leaves reset two edges later (synchronizer)
+                   all queued records and a running test, which does not set
+                   ``IRQ_STATUS`` bit 4. The slices enter reset one edge
+                   later, through their reset flop. After release the top
+                   leaves reset two edges later (synchronizer)
                    and the slices one edge after the top, so the first word
                    can reach a slice no earlier than five cycles later, when
                    it is out of reset. The log banks keep their contents, but
@@ -308,7 +318,9 @@ reset alone        cycle detail
 ``axi_aresetn``    The core domain is not reset. A request already on the
                    core-register bus completes in the core (a write takes
                    effect), and the slave discards the response.
-                   ``IRQ_STATUS`` keeps its bits.
+                   ``IRQ_STATUS`` keeps its bits, and a running test ends
+                   as it would and sets bit 4.
 ``tap_trst_n``     No start or clear can arrive from the TAP while it is held.
-                   A running test continues and its status is kept.
+                   A running test continues, its status is kept, and its
+                   end sets ``IRQ_STATUS`` bit 4.
 =================  ============================================================

@@ -551,7 +551,7 @@ lanes           pass
 loop            pass    5 cycles loop latency, 18 clock stops
 credits         pass
 fails           pass
-log             pass    33 of the 80 records of the end-of-pattern case are dropped
+log             pass    47 of 80 records of the end-of-pattern case logged, 33 dropped
 resets          pass
 refuse          pass
 regs            pass
@@ -562,7 +562,12 @@ bist_fault      pass    BIST TOTAL 2,664 and 2,665 over AXI
 The log run shows that two slices failing in every DUT cycle give two
 records a cycle, which the merge's single write a cycle and the four-record
 queues cannot keep, so the end-of-pattern case loses records to the drop
-counters while the interrupt and the read-out are correct.
+counters while the interrupt and the read-out are correct. With ``+verbose``
+the run prints ``47 of 80 records logged`` (``LOG_COUNT`` at the interrupt
+against the records that the model made), and its check that the records
+logged plus ``LOG_DROP<k>`` equal the records made of each slice then gives
+the other 33 as dropped and counted. The figures are those of the 1.2 bench
+(``make sim``).
 
 
 Mutation check

@@ -158,3 +158,34 @@ r13-pictures: $(R13_SLICE)/final.gds $(R13_TOP)/final.gds $(R13_SLICE_VIEWS)
 	$(MAKE) --no-print-directory pictures PICTURE_SLICE=$(R13_SLICE) PICTURE_TOP=$(R13_TOP) VIEWS=$(R13)/views
 
 views: r13-views
+
+# the skew bounds of axi_aclk that the 1.3 top's views allow
+r13-axi-skew:
+	$(MAKE) --no-print-directory axi-skew test-axi-skew VIEWS=$(R13)/views VIEWS_TOP_IN=$(R13_TOP)
+
+# a wrong metal edit must fail the gate-level run: IRQ_STATUS bit 4's clear term left on its cluster's tie, in a
+# copy of the 1.3 top's netlist. the same run passes on the unspoiled netlist.
+METAL := $(R13)/metal
+METAL_RUN ?= +test=bist_irq
+METAL_SPOIL ?= "IRQ_STATUS bit 4 clear" B
+METAL_BENCH = $(CHECK_MODELS) $(METAL)/tseq_slice.v $(1) $(R13_SRC)/rtl/common/tseq_pkg.sv $(addprefix $(R13_SRC)/,$(CHECK_BENCH))
+$(METAL)/cells.v: scripts/cell_models.tcl
+	@mkdir -p $(@D)
+	@OUTPUT=$@ yosys -q -c scripts/cell_models.tcl > /dev/null
+$(METAL)/files.f: $(METAL)/cells.v $(R13_SLICE)/final.v $(R13_TOP)/final.v $(R13_TOP)/reports/spares_used.tsv scripts/spoil_spare.py \
+		$(R13_SRC)/patched
+	grep -E -v '$(SCAN_PHYSICAL)' $(R13_SLICE)/final.v > $(METAL)/tseq_slice.v
+	grep -E -v '$(SCAN_PHYSICAL)' $(R13_TOP)/final.v > $(METAL)/tseq_top.v
+	$(PYTHON) scripts/spoil_spare.py $(METAL)/tseq_top.v $(R13_TOP)/reports/spares_used.tsv $(METAL_SPOIL) \
+		$(METAL)/tseq_top_spoiled.v
+	printf '%s\n' $(METAL)/cells.v $(call METAL_BENCH,$(METAL)/tseq_top.v) > $@
+	printf '%s\n' $(METAL)/cells.v $(call METAL_BENCH,$(METAL)/tseq_top_spoiled.v) > $(METAL)/spoiled.f
+test-metal: $(METAL)/files.f
+	@for netlist in files spoiled; do \
+		timeout 900 $(call simulate,$(METAL)/$$netlist.f,tseq_tb,1) $(METAL_RUN) +period_ns=1.111 > $(METAL)/$$netlist.log 2>&1; \
+		echo "simulator exit $$?" >> $(METAL)/$$netlist.log; \
+		printf 'test-metal: %-8s %s\n' $$netlist "$$(grep -E '^BENCH (PASS|FAIL)' $(METAL)/$$netlist.log | tail -1)"; \
+	done
+	@grep -q '^BENCH PASS' $(METAL)/files.log || { tail -5 $(METAL)/files.log; echo "test-metal: the 1.3 top fails the run"; exit 1; }
+	@grep -q '^BENCH FAIL' $(METAL)/spoiled.log && grep -m 2 '^ERROR' $(METAL)/spoiled.log \
+		|| { tail -5 $(METAL)/spoiled.log; echo "test-metal: the spoiled edit was not caught"; exit 1; }
