@@ -538,18 +538,18 @@ spare of that kind, which bounds the wire that the next change may need.
 ==========================  ================  ================
 kind                        ``tseq_slice``    ``tseq_top``
 ==========================  ================  ================
-``inv``                     TBD               TBD
-``buf``                     TBD               TBD
-``nand2``                   TBD               TBD
-``nor2``                    TBD               TBD
-``and2``                    TBD               TBD
-``or2``                     TBD               TBD
-``xor2``                    TBD               TBD
-``xnor2``                   TBD               TBD
-``aoi21``                   TBD               TBD
-``oai21``                   TBD               TBD
-``aoi22``                   TBD               TBD
-``oai22``                   TBD               TBD
-``dff`` on ``clk``          TBD               TBD
-``dff`` on ``axi_clk``      none              TBD
+``inv``                     26                79
+``buf``                     26                79
+``nand2``                   26                77
+``nor2``                    26                75
+``and2``                    24                78
+``or2``                     25                74
+``xor2``                    13                40
+``xnor2``                   13                39
+``aoi21``                   13                39
+``oai21``                   13                39
+``aoi22``                   13                40
+``oai22``                   13                38
+``dff`` on ``clk``          26                77
+``dff`` on ``axi_clk``      none              1
 ==========================  ================  ================
