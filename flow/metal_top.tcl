@@ -70,7 +70,7 @@ proc flip_revision {cell value} {
     $to connect $bit
     foreach inst [list $driving $partner] { $inst setDoNotTouch 1 }
     set bit_name [string map {\\ ""} $cell]
-    dict set ::used [$partner getName] [list revision "$bit_name reads $value"]
+    dict set ::used [$partner getName] [list revision "$bit_name, now $value"]
     puts "revision: $bit_name reads $value from [$partner getName]"
 }
 flip_revision {u_axi.u_regs.g_rev_id\[0\].u_revision} 1
