@@ -110,8 +110,6 @@
       "+test=refuse",
       "+test=regs",
       "+test=strobes",
-      "+test=rearm",
-      "+test=bist_irq",
       "+test=bist_fault +mem_fault=u_staging*u_bank_a:17:200,u_log*u_bank_b:201:33:0,u_slice0*u_buffer.u_bank1:100:63,u_slice1*u_buffer.u_bank0:0:0:0,u_slice2*u_buffer.u_bank1:127:31,u_slice3*u_buffer.u_bank0:64:5"
     ]
   },

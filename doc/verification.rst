@@ -570,6 +570,55 @@ the other 33 as dropped and counted. The figures are those of the 1.2 bench
 (``make sim``).
 
 
+Release 1.3
+===========
+
+Release 1.3 adds two runs to the twelve, and changes what four of them
+expect (*Vanern-TSEQ Specification*, section Release 1.3). The testbench,
+the reference model and the run list of 1.3 are part of the patch in ``eco/``
+(``designs/tseq_top_1_3.json``), so that ``make sim`` still runs the 1.2
+bench. ``make r13-sim`` runs the 1.3 bench on the patched RTL.
+
+==============  ===========================================================  ===========================
+run             stimulus and checks                                          covers
+==============  ===========================================================  ===========================
+``rearm``       two patterns in a row, the first ending in an underrun and   G1, ``ARM`` clearing the
+                the second in a lock fall, each re-armed without a W1C       flags
+                write, raising ``IRQ_STATUS`` bit 1 twice; ``ARM`` clearing
+                each flag from IDLE, ARMED and RUN; ``ARM`` with ``DISARM``
+                clearing nothing; the ``ARM`` write swept from 3 cycles
+                before to 4 after an underrun and a lock fall, with the
+                flag clear at every offset and the compare count placing
+                the same-cycle offset
+``bist_irq``    ``IRQ_ENABLE`` bits 4:0 and bits 31:5 reading 0; bit 4       G3, G5, G7, ``IRQ_STATUS``
+                alone into ``axi_irq_o``; bit 4 at the end of a passing run  bit 4
+                and not on a start refused with a slice armed; a W1C of
+                bits 3:0 leaving bit 4; ``rst_n`` stopping a run without
+                setting it, and ``axi_aresetn`` and ``tap_trst_n`` each
+                alone during a run, which goes on and sets it; an access in
+                the first cycle after each reset; the last cycle of the run
+                found by reads of ``BIST_STATUS`` bit 24, then a W1C of
+                bit 4 a cycle before it, in it and a cycle after it
+==============  ===========================================================  ===========================
+
+``bist`` and ``bist_fault`` also require bit 4 at the end of every run and
+its W1C, ``bist`` and ``refuse`` require a refused start to set bit 2 and
+not bit 4, and ``regs`` reads ``IRQ_ENABLE`` back as 0x1F. The ``ID`` and
+IDCODE checks of ``regs``, ``resets``, ``bist`` and ``bist_irq`` compare
+each field with the 1.3 values of the specification (0x7E510103 and
+0x47E51001), not with the package.
+
+The ``rearm`` sweep does not need to know in which cycle the event falls.
+Across the sweep the compare count and the slice's error flag order the
+offsets, and exactly two of them (the cycle before the event and the cycle of
+the event) must show every compare and no error. ``bist_irq`` finds the last
+cycle of the run with five reads of ``BIST_STATUS`` around its nominal
+offset, because the bench counts that offset from the fall of ``vs_ready_o``
+as it sees it, which differs by a core cycle between the simulators: Verilator
+finds the last cycle at offset 2560 and the four-state simulator at 2559
+(``+verbose``).
+
+
 Mutation check
 ==============
 

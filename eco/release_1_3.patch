@@ -996,8 +996,20 @@ diff -ruN base/tb/tseq_tb.sv new/tb/tseq_tb.sv
      task automatic run_test(string name);
        case (name)
          "workload": run_workload();
-@@ -3334,6 +3947,8 @@
-         "regs":     run_regs();
+@@ -3330,10 +3943,18 @@
+         "fails":    run_fails();
+         "log":      run_log();
+         "resets":   run_resets();
+-        "refuse":   run_refuse();
+-        "regs":     run_regs();
++        "refuse":   begin
++          run_refuse();
++          run_bist_irq();
++        end
++        "regs":     begin
++          run_regs();
++          run_rearm();
++        end
          "strobes":  run_strobes();
          "bist_fault": run_bist_fault();
 +        "rearm":    run_rearm();

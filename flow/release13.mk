@@ -166,7 +166,7 @@ r13-axi-skew:
 # a wrong metal edit must fail the gate-level run: IRQ_STATUS bit 4's clear term left on its cluster's tie, in a
 # copy of the 1.3 top's netlist. the same run passes on the unspoiled netlist.
 METAL := $(R13)/metal
-METAL_RUN ?= +test=bist_irq
+METAL_RUN ?= +test=refuse
 METAL_SPOIL ?= "IRQ_STATUS bit 4 clear" B
 METAL_BENCH = $(CHECK_MODELS) $(METAL)/tseq_slice.v $(1) $(R13_SRC)/rtl/common/tseq_pkg.sv $(addprefix $(R13_SRC)/,$(CHECK_BENCH))
 $(METAL)/cells.v: scripts/cell_models.tcl
