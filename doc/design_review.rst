@@ -402,7 +402,7 @@ and Top core registers, and in the 1.3 stages and sign-off configurations
        term that already clears done (``ARM`` without ``DISARM``), since the
        event belongs to the pattern being left. The gate added to the
        underrun path is held to the slice's +60 ps goal.
-     - * testbench run ``rearm``, with ``ARM`` in the cycle of an
+     - * the re-arm part of testbench run ``regs``, with ``ARM`` in the cycle of an
          underrun and of a lock fall, and two patterns armed without a W1C
          write raising bit 1 twice, on the patched RTL and on the 1.3
          netlists
@@ -434,7 +434,7 @@ and Top core registers, and in the 1.3 stages and sign-off configurations
        joins at that register's D pin, as those of bits 3:0 do, a path from
        ``clk`` to ``axi_clk`` timed at one core period.
      - * the 1.3 top sign-off (``signoff/tseq_top_1_3.toml``) in every mode
-       * testbench run ``bist_irq``, with ``IRQ_ENABLE`` bit 4 into
+       * the interrupt part of testbench run ``refuse``, with ``IRQ_ENABLE`` bit 4 into
          ``axi_irq_o``
    * - G4
      - medium
@@ -458,7 +458,7 @@ and Top core registers, and in the 1.3 stages and sign-off configurations
      - Bit 4 is set by the controller's end of a run, in the core domain.
        ``rst_n`` stops a run and does not set it, and neither
        ``axi_aresetn`` nor ``tap_trst_n`` stops a run or sets it.
-     - testbench run ``bist_irq``, with each reset alone during a run and an
+     - the interrupt part of testbench run ``refuse``, with each reset alone during a run and an
        end of a run in the cycle of a W1C clear
    * - G6
      - low
@@ -481,7 +481,7 @@ and Top core registers, and in the 1.3 stages and sign-off configurations
        set.
      - * the four-state reset run on the 1.3 netlists
        * the TAP definitions of *Register Access and TAP*, section TAP, with
-         IDCODE version 4, and testbench runs ``regs`` and ``bist_irq``, which
+         IDCODE version 4, and testbench runs ``regs`` and ``refuse``, which
          read it
 
 One finding was not taken as stated. A slice that stays in RUN with an empty

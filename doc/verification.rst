@@ -573,14 +573,18 @@ the other 33 as dropped and counted. The figures are those of the 1.2 bench
 Release 1.3
 ===========
 
-Release 1.3 adds two runs to the twelve, and changes what four of them
-expect (*Vanern-TSEQ Specification*, section Release 1.3). The testbench,
+Release 1.3 adds two parts to the twelve runs, and changes what four of them
+expect (*Vanern-TSEQ Specification*, section Release 1.3). The sign-off
+design check allows at most twelve runs, so ``regs`` ends with the re-arm
+tests and ``refuse`` with the BIST interrupt tests. Each part starts from all
+three resets and can also be run alone, as ``+test=rearm`` and
+``+test=bist_irq``. The testbench,
 the reference model and the run list of 1.3 are part of the patch in ``eco/``
 (``designs/tseq_top_1_3.json``), so that ``make sim`` still runs the 1.2
 bench. ``make r13-sim`` runs the 1.3 bench on the patched RTL.
 
 ==============  ===========================================================  ===========================
-run             stimulus and checks                                          covers
+part            stimulus and checks                                          covers
 ==============  ===========================================================  ===========================
 ``rearm``       two patterns in a row, the first ending in an underrun and   G1, ``ARM`` clearing the
                 the second in a lock fall, each re-armed without a W1C       flags

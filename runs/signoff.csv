@@ -16,6 +16,23 @@ tseq_slice,setup_slack_ns,0.069058
 tseq_slice,synth_cells,14589
 tseq_slice,timed_endpoints,25284
 tseq_slice,wire_length_um,82114.1
+tseq_slice_1_3,bench_compares_per_dut_cycle,1
+tseq_slice_1_3,bench_in_words_per_cycle,0.9997
+tseq_slice_1_3,bench_loop_latency_cycles,5
+tseq_slice_1_3,bench_mbist_cycles,2566
+tseq_slice_1_3,bench_slips,123
+tseq_slice_1_3,cell_area_um2,2421.97
+tseq_slice_1_3,core_area_um2,4777.57
+tseq_slice_1_3,die_area_um2,5050.05
+tseq_slice_1_3,excepted_endpoints,0
+tseq_slice_1_3,exceptions,2
+tseq_slice_1_3,hold_slack_ns,0.016496
+tseq_slice_1_3,period_ns,1.111
+tseq_slice_1_3,power_mw,9.08648
+tseq_slice_1_3,setup_slack_ns,0.069058
+tseq_slice_1_3,synth_cells,14580
+tseq_slice_1_3,timed_endpoints,25284
+tseq_slice_1_3,wire_length_um,82180.6
 tseq_top,bench_compares_per_dut_cycle,1
 tseq_top,bench_in_words_per_cycle,0.9997
 tseq_top,bench_loop_latency_cycles,5
