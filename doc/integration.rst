@@ -66,20 +66,21 @@ A later ``axi_aclk`` shortens the hold of the paths from ``clk`` to
 ``axi_clk`` and the setup of those from ``axi_clk`` to ``clk``; an earlier one
 the other two. Each bound below is the smaller of its two slacks, which
 include the clocks' uncertainty, from the hand-off views with the top's
-func-mode constraints, one corner at a time (``make axi-skew``, part of
-``make signoff``, which writes ``build/views/logs/tseq_top/axi_skew/``, on
-the views of the release build, run 022). Hold binds every bound, and the
-fast corner binds both. ``make test-axi-skew`` shows the measurement
+func-mode constraints, one corner at a time (``make r13-axi-skew``, part of
+``make signoff``, which writes ``build/r13/views/logs/tseq_top/axi_skew/``,
+on the 1.3 views, run 024). Hold binds every bound, and the fast corner binds
+both. ``make test-axi-skew`` shows the measurement
 refusing constraints that leave no path between the two clocks.
 
 =================================================  ========  ========
 ``axi_aclk`` at the pins, against ``clk``          slow      fast
 =================================================  ========  ========
-latest, by the hold of ``clk`` to ``axi_clk``      103.6 ps  52.1 ps
-earliest, by the hold of ``axi_clk`` to ``clk``    185.6 ps  70.4 ps
+latest, by the hold of ``clk`` to ``axi_clk``      103.7 ps  52.2 ps
+earliest, by the hold of ``axi_clk`` to ``clk``    185.8 ps  70.4 ps
 =================================================  ========  ========
 
-Release 1.0 read 71.9 and 36.3 ps late and 150.2 and 57.8 ps early (run 017),
+Release 1.2 read 103.6 and 52.1 ps late and 185.6 and 70.4 ps early (run
+022, ``make axi-skew`` on its views). Release 1.0 read 71.9 and 36.3 ps late and 150.2 and 57.8 ps early (run 017),
 from the hold slack alone.
 
 In scan shift the generator must pass the shift clock to ``axi_aclk``

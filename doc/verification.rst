@@ -623,6 +623,19 @@ finds the last cycle at offset 2560 and the four-state simulator at 2559
 (``+verbose``).
 
 
+All twelve runs of the 1.3 bench pass on the patched RTL in Verilator (``make
+r13-sim``) and in the four-state simulator, and six of them fail on the 1.2
+RTL (run 024). The sign-off bench, gate-level and mutant checks of both 1.3
+configurations run the same twelve runs on the patched RTL and on the 1.3
+netlists. Fourteen hand mutants of the new logic, one line each, were all
+caught (run 024).
+
+``make test-metal`` runs ``refuse`` at gate level in the four-state simulator
+on the 1.3 netlists of both levels, and on a copy of the top's netlist with
+the W1C clear term of ``IRQ_STATUS`` bit 4 left on its cluster's tie. The
+first must pass and the second fail, which it does on the W1C of bits 3:0
+that must leave bit 4 set.
+
 Mutation check
 ==============
 

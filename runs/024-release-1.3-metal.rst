@@ -131,14 +131,21 @@ spares used                        3                     17, and 4 revision
 router violations                  0                     0
 setup, sign-off, 1.2 / 1.3         +69.1 / +69.1 ps      +35.3 / +35.3 ps
 hold, sign-off, 1.2 / 1.3          +16.5 / +16.5 ps      +12.2 / +12.2 ps
-static drop, sign-off, 1.2 / 1.3   0.351% / 0.278%       see run 025
+static drop, sign-off, 1.2 / 1.3   0.351% / 0.278%       0.806% / 0.806%
+power, sign-off, 1.2 / 1.3         9.086 / 9.086 mW      51.077 / 51.078 mW
+coverage, lines / branches         98.8% / 97.4%         99.0% / 95.7%
+mutants, all / control draw        30/30, 20/20          27/30, 18/20
 =================================  ====================  ====================
 
 The frozen check held ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
 ``pin_order`` and ``outline`` against the final 1.2 databases at both
-levels. The sign-off figures are those of ``--only`` runs on these layouts
-(slack, electrical and clocks; frozen, equivalence and IR), and the whole
-runs are in run 025.
+levels. The figures are those of the whole ``--record`` runs of both 1.3
+configurations on these layouts, ``SIGNOFF PASS tseq_slice_1_3: 29 passed``
+and ``SIGNOFF PASS tseq_top_1_3: 30 passed``, which wrote their rows of
+``runs/signoff.csv``. The 1.2 figures are those of run 023. The top's mutant
+draw is that of 1.2 over the patched RTL, with the same five survivors
+(*Verification*, section Mutation check); it placed no mutant on a line that
+1.3 changed, which the hand mutants below cover.
 
 The slack of every new path, from the stage's own timing on extracted
 parasitics (``build/r13/LEVEL/reports/eco13_paths.txt``), ps:

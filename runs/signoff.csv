@@ -51,3 +51,21 @@ tseq_top,setup_slack_ns,0.035279
 tseq_top,synth_cells,10800
 tseq_top,timed_endpoints,36396
 tseq_top,wire_length_um,212180
+tseq_top_1_3,bench_compares_per_dut_cycle,1
+tseq_top_1_3,bench_in_words_per_cycle,0.9997
+tseq_top_1_3,bench_loop_latency_cycles,5
+tseq_top_1_3,bench_mbist_cycles,2566
+tseq_top_1_3,bench_slips,123
+tseq_top_1_3,cell_area_um2,2970.68
+tseq_top_1_3,core_area_um2,43296.8
+tseq_top_1_3,die_area_um2,44168.3
+tseq_top_1_3,excepted_endpoints,264
+tseq_top_1_3,exceptions,10
+tseq_top_1_3,hold_slack_ns,0.012218
+tseq_top_1_3,max_delays_ns,1.111
+tseq_top_1_3,period_ns,1.111
+tseq_top_1_3,power_mw,51.0778
+tseq_top_1_3,setup_slack_ns,0.035298
+tseq_top_1_3,synth_cells,10861
+tseq_top_1_3,timed_endpoints,36408
+tseq_top_1_3,wire_length_um,212878
