@@ -593,7 +593,8 @@ part            stimulus and checks                                          cov
                 clearing nothing; the ``ARM`` write swept from 3 cycles
                 before to 4 after an underrun and a lock fall, with the
                 flag clear at every offset and the compare count placing
-                the same-cycle offset
+                the same-cycle offset; then ``ARM`` clearing each flag of
+                slices 1 to 3, each alone after a core reset
 ``bist_irq``    ``IRQ_ENABLE`` bits 4:0 and bits 31:5 reading 0; bit 4       G3, G5, G7, ``IRQ_STATUS``
                 alone into ``axi_irq_o``; bit 4 at the end of a passing run  bit 4
                 and not on a start refused with a slice armed; a W1C of

@@ -389,7 +389,7 @@ diff -ruN base/tb/tseq_tb.sv new/tb/tseq_tb.sv
      endtask
  
      task automatic release_log();
-@@ -3320,6 +3333,606 @@
+@@ -3320,6 +3333,643 @@
                 COMPARE_PRELOAD, cycle);
      endtask
  
@@ -708,6 +708,43 @@ diff -ruN base/tb/tseq_tb.sv new/tb/tseq_tb.sv
 +      // ARM around the cycle of each event
 +      arm_sweep(1, ARM_SWEEP_FIRST, ARM_SWEEP_LAST);
 +      arm_sweep(0, ARM_SWEEP_FIRST, ARM_SWEEP_LAST);
++
++      // every other slice, since each slice has its own flags
++      for (int k = 1; k < SLICES; k++) begin
++        rearm_slice(k);
++      end
++    endtask
++
++    // ARM clearing each flag of one slice from ARMED, the slice alone after a core reset
++    task automatic rearm_slice(int k);
++      int resume;
++
++      note($sformatf("ARM clearing the flags of slice %0d", k));
++      core_reset();
++      steady_clock(k);
++      configure_slices(STROBE_MID);
++      reg_write(16'h0100, 32'(1 << k));
++      reg_write(16'h0008, 32'h1);
++      reg_write(slice_reg(k, 'h10), 32'd16);
++      wait_lock(4'(1 << k), 400);
++      make_pattern(160, 8);
++      arm_slices(4'(1 << k));
++      push_pattern(0, 64);
++      wait_occupancy(k, 64);
++      @(negedge clk);
++      present_match(k);
++      run_out(k);
++      expect_flags(k, 32'h11, "after an underrun");
++      reg_write(slice_reg(k, 'h00), 32'h1);
++      expect_flags(k, 32'h01, "after ARM from ARMED with the underrun flag");
++      resume_stream(k, 64);
++      wait_cycles(20);
++      lose_lock(k, 10, resume);
++      expect_flags(k, 32'h21, "after a lock loss");
++      reg_write(slice_reg(k, 'h00), 32'h1);
++      expect_flags(k, 32'h01, "after ARM from ARMED with the lock-lost flag");
++      reg_write(slice_reg(k, 'h00), 32'h2);
++      expect_flags(k, 32'h00, "after DISARM");
 +    endtask
 +
 +    // IRQ_STATUS bit 4, BIST finished
@@ -996,7 +1033,7 @@ diff -ruN base/tb/tseq_tb.sv new/tb/tseq_tb.sv
      task automatic run_test(string name);
        case (name)
          "workload": run_workload();
-@@ -3330,10 +3943,18 @@
+@@ -3330,10 +3980,18 @@
          "fails":    run_fails();
          "log":      run_log();
          "resets":   run_resets();
