@@ -61,3 +61,5 @@ run,level,commit,stage,cells,area_um2,utilization,wns_ps,tns_ps,hold_ps,overflow
 023,tseq_top,1bfa993,sign-off,23695,2970.7,0.644,35.3,0.0,12.2,,0,023-release-1.2-confirm.rst
 024,tseq_slice,b10f1e7,sign-off,16843,2422.0,0.630,69.1,0.0,16.5,,0,024-release-1.3-metal.rst
 024,tseq_top,b10f1e7,sign-off,23695,2970.7,0.644,35.3,0.0,12.2,,0,024-release-1.3-metal.rst
+025,tseq_slice,3aa713d,sign-off,16843,2422.0,0.630,69.1,0.0,16.5,,0,025-release-1.3.rst
+025,tseq_top,3aa713d,sign-off,23695,2970.7,0.644,35.3,0.0,12.2,,0,025-release-1.3.rst
