@@ -530,8 +530,8 @@ What remains for the next change
 
 A spare taken into use by 1.3 is no longer free, and a cluster that gave a
 cell no longer holds the full mix. The table gives the free spares of each
-kind left at each level after 1.3, as the 1.3 spare check counts them. Every
-cluster keeps its tie cell. A change to the slice applies to all four
+kind left at each level after 1.3, as the 1.3 spare check counts them (run
+025). Every cluster keeps its tie cell. A change to the slice applies to all four
 slices, so each spare of the slice list stands four times in the block. The
 1.3 spare check also reports, for each kind, the cell farthest from a free
 spare of that kind, which bounds the wire that the next change may need.
