@@ -11,7 +11,7 @@ package tseq_pkg;
   localparam logic [7:0] REG_SCRATCH       = 8'h04;
   localparam logic [7:0] REG_IRQ_ENABLE    = 8'h08;
   localparam logic [7:0] REG_BRIDGE_STATUS = 8'h0C;
-  localparam logic [31:0] ID_VALUE         = 32'h7E51_0102;
+  localparam logic [31:0] ID_VALUE         = 32'h7E51_0200;
 
   // top core registers
   localparam logic [15:0] REG_CTRL         = 16'h0100;
@@ -66,7 +66,7 @@ package tseq_pkg;
   localparam logic [3:0] IR_SCAN   = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   // the manufacturer field is set at chip integration, by a metal-only change of its revision cells
-  localparam logic [3:0]  IDCODE_VERSION      = 4'h3;
+  localparam logic [3:0]  IDCODE_VERSION      = 4'h5;
   localparam logic [15:0] IDCODE_PART         = 16'h7E51;
   localparam logic [10:0] IDCODE_MANUFACTURER = 11'h000;
   localparam logic [31:0] IDCODE_VALUE        = {IDCODE_VERSION, IDCODE_PART, IDCODE_MANUFACTURER, 1'b1};

@@ -119,12 +119,16 @@ module tseq_vec_pointer (
       end else if (last_hit) begin
         done_o <= 1'b1;
       end
-      if (underrun) begin
+      if (arm_i && !disarm_i) begin
+        underrun_o <= 1'b0;
+      end else if (underrun) begin
         underrun_o <= 1'b1;
       end else if (clear_underrun_i) begin
         underrun_o <= 1'b0;
       end
-      if (lock_fail) begin
+      if (arm_i && !disarm_i) begin
+        lock_lost_o <= 1'b0;
+      end else if (lock_fail) begin
         lock_lost_o <= 1'b1;
       end else if (clear_lock_lost_i) begin
         lock_lost_o <= 1'b0;

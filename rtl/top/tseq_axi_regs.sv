@@ -5,7 +5,7 @@ module tseq_axi_regs (
   input  logic [5:0]  offset_i,
   input  logic [31:0] wdata_i,
   output logic [31:0] rdata_o,
-  input  logic [3:0]  irq_status_i,
+  input  logic [4:0]  irq_status_i,
   output logic        irq_o,
   input  logic        core_rst_n,
   input  logic        outstanding_i,
@@ -20,7 +20,7 @@ module tseq_axi_regs (
   import tseq_pkg::ID_VALUE;
 
   logic [31:0] scratch;
-  logic [3:0]  irq_enable;
+  logic [4:0]  irq_enable;
   logic [31:0] id_word;
 
   // the revision half of ID comes from revision cells, not from a constant, so that a metal-only
@@ -47,7 +47,7 @@ module tseq_axi_regs (
         scratch <= wdata_i;
       end
       if (write_i && (offset_i == REG_IRQ_ENABLE[7:2])) begin
-        irq_enable <= wdata_i[3:0];
+        irq_enable <= wdata_i[4:0];
       end
       irq_o           <= |(irq_status_i & irq_enable);
       core_in_reset_o <= !core_rst_n;
@@ -59,7 +59,7 @@ module tseq_axi_regs (
     case (offset_i)
       REG_ID[7:2]:            rdata_o = id_word;
       REG_SCRATCH[7:2]:       rdata_o = scratch;
-      REG_IRQ_ENABLE[7:2]:    rdata_o = {28'h0000000, irq_enable};
+      REG_IRQ_ENABLE[7:2]:    rdata_o = {27'h0000000, irq_enable};
       REG_BRIDGE_STATUS[7:2]: rdata_o = {30'h00000000, bridge_busy_o, core_in_reset_o};
       default:                rdata_o = '0;
     endcase

@@ -28,7 +28,7 @@ module tseq_axi_slave (
   input  logic         axi_rready_i,
   output logic         axi_irq_o,
 
-  input  logic [3:0]   irq_status_i,
+  input  logic [4:0]   irq_status_i,
 
   output logic         creq_valid_o,
   output logic         creq_write_o,

@@ -10,6 +10,7 @@ module tseq_bist_ctrl (
   output logic        run_o,
   output logic        engine_start_o,
   output logic        refused_o,
+  output logic        finished_o,
 
   input  logic [5:0]  unit_done_i,
   input  logic [11:0] unit_fail_i,
@@ -55,6 +56,7 @@ module tseq_bist_ctrl (
   end
 
   assign hold_o = start_i | request_q | run_o;
+  assign finished_o = run_o & (&done_q);
 
   // a unit's done counts only after it has been seen low, since each holds done from its last run
   for (genvar unit = 0; unit < 6; unit++) begin : g_unit

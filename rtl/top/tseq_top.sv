@@ -72,7 +72,7 @@ module tseq_top (
   logic         cresp_valid;
   logic [31:0]  cresp_rdata;
   logic         cresp_err;
-  logic [3:0]   irq_status;
+  logic [4:0]   irq_status;
   logic [3:0]   enable;
   logic         log_release;
 
@@ -165,6 +165,7 @@ module tseq_top (
   logic         bist_run;
   logic         engine_start;
   logic         bist_refused;
+  logic         bist_finished;
   logic [26:0]  bist_status;
   logic         stage_engine_done;
   logic [1:0]   stage_engine_fail;
@@ -279,6 +280,7 @@ module tseq_top (
     .log_read_addr_o(log_read_addr),
     .log_read_data_i(log_read_data),
     .bist_refused_i (bist_refused),
+    .bist_finished_i(bist_finished),
     .bist_status_i  (bist_status[25:0])
   );
 
@@ -465,6 +467,7 @@ module tseq_top (
     .run_o         (bist_run),
     .engine_start_o(engine_start),
     .refused_o     (bist_refused),
+    .finished_o    (bist_finished),
     .unit_done_i   ({mbist_done, log_engine_done, stage_engine_done}),
     .unit_fail_i   ({mbist_fail, log_engine_fail, stage_engine_fail}),
     .status_o      (bist_status)

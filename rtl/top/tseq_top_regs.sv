@@ -15,7 +15,7 @@ module tseq_top_regs (
 
   output logic [3:0]   enable_o,
   output logic         release_o,
-  output logic [3:0]   irq_status_o,
+  output logic [4:0]   irq_status_o,
 
   input  logic [3:0]   slice_done_i,
   input  logic [3:0]   slice_lock_i,
@@ -36,6 +36,7 @@ module tseq_top_regs (
   input  logic [63:0]  log_read_data_i,
 
   input  logic         bist_refused_i,
+  input  logic         bist_finished_i,
   input  logic [25:0]  bist_status_i
 );
 
@@ -56,7 +57,7 @@ module tseq_top_regs (
   logic        log_q;
   logic        defined_q;
   logic [13:0] addr_q;
-  logic [3:0]  wdata_q;
+  logic [4:0]  wdata_q;
 
   logic        defined;
   logic        log_window;
@@ -67,8 +68,8 @@ module tseq_top_regs (
 
   logic [3:0]  error_prev_q;
   logic [3:0]  error_rise;
-  logic [3:0]  irq_set;
-  logic [3:0]  irq_clear;
+  logic [4:0]  irq_set;
+  logic [4:0]  irq_clear;
 
   // decode
   assign log_window = creq_addr_i[13:9] == LOG_WIN_BASE[15:11];
@@ -96,7 +97,7 @@ module tseq_top_regs (
     log_q     <= log_window;
     defined_q <= defined;
     addr_q    <= creq_addr_i;
-    wdata_q   <= creq_wdata_i[3:0];
+    wdata_q   <= creq_wdata_i[4:0];
   end
 
   // writes
@@ -104,7 +105,7 @@ module tseq_top_regs (
     if (!rst_n) begin
       enable_o <= 4'hF;
     end else if (req_q && write_q && addr_q == WORD_CTRL) begin
-      enable_o <= wdata_q;
+      enable_o <= wdata_q[3:0];
     end
   end
 
@@ -112,13 +113,13 @@ module tseq_top_regs (
 
   // interrupt status: a new event wins over a clear in the same cycle
   assign error_rise = slice_error_i & ~error_prev_q & enable_o;
-  assign irq_set    = {drop_event_i, bist_refused_i, |error_rise, publish_i};
-  assign irq_clear  = {4{req_q & write_q & (addr_q == WORD_IRQ_STATUS)}} & wdata_q;
+  assign irq_set    = {bist_finished_i, drop_event_i, bist_refused_i, |error_rise, publish_i};
+  assign irq_clear  = {5{req_q & write_q & (addr_q == WORD_IRQ_STATUS)}} & wdata_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_prev_q <= 4'h0;
-      irq_status_o <= 4'h0;
+      irq_status_o <= 5'h00;
     end else begin
       error_prev_q <= slice_error_i;
       irq_status_o <= irq_set | (irq_status_o & ~irq_clear);
@@ -131,7 +132,7 @@ module tseq_top_regs (
       WORD_CTRL:                  read_value = {28'd0, enable_o};
       WORD_STATUS:                read_value = {16'd0, ~released_i, staging_empty_i, bist_status_i[24],
                                                 pending_i, slice_busy_i, slice_lock_i, slice_done_i};
-      WORD_IRQ_STATUS:            read_value = {28'd0, irq_status_o};
+      WORD_IRQ_STATUS:            read_value = {27'd0, irq_status_o};
       WORD_LOG_COUNT:             read_value = {23'd0, log_count_i};
       WORD_LOG_DROP0:             read_value = log_drop_i[31:0];
       WORD_LOG_DROP0 + 14'd1:     read_value = log_drop_i[63:32];
