@@ -207,10 +207,9 @@ test-flow: $(SLICE)/7_placed.odb $(TOP)/7_placed.odb
 # the slice's bench is the top's, with the slice as dut.u_slice0; mutants are drawn over every module of the
 # top's RTL, the slices' included, so they run once, at the top. nothing else runs beside these checks, so
 # they take the level flows' thread count.
-ci-signoff: r13-src
+ci-signoff:
 	signoff run signoff/tseq_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice -j $(THREADS)
 	signoff run signoff/tseq_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top -j $(THREADS)
-	signoff run signoff/tseq_top_1_3.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top_1_3 -j $(THREADS)
 ci:
 	$(MAKE) VIEWS_STAGE=7_placed ci-signoff global-slice equivalence check-floorplan-slice test-flow early
 
@@ -268,11 +267,11 @@ signoff-slice: $(SLICE)/final.gds $(MACRO_LIBS)
 signoff-top: $(TOP)/final.gds $(SLICE_VIEWS) $(MACRO_LIBS)
 	signoff run signoff/tseq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# both releases from a clean checkout: 1.2 to GDS and its sign-off, then on its final layouts the project's own
-# checks and their bad-input tests, the saturation and long-count runs, the hand-off views, the BIST and IR
-# results (kept in the build folder) and the skew bounds of axi_aclk; then the 1.3 change on the 1.2 levels,
-# its sign-off, and the same on the 1.3 layouts, whose results, pictures and views are the documents' own
-RELEASE_12_RESULTS := BIST_DOC=$(BUILD)/results/bist_results.rst IR_DOC=$(BUILD)/results/ir_results.rst \
+# the mainline from a clean checkout: both levels to GDS and their sign-off, then on the final layouts the
+# project's own checks and their bad-input tests, the saturation and long-count runs, the hand-off views, the
+# BIST and IR results and the skew bounds of axi_aclk. until the 2.0 base is laid out, the results stay in the
+# build folder, and the documents keep those of the release 1.3 build.
+BUILD_RESULTS := BIST_DOC=$(BUILD)/results/bist_results.rst IR_DOC=$(BUILD)/results/ir_results.rst \
 	IR_PICTURE=$(BUILD)/results/tseq_top_ir.png
 signoff:
 	$(MAKE) clean
@@ -281,16 +280,11 @@ signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
 	$(MAKE) checks test-checks saturate long-counts
-	$(MAKE) views-release test-views bist-results ir-results test-results $(RELEASE_12_RESULTS)
+	$(MAKE) views-release test-views bist-results ir-results test-results $(BUILD_RESULTS)
 	$(MAKE) axi-skew test-axi-skew
-	$(MAKE) test-base r13-slice r13-top r13-chains
-	$(MAKE) signoff-slice-13
-	$(MAKE) signoff-top-13
-	$(MAKE) r13-sim r13-checks test-spares-13 test-metal
-	$(MAKE) r13-views r13-results r13-pictures r13-axi-skew
 
 clean:
-	rm -rf $(SLICE) $(TOP) $(BUILD)/r13
+	rm -rf $(SLICE) $(TOP)
 
 PYTHON_EXE ?= python3
 
@@ -321,8 +315,6 @@ include scripts/checks.mk
 # hand-off views, and the BIST and IR results
 include flow/views.mk
 
-# release 1.3, made in the metal layers of the 1.2 levels
-include flow/release13.mk
 include scripts/results.mk
 
 # long counts, outside the twelve runs and CI

@@ -48,7 +48,7 @@ REVISION_PATTERN ?= rev_(idcode|id)\w*\[(\d+)\]
 CHECKS := macro-liberty bump-sources utilization layout-rules clock-tree slvt-share hold-buffers spares chain-balance \
 	scan-shift loop-latency xcheck flat-timing power-loads
 
-.PHONY: checks checks-start test-checks test-scan-shift test-spares test-spares-13 $(CHECKS)
+.PHONY: checks checks-start test-checks test-scan-shift test-spares $(CHECKS)
 
 # each level's session, and what flat timing and power read
 SLICE_ENV = CHECKS_DIR=$(CHECKS_DIR) CLOCKS_DIR=$(CHECKS_DIR)/clocks LEVEL=tseq_slice BUILD_DIR=$(CHECK_SLICE) STAGE=$(CHECK_SLICE_DB)
@@ -312,33 +312,3 @@ endef
 test-spares:
 	$(call spare_test,tseq_slice,$(CHECK_SLICE),$(CHECK_SLICE_DB),'nand2 of the' 'driven by nothing')
 	$(call spare_test,tseq_top,$(CHECK_TOP),$(CHECK_TOP_DB),'nand2 of the' 'driven by nothing' 'the package sets')
-
-# the 1.3 mode on the 1.3 levels against their used lists, which must pass, and on the same levels spoiled
-# in the check's own session: the first used gate left out of the list, the second with an input back on its
-# cluster's tie net, a free gate listed and, at the top, the first moved revision bit back on its old tie
-CHECK_R13 ?= build/r13
-CHECK_PKG_13 ?= $(CHECK_R13)/src/rtl/common/tseq_pkg.sv
-SPARE_ENV_13 = PACKAGE=$(CHECK_PKG_13) REVISION_PATTERN='$(REVISION_PATTERN)' SLICE_VIEWS=$(CHECK_R13)/tseq_slice/views
-# $(call spare_test_13,LEVEL,MESSAGES)
-define spare_test_13
-	@mkdir -p $(BAD)/spares_13; rm -f $(BAD)/spares_13/$(1)_*.txt
-	@LEVEL=$(1) BUILD_DIR=$(CHECK_R13)/$(1) STAGE=$(CHECK_R13)/$(1)/13_final.odb SPARE_USED=$(CHECK_R13)/$(1)/reports/spares_used.tsv \
-		CHECKS_DIR=$(BAD)/spares_13 CHECK_REPORT=$(BAD)/spares_13/$(1)_good.txt $(SPARE_ENV_13) \
-		$(call side_layout,scripts/spare_check.tcl,$(BAD)/spares_13/$(1)_good.log) > /dev/null \
-		|| { cat $(BAD)/spares_13/$(1)_good.txt; echo "test-spares-13: the check does not pass the 1.3 $(1)"; exit 1; }
-	@LEVEL=$(1) BUILD_DIR=$(CHECK_R13)/$(1) STAGE=$(CHECK_R13)/$(1)/13_final.odb SPARE_USED=$(CHECK_R13)/$(1)/reports/spares_used.tsv \
-		SPOIL=1 CHECKS_DIR=$(BAD)/spares_13 CHECK_REPORT=$(BAD)/spares_13/$(1)_bad.txt $(SPARE_ENV_13) \
-		$(call side_layout,scripts/spare_check.tcl,$(BAD)/spares_13/$(1)_bad.log) > /dev/null; status=$$?; \
-	if [ $$status -ne 3 ]; then \
-		echo "test-spares-13: the check ends with $$status on the spoiled 1.3 $(1), not 3"; tail -3 $(BAD)/spares_13/$(1)_bad.log; exit 1; \
-	fi; \
-	echo "spares 1.3 $(1): passes, and fails as it must when spoiled ($$(grep -m 1 '^spoiled: ' $(BAD)/spares_13/$(1)_bad.log)):"; \
-	for message in $(2); do \
-		grep -m 1 -e "$$message" $(BAD)/spares_13/$(1)_bad.txt \
-			|| { echo "test-spares-13: the spoiled $(1) lacks the miss \"$$message\""; cat $(BAD)/spares_13/$(1)_bad.txt; exit 1; }; \
-	done
-endef
-test-spares-13:
-	$(call spare_test_13,tseq_slice,'is wired into logic but is not in the used list' 'is still tied' 'but is still free')
-	$(call spare_test_13,tseq_top,'is wired into logic but is not in the used list' 'is still tied' 'but is still free' \
-		'the package sets' 'but drives nothing')

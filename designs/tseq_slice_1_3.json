@@ -1,117 +1,0 @@
-{
-  "top": "tseq_slice",
-  "files": [
-    "build/r13/src/rtl/common/tseq_pkg.sv",
-    "build/r13/src/rtl/common/tseq_clock_gate.sv",
-    "build/r13/src/rtl/common/tseq_rf_128x64.sv",
-    "build/r13/src/rtl/slice/tseq_compare.sv",
-    "build/r13/src/rtl/slice/tseq_edge_finder.sv",
-    "build/r13/src/rtl/slice/tseq_fail_counters.sv",
-    "build/r13/src/rtl/slice/tseq_fail_record.sv",
-    "build/r13/src/rtl/slice/tseq_lock_stats.sv",
-    "build/r13/src/rtl/slice/tseq_match.sv",
-    "build/r13/src/rtl/slice/tseq_phase_detect.sv",
-    "build/r13/src/rtl/slice/tseq_resampler.sv",
-    "build/r13/src/rtl/slice/tseq_run_counters.sv",
-    "build/r13/src/rtl/slice/tseq_slice.sv",
-    "build/r13/src/rtl/slice/tseq_slice_back.sv",
-    "build/r13/src/rtl/slice/tseq_slice_bist.sv",
-    "build/r13/src/rtl/slice/tseq_slice_front.sv",
-    "build/r13/src/rtl/slice/tseq_slice_regs.sv",
-    "build/r13/src/rtl/slice/tseq_strobe_select.sv",
-    "build/r13/src/rtl/slice/tseq_track_loop.sv",
-    "build/r13/src/rtl/slice/tseq_vec_buffer.sv",
-    "build/r13/src/rtl/slice/tseq_vec_pointer.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "bench": {
-    "top": "tseq_tb",
-    "files": [
-      "build/r13/src/rtl/common/tseq_reset_sync.sv",
-      "build/r13/src/rtl/common/tseq_revision_cell.sv",
-      "build/r13/src/rtl/common/tseq_sram_256x64.sv",
-      "build/r13/src/rtl/common/tseq_sram_64x256.sv",
-      "build/r13/src/rtl/common/tseq_sync.sv",
-      "build/r13/src/rtl/top/tseq_axi_regs.sv",
-      "build/r13/src/rtl/top/tseq_axi_slave.sv",
-      "build/r13/src/rtl/top/tseq_bist_ctrl.sv",
-      "build/r13/src/rtl/top/tseq_bist_engine.sv",
-      "build/r13/src/rtl/top/tseq_cfg_fanout.sv",
-      "build/r13/src/rtl/top/tseq_distribute.sv",
-      "build/r13/src/rtl/top/tseq_log.sv",
-      "build/r13/src/rtl/top/tseq_log_merge.sv",
-      "build/r13/src/rtl/top/tseq_pattern_done.sv",
-      "build/r13/src/rtl/top/tseq_record_queue.sv",
-      "build/r13/src/rtl/top/tseq_reg_bridge.sv",
-      "build/r13/src/rtl/top/tseq_slice_port.sv",
-      "build/r13/src/rtl/top/tseq_staging.sv",
-      "build/r13/src/rtl/top/tseq_stream_in.sv",
-      "build/r13/src/rtl/top/tseq_tap.sv",
-      "build/r13/src/rtl/top/tseq_tap_command.sv",
-      "build/r13/src/rtl/top/tseq_tap_fsm.sv",
-      "build/r13/src/rtl/top/tseq_top.sv",
-      "build/r13/src/rtl/top/tseq_top_regs.sv",
-      "build/r13/src/tb/cells/ICGx1_ASAP7_75t_R.sv",
-      "build/r13/src/tb/cells/TIEHIx1_ASAP7_75t_R.sv",
-      "build/r13/src/tb/cells/TIELOx1_ASAP7_75t_R.sv",
-      "build/r13/src/tb/tseq_tb_pkg.sv",
-      "build/r13/src/model/tseq_model_pkg.sv",
-      "build/r13/src/tb/tseq_axi_master.sv",
-      "build/r13/src/tb/tseq_tap_driver.sv",
-      "build/r13/src/tb/tseq_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "instance": "dut.u_slice0",
-    "plusargs": [
-      "+test=workload",
-      "+test=bist",
-      "+test=lanes",
-      "+test=loop",
-      "+test=credits",
-      "+test=fails",
-      "+test=log",
-      "+test=resets",
-      "+test=refuse",
-      "+test=regs",
-      "+test=strobes",
-      "+test=bist_fault +mem_fault=u_staging*u_bank_a:17:200,u_log*u_bank_b:201:33:0,u_slice0*u_buffer.u_bank1:100:63,u_slice1*u_buffer.u_bank0:0:0:0,u_slice2*u_buffer.u_bank1:127:31,u_slice3*u_buffer.u_bank0:64:5"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "build/r13/src/model/tseq_model_pkg.sv",
-  "macros": [
-    "fakeregfile_128x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/tseq_slice.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "logic_cells",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": [
-      "Inside Paula's Floppy Controller, Part I, sections 4.6 to 4.11, 6.3 and 7.3"
-    ]
-  }
-}
