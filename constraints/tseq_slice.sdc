@@ -9,6 +9,8 @@ switch -- $mode {
     shift { set core_period 10000.0 }
     default { error "tseq_slice.sdc: unknown mode $mode" }
 }
+# the mission period of a timing study at another clock
+if {$mode ne "shift" && [info exists ::sdc_core_period]} { set core_period $::sdc_core_period }
 
 # core clock
 create_clock -name clk -period $core_period [get_ports clk]
