@@ -13,7 +13,7 @@ TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 	global-slice views-slice paths equivalence early early-slice early-top early-placed \
 	route-slice gds-slice route-top gds-top chains clocks power-sources macro-libs signoff-slice signoff-top \
 	check-floorplan check-floorplan-slice check-floorplan-top test-flow \
-	ci-signoff sim sim_runs model saturate signoff clean pictures spare-pictures FORCE
+	ci-signoff sim sim-1g sim_runs model saturate signoff clean pictures spare-pictures FORCE
 
 all: place-slice place-top
 
@@ -228,11 +228,18 @@ $(BUILD)/tb/obj/tseq_tb: $(BENCH_FILES)
 sim: $(BUILD)/tb/obj/tseq_tb
 	@$(MAKE) --no-print-directory sim_runs BENCH_BINARY=$< BENCH_LOGS=$(BUILD)/tb
 
-# every run of a built testbench, BENCH_BINARY, with its logs in BENCH_LOGS
+# the same runs at the 2.0 period, axi_aclk at twice it and tck at 20 ns
+sim-1g: $(BUILD)/tb/obj/tseq_tb
+	@mkdir -p $(BUILD)/tb/1g
+	@$(MAKE) --no-print-directory sim_runs BENCH_BINARY=$< BENCH_LOGS=$(BUILD)/tb/1g BENCH_PERIOD=1.000
+
+# every run of a built testbench, BENCH_BINARY, with its logs in BENCH_LOGS, at BENCH_PERIOD in ns
+BENCH_PERIOD ?= 1.111
 sim_runs:
+	@echo "clk period $(BENCH_PERIOD) ns"
 	@for run in $(BENCH_RUNS); do \
 		name=$$(echo $$run | sed 's/^+test=//; s/@.*//'); \
-		$(BENCH_BINARY) $$(echo $$run | tr '@' ' ') +period_ns=1.111 > $(BENCH_LOGS)/$$name.log 2>&1; \
+		$(BENCH_BINARY) $$(echo $$run | tr '@' ' ') +period_ns=$(BENCH_PERIOD) > $(BENCH_LOGS)/$$name.log 2>&1; \
 		printf '%-10s %s\n' $$name "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_LOGS)/$$name.log | tail -1)"; \
 		grep -h '^FIGURE' $(BENCH_LOGS)/$$name.log || true; \
 		[ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_LOGS)/$$name.log | tail -1)" = "BENCH PASS" ] || status=1; \
