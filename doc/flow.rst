@@ -724,7 +724,7 @@ top, and then runs the project's own checks (``make checks``), the
 saturation test, the hand-off views, the BIST and IR results and the
 pictures. The top counts each slice with the power of the slice's own run,
 and only when that run judged the same GDS and RTL, so the slice's run must
-come first and be repeated after any change to either. Items that still fail stand in ``signoff/pending`` with
+come first and be repeated after any change to either. Items that still fail stand in ``tb/pending``, the one list of open items that sign-off reads, with
 their figure and cause.
 
 The 1.2 configurations carry the release's own goals besides the
