@@ -283,7 +283,7 @@ EXTEST are not provided.
    * - IDCODE
      - 0001
      - 32
-     - 0x47E51001 (version 0x4 in bits 31:28, part number 0x7E51 in bits
+     - 0x57E51001 (version 0x5 in bits 31:28, part number 0x7E51 in bits
        27:12, manufacturer 0x000 in bits 11:1, bit 0 set)
      - nothing
      - IDCODE, which ``tap_trst_n`` and Test-Logic-Reset load
@@ -306,10 +306,10 @@ EXTEST are not provided.
      - nothing
      - BYPASS and every other code (0000, 0010 to 0111, 1010 to 1110)
 
-Release 1.2 captured 0x37E51001 in IDCODE, with version 0x3 in bits 31:28,
-release 1.1 0x27E51001, with version 0x2, and release 1.0 0x17E51001, with
-version 0x1. The part number and the manufacturer field are the same in all
-four releases. The manufacturer
+Release 1.3 captured 0x47E51001 in IDCODE, with version 0x4 in bits 31:28,
+release 1.2 0x37E51001, with version 0x3, release 1.1 0x27E51001, with
+version 0x2, and release 1.0 0x17E51001, with version 0x1. The part number
+and the manufacturer field are the same in all five releases. The manufacturer
 field is set at chip integration by a metal-only change (see `Revision
 bits`_).
 
@@ -459,7 +459,7 @@ The memory BIST is run and read as follows.
    0x00000002 clears the flag, and the start is repeated once the
    conditions hold.
 
-In release 1.3 the end of the test also sets ``IRQ_STATUS`` bit 4, so
+From release 1.3 on, the end of the test also sets ``IRQ_STATUS`` bit 4, so
 software on the AXI side can wait for that interrupt, with ``IRQ_ENABLE`` bit
 4 set, instead of polling in step 5, and then read the result in
 ``BIST_STATUS`` or through the TAP.
@@ -514,7 +514,9 @@ Design*, section Revision cells). A metal-only change sets a bit by moving
 the bit's load pins from one tie cell to the other (*Integration Notes*,
 section Revision cells). Release 1.3 set its four bits in this way, and the
 package of its RTL gives each of them its new value, so the revision cell
-of the RTL selects the tie that drives the bit in the layout.
+of the RTL selects the tie that drives the bit in the layout. Release 2.0 is
+a new base whose package gives ``ID`` 15:0 the value 0x0200 and the IDCODE
+version 5, and its layout ties each bit to that value.
 
 
 Verification
@@ -592,8 +594,10 @@ core reset release to the held read's handshake                5 ``clk`` cycles
 
 The last figure is 6 cycles when the release falls on an ``axi_clk`` edge.
 
-The benches run on the RTL of the mainline, which is that of release 1.2, so
-they do not cover ``IRQ_ENABLE`` bit 4 or the IDCODE of release 1.3. The
+The benches run on the RTL of the mainline, which carries the function of
+release 1.3 with the revision of release 2.0. The slave's bench writes all
+ones to ``IRQ_ENABLE``, reads back bits 4:0 and sees bit 4 raise the
+interrupt, and the TAP's bench compares the IDCODE with the package. The
 benches model the synchronizers without metastability, so each crossing
 resolves in its shortest time. The gate-level netlist, the crossing check of
 the sign-off and the scan shift through the slave's flops are run at the top

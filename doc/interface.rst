@@ -307,9 +307,9 @@ AXI-side registers
 ======  =================  ======  ==========  ===============================================
 offset  name               access  reset       fields
 ======  =================  ======  ==========  ===============================================
-0x00    ``ID``             R       0x7E510103  31:16 part number 0x7E51, 15:8 major
-                                               revision 1, 7:0 minor revision 3 (release
-                                               1.2: 0x7E510102, minor revision 2)
+0x00    ``ID``             R       0x7E510200  31:16 part number 0x7E51, 15:8 major
+                                               revision 2, 7:0 minor revision 0 (release
+                                               1.3: 0x7E510103, 1.2: 0x7E510102)
 0x04    ``SCRATCH``        RW      0           31:0 free for software
 0x08    ``IRQ_ENABLE``     RW      0           0 pattern done, 1 slice error, 2 BIST refused,
                                                3 log drop, 4 BIST finished (release 1.2:
@@ -538,15 +538,15 @@ by five ``tck`` cycles with ``tap_tms_i`` high. The instruction register has
 ===========  ========  ==========  ===============================================
 instruction  code      DR length   function
 ===========  ========  ==========  ===============================================
-IDCODE       0001      32          0x47E51001, selected after reset
+IDCODE       0001      32          0x57E51001, selected after reset
 MBIST        1000      32          BIST start and results
 SCAN         1001      1           the ``scan_mode`` flop
 BYPASS       1111      1           bypass, also selected by every unlisted code
 ===========  ========  ==========  ===============================================
 
-The IDCODE is version 4, part number 0x7E51 and manufacturer field 0x000,
-which is set at chip integration (see `Revision bits`_). Release 1.2 gives
-0x37E51001, version 3.
+The IDCODE is version 5, part number 0x7E51 and manufacturer field 0x000,
+which is set at chip integration (see `Revision bits`_). Release 1.3 gives
+0x47E51001, version 4, and release 1.2 0x37E51001, version 3.
 
 =====  ===========================================================================
 bits   MBIST data register
@@ -746,14 +746,16 @@ accept both.
 Earlier releases
 ================
 
-Releases 1.0 to 1.2 differ from release 1.3 only in the items below.
-Everything else in this document applies to all four.
+Release 2.0 has the function and registers of release 1.3, and releases 1.0
+to 1.3 differ from it only in the items below. Everything else in this
+document applies to all five.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 20 16 16 16 16 16
 
    * - item
+     - release 2.0
      - release 1.3
      - release 1.2
      - release 1.1
@@ -762,24 +764,29 @@ Everything else in this document applies to all four.
      - ``LOCK_STATS``
      - ``LOCK_STATS``
      - ``LOCK_STATS``
+     - ``LOCK_STATS``
      - empty offset, reads 0
    * - ``ARM``
+     - as in 1.3
      - clears done, underrun and lock lost, and wins over an underrun or a
        lock fall in its cycle
      - clears done
      - clears done
      - clears done
    * - ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 4
+     - as in 1.3
      - BIST finished and its enable
      - reserved, reads 0
      - reserved, reads 0
      - reserved, reads 0
    * - ``ID``
+     - 0x7E510200, major revision 2, minor revision 0
      - 0x7E510103, minor revision 3
      - 0x7E510102, minor revision 2
      - 0x7E510101, minor revision 1
      - 0x7E510100, minor revision 0
    * - TAP IDCODE
+     - 0x57E51001, version 5
      - 0x47E51001, version 4
      - 0x37E51001, version 3
      - 0x27E51001, version 2
@@ -787,9 +794,11 @@ Everything else in this document applies to all four.
    * - revision fields
      - revision bits, set by a metal-only change
      - revision bits, set by a metal-only change
+     - revision bits, set by a metal-only change
      - constants of the logic
      - constants of the logic
    * - manufacturer field set at chip integration
+     - by a metal-only change to the top
      - by a metal-only change to the top
      - by a metal-only change to the top
      - in the common package

@@ -786,13 +786,15 @@ release 1.3 (G7).
 The change
 ----------
 
-The RTL, constraints and layout scripts of the mainline stay those of
-release 1.2, so ``make`` still rebuilds the 1.2 databases and GDS byte for
-byte. The 1.3 RTL is a patch in ``eco/`` that make applies to a copy of the
-sources, and every 1.3 result is written under a folder of its own. The
+At commit 3aa713d the RTL, constraints and layout scripts of the mainline
+were those of release 1.2, so ``make`` rebuilt the 1.2 databases and GDS
+byte for byte. The 1.3 RTL was a patch that make applied to a copy of the
+sources, and every 1.3 result was written under a folder of its own. The
 patched RTL is written as the metal change implements it (for example the
 top's registered write data widened to bit 4), so that equivalence pairs
-every register with a flop of the changed netlist.
+every register with a flop of the changed netlist. From release 2.0 on the
+mainline RTL carries the 1.3 function, and release 1.3 is rebuilt from its
+commit (see `Release 2.0`_).
 
 The change is drawn for the base that was signed off. A digest of each
 level's signed-off 1.2 base is committed with its generator: the SHA-256 of
@@ -866,3 +868,89 @@ cells added, removed, moved and resized     0                   0
 Flat timing of the block must leave at least +20 ps of setup and +8 ps of
 hold, as in release 1.2. The reasons for these choices are given in *Design
 Review*, findings G1 to G7.
+
+
+Release 2.0
+===========
+
+Release 2.0 is the block at 1.0 GHz. It keeps the function and registers of
+release 1.3, the outline, ports, pins and pin order of release 1.1, the
+same macros and modes, and the port budgets in ns, so it replaces 1.x in the
+chip without a change of integration. It is a new base in all layers, built
+by the whole flow from the mainline RTL, with spare cells and revision cells
+as in release 1.2.
+
+=========================================  =======================  =======================
+item                                       release 1.3              release 2.0
+=========================================  =======================  =======================
+``clk`` in func, capture and bist          1.111 ns (900 MHz)       1.000 ns (1.0 GHz)
+``axi_clk``, ``clk`` divided by two        2.222 ns                 2.000 ns
+``clk`` and ``axi_clk`` in shift           10 ns                    10 ns
+``tck``                                    20 ns                    20 ns
+uncertainty, setup and hold                33 ps and 8 ps           33 ps and 8 ps
+derates and corners                        5% OCV, slow corner      unchanged
+                                           for setup, fast for
+                                           hold
+``ID``                                     0x7E510103               0x7E510200 (major 2,
+                                                                    minor 0)
+IDCODE                                     0x47E51001 (version 4)   0x57E51001 (version 5)
+=========================================  =======================  =======================
+
+The manufacturer field of IDCODE still reads 0x000 and is set at chip
+integration. Both the revision half of ``ID`` and the IDCODE version come
+from the revision cells.
+
+Port budgets
+------------
+
+The budgets outside the block are the neighbours' own delays, so they keep
+their values in ns. The sample interface then keeps 280 ps inside the block,
+28% of the period where release 1.3 had 391 ps, 35%.
+
+==================  ===============  ==================  ================================
+interface           outside          clock               inside
+==================  ===============  ==================  ================================
+pin electronics     720 ps           1,000 ps            280 ps
+vector stream       500 ps           1,000 ps            500 ps
+AXI4-Lite           1,000 ps         2,000 ps            1,000 ps
+JTAG                40% of period    20 ns               12 ns
+scan                40% of period    10 ns in shift      6 ns
+==================  ===============  ==================  ================================
+
+The slice's own north-port budgets (500 ps each way in release 1.x) no
+longer fit one period with the uncertainty and the latency margin, and are
+split again for 1,000 ps. Every bound that the constraints derive from the
+core period, such as the ``rst_n`` bound and the ``tck``-``clk`` bounds, is
+computed from the period.
+
+Steps
+-----
+
+The release is made in two steps. In the first, the 1.3 function and the
+2.0 revision are carried in the mainline RTL, testbench and reference model,
+every testbench run passes at a ``clk`` period of 1.111 ns and of 1.000 ns,
+and the timing of the signed-off 1.3 layouts is read at 1.000 ns to find
+what the new base must change. The testbench and the reference model are
+then fixed for the release. In the second step the base is laid out at the
+period that this budget supports, with the goals of the table below. A
+period that is not met stays listed with the best figure and what limits it,
+and the goal is not moved.
+
+==========================  ======================  ======================
+goal                        ``tseq_slice``          ``tseq_top``
+==========================  ======================  ======================
+period                      at most 1.000 ns        at most 1.000 ns
+worst setup                 at least +15 ps         at least +10 ps
+worst hold                  at least +10 ps         at least +8 ps
+==========================  ======================  ======================
+
+Flat timing of the block must leave at least +5 ps of setup and of hold.
+The top's skew is held by the project's check at 5% of the period, 50 ps,
+with a goal of at most 45 ps, and every far spare flop must be clocked within
+20 ps of the register mean.
+SLVT cells may make up at most 25% of the cells of a level. Power rises with
+the clock, so the project's power loads take the SRAM estimates at
+1.0/0.9 of their 900 MHz figures (2.22, 1.67 and 3.33 mW), while sign-off's
+own power and IR checks read the figures of this specification. The reasons
+are given in *Design Review*, findings H1 to H7, and the measured budget in
+run 026.

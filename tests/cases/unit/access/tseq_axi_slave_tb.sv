@@ -25,7 +25,7 @@ module tseq_axi_slave_tb;
   logic         rvalid;
   logic         rready = 1'b0;
   logic         irq;
-  logic [3:0]   irq_status = '0;
+  logic [4:0]   irq_status = '0;
 
   logic         creq_valid;
   logic         creq_write;
@@ -335,7 +335,7 @@ module tseq_axi_slave_tb;
     write_check("SCRATCH write", 16'h0004, 32'hA5A5_1234, 4'hF, OKAY);
     read_check("SCRATCH", 16'h0004, 32'hA5A5_1234, OKAY);
     write_check("IRQ_ENABLE write", 16'h0008, 32'hFFFF_FFFA, 4'hF, OKAY);
-    read_check("IRQ_ENABLE", 16'h0008, 32'h0000_000A, OKAY);
+    read_check("IRQ_ENABLE", 16'h0008, 32'h0000_001A, OKAY);
     read_check("BRIDGE_STATUS", 16'h000C, 32'h0, OKAY);
     write_check("ID write ignored", 16'h0000, 32'h1234_5678, 4'hF, OKAY);
     read_check("ID after write", 16'h0000, tseq_pkg::ID_VALUE, OKAY);
@@ -354,16 +354,22 @@ module tseq_axi_slave_tb;
     check("no bridged request for errors", 32'(core_requests + slice_requests), 32'(requests_before));
 
     // interrupt
-    irq_status = 4'b0100;
+    irq_status = 5'b00100;
     repeat (4) @(posedge axi_clk);
     check("irq masked", {31'd0, irq}, 32'd0);
-    irq_status = 4'b1000;
+    irq_status = 5'b01000;
     repeat (4) @(posedge axi_clk);
     check("irq enabled", {31'd0, irq}, 32'd1);
+    irq_status = 5'b00000;
+    repeat (4) @(posedge axi_clk);
+    check("irq low", {31'd0, irq}, 32'd0);
+    irq_status = 5'b10000;
+    repeat (4) @(posedge axi_clk);
+    check("irq of BIST finished", {31'd0, irq}, 32'd1);
     write_check("IRQ_ENABLE clear", 16'h0008, 32'h0, 4'hF, OKAY);
     repeat (2) @(posedge axi_clk);
     check("irq disabled", {31'd0, irq}, 32'd0);
-    irq_status = 4'b0000;
+    irq_status = 5'b00000;
 
     // bridged core accesses, fixed and random latency
     for (int latency = 0; latency < 6; latency++) begin
