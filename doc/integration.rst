@@ -17,9 +17,11 @@ Release 1.2), which is built by the whole flow from the RTL, and release 1.3,
 which changes 1.2 in the metal layers alone (`Release 1.3`_). Release 1.2
 keeps the outlines, pins and constraints of releases 1.0 and 1.1, so the
 chip's hook-up does not change, and adds spare cells and revision cells for
-later changes in the metal layers alone. ``make views`` writes the views of
-1.2 into ``build/views`` and those of 1.3 into ``build/r13/views``. A figure
-below that names no release is that of release 1.2.
+later changes in the metal layers alone. At commit 3aa713d, ``make views``
+writes the views of 1.2 into ``build/views`` and those of 1.3 into
+``build/r13/views``. A figure below that names no release is that of
+release 1.2. Release 2.0, the block at 1.0 GHz, has no layout yet
+(`Release 2.0`_).
 
 
 Outline and pins
@@ -66,9 +68,9 @@ A later ``axi_aclk`` shortens the hold of the paths from ``clk`` to
 ``axi_clk`` and the setup of those from ``axi_clk`` to ``clk``; an earlier one
 the other two. Each bound below is the smaller of its two slacks, which
 include the clocks' uncertainty, from the hand-off views with the top's
-func-mode constraints, one corner at a time (``make r13-axi-skew``, part of
-``make signoff``, which writes ``build/r13/views/logs/tseq_top/axi_skew/``,
-on the 1.3 views, run 024). Hold binds every bound, and the fast corner binds
+func-mode constraints, one corner at a time (``make r13-axi-skew`` at commit
+3aa713d, part of its ``make signoff``, which writes
+``build/r13/views/logs/tseq_top/axi_skew/``, on the 1.3 views, run 024). Hold binds every bound, and the fast corner binds
 both. ``make test-axi-skew`` shows the measurement
 refusing constraints that leave no path between the two clocks.
 
@@ -198,7 +200,8 @@ i/8, whose scan output drives ``scan_out_o[i]``. A lockup latch stands at
 every passage into a slice and where a top segment passes from ``axi_clk``
 to ``clk`` flops. In release 1.2 the spare flops of both levels are on the
 chains (`Spare cells`_), and release 1.3 keeps the chains of 1.2 (``make
-r13-chains`` requires the chain reports of both releases to be equal).
+r13-chains`` at commit 3aa713d requires the chain reports of both releases
+to be equal).
 Lengths are counted in flops.
 
 =======  ============  ==============  ============  ==============
@@ -233,8 +236,8 @@ func       TAP reset, or 0 in the SCAN data register
 
 In the chip's JTAG chain the block's TAP has a 4-bit instruction register,
 which captures 0001, and a 1-bit bypass register, which every unlisted code
-selects. Its IDCODE is 0x47E51001 in release 1.3, version 4 with part
-number 0x7E51. Release 1.2 gives 0x37E51001 (version 3), release 1.1
+selects. Its IDCODE is 0x57E51001 in release 2.0, version 5 with part
+number 0x7E51. Release 1.3 gives 0x47E51001 (version 4), release 1.2 gives 0x37E51001 (version 3), release 1.1
 0x27E51001 (version 2) and release 1.0 0x17E51001 (version 1). The manufacturer field reads 0x000 in the block and is set at
 chip integration by a metal-only change to the signed-off top, as given in
 `Revision cells`_. ``tap_tdo_oe_o`` is high
@@ -554,3 +557,31 @@ kind                        ``tseq_slice``    ``tseq_top``
 ``dff`` on ``clk``          26                77
 ``dff`` on ``axi_clk``      none              1
 ==========================  ================  ================
+
+
+Release 2.0
+===========
+
+Release 2.0 is the block at 1.0 GHz, with the function and registers of
+release 1.3. Its base is laid out again in all layers from the mainline RTL,
+inside the outline and with the pins and pin order of release 1.1, so the
+chip's hook-up stays as given above. Only the items below change.
+
+=============================  ==============================================================
+item                           release 2.0
+=============================  ==============================================================
+``clk`` in func, capture and   1.000 ns (1.3: 1.111 ns)
+bist
+``axi_aclk``                   2.000 ns, ``clk`` divided by two with rising edges aligned
+                               (1.3: 2.222 ns)
+port budgets outside           unchanged in ns: pin electronics 720 ps, vector stream 500 ps,
+                               AXI4-Lite 1,000 ps, JTAG and scan 40% of their period
+``ID``                         0x7E510200, major revision 2, minor revision 0
+IDCODE                         0x57E51001, version 5, manufacturer field still 0x000
+=============================  ==============================================================
+
+The chip's JTAG identification must expect version 5. No 2.0 layout exists
+yet, so the figures of these notes (spares, skew bounds of ``axi_aclk``,
+views) are those of releases 1.2 and 1.3, and are given again for 2.0 once
+its base is signed off. The timing of the 1.3 layouts read at 1.000 ns, and
+the changes the 2.0 base needs, are recorded in run 026.
