@@ -804,11 +804,15 @@ commit f2431f7 and release 1.0 from commit 7483173.
 Release 1.3 metal-only change
 =============================
 
-Release 1.3 is made on the final 1.2 databases of both levels, in the metal
-layers alone. The RTL, constraints and layout scripts of the mainline stay
-those of release 1.2, so ``make`` still rebuilds the 1.2 databases and GDS
-byte for byte, and the 1.3 stages start from them. The targets are in
-``flow/release13.mk``, and every 1.3 output is written under ``build/r13``:
+Release 1.3 was made on the final 1.2 databases of both levels, in the metal
+layers alone. Its patch, stages, digests and configurations are part of
+commit 3aa713d and not of the mainline, which carries the 1.3 function in its
+RTL from release 2.0 on. This section describes them as they stand at that
+commit, from which release 1.3 is rebuilt (see the README). There the RTL,
+constraints and layout scripts of the mainline were those of release 1.2, so
+``make`` rebuilt the 1.2 databases and GDS byte for byte, and the 1.3 stages
+started from them. The targets are in ``flow/release13.mk``, and every 1.3
+output is written under ``build/r13``:
 the patched copy of the sources (``src``) and, for each level, the changed
 databases, the final DEF, netlist, SPEF and GDS, the slice's views and the
 reports. ``make signoff`` runs the 1.3 stages, their sign-off and their
