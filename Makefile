@@ -324,6 +324,9 @@ include flow/views.mk
 
 include scripts/results.mk
 
+# the timing, clock skew and drop of the signed-off 1.3 layouts read at 1.000 ns (run 026)
+include scripts/budget_clock_ir.mk
+
 # long counts, outside the twelve runs and CI
 # the fail counters through saturation and the log's drop counters past bit 17 run on the bench of make sim.
 # COMPARE_COUNT past bit 25 starts from a deposit instead, made by tb/tseq_preload.sv, whose hierarchical
