@@ -446,7 +446,7 @@ and Top core registers, and in the 1.3 stages and sign-off configurations
        values, and reports the full-mix and 20 um figures without holding
        them.
      - the 1.3 spare check on the routed 1.3 levels, and ``make
-       test-spares-13``, in which it fails on a spoiled copy of each (a used
+       test-spares-13`` at commit 3aa713d, in which it fails on a spoiled copy of each (a used
        gate left out of the list, an input of another put back on its tie, a
        free gate listed and, at the top, a moved revision bit put back on its
        old tie)
