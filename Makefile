@@ -325,6 +325,7 @@ include flow/views.mk
 include scripts/results.mk
 
 # the timing, clock skew and drop of the signed-off 1.3 layouts read at 1.000 ns (run 026)
+include scripts/budget.mk
 include scripts/budget_clock_ir.mk
 
 # long counts, outside the twelve runs and CI
