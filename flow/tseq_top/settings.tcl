@@ -130,7 +130,7 @@ set spare_cover_below $core_height
 set spare_reach 18.0
 set spare_bound 20.0
 set spare_share {1.5 4.0}
-# the tree, hold repair and routing add about a quarter of the cells after placement, so the placed share is
+# the tree, hold repair and routing add about a third of the cells after placement, so the placed share is
 # held to these bounds, which leave the routed level within spare_share
 set spare_share_placed {1.9 5.0}
 set spare_mix {
