@@ -380,3 +380,12 @@ test-long-counts: long-counts
 	$(call mutant,fail_saturation,rtl/slice/tseq_fail_counters.sv,s/count\[15:1\] == 15'h7FFF/count[15:1] == 15'h7FFD/,long_fails,,FAIL_COUNT)
 	$(call mutant,drop_bit17,rtl/top/tseq_log.sv,s/running <= total;/running <= total \& 32'hFFFD_FFFF;/,long_drops,,dropped)
 	$(call mutant,compare_bit25,rtl/slice/tseq_run_counters.sv,s/compare_count_o <= compare_plus\([12]\);/compare_count_o <= compare_plus\1 \& 32'hFDFF_FFFF;/,preload_compares,tb/tseq_preload.sv,COMPARE_COUNT)
+
+# four survivors of sign-off's mutant draw with --seed 3, each caught by one of the twelve runs; the fifth, the
+# slice BIST's descending element, has no test (Verification, section Draw with seed 3)
+.PHONY: test-mutants-3
+test-mutants-3: sim
+	$(call mutant,axi_write_decode,rtl/top/tseq_axi_slave.sv,s/assign write_bridged = core_range(axi_awaddr_i\[15:8\])/assign write_bridged = 1'b0/,resets,,core write accepted)
+	$(call mutant,fail_wrap,rtl/slice/tseq_fail_counters.sv,s/count_next = (count == 16'hFFFF) ?/count_next = 1'b0 ?/,fails,,FAIL_COUNT.*past saturation)
+	$(call mutant,logging_empty,rtl/top/tseq_log.sv,s/assign logging_empty_o = count == 9'd0;/assign logging_empty_o = 1'b1;/,refuse,,logging bank)
+	$(call mutant,merge_last,rtl/top/tseq_log_merge.sv,s/last_q      <= winner;/last_q      <= winner | 2'd1;/,fails,,merge)

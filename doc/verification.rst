@@ -308,9 +308,15 @@ run             stimulus and checks                                          cov
                 the slices realign at vector 320 and complete. The stall
                 is a multiple of 64 words, because staging hands a bank
                 over only when it is full or holds the last word
-``fails``       every pin failing in every DUT cycle on all four slices       R4
-                for 400 vectors: a full log bank, records logged plus
-                dropped equal the failing DUT cycles, the drop interrupt
+``fails``       every pin failing in every DUT cycle on all four slices      R4, merge order, fail
+                for 400 vectors: a full log bank, records logged plus        counter saturation
+                dropped equal the failing DUT cycles, the drop interrupt;
+                from the record at which the fourth slice first appears,
+                the bank takes the slices in turn; then ``ARM`` alone and
+                65,199 more vectors, which take every fail counter 64
+                fails past 0xFFFF: all 128 read 0xFFFF and equal the
+                model, and in every slice the model's windows place
+                single fails on a full counter
 ``log``         fails on the last 40 vectors of two slices, the count         R5, C1, last flags
                 fixed at the interrupt; a pattern with 150 records read
                 in part, then a pattern that ends before ``LOG_RELEASE``:
@@ -323,8 +329,8 @@ run             stimulus and checks                                          cov
                 ``VECTOR_INDEX`` 0, IDLE and done, ``pe_fail_o`` low,
                 every credit home, the pending pattern done and both
                 log releases
-``resets``      ``rst_n`` with a slice read outstanding (SLVERR), the AXI     R6, counters at reset
-                side during the core reset, a core read waiting across the
+``resets``      ``rst_n`` with a slice read outstanding (SLVERR), the AXI     R6, counters at reset,
+                side during the core reset, a core read waiting across the    core write during reset
                 release; ``axi_aresetn`` with a slice write outstanding
                 (the write lands, the first read after it is served);
                 ``tap_trst_n`` in the middle of a scan (IDCODE in the first
@@ -335,11 +341,18 @@ run             stimulus and checks                                          cov
                 After ``rst_n`` every counter of all four slices reads
                 0, except ``SLIP_COUNT``, which must equal the model's
                 count or lie one slip behind it, because the wandering
-                clocks slip again once the loops relock
-``refuse``      BIST starts during a pattern, with unread records and with    R13, C4
-                vectors in staging and the buffers, each refused and
+                clocks slip again once the loops relock. After the
+                pattern a second ``rst_n`` holds back a write of
+                ``CTRL``, which is accepted only after the release and
+                lands with OKAY
+``refuse``      BIST starts during a pattern, with unread records and with   R13, C4, records in the
+                vectors in staging and the buffers, each refused and         logging bank
                 flagged; the vectors and records intact afterwards; a start
-                with the design empty is accepted and passes
+                with the design empty is accepted and passes; then a start
+                with two records in the logging bank and every other
+                condition of the start rule met (256 vectors of a longer
+                pattern compared, each slice disarmed after its underrun),
+                which must be refused with the earlier done bits kept
 ``regs``        reset values, read and write of every register, unused        register map, TAP
                 offsets, unmapped addresses, partial strobes, a read and a
                 write offered together, IDCODE, BYPASS, an unlisted
@@ -426,12 +439,14 @@ Watchdog
 
 Every run has a watchdog of 200 us of simulated time, which ``+limit_us=N``
 changes. When it fires, the run prints the last step it reached and ends
-with ``BENCH FAIL``. In release 1.2 the twelve runs simulate 151,664 core
-cycles together and take about 10 s in Verilator (``make sim``). The longest
-run (``strobes``) simulates 28,565 core cycles, ahead of ``regs`` and
-``log`` with 18,395 and 17,901. In release 1.0 the tests of lock count 0,
-the stalled stream, the last flags and the counters at reset added 11.9% to
-the 123,458 cycles of the runs before them.
+with ``BENCH FAIL``. The twelve runs simulate 287,604 core cycles together
+and take about 11 s in Verilator (``make sim``), 3 s more than before the
+fail counters were saturated in ``fails``. The longest runs are ``fails``
+with 79,259 cycles (88 us at 1.111 ns), ``refuse`` with 65,641 and ``regs``
+with 34,335. In release 1.2 they simulated 151,664 cycles in about 10 s. In
+release 1.0 the tests of lock count 0, the stalled stream, the last flags
+and the counters at reset added 11.9% to the 123,458 cycles of the runs
+before them.
 
 
 Running
@@ -801,6 +816,56 @@ at 0
 reset of the fail counter of pin-strobe 1 never applied      ``resets``, ``regs``
 ===========================================================  ==================
 
+Draw with seed 3
+----------------
+
+The draw is fixed by its seed. With ``--seed 3`` the all-module half of the
+top's check left five mutants of 1.2 logic alive, each in a unit that the
+runs exercised without judging the point in question. Four of them are now
+caught by tests in the twelve runs.
+
+======================================================  ============  ==============================================
+mutant                                                  run           first error
+======================================================  ============  ==============================================
+the test for a page other than 0 stuck at 0 in the      ``resets``    the ``CTRL`` write answered SLVERR, and
+core-window decode of an AXI write, so that a core                    accepted while the core was in reset
+write is taken while the core is in reset
+the test of ``count == 0xFFFF`` stuck at 0 for a        ``fails``     slice 0 ``FAIL_COUNT0`` reads 0x003F003F past
+single fail in fail counter 0 of slice 1, which then                  saturation, expected 0xFFFFFFFF
+wraps
+the log's flag of an empty logging bank stuck at 1      ``refuse``    ``BIST_STATUS`` reads 0x01000000 (running),
+                                                                      expected 0x02FFF000 (refused)
+bit 0 of the merge's last granted slice stuck at 1,     ``fails``     a full bank holds no record of slices 1 and 3
+so that slices 1 and 3 are passed over while 0 and 2
+hold records
+======================================================  ============  ==============================================
+
+``make test-mutants-3`` first runs ``make sim``. It then builds each of the
+four on a copy of the RTL under ``build/mutants/``, changed by sed in every
+instance of its module, and requires its run to end in BENCH FAIL with an
+error that names the check. It passed in 14 minutes.
+
+The fifth survivor inverts bit 1 of the constant 4 in the slice BIST's test
+for a descending element, so that element 4 (down r1, w0) runs upward and
+element 6, which only waits for the last check, counts as descending. No
+test at the ports can catch it. The order of an element matters only for
+faults that couple cells, while the macro models hold stuck cells alone
+(`Stuck cells`_), which March C- finds in the same element in either order.
+The done and fail bits and the length of the test do not change. A test
+stopped by ``rst_n`` during element 4 leaves other words written, but the
+macros' contents after BIST are undefined (*Interface Specification*,
+section Memory BIST), a slice reads a buffer word only after the stream has
+written it, and the next test begins by writing every word. Sign-off's
+check therefore still counts it as a survivor.
+
+With these tests the check alone (``--only mutants --seed 3``) caught 29 of
+30 in the all-module half and 17 of 20 in control logic. The three control
+survivors are the chip enable of staging bank B held high, which only adds
+reads of that bank, the staging-empty term of the BIST start rule held at 1,
+and the distribution's test for at least one enabled slice held at 1. No
+run yet starts BIST with words held in an open staging bank while the
+buffers are empty, or offers a word with every slice disabled.
+
 
 Limits
 ======
@@ -818,8 +883,10 @@ Limits
   window's lanes and edge positions exactly, so a loop that differs from the
   model shows in the ``strobes`` run as fails and lock mismatches rather than
   as a wrong strobe.
-* No run saturates a fail counter or reaches the upper bits of the 32-bit
-  counters (`Mutation check`_).
+* The ``fails`` run saturates every fail counter, but only ``long_fails``
+  is built to give a counter two fails in one window close to its limit,
+  and only the long counts reach the upper bits of the 32-bit counters
+  (`Long counts`_).
 * Scan shift and capture are left to the scan simulation, and the netlist
   runs to sign-off.
 * The credit balance is checked when the buffers are still, not in every
