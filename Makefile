@@ -367,7 +367,7 @@ define mutant
 	@sed -i "$(3)" $(MUTANTS)/$(1)/$(2)
 	@! cmp -s $(2) $(MUTANTS)/$(1)/$(2) || { echo "mutant $(1): $(2) left unchanged"; exit 1; }
 	@$(call build_bench,$(patsubst rtl/%,$(MUTANTS)/$(1)/rtl/%,$(BENCH_FILES)) $(5),$(MUTANTS)/$(1)/obj)
-	@$(MUTANTS)/$(1)/obj/tseq_tb +test=$(4) +limit_us=$(LONG_LIMIT_US) +period_ns=1.111 > $(MUTANTS)/$(1)/run.log 2>&1; \
+	@$(MUTANTS)/$(1)/obj/tseq_tb +test=$(4) $(MUTANT_PLUSARGS_$(1)) +limit_us=$(LONG_LIMIT_US) +period_ns=1.111 > $(MUTANTS)/$(1)/run.log 2>&1; \
 		verdict="$$(grep -E '^BENCH (PASS|FAIL)' $(MUTANTS)/$(1)/run.log | tail -1)"; \
 		printf '%-17s %-17s %s\n' $(1) $(4) "$${verdict:-no verdict}"; \
 		grep -m 2 '^ERROR' $(MUTANTS)/$(1)/run.log; \
@@ -381,10 +381,12 @@ test-long-counts: long-counts
 	$(call mutant,drop_bit17,rtl/top/tseq_log.sv,s/running <= total;/running <= total \& 32'hFFFD_FFFF;/,long_drops,,dropped)
 	$(call mutant,compare_bit25,rtl/slice/tseq_run_counters.sv,s/compare_count_o <= compare_plus\([12]\);/compare_count_o <= compare_plus\1 \& 32'hFDFF_FFFF;/,preload_compares,tb/tseq_preload.sv,COMPARE_COUNT)
 
-# four survivors of sign-off's mutant draw with --seed 3, each caught by one of the twelve runs; the fifth, the
-# slice BIST's descending element, has no test (Verification, section Draw with seed 3)
+# the five survivors of sign-off's mutant draw with --seed 3, each caught by one of the twelve runs. the slice
+# BIST's descending element shows only on the coupling faults of the bist_fault run, whose plusargs it takes.
 .PHONY: test-mutants-3
+MUTANT_PLUSARGS_bist_descending = $(subst @, ,$(patsubst +test=bist_fault@%,%,$(filter +test=bist_fault@%,$(BENCH_RUNS))))
 test-mutants-3: sim
+	$(call mutant,bist_descending,rtl/slice/tseq_slice_bist.sv,s/(element == 3'd3) | (element == 3'd4)/(element == 3'd3) | (element == 3'd6)/,bist_fault,,BIST_STATUS)
 	$(call mutant,axi_write_decode,rtl/top/tseq_axi_slave.sv,s/assign write_bridged = core_range(axi_awaddr_i\[15:8\])/assign write_bridged = 1'b0/,resets,,core write accepted)
 	$(call mutant,fail_wrap,rtl/slice/tseq_fail_counters.sv,s/count_next = (count == 16'hFFFF) ?/count_next = 1'b0 ?/,fails,,FAIL_COUNT.*past saturation)
 	$(call mutant,logging_empty,rtl/top/tseq_log.sv,s/assign logging_empty_o = count == 9'd0;/assign logging_empty_o = 1'b1;/,refuse,,logging bank)

@@ -89,7 +89,7 @@
       "+test=refuse",
       "+test=regs",
       "+test=strobes",
-      "+test=bist_fault +mem_fault=u_staging*u_bank_a:17:200,u_log*u_bank_b:201:33:0,u_slice0*u_buffer.u_bank1:100:63,u_slice1*u_buffer.u_bank0:0:0:0,u_slice2*u_buffer.u_bank1:127:31,u_slice3*u_buffer.u_bank0:64:5"
+      "+test=bist_fault +mem_fault=u_staging*u_bank_a:17:200,u_log*u_bank_b:201:33:0,u_slice0*u_buffer.u_bank1:100:63,u_slice1*u_buffer.u_bank0:0:0:0,u_slice2*u_buffer.u_bank1:127:31,u_slice3*u_buffer.u_bank0:64:5,u_slice0*u_buffer.u_bank0:100:7:1:40,u_slice1*u_buffer.u_bank1:90:12:1:3,u_slice2*u_buffer.u_bank0:127:44:1:0,u_slice3*u_buffer.u_bank1:65:63:1:64"
     ]
   },
   "spec": "doc/plan.rst",

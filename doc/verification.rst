@@ -177,6 +177,17 @@ plusarg names a macro in the RTL and in a netlist. The option is off by
 default. The ``bist_fault`` run derives the macros that must fail from the
 same plusarg, by the same matching against the paths of the twelve macros.
 
+The register-file model also takes a coupling fault, an entry with a fifth
+field (INSTANCE:ADDRESS:BIT:VALUE:AGGRESSOR). A write that takes bit BIT of
+word AGGRESSOR from 1 to 0 then also writes VALUE into that bit of word
+ADDRESS, which otherwise stores and reads normally. With the aggressor below
+the victim and VALUE 1, March C- finds the fault only in its descending
+element 4 (down r1, w0): the victim has been written 0 when the aggressor
+falls, and the last element reads it as 1. Read in ascending order, the
+aggressor falls while the victim still holds 1, and the test passes. The
+``bist_fault`` run gives one such fault to each slice's bank that holds no
+stuck cell.
+
 
 Reference model
 ===============
@@ -821,7 +832,7 @@ Draw with seed 3
 
 The draw is fixed by its seed. With ``--seed 3`` the all-module half of the
 top's check left five mutants of 1.2 logic alive, each in a unit that the
-runs exercised without judging the point in question. Four of them are now
+runs exercised without judging the point in question. All five are now
 caught by tests in the twelve runs.
 
 ======================================================  ============  ==============================================
@@ -838,33 +849,31 @@ the log's flag of an empty logging bank stuck at 1      ``refuse``    ``BIST_STA
 bit 0 of the merge's last granted slice stuck at 1,     ``fails``     a full bank holds no record of slices 1 and 3
 so that slices 1 and 3 are passed over while 0 and 2
 hold records
+element 4 of the slice BIST taken as ascending          ``bist_       the banks with coupling faults pass
+                                                        fault``
 ======================================================  ============  ==============================================
 
 ``make test-mutants-3`` first runs ``make sim``. It then builds each of the
-four on a copy of the RTL under ``build/mutants/``, changed by sed in every
+five on a copy of the RTL under ``build/mutants/``, changed by sed in every
 instance of its module, and requires its run to end in BENCH FAIL with an
-error that names the check. It passed in 14 minutes.
+error that names the check. It passed in 19 minutes.
 
 The fifth survivor inverts bit 1 of the constant 4 in the slice BIST's test
 for a descending element, so that element 4 (down r1, w0) runs upward and
-element 6, which only waits for the last check, counts as descending. No
-test at the ports can catch it. The order of an element matters only for
-faults that couple cells, while the macro models hold stuck cells alone
-(`Stuck cells`_), which March C- finds in the same element in either order.
-The done and fail bits and the length of the test do not change. A test
-stopped by ``rst_n`` during element 4 leaves other words written, but the
-macros' contents after BIST are undefined (*Interface Specification*,
-section Memory BIST), a slice reads a buffer word only after the stream has
-written it, and the next test begins by writing every word. Sign-off's
-check therefore still counts it as a survivor.
+element 6, which only waits for the last check, counts as descending. The
+done and fail bits and the length of the test do not change, and stuck cells
+are found in the same element in either order. The ``bist_fault`` run
+therefore also gives each slice's fault-free bank a coupling fault that only
+a descending element 4 finds (`Stuck cells`_). On the mutant those four
+banks pass, and the run fails with ``macros 0x669 failed, 0xff9 expected``.
 
-With these tests the check alone (``--only mutants --seed 3``) caught 29 of
-30 in the all-module half and 17 of 20 in control logic. The three control
-survivors are the chip enable of staging bank B held high, which only adds
-reads of that bank, the staging-empty term of the BIST start rule held at 1,
-and the distribution's test for at least one enabled slice held at 1. No
-run yet starts BIST with words held in an open staging bank while the
-buffers are empty, or offers a word with every slice disabled.
+With these tests sign-off's check with ``--seed 3`` caught 30 of 30 in the
+all-module half and 18 of 20 in control logic, with the default draw 28 of
+30 and 18 of 20, and with ``--seed 2`` 28 of 30 and 16 of 20, each over its
+bar. The two control survivors of ``--seed 3`` are the chip enable of
+staging bank B held high, which only adds reads of that bank, and the
+staging-empty term of the BIST start rule held at 1. No run yet starts BIST
+with words held in an open staging bank while the buffers are empty.
 
 
 Limits

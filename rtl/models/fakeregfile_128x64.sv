@@ -14,10 +14,16 @@ module fakeregfile_128x64 (
 
   // Optional stuck cell for the memory test, off by default: +mem_fault=INSTANCE:ADDRESS:BIT[:VALUE], several
   // separated by commas, where INSTANCE is any part of this model's instance path and VALUE is 1 unless given.
-  // The cell reads stuck; separators of netlist paths are taken as dots.
+  // The cell reads stuck; separators of netlist paths are taken as dots. A fifth field, INSTANCE:ADDRESS:BIT:
+  // VALUE:AGGRESSOR, makes it a coupling fault instead: a write that takes bit BIT of word AGGRESSOR from 1 to 0
+  // also writes VALUE into the cell, which otherwise stores and reads as any other.
   logic [6:0]  fault_address;
   logic [63:0] fault_set;
   logic [63:0] fault_clear;
+  logic        coupled;
+  logic [6:0]  aggressor_address;
+  logic [5:0]  coupled_bit;
+  logic        coupled_value;
 
   // INSTANCE may hold '*' for any run of characters, since netlists rename the levels between
   function automatic bit contains(string text, string pattern);
@@ -56,6 +62,10 @@ module fakeregfile_128x64 (
     fault_address = '0;
     fault_set = '0;
     fault_clear = '0;
+    coupled = 1'b0;
+    aggressor_address = '0;
+    coupled_bit = '0;
+    coupled_value = 1'b0;
     name = $sformatf("%m");
     path = "";
     for (int i = 0; i < name.len(); i++) begin
@@ -72,7 +82,13 @@ module fakeregfile_128x64 (
         if (spec[i] == ":") begin
           field.push_back("");
         end else if (spec[i] == ",") begin
-          if (field.size() >= 3 && field[0].len() > 0 && contains(path, field[0])) begin
+          if (field.size() >= 5 && field[0].len() > 0 && contains(path, field[0])) begin
+            coupled = 1'b1;
+            fault_address = field[1].atoi();
+            coupled_bit = field[2].atoi();
+            coupled_value = field[3] != "0";
+            aggressor_address = field[4].atoi();
+          end else if (field.size() >= 3 && field[0].len() > 0 && contains(path, field[0])) begin
             fault_address = field[1].atoi();
             if (field.size() > 3 && field[3] == "0") begin
               fault_clear[field[2].atoi()] = 1'b1;
@@ -93,6 +109,10 @@ module fakeregfile_128x64 (
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+      if (coupled && waddr_in == aggressor_address && waddr_in != fault_address && mem[waddr_in][coupled_bit] === 1'b1
+          && wmask_in[coupled_bit] && !wdata_in[coupled_bit]) begin
+        mem[fault_address][coupled_bit] <= coupled_value;
+      end
     end
   end
 
