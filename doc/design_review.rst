@@ -490,3 +490,99 @@ underrun returns the slice to ARMED. The same-cycle case behind it stands,
 as G1. The suggestion to leave out the supply fix was not taken either,
 because the slice's drop in the IR results reads 0.398% of its 0.4% share,
 and a metal revision fixes it without a new base.
+
+
+Release 2.0
+===========
+
+Findings H1 to H7 come from the review of the plan of release 2.0, the
+block at 1.0 GHz (*Vanern-TSEQ Specification*, section Release 2.0). The
+plan was read against the requirements, the design as built (runs 015 to
+025) and the sign-off command's rules, by reading only. The first step of
+the release measured the signed-off 1.3 layouts at 1.000 ns (run 026), so
+H1, H2, H4 and H6 are covered by measurement now, and every finding stays
+open until the 2.0 base is signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - high
+     - The top's worst sample input of 1.2 is -71.6 ps at 1.000 ns, about
+       80 ps short of the +10 ps goal. The wire is under 1 ps, and a later
+       slice clock trades input slack one for one against the south
+       outputs.
+     - A sample-interface budget at both corners with each lever measured:
+       the hold margin from the measured pin-arrival error, hold repaired to
+       the goal and not beyond, separate clock aims for the port flops, SLVT
+       port cells, the slices' clock pins against the top's mean. Step B
+       starts at 1.000 ns only if the levers add up.
+     - run 026: the inputs read -72.6 to -75.7 ps, and the levers together
+       give the top +27.2 / +8.0 ps and the flat design +25.4 / +10.1 ps;
+       then the 2.0 sign-off of both levels and flat timing
+   * - H2
+     - high
+     - The project's clock-tree check bounds the top's skew at 5% of the
+       period, 50 ps at 1.000 ns. The far spare flops, hung on the tree
+       after it is built, give 54.1 ps.
+     - Every far spare flop within 20 ps of the register mean, and a goal of
+       at most 45 ps of top skew.
+     - run 026: 54.1 ps with the far spare flops and 25.3 ps without them,
+       16 of 33 flops more than 20 ps late; then the clock-tree check on the
+       2.0 top
+   * - H3
+     - high
+     - With the testbench, model and open items fixed at 2.0, ``make
+       signoff`` at an earlier commit stops at its first lock check, before
+       the ECO or metal stages, so the earlier releases are no longer
+       rebuilt by the README's command.
+     - Each earlier release is rebuilt by its layout targets and compared
+       with its release run's GDS, and its sign-off stands as recorded.
+     - the README, section Earlier releases; run 026, section Rebuilds, in
+       which all four releases were rebuilt byte for byte before the lock.
+       The same after the lock is open
+   * - H4
+     - medium
+     - The slice's north ports are budgeted 500 ps each way, which with the
+       uncertainty and the latency margin no longer fits 1,000 ps.
+     - The project's own split is redone for 1,000 ps.
+     - run 026: 500 ps for the top and 400 ps for the slice fit every north
+       port but slice 3's ``vec_data_i``, whose top side reads 705.6 ps;
+       then the 2.0 sign-off and flat timing
+   * - H5
+     - medium
+     - The top's constraints write 1,111 ps for the ``rst_n`` bound and the
+       ``tck``-``clk`` bounds, which are defined as one core period.
+     - Every bound derived from the core period is computed from it.
+     - open: the 2.0 constraints and sign-off's ``sdc`` and ``constrained``
+       checks
+   * - H6
+     - medium
+     - The slice's own drop, 0.344% of its 0.4% share in 1.3, rises with the
+       clock.
+     - The 1.3 feed of the clock buffer's rails goes into the grid script,
+       and the grid is strengthened where the drop at 1 GHz peaks.
+     - run 026: the slice reads 0.383% at 1 GHz, at a ``BUFx12f`` clock
+       buffer beside the west bank, and both levels at 1.25 times the load
+       1.732% VDD; then the IR results of the 2.0 layouts
+   * - H7
+     - low
+     - "The grade is the shortest period that signs off" can never sign off
+       while the goal holds ``period_ns`` at 1.000.
+     - A missed period stays listed with the best figure and what limits
+       it, and the goal is not moved.
+     - open: the README's open items at the 2.0 sign-off
+
+Two points were not taken as stated. A fixed list of open items holding the
+one row ``*`` was said to be malformed, but sign-off's description of the
+list allows ``*`` in a row's key, and the project can still list narrower
+rows. It was not tried here, since the list is fixed only after this step. The window of the
+clocks check for port registers is left to that check as it reads at
+1.000 ns, and run 026 keeps the separate clock aims of H1 within it and 5 ps
+inside the slice's skew bound.

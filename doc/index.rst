@@ -3,7 +3,8 @@ Vanern-TSEQ
 ===========
 
 Vanern-TSEQ is the DUT-clock tracking compare sequencer of a 64-channel
-tester ASIC, in ASAP7 at 900 MHz, built as four hardened slices and a top.
+tester ASIC, in ASAP7, built as four hardened slices and a top. It runs at
+900 MHz up to release 1.3 and at 1.0 GHz from release 2.0.
 
 * `Vanern-TSEQ Specification <plan.html>`__
 * `Interface Specification <interface.html>`__

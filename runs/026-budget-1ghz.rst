@@ -576,3 +576,34 @@ Not measured
   (down to -14.4 ps with both), not repaired.
 * The clock arrivals, skew and drop were read on the 1.3 layouts as they
   are. No lever of the timing sections was applied to them.
+
+Rebuilds
+--------
+
+Each earlier release was rebuilt by the layout targets of its own commit,
+from a fresh clone of this repository checked out at that commit, with an
+empty build folder and ``THREADS`` at 8, as the README gives it (design
+review, H3). Every GDS equals that of its release run byte for byte. The
+testbench and model were not yet fixed at 2.0, so this shows the targets
+and not yet the case after the lock, which stops ``make signoff`` there.
+
+=======  ========  =======================================  =======  ==========================================================================
+release  commit    targets                                  time     SHA-256 of the GDS
+=======  ========  =======================================  =======  ==========================================================================
+1.3      3aa713d   ``gds-slice gds-top test-base            7.4 min  1.2 slice 14395d4250e19a0988877e789c46bd939c0ed0f75d942146f008088916c1de7a
+                   r13-slice r13-top``                               1.2 top ede633189d3945ca48f2b83b4581b50dfcb45c8bf3223e7d04bc77adb17883fc
+                                                                     1.3 slice c324a41867a4aa23847c248fa637b4e8edff3934aaee669ea9d8f650e66905c3
+                                                                     1.3 top 10c9ebf1dab508f821e20978df4904554685aeb21d6abcaa514aab79475dfd9c
+1.2      1bfa993   ``gds-slice gds-top``                    4.1 min  the 1.2 GDS above
+1.1      f2431f7   ``gds-slice gds-top eco-slice eco-top``  6.3 min  1.0 slice d0a2af61783772c2b384296e4fa6f2cd793f94ac7bcb130001527aaf2586383a
+                                                                     1.0 top c19624b3843c6df661711ff208d03558e5db467c7e0d2f8013cf28ae06794184
+                                                                     1.1 slice 2ea967d636e3fa0eb1331f16280fc1df6405d67c60c66dbb854600ed539a1914
+                                                                     1.1 top 944cc2b14f3dcec8096613a295e47a69d35ee5b7334fc35d8714252967e3d967
+1.0      7483173   ``gds-slice gds-top``                    3.7 min  the 1.0 GDS above
+=======  ========  =======================================  =======  ==========================================================================
+
+The digests equal those of runs 017, 018, 023 and 024, whose records give
+the first eight or sixteen digits. At 3aa713d the base check of ``make
+test-base`` refused the slice with one cell moved, as it must::
+
+    base: the rebuilt 1.2 is not the signed-off base: instance_sha256 233718e0..., signed off af32ff0e...

@@ -46,3 +46,8 @@ The area column therefore holds the top with its slices at the layout stages
 and without them at synthesis and sign-off. The layout stages' figures are
 those that ``flow/common.tcl`` (``report_stage``) writes to
 ``build/LEVEL/reports/STAGE.txt``.
+
+The rows of run 026 time the signed-off 1.3 layouts at a 1.000 ns core
+clock (``make budget-1g``), read as sign-off reads them: the worst setup
+slack and its total at the slow corner and the worst hold slack at the fast
+corner, every mode.

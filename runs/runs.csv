@@ -63,3 +63,5 @@ run,level,commit,stage,cells,area_um2,utilization,wns_ps,tns_ps,hold_ps,overflow
 024,tseq_top,b10f1e7,sign-off,23695,2970.7,0.644,35.3,0.0,12.2,,0,024-release-1.3-metal.rst
 025,tseq_slice,3aa713d,sign-off,16843,2422.0,0.630,69.1,0.0,16.5,,0,025-release-1.3.rst
 025,tseq_top,3aa713d,sign-off,23695,2970.7,0.644,35.3,0.0,12.2,,0,025-release-1.3.rst
+026,tseq_slice,3aa713d,1.3 layout timed at 1.000 ns,,,,-42.6,-2843.9,16.5,,,026-budget-1ghz.rst
+026,tseq_top,3aa713d,1.3 layout timed at 1.000 ns,,,,-75.7,-35339.4,12.1,,,026-budget-1ghz.rst
