@@ -24,6 +24,11 @@ session that stops (tried with sign-off facts that name no reference
 register), on a missing or unreadable table, and on a calibration figure more
 than 1 ps from the recorded one. It reports figures and never a pass.
 
+Both targets were repeated at commit aa6f1ed from a fresh clone of the
+repository (``make -j2 budget-1g``, 3 minutes 39 seconds, then ``make
+budget-clock-ir test-budget-clock-ir``, 1 minute 17 seconds), and their
+tables equal those given here.
+
 Calibration
 -----------
 
