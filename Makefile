@@ -391,3 +391,7 @@ test-mutants-3: sim
 	$(call mutant,fail_wrap,rtl/slice/tseq_fail_counters.sv,s/count_next = (count == 16'hFFFF) ?/count_next = 1'b0 ?/,fails,,FAIL_COUNT.*past saturation)
 	$(call mutant,logging_empty,rtl/top/tseq_log.sv,s/assign logging_empty_o = count == 9'd0;/assign logging_empty_o = 1'b1;/,refuse,,logging bank)
 	$(call mutant,merge_last,rtl/top/tseq_log_merge.sv,s/last_q      <= winner;/last_q      <= winner | 2'd1;/,fails,,merge)
+	$(call mutant,level_bit4,rtl/slice/tseq_vec_pointer.sv,s/occupancy - 9'd1 >= start_level_i/(occupancy | 9'd16) - 9'd1 >= start_level_i/,credits,,ARM in RUN below START_LEVEL)
+	$(call mutant,level_default,rtl/slice/tseq_vec_pointer.sv,s/3'b110:  level_next/(3'd4 * write_i + advance):  level_next/,credits,,at START_LEVEL 64)
+	$(call mutant,level_inverted,rtl/slice/tseq_vec_pointer.sv,s/3'b010:  level_next/(((3'd4 * write_i + advance) == 3'b010) ? 3'b101 : (3'd4 * write_i + advance)):  level_next/,credits,,at START_LEVEL 64)
+	$(call mutant,loop_status_reset,rtl/slice/tseq_track_loop.sv,s/error_status <= '0;/error_status <= 14'sd2;/,regs,,LOOP_STATUS reset)

@@ -318,7 +318,9 @@ run             stimulus and checks                                          cov
                 ``IRQ_STATUS`` bit 1, and with the rest of the stream
                 the slices realign at vector 320 and complete. The stall
                 is a multiple of 64 words, because staging hands a bank
-                over only when it is full or holds the last word
+                over only when it is full or holds the last word. Then
+                the first slice meets ``START_LEVEL`` at its boundary
+                (`Draw with seed 3`_)
 ``fails``       every pin failing in every DUT cycle on all four slices      R4, merge order, fail
                 for 400 vectors: a full log bank, records logged plus        counter saturation
                 dropped equal the failing DUT cycles, the drop interrupt;
@@ -369,7 +371,9 @@ run             stimulus and checks                                          cov
                 write offered together, IDCODE, BYPASS, an unlisted
                 instruction, the SCAN register; at the end every counter
                 of all four slices, ``SLIP_COUNT`` and the 16
-                ``FAIL_COUNT`` registers included, reads exactly 0
+                ``FAIL_COUNT`` registers included, reads exactly 0.
+                ``LOOP_STATUS`` reads 0x00000800 after reset, before
+                any DUT edge
 ``strobes``     DUT clocks at 1.02 GHz on planned pins; the loop boundaries   strobe select, resampler,
                 on every slice and ``LOOP_STATUS``; four patterns of 300      phase detector, lane-1
                 vectors with four ``STROBE_CFG`` and ``DESKEW`` settings      records, last flags
@@ -450,14 +454,15 @@ Watchdog
 
 Every run has a watchdog of 200 us of simulated time, which ``+limit_us=N``
 changes. When it fires, the run prints the last step it reached and ends
-with ``BENCH FAIL``. The twelve runs simulate 287,604 core cycles together
+with ``BENCH FAIL``. The twelve runs simulate 289,574 core cycles together
 and take about 11 s in Verilator (``make sim``), 3 s more than before the
-fail counters were saturated in ``fails``. The longest runs are ``fails``
-with 79,259 cycles (88 us at 1.111 ns), ``refuse`` with 65,641 and ``regs``
-with 34,335. In release 1.2 they simulated 151,664 cycles in about 10 s. In
-release 1.0 the tests of lock count 0, the stalled stream, the last flags
-and the counters at reset added 11.9% to the 123,458 cycles of the runs
-before them.
+fail counters were saturated in ``fails``. The start-level tests of
+``credits`` and the reset read of ``LOOP_STATUS`` in ``regs`` added 1,970 of
+them. The longest runs are ``fails`` with 79,259 cycles (88 us at
+1.111 ns), ``refuse`` with 65,641 and ``regs`` with 34,389. In release 1.2
+they simulated 151,664 cycles in about 10 s. In release 1.0 the tests of
+lock count 0, the stalled stream, the last flags and the counters at reset
+added 11.9% to the 123,458 cycles of the runs before them.
 
 
 Running
@@ -854,9 +859,12 @@ element 4 of the slice BIST taken as ascending          ``bist_       the banks 
 ======================================================  ============  ==============================================
 
 ``make test-mutants-3`` first runs ``make sim``. It then builds each of the
-five on a copy of the RTL under ``build/mutants/``, changed by sed in every
-instance of its module, and requires its run to end in BENCH FAIL with an
-error that names the check. It passed in 19 minutes.
+five, and the four of the slice's draw below, on a copy of the RTL under
+``build/mutants/``, changed by sed in every instance of its module, and
+requires its run to end in BENCH FAIL with an error that names the check.
+With the five it passed in 19 minutes. The four of the slice were run alone,
+with the target's own commands, and each failed with the error given below
+in about 2.5 minutes. The whole target has not been run with all nine.
 
 The fifth survivor inverts bit 1 of the constant 4 in the slice BIST's test
 for a descending element, so that element 4 (down r1, w0) runs upward and
@@ -875,6 +883,73 @@ staging bank B held high, which only adds reads of that bank, and the
 staging-empty term of the BIST start rule held at 1. No run yet starts BIST
 with words held in an open staging bank while the buffers are empty.
 
+The slice's check with ``--seed 3`` draws its own mutants and places each in
+all four slice instances. On the bench before the tests below it caught 24 of
+30 in the all-module half, two short of the bar. Two of its survivors, and
+one of the control half, lay in the start condition of the vector pointer, which is prepared a cycle
+ahead for every occupancy that the cycle can leave (*Slice Compare and
+Vector Buffer*, section Pointer and state). The runs had met that condition
+only with the buffer above ``START_LEVEL`` or with the vector marked last in
+it. At the end of ``credits`` the first slice meets that boundary on a
+steady clock of 8.0 samples and with the stream still, so that the occupancy
+at each match is known. Staging hands a bank on only when it is
+full or holds the last word, so the buffer holds 64 vectors of a pattern of
+72.
+
+=================================================  ==========================================================
+case                                               required
+=================================================  ==========================================================
+64 vectors, ``START_LEVEL`` 65, a match            refused: ARMED with 64 vectors, nothing compared
+``START_LEVEL`` written to 64, a match             taken: 64 compares, ``VECTOR_INDEX`` 64, then the
+                                                   underrun
+``START_LEVEL`` 48, ``ARM`` in RUN in a window     ARMED with 33 to 47 vectors and no underrun, although
+that retires one vector while none is written      every DUT cycle after the ``ARM`` carries the match word
+=================================================  ==========================================================
+
+The ``ARM`` is launched 24 cycles after the window of the match and given to
+the model 5 cycles after its launch, in the window in which the slice takes
+it, so ``COMPARE_COUNT`` and ``VECTOR_INDEX`` are also compared with the
+model there. Both patterns are then completed and checked against the model
+like every other. These tests add 1,916 cycles to ``credits``.
+
+==========================================================  ===========  ===============================================
+mutant                                                      run          first error
+==========================================================  ===========  ===============================================
+bit 4 of the occupancy stuck at 1 in the pointer's start    ``credits``  ``SLICE_STATUS`` 0x00000015 after ``ARM`` in
+test for a window that retires one vector, which takes the               RUN below ``START_LEVEL``, the slice having
+occupancy left by such a window as 16 higher where that                  started again and underrun
+bit is 0
+the case item of a window that writes one vector and        ``credits``  ``SLICE_STATUS`` with 64 vectors at
+retires two stuck at 1, which compares a still buffer one                ``START_LEVEL`` 64 reads 0x00004005, nothing
+below its occupancy                                                      compared
+the case item of a window that retires two vectors          ``credits``  the same
+inverted (control half), which compares it two below
+bit 1 of the reset value of the phase error in              ``regs``     ``LOOP_STATUS`` reads 0x00020800 after reset
+``LOOP_STATUS`` inverted
+==========================================================  ===========  ===============================================
+
+With these tests the slice's check with ``--seed 3`` caught 27 of 30 in the
+all-module half and 19 of 20 in control logic, each over its bar, in a
+partial run of the check alone (``--only mutants``). The top's check, run
+the same way with these tests, still caught 30 of 30 and 18 of 20. Three
+all-module survivors of the slice are left, and no test has been written
+for them.
+
+* The saturation test of the zero-edge half of ``SLIP_COUNT`` held true,
+  which shows only after 65,536 windows with no DUT edge.
+* Bit 0 of the phase detector's distance from the last edge stuck at 1,
+  which moves the half-period bound of a predicted lane by 1/256 sample. It
+  shows only at a missing edge whose lane is predicted exactly half a period
+  after the last measured edge.
+* The edge finder's second edge taken at sample 6 where it lies at sample 7,
+  which moves the same distance by one sample. It shows only when the clock
+  stops after a two-edge window whose second edge lies at sample 7, with a
+  lane predicted within a sample of the half-period bound.
+
+The control survivor holds bit 1 of the slice BIST's address at 1 in the idle
+cycle after each element, so that every element after the first skips two
+words. It has not been examined further.
+
 
 Limits
 ======
@@ -884,8 +959,9 @@ Limits
   latency of the slices, or of the register path to the loop, shows as lane
   and lock-time mismatches rather than as a wrong compare.
 * The top model's staging and credit timing is approximate, so the exact
-  start of a pattern at the start level is not checked in the top bench. The
-  slice back end's unit bench covers it. An underrun is checked in the
+  start of a pattern at the start level is checked only with the stream
+  still (`Draw with seed 3`_), not while vectors arrive. The slice back end's
+  unit bench covers the rest. An underrun is checked in the
   ``credits`` run once the stream has stopped and the buffers are still.
 * ``pe_fail_o`` is checked per bit over the pattern, not cycle by cycle.
 * Planned pins and the loop boundaries rely on the model predicting each
