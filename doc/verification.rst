@@ -862,9 +862,8 @@ element 4 of the slice BIST taken as ascending          ``bist_       the banks 
 five, and the four of the slice's draw below, on a copy of the RTL under
 ``build/mutants/``, changed by sed in every instance of its module, and
 requires its run to end in BENCH FAIL with an error that names the check.
-With the five it passed in 19 minutes. The four of the slice were run alone,
-with the target's own commands, and each failed with the error given below
-in about 2.5 minutes. The whole target has not been run with all nine.
+With all nine it passed in 29 minutes at commit d88d621, on a loaded
+machine.
 
 The fifth survivor inverts bit 1 of the constant 4 in the slice BIST's test
 for a descending element, so that element 4 (down r1, w0) runs upward and
@@ -875,13 +874,19 @@ therefore also gives each slice's fault-free bank a coupling fault that only
 a descending element 4 finds (`Stuck cells`_). On the mutant those four
 banks pass, and the run fails with ``macros 0x669 failed, 0xff9 expected``.
 
-With these tests sign-off's check with ``--seed 3`` caught 30 of 30 in the
-all-module half and 18 of 20 in control logic, with the default draw 28 of
-30 and 18 of 20, and with ``--seed 2`` 28 of 30 and 16 of 20, each over its
-bar. The two control survivors of ``--seed 3`` are the chip enable of
-staging bank B held high, which only adds reads of that bank, and the
-staging-empty term of the BIST start rule held at 1. No run yet starts BIST
-with words held in an open staging bank while the buffers are empty.
+With these tests, and those of the slice's draw below, sign-off's check of
+the top at commit d88d621 caught 30 of 30 in the all-module half and 17 of
+20 in control logic with ``--seed 3``, 28 of 30 and 18 of 20 with the
+default draw, and 28 of 30 and 16 of 20 with ``--seed 2``, each over its
+bar. The control survivors of ``--seed 3`` are the chip enable of staging
+bank B held high, which only adds reads of that bank, the staging-empty term
+of the BIST start rule held at 1, and the distribution's test for at least
+one enabled slice held at 1. No run yet starts BIST with words held in an
+open staging bank while the buffers are empty, or offers a word with every
+slice disabled. The same seed does not always draw the same control half:
+an earlier run on the same sources drew an inverted address term of the
+log's BIST engine in place of the distribution's term, caught it, and read
+18 of 20.
 
 The slice's check with ``--seed 3`` draws its own mutants and places each in
 all four slice instances. On the bench before the tests below it caught 24 of
@@ -929,9 +934,10 @@ bit 1 of the reset value of the phase error in              ``regs``     ``LOOP_
 ==========================================================  ===========  ===============================================
 
 With these tests the slice's check with ``--seed 3`` caught 27 of 30 in the
-all-module half and 19 of 20 in control logic, each over its bar, in a
-partial run of the check alone (``--only mutants``). The top's check, run
-the same way with these tests, still caught 30 of 30 and 18 of 20. Three
+all-module half and 19 of 20 in control logic, each over its bar, at commit
+d88d621 (``--only lock,design,bench,coverage,mutants``), with 30 of 30 and
+20 of 20 with the default draw and 28 of 30 and 18 of 20 with
+``--seed 2``. Three
 all-module survivors of the slice are left, and no test has been written
 for them.
 
