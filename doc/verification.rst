@@ -609,10 +609,10 @@ expect (*Vanern-TSEQ Specification*, section Release 1.3). The sign-off
 design check allows at most twelve runs, so ``regs`` ends with the re-arm
 tests and ``refuse`` with the BIST interrupt tests. Each part starts from all
 three resets and can also be run alone, as ``+test=rearm`` and
-``+test=bist_irq``. The testbench,
-the reference model and the run list of 1.3 are part of the patch in ``eco/``
-(``designs/tseq_top_1_3.json``), so that ``make sim`` still runs the 1.2
-bench. ``make r13-sim`` runs the 1.3 bench on the patched RTL.
+``+test=bist_irq``. At commit 3aa713d the testbench, the reference model
+and the run list of 1.3 were part of the patch, and ``make r13-sim`` ran
+them on the patched RTL. From release 2.0 on they are the mainline's, and
+``make sim`` runs them.
 
 ==============  ===========================================================  ===========================
 part            stimulus and checks                                          covers
@@ -641,8 +641,8 @@ part            stimulus and checks                                          cov
 its W1C, ``bist`` and ``refuse`` require a refused start to set bit 2 and
 not bit 4, and ``regs`` reads ``IRQ_ENABLE`` back as 0x1F. The ``ID`` and
 IDCODE checks of ``regs``, ``resets``, ``bist`` and ``bist_irq`` compare
-each field with the 1.3 values of the specification (0x7E510103 and
-0x47E51001), not with the package.
+each field with the values of the specification, not with the package: in
+release 2.0 0x7E510200 and 0x57E51001 (1.3: 0x7E510103 and 0x47E51001).
 
 The ``rearm`` sweep does not need to know in which cycle the event falls.
 Across the sweep the compare count and the slice's error flag order the
@@ -655,14 +655,14 @@ finds the last cycle at offset 2560 and the four-state simulator at 2559
 (``+verbose``).
 
 
-All twelve runs of the 1.3 bench pass on the patched RTL in Verilator (``make
-r13-sim``) and in the four-state simulator, and six of them fail on the 1.2
-RTL (run 024). The sign-off bench, gate-level and mutant checks of both 1.3
+All twelve runs of the 1.3 bench passed on the patched RTL in Verilator
+(``make r13-sim`` at 3aa713d) and in the four-state simulator, and six of
+them fail on the 1.2 RTL (run 024). The sign-off bench, gate-level and mutant checks of both 1.3
 configurations run the same twelve runs on the patched RTL and on the 1.3
 netlists. Fourteen hand mutants of the new logic, one line each, were all
 caught (run 024).
 
-``make test-metal`` runs ``refuse`` at gate level in the four-state simulator
+At commit 3aa713d, ``make test-metal`` runs ``refuse`` at gate level in the four-state simulator
 on the 1.3 netlists of both levels, and on a copy of the top's netlist with
 the W1C clear term of ``IRQ_STATUS`` bit 4 left on its cluster's tie. The
 first must pass and the second fail, which it does on the W1C of bits 3:0
