@@ -84,7 +84,9 @@ core side. An access whose address lies in 0x0100 to 0x13FF (a core target)
 is also held back while the core is in reset.
 
 A write with ``axi_wstrb_i`` not 0xF is accepted, changes nothing and is
-answered with SLVERR, whatever its address. It never reaches the bridge.
+answered with SLVERR, whatever its address. It never reaches the bridge, but
+to a core target it is held back like any other access while the core is in
+reset, and answered once the core has left reset.
 Unmapped addresses are answered by the slave itself with SLVERR and read data
 0. Offsets 0x10 to 0xFC of the AXI-side window hold no register and answer
 OKAY with read data 0.
@@ -114,10 +116,10 @@ answer registered by the bridge (edge A)            any edge after E+1
 slave idle after the response handshake (edge R)    R, next access chosen at R+2
 ==================================================  ==============================================
 
-A core register that answers in the cycle after ``creq_valid_o`` (answer
-registered at E+3) gives a read in two ``axi_clk`` cycles from E. A slice
-answers 1 to 4 cycles after its request, plus any register stage that the top
-adds on the way back.
+A core register answers two cycles after ``creq_valid_o`` (answer registered
+at E+4) and a log read three (E+5), so both respond at E+6, three ``axi_clk``
+cycles after E. A slice answers 1 to 4 cycles after its request, plus any
+register stage that the top adds on the way back.
 
 ``axi_irq_o`` is registered on ``axi_clk`` from ``irq_status_i`` and
 ``IRQ_ENABLE``, so it follows ``IRQ_STATUS`` at the first ``axi_clk`` edge
@@ -407,7 +409,8 @@ each TMS value stands for one ``tck`` cycle.
 ==============  ==================================================================
 sequence        TMS, one value a cycle
 ==============  ==================================================================
-reset           ``tap_trst_n`` low, or 1 1 1 1 1, then 0 into Run-Test/Idle
+reset           ``tap_trst_n`` low and released with TMS 1, or 1 1 1 1 1, then 0
+                into Run-Test/Idle
 IR scan         1 1 0 0 to Shift-IR, 4 shifts with TMS 0 0 0 1 and the
                 instruction on TDI (bit 0 first), then 1 to Update-IR and 0
 DR scan of n    1 0 0 to Shift-DR, n shifts with TMS 1 on the last and the data
@@ -425,8 +428,7 @@ Scan mode is entered and left as follows.
 2. Hold ``rst_n`` and ``axi_aresetn`` low for at least 4 cycles and release
    them. The reset synchronizers are kept off the chains, so they must hold
    the logic out of reset before capture.
-3. Release ``tap_trst_n``, or reset the TAP by TMS, and enter
-   Run-Test/Idle.
+3. Reset the TAP by the reset sequence above, which ends in Run-Test/Idle.
 4. IR scan 1001 (SCAN).
 5. DR scan of 1 bit with TDI 1. ``scan_mode`` is 1 from the falling edge of
    ``tck`` in Update-DR. A second such scan captures it, and bit 0 reads 1.
@@ -443,8 +445,8 @@ Scan mode is entered and left as follows.
 The memory BIST is run and read as follows.
 
 1. Leave the core out of reset (``BRIDGE_STATUS`` bit 0 reads 0), with no
-   pattern running, staging and the slices' buffers empty and every record
-   read, as the start conditions require (see `Interface Specification
+   pattern running, staging and the enabled slices' buffers empty and every
+   record read, as the start conditions require (see `Interface Specification
    <interface.html>`__, section Memory BIST).
 2. IR scan 1000 (MBIST).
 3. DR scan of 32 bits with 0x00000001. The update sends a start, and the

@@ -150,13 +150,17 @@ reset            requirement
                  with ``clk`` running, so that the slices see it
 ``axi_aresetn``  asynchronous assertion, held low for at least 4 ``axi_aclk``
                  cycles with ``axi_aclk`` running
-``tap_trst_n``   asynchronous, any pulse width, or five ``tck`` cycles
-                 with ``tap_tms_i`` high
+``tap_trst_n``   asynchronous, any pulse width, released with ``tap_tms_i``
+                 high, or five ``tck`` cycles with ``tap_tms_i`` high
 ===============  ==================================================================
 
 At power-up all three resets are asserted while the supply and the clocks
-come up. Each reset is released synchronously inside the block, so the chip
-may then release them in any order. The AXI-side registers are usable once
+come up. ``rst_n`` and ``axi_aresetn`` are released synchronously inside the
+block, and ``tap_trst_n`` rises with ``tap_tms_i`` high, so the chip may
+release the three in any order. The TAP's release is not synchronized. A
+release near a rising edge of ``tck`` with TMS 0 can leave the controller's
+state bits apart, while with TMS 1, as IEEE 1149.1 asks, every state bit
+stays in Test-Logic-Reset. The AXI-side registers are usable once
 ``axi_aresetn`` is released, and the core registers once ``BRIDGE_STATUS``
 bit 0 reads 0. An access to a core register before that waits and is not
 refused.

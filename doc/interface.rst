@@ -8,9 +8,9 @@ Software and the chip see Vanern-TSEQ through the ports and registers of
 is 0 to 7 with 0 the earliest, and strobe s is 0 for strobe A and 1 for strobe
 B. Values in hexadecimal carry a ``0x`` prefix. The design itself is described
 in `Vanern-TSEQ Specification <plan.html>`__. This document describes release
-1.3. Where release 1.2 differs, its value or behavior is given beside that of
-1.3, and the values in which earlier releases differ are listed in `Earlier
-releases`_.
+2.0. Where release 1.3 or 1.2 differs, its value or behavior is given beside
+that of 2.0, and the values in which earlier releases differ are listed in
+`Earlier releases`_.
 
 
 Ports of tseq_top
@@ -355,8 +355,9 @@ offset  name              access  reset   fields
 
 After reset ``STATUS`` shows staging empty and the handed-over bank released.
 
-``IRQ_STATUS`` bit 1 is set when ``evt_error_o`` of any enabled slice rises,
-and bit 3 when any record is dropped. Bit 4 is set when a BIST run ends with
+``IRQ_STATUS`` bit 1 is set when ``evt_error_o`` of any enabled slice rises.
+Enabling a slice whose ``evt_error_o`` is already high sets nothing. Bit 3 is
+set when any record is dropped. Bit 4 is set when a BIST run ends with
 every engine done, in the cycle in which ``BIST_STATUS`` bit 24 falls, whether
 the macros passed or not. A run stopped by ``rst_n`` does not end and sets
 nothing. ``LOG_DROP<k>`` counts the records of
@@ -384,10 +385,11 @@ Slice k's registers are at 0x1000 + 0x100k + offset.
 offset  name                 access  reset       fields
 ======  ===================  ======  ==========  ======================================================
 0x00    ``SLICE_CTRL``       W                   0 ARM, 1 DISARM, 2 CLEAR_COUNTS (write 1 to act)
-0x04    ``SLICE_STATUS``     R/W1C   0           1:0 state, 2 locked, 3 done, 4 underrun (W1C),
-                                                 5 lock lost while running (W1C), 17:8 occupancy.
-                                                 ``ARM`` also clears bits 4 and 5 (not in
-                                                 release 1.2)
+0x04    ``SLICE_STATUS``     R/W1C   0           1:0 state, 2 locked (the loop's lock state, which
+                                                 ``pe_lock_o`` shows one cycle later), 3 done,
+                                                 4 underrun (W1C), 5 lock lost while running
+                                                 (W1C), 17:8 occupancy. ``ARM`` also clears bits
+                                                 4 and 5 (not in release 1.2)
 0x08    ``MATCH_WORD``       RW      0           15:0 expected strobe-A value of pin p at bit p
 0x0C    ``MATCH_MASK``       RW      0           15:0 1 = pin ignored in the match
 0x10    ``START_LEVEL``      RW      248         8:0 occupancy at which a match is accepted
@@ -401,13 +403,14 @@ offset  name                 access  reset       fields
                                                  bits 4p+3:4p, signed samples
 0x24    ``DESKEW_HI``        RW      0           pins 8 to 15, pin p at bits 4(p-8)+3:4(p-8)
 0x28    ``LOOP_STATUS``      R       0x800       11:0 current rate word, 31:16 phase error of
-                                                 the last window with an edge (1/256 sample)
+                                                 the last window that made a decision (1/256
+                                                 sample)
 0x2C    ``COMPARE_COUNT``    R       0           31:0 DUT cycles compared, wraps
 0x30    ``SLIP_COUNT``       R       0           15:0 windows with no DUT edge while locked,
                                                  31:16 windows with two, each saturating
 0x34    ``RECORD_COUNT``     R       0           31:0 fail records made, wraps
 0x38    ``VECTOR_INDEX``     R       0           28:0 index of the next vector to compare
-0x3C    ``LOCK_STATS``       R       0           15:0 lock losses, 31:16 matches accepted, each
+0x3C    ``LOCK_STATS``       R       0           15:0 lock losses, 31:16 entries to RUN, each
                                                  saturating
 0x40    ``FAIL_COUNT<j>``    R       0           j = 0 to 15 at offset 0x40 + 4j: 15:0 pin-strobe 2j,
                                                  31:16 pin-strobe 2j+1, 16 bits saturating
@@ -424,22 +427,25 @@ condition.
 
 ``ARM`` moves the slice to ARMED from any state and clears done and the
 underrun and lock-lost flags (release 1.2: done alone). ``DISARM`` moves it
-to IDLE. Neither empties the buffer or moves the pointer.
+to IDLE. Neither empties the buffer or moves the pointer, so vectors left by
+an abandoned pattern are compared first by the next pattern. Only ``rst_n``
+empties the buffer.
 ``CLEAR_COUNTS`` clears the fail counters and ``COMPARE_COUNT``,
 ``SLIP_COUNT``, ``RECORD_COUNT`` and ``LOCK_STATS``. The deskew is added to
 both strobe offsets of its pin. Pin-strobe 2p+s is pin p, strobe s.
 
 ``LOCK_STATS`` holds two counts of a slice's tracking. Bits 15:0 count lock
 losses, the windows in which the lock falls while the slice is ARMED or in
-RUN. Bits 31:16 count the matches accepted, which are the entries to RUN. Both
-fields are taken at P7, from the lock bit that each window carries to the
-vector pointer and the state in which the pointer takes that window. A
-pattern that loses lock once in RUN and then realigns reads 1 lock loss and
-2 matches. Each field stops at 0xFFFF. ``CLEAR_COUNTS`` and reset clear both
-fields, and a clear in the cycle of a lock fall or a match wins (see
-`Concurrent requests`_). A pattern that ends cleanly, with the DUT clock
-stopping after the last vector, reads 0 lock losses and 1 match, because the
-slice is IDLE by the window in which the missing edge is found.
+RUN. Bits 31:16 count the entries to RUN. A match that the compare of lane 1
+or a command in its cycle keeps out of RUN is not counted. Both fields are
+taken at P7, from the lock bit that each window carries to the vector pointer
+and the state in which the pointer takes that window. A pattern that loses
+lock once in RUN and then realigns reads 1 lock loss and 2 entries. Each
+field stops at 0xFFFF. ``CLEAR_COUNTS`` and reset clear both fields, and a
+clear in the cycle of a lock fall or an entry wins (see `Concurrent
+requests`_). A pattern that ends cleanly, with the DUT clock stopping after
+the last vector, reads 0 lock losses and 1 entry, because the slice is IDLE
+by the window in which the missing edge is found.
 
 
 Log hand-over and pattern done
@@ -451,14 +457,15 @@ and already released.
 
 Pattern done is the condition that at least one slice is enabled, every
 enabled slice asserts ``evt_done_o``, and every record queue and the merge are
-empty. When it rises and the handed-over bank is released, the banks swap in
-that cycle: the logging bank is handed over, ``LOG_COUNT`` and ``LOG_DROP<k>``
-take its record and drop counts, it is marked not released, and the other
-bank starts logging from 0. ``IRQ_STATUS`` bit 0 is then set. When the
-condition rises and the handed-over bank has not been released, ``STATUS``
-bit 12 is set and logging continues in the current bank. The swap, the new
-counts and the interrupt then follow in the cycle after ``LOG_RELEASE`` is
-written.
+empty. A disabled slice's records are still logged, and its record queue
+counts in the condition. When the condition rises and the handed-over bank is
+released, the banks swap in that cycle: the logging bank is handed over,
+``LOG_COUNT`` and ``LOG_DROP<k>`` take its record and drop counts, it is
+marked not released, and the other bank starts logging from 0. ``IRQ_STATUS``
+bit 0 is then set. When the condition rises and the handed-over bank has not
+been released, ``STATUS`` bit 12 is set and logging continues in the current
+bank. The swap, the new counts and the interrupt then follow in the cycle
+after ``LOG_RELEASE`` is written.
 
 With the bank released, ``IRQ_STATUS`` bit 0 reads 1 four cycles after
 ``evt_done_o`` of the last slice to finish rises, when its last record was
@@ -471,6 +478,10 @@ interrupt, then writes ``LOG_RELEASE``. A write to ``LOG_RELEASE`` with no
 pattern done pending marks the handed-over bank released and does nothing
 else. Software should release the bank before it arms the next pattern, so
 that the records of two patterns are not logged into one bank.
+
+Software arms every enabled slice before the DUT can show the match word,
+because a slice not yet armed still asserts ``evt_done_o`` of the pattern
+before, and pattern done can then rise early.
 
 Reads of the log window return the handed-over bank. A record at or above
 ``LOG_COUNT`` returns whatever the bank holds at that address.
@@ -495,11 +506,12 @@ A start that fails this check is refused. It sets ``BIST_STATUS`` bit 25,
 ``IRQ_STATUS`` bit 2 and the refused bit of the TAP's MBIST register, and
 changes nothing else. An accepted start clears the refused flag and all done
 and fail bits, and runs March C- on all 12 macros at once, including those of
-disabled slices. While BIST runs, ``vs_ready_o`` is low, every access to the
-log window is answered with SLVERR, and a record that reaches the log is
-dropped and counted. The test ends within 5,000 core cycles of the start as
-seen by the core, and its end sets ``IRQ_STATUS`` bit 4 (not in release 1.2).
-BIST leaves the macros' contents undefined.
+disabled slices. The test overwrites the vectors that a disabled slice holds.
+While BIST runs, ``vs_ready_o`` is low, every access to the log window is
+answered with SLVERR, and a record that reaches the log is dropped and
+counted. The test ends within 5,000 core cycles of the start as seen by the
+core, and its end sets ``IRQ_STATUS`` bit 4 (not in release 1.2). BIST leaves
+the macros' contents undefined.
 
 
 AXI4-Lite slave
@@ -566,7 +578,8 @@ by a few ``tck`` cycles and can mix old and new bits just after a change.
 Software polls until bit 24 is 0 and then captures once more. An update with
 both bits 0 and 1 set clears the flag first and then requests the start. Each
 update requests at most one start, and an update that arrives while the
-previous one is still crossing to the core is dropped. The update takes bits
+previous one is still crossing to the core is dropped. An update with bits
+1:0 at 0 sends nothing and leaves the handshake free. The update takes bits
 1:0 as they stand in the shift register, so a scan must shift all 32 bits, or
 the captured fail bits of macros 0 and 1 are sent as a command.
 
@@ -585,9 +598,9 @@ beside it, so that a change in the metal layers alone can set the bit.
 ===========  ======  ===================  ==========================================
 register     bits    field                value in the block
 ===========  ======  ===================  ==========================================
-``ID``       15:8    major revision       1
-``ID``       7:0     minor revision       3 (release 1.2: 2)
-IDCODE       31:28   version              4 (release 1.2: 3)
+``ID``       15:8    major revision       2 (release 1.3 and 1.2: 1)
+``ID``       7:0     minor revision       0 (release 1.3: 3, 1.2: 2)
+IDCODE       31:28   version              5 (release 1.3: 4, 1.2: 3)
 IDCODE       11:1    manufacturer         0x000, set at chip integration by a
                                           metal-only change (*Integration Notes*,
                                           section Revision cells)
@@ -687,14 +700,14 @@ accept both.
      - ``DISARM`` wins. The slice enters IDLE, and done and the flags are
        not cleared.
    * - ``CLEAR_COUNTS`` in the cycle of a compare, a lock fall or an
-       accepted match
+       entry to RUN
      - The counters read 0 after the write. That compare, lock fall or
-       match is not counted.
+       entry is not counted.
    * - W1C of a status bit in the cycle in which it is set again,
        ``IRQ_STATUS`` bit 4 at the end of a BIST run included
      - The bit stays set.
-   * - BIST start during a pattern, with accepted vectors, with unread
-       records or with pattern done pending
+   * - BIST start during a pattern, with accepted vectors in staging or in
+       an enabled slice, with unread records or with pattern done pending
      - Refused and flagged, nothing else changes.
    * - BIST start while BIST runs
      - Refused and flagged. The running test continues.

@@ -101,8 +101,8 @@ them. Every crossing between ``tck`` and the core uses a two-flop synchronizer
 reset             domain        behavior
 ================  ============  ===============================================================
 ``rst_n``         ``clk``       asserted asynchronously, released synchronously by
-                                ``tseq_reset_sync`` in the top. The slices get it one flop
-                                stage later as a synchronous reset
+                                ``tseq_reset_sync`` in the top. The slices get it two flop
+                                stages later as a synchronous reset
 ``axi_aresetn``   ``axi_clk``   resets the AXI4-Lite slave and the AXI-side registers only,
                                 through its own ``tseq_reset_sync``
 ``tap_trst_n``    ``tck``       resets the TAP asynchronously
@@ -122,8 +122,10 @@ capture     1               0              0                launch-on-capture at
 bist        0               0              1                BIST engines to the macros at 900 MHz
 ==========  ==============  =============  ===============  =====================================
 
-``scan_mode`` is the output of a flop in the TAP's SCAN data register, so the
-test-mode case analysis of the constraints is placed on that flop's output pin.
+``scan_mode`` changes no function, so with ``scan_en_i`` low the logic works
+as in func mode. It is the output of a flop in the TAP's SCAN data register,
+so the test-mode case analysis of the constraints is placed on that flop's
+output pin.
 
 
 Slice
@@ -303,9 +305,9 @@ after another, they would take 642 + 2,562 + 4 x 777 = 6,312 cycles, more
 than the specification allows. The cycle counts are those of the design as
 specified in `Top Datapath <top.html>`__ and `Slice Compare and Vector Buffer
 <slice.html>`__. The testbench's BIST run measures the figure. A start is
-refused while a pattern or any of its data is still in the design
-(*Interface Specification*, section Memory BIST). From release 1.3 the end
-of a run also sets ``IRQ_STATUS`` bit 4 (`Release 1.3`_).
+refused while a pattern runs or its data is still in staging, in an enabled
+slice or in the log (*Interface Specification*, section Memory BIST). From
+release 1.3 the end of a run also sets ``IRQ_STATUS`` bit 4 (`Release 1.3`_).
 
 
 Floorplan
@@ -603,7 +605,7 @@ Release 1.1
 
 Release 1.1 added one slice register, ``LOCK_STATS`` at offset 0x3C, which
 counts the windows in which a slice in ARMED or RUN loses lock and the
-matches that it accepts. Its ``ID`` read 0x7E510101 (minor revision 1) and
+slice's entries to RUN. Its ``ID`` read 0x7E510101 (minor revision 1) and
 its IDCODE carried version 2 (0x27E51001 in the block). The register is
 specified in *Interface Specification*, section Slice registers.
 

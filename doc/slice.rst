@@ -26,8 +26,8 @@ module                   function
 ``tseq_fail_counters``   32 saturating fail counters
 ``tseq_fail_record``     record slots on ``flog_*``
 ``tseq_run_counters``    ``COMPARE_COUNT``, ``SLIP_COUNT``, ``RECORD_COUNT``
-``tseq_lock_stats``      P7: ``LOCK_STATS``, lock losses and matches accepted
-                         (from release 1.1)
+``tseq_lock_stats``      P7: ``LOCK_STATS``, lock losses and entries to RUN (from
+                         release 1.1)
 ``tseq_slice_regs``      ``cfg_*`` port and the slice registers
 ``tseq_slice_bist``      March C- engine for both banks
 =======================  ============================================================
@@ -153,7 +153,8 @@ is the OR of both lanes' fail words.
 
 A lane with a non-zero fail word loads its record slot, {lane, vector index,
 fail word}, and raises its bit of ``flog_valid_o`` for one cycle. A slot holds
-its last record while its valid bit is low.
+its last record while its valid bit is low, and is undefined before its first
+record after reset.
 
 The fail counters and ``COMPARE_COUNT`` take their update at the end of P8,
 and ``RECORD_COUNT`` one cycle later. A fail counter adds 1 or 2, for a fail
@@ -237,7 +238,8 @@ While the test runs, it drives both banks' ports in place of the buffer. The
 pointer, the occupancy and the last flags are not touched, and the banks hold
 the last background afterwards. A vector that arrives during the test is
 counted but its word is lost, and a compare during the test uses test data.
-The top starts the test only with every buffer empty and no pattern running.
+The top starts the test only with every enabled slice's buffer empty and no
+pattern running.
 
 
 Verification

@@ -255,9 +255,11 @@ Memory BIST
 The start request from the TAP is decided one cycle after it reaches the core.
 The stream is held during that cycle, so the check sees any word that was
 accepted in the cycle of the request. Besides the rules in *Interface
-Specification*, section Memory BIST, the check requires the record queues and
-the merge to be empty, which is part of "no unread record remains". A start
-while the test runs is refused.
+Specification*, section Memory BIST, the check requires the slice port
+registers, the record queues and the merge to hold no record, which is part
+of "no unread record remains". A start while the test runs is refused. A
+refused start sets ``BIST_STATUS`` bit 25 at the end of the decision cycle
+and ``IRQ_STATUS`` bit 2 one cycle later.
 
 An accepted start sets ``BIST_STATUS`` bit 24 and sends a one-cycle start to
 both engines and, through the slice port registers, to every slice, enabled
@@ -281,7 +283,9 @@ start, so a unit's done is taken only after it has been seen low since the
 accepted start. Bit 24 falls one cycle after every macro's done bit is set.
 From the start request in the core to bit 24 falling, the test takes 2,566
 cycles, which the log pair sets. Bit 26 of the TAP's status (all passed)
-rises in the cycle in which bit 24 falls.
+rises in the cycle in which bit 24 falls. The cycle in which the done and
+fail bits of the staging pair and of each slice appear during a run is free.
+Bit 24, bit 26 and the end of the run are exact.
 
 In release 1.3 the controller gives the end of a run as a pulse in the last
 cycle of the run, the cycle in which every done bit is set and the run flag
@@ -307,14 +311,14 @@ reset alone        cycle detail
                    ``vs_ready_o``. A word transferred at that edge is lost, as
                    are all words in staging and on their way to the slices,
                    all queued records and a running test, which does not set
-                   ``IRQ_STATUS`` bit 4. The slices enter reset one edge
-                   later, through their reset flop. After release the top
-                   leaves reset two edges later (synchronizer)
-                   and the slices one edge after the top, so the first word
-                   can reach a slice no earlier than five cycles later, when
-                   it is out of reset. The log banks keep their contents, but
-                   the counts restart: bank A logs, bank B is handed over
-                   with 0 records and released.
+                   ``IRQ_STATUS`` bit 4. After release the top leaves reset
+                   two edges later (synchronizer). On entry and on release,
+                   the slices' reset port follows one edge after the top's
+                   flops, and their logic one edge after that, so the first
+                   word can reach a slice no earlier than five cycles later,
+                   when it is out of reset. The log banks keep their
+                   contents, but the counts restart: bank A logs, bank B is
+                   handed over with 0 records and released.
 ``axi_aresetn``    The core domain is not reset. A request already on the
                    core-register bus completes in the core (a write takes
                    effect), and the slave discards the response.

@@ -141,7 +141,7 @@ reason = "asserted asynchronously and released through tseq_reset_sync in the cl
 [[crossing]]
 scheme = "other"
 from = ["tap_trst_n"]
-reason = "IEEE 1149.1 clears the TAP asynchronously into Test-Logic-Reset, which it leaves only on a TMS sequence, so a release near a tck edge changes no state"
+reason = "clears the TAP asynchronously into Test-Logic-Reset, and its release is not synchronized. the chip holds tap_tms_i at 1 while tap_trst_n rises, as IEEE 1149.1 asks, so every state flop stays in Test-Logic-Reset whichever tck edge the release meets"
 
 # bumps at a 50 um pitch over the block, VDD and VSS alternating, each fed at four points along every M9
 # strap under its 16 um pad; the sources lines are written by flow/power_sources.tcl (make power-sources)
