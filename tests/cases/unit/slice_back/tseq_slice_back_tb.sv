@@ -49,6 +49,7 @@ module tseq_slice_back_tb;
   logic [31:0]  record_count;
   logic [28:0]  vector_index;
   logic [511:0] fail_count;
+  logic [31:0]  lock_stats;
   logic         bist_active;
   logic         bist_wr_en;
   logic [6:0]   bist_wr_addr;
@@ -103,6 +104,7 @@ module tseq_slice_back_tb;
     .record_count_o   (record_count),
     .vector_index_o   (vector_index),
     .fail_count_o     (fail_count),
+    .lock_stats_o     (lock_stats),
     .bist_active_i    (bist_active),
     .bist_wr_en_i     (bist_wr_en),
     .bist_wr_addr_i   (bist_wr_addr),
@@ -178,6 +180,17 @@ module tseq_slice_back_tb;
   int m_slip_two = 0;
   int m_record_total = 0;
   int m_fail_count [32] = '{default: 0};
+  int m_lock_losses = 0;
+  int m_matches = 0;
+  bit m_locked_before = 0;
+
+  // lock fall and entry to RUN per window, counted at its P7
+  typedef struct {
+    bit lock_fall;
+    bit run_entry;
+  } stats_t;
+
+  stats_t stats_at [int];
 
   // called before this negedge's send, so every vector sent so far is written
   // by the time the window reaches the pointer
@@ -211,6 +224,8 @@ module tseq_slice_back_tb;
     logic [31:0] words [2];
     int first = 0;
     int last_lane = -1;
+    stats_t stats;
+    int state_before = m_state;
     words[0] = word0;
     words[1] = word1;
     e.credit = 0;
@@ -221,6 +236,8 @@ module tseq_slice_back_tb;
     e.fail0 = 0;
     e.fail1 = 0;
     e.compares = 0;
+    stats.lock_fall = (m_state == ARMED || m_state == RUN) && m_locked_before && !locked;
+    m_locked_before = locked;
     if (m_state == ARMED) begin
       first = edges;
       if (locked && start_ok()) begin
@@ -279,7 +296,9 @@ module tseq_slice_back_tb;
       m_ptr++;
       m_index++;
     end
+    stats.run_entry = state_before == ARMED && m_state == RUN;
     expect_at[n] = e;
+    stats_at[n] = stats;
   endfunction
 
   // commands and windows for the coming negedge
@@ -301,6 +320,14 @@ module tseq_slice_back_tb;
       if (errors < 20) begin
         $display("ERROR neg %0d %s: got %h want %h", neg, what, got, want);
       end
+    end
+  endfunction
+
+  // directed checks print every miss
+  function automatic void expect_value(string what, logic [63:0] got, logic [63:0] want);
+    if (got !== want) begin
+      errors++;
+      $display("ERROR neg %0d %s: got %h want %h", neg, what, got, want);
     end
   endfunction
 
@@ -329,6 +356,7 @@ module tseq_slice_back_tb;
         m_slip_two += int'(slip_two);
       end
       check("slip count", 64'(slip_count), 64'({16'(m_slip_two), 16'(m_slip_zero)}));
+      check("lock stats", 64'(lock_stats), 64'({16'(m_matches), 16'(m_lock_losses)}));
       credits += vec_credit;
       check("conservation", 64'(credits + occupancy + dut.u_buffer.vec_valid_q), 64'd256);
       if (expect_at.exists(neg - 3)) begin
@@ -383,6 +411,28 @@ module tseq_slice_back_tb;
     end
     if (next_arm && !next_disarm) begin
       m_done = 0;
+      m_underrun = 0;
+      m_lock_lost = 0;
+    end
+
+    // the previous window's P7 meets this cycle's commands. A clear drops its
+    // events, and an arm or disarm keeps the slice out of RUN
+    if (stats_at.exists(neg - 1)) begin
+      if (next_clear_counts) begin
+        m_lock_losses = 0;
+        m_matches = 0;
+      end else begin
+        if (stats_at[neg - 1].lock_fall && m_lock_losses < 65535) begin
+          m_lock_losses++;
+        end
+        if (stats_at[neg - 1].run_entry && !next_arm && !next_disarm && m_matches < 65535) begin
+          m_matches++;
+        end
+      end
+      stats_at.delete(neg - 1);
+    end else if (next_clear_counts) begin
+      m_lock_losses = 0;
+      m_matches = 0;
     end
     if (next_clear_underrun) begin
       m_underrun = 0;
@@ -709,6 +759,46 @@ module tseq_slice_back_tb;
     run_until_idle(1, 100);
     expect_model("disarm and re-arm");
 
+    // counter clear one cycle before, in and after the P7 of an accepted match
+    match_word = 16'hBEEF;
+    start_level = 9'd0;
+    for (int offset = -1; offset <= 1; offset++) begin
+      @(posedge clk);
+      next_clear_counts = 1;
+      queue_pattern(20, 1);
+      wait_filled(20);
+      do_arm();
+      idle(2);
+      window(1, 1, 0);
+      next_clear_counts = offset == -1;
+      window(1);
+      next_clear_counts = offset == 0;
+      window(1);
+      next_clear_counts = offset == 1;
+      run_until_idle(1, 100);
+      expect_value($sformatf("lock stats, clear at match P7 %0d", offset), 64'(lock_stats), offset < 0 ? 64'h0001_0000 : 64'h0);
+      expect_model($sformatf("clear at match P7 %0d", offset));
+    end
+
+    // match counted from the cycle after its P7
+    @(posedge clk);
+    next_clear_counts = 1;
+    queue_pattern(20, 1);
+    wait_filled(20);
+    do_arm();
+    idle(2);
+    window(1, 1, 0);
+    window(1);
+    @(negedge clk);
+    expect_value("lock stats in the match P7", 64'(lock_stats), 64'h0);
+    window(1);
+    @(negedge clk);
+    expect_value("lock stats after the match P7", 64'(lock_stats), 64'h0001_0000);
+    run_until_idle(1, 100);
+    expect_model("match counted without a clear");
+    match_word = 16'hA5C3;
+    start_level = 9'd8;
+
     // streaming run past the buffer size, start level 248, random windows
     start_level = 9'd248;
     queue_pattern(700, 1, 5);
@@ -816,18 +906,16 @@ module tseq_slice_back_tb;
     end
     check("bist finds bank 1", 64'(mbist_fail), 64'd2);
 
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
+    if (errors != 0) begin
+      $fatal(1, "BENCH FAIL (%0d errors)", errors);
     end
+    $display("BENCH PASS");
     $finish;
   end
 
   initial begin
     #1000000;
-    $display("BENCH FAIL (watchdog)");
-    $finish;
+    $fatal(1, "BENCH FAIL (watchdog)");
   end
 
 endmodule
