@@ -13,7 +13,7 @@ TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 	global-slice views-slice paths equivalence early early-slice early-top early-placed \
 	route-slice gds-slice route-top gds-top chains clocks power-sources macro-libs signoff-slice signoff-top \
 	check-floorplan check-floorplan-slice check-floorplan-top test-flow \
-	ci-signoff sim sim-900m sim_runs model saturate signoff clean pictures spare-pictures FORCE
+	ci-signoff unit sim sim-900m sim_runs model saturate signoff clean pictures spare-pictures FORCE
 
 all: place-slice place-top
 
@@ -212,7 +212,16 @@ ci-signoff:
 	signoff run signoff/tseq_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice -j $(THREADS)
 	signoff run signoff/tseq_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top -j $(THREADS)
 ci:
-	$(MAKE) VIEWS_STAGE=7_placed ci-signoff global-slice equivalence check-floorplan-slice test-flow early
+	$(MAKE) VIEWS_STAGE=7_placed ci-signoff unit global-slice equivalence check-floorplan-slice test-flow early
+
+# unit benches of the slice and of the top's units, each a script beside its benches
+UNIT_BENCHES := slice_back slice_front top access
+unit:
+	@mkdir -p $(BUILD)
+	@for bench in $(UNIT_BENCHES); do \
+		bash tests/cases/unit/$$bench/run.sh > $(BUILD)/unit_$$bench.log 2>&1 \
+			&& echo "unit $$bench: pass" || { tail -20 $(BUILD)/unit_$$bench.log; echo "unit $$bench: FAIL"; exit 1; }; \
+	done
 
 # room for the testbench, the reference model and sign-off
 # testbench and reference model
