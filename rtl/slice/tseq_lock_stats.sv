@@ -4,34 +4,28 @@ module tseq_lock_stats (
 
   input  logic        locked_i,
   input  logic [1:0]  state_i,
+  input  logic        run_entry_i,
   input  logic        clear_i,
 
   output logic [31:0] stats_o
 );
 
   logic        locked_before;
-  logic        running_before;
   logic [15:0] losses;
   logic [15:0] accepted;
 
   // the lock and the state of the same window, both as the pointer sees them
   logic active;
-  logic running;
   logic lock_fall;
-  logic run_entry;
 
   assign active    = (state_i == tseq_pkg::ST_ARMED) || (state_i == tseq_pkg::ST_RUN);
-  assign running   = state_i == tseq_pkg::ST_RUN;
   assign lock_fall = active & locked_before & ~locked_i;
-  assign run_entry = running & ~running_before;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      locked_before  <= 1'b0;
-      running_before <= 1'b0;
+      locked_before <= 1'b0;
     end else begin
-      locked_before  <= locked_i;
-      running_before <= running;
+      locked_before <= locked_i;
     end
   end
 
@@ -44,7 +38,7 @@ module tseq_lock_stats (
       if (lock_fall && losses != 16'hFFFF) begin
         losses <= losses + 16'd1;
       end
-      if (run_entry && accepted != 16'hFFFF) begin
+      if (run_entry_i && accepted != 16'hFFFF) begin
         accepted <= accepted + 16'd1;
       end
     end

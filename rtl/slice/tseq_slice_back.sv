@@ -123,6 +123,7 @@ module tseq_slice_back (
   logic [7:0]  bank;
   logic [28:0] index0;
   logic [28:0] index1;
+  logic        run_entry;
 
   tseq_vec_pointer u_pointer (
     .clk              (clk),
@@ -150,6 +151,7 @@ module tseq_slice_back (
     .index1_o         (index1),
     .credit_o         (vec_credit_o),
     .state_o          (state_o),
+    .run_entry_o      (run_entry),
     .done_o           (done_o),
     .underrun_o       (underrun_o),
     .lock_lost_o      (lock_lost_o),
@@ -212,12 +214,13 @@ module tseq_slice_back (
   );
 
   tseq_lock_stats u_lock_stats (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .locked_i(match_locked),
-    .state_i (state_o),
-    .clear_i (clear_counts_i),
-    .stats_o (lock_stats_o)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .locked_i   (match_locked),
+    .state_i    (state_o),
+    .run_entry_i(run_entry),
+    .clear_i    (clear_counts_i),
+    .stats_o    (lock_stats_o)
   );
 
   // south port flops

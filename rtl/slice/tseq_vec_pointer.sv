@@ -30,6 +30,7 @@ module tseq_vec_pointer (
   output logic [1:0]  credit_o,
 
   output logic [1:0]  state_o,
+  output logic        run_entry_o,
   output logic        done_o,
   output logic        underrun_o,
   output logic        lock_lost_o,
@@ -314,6 +315,9 @@ module tseq_vec_pointer (
     index0_o <= vector_index;
     index1_o <= need0 ? index_plus1 : vector_index;
   end
+
+  // a match that enters RUN in this window, as the state update below decides it
+  assign run_entry_o    = accept & ~disarm_i & ~arm_i & ~last_hit & ~underrun & ~lock_fail;
 
   assign state_o        = state;
   assign occupancy_o    = occupancy;
