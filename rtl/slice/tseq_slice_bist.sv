@@ -71,7 +71,9 @@ module tseq_slice_bist (
   assign read_expect = (element == 3'd2) | (element == 3'd4);
   assign write_value = (element == 3'd1) | (element == 3'd3);
 
-  // read port, then the write of the same word one cycle later
+  // read port, then the write of the same word one cycle later. a start drops
+  // the read, write and check that the old run has in flight, or its read would
+  // take the place of the first write of element 0
   logic       read_q;
   logic [6:0] read_addr_q;
   logic       read_expect_q;
@@ -79,7 +81,7 @@ module tseq_slice_bist (
   logic       read_value_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || start_q) begin
       read_q <= 1'b0;
     end else begin
       read_q <= issue & (element != 3'd0);
@@ -98,7 +100,7 @@ module tseq_slice_bist (
   logic       write_value_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || start_q) begin
       write_q <= 1'b0;
     end else begin
       write_q <= (issue & (element == 3'd0)) | (read_q & read_writes_q);
@@ -127,7 +129,7 @@ module tseq_slice_bist (
   logic check_expect_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || start_q) begin
       check_q <= 1'b0;
     end else begin
       check_q <= read_q;
