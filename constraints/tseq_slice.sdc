@@ -20,13 +20,19 @@ set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 8.0 [get_clocks clk]
 
 # test mode and scan enable
-# both ports are held per mode: scan_mode_i is 1 in shift and capture, scan_en_i only in shift.
-# the layout flow leaves them free, so that shift paths get hold repair beside the mission paths.
+# scan_mode_i is 1 in shift and capture, and scan_en_i is low outside shift. the layout flow leaves both
+# free, so that shift paths get hold repair beside the mission paths.
 if {!$scan_free} {
     # scan_mode_i is the TAP's SCAN register, static within a mode
     set_case_analysis [expr {$mode in {shift capture} ? 1 : 0}] [get_ports scan_mode_i]
-    # scan_en_i is static within a mode: shift selects the scan inputs, the other modes the data inputs
-    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en_i]
+    # in shift scan_en_i is timed as data, since it falls after the last shift pulse and must settle
+    # before the capture pulse
+    if {$mode ne "shift"} {
+        set_case_analysis 0 [get_ports scan_en_i]
+        # with scan_en_i low the chain inputs reach only unselected scan inputs of the flops, so they are
+        # held too, and their budget from the falling edge applies in shift alone
+        set_case_analysis 0 [get_ports scan_in_i*]
+    }
 }
 
 # drive and load
@@ -77,9 +83,14 @@ set_output_delay {*}$outside -max $north_budget $north_outputs
 set_output_delay {*}$outside -min 0.0 $north_outputs
 
 # scan, north edge
+# the top's lockup latches pass the chain inputs after the falling edge of clk. the layout flow times
+# them from the rising edge at the mission period, which leaves them less than shift mode does.
 set scan_budget [expr {0.4 * $core_period}]
-set scan_inputs [get_ports {scan_mode_i scan_en_i scan_in_i*}]
-set_input_delay {*}$outside -max $scan_budget $scan_inputs
-set_input_delay {*}$outside -min 0.0 $scan_inputs
+set scan_in_edge [expr {$scan_free ? {} : {-clock_fall}}]
+set scan_controls [get_ports {scan_mode_i scan_en_i}]
+set_input_delay {*}$outside -max $scan_budget $scan_controls
+set_input_delay {*}$outside -min 0.0 $scan_controls
+set_input_delay {*}$outside {*}$scan_in_edge -max $scan_budget [get_ports scan_in_i*]
+set_input_delay {*}$outside {*}$scan_in_edge -min 0.0 [get_ports scan_in_i*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out_o*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out_o*]

@@ -44,8 +44,14 @@ if {!$scan_free} {
     # scan_mode is the TAP's SCAN register, which holds its value within a mode; the flop drives QN, so
     # the pin's value is inverted there
     set_case_analysis $scan_mode $scan_mode_pin
-    # scan_en_i is static within a mode: shift selects the scan inputs, the other modes the data inputs
-    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en_i]
+    # scan_en_i is low in func, capture and bist. in shift it is timed as data, since it falls after
+    # the last shift pulse and must settle before the capture pulse
+    if {$mode ne "shift"} {
+        set_case_analysis 0 [get_ports scan_en_i]
+        # with scan_en_i low the chain inputs reach only unselected scan inputs of the flops, so they are
+        # held too, and their budget from the falling edge applies in shift alone
+        set_case_analysis 0 [get_ports scan_in_i*]
+    }
 } else {
     # the layout flow leaves the scan enable free so that the shift paths get hold repair. its setup
     # belongs to shift mode at 10 ns, and is not timed at the func period.
@@ -109,18 +115,25 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] $mission_period
 set_false_path -hold -from [get_ports rst_n]
 
 # jtag, west edge
+# tms and tdi are sampled at the rising edge of tck, so the tester drives them after the falling edge
 set tap_budget [expr {0.4 * $tck_period}]
-set_input_delay {*}$tck_outside -max $tap_budget [get_ports tap_*_i*]
-set_input_delay {*}$tck_outside -min 0.0 [get_ports tap_*_i*]
+set_input_delay {*}$tck_outside -clock_fall -max $tap_budget [get_ports tap_*_i*]
+set_input_delay {*}$tck_outside -clock_fall -min 0.0 [get_ports tap_*_i*]
 set_input_delay {*}$tck_outside -max $tap_budget [get_ports tap_trst_n]
 set_input_delay {*}$tck_outside -min 0.0 [get_ports tap_trst_n]
 set_output_delay {*}$tck_outside -max $tap_budget [get_ports tap_*_o]
 set_output_delay {*}$tck_outside -min 0.0 [get_ports tap_*_o]
 
 # scan, west edge
+# the tester applies scan_in_i after the falling edge of clk and scan_en_i after the rising edge. the
+# layout flow times the chain inputs from the rising edge at the mission period, which leaves them less
+# than shift mode does.
 set scan_budget [expr {0.4 * $core_period}]
-set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en_i scan_in_i*}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en_i scan_in_i*}]
+set scan_in_edge [expr {$scan_free ? {} : {-clock_fall}}]
+set_input_delay {*}$core_outside {*}$scan_in_edge -max $scan_budget [get_ports scan_in_i*]
+set_input_delay {*}$core_outside {*}$scan_in_edge -min 0.0 [get_ports scan_in_i*]
+set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en_i]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en_i]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out_o*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out_o*]
 
