@@ -13,7 +13,7 @@ TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 	global-slice views-slice paths equivalence early early-slice early-top early-placed \
 	route-slice gds-slice route-top gds-top chains clocks power-sources macro-libs signoff-slice signoff-top \
 	check-floorplan check-floorplan-slice check-floorplan-top test-flow \
-	ci-signoff unit sim sim-900m sim_runs model saturate signoff clean pictures spare-pictures FORCE
+	ci-signoff unit test-inputs sim sim-900m sim_runs model saturate signoff clean pictures spare-pictures FORCE
 
 all: place-slice place-top
 
@@ -144,6 +144,17 @@ $(TOP)/reports/chains.tsv: $(TOP)/reports/chains.sum
 		|| (tail -5 $(TOP)/logs/chains.log; exit 1)
 chains: $(TOP)/reports/chains.tsv
 	@grep '^chains:' $(SLICE)/logs/chains.log $(TOP)/logs/chains.log
+
+# setup and hold of the tester's test inputs in shift mode, at both corners, from each level's routed database
+test-inputs: $(SLICE)/13_final.odb $(TOP)/13_final.odb
+	@for level in tseq_slice tseq_top; do for corner in slow fast; do \
+		mkdir -p $(BUILD)/$$level/reports; \
+		LEVEL=$$level BUILD_DIR=$(BUILD)/$$level MODE=shift CORNER=$$corner \
+			REPORT=$(BUILD)/$$level/reports/test_inputs_shift_$$corner.tsv \
+			$(call side_layout,scripts/test_inputs.tcl,$(BUILD)/$$level/logs/test_inputs_$$corner.log) > /dev/null \
+			|| { tail -5 $(BUILD)/$$level/logs/test_inputs_$$corner.log; exit 1; }; \
+		grep '^test inputs:' $(BUILD)/$$level/logs/test_inputs_$$corner.log; \
+	done; done
 
 # insertion delay, skew and hold buffers of each level's routed database
 clocks: $(SLICE)/13_final.odb $(TOP)/13_final.odb
