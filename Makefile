@@ -233,6 +233,12 @@ unit:
 		bash tests/cases/unit/$$bench/run.sh > $(BUILD)/unit_$$bench.log 2>&1 \
 			&& echo "unit $$bench: pass" || { tail -20 $(BUILD)/unit_$$bench.log; echo "unit $$bench: FAIL"; exit 1; }; \
 	done
+	@for bench in back slice; do \
+		top=$$([ $$bench = back ] && echo tseq_slice_back_tb || echo tseq_slice_tb); \
+		$(call simulate,$(BUILD)/slice_back/$$bench.f,$$top,1) > $(BUILD)/unit_four_state_$$bench.log 2>&1 \
+			&& grep -q '^BENCH PASS' $(BUILD)/unit_four_state_$$bench.log && echo "unit slice $$bench, four states: pass" \
+			|| { tail -20 $(BUILD)/unit_four_state_$$bench.log; echo "unit slice $$bench, four states: FAIL"; exit 1; }; \
+	done
 
 # room for the testbench, the reference model and sign-off
 # testbench and reference model

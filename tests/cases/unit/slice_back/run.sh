@@ -16,6 +16,11 @@ back=(rtl/slice/tseq_match.sv rtl/slice/tseq_vec_buffer.sv rtl/slice/tseq_vec_po
 front=(rtl/slice/tseq_edge_finder.sv rtl/slice/tseq_phase_detect.sv rtl/slice/tseq_track_loop.sv
        rtl/slice/tseq_strobe_select.sv rtl/slice/tseq_resampler.sv rtl/slice/tseq_slice_front.sv)
 
+# file lists for the four-state simulator, which make unit runs after these
+printf '%s\n' "${common[@]}" "${back[@]}" tests/cases/unit/slice_back/tseq_slice_back_tb.sv > "$out/back.f"
+printf '%s\n' "${common[@]}" "${front[@]}" "${back[@]}" rtl/slice/tseq_slice_regs.sv rtl/slice/tseq_slice.sv \
+  tests/cases/unit/slice_back/tseq_slice_tb.sv > "$out/slice.f"
+
 verilator --binary --timing --assert -Wno-fatal -j 4 \
   --Mdir "$out/back" --top-module tseq_slice_back_tb \
   "${common[@]}" "${back[@]}" \
