@@ -65,7 +65,8 @@ $(eval $(call stage,tseq_slice,9_cts,flow/clock_tree.tcl,$(SLICE)/8_chains.odb f
 $(eval $(call stage,tseq_slice,10_groute,flow/global_route.tcl,$(SLICE)/9_cts.odb))
 $(eval $(call stage,tseq_slice,11_route,flow/detail_route.tcl,$(SLICE)/10_groute.odb))
 $(eval $(call stage,tseq_slice,12_eco,flow/eco.tcl,$(SLICE)/11_route.odb))
-$(eval $(call stage,tseq_slice,13_final,flow/finish.tcl,$(SLICE)/12_eco.odb))
+$(eval $(call stage,tseq_slice,12_ports,flow/eco_ports.tcl,$(SLICE)/12_eco.odb))
+$(eval $(call stage,tseq_slice,13_final,flow/finish.tcl,$(SLICE)/12_ports.odb))
 
 $(eval $(call stage,tseq_top,1_floorplan,flow/floorplan.tcl,$(TOP)/synth/tseq_top.v $(SLICE)/views/tseq_slice.lef $(SLICE)/views/tseq_slice_slow.lib))
 $(eval $(call stage,tseq_top,2_macros,flow/tseq_top/macros.tcl,$(TOP)/1_floorplan.odb))
@@ -79,7 +80,8 @@ $(eval $(call stage,tseq_top,9_cts,flow/clock_tree.tcl,$(TOP)/8_chains.odb flow/
 $(eval $(call stage,tseq_top,10_groute,flow/global_route.tcl,$(TOP)/9_cts.odb))
 $(eval $(call stage,tseq_top,11_route,flow/detail_route.tcl,$(TOP)/10_groute.odb))
 $(eval $(call stage,tseq_top,12_eco,flow/eco.tcl,$(TOP)/11_route.odb))
-$(eval $(call stage,tseq_top,13_final,flow/finish.tcl,$(TOP)/12_eco.odb))
+$(eval $(call stage,tseq_top,12_ports,flow/eco_ports.tcl,$(TOP)/12_eco.odb))
+$(eval $(call stage,tseq_top,13_final,flow/finish.tcl,$(TOP)/12_ports.odb))
 
 # GDS, merged from the DEF and the cells' layouts with the platform's layer map
 # the SRAM abstracts have no layout, so their cells stay empty.

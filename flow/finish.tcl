@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage $build/12_eco.odb 1 {slow fast} 1
+open_stage $build/12_ports.odb 1 {slow fast} 1
 
 # every free site filled
 filler_placement $filler_cells

@@ -228,4 +228,10 @@ set global_route_adjustment 0.15
 # a little tighter than the flow, so hold is repaired to 8 ps, never at the cost of setup below 15 ps
 set eco_hold_margin 8.0
 set eco_setup_floor 15.0
+# the north inputs' hold read again with the constraints read after extraction, as sign-off reads them.
+# that session still takes one reference register for both corners, where sign-off takes the one nearest
+# the mean at each, and read vs_data_i[137] 0.7 ps above sign-off (run 028), so the margin is 9 ps.
+set eco_port_inputs {vs_* axi_*}
+set eco_port_hold_margin 9.0
+set eco_port_hold_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
