@@ -119,25 +119,31 @@ needs after the pin, so the block drives the output within the period less
 that budget and the 33 ps of uncertainty. Every input is timed as driven by
 ``BUFx4_ASAP7_75t_R`` and every output with a load of 4 fF.
 
-==========================  ============  =================  =================
-ports                       clock         input, max / min   output, max / min
-==========================  ============  =================  =================
-``pe<k>_*``                 ``clk``       720 / 0 ps         720 / 0 ps
-``vs_*``                    ``clk``       500 / 0 ps         500 / 0 ps
-``axi_*``, ``axi_aresetn``  ``axi_aclk``  1,000 / 0 ps       1,000 / 0 ps
-``tap_*``, ``tap_trst_n``   ``tck``       8,000 / 0 ps       8,000 / 0 ps
-``scan_*``                  ``clk``       40% of the         40% of the
-                                          period / 0         period / 0
-``rst_n``                   none          1,111 ps to the    none
-                                          synchronizer
-==========================  ============  =================  =================
+==============================  ============  =================  =================
+ports                           clock         input, max / min   output, max / min
+==============================  ============  =================  =================
+``pe<k>_*``                     ``clk``       720 / 0 ps         720 / 0 ps
+``vs_*``                        ``clk``       500 / 0 ps         500 / 0 ps
+``axi_*``, ``axi_aresetn``      ``axi_aclk``  1,000 / 0 ps       1,000 / 0 ps
+``tap_tms_i``, ``tap_tdi_i``    ``tck`` fall  8,000 / 0 ps       none
+``tap_trst_n``, ``tap_*_o``     ``tck``       8,000 / 0 ps       8,000 / 0 ps
+``scan_in_i``                   ``clk`` fall  40% of the         none
+                                              period / 0
+``scan_en_i``, ``scan_out_o``   ``clk``       40% of the         40% of the
+                                              period / 0         period / 0
+``rst_n``                       none          1,111 ps to the    none
+                                              synchronizer
+==============================  ============  =================  =================
 
 The pe outputs are driven within 358 ps of the edge (1,111 - 720 - 33 ps),
 and the block places its pe port flops beside the pins with no logic between.
 The vector source must offer a word in every cycle to reach the throughput of
 one vector per DUT cycle. ``axi_irq_o`` is an active-high level, registered
-on ``axi_aclk``. The scan budgets are 4,000 ps in shift. ``tap_tdo_o``
-changes on the falling edge of ``tck``.
+on ``axi_aclk``. A clock marked fall counts the input delay from its falling
+edge, since the tester drives TMS and TDI after the falling edge of ``tck``
+and the chain inputs after that of ``clk``. The scan budgets are 4,000 ps in shift, so the
+chain inputs have 1 ns inside the block, ``scan_en_i`` 6 ns, and TMS and TDI
+2 ns. ``tap_tdo_o`` changes on the falling edge of ``tck``.
 
 
 Resets
@@ -227,6 +233,14 @@ port that selects shift while it is high. ``scan_out_o`` is low while
 procedure is given in `Register Access and TAP <access.html>`__, section
 Procedures.
 
+``scan_en_i`` is timed as data in shift, from the rising edge of ``clk`` with
+its 40% budget, at both corners. After the last shift pulse it must have
+settled at the pin 1.39 ns before the first capture pulse reaches the
+registers, a figure that includes the 33 ps of uncertainty (2.0 base, run 028,
+slow corner, ``make test-inputs``). A tester that changes it within its
+4 ns budget after the last shift pulse therefore needs 5.4 ns from that pulse
+to the first capture pulse, which one shift period covers.
+
 =========  =============================================================================
 mode       entry
 =========  =============================================================================
@@ -300,7 +314,7 @@ counted into every arc.
          typical only and is derated by 10%
        * any load or input slew beyond the tables (about 320 ps)
        * at the top, the hold of ``rst_n`` and the setup of ``scan_en_i``,
-         which its constraints do not time in func mode
+         which its constraints time in shift alone
    * - ``<level>.v``
      - both
      - none
@@ -581,6 +595,10 @@ bist
 port budgets outside           unchanged in ns: pin electronics 720 ps, vector stream 500 ps,
                                AXI4-Lite 1,000 ps, JTAG and scan 40% of their period
 ``rst_n``                      1,000 ps to the synchronizer, the ``tck``-``clk`` bounds alike
+test inputs                    TMS, TDI and ``scan_in_i`` timed from the falling edge, and
+                               ``scan_en_i`` timed in shift (the 1.3 constraints timed the
+                               first three from the rising edge and held ``scan_en_i`` in
+                               every mode)
 pe outputs                     driven within 247 ps of the edge (1,000 - 720 - 33 ps)
 slice north ports, inside the  500 ps for the top's side and 400 ps for the slice's; the top's
 top                            side reads at most 439.5 ps on the 2.0 base

@@ -16,54 +16,58 @@ that of 2.0, and the values in which earlier releases differ are listed in
 Ports of tseq_top
 =================
 
-=================  ===  =====  ===========  ========  =====================================================
-port               dir  width  clock        budget    function
-=================  ===  =====  ===========  ========  =====================================================
-``clk``            in   1                             core clock, 900 MHz
-``rst_n``          in   1      async                  core reset, active low
-``axi_aclk``       in   1                             AXI clock, ``clk``/2 with aligned rising edges
-                                                      (the shift clock in scan shift)
-``axi_aresetn``    in   1      async                  AXI reset, active low
-``tck``            in   1                             TAP clock, 50 MHz at most
-``tap_trst_n``     in   1      async                  TAP reset, active low
-``pe<k>_data_i``   in   128    ``clk``      720 ps    slice k samples, pin p sample s at bit 8p+s
-``pe<k>_dclk_i``   in   8      ``clk``      720 ps    slice k DUT clock samples, sample s at bit s
-``pe<k>_fail_o``   out  32     ``clk``      720 ps    slice k fails, bit 2p+s
-``pe<k>_lock_o``   out  1      ``clk``      720 ps    slice k loop locked
-``vs_data_i``      in   256    ``clk``      500 ps    vector word, slice k at bits 64k+63 to 64k
-``vs_last_i``      in   1      ``clk``      500 ps    the word is the last of its pattern
-``vs_valid_i``     in   1      ``clk``      500 ps    a word is offered
-``vs_ready_o``     out  1      ``clk``      500 ps    a word can be accepted
-``axi_awaddr_i``   in   16     ``axi_clk``  1,000 ps  write address (bytes)
-``axi_awvalid_i``  in   1      ``axi_clk``  1,000 ps
-``axi_awready_o``  out  1      ``axi_clk``  1,000 ps
-``axi_wdata_i``    in   32     ``axi_clk``  1,000 ps
-``axi_wstrb_i``    in   4      ``axi_clk``  1,000 ps  must be 0xF (see `AXI4-Lite slave`_)
-``axi_wvalid_i``   in   1      ``axi_clk``  1,000 ps
-``axi_wready_o``   out  1      ``axi_clk``  1,000 ps
-``axi_bresp_o``    out  2      ``axi_clk``  1,000 ps  OKAY (0) or SLVERR (2)
-``axi_bvalid_o``   out  1      ``axi_clk``  1,000 ps
-``axi_bready_i``   in   1      ``axi_clk``  1,000 ps
-``axi_araddr_i``   in   16     ``axi_clk``  1,000 ps  read address (bytes)
-``axi_arvalid_i``  in   1      ``axi_clk``  1,000 ps
-``axi_arready_o``  out  1      ``axi_clk``  1,000 ps
-``axi_rdata_o``    out  32     ``axi_clk``  1,000 ps
-``axi_rresp_o``    out  2      ``axi_clk``  1,000 ps  OKAY (0) or SLVERR (2)
-``axi_rvalid_o``   out  1      ``axi_clk``  1,000 ps
-``axi_rready_i``   in   1      ``axi_clk``  1,000 ps
-``axi_irq_o``      out  1      ``axi_clk``  1,000 ps  interrupt, active high level
-``tap_tms_i``      in   1      ``tck``      40%       test mode select
-``tap_tdi_i``      in   1      ``tck``      40%       test data in
-``tap_tdo_o``      out  1      ``tck``      40%       test data out, changes on the falling edge of ``tck``
-``tap_tdo_oe_o``   out  1      ``tck``      40%       high in Shift-IR and Shift-DR
-``scan_en_i``      in   1      ``clk``      40%       scan shift enable (budget in shift)
-``scan_in_i``      in   32     ``clk``      40%       chain i input
-``scan_out_o``     out  32     ``clk``      40%       chain i output
-=================  ===  =====  ===========  ========  =====================================================
+=================  ===  =====  =============  ========  =====================================================
+port               dir  width  clock          budget    function
+=================  ===  =====  =============  ========  =====================================================
+``clk``            in   1                               core clock, 1.0 GHz (release 1.3: 900 MHz)
+``rst_n``          in   1      async                    core reset, active low
+``axi_aclk``       in   1                               AXI clock, ``clk``/2 with aligned rising edges
+                                                        (the shift clock in scan shift)
+``axi_aresetn``    in   1      async                    AXI reset, active low
+``tck``            in   1                               TAP clock, 50 MHz at most
+``tap_trst_n``     in   1      async                    TAP reset, active low
+``pe<k>_data_i``   in   128    ``clk``        720 ps    slice k samples, pin p sample s at bit 8p+s
+``pe<k>_dclk_i``   in   8      ``clk``        720 ps    slice k DUT clock samples, sample s at bit s
+``pe<k>_fail_o``   out  32     ``clk``        720 ps    slice k fails, bit 2p+s
+``pe<k>_lock_o``   out  1      ``clk``        720 ps    slice k loop locked
+``vs_data_i``      in   256    ``clk``        500 ps    vector word, slice k at bits 64k+63 to 64k
+``vs_last_i``      in   1      ``clk``        500 ps    the word is the last of its pattern
+``vs_valid_i``     in   1      ``clk``        500 ps    a word is offered
+``vs_ready_o``     out  1      ``clk``        500 ps    a word can be accepted
+``axi_awaddr_i``   in   16     ``axi_clk``    1,000 ps  write address (bytes)
+``axi_awvalid_i``  in   1      ``axi_clk``    1,000 ps
+``axi_awready_o``  out  1      ``axi_clk``    1,000 ps
+``axi_wdata_i``    in   32     ``axi_clk``    1,000 ps
+``axi_wstrb_i``    in   4      ``axi_clk``    1,000 ps  must be 0xF (see `AXI4-Lite slave`_)
+``axi_wvalid_i``   in   1      ``axi_clk``    1,000 ps
+``axi_wready_o``   out  1      ``axi_clk``    1,000 ps
+``axi_bresp_o``    out  2      ``axi_clk``    1,000 ps  OKAY (0) or SLVERR (2)
+``axi_bvalid_o``   out  1      ``axi_clk``    1,000 ps
+``axi_bready_i``   in   1      ``axi_clk``    1,000 ps
+``axi_araddr_i``   in   16     ``axi_clk``    1,000 ps  read address (bytes)
+``axi_arvalid_i``  in   1      ``axi_clk``    1,000 ps
+``axi_arready_o``  out  1      ``axi_clk``    1,000 ps
+``axi_rdata_o``    out  32     ``axi_clk``    1,000 ps
+``axi_rresp_o``    out  2      ``axi_clk``    1,000 ps  OKAY (0) or SLVERR (2)
+``axi_rvalid_o``   out  1      ``axi_clk``    1,000 ps
+``axi_rready_i``   in   1      ``axi_clk``    1,000 ps
+``axi_irq_o``      out  1      ``axi_clk``    1,000 ps  interrupt, active high level
+``tap_tms_i``      in   1      ``tck`` fall   40%       test mode select
+``tap_tdi_i``      in   1      ``tck`` fall   40%       test data in
+``tap_tdo_o``      out  1      ``tck``        40%       test data out, changes on the falling edge of ``tck``
+``tap_tdo_oe_o``   out  1      ``tck``        40%       high in Shift-IR and Shift-DR
+``scan_en_i``      in   1      ``clk``        40%       scan shift enable (budget in shift)
+``scan_in_i``      in   32     ``clk`` fall   40%       chain i input
+``scan_out_o``     out  32     ``clk``        40%       chain i output
+=================  ===  =====  =============  ========  =====================================================
 
 k is 0 to 3. The ``pe`` budgets are external delays in the func, capture and
 bist modes, and the ``scan`` budgets apply in shift, against the 10 ns shift
-clock. ``scan_out_o`` is tied low in the RTL and driven by the chains after
+clock. A budget marked fall counts from the falling edge of its clock, which
+leaves 2 ns inside the block for TMS and TDI and 1 ns for the chain inputs.
+The others count from the rising edge. ``scan_en_i`` is timed in shift, and
+*Integration Notes*, section Scan and TAP, gives the time it needs to settle before
+capture. ``scan_out_o`` is tied low in the RTL and driven by the chains after
 scan insertion. Slice k is ``u_slice<k>`` and uses ``pe<k>_*`` and bits 8k+7
 to 8k of ``scan_in_i`` and ``scan_out_o``.
 
@@ -419,8 +423,8 @@ offset  name                 access  reset       fields
 The loop fields are defined in `Tracking Loop <loop.html>`__. The dead band
 is a half-width in 1/8 sample (8 is one sample), the lock and unlock counts
 are consecutive windows inside and outside the dead band (0 acts as 1), and
-the phase and rate gains are 2^-n. With the reset values a clean 900 MHz DUT
-clock holds the loop locked from the 20th cycle after reset. A write that
+the phase and rate gains are 2^-n. With the reset values a clean DUT clock
+at the core clock's frequency holds the loop locked from the 20th cycle after reset. A write that
 changes ``LOOP_RATE`` restarts frequency acquisition from the new value.
 ``START_LEVEL`` values above 256 leave the last vector as the only start
 condition.

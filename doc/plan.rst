@@ -489,8 +489,12 @@ interface           outside          clock               inside
 ==================  ===============  ==================  =======================================
 vector stream       500 ps           1,111 ps            611 ps, port flops at the north edge
 AXI4-Lite           1,000 ps         2,222 ps            1,222 ps
-JTAG                40% of period    20 ns               12 ns (8 ns outside)
-scan                40% of period    10 ns in shift      6 ns (4 ns outside)
+JTAG TMS and TDI    40% of period    20 ns, from the     2 ns (8 ns outside)
+                                     falling edge
+scan chain inputs   40% of period    10 ns in shift,     1 ns (4 ns outside)
+                                     from the falling
+                                     edge
+scan enable         40% of period    10 ns in shift      6 ns (4 ns outside)
 ==================  ===============  ==================  =======================================
 
 The slice's north ports are registered on both sides of the boundary, and
@@ -915,8 +919,12 @@ interface           outside          clock               inside
 pin electronics     720 ps           1,000 ps            280 ps
 vector stream       500 ps           1,000 ps            500 ps
 AXI4-Lite           1,000 ps         2,000 ps            1,000 ps
-JTAG                40% of period    20 ns               12 ns
-scan                40% of period    10 ns in shift      6 ns
+JTAG TMS and TDI    40% of period    20 ns, from the     2 ns
+                                     falling edge
+scan chain inputs   40% of period    10 ns in shift,     1 ns
+                                     from the falling
+                                     edge
+scan enable         40% of period    10 ns in shift      6 ns
 ==================  ===============  ==================  ================================
 
 The slice's own north-port budgets (500 ps each way in release 1.x) no

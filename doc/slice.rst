@@ -259,9 +259,13 @@ with ``DISARM``, a 700-vector run with random slips at a start level of 248,
 short patterns trickled into a nearly empty buffer (so that last vectors are
 written straight into the head and second places), the fail counters through
 saturation with one and two counts per cycle and their clear, and the memory
-test with and without a corrupted word. A second bench runs the whole slice
-for the register port (answer latency, reset values, implemented bits, unused
-offsets) and the memory test through the ports. Both pass in the two-state and
-in the four-state simulator. They are run by the script beside them in the
-unit test cases. The netlist is not simulated at this level, since the slice
+test with and without a corrupted word. It also models ``LOCK_STATS`` in every
+cycle and clears the counts one cycle before, in and after the P7 of an
+accepted match. A second bench runs the whole slice for the register port
+(answer latency, reset values, implemented bits, unused offsets), the memory
+test through the ports, restarted 1 to 800 cycles into a run and with a
+corrupted word in either bank, and a match on a locked loop whose P7 meets a
+``CLEAR_COUNTS`` write, with ``LOCK_STATS`` read in and after that P7. Both
+pass in the two-state and in the four-state simulator (``make unit``, which
+CI runs). The netlist is not simulated at this level, since the slice
 is checked where it stands, by the testbench of the top.
