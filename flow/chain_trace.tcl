@@ -1,14 +1,21 @@
 proc is_buffer {inst} { return [regexp {^(BUF|HB)[^_]*_ASAP7} [[$inst getMaster] getName]] }
+proc is_inverter {inst} { return [regexp {^INV[^_]*_ASAP7} [[$inst getMaster] getName]] }
 
-# the one scan element that a net feeds, through buffers: a scan flop's SI, a lockup latch, a slice's
-# scan input or a scan output port
+# the one scan element that a net feeds, through buffers and inverters: a scan flop's SI, a lockup latch,
+# a slice's scan input or a scan output port
+# setup repair can carry a scan hop through a functional inverter and a new one, so inverters are
+# followed too, and an element reached through an odd number of them would invert the chain
 proc next_element {net} {
     set found {}
-    set pending [list $net]
+    set pending [list [list $net 0]]
+    set visited {}
     while {[llength $pending]} {
-        set pending [lassign $pending current]
+        set pending [lassign $pending entry]
+        lassign $entry current inverted
+        if {[dict exists $visited [$current getName]]} continue
+        dict set visited [$current getName] 1
         foreach term [$current getBTerms] {
-            if {[string match scan_out_o* [$term getName]]} { lappend found [list port [$term getName]] }
+            if {[string match scan_out_o* [$term getName]]} { lappend found [list port [$term getName] $inverted] }
         }
         foreach iterm [$current getITerms] {
             if {[$iterm isOutputSignal]} continue
@@ -16,18 +23,23 @@ proc next_element {net} {
             set pin [[$iterm getMTerm] getName]
             set master [[$inst getMaster] getName]
             if {[is_buffer $inst] || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
-                lappend pending [[$inst findITerm Y] getNet]
+                lappend pending [list [[$inst findITerm Y] getNet] $inverted]
+            } elseif {[is_inverter $inst]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend pending [list $output [expr {!$inverted}]] }
             } elseif {$pin eq "SI" && [regexp {^SDF} $master]} {
-                lappend found [list flop $inst]
+                lappend found [list flop $inst $inverted]
             } elseif {$pin eq "D" && [regexp {^DLL} $master]} {
-                lappend found [list latch $inst]
+                lappend found [list latch $inst $inverted]
             } elseif {$master eq "tseq_slice" && [string match scan_in_i* $pin]} {
-                lappend found [list slice $iterm]
+                lappend found [list slice $iterm $inverted]
             }
         }
     }
     if {[llength $found] != 1} { error "[$net getName] feeds [llength $found] scan elements" }
-    return [lindex $found 0]
+    lassign [lindex $found 0] kind object inverted
+    if {$inverted} { error "[$net getName] reaches its scan element through an odd number of inverters" }
+    return [list $kind $object]
 }
 
 # the one connected output of a scan element

@@ -211,8 +211,9 @@ SIGNOFF_TIMER ?= openroad
 REFERENCE_FROM ?= signoff
 SIGNOFF_TOP_TIMING ?= build/signoff/tseq_top/timing
 ifeq ($(REFERENCE_FROM),signoff)
+# the corner is a shell variable in the flat check's loop, so it is mapped to sign-off's folder by the shell
 define top_reference
-tclsh scripts/signoff_reference.tcl $(SIGNOFF_TOP_TIMING)/$(1)/$(if $(filter slow,$(2)),SS,FF)/sta.tsv $(3)
+tclsh scripts/signoff_reference.tcl $(SIGNOFF_TOP_TIMING)/$(1)/$$(case $(2) in slow) echo SS;; *) echo FF;; esac)/sta.tsv $(3)
 endef
 else
 define top_reference
@@ -366,5 +367,5 @@ define spare_test
 	done
 endef
 test-spares:
-	$(call spare_test,tseq_slice,$(CHECK_SLICE),$(CHECK_SLICE_DB),'nand2 of the' 'driven by nothing')
-	$(call spare_test,tseq_top,$(CHECK_TOP),$(CHECK_TOP_DB),'nand2 of the' 'driven by nothing' 'the package sets')
+	$(call spare_test,tseq_slice,$(CHECK_SLICE),$(CHECK_SLICE_DB),'nand2 of the' 'driven by nothing' 'odd number of inverters')
+	$(call spare_test,tseq_top,$(CHECK_TOP),$(CHECK_TOP_DB),'nand2 of the' 'driven by nothing' 'the package sets' 'odd number of inverters')

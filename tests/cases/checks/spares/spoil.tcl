@@ -74,4 +74,28 @@ if {[dict size $pairs]} {
     puts "spoiled: [$partner getName] drives [$bit_net getName] in place of [$driving getName]"
 }
 
+# one scan hop passes a single inverter, which inverts the chain behind it
+set hop ""
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set si [$inst findITerm SI]
+    set net [$si getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver ne "" && [string match SDF* [[$driver getMaster] getName]]} { set hop $inst; break }
+}
+if {$hop eq ""} { error "spoil: no scan hop from flop to flop" }
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] spoil_scan_inverter]
+$inverter setLocation {*}[$hop getLocation]
+$inverter setPlacementStatus PLACED
+set inverted [odb::dbNet_create $block spoil_scan_inverted]
+set si [$hop findITerm SI]
+set net [$si getNet]
+$si disconnect
+[$inverter findITerm A] connect $net
+[$inverter findITerm Y] connect $inverted
+$si connect $inverted
+puts "spoiled: [$hop getName]/SI behind one inverter"
+
 write_db $::env(OUTPUT)
