@@ -43,7 +43,7 @@ $(BIST_DIR)/bist_fault.log: $(BIST_DIR)/files.f $(CHECK_MODELS) $(CHECK_BENCH) d
 	$(call bist_run,$@,$(foreach word,$(filter-out +period_ns=%,$(BIST_FAULT_RUN)),'$(word)'))
 
 bist-results: $(BIST_DIR)/bist.log $(BIST_DIR)/bist_fault.log
-	$(PYTHON) scripts/bist_results.py $^ --output $(BIST_DOC) --release $(BIST_RELEASE)
+	$(PYTHON) scripts/bist_results.py $^ --output $(BIST_DOC) --release "$(BIST_RELEASE)"
 	$(PYTHON) -m docutils --halt=warning $(BIST_DOC) /dev/null
 
 # activity windows of both loads, made by the power check's own rules from these netlists
