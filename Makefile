@@ -316,7 +316,7 @@ signoff:
 	$(MAKE) gds-top power-sources chains clocks
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
-	$(MAKE) checks test-checks saturate long-counts
+	$(MAKE) checks test-checks saturate long-counts test-unit-mutants test-inputs
 	$(MAKE) views-release test-views bist-results ir-results test-results $(BUILD_RESULTS)
 	$(MAKE) axi-skew test-axi-skew
 
@@ -410,6 +410,27 @@ test-long-counts: long-counts
 	$(call mutant,fail_saturation,rtl/slice/tseq_fail_counters.sv,s/count\[15:1\] == 15'h7FFF/count[15:1] == 15'h7FFD/,long_fails,,FAIL_COUNT)
 	$(call mutant,drop_bit17,rtl/top/tseq_log.sv,s/running <= total;/running <= total \& 32'hFFFD_FFFF;/,long_drops,,dropped)
 	$(call mutant,compare_bit25,rtl/slice/tseq_run_counters.sv,s/compare_count_o <= compare_plus\([12]\);/compare_count_o <= compare_plus\1 \& 32'hFDFF_FFFF;/,preload_compares,tb/tseq_preload.sv,COMPARE_COUNT)
+
+# the survivors of sign-off's mutant draw of run 028 that no run of the twelve can reach, each caught by a unit
+# bench on a copy of the sources with one change, with an error that names ERROR
+# $(call unit_mutant,NAME,FILE,SED,BENCHES,ERROR)
+define unit_mutant
+	@rm -rf $(MUTANTS)/unit_$(1) && mkdir -p $(MUTANTS)/unit_$(1)/tb $(MUTANTS)/unit_$(1)/tests/cases
+	@cp -r rtl $(MUTANTS)/unit_$(1)/ && cp -r tb/cells $(MUTANTS)/unit_$(1)/tb/ && cp -r tests/cases/unit $(MUTANTS)/unit_$(1)/tests/cases/
+	@sed -i "$(3)" $(MUTANTS)/unit_$(1)/$(2)
+	@! cmp -s $(2) $(MUTANTS)/unit_$(1)/$(2) || { echo "mutant $(1): $(2) left unchanged"; exit 1; }
+	@if bash $(MUTANTS)/unit_$(1)/tests/cases/unit/$(4)/run.sh > $(MUTANTS)/unit_$(1)/run.log 2>&1; then \
+		echo "mutant $(1) not caught by the $(4) benches"; exit 1; fi; \
+	grep -m 1 -e '$(5)' $(MUTANTS)/unit_$(1)/run.log > /dev/null \
+		|| { echo "mutant $(1): the $(4) benches failed without an error naming $(5)"; tail -5 $(MUTANTS)/unit_$(1)/run.log; exit 1; }; \
+	printf '%-20s caught by the %s benches: %s\n' $(1) $(4) "$$(grep -m 1 -e '$(5)' $(MUTANTS)/unit_$(1)/run.log)"
+endef
+.PHONY: test-unit-mutants
+comma := ,
+test-unit-mutants: unit
+	$(call unit_mutant,lock_losses,rtl/slice/tseq_lock_stats.sv,s/if (lock_fall \&\& losses != 16'hFFFF) begin/if (lock_fall \&\& losses == 16'hFFFF) begin/,slice_back,lock stats)
+	$(call unit_mutant,tap_command,rtl/top/tseq_tap_command.sv,s/      command <= command_i;/      command <= {1'b1$(comma) command_i[0]};/,access,tseq_tap_tb: [0-9]* errors)
+	$(call unit_mutant,bridge_outstanding,rtl/top/tseq_reg_bridge.sv,s/      if (!outstanding_o) begin/      if (1'b1) begin/,access,creq_addr_o held)
 
 # the five survivors of sign-off's mutant draw with --seed 3, each caught by one of the twelve runs. the slice
 # BIST's descending element shows only on the coupling faults of the bist_fault run, whose plusargs it takes.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# unit benches of the AXI slave and the TAP, in Verilator
+# unit benches of the AXI slave, the TAP and the register bridge, in Verilator
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../../../.." && pwd)"
@@ -22,3 +22,9 @@ verilator --binary --timing --assert --timescale 1ps/1ps -Wno-fatal -j 4 \
   rtl/top/tseq_tap.sv rtl/top/tseq_tap_fsm.sv rtl/top/tseq_tap_command.sv \
   tests/cases/unit/access/tseq_tap_tb.sv >"$out/tap.build.log" 2>&1 || { cat "$out/tap.build.log"; exit 1; }
 "$out/tap/Vtseq_tap_tb"
+
+verilator --binary --timing --assert --timescale 1ps/1ps -Wno-fatal -j 4 \
+  --Mdir "$out/bridge" --top-module tseq_reg_bridge_tb \
+  rtl/top/tseq_reg_bridge.sv \
+  tests/cases/unit/access/tseq_reg_bridge_tb.sv >"$out/bridge.build.log" 2>&1 || { cat "$out/bridge.build.log"; exit 1; }
+"$out/bridge/Vtseq_reg_bridge_tb"
