@@ -526,7 +526,9 @@ H1, H2, H4 and H6 were covered by measurement then, and run 027 lays out the
      - run 026: the inputs read -72.6 to -75.7 ps, and the levers together
        give the top +27.2 / +8.0 ps and the flat design +25.4 / +10.1 ps;
        run 027: the slice signs off at +54.2 / +10.8 ps, the top reads
-       -13.5 / +11.0 ps on the sample inputs and stays open
+       -13.5 / +11.0 ps on the sample inputs; run 028: the slice signs off
+       at +52.1 / +10.8 ps and the top at +23.4 / +8.7 ps, and the flat
+       design reads -3.2 / +7.9 ps on the sample outputs, which stays open
    * - H2
      - high
      - The project's clock-tree check bounds the top's skew at 5% of the
@@ -536,7 +538,8 @@ H1, H2, H4 and H6 were covered by measurement then, and run 027 lays out the
        at most 45 ps of top skew.
      - run 026: 54.1 ps with the far spare flops and 25.3 ps without them,
        16 of 33 flops more than 20 ps late; run 027: the 2.0 top reads
-       39.2 / 24.3 ps, every far spare flop within 20 ps (clock-tree check)
+       39.2 / 24.3 ps, every far spare flop within 20 ps (clock-tree check);
+       run 028: 35.4 / 22.9 ps, far spare flops -11.5 to +16.2 ps
    * - H3
      - high
      - With the testbench, model and open items fixed at 2.0, ``make
@@ -556,7 +559,8 @@ H1, H2, H4 and H6 were covered by measurement then, and run 027 lays out the
      - run 026: 500 ps for the top and 400 ps for the slice fit every north
        port but slice 3's ``vec_data_i``, whose top side reads 705.6 ps;
        run 027: the 2.0 top's side is at most 439.5 ps (north-budget
-       check), and the slice signs off with the 500 / 400 ps split
+       check), and the slice signs off with the 500 / 400 ps split; run
+       028: at most 450.9 ps
    * - H5
      - medium
      - The top's constraints write 1,111 ps for the ``rst_n`` bound and the
@@ -574,15 +578,16 @@ H1, H2, H4 and H6 were covered by measurement then, and run 027 lays out the
      - run 026: the slice reads 0.383% at 1 GHz, at a ``BUFx12f`` clock
        buffer beside the west bank, and both levels at 1.25 times the load
        1.732% VDD; run 027: supply feeds at every slice clock buffer,
-       sign-off's drop 0.193% at the slice and 0.688% at the top
+       sign-off's drop 0.193% at the slice and 0.688% at the top; run 028:
+       0.202% and 0.575%
    * - H7
      - low
      - "The grade is the shortest period that signs off" can never sign off
        while the goal holds ``period_ns`` at 1.000.
      - A missed period stays listed with the best figure and what limits
        it, and the goal is not moved.
-     - the top's setup miss of run 027 stands in ``tb/pending`` with its
-       figure, and the goal is unchanged
+     - the top's setup miss of run 027 stood in ``tb/pending`` with its
+       figure, and the goal is unchanged; run 028 signs off at 1.000 ns
 
 Two points were not taken as stated. A fixed list of open items holding the
 one row ``*`` was said to be malformed, but sign-off's description of the
@@ -626,7 +631,8 @@ the first reading of the plan.
      - run 027: the slices' registers stand +8.7 to +9.3 ps from the top's at
        the fast corner against the slice's 8 ps margin (clock-tree check), so
        the rule is missed by up to 1.3 ps; the top's hold in sign-off is
-       +11.0 ps and no sample input is padded at the top. Listed as open
+       +11.0 ps and no sample input is padded at the top. Run 028: +4.6 to
+       +6.5 ps, within the margin, and the top's hold in sign-off +8.7 ps
    * - J2
      - high
      - The 6 ps margin and the top's "+22 to +25 ps without aims" were both

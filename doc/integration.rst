@@ -211,12 +211,13 @@ every passage into a slice and where a top segment passes from ``axi_clk``
 to ``clk`` flops. In release 1.2 the spare flops of both levels are on the
 chains (`Spare cells`_), and release 1.3 keeps the chains of 1.2 (``make
 r13-chains`` at commit 3aa713d requires the chain reports of both releases
-to be equal).
-Lengths are counted in flops.
+to be equal). The 2.0 chains are those of the run 028 databases (``make
+chains``). Lengths are counted in flops.
 
 =======  ============  ==============  ============  ==============
 release  top segment   slice segment   chain         lockup latches
 =======  ============  ==============  ============  ==============
+2.0      110 or 111    371 or 372      482 or 483    33
 1.2      110 or 111    371 or 372      481 to 483    33
 1.1      108 or 109    368 or 369      476 to 478    33
 1.0      108 or 109    364             472 or 473    33
@@ -601,16 +602,15 @@ test inputs                    TMS, TDI and ``scan_in_i`` timed from the falling
                                every mode)
 pe outputs                     driven within 247 ps of the edge (1,000 - 720 - 33 ps)
 slice north ports, inside the  500 ps for the top's side and 400 ps for the slice's; the top's
-top                            side reads at most 439.5 ps on the 2.0 base
+top                            side reads at most 450.9 ps on the 2.0 base (run 028)
 ``ID``                         0x7E510200, major revision 2, minor revision 0
 IDCODE                         0x57E51001, version 5, manufacturer field still 0x000
 =============================  ==============================================================
 
-The chip's JTAG identification must expect version 5. The 2.0 base is laid
-out (run 027) but not signed off: the top's sample inputs miss setup by
-13.5 ps at the slow corner, so the block does not yet run at 1.0 GHz with
-the 720 ps pin-electronics budget, and the hand-off views of 2.0 have not
-been released. On that base the top's ``clk`` skew reads 39.2 ps at the
-slow corner and 24.3 ps at the fast one. The other figures of these notes
-(spares, skew bounds of ``axi_aclk``, views) are those of releases 1.2 and
-1.3 until 2.0 is signed off.
+The chip's JTAG identification must expect version 5. On the 2.0 base
+(run 028) both levels give SIGNOFF PASS at 1.000 ns with the 720 ps
+pin-electronics budget, and the top's ``clk`` skew reads 35.4 ps at the slow
+corner and 22.9 ps at the fast one. Release 2.0 has not been released, and
+its hand-off views have been built only in development. The other figures
+of these notes (spares, skew bounds of ``axi_aclk``, views) are those of
+releases 1.2 and 1.3 until then.

@@ -69,3 +69,8 @@ run,level,commit,stage,cells,area_um2,utilization,wns_ps,tns_ps,hold_ps,overflow
 027,tseq_top,18b5a87,12_eco,29389,27874.5,0.644,-7.3,-282.2,5.5,,0,027-release-2.0-layout.rst
 027,tseq_slice,18b5a87,sign-off,16550,2399.4,0.625,54.2,0.0,10.8,,0,027-release-2.0-layout.rst
 027,tseq_top,18b5a87,sign-off,23331,2981.2,0.644,-13.5,-1042.0,11.0,,0,027-release-2.0-layout.rst
+028,tseq_slice,2c286be,12_eco,17645,3006.4,0.629,41.5,0.0,10.9,,0,028-test-inputs-and-slice-fixes.rst
+028,tseq_top,2c286be,12_eco,28935,27838.0,0.643,-0.1,-0.1,11.4,,0,028-test-inputs-and-slice-fixes.rst
+028,tseq_top,2c286be,12_ports,28936,27838.1,0.643,-6.6,-118.4,9.4,,0,028-test-inputs-and-slice-fixes.rst
+028,tseq_slice,2c286be,sign-off,16745,2418.4,0.629,52.1,0.0,10.8,,0,028-test-inputs-and-slice-fixes.rst
+028,tseq_top,2c286be,sign-off,22878,2944.8,0.643,23.4,0.0,8.7,,0,028-test-inputs-and-slice-fixes.rst
