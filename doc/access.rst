@@ -346,8 +346,8 @@ Status crossing
 
 Each bit of ``bist_status_i`` passes through its own ``tseq_sync`` on ``tck``,
 with no reset, and is captured at Capture-DR. The status is quasi-static.
-Done, fail and all-passed change only when a run ends, running changes when
-a run starts and ends, and refused changes at a start or a clear. A capture
+Done, fail, all-passed and running change when a run starts and when it
+ends, and refused changes at a start or a clear. A capture
 in the few ``tck`` cycles after such a change can hold old and new bits
 together (done already set, all passed not yet). Software reads the register
 until bit 24 is 0 and then reads it once more. Each bit of ``bist_status_i``
