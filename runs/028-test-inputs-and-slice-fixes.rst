@@ -67,23 +67,27 @@ failed them on the 2.0 base::
 Outside shift the chain inputs reach only unselected scan inputs, so they are
 now held there with ``scan_en_i``, and their budget applies in shift alone.
 On the 2.0 base the constraints then left sign-off's slack as it was (slice
-+54.2 / +10.8 ps, top -13.5 / +11.0 ps), and ``sdc``, ``constrained`` and
-``exceptions`` pass at both levels.
++54.2 / +10.8 ps, top -13.5 / +11.0 ps), and the slice's ``sdc``,
+``constrained`` and ``exceptions`` checks passed. The same checks of the top
+were stopped on that base when its layout was rebuilt under them, so they
+were read on the run 028 layouts, where they pass at both levels (commit
+c84c009 says they passed at both levels on the base, which holds for the
+slice alone).
 
 ``make test-inputs`` times the test inputs in shift on the final layouts,
 each corner in a session of its own (ps):
 
-=====  ===========  ======  ======  ======  ======
-level  inputs       setup   setup   hold    hold
-                    SS      FF      SS      FF
-=====  ===========  ======  ======  ======  ======
-slice  scan_en_i    5474.2  5707.2  102.4   44.9
-slice  scan_in_i    741.0   859.9   5052.9  5024.1
-top    scan_en_i    4610.5  5280.4  123.6   53.3
-top    scan_in_i    528.4   742.1   5069.7  5026.1
-top    tap_tms_i    1403.2  1688.4  10283.4 10137.6
-top    tap_tdi_i    1674.7  1820.1  10141.7 10064.5
-=====  ===========  ======  ======  ======  ======
+=====  ===========  =======  =======  =======  =======
+level  inputs       setup    setup    hold     hold
+                    SS       FF       SS       FF
+=====  ===========  =======  =======  =======  =======
+slice  scan_en_i    5474.2   5707.2   102.4    44.9
+slice  scan_in_i    741.0    859.9    5052.9   5024.1
+top    scan_en_i    4610.5   5280.4   123.6    53.3
+top    scan_in_i    528.4    742.1    5069.7   5026.1
+top    tap_tms_i    1403.2   1688.4   10283.4  10137.6
+top    tap_tdi_i    1674.7   1820.1   10141.7  10064.5
+=====  ===========  =======  =======  =======  =======
 
 ``scan_en_i``'s worst register endpoint at the top (``spare_c75_dff_1/SE``)
 leaves it 6,000 - 4,610.5 = 1,389.5 ps to settle before capture, which
@@ -131,7 +135,7 @@ mode, ps:
 level  layout                                                    setup     hold
 =====  ========================================================  ========  ========
 slice  2.0 base, run 027                                         +54.2     +10.8
-slice  run 028, final                                            +52.1     +10.8
+slice  run          028,     final    +52.1    +10.8
 top    2.0 base, run 027                                         -13.5     +11.0
 top    2.0 base, the new constraints                             -13.5     +11.0
 top    run 028, first layout                                     +23.4     +7.5
