@@ -306,8 +306,8 @@ signoff-top: $(TOP)/final.gds $(SLICE_VIEWS) $(MACRO_LIBS)
 
 # the mainline from a clean checkout: both levels to GDS and their sign-off, then on the final layouts the
 # project's own checks and their bad-input tests, the saturation and long-count runs, the hand-off views, the
-# BIST and IR results and the skew bounds of axi_aclk. until the 2.0 base is laid out, the results stay in the
-# build folder, and the documents keep those of the release 1.3 build.
+# BIST and IR results and the skew bounds of axi_aclk. the results stay in the build folder, and the documents
+# are written by make bist-results and make ir-results.
 BUILD_RESULTS := BIST_DOC=$(BUILD)/results/bist_results.rst IR_DOC=$(BUILD)/results/ir_results.rst \
 	IR_PICTURE=$(BUILD)/results/tseq_top_ir.png
 signoff:

@@ -310,7 +310,9 @@ proc revision {} {
     if {[catch {exec git status --porcelain --untracked-files=no -- {*}$pathspecs} changes]} {
         check_error "git cannot tell the state of the tree"
     }
-    return [expr {$changes eq "" ? $commit : "$commit with local changes"}]
+    # not through expr, which reads a hash such as 43e9673 as a number
+    if {$changes eq ""} { return $commit }
+    return "$commit with local changes"
 }
 
 proc drop_text {millivolts supply} {
