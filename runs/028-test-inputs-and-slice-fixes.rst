@@ -214,11 +214,31 @@ tests, each seen to fail on a copy of the RTL with the mutant:
 
 ``make test-unit-mutants`` repeats the three.
 
+Clean build
+-----------
+
+``make signoff`` (without ``--release``) ran from a fresh clone of commit
+43e9673 with an empty build folder, on 8 threads:
+
+* Both levels reached GDS byte for byte equal to the development build
+  (slice 58c53a4cc2694a29, top 0a2daf922013acb9).
+* SIGNOFF PASS at both levels, the slice with 30 checks and the top with 31,
+  the record check now comparing each with ``runs/signoff.csv``.
+* ``make checks`` passed every verdict but flat timing (-3.2 ps, as above),
+  and ``make signoff`` stopped there after 1,631 s, as it must on a miss.
+* The later steps, run by hand in the same clone, all passed in 414 s:
+  ``test-checks``, ``saturate`` (65,538 missing edges), ``long-counts`` with
+  ``test-long-counts``, ``test-unit-mutants``, ``test-inputs``,
+  ``views-release`` with ``test-views``, the BIST and IR results with their
+  bad-input tests, and ``axi-skew`` with its test.
+
+The IR results of that build named their commit ``Inf``, since the script
+passed the hash 43e9673 through ``expr``, which read it as a number. The
+script now returns it as a string (commit 08e0444).
+
 What was not run
 ----------------
 
-No ``make signoff --release`` ran from a clean clone, and the hand-off views
-were built in the development folder only (``make views``). The slice's
-whole sign-off ran before the ``12_ports`` stage was added; the stage leaves
-the slice's database as it was, and the rebuilt slice GDS is byte for byte
-the one signed off (SHA-256 58c53a4cc2694a29).
+No ``make signoff --release`` ran, since flat timing is open and an open
+item fails the release bars. The hand-off views were built in the clean
+clone and in the development folder, and were not delivered.
